@@ -1,0 +1,51 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import re
+import shutil
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--rtl", required=True)
+parser.add_argument("--netlist", required=True)
+parser.add_argument("--stages", required=True)
+parser.add_argument("--libs", nargs="+", required=True)
+parser.add_argument("--out", required=True)
+parser.add_argument("--top", default="txsched")
+parser.add_argument("--wall", type=int, default=900)
+parser.add_argument("--threads", type=int, default=4)
+args = parser.parse_args()
+
+inputs = os.path.join(args.out, "inputs")
+shutil.rmtree(args.out, ignore_errors=True)
+os.makedirs(inputs)
+
+# the layout netlist without scan_out, which the reference leaves out too
+text = open(args.netlist).read()
+text = re.sub(r",\s*\n\s*scan_out\)", ")", text, count=1)
+text = re.sub(r"^\s*output \[15:0\] scan_out;\n", " wire [15:0] scan_out;\n", text, count=1, flags=re.M)
+text = re.sub(r"^\s*TAPCELL_\w+ \S+ \(\);\n", "", text, flags=re.M)
+open(os.path.join(inputs, "net.v"), "w").write(text)
+
+# the hints are copied, since the checker refuses a path through a link
+shutil.copytree(args.stages, os.path.join(inputs, "stages"))
+
+libraries = ", ".join(f"'{os.path.abspath(lib)}'" for lib in args.libs)
+job = f"""input_paths:
+  - ['inputs/ref.v', 'inputs/ref.v.boxes']
+  - ['inputs/net.v', 'inputs/ref.v.boxes']
+verilog_design1_top: '{args.top}'
+verilog_design2_top: '{args.top}'
+liberty_files: [{libraries}]
+mode: replace
+golden_x: free
+coarse_cells: true
+clock: ['clk_core', 'clk_fabric']
+control_rule: off
+constants: {{scan_en: 0}}
+hints: ['inputs/stages']
+budget_wall_s: {args.wall}
+threads: {args.threads}
+report_json: report.json
+log_file: equivalence.detail.log
+"""
+open(os.path.join(args.out, "job.yaml"), "w").write(job)

@@ -1,0 +1,20 @@
+GATESYN := gatesyn
+LAYPNR := laypnr
+EQCHECK := eqcheck
+OPENROAD := openroad
+THREADS := 4
+
+# synthesis
+synthesis_command = $(GATESYN) tools/synth.tcl $(TECH_DIR)/tech.tcl $(1) $(TOP) $(SDC_FUNC) $(SYNTH_DIR) $(THREADS)
+synthesis_scripts := tools/synth.tcl
+
+# layout stages, each a script of the flow library
+layout_command = $(LAYPNR) -exit $(1)
+
+# constraints that name nothing, or exceptions that are dropped, as the router's timer reports them
+sdc_name_warnings := STA-0101|STA-3294|STA-0366|STA-0457
+
+# equivalence of a layout netlist with the RTL
+reference_command = $(GATESYN) ref --top $(TOP) $(foreach lib,$(LIBS_SLOW) $(MACRO_LIBS),--lib $(lib)) --remove-port scan_out \
+  --findings $(1)/ref.findings -o $(1)/ref.v $(2)
+equivalence_command = cd $$(realpath $(1)) && $(EQCHECK) --config job.yaml
