@@ -41,3 +41,9 @@ scheme = "reset"
 from = ["rst_core_n", "rst_fabric_n"]
 modes = ["func"]
 reason = "each domain's reset enters through its own reset synchronizer"
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]

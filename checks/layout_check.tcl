@@ -1,0 +1,383 @@
+source [file join [file dirname [info script]] .. flow lib common.tcl]
+source [file join [file dirname [info script]] .. flow lib scan.tcl]
+
+set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "global_place"}]
+load_stage $stage
+if {[info exists ::env(CHECK_EDIT)]} {
+  source $::env(CHECK_EDIT)
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set misses 0
+proc miss {text} {
+  global misses
+  incr misses
+  puts "layout_check: MISS $text"
+}
+proc um {value} {
+  return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+# the next SI pin or the port on a scan path, through buffers and inverters that repair may have added
+proc scan_successor {net port} {
+  set frontier [list $net]
+  for {set depth 0} {$depth < 8 && [llength $frontier]} {incr depth} {
+    set next {}
+    foreach net $frontier {
+      foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+          return [list flop [$iterm getInst]]
+        }
+      }
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getName] eq $port} {
+          return [list port $port]
+        }
+      }
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [regexp {^(BUF|INV|CKINVDC|HB)} [[$inst getMaster] getName]]} {
+          set out [[$inst findITerm Y] getNet]
+          if {$out ne "NULL"} {
+            lappend next $out
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return {}
+}
+
+set die [$block getDieArea]
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+set core [$block getCoreArea]
+
+# outline and utilization
+set record [dict create]
+set handle [open $flow(out)/reports/floorplan.tsv]
+foreach line [split [string trim [read $handle]] "\n"] {
+  dict set record {*}[split $line "\t"]
+}
+close $handle
+set expected [expr {([dict get $record cell_area] + [dict get $record macro_area]) / $design(utilization)}]
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+if {abs($core_area - $expected) > 0.02 * $expected} {
+  miss [format "core %.1f um2 against %.1f um2 for %.0f%% utilization" $core_area $expected [expr {100 * $design(utilization)}]]
+}
+if {abs($die_width / $die_height - $design(aspect)) > 0.02 * $design(aspect)} {
+  miss [format "outline %.2f x %.2f um is not %.2f:1" $die_width $die_height $design(aspect)]
+}
+set used 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ni {CORE_SPACER}} {
+    set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+}
+set utilization [expr {$used / $core_area}]
+if {$utilization > $design(max_utilization)} {
+  miss [format "placed utilization %.1f%% over %.0f%%" [expr {100 * $utilization}] [expr {100 * $design(max_utilization)}]]
+}
+
+# macros: names, orientation, edges, clock pins, halos, channels
+set north_row {u_context_pipe/u_hot_ram_0/u_macro u_context_pipe/u_hot_ram_1/u_macro u_context_pipe/u_static_ram_0/u_macro
+  u_context_pipe/u_static_ram_1/u_macro u_context_pipe/u_static_ram_2/u_macro}
+set north_west {u_miss_handler/u_parked_ram/u_macro u_context_tags/u_tag_ram/u_macro}
+set west_middle {u_ready_bitmap/u_bitmap_ram/u_macro}
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+if {[llength $macros] != 8} {
+  miss "[llength $macros] macros, not 8"
+}
+set boxes {}
+foreach path [concat $north_row $north_west $west_middle] {
+  set inst [$block findInst $path]
+  if {$inst eq "NULL"} {
+    miss "no macro at $path"
+    continue
+  }
+  set box [$inst getBBox]
+  dict set boxes $path [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+  set orientation [$inst getOrient]
+  if {$orientation ni {MX R180}} {
+    miss "$path is placed $orientation, not MX or R180"
+  }
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    miss "$path is not fixed"
+  }
+  if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+    miss "$path lies outside the die"
+  }
+  set grid [[ord::get_db_tech] getManufacturingGrid]
+  if {[$box xMin] % $grid || [$box yMin] % $grid} {
+    miss "$path is off the manufacturing grid"
+  }
+  set halo [$inst getHalo]
+  if {$halo eq "NULL" || [um [$halo xMin]] < $design(macro_halo) || [um [$halo yMin]] < $design(macro_halo)} {
+    miss "$path has no halo of $design(macro_halo) um"
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] in {clk rclk wclk}} {
+      set pin [$iterm getBBox]
+      if {([$pin yMin] + [$pin yMax]) / 2 > ([$box yMin] + [$box yMax]) / 2} {
+        miss "$path has its clock pin [[$iterm getMTerm] getName] in its north half"
+      }
+    }
+  }
+}
+set paths [dict keys $boxes]
+for {set i 0} {$i < [llength $paths]} {incr i} {
+  for {set j [expr {$i + 1}]} {$j < [llength $paths]} {incr j} {
+    lassign [dict get $boxes [lindex $paths $i]] ax0 ay0 ax1 ay1
+    lassign [dict get $boxes [lindex $paths $j]] bx0 by0 bx1 by1
+    if {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1} {
+      miss "[lindex $paths $i] overlaps [lindex $paths $j]"
+    }
+  }
+}
+set row_center 0.0
+foreach path [concat $north_row $north_west] {
+  if {![dict exists $boxes $path]} continue
+  lassign [dict get $boxes $path] x0 y0 x1 y1
+  if {abs($y1 - $die_height) > 0.001} {
+    miss "$path is not flush with the north edge"
+  }
+}
+foreach path $north_row {
+  if {[dict exists $boxes $path]} {
+    lassign [dict get $boxes $path] x0 y0 x1 y1
+    set row_center [expr {$row_center + ($x0 + $x1) / 2 / [llength $north_row]}]
+  }
+}
+if {$row_center < $die_width / 2} {
+  miss [format "north row centred at x %.1f um, west of the die's centre" $row_center]
+}
+foreach path $north_west {
+  if {[dict exists $boxes $path] && [lindex [dict get $boxes $path] 2] > $die_width / 2} {
+    miss "$path reaches east of the die's centre"
+  }
+}
+foreach path $west_middle {
+  if {[dict exists $boxes $path]} {
+    lassign [dict get $boxes $path] x0 y0 x1 y1
+    if {$x0 > 0.001 || ($y0 + $y1) / 2 < $die_height / 3 || ($y0 + $y1) / 2 > 2 * $die_height / 3} {
+      miss "$path is not on the west edge, middle"
+    }
+  }
+}
+
+# facing pin edges share a channel of the minimum width
+set row [lsort -real -index 1 [lmap path $north_row {
+  if {![dict exists $boxes $path]} continue
+  list $path [lindex [dict get $boxes $path] 0]
+}]]
+for {set i 0} {$i + 1 < [llength $row]} {incr i} {
+  set west [lindex $row $i 0]
+  set east [lindex $row [expr {$i + 1}] 0]
+  if {[[$block findInst $west] getOrient] eq "R180" && [[$block findInst $east] getOrient] eq "MX"} {
+    set gap [expr {[lindex [dict get $boxes $east] 0] - [lindex [dict get $boxes $west] 2]}]
+    if {$gap < $design(pin_channel) - 0.001} {
+      miss [format "channel between %s and %s is %.2f um" $west $east $gap]
+    }
+  }
+}
+
+# keep-outs: no row too short for a tap, and once legalized no standard cell inside a macro's halo
+set legalized [expr {$stage ne "global_place"}]
+foreach inst [expr {$legalized ? [$block getInsts] : {}}] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![$inst isPlaced]} continue
+  set box [$inst getBBox]
+  dict for {path macro} $boxes {
+    lassign $macro x0 y0 x1 y1
+    set halo $design(macro_halo)
+    if {[um [$box xMax]] > $x0 - $halo + 0.001 && [um [$box xMin]] < $x1 + $halo - 0.001 &&
+        [um [$box yMax]] > $y0 - $halo + 0.001 && [um [$box yMin]] < $y1 + $halo - 0.001} {
+      miss "[plain_name $inst] lies in the halo of $path"
+    }
+  }
+}
+foreach rowobject [$block getRows] {
+  set box [$rowobject getBBox]
+  if {[um [$box dx]] < $design(row_min_width)} {
+    miss [format "row %s is %.2f um long and gets no tap" [$rowobject getName] [um [$box dx]]]
+  }
+}
+
+# pins by edge
+set edges {
+  clk_core left clk_fabric left rst_core_n left rst_fabric_n left scan_en left test_mode left scan_in* left scan_out* left
+  doorbell_* left ahb_* left fetch_* top fill_* top ack_* right descriptor_* bottom
+}
+set west_pins {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set placed 0
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set placed 1
+      set layer [[$box getTechLayer] getName]
+      set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+      set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  if {!$placed} {
+    miss "port $name is not placed"
+    continue
+  }
+  set side [expr {$x < 0.5 ? "left" : $x > $die_width - 0.5 ? "right" : $y < 0.5 ? "bottom" : "top"}]
+  foreach {pattern edge} $edges {
+    if {[string match $pattern $name]} break
+  }
+  if {$side ne $edge} {
+    miss "port $name is on the $side edge, not $edge"
+  }
+  if {$layer ni {M4 M5}} {
+    miss "port $name is on $layer"
+  }
+  if {$side eq "left"} {
+    lappend west_pins [list $y $name]
+  }
+  if {[string match fetch_* $name] && $x > $die_width / 2} {
+    miss "port $name is not in the west half of the north edge"
+  }
+  if {[string match fill_* $name] && $x < $die_width / 2} {
+    miss "port $name is not in the east half of the north edge"
+  }
+}
+if {[lindex [lsort -real -index 0 $west_pins] 0 1] ne "clk_core"} {
+  miss "clk_core is not the lowest pin of the west edge"
+}
+
+# routing layers
+if {$tech(signal_layers) ne "M2-M7"} {
+  miss "signal layers are $tech(signal_layers), not M2-M7"
+}
+set top_layer [[ord::get_db_tech] findRoutingLayer [$block getMaxRoutingLayer]]
+set bottom_layer [[ord::get_db_tech] findRoutingLayer [$block getMinRoutingLayer]]
+if {$top_layer eq "NULL" || [$top_layer getName] ne "M7" || [$bottom_layer getName] ne "M2"} {
+  miss "routing layers of the database are not M2 to M7"
+}
+foreach net {VDD VSS} {
+  set layers {}
+  foreach bterm [[$block findNet $net] getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend layers [[$box getTechLayer] getName]
+      }
+    }
+  }
+  if {[llength $layers] == 0 || [llength [lsearch -all -not -regexp $layers {^M[89]$}]] > 0} {
+    miss "$net pins are not all on M8 and M9"
+  }
+}
+
+# supplies
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      miss "[plain_name $inst]/[[$iterm getMTerm] getName] has no supply net"
+    }
+  }
+}
+# before legalization the cells sit off their rails, so only the grid itself is checked
+foreach net {VDD VSS} {
+  set options [expr {$legalized ? {} : {-floorplanning}}]
+  if {[catch {check_power_grid -net $net {*}$options} result]} {
+    miss "$net grid: $result"
+  }
+}
+
+# constrained endpoints and legal placement
+# Scan ports have no functional budget, so in functional mode they and the first SI of each chain are left out.
+set inserted {}
+for {set index 0} {$index < $design(scan_chains)} {incr index} {
+  lappend inserted "scan_in\[$index\]" "scan_out\[$index\]"
+  set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+  if {$net ne "NULL"} {
+    lassign [scan_successor $net ""] kind object
+    if {$kind eq "flop"} {
+      lappend inserted "[plain_name $object]/SI"
+    }
+  }
+}
+set report $flow(out)/reports/layout_check.check_setup.rpt
+check_setup -verbose > $report
+set handle [open $report]
+foreach line [split [read $handle] "\n"] {
+  if {[regexp {^\s+(\S+)$} $line -> item]} {
+    if {[string map {\\ {}} $item] ni $inserted} {
+      miss "check_setup: $item"
+    }
+  } elseif {$line ne "" && ![string match "Warning: There are *" $line]} {
+    miss "check_setup: $line"
+  }
+}
+close $handle
+if {$legalized && [catch {check_placement} result]} {
+  miss "check_placement: $result"
+}
+
+# scan: every flop swapped, 16 chains by clock, none ending on a synchronizer
+set plain_flops 0
+foreach inst [$block getInsts] {
+  if {[string match DFFHQN* [[$inst getMaster] getName]]} {
+    incr plain_flops
+  }
+}
+if {$plain_flops} {
+  miss "$plain_flops flops have no scan twin"
+}
+set chained 0
+for {set index 0} {$index < $design(scan_chains)} {incr index} {
+  set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+  set clock [expr {[info exists design(scan_clock,$index)] ? $design(scan_clock,$index) : $design(scan_clock,default)}]
+  set length 0
+  set last ""
+  while {$net ne "NULL" && $length <= 100000} {
+    lassign [scan_successor $net "scan_out\[$index\]"] kind object
+    if {$kind eq "flop"} {
+      incr length
+      set last $object
+      if {[clock_source [$object findITerm CLK]] ne $clock} {
+        miss "chain $index holds [plain_name $object], which is not on $clock"
+      }
+      set net [[$object findITerm QN] getNet]
+      continue
+    }
+    if {$kind ne "port"} {
+      miss "chain $index does not reach scan_out\[$index\]"
+    }
+    break
+  }
+  if {$length == 0} {
+    miss "chain $index is empty"
+  } elseif {[string match $design(synchronizer_pattern) [plain_name $last]]} {
+    miss "chain $index ends on the synchronizer flop [plain_name $last]"
+  }
+  incr chained $length
+}
+set scan_flops [llength [scan_flops SDFH*]]
+if {$chained != $scan_flops} {
+  miss "$chained of $scan_flops scan flops are on chains"
+}
+
+# scan_en is buffered once placement has repaired it
+if {$stage ne "global_place"} {
+  set fanout [llength [[[$block findBTerm scan_en] getNet] getITerms]]
+  if {$fanout > $design(max_fanout)} {
+    miss "scan_en drives $fanout pins without a buffer tree"
+  }
+}
+
+puts [format "layout_check: %s, %d misses, utilization %.1f%%, %d flops on %d chains" $stage $misses [expr {100 * $utilization}] $chained $design(scan_chains)]
+exit [expr {$misses ? 1 : 0}]

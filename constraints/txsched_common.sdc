@@ -1,0 +1,39 @@
+# uncertainty
+set_clock_uncertainty -setup 36 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# every macro has only a typical view, so its arcs get twice the cell derate
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram* */fakeregfile*}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram* */fakeregfile*}]
+
+# port environment
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# port groups
+set doorbell_in [get_ports {doorbell_valid doorbell_data[*]}]
+set doorbell_out [get_ports doorbell_ready]
+set fetch_in [get_ports fetch_ready]
+set fetch_out [get_ports {fetch_valid fetch_data[*]}]
+set fill_in [get_ports {fill_valid fill_data[*]}]
+set fill_out [get_ports fill_ready]
+set ack_in [get_ports {ack_valid ack_data[*]}]
+set ack_out [get_ports ack_ready]
+set descriptor_in [get_ports descriptor_ready]
+set descriptor_out [get_ports {descriptor_valid descriptor_data[*]}]
+set ahb_in [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
+set ahb_out [get_ports {ahb_hreadyout ahb_hrdata[*] ahb_hresp}]
+
+# chain 0 shifts on clk_fabric, chains 1 to 15 on clk_core
+set scan_in_fabric [get_ports {scan_in[0]}]
+set scan_out_fabric [get_ports {scan_out[0]}]
+set scan_in_core [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]
+                             scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
+set scan_out_core [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8]
+                              scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]

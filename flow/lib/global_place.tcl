@@ -1,0 +1,16 @@
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] scan.tcl]
+
+load_stage floorplan
+source $flow(block)/place.tcl
+
+global_placement -timing_driven -density $design(place_density)
+
+# chains are stitched by location, so after the first placement
+source $flow(block)/scan.tcl
+scan_stitch_chains $flow(out)/reports/scan_chains.tsv
+
+estimate_parasitics -placement
+check_setup -verbose > $flow(out)/reports/global_place.check_setup.rpt
+report_stage global_place
+save_stage global_place
