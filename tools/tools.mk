@@ -18,3 +18,8 @@ sdc_name_warnings := STA-0101|STA-3294|STA-0366|STA-0457
 reference_command = $(GATESYN) ref --top $(TOP) $(foreach lib,$(LIBS_SLOW) $(MACRO_LIBS),--lib $(lib)) --remove-port scan_out \
   --findings $(1)/ref.findings -o $(1)/ref.v $(2)
 equivalence_command = cd $$(realpath $(1)) && $(EQCHECK) --config job.yaml
+
+# simulation of the RTL or a netlist with a testbench top; netlists run on the kit's cell models without timing
+POPPY := poppy
+simulation_command = $(POPPY) sim --timescale 1ns/1ps --seed 1 --threads $(THREADS) --build-threads $(THREADS) $(1) --top $(2)
+netlist_simulation_options := -nospecify
