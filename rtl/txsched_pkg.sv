@@ -1,7 +1,7 @@
 package txsched_pkg;
 
   // sizing, set after the first synthesis
-  parameter int WINDOW_ENTRIES = 64;
+  parameter int WINDOW_ENTRIES = 32;
 
   // queue pairs and cache
   parameter int QP_BITS = 12;
