@@ -1,0 +1,371 @@
+package txsched_model_pkg;
+
+  localparam int QPS = 4096;
+  localparam int PSN_MASK = 24'hff_ffff;
+  localparam int CREDIT_MAX = 65535;
+
+  typedef enum int {
+    EVENT_ADVANCE,
+    EVENT_REWIND,
+    EVENT_DROPPED
+  } event_result_e;
+
+  function automatic int psn_distance(int to_psn, int from_psn);
+    return (to_psn - from_psn) & PSN_MASK;
+  endfunction
+
+  // static context of a queue pair, fixed per run by the salt
+  function automatic logic [191:0] static_image(int qp, int salt);
+    logic [63:0] mix;
+    logic [191:0] image;
+    mix = 64'h9e37_79b9_7f4a_7c15 * (64'(qp) + 64'(salt) * 64'd4099 + 64'd1);
+    mix = mix ^ (mix >> 29);
+    mix = mix * 64'hbf58_476d_1ce4_e5b9;
+    mix = mix ^ (mix >> 32);
+    image = '0;
+    image[11:0] = 12'(qp);
+    image[15:12] = mix[3:0];
+    image[23:16] = mix[11:4];
+    image[47:24] = mix[35:12];
+    image[79:48] = mix[63:32] ^ 32'(salt);
+    image[111:80] = ~mix[31:0];
+    image[175:112] = {mix[47:0], mix[63:48]};
+    return image;
+  endfunction
+
+  class txsched_model;
+
+    // configuration as the core holds it
+    int limit;
+    bit pause;
+    int quantum[8];
+
+    // per queue pair, as observed at the ports
+    int credits[QPS];
+    int next_psn[QPS];
+    int oldest_psn[QPS];
+    int high_psn[QPS];
+    bit resident[QPS];
+    bit fetching[QPS];
+    bit doorbell_since_fill[QPS];
+    bit rewind_pending[QPS];
+    int rewind_psn[QPS];
+    int lines_held;
+    int qp_class[QPS];
+    bit class_known[QPS];
+
+    // host images kept by the context DMA
+    int host_next[QPS];
+    int host_oldest[QPS];
+    int salt;
+
+    // counters and error status
+    int doorbells_dropped;
+    int fills_unmatched;
+    int events_dropped;
+    int descriptors_sent;
+    int fetches_sent;
+    int writebacks_sent;
+    bit [2:0] error_status;
+
+    // totals for the report
+    longint posted_total;
+    longint issued_total;
+    int rewinds_seen;
+    int retransmits_seen;
+    int wraps_seen;
+    int acks_taken;
+
+    string error;
+
+    function new(int run_salt);
+      salt = run_salt;
+      for (int qp = 0; qp < QPS; qp++) begin
+        host_next[qp] = 0;
+        host_oldest[qp] = 0;
+        qp_class[qp] = 0;
+        class_known[qp] = 0;
+      end
+      posted_total = 0;
+      issued_total = 0;
+      rewinds_seen = 0;
+      retransmits_seen = 0;
+      wraps_seen = 0;
+      acks_taken = 0;
+      core_reset();
+    endfunction
+
+    function void set_host_psn(int qp, int psn);
+      host_next[qp] = psn & PSN_MASK;
+      host_oldest[qp] = psn & PSN_MASK;
+      if (!resident[qp] && !fetching[qp]) begin
+        next_psn[qp] = host_next[qp];
+        oldest_psn[qp] = host_oldest[qp];
+        high_psn[qp] = host_next[qp];
+      end
+    endfunction
+
+    // core reset drops every context without write-back
+    function void core_reset();
+      limit = 64;
+      pause = 0;
+      for (int c = 0; c < 8; c++)
+        quantum[c] = 8;
+      for (int qp = 0; qp < QPS; qp++) begin
+        credits[qp] = 0;
+        next_psn[qp] = host_next[qp];
+        oldest_psn[qp] = host_oldest[qp];
+        high_psn[qp] = host_next[qp];
+        resident[qp] = 0;
+        fetching[qp] = 0;
+        doorbell_since_fill[qp] = 0;
+        rewind_pending[qp] = 0;
+        rewind_psn[qp] = 0;
+      end
+      lines_held = 0;
+      doorbells_dropped = 0;
+      fills_unmatched = 0;
+      events_dropped = 0;
+      descriptors_sent = 0;
+      fetches_sent = 0;
+      writebacks_sent = 0;
+      error_status = '0;
+      error = "";
+    endfunction
+
+    function int inflight(int qp);
+      return psn_distance(next_psn[qp], oldest_psn[qp]);
+    endfunction
+
+    function bit outstanding(int qp, int psn);
+      return psn_distance(psn, oldest_psn[qp]) < inflight(qp);
+    endfunction
+
+    // credits plus packets in flight, unchanged by issues and rewinds
+    function int posted_open(int qp);
+      return credits[qp] + inflight(qp);
+    endfunction
+
+    function void write_limit(int value);
+      limit = (value & 16'hffff) == 0 ? 1 : (value & 16'hffff);
+    endfunction
+
+    function int read_limit();
+      return limit;
+    endfunction
+
+    // doorbell beat accepted; returns 1 when the count reaches the credits
+    function bit doorbell(logic [63:0] beat);
+      int qp;
+      int count;
+      qp = int'(beat[11:0]);
+      count = int'(beat[31:16]);
+      doorbell_since_fill[qp] = 1;
+      if (!class_known[qp]) begin
+        qp_class[qp] = int'(beat[14:12]);
+        class_known[qp] = 1;
+      end
+      if (count == 0 || posted_open(qp) + count > CREDIT_MAX) begin
+        doorbells_dropped++;
+        error_status[0] = 1;
+        return 0;
+      end
+      credits[qp] += count;
+      posted_total += count;
+      return 1;
+    endfunction
+
+    // descriptor beat taken by the packet engine
+    function bit descriptor(logic [127:0] beat);
+      int qp;
+      int psn;
+      bit retransmit;
+      bit expect_retransmit;
+      logic [191:0] image;
+      qp = int'(beat[11:0]);
+      psn = int'(beat[39:16]);
+      retransmit = beat[15];
+      image = static_image(qp, salt);
+      descriptors_sent++;
+      issued_total++;
+      if (!resident[qp]) begin
+        error = $sformatf("descriptor for qp %0d, which has no context filled", qp);
+        return 0;
+      end
+      if (beat[127:108] != '0) begin
+        error = $sformatf("descriptor qp %0d has nonzero bits [127:108]", qp);
+        return 0;
+      end
+      if (class_known[qp] && int'(beat[14:12]) != qp_class[qp]) begin
+        error = $sformatf("descriptor qp %0d class %0d, doorbells carry %0d", qp, beat[14:12], qp_class[qp]);
+        return 0;
+      end
+      if (beat[43:40] != image[15:12] || beat[51:44] != image[23:16] ||
+          beat[75:52] != image[47:24] || beat[107:76] != image[79:48]) begin
+        error = $sformatf("descriptor qp %0d static fields %h do not match the context image", qp, beat[107:40]);
+        return 0;
+      end
+      if (rewind_pending[qp] && psn == rewind_psn[qp]) begin
+        credits[qp] += psn_distance(next_psn[qp], rewind_psn[qp]);
+        next_psn[qp] = rewind_psn[qp];
+        rewind_pending[qp] = 0;
+        rewinds_seen++;
+      end
+      if (psn != next_psn[qp]) begin
+        error = $sformatf("descriptor qp %0d psn %06h, expected %06h%s", qp, psn, next_psn[qp],
+                          rewind_pending[qp] ? $sformatf(" or rewind to %06h", rewind_psn[qp]) : "");
+        return 0;
+      end
+      if (credits[qp] <= 0) begin
+        error = $sformatf("descriptor qp %0d psn %06h issued beyond the packets posted", qp, psn);
+        return 0;
+      end
+      expect_retransmit = psn_distance(high_psn[qp], psn) != 0 && psn_distance(high_psn[qp], psn) < (1 << 23);
+      if (retransmit != expect_retransmit) begin
+        error = $sformatf("descriptor qp %0d psn %06h retransmit %0d, expected %0d (high mark %06h)",
+                          qp, psn, retransmit, expect_retransmit, high_psn[qp]);
+        return 0;
+      end
+      if (retransmit)
+        retransmits_seen++;
+      if (psn == PSN_MASK)
+        wraps_seen++;
+      credits[qp]--;
+      next_psn[qp] = (psn + 1) & PSN_MASK;
+      if (!expect_retransmit)
+        high_psn[qp] = next_psn[qp];
+      if (inflight(qp) > limit) begin
+        error = $sformatf("descriptor qp %0d psn %06h makes %0d in flight, limit %0d", qp, psn, inflight(qp), limit);
+        return 0;
+      end
+      return 1;
+    endfunction
+
+    // request beat taken by the context DMA
+    function bit fetch_request(logic [63:0] beat);
+      int qp;
+      int psn;
+      qp = int'(beat[11:0]);
+      psn = int'(beat[39:16]);
+      if (beat[15:14] != 0 || beat[63:40] != 0) begin
+        error = $sformatf("request %h has nonzero reserved bits", beat);
+        return 0;
+      end
+      if (beat[13:12] == 2'd2) begin
+        writebacks_sent++;
+        if (!resident[qp]) begin
+          error = $sformatf("write-back of qp %0d, which is not resident", qp);
+          return 0;
+        end
+        if (rewind_pending[qp] || inflight(qp) != 0) begin
+          error = $sformatf("write-back of qp %0d with %0d packets in flight", qp, inflight(qp));
+          return 0;
+        end
+        if (psn != next_psn[qp]) begin
+          error = $sformatf("write-back of qp %0d carries psn %06h, next psn is %06h", qp, psn, next_psn[qp]);
+          return 0;
+        end
+        host_next[qp] = psn;
+        host_oldest[qp] = psn;
+        resident[qp] = 0;
+        lines_held--;
+        return 1;
+      end
+      if (beat[13:12] == 2'd1) begin
+        fetches_sent++;
+        if (psn != 0) begin
+          error = $sformatf("fetch of qp %0d carries psn %06h", qp, psn);
+          return 0;
+        end
+        if (resident[qp] || fetching[qp]) begin
+          error = $sformatf("fetch of qp %0d, which is %s", qp, resident[qp] ? "resident" : "already being fetched");
+          return 0;
+        end
+        if (!doorbell_since_fill[qp]) begin
+          error = $sformatf("fetch of qp %0d without a doorbell for it", qp);
+          return 0;
+        end
+        if (lines_held >= 256) begin
+          error = $sformatf("fetch of qp %0d while all 256 lines hold or await a context, so a write-back is missing", qp);
+          return 0;
+        end
+        fetching[qp] = 1;
+        lines_held++;
+        return 1;
+      end
+      error = $sformatf("request %h has opcode %0d", beat, beat[13:12]);
+      return 0;
+    endfunction
+
+    // the fill the context DMA returns for a fetch, read in link order
+    function logic [255:0] fill_image(int qp);
+      logic [255:0] image;
+      image = '0;
+      image[191:0] = static_image(qp, salt);
+      image[215:192] = 24'(host_next[qp]);
+      image[239:216] = 24'(host_oldest[qp]);
+      image[255:240] = '0;
+      return image;
+    endfunction
+
+    // fill beat taken by the block; returns 1 when it matched a fetch
+    function bit fill(logic [255:0] beat);
+      int qp;
+      qp = int'(beat[11:0]);
+      if (!fetching[qp]) begin
+        fills_unmatched++;
+        error_status[1] = 1;
+        return 0;
+      end
+      fetching[qp] = 0;
+      resident[qp] = 1;
+      doorbell_since_fill[qp] = 0;
+      next_psn[qp] = int'(beat[215:192]);
+      oldest_psn[qp] = int'(beat[239:216]);
+      high_psn[qp] = next_psn[qp];
+      return 1;
+    endfunction
+
+    // event beat taken by the block
+    function event_result_e event_beat(logic [47:0] beat);
+      int qp;
+      int psn;
+      qp = int'(beat[11:0]);
+      psn = int'(beat[39:16]);
+      case (beat[13:12])
+        2'd0: begin
+          if (!rewind_pending[qp] && outstanding(qp, psn)) begin
+            oldest_psn[qp] = (psn + 1) & PSN_MASK;
+            acks_taken++;
+            return EVENT_ADVANCE;
+          end
+        end
+        2'd1: begin
+          if (!rewind_pending[qp] && outstanding(qp, psn)) begin
+            oldest_psn[qp] = psn;
+            rewind_pending[qp] = 1;
+            rewind_psn[qp] = psn;
+            return EVENT_REWIND;
+          end
+        end
+        2'd2: begin
+          if (!rewind_pending[qp] && inflight(qp) != 0) begin
+            rewind_pending[qp] = 1;
+            rewind_psn[qp] = oldest_psn[qp];
+            return EVENT_REWIND;
+          end
+        end
+        default: ;
+      endcase
+      events_dropped++;
+      error_status[2] = 1;
+      return EVENT_DROPPED;
+    endfunction
+
+    function bit quiet(int qp);
+      return credits[qp] == 0 && inflight(qp) == 0 && !rewind_pending[qp];
+    endfunction
+
+  endclass
+
+endpackage

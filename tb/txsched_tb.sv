@@ -1,0 +1,1889 @@
+module txsched_tb;
+
+  import txsched_model_pkg::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam real FABRIC_PERIOD = 2.5;
+  localparam int SWEEP_CYCLES = 64;
+  localparam int MAX_ERRORS = 8;
+
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_CONTROL = 12'h004;
+  localparam logic [11:0] REG_INFLIGHT_LIMIT = 12'h008;
+  localparam logic [11:0] REG_STATUS = 12'h00c;
+  localparam logic [11:0] REG_ERROR_STATUS = 12'h010;
+  localparam logic [11:0] REG_QUANTUM0 = 12'h020;
+  localparam logic [11:0] REG_DOORBELLS_DROPPED = 12'h040;
+  localparam logic [11:0] REG_FILLS_UNMATCHED = 12'h044;
+  localparam logic [11:0] REG_EVENTS_DROPPED = 12'h048;
+  localparam logic [11:0] REG_DESCRIPTORS_SENT = 12'h04c;
+  localparam logic [11:0] REG_FETCHES_SENT = 12'h050;
+  localparam logic [11:0] REG_WRITEBACKS_SENT = 12'h054;
+  localparam logic [31:0] ID_VALUE = 32'h5458_5301;
+
+  // event flavours of the receive engine
+  localparam int FLAVOR_ACK = 0;
+  localparam int FLAVOR_NAK = 1;
+  localparam int FLAVOR_TIMEOUT = 2;
+  localparam int FLAVOR_STALE_ACK = 3;
+  localparam int FLAVOR_FUTURE_ACK = 4;
+  localparam int FLAVOR_STALE_NAK = 5;
+  localparam int FLAVOR_FUTURE_NAK = 6;
+  localparam int FLAVOR_RESERVED = 7;
+  localparam int FLAVOR_IDLE_TIMEOUT = 8;
+  localparam int FLAVOR_RAW_DROP = 9;
+
+  // clocks and resets
+  real core_period;
+  logic clk_core;
+  logic clk_fabric;
+  logic rst_core_n;
+  logic rst_fabric_n;
+
+  // design ports
+  logic scan_en;
+  logic test_mode;
+  logic [15:0] scan_in;
+  wire [15:0] scan_out;
+  logic doorbell_valid;
+  logic [63:0] doorbell_data;
+  wire doorbell_ready;
+  wire fetch_valid;
+  wire [63:0] fetch_data;
+  logic fetch_ready;
+  logic fill_valid;
+  logic [255:0] fill_data;
+  wire fill_ready;
+  logic ack_valid;
+  logic [47:0] ack_data;
+  wire ack_ready;
+  wire descriptor_valid;
+  wire [127:0] descriptor_data;
+  logic descriptor_ready;
+  logic ahb_hsel;
+  logic [11:0] ahb_haddr;
+  logic [1:0] ahb_htrans;
+  logic ahb_hwrite;
+  logic [2:0] ahb_hsize;
+  logic [31:0] ahb_hwdata;
+  wire ahb_hready;
+  wire ahb_hreadyout;
+  wire [31:0] ahb_hrdata;
+  wire ahb_hresp;
+
+  assign ahb_hready = ahb_hreadyout;
+
+  txsched dut (
+    .clk_core(clk_core),
+    .clk_fabric(clk_fabric),
+    .rst_core_n(rst_core_n),
+    .rst_fabric_n(rst_fabric_n),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .doorbell_valid(doorbell_valid),
+    .doorbell_data(doorbell_data),
+    .doorbell_ready(doorbell_ready),
+    .fetch_valid(fetch_valid),
+    .fetch_data(fetch_data),
+    .fetch_ready(fetch_ready),
+    .fill_valid(fill_valid),
+    .fill_data(fill_data),
+    .fill_ready(fill_ready),
+    .ack_valid(ack_valid),
+    .ack_data(ack_data),
+    .ack_ready(ack_ready),
+    .descriptor_valid(descriptor_valid),
+    .descriptor_data(descriptor_data),
+    .descriptor_ready(descriptor_ready),
+    .ahb_hsel(ahb_hsel),
+    .ahb_haddr(ahb_haddr),
+    .ahb_htrans(ahb_htrans),
+    .ahb_hwrite(ahb_hwrite),
+    .ahb_hsize(ahb_hsize),
+    .ahb_hwdata(ahb_hwdata),
+    .ahb_hready(ahb_hready),
+    .ahb_hreadyout(ahb_hreadyout),
+    .ahb_hrdata(ahb_hrdata),
+    .ahb_hresp(ahb_hresp)
+  );
+
+  txsched_model model;
+
+  string test_name;
+  bit verbose;
+  int seed;
+  int cycle;
+  int max_cycles;
+  int errors;
+  bit finished;
+
+  // run control
+  task automatic finish_run();
+    if (finished)
+      return;
+    finished = 1;
+    $display("summary: test %s, %0d core cycles, %0d posted, %0d descriptors, %0d rewinds, %0d retransmits, %0d fetches, %0d write-backs",
+             test_name, cycle, model.posted_total, model.issued_total, model.rewinds_seen, model.retransmits_seen,
+             total_fetches, total_writebacks);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish(0);
+  endtask
+
+  task automatic fail(string message);
+    errors++;
+    $display("ERROR core cycle %0d (%0t): %s", cycle, $time, message);
+    if (errors >= MAX_ERRORS)
+      finish_run();
+  endtask
+
+  function automatic int random_range(int low, int high);
+    if (high <= low)
+      return low;
+    return low + int'($urandom % (high - low + 1));
+  endfunction
+
+  function automatic bit chance(int percent);
+    return int'($urandom % 100) < percent;
+  endfunction
+
+  // clocks
+  initial begin
+    clk_core = 0;
+    if (!$value$plusargs("period_ns=%f", core_period))
+      core_period = 1.2;
+    forever #(core_period / 2.0) clk_core = ~clk_core;
+  end
+
+  initial begin
+    clk_fabric = 0;
+    #0.37;
+    forever #(FABRIC_PERIOD / 2.0) clk_fabric = ~clk_fabric;
+  end
+
+  // traffic knobs, set by the tests
+  bit generate_doorbells;
+  int doorbell_rate;
+  int doorbell_gap;
+  int doorbell_count_min;
+  int doorbell_count_max;
+  int doorbell_target;
+  int doorbell_zero;
+  int fill_delay_min;
+  int fill_delay_max;
+  int fill_gap;
+  bit fill_hold;
+  int fetch_ready_rate;
+  int descriptor_ready_rate;
+  int ack_every;
+  int ack_delay_min;
+  int ack_delay_max;
+  int nak_rate;
+  int timeout_rate;
+  int stale_rate;
+  bit receive_enable;
+  int event_gap;
+  int sweep_age;
+  bit reset_sources_hold;
+
+  // queue pairs in play
+  int qp_list[$];
+  bit qp_touched[4096];
+  int qp_class_of[4096];
+  int queued_count[4096];
+  int since_ack[4096];
+  int scheduled_events[4096];
+  bit rewind_scheduled[4096];
+  int last_event_cycle[4096];
+  int quiet_until[4096];
+  int last_descriptor_cycle[4096];
+  int first_descriptor_cycle[4096];
+
+  typedef struct {
+    int due;
+    int qp;
+    int flavor;
+    int psn;
+    logic [47:0] beat;
+  } event_item_t;
+
+  typedef struct {
+    int due;
+    logic [255:0] image;
+  } fill_item_t;
+
+  logic [63:0] doorbell_queue[$];
+  event_item_t event_queue[$];
+  fill_item_t fill_queue[$];
+
+  int presented_flavor;
+
+  // measurement
+  int descriptors_moved;
+  int doorbells_moved;
+  int total_fetches;
+  int total_writebacks;
+  int latency_qp;
+  int latency_start;
+  int latency_result;
+  int quiet_cycles;
+  int pause_check_from;
+  int reset_edges;
+  int release_edges;
+  bit core_in_reset;
+  bit checks_enabled;
+  int class_count[8];
+
+  // values sampled at the last falling edge, which the next rising edge sees
+  logic s_doorbell_ready;
+  logic s_fill_ready;
+  logic s_ack_ready;
+  logic s_descriptor_valid;
+  logic [127:0] s_descriptor_data;
+  logic s_fetch_valid;
+  logic [63:0] s_fetch_data;
+  logic s_rst_core_n;
+  bit held_descriptor;
+  logic [127:0] held_descriptor_data;
+  bit held_fetch;
+  logic [63:0] held_fetch_data;
+
+  function automatic logic [63:0] make_doorbell(int qp, int count);
+    logic [63:0] beat;
+    beat = {$urandom, $urandom};
+    beat[11:0] = 12'(qp);
+    beat[14:12] = 3'(qp_class_of[qp]);
+    beat[31:16] = 16'(count);
+    return beat;
+  endfunction
+
+  task automatic touch(int qp);
+    if (!qp_touched[qp]) begin
+      qp_touched[qp] = 1;
+      qp_list.push_back(qp);
+    end
+  endtask
+
+  task automatic post(int qp, int count);
+    touch(qp);
+    queued_count[qp] += count;
+    doorbell_queue.push_back(make_doorbell(qp, count));
+  endtask
+
+  task automatic schedule_event(int qp, int flavor, int psn, int delay);
+    event_item_t item;
+    item.due = cycle + delay;
+    item.qp = qp;
+    item.flavor = flavor;
+    item.psn = psn;
+    item.beat = '0;
+    event_queue.push_back(item);
+    scheduled_events[qp]++;
+    if (flavor == FLAVOR_NAK || flavor == FLAVOR_TIMEOUT)
+      rewind_scheduled[qp] = 1;
+  endtask
+
+  task automatic schedule_raw_drop(logic [47:0] beat, int delay);
+    event_item_t item;
+    item.due = cycle + delay;
+    item.qp = int'(beat[11:0]);
+    item.flavor = FLAVOR_RAW_DROP;
+    item.psn = 0;
+    item.beat = beat;
+    event_queue.push_back(item);
+    scheduled_events[item.qp]++;
+  endtask
+
+  function automatic logic [47:0] make_event(int qp, int kind, int psn);
+    logic [47:0] beat;
+    beat = '0;
+    beat[11:0] = 12'(qp);
+    beat[13:12] = 2'(kind);
+    beat[39:16] = 24'(psn);
+    return beat;
+  endfunction
+
+  function automatic bit event_recent(int qp);
+    return cycle < last_event_cycle[qp] + 100 || cycle < quiet_until[qp];
+  endfunction
+
+  // decide whether an event may go on the link now, and build its beat
+  function automatic bit event_ready_to_send(ref event_item_t item, output bit discard);
+    int qp;
+    int flight;
+    qp = item.qp;
+    flight = model.inflight(qp);
+    discard = 0;
+    if (cycle < quiet_until[qp])
+      return 0;
+    case (item.flavor)
+      FLAVOR_ACK: begin
+        if (model.rewind_pending[qp] || !model.outstanding(qp, item.psn)) begin
+          discard = 1;
+          return 0;
+        end
+        item.beat = make_event(qp, 0, item.psn);
+        return 1;
+      end
+      FLAVOR_NAK: begin
+        if (model.rewind_pending[qp] || flight == 0) begin
+          discard = 1;
+          return 0;
+        end
+        item.beat = make_event(qp, 1, (model.oldest_psn[qp] + random_range(0, flight - 1)) & PSN_MASK);
+        return 1;
+      end
+      FLAVOR_TIMEOUT: begin
+        if (model.rewind_pending[qp] || flight == 0) begin
+          discard = 1;
+          return 0;
+        end
+        item.beat = make_event(qp, 2, $urandom);
+        return 1;
+      end
+      FLAVOR_STALE_ACK, FLAVOR_STALE_NAK: begin
+        if (event_recent(qp) || model.rewind_pending[qp])
+          return 0;
+        item.beat = make_event(qp, item.flavor == FLAVOR_STALE_ACK ? 0 : 1,
+                               (model.oldest_psn[qp] - random_range(1, 300)) & PSN_MASK);
+        return 1;
+      end
+      FLAVOR_FUTURE_ACK, FLAVOR_FUTURE_NAK: begin
+        if (event_recent(qp) || model.rewind_pending[qp])
+          return 0;
+        item.beat = make_event(qp, item.flavor == FLAVOR_FUTURE_ACK ? 0 : 1,
+                               (model.next_psn[qp] + random_range(70000, 8000000)) & PSN_MASK);
+        return 1;
+      end
+      FLAVOR_RESERVED: begin
+        if (event_recent(qp))
+          return 0;
+        item.beat = make_event(qp, 3, $urandom);
+        return 1;
+      end
+      FLAVOR_IDLE_TIMEOUT: begin
+        if (event_recent(qp))
+          return 0;
+        if (!model.quiet(qp) || queued_count[qp] != 0 || (doorbell_valid && int'(doorbell_data[11:0]) == qp)) begin
+          discard = 1;
+          return 0;
+        end
+        item.beat = make_event(qp, 2, $urandom);
+        return 1;
+      end
+      FLAVOR_RAW_DROP: begin
+        if (event_recent(qp))
+          return 0;
+        return 1;
+      end
+      default: begin
+        discard = 1;
+        return 0;
+      end
+    endcase
+  endfunction
+
+  function automatic bit flavor_drops(int flavor);
+    return flavor >= FLAVOR_STALE_ACK;
+  endfunction
+
+  // receive engine reaction to a descriptor
+  task automatic receive_descriptor(int qp, int psn);
+    int delay;
+    if (!receive_enable)
+      return;
+    delay = random_range(ack_delay_min, ack_delay_max);
+    since_ack[qp]++;
+    if (since_ack[qp] >= ack_every || model.credits[qp] == 0) begin
+      since_ack[qp] = 0;
+      schedule_event(qp, FLAVOR_ACK, psn, delay);
+    end
+    if (!rewind_scheduled[qp] && !model.rewind_pending[qp]) begin
+      if (nak_rate > 0 && int'($urandom % 1000) < nak_rate)
+        schedule_event(qp, FLAVOR_NAK, 0, delay + random_range(0, 8));
+      else if (timeout_rate > 0 && int'($urandom % 1000) < timeout_rate)
+        schedule_event(qp, FLAVOR_TIMEOUT, 0, delay + random_range(0, 8));
+    end
+  endtask
+
+  // acknowledge whatever a quiet queue pair still has in flight
+  task automatic sweep_acks();
+    foreach (qp_list[i]) begin
+      int qp;
+      qp = qp_list[i];
+      if (model.inflight(qp) != 0 && !model.rewind_pending[qp] && scheduled_events[qp] == 0 &&
+          cycle - last_descriptor_cycle[qp] > sweep_age)
+        schedule_event(qp, FLAVOR_ACK, (model.next_psn[qp] - 1) & PSN_MASK, random_range(0, 8));
+    end
+  endtask
+
+  task automatic generate_traffic();
+    if (generate_doorbells && doorbell_queue.size() < 2 && chance(doorbell_rate) && qp_list.size() != 0) begin
+      int qp;
+      int count;
+      qp = qp_list[$urandom % qp_list.size()];
+      if (cycle >= quiet_until[qp] && (doorbell_target == 0 || model.credits[qp] + queued_count[qp] < doorbell_target)) begin
+        count = chance(doorbell_zero) ? 0 : random_range(doorbell_count_min, doorbell_count_max);
+        if (model.posted_open(qp) + queued_count[qp] + count <= CREDIT_MAX)
+          post(qp, count);
+      end
+    end
+    if (receive_enable && stale_rate > 0 && int'($urandom % 1000) < stale_rate && qp_list.size() != 0) begin
+      int qp;
+      qp = qp_list[$urandom % qp_list.size()];
+      if (!rewind_scheduled[qp] && scheduled_events[qp] == 0)
+        schedule_event(qp, FLAVOR_STALE_ACK + int'($urandom % 6), 0, random_range(0, 20));
+    end
+    if (receive_enable && (cycle % 64) == 0)
+      sweep_acks();
+  endtask
+
+  // core link engine: judge the rising edge just past, then drive the next one
+  task automatic core_step();
+    bit doorbell_moved;
+    bit fill_moved;
+    bit ack_moved;
+    bit descriptor_moved;
+    bit fetch_moved;
+    bit edge_in_reset;
+    bit any_activity;
+
+    cycle++;
+    edge_in_reset = !s_rst_core_n;
+    if (cycle > max_cycles) begin
+      fail($sformatf("watchdog: test %s still running after %0d core cycles", test_name, max_cycles));
+      finish_run();
+    end
+
+    // reset bookkeeping
+    if (edge_in_reset) begin
+      reset_edges++;
+      release_edges = 0;
+    end else begin
+      release_edges++;
+    end
+
+    doorbell_moved = doorbell_valid && s_doorbell_ready;
+    fill_moved = fill_valid && s_fill_ready;
+    ack_moved = ack_valid && s_ack_ready;
+    descriptor_moved = s_descriptor_valid && descriptor_ready;
+    fetch_moved = s_fetch_valid && fetch_ready;
+
+    // readies low in reset and through the sweep
+    if (checks_enabled && (edge_in_reset || release_edges <= SWEEP_CYCLES)) begin
+      if (s_doorbell_ready || s_fill_ready || s_ack_ready)
+        fail($sformatf("ready high %s (doorbell %0d fill %0d ack %0d)",
+                       edge_in_reset ? "while the core is in reset" : $sformatf("%0d cycles after core reset", release_edges),
+                       s_doorbell_ready, s_fill_ready, s_ack_ready));
+    end
+    if (checks_enabled && edge_in_reset && reset_edges >= 2 && (s_descriptor_valid || s_fetch_valid))
+      fail($sformatf("output valid held in core reset (descriptor %0d fetch %0d)", s_descriptor_valid, s_fetch_valid));
+
+    // outputs keep valid and data until the beat moves
+    if (checks_enabled && !edge_in_reset && reset_edges == 0) begin
+      if (held_descriptor && (!s_descriptor_valid || s_descriptor_data != held_descriptor_data))
+        fail($sformatf("descriptor changed before it moved: %h -> valid %0d %h", held_descriptor_data, s_descriptor_valid, s_descriptor_data));
+      if (held_fetch && (!s_fetch_valid || s_fetch_data != held_fetch_data))
+        fail($sformatf("request changed before it moved: %h -> valid %0d %h", held_fetch_data, s_fetch_valid, s_fetch_data));
+    end
+    held_descriptor = s_descriptor_valid && !descriptor_ready;
+    held_descriptor_data = s_descriptor_data;
+    held_fetch = s_fetch_valid && !fetch_ready;
+    held_fetch_data = s_fetch_data;
+
+    // latency probe
+    if (latency_start >= 0 && latency_result < 0 && s_descriptor_valid && int'(s_descriptor_data[11:0]) == latency_qp)
+      latency_result = cycle - latency_start;
+
+    // descriptor beats
+    if (descriptor_moved && checks_enabled) begin
+      int qp;
+      int psn;
+      qp = int'(s_descriptor_data[11:0]);
+      psn = int'(s_descriptor_data[39:16]);
+      descriptors_moved++;
+      class_count[s_descriptor_data[14:12]]++;
+      if (!model.descriptor(s_descriptor_data))
+        fail(model.error);
+      if (model.pause && pause_check_from >= 0 && cycle > pause_check_from)
+        fail($sformatf("descriptor qp %0d psn %06h sent while paused", qp, psn));
+      if (first_descriptor_cycle[qp] < 0)
+        first_descriptor_cycle[qp] = cycle;
+      last_descriptor_cycle[qp] = cycle;
+      receive_descriptor(qp, psn);
+    end
+
+    // context DMA requests, performed in link order
+    if (fetch_moved && checks_enabled) begin
+      int qp;
+      qp = int'(s_fetch_data[11:0]);
+      if (!model.fetch_request(s_fetch_data)) begin
+        fail(model.error);
+      end else if (s_fetch_data[13:12] == 2'd1) begin
+        fill_item_t item;
+        total_fetches++;
+        item.due = cycle + random_range(fill_delay_min, fill_delay_max);
+        item.image = model.fill_image(qp);
+        fill_queue.push_back(item);
+      end else begin
+        total_writebacks++;
+      end
+    end
+
+    // fills
+    if (fill_moved) begin
+      void'(model.fill(fill_data));
+      fill_valid <= 0;
+    end
+
+    // events
+    if (ack_moved) begin
+      event_result_e result;
+      int qp;
+      qp = int'(ack_data[11:0]);
+      result = model.event_beat(ack_data);
+      if (verbose)
+        $display("%0d: event %h flavour %0d -> %s", cycle, ack_data, presented_flavor, result.name());
+      last_event_cycle[qp] = cycle;
+      if (flavor_drops(presented_flavor) != (result == EVENT_DROPPED))
+        fail($sformatf("bench: event %h of flavour %0d judged %s", ack_data, presented_flavor, result.name()));
+      if (flavor_drops(presented_flavor))
+        quiet_until[qp] = cycle + 100;
+      if (presented_flavor == FLAVOR_NAK || presented_flavor == FLAVOR_TIMEOUT)
+        rewind_scheduled[qp] = 0;
+      ack_valid <= 0;
+    end
+
+    // doorbells
+    if (doorbell_moved) begin
+      int qp;
+      qp = int'(doorbell_data[11:0]);
+      doorbells_moved++;
+      queued_count[qp] -= int'(doorbell_data[31:16]);
+      if (latency_qp == qp && latency_start < 0)
+        latency_start = cycle;
+      void'(model.doorbell(doorbell_data));
+      doorbell_valid <= 0;
+    end
+
+    // core reset takes the model and the sinks with it
+    if (edge_in_reset && reset_edges == 1 && checks_enabled) begin
+      model.core_reset();
+      fill_queue.delete();
+      event_queue.delete();
+      foreach (qp_list[i]) begin
+        scheduled_events[qp_list[i]] = 0;
+        rewind_scheduled[qp_list[i]] = 0;
+        since_ack[qp_list[i]] = 0;
+      end
+      if (!reset_sources_hold) begin
+        fill_valid <= 0;
+        ack_valid <= 0;
+      end
+    end
+    if (!edge_in_reset)
+      reset_edges = 0;
+
+    any_activity = doorbell_moved || fill_moved || ack_moved || descriptor_moved || fetch_moved;
+
+    generate_traffic();
+
+    // doorbell source
+    if (!(doorbell_valid && !doorbell_moved)) begin
+      if (doorbell_queue.size() != 0 && !chance(doorbell_gap)) begin
+        doorbell_data <= doorbell_queue.pop_front();
+        doorbell_valid <= 1;
+      end else begin
+        doorbell_valid <= 0;
+        doorbell_data <= {$urandom, $urandom};
+      end
+    end
+
+    // fill source, any due fill in any order
+    if (!(fill_valid && !fill_moved) && !fill_hold && !chance(fill_gap) && rst_core_n) begin
+      int due[$];
+      foreach (fill_queue[i])
+        if (fill_queue[i].due <= cycle)
+          due.push_back(i);
+      if (due.size() != 0) begin
+        int pick;
+        pick = due[$urandom % due.size()];
+        fill_data <= fill_queue[pick].image;
+        fill_valid <= 1;
+        fill_queue.delete(pick);
+      end
+    end
+
+    // event source
+    if (!(ack_valid && !ack_moved) && !chance(event_gap) && rst_core_n) begin
+      int index;
+      index = 0;
+      while (index < event_queue.size()) begin
+        event_item_t item;
+        bit discard;
+        item = event_queue[index];
+        if (item.due > cycle) begin
+          index++;
+          continue;
+        end
+        if (event_ready_to_send(item, discard)) begin
+          ack_data <= item.beat;
+          ack_valid <= 1;
+          presented_flavor = item.flavor;
+          scheduled_events[item.qp]--;
+          if (item.flavor == FLAVOR_IDLE_TIMEOUT || flavor_drops(item.flavor))
+            quiet_until[item.qp] = cycle + 100;
+          event_queue.delete(index);
+          break;
+        end
+        if (discard) begin
+          scheduled_events[item.qp]--;
+          if (item.flavor == FLAVOR_NAK || item.flavor == FLAVOR_TIMEOUT)
+            rewind_scheduled[item.qp] = 0;
+          event_queue.delete(index);
+          continue;
+        end
+        index++;
+      end
+    end
+
+    // sinks
+    descriptor_ready <= chance(descriptor_ready_rate);
+    fetch_ready <= chance(fetch_ready_rate);
+
+    // quiet detection for the drain
+    if (any_activity || doorbell_valid || fill_valid || ack_valid || doorbell_queue.size() != 0 ||
+        fill_queue.size() != 0 || event_queue.size() != 0)
+      quiet_cycles = 0;
+    else
+      quiet_cycles++;
+  endtask
+
+  always @(negedge clk_core) begin
+    if (!finished) begin
+      core_step();
+      s_doorbell_ready = doorbell_ready;
+      s_fill_ready = fill_ready;
+      s_ack_ready = ack_ready;
+      s_descriptor_valid = descriptor_valid;
+      s_descriptor_data = descriptor_data;
+      s_fetch_valid = fetch_valid;
+      s_fetch_data = fetch_data;
+      s_rst_core_n = rst_core_n;
+    end
+  end
+
+  // AHB-Lite master on clk_fabric
+  typedef struct {
+    int id;
+    bit write;
+    logic [11:0] addr;
+    logic [31:0] wdata;
+    logic [2:0] size;
+  } ahb_request_t;
+
+  ahb_request_t ahb_queue[$];
+  ahb_request_t ahb_address;
+  ahb_request_t ahb_data;
+  bit ahb_address_active;
+  bit ahb_data_active;
+  int ahb_issued;
+  int ahb_completed;
+  logic [31:0] ahb_result_data[int];
+  bit ahb_result_error[int];
+  bit ahb_result_aborted[int];
+  int ahb_result_cycle[int];
+  int ahb_gap;
+  int fabric_cycle;
+  int fabric_release_edges;
+  logic s_hreadyout;
+  logic s_hresp;
+  logic [31:0] s_hrdata;
+  logic s_rst_fabric_n;
+  logic last_hreadyout;
+  logic last_hresp;
+  int ahb_wait_cycles;
+
+  task automatic ahb_complete(ahb_request_t request, logic [31:0] data, bit error, bit aborted);
+    ahb_result_data[request.id] = data;
+    ahb_result_error[request.id] = error;
+    ahb_result_aborted[request.id] = aborted;
+    ahb_result_cycle[request.id] = cycle;
+    ahb_completed++;
+  endtask
+
+  task automatic ahb_drive_idle();
+    ahb_hsel <= 0;
+    ahb_htrans <= 2'b00;
+    ahb_haddr <= 12'($urandom);
+    ahb_hwrite <= 0;
+    ahb_hsize <= 3'd2;
+  endtask
+
+  task automatic fabric_step();
+    fabric_cycle++;
+    if (!s_rst_fabric_n) begin
+      fabric_release_edges = 0;
+      if (ahb_data_active)
+        ahb_complete(ahb_data, 32'h0, 1, 1);
+      if (ahb_address_active)
+        ahb_complete(ahb_address, 32'h0, 1, 1);
+      ahb_data_active = 0;
+      ahb_address_active = 0;
+      ahb_drive_idle();
+      ahb_hwdata <= '0;
+      last_hreadyout = 1;
+      last_hresp = 0;
+      return;
+    end
+    fabric_release_edges++;
+
+    if (s_hreadyout) begin
+      if (ahb_data_active) begin
+        if (s_hresp && !(last_hresp && !last_hreadyout))
+          fail($sformatf("AHB ERROR response to %h without its first cycle", ahb_data.addr));
+        ahb_complete(ahb_data, s_hrdata, s_hresp, 0);
+        ahb_wait_cycles = 0;
+      end else if (fabric_release_edges > 4 && s_hresp) begin
+        fail("AHB HRESP high with no transfer in its data phase");
+      end
+      ahb_data_active = ahb_address_active;
+      ahb_data = ahb_address;
+      ahb_address_active = 0;
+      if (ahb_queue.size() != 0 && !chance(ahb_gap)) begin
+        ahb_address = ahb_queue.pop_front();
+        ahb_address_active = 1;
+        ahb_hsel <= 1;
+        ahb_htrans <= 2'b10;
+        ahb_haddr <= ahb_address.addr;
+        ahb_hwrite <= ahb_address.write;
+        ahb_hsize <= ahb_address.size;
+      end else begin
+        ahb_drive_idle();
+      end
+      if (ahb_data_active && ahb_data.write)
+        ahb_hwdata <= ahb_data.wdata;
+      else
+        ahb_hwdata <= 32'($urandom);
+    end else begin
+      if (!ahb_data_active && fabric_release_edges > 4)
+        fail("AHB HREADYOUT low with no transfer in its data phase");
+      ahb_wait_cycles++;
+      if (ahb_wait_cycles > 2000)
+        fail("AHB transfer waits more than 2000 fabric cycles");
+    end
+    last_hreadyout = s_hreadyout;
+    last_hresp = s_hresp;
+  endtask
+
+  always @(negedge clk_fabric) begin
+    if (!finished) begin
+      fabric_step();
+      s_hreadyout = ahb_hreadyout;
+      s_hresp = ahb_hresp;
+      s_hrdata = ahb_hrdata;
+      s_rst_fabric_n = rst_fabric_n;
+    end
+  end
+
+  function automatic int ahb_post(bit write, logic [11:0] addr, logic [31:0] wdata, logic [2:0] size);
+    ahb_request_t request;
+    request.id = ahb_issued;
+    request.write = write;
+    request.addr = addr;
+    request.wdata = wdata;
+    request.size = size;
+    ahb_issued++;
+    ahb_queue.push_back(request);
+    return request.id;
+  endfunction
+
+  task automatic ahb_wait(int id);
+    wait (ahb_completed > id);
+  endtask
+
+  task automatic ahb_access(bit write, logic [11:0] addr, logic [31:0] wdata, logic [2:0] size,
+                            output logic [31:0] rdata, output bit error);
+    int id;
+    id = ahb_post(write, addr, wdata, size);
+    ahb_wait(id);
+    rdata = ahb_result_data[id];
+    error = ahb_result_error[id];
+  endtask
+
+  task automatic reg_write(logic [11:0] addr, logic [31:0] value);
+    logic [31:0] rdata;
+    bit error;
+    if (addr == REG_CONTROL && !value[0])
+      pause_check_from = -1;
+    ahb_access(1, addr, value, 3'd2, rdata, error);
+    if (error)
+      fail($sformatf("AHB write %03h = %h got ERROR", addr, value));
+    if (addr == REG_INFLIGHT_LIMIT)
+      model.write_limit(int'(value));
+    if (addr == REG_CONTROL) begin
+      model.pause = value[0];
+      pause_check_from = value[0] ? cycle + 40 : -1;
+    end
+    if (addr >= REG_QUANTUM0 && addr < REG_QUANTUM0 + 32)
+      model.quantum[(addr - REG_QUANTUM0) >> 2] = int'(value[15:0]);
+  endtask
+
+  task automatic reg_read(logic [11:0] addr, output logic [31:0] value);
+    bit error;
+    ahb_access(0, addr, 32'h0, 3'd2, value, error);
+    if (error)
+      fail($sformatf("AHB read %03h got ERROR", addr));
+  endtask
+
+  task automatic reg_expect(logic [11:0] addr, logic [31:0] expected, string what);
+    logic [31:0] value;
+    reg_read(addr, value);
+    if (value !== expected)
+      fail($sformatf("%s (%03h) reads %h, expected %h", what, addr, value, expected));
+  endtask
+
+  task automatic reg_expect_error(bit write, logic [11:0] addr, logic [2:0] size, string what);
+    logic [31:0] value;
+    bit error;
+    ahb_access(write, addr, 32'h0000_0001, size, value, error);
+    if (!error)
+      fail($sformatf("%s: AHB %s %03h size %0d completed OKAY, expected ERROR", what, write ? "write" : "read", addr, size));
+  endtask
+
+  // time helpers
+  task automatic cycles(int count);
+    repeat (count) @(posedge clk_core);
+  endtask
+
+  task automatic wait_core_ready(int limit);
+    logic [31:0] value;
+    bit error;
+    int start;
+    start = cycle;
+    do begin
+      ahb_access(0, REG_STATUS, 32'h0, 3'd2, value, error);
+      if (cycle - start > limit) begin
+        fail("core never reported ready after reset");
+        return;
+      end
+    end while (error || !value[0]);
+  endtask
+
+  task automatic configure_defaults();
+    generate_doorbells = 0;
+    doorbell_rate = 100;
+    doorbell_gap = 0;
+    doorbell_count_min = 1;
+    doorbell_count_max = 16;
+    doorbell_target = 64;
+    doorbell_zero = 0;
+    fill_delay_min = 8;
+    fill_delay_max = 40;
+    fill_gap = 0;
+    fill_hold = 0;
+    fetch_ready_rate = 100;
+    descriptor_ready_rate = 100;
+    ack_every = 4;
+    ack_delay_min = 12;
+    ack_delay_max = 40;
+    nak_rate = 0;
+    timeout_rate = 0;
+    stale_rate = 0;
+    receive_enable = 1;
+    event_gap = 0;
+    sweep_age = 200;
+    ahb_gap = 0;
+    reset_sources_hold = 0;
+  endtask
+
+  task automatic reset_core_only(int length);
+    @(posedge clk_core);
+    #0.2;
+    rst_core_n = 0;
+    cycles(length);
+    #0.2;
+    rst_core_n = 1;
+  endtask
+
+  task automatic start_up();
+    rst_core_n = 0;
+    rst_fabric_n = 0;
+    #0.3;
+    rst_core_n = 1;
+    rst_fabric_n = 1;
+    #0.1;
+    rst_core_n = 0;
+    rst_fabric_n = 0;
+    cycles(4);
+    checks_enabled = 1;
+    cycles(12);
+    @(posedge clk_fabric);
+    #0.2;
+    rst_fabric_n = 1;
+    cycles(3);
+    #0.2;
+    rst_core_n = 1;
+    wait_core_ready(400);
+  endtask
+
+  // wait for every posted packet to be issued and acknowledged
+  task automatic drain(int limit, string where);
+    int start;
+    generate_doorbells = 0;
+    nak_rate = 0;
+    timeout_rate = 0;
+    stale_rate = 0;
+    start = cycle;
+    quiet_cycles = 0;
+    cycles(2);
+    while (!(quiet_cycles >= 60 && all_settled())) begin
+      cycles(1);
+      if (cycle - start > limit) begin
+        report_unsettled(where);
+        return;
+      end
+    end
+  endtask
+
+  function automatic bit all_settled();
+    foreach (qp_list[i]) begin
+      int qp;
+      qp = qp_list[i];
+      if (!model.quiet(qp) || model.fetching[qp] || queued_count[qp] != 0)
+        return 0;
+    end
+    return 1;
+  endfunction
+
+  task automatic report_unsettled(string where);
+    int shown;
+    shown = 0;
+    foreach (qp_list[i]) begin
+      int qp;
+      qp = qp_list[i];
+      if ((!model.quiet(qp) || model.fetching[qp] || queued_count[qp] != 0) && shown < 4) begin
+        fail($sformatf("%s: qp %0d not drained: credits %0d, in flight %0d, next %06h, oldest %06h, rewind pending %0d, fetching %0d, resident %0d, queued %0d",
+                       where, qp, model.credits[qp], model.inflight(qp), model.next_psn[qp], model.oldest_psn[qp],
+                       model.rewind_pending[qp], model.fetching[qp], model.resident[qp], queued_count[qp]));
+        shown++;
+      end
+    end
+    if (shown == 0)
+      fail($sformatf("%s: links never went quiet (doorbells queued %0d, fills %0d, events %0d)", where,
+                     doorbell_queue.size(), fill_queue.size(), event_queue.size()));
+  endtask
+
+  // counters and error status against the model, at a quiet point
+  task automatic check_counters(string where);
+    logic [31:0] value;
+    reg_expect(REG_DOORBELLS_DROPPED, 32'(model.doorbells_dropped), {where, ": DOORBELLS_DROPPED"});
+    reg_expect(REG_FILLS_UNMATCHED, 32'(model.fills_unmatched), {where, ": FILLS_UNMATCHED"});
+    reg_expect(REG_EVENTS_DROPPED, 32'(model.events_dropped), {where, ": EVENTS_DROPPED"});
+    reg_expect(REG_DESCRIPTORS_SENT, 32'(model.descriptors_sent), {where, ": DESCRIPTORS_SENT"});
+    reg_expect(REG_FETCHES_SENT, 32'(model.fetches_sent), {where, ": FETCHES_SENT"});
+    reg_expect(REG_WRITEBACKS_SENT, 32'(model.writebacks_sent), {where, ": WRITEBACKS_SENT"});
+    reg_expect(REG_ERROR_STATUS, {29'h0, model.error_status}, {where, ": ERROR_STATUS"});
+    reg_expect(REG_INFLIGHT_LIMIT, 32'(model.read_limit()), {where, ": INFLIGHT_LIMIT"});
+    reg_expect(REG_CONTROL, {31'h0, model.pause}, {where, ": CONTROL"});
+    reg_read(REG_STATUS, value);
+    if (!value[0])
+      fail($sformatf("%s: STATUS %h does not show the core ready", where, value));
+  endtask
+
+  // W1C one bit at a time
+  task automatic clear_error_bits();
+    reg_write(REG_ERROR_STATUS, 32'h0);
+    reg_expect(REG_ERROR_STATUS, {29'h0, model.error_status}, "ERROR_STATUS after writing 0");
+    for (int b = 2; b >= 0; b--) begin
+      reg_write(REG_ERROR_STATUS, 32'h1 << b);
+      model.error_status[b] = 0;
+      reg_expect(REG_ERROR_STATUS, {29'h0, model.error_status}, $sformatf("ERROR_STATUS after clearing bit %0d", b));
+    end
+  endtask
+
+  task automatic clear_error_status();
+    reg_write(REG_ERROR_STATUS, 32'h7);
+    model.error_status = '0;
+    reg_expect(REG_ERROR_STATUS, 32'h0, "ERROR_STATUS after clearing");
+  endtask
+
+  // queue pair helpers
+  function automatic int spread_qp(int index);
+    return (index * 65 + 17) & 12'hfff;
+  endfunction
+
+  task automatic new_qp(int qp);
+    if (!qp_touched[qp]) begin
+      touch(qp);
+      qp_class_of[qp] = qp % 8;
+      model.set_host_psn(qp, random_range(0, 24'hff_ffff));
+    end
+  endtask
+
+  task automatic add_qps(int first, int count, int psn_base, int psn_spread);
+    for (int i = 0; i < count; i++) begin
+      int qp;
+      qp = spread_qp(first + i);
+      touch(qp);
+      qp_class_of[qp] = qp % 8;
+      model.set_host_psn(qp, psn_base + random_range(0, psn_spread));
+    end
+  endtask
+
+  task automatic warm_all(int count);
+    foreach (qp_list[i])
+      post(qp_list[i], count);
+    drain(20000, "warm-up");
+  endtask
+
+  task automatic run_traffic(int length);
+    generate_doorbells = 1;
+    cycles(length);
+    generate_doorbells = 0;
+  endtask
+
+  // register map, defaults and error responses
+  task automatic register_checks();
+    logic [31:0] value;
+    logic [11:0] unmapped[8];
+    int ids[$];
+    reg_expect(REG_ID, ID_VALUE, "ID");
+    reg_expect(REG_CONTROL, 32'h0, "CONTROL after reset");
+    reg_expect(REG_INFLIGHT_LIMIT, 32'h40, "INFLIGHT_LIMIT after reset");
+    reg_expect(REG_ERROR_STATUS, 32'h0, "ERROR_STATUS after reset");
+    for (int c = 0; c < 8; c++)
+      reg_expect(REG_QUANTUM0 + 12'(4 * c), 32'h8, $sformatf("QUANTUM%0d after reset", c));
+    for (int r = 0; r < 6; r++)
+      reg_expect(REG_DOORBELLS_DROPPED + 12'(4 * r), 32'h0, $sformatf("counter %03h after reset", REG_DOORBELLS_DROPPED + 12'(4 * r)));
+    reg_read(REG_STATUS, value);
+    if (!value[0])
+      fail($sformatf("STATUS %h does not show the core ready", value));
+
+    // read and write
+    reg_write(REG_INFLIGHT_LIMIT, 32'h1234_0025);
+    reg_expect(REG_INFLIGHT_LIMIT, 32'h25, "INFLIGHT_LIMIT after writing 1234_0025");
+    reg_write(REG_INFLIGHT_LIMIT, 32'h0);
+    reg_expect(REG_INFLIGHT_LIMIT, 32'h1, "INFLIGHT_LIMIT after writing 0");
+    reg_write(REG_INFLIGHT_LIMIT, 32'hffff);
+    reg_expect(REG_INFLIGHT_LIMIT, 32'hffff, "INFLIGHT_LIMIT after writing ffff");
+    reg_write(REG_INFLIGHT_LIMIT, 32'h40);
+    for (int c = 0; c < 8; c++)
+      reg_write(REG_QUANTUM0 + 12'(4 * c), 32'hab00_0000 | 32'(c * 257 + 3));
+    for (int c = 0; c < 8; c++)
+      reg_expect(REG_QUANTUM0 + 12'(4 * c), 32'(c * 257 + 3), $sformatf("QUANTUM%0d after write", c));
+    reg_write(REG_CONTROL, 32'hffff_fffe);
+    reg_expect(REG_CONTROL, 32'h0, "CONTROL after writing fffffffe");
+    reg_write(REG_CONTROL, 32'h1);
+    reg_expect(REG_CONTROL, 32'h1, "CONTROL after writing 1");
+    reg_write(REG_CONTROL, 32'h0);
+
+    // unmapped offsets read 0 and ignore writes
+    unmapped = '{12'h014, 12'h018, 12'h01c, 12'h058, 12'h05c, 12'h100, 12'h400, 12'hffc};
+    foreach (unmapped[i]) begin
+      reg_write(unmapped[i], 32'hffff_ffff);
+      reg_expect(unmapped[i], 32'h0, "unmapped offset");
+    end
+    reg_write(12'h808, 32'h0);
+    reg_expect(REG_INFLIGHT_LIMIT, 32'h40, "INFLIGHT_LIMIT after a write to an unmapped alias");
+
+    // read-only registers keep their values
+    reg_write(REG_ID, 32'h0);
+    reg_expect(REG_ID, ID_VALUE, "ID after a write");
+    reg_write(REG_DESCRIPTORS_SENT, 32'h1234);
+    reg_expect(REG_DESCRIPTORS_SENT, 32'h0, "DESCRIPTORS_SENT after a write");
+
+    // sizes other than word and unaligned addresses
+    reg_expect_error(1, REG_INFLIGHT_LIMIT, 3'd0, "byte write");
+    reg_expect_error(1, REG_INFLIGHT_LIMIT, 3'd1, "halfword write");
+    reg_expect_error(0, REG_ID, 3'd1, "halfword read");
+    reg_expect_error(0, REG_ID, 3'd3, "doubleword read");
+    reg_expect_error(1, REG_INFLIGHT_LIMIT + 12'd1, 3'd2, "unaligned write");
+    reg_expect_error(0, REG_ID + 12'd2, 3'd2, "unaligned read");
+    reg_expect(REG_INFLIGHT_LIMIT, 32'h40, "INFLIGHT_LIMIT after refused writes");
+
+    // back-to-back transfers
+    ids.delete();
+    for (int c = 0; c < 4; c++)
+      ids.push_back(ahb_post(1, REG_QUANTUM0 + 12'(4 * c), 32'(100 + c), 3'd2));
+    for (int c = 0; c < 4; c++)
+      ids.push_back(ahb_post(0, REG_QUANTUM0 + 12'(4 * c), 32'h0, 3'd2));
+    ids.push_back(ahb_post(0, REG_ID, 32'h0, 3'd2));
+    ids.push_back(ahb_post(1, REG_INFLIGHT_LIMIT, 32'h0, 3'd0));
+    ids.push_back(ahb_post(0, REG_INFLIGHT_LIMIT, 32'h0, 3'd2));
+    ahb_wait(ids[ids.size() - 1]);
+    for (int c = 0; c < 4; c++) begin
+      if (ahb_result_error[ids[c]])
+        fail($sformatf("back-to-back write of QUANTUM%0d got ERROR", c));
+      if (ahb_result_error[ids[4 + c]] || ahb_result_data[ids[4 + c]] != 32'(100 + c))
+        fail($sformatf("back-to-back read of QUANTUM%0d gave %h", c, ahb_result_data[ids[4 + c]]));
+    end
+    if (ahb_result_error[ids[8]] || ahb_result_data[ids[8]] != ID_VALUE)
+      fail("back-to-back read of ID failed");
+    if (!ahb_result_error[ids[9]])
+      fail("back-to-back byte write completed OKAY");
+    if (ahb_result_error[ids[10]] || ahb_result_data[ids[10]] != 32'h40)
+      fail($sformatf("back-to-back read of INFLIGHT_LIMIT gave %h", ahb_result_data[ids[10]]));
+    for (int c = 0; c < 8; c++)
+      reg_write(REG_QUANTUM0 + 12'(4 * c), 32'h8);
+  endtask
+
+  task automatic test_workload();
+    int window;
+    int start_count;
+    int start_fetches;
+    real rate;
+    max_cycles = 40000;
+    add_qps(0, 128, 0, 24'hff_ffff);
+    doorbell_count_min = 8;
+    doorbell_count_max = 8;
+    warm_all(8);
+    doorbell_count_min = 8;
+    doorbell_count_max = 64;
+    doorbell_target = 96;
+    ack_every = 4;
+    ack_delay_min = 12;
+    ack_delay_max = 40;
+    generate_doorbells = 1;
+    cycles(1500);
+    window = 4000;
+    start_count = descriptors_moved;
+    start_fetches = total_fetches;
+    cycles(window);
+    rate = real'(descriptors_moved - start_count) / real'(window);
+    $display("FIGURE descriptors_per_cycle %0.3f", rate);
+    if (rate < 0.99)
+      fail($sformatf("sustained rate %0.3f descriptors per cycle is below 0.99", rate));
+    if (total_fetches != start_fetches)
+      $display("note: %0d fetches during the measured window", total_fetches - start_fetches);
+    generate_doorbells = 0;
+    drain(20000, "workload");
+    check_counters("workload");
+  endtask
+
+  task automatic test_latency();
+    int worst;
+    register_checks();
+    add_qps(40, 8, 0, 24'hff_ffff);
+    warm_all(2);
+    worst = 0;
+    for (int round = 0; round < 2; round++) begin
+      foreach (qp_list[i]) begin
+        int qp;
+        int start;
+        qp = qp_list[i];
+        cycles(40);
+        latency_qp = qp;
+        latency_start = -1;
+        latency_result = -1;
+        post(qp, 1);
+        start = cycle;
+        while (latency_result < 0 && cycle - start < 300)
+          cycles(1);
+        if (latency_result < 0)
+          fail($sformatf("no descriptor for qp %0d within 300 cycles of its doorbell", qp));
+        else if (latency_result > worst)
+          worst = latency_result;
+        drain(3000, "latency");
+      end
+    end
+    latency_qp = -1;
+    $display("FIGURE hit_latency_cycles %0d", worst);
+    if (worst > 12)
+      fail($sformatf("hit latency %0d cycles exceeds 12", worst));
+    check_counters("latency");
+  endtask
+
+  // four idle residents in one set, then a hit and a miss to that set on consecutive cycles
+  task automatic same_set_race(int group[8]);
+    for (int i = 0; i < 8; i++)
+      new_qp(group[i]);
+    for (int i = 0; i < 4; i++) begin
+      post(group[i], 1);
+      drain(4000, "same-set setup");
+    end
+    for (int round = 0; round < 6; round++) begin
+      int hit;
+      int miss;
+      hit = group[round % 4];
+      miss = group[4 + round % 4];
+      if (round % 2 == 0) begin
+        post(hit, 2);
+        post(miss, 1);
+      end else begin
+        post(miss, 1);
+        post(hit, 2);
+        post(group[(round + 1) % 4], 1);
+      end
+      drain(6000, "same-set race");
+    end
+  endtask
+
+  // lookups of a queue pair on the cycles around its fill
+  task automatic fill_race(int base, int stride);
+    int first;
+    int second;
+    first = base;
+    while (qp_touched[first])
+      first = (first + stride) & 12'hfff;
+    second = (first + stride) & 12'hfff;
+    while (qp_touched[second])
+      second = (second + stride) & 12'hfff;
+    new_qp(first);
+    new_qp(second);
+    fill_hold = 1;
+    post(first, 1);
+    post(second, 1);
+    while (!(model.fetching[first] && model.fetching[second]))
+      cycles(1);
+    cycles(random_range(2, 6));
+    for (int i = 0; i < 12; i++) begin
+      post(first, 1);
+      if (i % 3 == 0)
+        post(second, 1);
+    end
+    fill_hold = 0;
+    drain(6000, "fill race");
+  endtask
+
+  // more doorbells for one missing queue pair than it has parked slots
+  task automatic parked_full();
+    int first;
+    int second;
+    first = 3500;
+    while (qp_touched[first])
+      first++;
+    second = first + 1;
+    while (qp_touched[second])
+      second++;
+    new_qp(first);
+    new_qp(second);
+    fill_hold = 1;
+    for (int i = 0; i < 24; i++)
+      post(first, random_range(1, 3));
+    post(second, 2);
+    while (!model.fetching[first])
+      cycles(1);
+    cycles(150);
+    fill_hold = 0;
+    drain(6000, "parked slots full");
+  endtask
+
+  task automatic test_miss();
+    int group[8];
+    max_cycles = 60000;
+
+    // parked doorbells and fills out of order
+    add_qps(200, 48, 0, 24'hff_ffff);
+    fill_delay_min = 30;
+    fill_delay_max = 300;
+    for (int round = 0; round < 3; round++)
+      foreach (qp_list[i])
+        post(qp_list[i], random_range(1, 6));
+    drain(20000, "out-of-order fills");
+
+    // a fill nobody asked for
+    begin
+      fill_item_t item;
+      item.due = cycle;
+      item.image = model.fill_image(4001);
+      fill_queue.push_back(item);
+      item.image = model.fill_image(qp_list[0]);
+      fill_queue.push_back(item);
+    end
+    drain(2000, "unsolicited fills");
+    if (model.fills_unmatched != 2)
+      fail($sformatf("bench: %0d unmatched fills counted, expected 2", model.fills_unmatched));
+    check_counters("unmatched fills");
+    clear_error_status();
+
+    // more queue pairs than lines: eviction, write-back and refetch
+    add_qps(300, 420, 0, 24'hff_ffff);
+    fill_delay_min = 10;
+    fill_delay_max = 120;
+    doorbell_count_min = 1;
+    doorbell_count_max = 6;
+    doorbell_target = 8;
+    ack_delay_min = 4;
+    ack_delay_max = 30;
+    run_traffic(9000);
+    drain(20000, "eviction");
+    if (total_writebacks == 0)
+      fail("no write-back happened in the eviction phase");
+
+    // one set under either index: low or high six bits of the qp
+    fill_delay_min = 10;
+    fill_delay_max = 30;
+    for (int i = 0; i < 8; i++)
+      group[i] = ((i + 1) << 6) | 45;
+    same_set_race(group);
+    for (int i = 0; i < 8; i++)
+      group[i] = (50 << 6) | (i + 1);
+    same_set_race(group);
+    parked_full();
+    fill_race((50 << 6) | 9, 1);
+    fill_race((9 << 6) | 45, 64);
+    fill_race(3000, 1);
+    check_counters("miss");
+  endtask
+
+  task automatic test_gobackn();
+    max_cycles = 60000;
+    add_qps(800, 24, 24'hff_ff00, 24'hf0);
+    doorbell_count_min = 4;
+    doorbell_count_max = 40;
+    doorbell_target = 64;
+    nak_rate = 15;
+    timeout_rate = 10;
+    stale_rate = 30;
+
+    // events for queue pairs that were never fetched
+    for (int qp = 3000; qp < 3004; qp++) begin
+      schedule_raw_drop(make_event(qp, 0, qp), 5);
+      schedule_raw_drop(make_event(qp, 1, qp), 5);
+      schedule_raw_drop(make_event(qp, 2, qp), 5);
+      schedule_raw_drop(make_event(qp, 3, qp), 5);
+    end
+    run_traffic(8000);
+
+    // rewinds on every line at once fill the resend table
+    generate_doorbells = 1;
+    nak_rate = 0;
+    timeout_rate = 0;
+    cycles(400);
+    foreach (qp_list[i])
+      schedule_event(qp_list[i], i % 3 == 0 ? FLAVOR_TIMEOUT : FLAVOR_NAK, 0, 0);
+    cycles(1500);
+    drain(20000, "go-back-n");
+
+    // events on quiet queue pairs
+    foreach (qp_list[i]) begin
+      case (i % 6)
+        0: schedule_event(qp_list[i], FLAVOR_IDLE_TIMEOUT, 0, 0);
+        1: schedule_event(qp_list[i], FLAVOR_STALE_ACK, 0, 0);
+        2: schedule_event(qp_list[i], FLAVOR_FUTURE_NAK, 0, 0);
+        3: schedule_event(qp_list[i], FLAVOR_STALE_NAK, 0, 0);
+        4: schedule_event(qp_list[i], FLAVOR_FUTURE_ACK, 0, 0);
+        default: schedule_event(qp_list[i], FLAVOR_RESERVED, 0, 0);
+      endcase
+    end
+    drain(4000, "quiet events");
+    if (model.wraps_seen == 0 || model.rewinds_seen == 0 || model.retransmits_seen == 0 || model.events_dropped == 0)
+      fail($sformatf("bench: go-back-n run saw %0d wraps, %0d rewinds, %0d retransmits, %0d dropped events",
+                     model.wraps_seen, model.rewinds_seen, model.retransmits_seen, model.events_dropped));
+    check_counters("go-back-n");
+    clear_error_status();
+  endtask
+
+  task automatic test_limit();
+    max_cycles = 60000;
+    reg_write(REG_INFLIGHT_LIMIT, 32'd8);
+    add_qps(1000, 12, 0, 24'hff_ffff);
+    doorbell_count_min = 20;
+    doorbell_count_max = 100;
+    doorbell_target = 60;
+    ack_delay_min = 50;
+    ack_delay_max = 200;
+    sweep_age = 400;
+    run_traffic(4000);
+    drain(30000, "limit 8");
+
+    reg_write(REG_INFLIGHT_LIMIT, 32'd0);
+    reg_expect(REG_INFLIGHT_LIMIT, 32'd1, "INFLIGHT_LIMIT after writing 0");
+    doorbell_count_min = 5;
+    doorbell_count_max = 20;
+    doorbell_target = 30;
+    ack_delay_min = 10;
+    ack_delay_max = 60;
+    ack_every = 1;
+    sweep_age = 100;
+    run_traffic(2000);
+    drain(30000, "limit 1");
+
+    reg_write(REG_INFLIGHT_LIMIT, 32'd3);
+    ack_every = 2;
+    doorbell_count_min = 100;
+    doorbell_count_max = 100;
+    run_traffic(2000);
+    drain(40000, "limit 3");
+    check_counters("limit");
+  endtask
+
+  task automatic test_overflow();
+    int a;
+    int b;
+    int c;
+    int e;
+    max_cycles = 30000;
+    a = 100;
+    b = 200;
+    c = 300;
+    e = 400;
+    touch(a);
+    touch(c);
+    post(a, 1);
+    post(c, 1);
+    drain(4000, "overflow setup");
+
+    // c gets 64 packets in flight and no ACKs
+    receive_enable = 0;
+    post(c, 100);
+    while (model.inflight(c) < 64)
+      cycles(1);
+    cycles(100);
+    reg_write(REG_CONTROL, 32'h1);
+    cycles(60);
+
+    // the sum of credits and packets in flight never passes 65535
+    post(c, 65436);
+    post(c, 65435);
+    post(c, 1);
+    post(c, 0);
+    post(a, 65535);
+    post(a, 1);
+    touch(b);
+    post(b, 40000);
+    post(b, 30000);
+    touch(e);
+    post(e, 0);
+    post(a, 0);
+    cycles(400);
+    if (model.doorbells_dropped != 7)
+      fail($sformatf("bench: %0d doorbells dropped, expected 7", model.doorbells_dropped));
+    check_counters("overflow");
+    clear_error_status();
+
+    // an ACK makes room for exactly its packets
+    receive_enable = 1;
+    schedule_event(c, FLAVOR_ACK, (model.oldest_psn[c] + 9) & PSN_MASK, 0);
+    receive_enable = 0;
+    cycles(150);
+    post(c, 11);
+    post(c, 10);
+    post(c, 1);
+    cycles(300);
+    if (model.doorbells_dropped != 9)
+      fail($sformatf("bench: %0d doorbells dropped, expected 9", model.doorbells_dropped));
+    check_counters("overflow after ACK");
+
+    // unpause, let traffic run, then a core reset drops the rest
+    receive_enable = 1;
+    reg_write(REG_CONTROL, 32'h0);
+    cycles(600);
+    reset_core_only(8);
+    wait_core_ready(1000);
+    check_counters("after core reset");
+    foreach (qp_list[i])
+      queued_count[qp_list[i]] = 0;
+    add_qps(1100, 16, 0, 24'hff_ffff);
+    doorbell_zero = 5;
+    run_traffic(2000);
+    drain(10000, "overflow");
+    check_counters("overflow end");
+  endtask
+
+  task automatic mixed_traffic(int count, int first);
+    add_qps(first, count, 0, 24'hff_ffff);
+    doorbell_count_min = 1;
+    doorbell_count_max = 40;
+    doorbell_target = 48;
+    doorbell_zero = 2;
+    fill_delay_min = 5;
+    fill_delay_max = 200;
+    nak_rate = 10;
+    timeout_rate = 5;
+    stale_rate = 10;
+  endtask
+
+  task automatic counter_monitor(int length);
+    int start;
+    logic [31:0] previous;
+    previous = 0;
+    start = cycle;
+    while (cycle - start < length) begin
+      int id;
+      int earlier;
+      earlier = model.descriptors_sent;
+      id = ahb_post(0, REG_DESCRIPTORS_SENT, 32'h0, 3'd2);
+      ahb_wait(id);
+      if (ahb_result_error[id])
+        fail("DESCRIPTORS_SENT read got ERROR in traffic");
+      else if (int'(ahb_result_data[id]) < earlier || int'(ahb_result_data[id]) > model.descriptors_sent)
+        fail($sformatf("DESCRIPTORS_SENT read %0d in traffic, outside %0d..%0d", ahb_result_data[id], earlier,
+                       model.descriptors_sent));
+      cycles(random_range(20, 200));
+    end
+  endtask
+
+  task automatic test_backpressure();
+    max_cycles = 60000;
+    mixed_traffic(200, 1200);
+    fill_gap = 30;
+    fetch_ready_rate = 60;
+    descriptor_ready_rate = 55;
+    doorbell_gap = 30;
+    event_gap = 30;
+    ahb_gap = 30;
+    generate_doorbells = 1;
+    counter_monitor(10000);
+    generate_doorbells = 0;
+    drain(30000, "back-pressure");
+    check_counters("back-pressure");
+    if (model.error_status != 3'b101)
+      fail($sformatf("bench: back-pressure run left error status %b, expected 101", model.error_status));
+    clear_error_bits();
+  endtask
+
+  task automatic test_random();
+    max_cycles = 60000;
+    reg_write(REG_INFLIGHT_LIMIT, 32'd24);
+    reg_write(REG_QUANTUM0 + 12'd8, 32'd2);
+    reg_write(REG_QUANTUM0 + 12'd20, 32'd30);
+    mixed_traffic(300, 1500);
+    fill_gap = 10;
+    fetch_ready_rate = 80;
+    descriptor_ready_rate = 85;
+    doorbell_gap = 10;
+    event_gap = 10;
+    ack_every = 3;
+    ack_delay_min = 2;
+    ack_delay_max = 120;
+    generate_doorbells = 1;
+    counter_monitor(10000);
+    generate_doorbells = 0;
+    drain(30000, "random");
+    check_counters("random");
+    clear_error_bits();
+  endtask
+
+  task automatic test_core_reset();
+    int id;
+    int ids[$];
+    max_cycles = 60000;
+    mixed_traffic(64, 1800);
+    stale_rate = 0;
+    for (int round = 0; round < 2; round++) begin
+      generate_doorbells = 1;
+      cycles(2500 + 700 * round);
+
+      // reset lands while a write is open
+      id = ahb_post(1, REG_INFLIGHT_LIMIT, 32'd17, 3'd2);
+      repeat (2 + round) @(posedge clk_fabric);
+      #0.2;
+      @(posedge clk_core);
+      #0.2;
+      rst_core_n = 0;
+      generate_doorbells = 0;
+      ahb_wait(id);
+
+      // accesses while the core is in reset
+      reg_expect_error(0, REG_ID, 3'd2, "read in core reset");
+      reg_expect_error(1, REG_INFLIGHT_LIMIT, 3'd2, "write in core reset");
+      reg_expect_error(1, REG_QUANTUM0 + 12'd8, 3'd2, "write in core reset");
+      cycles(6 + 10 * round);
+
+      // every link has a beat waiting in the first cycle after reset
+      post(qp_list[0], 3);
+      post(qp_list[1], 2);
+      @(posedge clk_core);
+      #0.2;
+      rst_core_n = 1;
+      begin
+        fill_item_t item;
+        item.due = cycle;
+        item.image = model.fill_image(4090);
+        fill_queue.push_back(item);
+      end
+      schedule_raw_drop(make_event(3100, 0, 5), 0);
+      @(posedge clk_fabric);
+      #0.2;
+      ids.delete();
+      ids.push_back(ahb_post(1, REG_QUANTUM0 + 12'd12, 32'd5, 3'd2));
+      ids.push_back(ahb_post(0, REG_INFLIGHT_LIMIT, 32'h0, 3'd2));
+      ahb_wait(ids[1]);
+      if (!ahb_result_error[ids[0]] || !ahb_result_error[ids[1]])
+        fail("access in the first fabric cycle after core reset completed OKAY before the sweep");
+      wait_core_ready(1000);
+      reg_expect(REG_INFLIGHT_LIMIT, 32'h40, "INFLIGHT_LIMIT after core reset");
+      reg_expect(REG_QUANTUM0 + 12'd8, 32'h8, "QUANTUM2 after core reset");
+      reg_expect(REG_QUANTUM0 + 12'd12, 32'h8, "QUANTUM3 after core reset");
+      cycles(200);
+      if (model.fills_unmatched != 1 || model.events_dropped != 1)
+        fail($sformatf("bench: first-cycle beats counted %0d fills, %0d events", model.fills_unmatched, model.events_dropped));
+    end
+    generate_doorbells = 1;
+    cycles(2000);
+    drain(20000, "core reset");
+    check_counters("core reset");
+  endtask
+
+  task automatic test_fabric_reset();
+    int id;
+    int moved;
+    logic [31:0] value;
+    max_cycles = 60000;
+    reg_write(REG_INFLIGHT_LIMIT, 32'd40);
+    reg_write(REG_QUANTUM0 + 12'd4, 32'd5);
+    mixed_traffic(64, 2000);
+    stale_rate = 0;
+    generate_doorbells = 1;
+    cycles(1500);
+    for (int round = 0; round < 4; round++) begin
+      // reset lands while an access is open
+      if (round % 2 == 0)
+        id = ahb_post(0, REG_INFLIGHT_LIMIT, 32'h0, 3'd2);
+      else
+        id = ahb_post(1, REG_QUANTUM0 + 12'd20, 32'h777, 3'd2);
+      repeat (1 + round) @(posedge clk_fabric);
+      #0.2;
+      rst_fabric_n = 0;
+      moved = descriptors_moved;
+      ahb_wait(id);
+      repeat (3 + 2 * round) @(posedge clk_fabric);
+      #0.2;
+      rst_fabric_n = 1;
+      id = ahb_post(0, REG_ID, 32'h0, 3'd2);
+      ahb_wait(id);
+      if (ahb_result_error[id] || ahb_result_data[id] != ID_VALUE)
+        fail($sformatf("ID read in the first fabric cycle after fabric reset gave %h, error %0d",
+                       ahb_result_data[id], ahb_result_error[id]));
+      if (descriptors_moved == moved)
+        fail("no descriptor moved while the fabric was in reset");
+      reg_expect(REG_INFLIGHT_LIMIT, 32'd40, "INFLIGHT_LIMIT after fabric reset");
+      reg_expect(REG_QUANTUM0 + 12'd4, 32'd5, "QUANTUM1 after fabric reset");
+      reg_expect(REG_CONTROL, 32'd0, "CONTROL after fabric reset");
+      reg_read(REG_QUANTUM0 + 12'd20, value);
+      if (value != 32'h8 && value != 32'h777)
+        fail($sformatf("QUANTUM5 reads %h after a write cut by fabric reset", value));
+      reg_read(REG_STATUS, value);
+      if (!value[0])
+        fail("STATUS shows the core not ready after a fabric reset");
+      cycles(random_range(100, 400));
+    end
+    generate_doorbells = 0;
+    drain(20000, "fabric reset");
+    check_counters("fabric reset");
+  endtask
+
+  task automatic test_race();
+    max_cycles = 60000;
+    add_qps(2200, 96, 0, 24'hff_ffff);
+    doorbell_count_min = 1;
+    doorbell_count_max = 4;
+    doorbell_target = 6;
+    ack_every = 1;
+    ack_delay_min = 3;
+    ack_delay_max = 20;
+    run_traffic(5000);
+    drain(20000, "race, limit 64");
+    reg_write(REG_INFLIGHT_LIMIT, 32'd2);
+    doorbell_count_max = 12;
+    doorbell_target = 16;
+    run_traffic(4000);
+    drain(20000, "race, limit 2");
+    check_counters("race");
+  endtask
+
+  task automatic class_phase(int length, output int counts[8]);
+    int first[8];
+    for (int c = 0; c < 8; c++)
+      first[c] = class_count[c];
+    cycles(length);
+    for (int c = 0; c < 8; c++)
+      counts[c] = class_count[c] - first[c];
+  endtask
+
+  task automatic test_classes();
+    int counts[8];
+    int start;
+    int moved;
+    real ratio;
+    max_cycles = 60000;
+    for (int i = 0; i < 32; i++) begin
+      int qp;
+      qp = spread_qp(2400 + i);
+      touch(qp);
+      qp_class_of[qp] = i < 16 ? 0 : 5;
+      model.set_host_psn(qp, random_range(0, 24'hff_ffff));
+    end
+    warm_all(4);
+    reg_write(REG_QUANTUM0, 32'd4);
+    reg_write(REG_QUANTUM0 + 12'd20, 32'd12);
+    doorbell_count_min = 32;
+    doorbell_count_max = 64;
+    doorbell_target = 160;
+    ack_delay_min = 4;
+    ack_delay_max = 16;
+    generate_doorbells = 1;
+    cycles(800);
+    class_phase(3000, counts);
+    ratio = real'(counts[5]) / real'(counts[0] == 0 ? 1 : counts[0]);
+    $display("classes 0 and 5 at quanta 4 and 12: %0d and %0d descriptors, ratio %0.2f", counts[0], counts[5], ratio);
+    if (ratio < 2.0 || ratio > 4.0)
+      fail($sformatf("class 5 to class 0 ratio %0.2f with quanta 12 and 4", ratio));
+    reg_write(REG_QUANTUM0, 32'd0);
+    reg_write(REG_QUANTUM0 + 12'd20, 32'd1);
+    cycles(300);
+    class_phase(2000, counts);
+    ratio = real'(counts[5]) / real'(counts[0] == 0 ? 1 : counts[0]);
+    $display("classes 0 and 5 at quanta 0 and 1: %0d and %0d descriptors, ratio %0.2f", counts[0], counts[5], ratio);
+    if (ratio < 0.7 || ratio > 1.4)
+      fail($sformatf("class 5 to class 0 ratio %0.2f with quanta 1 and 0 (read as 1)", ratio));
+
+    // pause stops new picks
+    reg_write(REG_CONTROL, 32'h1);
+    generate_doorbells = 0;
+    cycles(400);
+    reg_write(REG_CONTROL, 32'h0);
+    drain(20000, "classes");
+
+    // one class alone gets every cycle
+    reg_write(REG_QUANTUM0, 32'd1);
+    for (int i = 16; i < 32; i++)
+      quiet_until[qp_list[i]] = cycle + 4000;
+    generate_doorbells = 1;
+    cycles(600);
+    class_phase(1500, counts);
+    $display("class 0 alone: %0d descriptors in 1500 cycles", counts[0]);
+    if (counts[0] < 1350)
+      fail($sformatf("class 0 alone sent %0d descriptors in 1500 cycles", counts[0]));
+    generate_doorbells = 0;
+    drain(20000, "one class");
+
+    // one queue pair streaming
+    for (int i = 0; i < 32; i++)
+      quiet_until[qp_list[i]] = i == 3 ? 0 : cycle + 100000;
+    doorbell_count_min = 64;
+    doorbell_count_max = 64;
+    doorbell_target = 128;
+    ack_delay_min = 4;
+    ack_delay_max = 8;
+    generate_doorbells = 1;
+    cycles(300);
+    start = cycle;
+    moved = descriptors_moved;
+    cycles(2000);
+    $display("FIGURE single_qp_descriptors_per_cycle %0.3f", real'(descriptors_moved - moved) / 2000.0);
+    generate_doorbells = 0;
+    drain(20000, "single queue pair");
+    for (int i = 0; i < 32; i++)
+      quiet_until[qp_list[i]] = 0;
+    check_counters("classes");
+  endtask
+
+  task automatic run_test(string name);
+    case (name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "miss": test_miss();
+      "gobackn": test_gobackn();
+      "limit": test_limit();
+      "overflow": test_overflow();
+      "backpressure": test_backpressure();
+      "random": test_random();
+      "core_reset": test_core_reset();
+      "fabric_reset": test_fabric_reset();
+      "race": test_race();
+      "classes": test_classes();
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
+  initial begin
+    cycle = 0;
+    errors = 0;
+    finished = 0;
+    checks_enabled = 0;
+    max_cycles = 60000;
+    scan_en = 0;
+    test_mode = 0;
+    scan_in = '0;
+    doorbell_valid = 0;
+    doorbell_data = '0;
+    fill_valid = 0;
+    fill_data = '0;
+    ack_valid = 0;
+    ack_data = '0;
+    descriptor_ready = 0;
+    fetch_ready = 0;
+    ahb_hsel = 0;
+    ahb_haddr = '0;
+    ahb_htrans = '0;
+    ahb_hwrite = 0;
+    ahb_hsize = 3'd2;
+    ahb_hwdata = '0;
+    ahb_address_active = 0;
+    ahb_data_active = 0;
+    ahb_issued = 0;
+    ahb_completed = 0;
+    fabric_cycle = 0;
+    fabric_release_edges = 0;
+    ahb_wait_cycles = 0;
+    last_hreadyout = 1;
+    last_hresp = 0;
+    s_hreadyout = 0;
+    s_hresp = 0;
+    s_hrdata = '0;
+    s_rst_fabric_n = 0;
+    s_doorbell_ready = 0;
+    s_fill_ready = 0;
+    s_ack_ready = 0;
+    s_descriptor_valid = 0;
+    s_descriptor_data = '0;
+    s_fetch_valid = 0;
+    s_fetch_data = '0;
+    s_rst_core_n = 0;
+    held_descriptor = 0;
+    held_descriptor_data = '0;
+    held_fetch = 0;
+    held_fetch_data = '0;
+    descriptors_moved = 0;
+    doorbells_moved = 0;
+    total_fetches = 0;
+    total_writebacks = 0;
+    latency_qp = -1;
+    latency_start = -1;
+    latency_result = -1;
+    quiet_cycles = 0;
+    pause_check_from = -1;
+    reset_edges = 0;
+    release_edges = 1000;
+    presented_flavor = 0;
+    for (int c = 0; c < 8; c++)
+      class_count[c] = 0;
+    for (int qp = 0; qp < 4096; qp++) begin
+      qp_touched[qp] = 0;
+      qp_class_of[qp] = qp % 8;
+      queued_count[qp] = 0;
+      since_ack[qp] = 0;
+      scheduled_events[qp] = 0;
+      rewind_scheduled[qp] = 0;
+      last_event_cycle[qp] = -1000;
+      quiet_until[qp] = 0;
+      last_descriptor_cycle[qp] = 0;
+      first_descriptor_cycle[qp] = -1;
+    end
+    configure_defaults();
+    rst_core_n = 0;
+    rst_fabric_n = 0;
+
+    verbose = $test$plusargs("verbose");
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    void'($urandom(seed));
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    model = new(int'($urandom % 1000));
+
+    start_up();
+    run_test(test_name);
+    finish_run();
+  end
+
+endmodule
