@@ -1,0 +1,149 @@
+Design review
+=============
+
+Before design work began, the plan was reviewed by engineers who had no part
+in writing it and who worked only from the requirements and the plan. They
+worked concrete cases through it cycle by cycle, recomputed its timing, clock
+and area budgets, and reported only faults they could show with a failing
+case. The faults below were fixed in the plan before the RTL was written. The
+runs named in the last column are those of the top-level testbench
+(``+test=NAME``), and the message and cycle models are the two Murphi models
+described in the Plan, section Protocol models.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 32 24
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A doorbell hits an idle line in the same cycle as a miss in that set
+       chooses the line as its victim. The fill then overwrites the line and
+       the QP that hit is issued with another QP's context. Conversely, a
+       lookup that read the tags just before a fill misses and sends a second
+       fetch for the same QP.
+     - serious
+     - A line stays pinned from the lookup that hits it until that lookup's
+       operation has passed the bank pipe. Victim choices and tag writes are
+       checked against the lookups in flight, and a lookup that read a stale
+       tag word is replayed from the tag read.
+     - cycle model, run ``miss`` (a hit and a miss to one set on
+       consecutive cycles, in both orders)
+   * - R2
+     - With an in-flight limit of 8, a doorbell of 20 issues 8 packets, and
+       when the ACKs come back nothing puts the QP back in the window. The
+       other 12 packets are stranded on a pinned line, and 16 such misses
+       stop the intake. A merge of 100 into an entry already at the limit
+       breaks it.
+     - serious
+     - An entry leaves the window when its allowance reaches 0. The issue
+       that empties it re-arms the QP if there is room, and otherwise the ACK
+       that makes room does. A merge adds no more than the room left.
+     - runs ``limit`` and ``race`` (limit 2), message model
+   * - R3
+     - The scanner's insert of a QP is still in flight when a doorbell for
+       the same QP inserts it directly. Two entries each receive the full
+       credits, and up to twice the posted packets are sent.
+     - serious
+     - A QP has at most one entry. Each insert passes the merge port, which
+       also sees inserts in flight, and a doorbell's count reaches the entry
+       once.
+     - run ``race`` (direct inserts racing the scanner, checked as never
+       more packets issued than posted)
+   * - R4
+     - A QP sends up to PSN 100, is acknowledged, and is evicted. The
+       write-back carries only next PSN and credits, so the refetched context
+       has oldest unacknowledged PSN 0. The line stays pinned and a timeout
+       resends 100 acknowledged packets. A fetch that overtakes the write-back
+       also returns stale state.
+     - serious
+     - The write-back sets both PSN fields of the host image to the carried
+       next PSN and the credits to 0. The context DMA performs requests in
+       link order, and the interface specification states it.
+     - run ``miss`` (eviction, write-back and refetch against a context DMA
+       model that keeps host images), run ``gobackn``, message model
+   * - R5
+     - One QP streaming with an ACK per packet, or one-packet doorbells,
+       shares a bank slot per cycle between issues and other operations, which
+       gives half a descriptor per cycle, below 595 Mpps.
+     - serious
+     - An operation carries every pending update of its line, ACKs of one QP
+       merge in the event queue, and the pick turns to the other bank while
+       an operation waits. The interface specification states the doorbell
+       and event rates under which the full rate holds.
+     - run ``workload`` (``bench_descriptors_per_cycle`` at least 0.99),
+       and run ``classes``, which reports the rate of one streaming QP
+       without a bound
+   * - R6
+     - A fabric reset alone flips a toggle request and the core performs a
+       spurious write of 0. A core reset during an open write ends it with
+       ERROR, and the core then performs the write after the reset. The core
+       configuration returns to defaults while the AHB side keeps the old
+       values.
+     - serious
+     - Configuration and status exist once, in the core domain. The crossing
+       is a four-phase level handshake whose reset state is idle on both
+       sides, and each side stays idle while the other domain is in reset.
+       A shortest reset pulse is specified.
+     - runs ``core_reset`` and ``fabric_reset`` (each reset alone in
+       mid-traffic and mid-access, and an access in the first cycle after
+       it)
+   * - R7
+     - A QP holding 40,000 credits receives a doorbell of 30,000. The credits
+       wrap to 4,464 and posted work is lost, and a later wrap to 65,535
+       sends packets nobody posted.
+     - serious
+     - The host keeps credits plus packets in flight at or below 65,535. A
+       doorbell that would exceed it is dropped and counted with an error
+       status.
+     - run ``overflow``
+   * - R8
+     - Ready outputs come from flops, and the scan flops reset synchronously,
+       so a ready stays high for one edge after reset asserts and a beat is
+       taken into logic in reset.
+     - minor
+     - Each ready output is the AND of its flop and the domain's synchronized
+       reset.
+     - runs ``core_reset`` and ``fabric_reset`` (ready low in reset and
+       until the sweep ends, valid low in core reset)
+   * - R9
+     - The fourth stage held the hot read, the credit add, the in-flight
+       room, the allowance minimum, a 150 um wire to the window and the
+       insert fan-out, about 1,150 ps at SS with OCV against 1,164 ps.
+     - serious
+     - The new hot word and the room are registered at the pipe, the insert
+       and the pick take a cycle each, and the latency stays within 12
+       cycles.
+     - run ``latency`` (``bench_hit_latency_cycles`` at most 12), placed
+       timing at SS in the flow through global placement
+   * - R10
+     - With all inputs registered at the pin, a registered
+       ``descriptor_ready`` or ``fetch_ready`` cannot stop the output stage in
+       the same cycle, so beats are lost or sent twice, and the AHB slave
+       cannot answer an address phase.
+     - serious
+     - Ready inputs may drive their output stage's load enable, and the AHB
+       address-phase controls the decode, before the first flop. Valid and
+       data stay registered at the pin.
+     - run ``backpressure`` (random ready on all links), run ``latency``
+       (back-to-back AHB transfers)
+   * - R11
+     - Eight LVT stages from the southwest corner to clock pins on the north
+       edge add up to about 360 to 390 ps against the 350 ps cap. This is an
+       estimate.
+     - serious
+     - SLVT clock buffers within the 25% limit, north-row macros flipped so
+       that their clock pins face south, clock gates at leaf level, the trunk
+       as the first branch of the tree, and an insertion budget per level.
+     - not yet covered (no clock-tree pass has run)
+   * - R12
+     - The timing table gave 600 ps from input to flop without the 36 ps
+       uncertainty and left out the ready ports.
+     - minor
+     - Each port figure is the period less its budget and the uncertainty,
+       ready ports included.
+     - no testbench run. The early sign-off run checks the port budgets of
+       the functional constraints.

@@ -1,0 +1,804 @@
+Interface specification
+=======================
+
+txsched is the reliable-connection transmit scheduler of one 400GbE port.
+Doorbells from the host interface post packets of work for up to 4,096 queue
+pairs (QPs). The block keeps a window of QPs that have work, picks one packet
+per core cycle by age and traffic class, reads the QP's context from a
+256-line on-chip cache and sends a 128-bit descriptor to the transmit packet
+engine. ACK, NAK and timeout events from the receive engine drive the
+go-back-N state of each QP. Contexts that are not resident are fetched over
+the context DMA link, and an evicted context is written back over the same
+link. Configuration and status are reached over AHB-Lite on the fabric clock.
+
+This document gives everything that is visible at the ports and registers.
+The internal structure is described in the Plan.
+
+
+Ports
+-----
+
+The core clock ``clk_core`` runs at 833 MHz (1.2 ns) and the fabric clock
+``clk_fabric`` at 400 MHz (2.5 ns). The two are asynchronous. Both resets
+are active low with asynchronous assertion and are synchronized inside the
+block. The budget is the part of the period that the outside of the block
+takes, given as the input or output delay on the port's clock in functional
+mode. In scan shift mode both clocks run at 10 ns and each port has a budget
+of 40% of the period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 8 12 22 12
+
+   * - port
+     - dir
+     - width
+     - clock
+     - edge of the die
+     - budget (ns)
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - west, southwest corner
+     -
+   * - ``clk_fabric``
+     - in
+     - 1
+     -
+     - west, south of doorbells
+     -
+   * - ``rst_core_n``
+     - in
+     - 1
+     - async
+     - west, south of doorbells
+     -
+   * - ``rst_fabric_n``
+     - in
+     - 1
+     - async
+     - west, south of doorbells
+     -
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1 each
+     -
+     - west, south of doorbells
+     - 40% of 10
+   * - ``scan_in``
+     - in
+     - 16
+     -
+     - west, south of doorbells
+     - 40% of 10
+   * - ``scan_out``
+     - out
+     - 16
+     -
+     - west, south of doorbells
+     - 40% of 10
+   * - ``doorbell_valid``, ``doorbell_data``
+     - in
+     - 1, 64
+     - clk_core
+     - west
+     - 0.54
+   * - ``doorbell_ready``
+     - out
+     - 1
+     - clk_core
+     - west
+     - 0.54
+   * - ``fetch_valid``, ``fetch_data``
+     - out
+     - 1, 64
+     - clk_core
+     - north, west half
+     - 0.48
+   * - ``fetch_ready``
+     - in
+     - 1
+     - clk_core
+     - north, west half
+     - 0.48
+   * - ``fill_valid``, ``fill_data``
+     - in
+     - 1, 256
+     - clk_core
+     - north, east half
+     - 0.48
+   * - ``fill_ready``
+     - out
+     - 1
+     - clk_core
+     - north, east half
+     - 0.48
+   * - ``ack_valid``, ``ack_data``
+     - in
+     - 1, 48
+     - clk_core
+     - east
+     - 0.60
+   * - ``ack_ready``
+     - out
+     - 1
+     - clk_core
+     - east
+     - 0.60
+   * - ``descriptor_valid``, ``descriptor_data``
+     - out
+     - 1, 128
+     - clk_core
+     - south
+     - 0.66
+   * - ``descriptor_ready``
+     - in
+     - 1
+     - clk_core
+     - south
+     - 0.66
+   * - ``ahb_hsel``, ``ahb_haddr[11:0]``, ``ahb_htrans[1:0]``,
+       ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_hwdata[31:0]``,
+       ``ahb_hready``
+     - in
+     -
+     - clk_fabric
+     - west, north of doorbells
+     - 1.0
+   * - ``ahb_hreadyout``, ``ahb_hrdata[31:0]``, ``ahb_hresp``
+     - out
+     -
+     - clk_fabric
+     - west, north of doorbells
+     - 1.0
+
+All outputs are driven from flops, and no combinational path runs from an
+input port to an output port. Valid and data inputs are registered at the
+pin. Three kinds of input reach logic before the first flop, because a
+handshake needs them in the same cycle: ``descriptor_ready`` and
+``fetch_ready`` drive the load enable of their output stage, and the AHB
+address-phase controls drive the decode of the bridge. Each ready output
+(``doorbell_ready``, ``fill_ready``, ``ack_ready`` and ``ahb_hreadyout``) is
+the AND of its flop and the synchronized reset of its domain. It falls as
+soon as a reset asserts. ``ahb_hreadyout`` is therefore low during a fabric
+reset, unlike the usual AHB-Lite convention, so that no address phase is
+taken by a bridge that is still in reset.
+
+The five streaming links follow one valid/ready rule. A beat moves at a
+rising edge of ``clk_core`` where valid and ready are both high. Once valid is
+high it stays high, with the data unchanged, until the beat moves. Ready may
+rise and fall freely, and the sender must not wait for ready before raising
+valid. The block keeps this rule as a sender, except that ``fetch_valid`` and
+``descriptor_valid`` fall at once when the core enters reset, and a beat that
+was offered then and not taken is withdrawn. The receiver must drop it.
+
+
+Data formats
+------------
+
+Fields are given as bit ranges of the beat, bit 0 being the least
+significant. Reserved bits are ignored on input and driven low on output.
+
+Doorbell
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - bits
+     - field
+     - meaning
+   * - [11:0]
+     - qp
+     - QP number
+   * - [14:12]
+     - class
+     - traffic class, 0 to 7
+   * - [15]
+     - reserved
+     -
+   * - [31:16]
+     - count
+     - packets of new work, at least 1
+   * - [63:32]
+     - reserved
+     -
+
+Event
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - bits
+     - field
+     - meaning
+   * - [11:0]
+     - qp
+     - QP number
+   * - [13:12]
+     - kind
+     - 0 ACK, 1 NAK, 2 timeout, 3 reserved (the event is dropped)
+   * - [15:14]
+     - reserved
+     -
+   * - [39:16]
+     - psn
+     - ACK: the highest PSN acknowledged. NAK: the PSN to resend from.
+       Timeout: ignored.
+   * - [47:40]
+     - reserved
+     -
+
+Context image
+~~~~~~~~~~~~~
+
+A context image is one 256-bit fill beat. Bits [191:0] are the static
+context, which the block does not change, and bits [255:192] are the hot
+state. The static context is held as three 64-bit words (word 0 is
+[63:0], word 1 is [127:64], word 2 is [191:128]).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 25 60
+
+   * - bits
+     - field
+     - meaning
+   * - [11:0]
+     - qp
+     - QP number, used to match the fill to its fetch
+   * - [15:12]
+     - mtu
+     - MTU code, copied to the descriptor
+   * - [23:16]
+     - path
+     - path, copied to the descriptor
+   * - [47:24]
+     - destination qp
+     - copied to the descriptor
+   * - [79:48]
+     - remote key
+     - copied to the descriptor
+   * - [111:80]
+     - local key
+     - held, not used by the block
+   * - [175:112]
+     - WQE base
+     - held, not used by the block
+   * - [191:176]
+     - reserved
+     -
+   * - [255:192]
+     - hot state
+     - see below
+
+Hot state
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 25 60
+
+   * - bits
+     - field
+     - meaning
+   * - [23:0]
+     - next psn
+     - PSN of the next new packet
+   * - [47:24]
+     - oldest psn
+     - oldest unacknowledged PSN
+   * - [63:48]
+     - credits
+     - packets posted and not yet issued
+
+Fetch request
+~~~~~~~~~~~~~
+
+A fetch asks the context DMA for a QP's context image. A write-back tells it
+the final state of an evicted context.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - bits
+     - field
+     - meaning
+   * - [11:0]
+     - qp
+     - QP number
+   * - [13:12]
+     - opcode
+     - 1 fetch, 2 write-back
+   * - [15:14]
+     - reserved
+     - 0
+   * - [39:16]
+     - psn
+     - write-back: the QP's next PSN. Fetch: 0.
+   * - [63:40]
+     - reserved
+     - 0
+
+Descriptor
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - bits
+     - field
+     - meaning
+   * - [11:0]
+     - qp
+     - QP number
+   * - [14:12]
+     - class
+     - traffic class of the QP's window entry
+   * - [15]
+     - retransmit
+     - 1 when the packet was sent before (see Go-back-N)
+   * - [39:16]
+     - psn
+     - PSN of the packet
+   * - [43:40]
+     - mtu
+     - from the static context
+   * - [51:44]
+     - path
+     - from the static context
+   * - [75:52]
+     - destination qp
+     - from the static context
+   * - [107:76]
+     - remote key
+     - from the static context
+   * - [127:108]
+     - reserved
+     - 0
+
+
+Registers
+---------
+
+The registers are reached over AHB-Lite with 12-bit byte addresses. Each
+register is 32 bits wide and is accessed as a word. The configuration and
+status registers have one copy, in the core domain, and every access crosses
+into that domain through a request and acknowledge handshake. An access
+therefore takes wait states, about seven fabric cycles for back-to-back OKAY
+accesses, with the exact number depending on the phase of the two clocks.
+``ahb_hrdata`` carries the read data in the last cycle of an OKAY read. It is
+0 after a write and unchanged after an ERROR response. Reset values are those
+after a core reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 8 16 42
+
+   * - offset
+     - name
+     - access
+     - reset
+     - contents
+   * - 0x000
+     - ID
+     - RO
+     - 0x5458_5301
+     - block identifier
+   * - 0x004
+     - CONTROL
+     - RW
+     - 0x0000_0000
+     - [0] pause: while 1 no new packet is picked
+   * - 0x008
+     - INFLIGHT_LIMIT
+     - RW
+     - 0x0000_0040
+     - [15:0] in-flight limit L. A write of 0 stores 1.
+   * - 0x00C
+     - STATUS
+     - RO
+     - 0x0000_0000
+     - [0] core ready: the core is out of reset and the sweep has ended
+   * - 0x010
+     - ERROR_STATUS
+     - W1C
+     - 0x0000_0000
+     - [0] doorbell dropped, [1] fill unmatched, [2] event dropped
+   * - 0x020 + 4n
+     - QUANTUMn, n = 0 to 7
+     - RW
+     - 0x0000_0008
+     - [15:0] DWRR quantum of class n in packets. A write of 0 stores 1.
+   * - 0x040
+     - DOORBELLS_DROPPED
+     - RO
+     - 0
+     - doorbells dropped
+   * - 0x044
+     - FILLS_UNMATCHED
+     - RO
+     - 0
+     - fills that matched no fetch
+   * - 0x048
+     - EVENTS_DROPPED
+     - RO
+     - 0
+     - events dropped
+   * - 0x04C
+     - DESCRIPTORS_SENT
+     - RO
+     - 0
+     - descriptor beats moved
+   * - 0x050
+     - FETCHES_SENT
+     - RO
+     - 0
+     - fetch requests moved
+   * - 0x054
+     - WRITEBACKS_SENT
+     - RO
+     - 0
+     - write-back requests moved
+
+Unused bits read 0. Counters are 32 bits and wrap. A counter or error bit
+may be updated a few cycles after its event, when several drops of one kind
+fall in one cycle, but each event is counted once. An ERROR_STATUS
+bit that is set by a new event in the cycle of a write of 1 to it stays set.
+Writes to read-only registers and all accesses to unused offsets complete
+with OKAY, reads returning 0 and writes having no effect.
+
+The following accesses complete with the two-cycle ERROR response and have no
+effect: an access with ``ahb_hsize`` other than word, an access to an address
+that is not word-aligned, and any access while the core is in reset or before
+the sweep that follows a core reset has ended (STATUS[0] low). IDLE and BUSY
+transfers get a zero-wait OKAY response.
+
+
+Operation
+---------
+
+PSN arithmetic is modulo 2^24. The packets in flight of a QP are
+next psn - oldest psn (mod 2^24). A PSN p is outstanding when
+(p - oldest psn) mod 2^24 is less than the packets in flight.
+
+Credits and doorbells
+~~~~~~~~~~~~~~~~~~~~~
+
+Credits count the packets that have been posted and not yet issued. A
+doorbell adds its count to the QP's credits. The host must keep each QP's
+credits plus packets in flight at or below 65,535. A doorbell that would carry
+that sum above 65,535 is dropped, leaving the credits unchanged, and so is a
+doorbell with a count of 0. A dropped doorbell increments DOORBELLS_DROPPED
+and sets ERROR_STATUS[0]. Credits do not wrap.
+
+Window, allowance and issue
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The window holds 32 entries (``WINDOW_ENTRIES``), and a QP has at most one
+entry. An entry carries the QP's class and its allowance, which is the number
+of packets the entry may still issue. For a QP with an entry, allowance is at
+most the credits, and allowance plus packets in flight is at most L. A packet
+counts as in flight from the cycle it is picked.
+
+A QP enters the window by an insert, which sets its allowance to
+min(credits, L - in flight). An insert that would give an allowance of 0 is
+not made. A doorbell for a QP that already has an entry merges into it and
+raises the allowance by min(count, L - in flight - allowance), taking a
+negative room as 0. An entry takes the class of the QP's latest doorbell
+when it is inserted and keeps it until it leaves.
+
+The limit L is read at every insert, merge and re-arm. An entry keeps the
+allowance it already has when INFLIGHT_LIMIT is written. After the limit is
+lowered, a QP may exceed the new limit by that allowance until its entry
+leaves.
+
+An entry is ready when its context is resident and its allowance is nonzero.
+A deficit weighted round robin over the eight classes chooses a class one
+cycle ahead of each pick. The chosen class receives its quantum (QUANTUMn) in
+packets and keeps the choice while it has ready entries and quantum left. The
+choice then passes to the next class in ascending order, wrapping from 7 to
+0, that has ready entries. A class that has no ready entries loses what is
+left of its quantum. The pick takes the oldest ready entry of the chosen
+class, or the oldest ready entry of any class when the chosen class has none.
+Such a pick from another class is not charged to any quantum. After a core
+reset the choice starts at class 0 with no quantum held. The choice is made
+from ready flags two cycles old, so a class can be chosen for a cycle in which
+it has nothing ready, and the pick of that cycle falls back to the oldest ready
+entry. The picked
+entry becomes the youngest, and a new entry enters as the youngest. Nothing is
+picked while CONTROL[0] is set.
+
+Each pick issues one packet. The descriptor carries next psn, after which the
+block increments next psn and decrements credits and allowance. An entry
+leaves the window when its allowance reaches 0. If the QP then has credits and
+in flight is below L, the issue re-arms the QP (sets its bit in the ready
+bitmap). If it has credits and no room, the ACK that makes room re-arms it.
+A re-armed QP is inserted again later by the bitmap scanner.
+
+A doorbell for a resident QP without an entry inserts it directly when the
+ready bitmap is empty and the window has a free entry. Otherwise it re-arms
+the QP. The scanner takes re-armed QPs from the bitmap in round-robin order of
+64-QP rows, one per cycle, while the window has free entries.
+
+Go-back-N
+~~~~~~~~~
+
+ACKs are cumulative. An ACK with an outstanding PSN p sets oldest psn to
+p + 1. An ACK re-arms its QP when the QP has credits, the ACK leaves room
+under L, and the QP either has no window entry or had no room before the ACK.
+
+A NAK with an outstanding PSN p rewinds the QP. It sets next psn and
+oldest psn to p and adds the rewound packets (the old next psn - p) to the
+credits. A timeout with packets in flight rewinds to oldest psn in the same
+way. A rewind removes the QP's window entry and re-arms the QP, and the
+rewound packets are sent again after the next insert.
+
+An event is dropped when its kind is reserved, its QP is not resident, an ACK
+or NAK carries a PSN that is not outstanding, or a timeout finds nothing in
+flight. A dropped event increments EVENTS_DROPPED and sets ERROR_STATUS[2].
+
+The retransmit flag of a descriptor is 1 when its PSN has been sent before
+since the context was last filled, and 0 otherwise. The block keeps this as a
+count of packets still to resend for each rewound QP. A rewind of r packets
+adds r to the count and each issue of the QP takes one off. Counts are kept
+for up to 16 QPs at a time. The block takes no NAK or timeout from the event
+queue while it has no room for another count, and the events behind it
+wait.
+
+Misses, fills and parked doorbells
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The cache holds 256 contexts in 64 sets of four ways. A QP's set is
+qp[5:0]. A doorbell for a QP that is not resident is parked, and a fetch is
+sent for the QP if none is outstanding. Up to 16 fetches are outstanding at a
+time, and each holds up to 16 parked doorbells. The window also receives a
+non-resident entry for the QP if it has a free entry. Such an entry is not
+picked until the fill marks it resident. A doorbell that cannot be handled
+(no victim line free in the set, all 16 fetches outstanding, or the QP's 16
+parked slots full) waits in the intake and holds back the doorbells behind
+it.
+
+The first miss of a QP chooses a victim line in the set. A line is not
+chosen while it is filling, holds a window entry, has credits or packets in
+flight, or is the line of an operation that is still in the block's
+pipelines. Among the others an empty way is taken first, the lowest first,
+and otherwise a tree pseudo-LRU of the set chooses. If the victim held a
+context, a write-back is sent for it ahead of the fetch.
+
+A fill carries the QP number of its context, so fills may return in any
+order. A fill matches a fetch whose request has moved on the link and that has
+not yet been filled. A fill that matches writes the context, marks the
+QP's window entry resident and replays the parked doorbells in their arrival
+order through the same path as a resident doorbell. A fill that matches no
+outstanding fetch is taken from the link and dropped. It increments
+FILLS_UNMATCHED and sets ERROR_STATUS[1].
+
+Events and the scanner do not cause fetches. An event for a QP that is not
+resident is dropped as above, and a re-armed QP that is not resident is
+skipped, since it has no credits.
+
+Eviction and the context DMA
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A line is evicted only when it has no credits and nothing in flight, which
+means that its next psn equals its oldest psn. The write-back carries that
+PSN. The context DMA must set both PSN fields of the host image to the
+carried PSN and the credits to 0. A refetched image then has credits of 0 and
+equal PSN fields, and the first image of a new QP must be set up the same way.
+The block takes the hot state of a fill as it is and relies on this.
+
+Fetch and write-back requests share one link, and the context DMA must perform
+them in link order. A fetch that follows a write-back of the same QP must
+return the written-back state. A core reset drops all contexts without a
+write-back, and the host image keeps whatever was last written back.
+
+
+Meeting requests
+----------------
+
+The outcome where two requests meet on one QP, line or resource is given
+below. Where the outcome depends on an order that the block does not fix, the
+order is said to be free, and a checker must accept any of the orders
+shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - requests
+     - outcome
+   * - A doorbell and a NAK or timeout of one QP
+     - Both pass the single tag lookup, and the bank pipe applies them in
+       lookup order, which is free. The credits end the same in both orders.
+       If the doorbell goes first it merges into the entry, and the rewind
+       then removes the entry and re-arms the QP. If the rewind goes first the
+       doorbell finds no entry and inserts or re-arms the QP. Either way the
+       QP is inserted again with all its credits.
+   * - A doorbell and the scanner's insert of one QP
+     - Exactly one entry results, and the doorbell's count reaches its
+       allowance once. Whichever arrives second at the window finds the entry.
+       A second insert does nothing, and a doorbell merges its count.
+   * - An issue and an ACK or credit add of one line
+     - They are applied in pipe order, and each reads the values that the
+       other wrote. In the same cycle they form one operation carrying both
+       updates.
+   * - A doorbell of a QP while picks of that QP are in flight
+     - The picks made before the doorbell's credit add reaches the window are
+       each counted once against its credits and room. Allowance stays within
+       the credits and the limit at any gap between the two.
+   * - A pick and a merge of one entry in one cycle
+     - The allowance becomes the old allowance plus the amount merged, less 1.
+       The entry leaves only if that is 0.
+   * - An insert and a pick in one cycle
+     - Both entries become younger than all others, and the order between
+       the two is free.
+   * - An issue and a NAK or timeout of one line in one operation
+     - The rewind is applied first, and the issue sends the rewound PSN with
+       the retransmit flag set.
+   * - A fill and a lookup in one set
+     - A lookup that read the set's tags before the fill's tag write is
+       repeated and sees the new line. A doorbell lookup of the filling QP
+       is parked behind the doorbells that are being replayed and keeps its
+       order.
+   * - A miss and a lookup that has hit a line in the same set
+     - The hit line cannot be the victim until the hit has been applied.
+   * - A fill that returns while the victim read of its line still waits
+       for the bank
+     - The fill is applied after the victim read and the QP's non-resident
+       insert, and the fill match reaches the window after that insert. The
+       QP's entry becomes resident and its parked doorbells are issued.
+   * - A scanner insert of a QP whose parked doorbells are being replayed
+     - The entry is inserted with the credits added so far, and the later
+       replays merge into it.
+   * - A doorbell for a QP whose fetch is outstanding
+     - The doorbell is parked behind the earlier ones of that QP. No second
+       fetch is sent.
+   * - A fill that matches no fetch
+     - Taken and dropped, counted, no other effect.
+   * - Two events of one QP
+     - Applied in arrival order. An ACK that arrives while an earlier ACK of
+       the same QP waits in the event queue behind other events merges with
+       it, keeping the later PSN. An ACK does not merge across a NAK or timeout
+       of the same QP.
+   * - An AHB access during a core reset
+     - ERROR response, no effect then or later.
+   * - An AHB access during a fabric reset
+     - ``ahb_hreadyout`` is low while the fabric domain is in reset, until its
+       synchronizer releases it two fabric edges after ``rst_fabric_n``
+       rises. The address phase waits and is then taken normally.
+   * - An AHB access open when a fabric reset asserts
+     - The order is free. The access is either not performed or performed
+       once, as issued (see Reset and initialization).
+   * - A write to INFLIGHT_LIMIT while entries hold allowance
+     - See Window, allowance and issue. Allowance already granted is kept.
+   * - A second fill for one fetch
+     - The first fill matches. The second matches nothing and is dropped and
+       counted.
+
+
+Reset and initialization
+------------------------
+
+Each reset is asserted asynchronously and released through the block's own
+synchronizer on the domain's clock. No port accepts a transfer while the logic
+behind it is in reset or initializing.
+
+A core reset alone clears the whole core domain. All contexts are dropped
+without a write-back, outstanding fetches and parked doorbells are forgotten,
+the window and event queue are emptied and the configuration registers return
+to their reset values. After the reset is released the core sweeps the 64
+rows of the ready bitmap. ``doorbell_ready``, ``ack_ready`` and
+``fill_ready`` stay low until the sweep has ended, and STATUS[0] then reads 1.
+No fetch request or descriptor is offered before then either. A fill that
+returns after a core reset for a fetch sent before it matches nothing and is
+counted as unmatched. An AHB access that was open when the core reset
+asserted, or that starts during it or during the sweep, ends with ERROR and
+is not performed.
+
+A fabric reset alone returns the AHB side of the bridge to idle and ends any
+open access. The core keeps its configuration and its traffic, and the core
+side of the bridge ignores requests until the fabric reset has been seen to
+end. An access that was open when the fabric reset asserted may or may not be
+performed in the core. If it is, it is performed once, as issued, and before
+any later access. An access in the first fabric cycle after a fabric reset
+completes normally, after the wait states that hold it until the bridge
+leaves reset.
+
+Both clocks must run during a reset. The shortest low pulse that the other
+domain is sure to see is 2.5 ns (one fabric period) on ``rst_core_n`` and
+1.2 ns (one core period) on ``rst_fabric_n``. A shorter core reset still
+resets the core, and an access open across it still ends with ERROR and is
+not performed.
+
+
+Throughput
+----------
+
+While contexts hit, the block sends one descriptor per core cycle, which is
+833 M/s against 595 Mpps of minimum frames at 400GbE. The rate rests on the
+two shared resources below.
+
+- The tag lookup handles one request per cycle. Each doorbell, scanner
+  insert and event takes one lookup, and so do each fill and each replayed
+  doorbell, which go ahead of the others. An issue takes none, because its
+  window entry carries the line.
+- Each of the two bank pipes takes one operation per cycle. The bank of a QP
+  is qp[0]. Each issue, doorbell, scanner insert and event takes one slot in
+  the bank of its QP. An operation of the QP that the bank is issuing in
+  that cycle rides with the issue at no cost.
+
+At one issue per cycle the issues take one of the two bank slots of each
+cycle. That leaves one slot per cycle for other operations, the same as the
+lookup rate. Let D, S and E be the average doorbells, scanner inserts and
+events per cycle that reach the lookup, after ACKs have merged in the event
+queue. The intake offers a doorbell to the lookup only when the outcome of the
+previous one has returned, two cycles after its grant, which limits D to
+1/2.
+The rate of one descriptor per cycle holds while
+
+- D + S + E is at most 1, and
+- the window holds ready entries in both banks, so that the pick can issue
+  from the other bank while an operation of another line waits for its bank.
+
+A waiting operation turns the pick to the other bank. If no ready entry is
+there, the operation takes the slot after 7 cycles, which costs one pick.
+Each fill also costs one pick, and misses lower the rate by the fill rate.
+
+An insert always follows a doorbell or a re-arm. S is therefore at most D + E,
+and the first condition is met whenever D + E is at most 1/2. With doorbells
+of n packets and one ACK for every a packets, D + E is 1/n + 1/a per
+descriptor.
+Doorbells of 8 packets or more with an ACK every 4 packets need at most 0.75
+lookups per cycle.
+
+The rate also needs ``descriptor_ready`` high, CONTROL[0] clear and enough
+QPs with allowance. Each QP can have at most L packets in flight, and the
+QPs together must be able to keep a round trip's worth of packets in flight.
+
+
+Latency
+-------
+
+A doorbell for a resident QP without contention produces its first
+descriptor within 12 core cycles. The latency is counted from the edge at
+which the doorbell beat moves to the first edge at which the descriptor beat
+can move. Cycle n below ends at the n-th edge after the doorbell's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - cycle
+     - stage
+   * - 0
+     - doorbell beat moves into the pin register
+   * - 1
+     - lookup arbitration, tag read address
+   * - 2
+     - tag data and way compare into the side-op register
+   * - 3
+     - bank pipe P0, hot read address
+   * - 4
+     - P1, hot data, forwarding, credit add, hot write
+   * - 5
+     - R1, result register and in-flight correction
+   * - 6
+     - R2, registered result at the window, insert or merge
+   * - 7
+     - pick into the registered grant
+   * - 8
+     - entry mux, issue at P0, hot and static read address
+   * - 9
+     - P1, PSN increment and descriptor build into the output register
+   * - 10
+     - descriptor valid at the south edge
+
+The path takes 10 cycles. The two spare cycles are left for wire stages
+between the north macro row, the window and the south edge.

@@ -1,0 +1,869 @@
+Plan
+====
+
+txsched is one flat level on ASAP7, closed at 833 MHz with about 50,000
+placed cells and eight SRAM macros. Doorbells enter on the west edge, pass
+one tag lookup per cycle and then one of two hot-state bank pipes, and land in
+a 32-entry scheduling window in the middle of the die. The window picks one
+entry per cycle by age within a traffic class, and the pick goes back through
+the bank pipe of its line to read the context and build a descriptor, which
+leaves on the south edge. Events from the east edge and fills from the north
+edge share the same lookup and bank pipes. The behaviour at the ports and
+registers is specified in the Interface specification, and this document
+describes how the block is built to meet it.
+
+
+Units
+-----
+
+Each unit is one module in one file. Memories, clock gates and synchronizers
+are reached only through the wrappers ``sram_64x64_1r1w``,
+``sram_128x64_1r1w``, ``sram_256x64_1rw``, ``sram_256x32_1rw``,
+``clock_gate``, ``sync_2ff`` and ``reset_sync``. The estimates are those of
+the first plan, before repair and clock tree. The synthesized figures are
+filled in from the synthesis report of each run that changes them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 20 10 10
+
+   * - unit
+     - function
+     - state
+     - est. cells
+     - synth. cells
+   * - ``doorbell_intake``
+     - pin register and skid, one lookup request at a time, count-0 drop
+     - 3-entry queue
+     - 1,500
+     -
+   * - ``ready_bitmap``
+     - 4,096-bit bitmap in the 64x64 macro, summary, round-robin scanner,
+       set queue, sweep after reset
+     - summary 64, held row 64, 16-entry set queue
+     - 1,500
+     -
+   * - ``context_tags``
+     - one lookup per cycle for doorbell, scanner, event and miss handler,
+       way compare, victim choice, side-op stream
+     - valid 256, PLRU 192, 3-entry side-op queue
+     - 1,500
+     -
+   * - ``line_state``
+     - per-line flags that pin a line, last doorbell class
+     - 256 x 8
+     - 2,500
+     -
+   * - ``sched_window``
+     - ``WINDOW_ENTRIES`` entries, merge, fill and rewind match ports,
+       allowance, pick registers
+     - 32 x 45
+     - 13,000
+     -
+   * - ``age_matrix``
+     - masked oldest-ready pick and age update in one cycle
+     - 496 (upper triangle of 32 x 32)
+     - 11,500
+     -
+   * - ``class_arbiter``
+     - deficit weighted round robin over eight classes, one cycle ahead
+     - 8 deficits of 17 bits
+     - 1,500
+     -
+   * - ``context_pipe``
+     - two bank pipes with forwarding and k correction, static reads,
+       descriptor build, resend table, write-back reads
+     - 2 x 4 stages, hold register, 16-entry resend table
+     - 4,000
+     -
+   * - ``descriptor_out``
+     - output register and buffer on the south edge
+     - 5 x 128
+     - 800
+     -
+   * - ``miss_handler``
+     - 16 fetch entries, in-order request queue, fill register and match,
+       parked doorbells and replay
+     - 16 entries
+     - 3,500
+     -
+   * - ``go_back_n``
+     - event pin register and queue with ACK merging, rewind gate
+     - 8 entries
+     - 1,500
+     -
+   * - ``ahb_regs``, ``register_bridge``
+     - AHB-Lite slave on ``clk_fabric``, crossing, registers and counters in
+       the core domain
+     - 6 counters, configuration, bridge halves
+     - 3,000
+     -
+
+The age matrix grows with the square of ``WINDOW_ENTRIES`` and the window
+linearly. The parameter may be 32 to 96 and was set after the first synthesis
+so that the placed count comes nearest 50,000 (see Sizes and margins). No unit
+is padded or trimmed to reach that number. The estimates above are for 64
+entries.
+
+
+Memories
+--------
+
+SRAM contents are not reset. The tag valid bits and the bitmap summary are
+flops, and the bitmap rows are cleared by a sweep of 64 cycles after each core
+reset. The kit gives only typical views of the macros and no usable model of
+the two regfiles. The project writes models with the LEF pins, the SDC
+derates the macros by 10%, and any figure that depends on them is an
+estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 6 12 28 18
+
+   * - use
+     - kit macro
+     - count
+     - ports
+     - organization
+     - size (um)
+   * - ready bitmap
+     - ``fakeregfile_64x64``
+     - 1
+     - 1R1W, bit mask
+     - row qp[11:6], bit qp[5:0]
+     - 8.36 x 28.0
+   * - tags
+     - ``fakeregfile_64x64``
+     - 1
+     - 1R1W
+     - one set per word, four 16-bit ways
+     - 8.36 x 28.0
+   * - hot state
+     - ``fakeregfile_128x64``
+     - 2
+     - 1R1W
+     - bank line[0], 128 lines each
+     - 8.36 x 33.6
+   * - static context
+     - ``fakeram_256x64``
+     - 3
+     - 1RW
+     - one line per word, 192 bits across three
+     - 16.72 x 42.0
+   * - parked doorbells
+     - ``fakeram7_256x32``
+     - 1
+     - 1RW
+     - address {fetch entry, slot}, 16 x 16
+     - 8.36 x 42.0
+
+A line number is {way, set}, with the set taken from qp[5:0]. The bank of a
+QP is therefore qp[0], and even and odd QPs use different hot-state macros.
+
+
+Pipeline
+--------
+
+The path from a doorbell to its descriptor passes the lookup, the bank pipe
+twice and the window once. The doorbell is registered at the pin and waits in
+a three-entry queue until the lookup takes it. The lookup reads the tag word
+of the set and compares the four ways in the next cycle, and a hit becomes a
+side operation for the bank pipe of its line. The bank pipe reads the hot
+word, adds the count to the credits and hands the registered result to the
+window, which inserts or merges the entry. The pick then sends the entry's
+line back into the bank pipe as an issue, which reads the hot and static
+words, increments next psn and builds the descriptor straight into
+``descriptor_out``. The stage list and its cycle count are in the Interface
+specification, section Latency.
+
+The doorbell intake offers one lookup at a time and offers the next doorbell
+only when the outcome of the previous one has returned, so that a doorbell
+that has to be retried keeps its place.
+
+Bank pipe
+~~~~~~~~~
+
+Each hot-state bank has one read-modify-write pipe, and all operations on a
+line of that bank pass it in order. The stages are P0 (slot choice and macro
+read address), P1 (hot data, forwarding, update and macro write), R1 (result
+register, which is also the forwarding source) and R2 (registered outputs to
+the window, the bitmap and the lookup side). An issue goes from P1 straight
+into ``descriptor_out``.
+
+The macro returns old data when it is read and written on the same edge, so
+P1 forwards from the result of the operation one ahead of it on the same line.
+An operation two cycles behind reads the macro, which is then current. Each
+cycle a bank takes at most one issue and one side operation. When both are for
+the same line they form one operation that carries both updates. When the
+lines differ, the issue goes and the side operation waits in a one-entry hold
+register in the pipe. ``side_ready`` comes only from flops and the side kind,
+to keep the window's entry mux from reaching the lookup side's registers in
+one cycle.
+
+A side operation held for bank b turns the pick towards the other bank from
+the next cycle (``bank_avoid``). Once it has waited 7 cycles it blocks the pick
+for bank b (``bank_block``) and takes the slot in the next cycle. No side
+operation waits more than 8 cycles. A fill needs all three single-port static
+macros for one cycle. It clears ``pick_enable`` one cycle ahead and is taken
+in the cycle without an issue.
+
+The window decides inserts and merges with credits and room, but issues
+picked before a side operation's result reaches the window have not yet been
+counted in the hot word it read. Each such pick must be counted once. The pipe
+gives the window credits_true = credits - k and
+room_true = max(0, L - (in flight + k)), where k counts the issues of the same
+line that were at P0 in the side operation's P1 and R1 cycles. The pick made
+in the cycle the result reaches the window is in the window's grant register,
+and the window takes it off itself. The correction is computed between R1 and
+R2, outside the macro read cycle, and credits_true is held at 0 from below.
+A wire stage added between R2 and the window would leave one more pick
+uncounted, and the window would then have to take off two. The cycle model
+found the case that the first form of this rule missed (see Protocol models).
+
+The resend table keeps up to 16 lines with packets still to be resent, and is
+updated at P1. A rewind merged with an issue of the same line is applied first.
+A rewind that cannot get a table entry would block the single side-operation
+stream, and with it the inserts that drain the table. The event queue
+therefore offers a NAK or timeout only while the events that can still reach
+the pipe fit in the free entries.
+
+Tag pipeline
+~~~~~~~~~~~~
+
+``context_tags`` grants one lookup per cycle. A lookup that must read its
+tag word again goes first, then the miss handler (a fill or one replay), then
+the doorbell, scanner and event requesters in round robin. The tag macro is
+read in the grant cycle and the lookup is decided in the next, from the tag
+word, the valid flops and the fetch entries. Its side operation enters a
+three-entry side-op queue at the end of that cycle, and the queue head drives
+the side-operation stream. A lookup is granted only while the queue has room
+for it and for the operation already being decided, counted from flops. The
+decide stage therefore never waits on ``side_ready``, and one lookup per cycle
+is sustained with the queue one deep.
+
+A victim is chosen in the decide cycle of the missing lookup among the
+unpinned ways of the set. A line is pinned while it is filling, holds a window
+entry (including an insert whose flag is not yet written), has credits or
+packets in flight, or belongs to an operation anywhere between the side-op
+queue and the flag update after the bank pipe. The lines inside
+``context_pipe`` reach the choice on ``busy_lines``. An empty way is taken
+first, the lowest first, and needs no write-back. Otherwise a 3-bit tree
+pseudo-LRU is walked, turning away from a half whose two ways are both
+pinned. Hits and allocations touch the pseudo-LRU.
+
+The victim choice clears the way's valid flop at once and writes the new QP
+into the tag word one cycle later. A fill writes the tag word and sets the
+valid flop in the cycle its FILL operation is granted, and that grant takes the
+lookup slot, so no tag read shares the edge. A lookup whose tag read shares an
+edge with a tag write of its set reads the tags again. With the valid flop
+cleared at the decision, a stale tag word can only show a line whose valid bit
+is already clear, and the re-read guards the remaining case. A lookup that
+finds no victim, a full parked list or a full side-op queue is retried.
+
+Miss handler
+~~~~~~~~~~~~
+
+A doorbell that misses is parked in the 256x32 macro under the fetch entry of
+its QP, as a word holding the count in bits [15:0] and the class in bits
+[18:16]. The first miss of a QP takes a fetch entry and a victim way and is
+parked in slot 0. The victim's hot word is read through the bank pipe by a
+VICTIM operation, which also gives the window the QP's non-resident entry.
+Fetch entries are queued in allocation order. The head entry sends the
+victim's write-back once the pipe has returned its next psn, when the victim
+held a context, then sends its fetch and leaves the queue. Write-back and fetch
+of one entry therefore cross the link in that order, and the refetch of a QP
+that has just been evicted queues behind its write-back.
+
+The fill register at the pin holds one fill, and ``fill_ready`` is low while
+it is full. In the cycle after a fill lands it is compared with the entries
+whose fetch has moved on the link and that have no fill yet. A fill that
+matches none is dropped and counted. A matched fill is held until its FILL
+operation is taken, because the hot and static words are driven from the
+register. The FILL operation is offered only after the QP's VICTIM operation
+has been taken by the bank, even when the victim way was empty and no
+write-back holds the fetch back. The window's fill match port is driven from
+the FILL operation's result stage, so the window sees the non-resident insert,
+the fill match and the replays in side-operation order.
+
+One entry replays at a time, and the next matched fill waits until each
+replay of the current one has been granted. A replay reads the parked macro in
+its grant cycle and becomes a credit-add operation in the next. It carries
+the final flag when the entry's parked count is 0 at that point, after any park
+in the same cycle, and the fetch entry is then freed and the filling flag
+cleared. Later lookups hit the line and queue behind the final replay. The
+parked macro has one port, so a replay read is not granted in a cycle that
+parks a doorbell.
+
+At most 16 window entries can be non-resident, one for each fetch entry, so
+the window cannot fill with QPs whose sets are fully pinned.
+
+Window and pick loop
+~~~~~~~~~~~~~~~~~~~~
+
+Each window entry holds QP, class, line, resident flag and a 16-bit allowance,
+and a QP has at most one entry. QP, class and line are written only on insert
+and the allowance on insert, merge and pick, each group behind its own clock
+gate. Valid, ready and release flags are reset, and the other fields are read
+only while valid is set. Three match buses fan out to all entries: the
+merge port for doorbell and insert results, the fill match port and the
+rewind match port. All three can be active in one cycle with different QPs.
+
+The single-cycle loop is the masked age pick, the one-hot grant and the
+update of ages and allowance. Everything else is kept out of it by registers.
+The class arbiter chooses a class one cycle ahead from registered per-class
+ready summaries, and the entry mux runs from the registered grant in the
+following cycle. The age matrix keeps one bit per pair of entries. A row
+blocks on older ready entries of the chosen class, or, when its own class is
+not the chosen one, on all ready entries of the chosen class and on older
+ready entries of any class. The class fallback then needs no reduction of the
+ready vector ahead of the matrix. Only the upper triangle of the matrix is
+stored, and reset orders the entries by index.
+
+The ready flag of each entry is a register, computed for the next cycle, and
+in the pick cycle it is gated only by its bank (``pick_enable``,
+``bank_block``, and ``bank_avoid`` while the other bank had a ready entry in
+the previous cycle). The allowance register lags the pick by one cycle. The
+entry picked in the previous cycle is rewritten with its decremented value
+from one shared decrementer behind the registered grant, so the 16-bit
+arithmetic stays out of the loop, which only updates flags from values
+prepared for both outcomes.
+
+A side-operation result applied in a cycle carries credits and room that the
+pipe computed in the cycle before, so the pick held in the grant register is
+not in them. When that pick is of the same QP the window takes it off. A merge
+sets the allowance to max(a, min(a + count, room)) less that pick, and an
+insert to min(credits, room) less that pick, held at 0. A merge and a pick of
+one entry in one cycle apply the merge first. A final merge that leaves a
+resident entry at 0 marks it released, and released entries are freed one per
+cycle through the leave port, which a rewind flush of the same cycle takes
+first.
+
+Descriptor credit
+~~~~~~~~~~~~~~~~~
+
+``descriptor_out`` has five slots, the output register and a four-entry
+buffer. ``pick_enable`` is registered and allows a pick only while the free
+slots exceed the issues at P0 and P1 plus the pick being enabled. A
+descriptor is thus not built without a slot. Five slots sustain one issue per
+cycle with this registered loop.
+
+
+Protocol models
+---------------
+
+The context protocol and the bank pipe were model-checked in Murphi before
+their RTL was written. ``make model`` runs both models outside CI with rumur,
+and each must finish within five minutes. The last run found no error in
+either.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 12 34
+
+   * - model
+     - scope and size
+     - states
+     - left out
+   * - message
+     - two QPs sharing one set of one way, so each miss evicts the other.
+       Atomic bank operations (credit add, issue, ACK, NAK, timeout, victim
+       read, fill, replay), the in-order request link, host images, any pick
+       order, stale and out-of-range events. PSN modulo 4, credits plus in
+       flight at most 3, limit 2, counts 1 and 2, two parked slots, one
+       window entry.
+     - 163,559, liveness proved
+     - two ways and a larger window (so the full window, the bitmap and the
+       scanner), the resend table and retransmit flag, static words, core
+       reset, doorbells of count 0, bank pipe timing
+   * - cycle
+     - one set of two ways, three QPs, one bank, one rule firing per core
+       cycle. Tag read and compare, replay, victim choice, line flags, one
+       fetch entry, side-op register with its wait, grant, P1 with
+       forwarding, result register, window entries. Credits plus in flight
+       at most 2, limit 2, count 1, two parked slots.
+     - 362,239
+     - the second bank and bank_avoid, more than one fetch entry, NAK,
+       timeout, rewind and resend table, scanner and bitmap (deadlock
+       detection is off for this reason), static words and static hold,
+       PLRU (the lowest unpinned way is taken)
+
+The message model checks that a fill returns exactly the QP's last state, that
+a victim is idle and its write-back current, that allowance stays within
+credits and the limit, that each doorbell is applied once and in order, and
+that all posted work can drain. The cycle model checks that each P1 read
+equals the newest hot word, that each operation acts on its own QP's context,
+that a victim has no work and no operation in flight, one line per QP, the
+allowance bound with picks in flight, a side-operation wait of at most 8
+cycles, and that each doorbell reaches the bank once. Mutants without the ACK
+re-arm, the full write-back, forwarding, the victim exclusion or the tag replay
+each failed, which shows that the checks bite.
+
+The models found three faults in the plan, each fixed in the design above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - counterexample
+     - fix
+     - test at the ports
+   * - A fill that returns at once, while the VICTIM operation of an empty way
+       still waits for the bank, is applied before the victim read.
+     - The FILL operation follows the QP's VICTIM operation.
+     - Keep bank 0 busy with long doorbells of resident QPs, send a doorbell
+       of 3 for a new QP on a bank 0 line, and return the fill one cycle after
+       the fetch. Expect exactly 3 descriptors with the image's PSNs.
+   * - The fill match reaches the window before the VICTIM operation's
+       non-resident insert, so the entry stays non-resident for good and its
+       line stays pinned.
+     - The fill match comes from the FILL operation's result stage.
+     - As above, with the fill delay swept from 1 to 12 cycles after the
+       fetch handshake.
+   * - A second doorbell's credit add reaches the window in the cycle after a
+       pick of the same QP that k did not count. The entry is inserted again
+       with one credit too many, and a packet nobody posted is sent.
+     - The pick in the window's grant register is taken off as well.
+     - INFLIGHT_LIMIT 2, no ACKs, two doorbells of 1 for one resident idle QP
+       with gaps of 0 to 6 cycles. Expect exactly 2 descriptors. Repeat with
+       limits 1 and 3 and counts 1 and 2.
+
+None of the three tests is yet among the testbench runs, and the faults are
+covered only by the models so far.
+
+
+Clocks, resets and crossing
+---------------------------
+
+``clk_core`` (1.2 ns) clocks everything except the AHB half of the bridge,
+which runs on ``clk_fabric`` (2.5 ns). Each domain has its own ``reset_sync``
+of two stages. These are the only flops with asynchronous reset, and all
+other flops are reset synchronously from their domain's synchronized reset. In
+scan, ``test_mode`` bypasses the synchronizers. Both clocks must run during
+a reset, and the shortest pulses are derived from the crossing below.
+
+The domains meet only in ``register_bridge``. The fabric half captures an AHB
+access, holds address and write data stable and raises a level request. The
+core half sees it through a two-flop synchronizer, performs the access on the
+core registers and raises a level acknowledge with the response held stable,
+which the fabric half sees through its own synchronizer. Request and
+acknowledge then fall in turn. The idle state of both halves is the reset
+state. Each half also sees the other domain's reset through a synchronized
+copy and stays idle while it is asserted. After its own reset the fabric half
+waits two edges and the core half 16 edges before trusting the synchronizers,
+so that a request or acknowledge left over from before the reset is answered
+with an error or consumed, and is not performed.
+
+The synchronized core reset lasts the pulse plus at least one core period, and
+the fabric half sees it only if that covers one fabric period with setup and
+hold. A pulse of 2.5 ns on ``rst_core_n`` is therefore sure to be seen. The
+synchronized fabric reset lasts at least one fabric period, which is longer
+than a core period, so any pulse that resets the fabric synchronizer is seen
+by the core. The figure for ``rst_fabric_n`` is one core period, 1.2 ns. A
+core reset too short for the fabric half to see is still safe, because the
+16-edge wait answers any open access with an error.
+
+The held request fields and the response fields have no reset and do not load
+while their domain is in reset. No output depends on them until an access has
+loaded them.
+
+
+Scan and clock gating
+---------------------
+
+All flops outside the reset synchronizers are scan flops with synchronous
+reset, because the kit's scan flop has no asynchronous reset. The scan flop
+has only an inverted output, and chains invert. There are 16 chains. Chain 0
+holds the ``clk_fabric`` flops and chains 1 to 15 the ``clk_core`` flops, so
+no chain mixes domains, and no chain ends on a synchronizer's first stage. The
+flops are swapped for scan flops after the floorplan and stitched by location
+after the first global placement. ``scan_out`` is tied low in the RTL.
+
+Clock gates sit at leaf level, one per register bank of 16 flops or more that
+loads under an enable (window entry fields, fetch entries, descriptor buffer).
+``descriptor_out`` has five, one for each 128-bit slot. A gate's enable
+includes the reset, so that the synchronous reset reaches the gated flops.
+``scan_en`` opens all gates. The ``clock_gate`` wrapper instantiates the
+kit's RVT gate, because the kit has simulation models only for RVT cells, and
+the floorplan script swaps it for the LVT gate with the same pins. Shift runs
+both clocks at 10 ns.
+
+
+Floorplan
+---------
+
+The outline is a 3:2 rectangle, wider east-west, sized for 50% utilization of
+cells and macros together. The size is derived below and is fixed at RTL
+freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 42 34
+
+   * - region
+     - contents
+     - reason
+   * - north edge, east of center
+     - three static and two hot macros in a row, pin edges facing shared
+       channels of 10 um
+     - the fill data lands next to them
+   * - below that row
+     - context pipe and descriptor build
+     - reads both macro kinds
+   * - north edge, west
+     - tag and parked macros, miss handler
+     - fetch pins and fill match
+   * - west, middle
+     - doorbell intake, bitmap macro, AHB and bridge
+     - west pins
+   * - center and southwest
+     - window, age matrix, class arbiter
+     - most flops, nearest the clock root
+   * - east, middle
+     - go_back_n
+     - ACK pins, rewind match bus
+   * - south, middle
+     - descriptor_out
+     - descriptor pins
+
+Macros are placed by script from their instance names, flush with the die
+edge, and not rotated by 90 degrees. Each north-row macro is flipped (MX or
+R180) so that its clock pin, which the LEF puts at the north end of the west
+edge, comes to its south end, about 40 um nearer the clock root. An R180
+macro and the MX macro east of it face one shared pin channel. Each macro has
+a 2 um halo, and rows narrower than 14 um beside macros are cut so that no row
+is left without taps.
+
+Size
+~~~~
+
+The cell area is estimated from the unit table of the first plan, which
+assumed 64 window entries. About 11,000 of the 46,000 cells are flops, taken
+at the 0.36 um2 of the kit's smallest scan flop, and the remaining 35,000
+average about 0.075 um2, which gives about 6,700 um2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 20 30
+
+   * - macro
+     - count
+     - size (um)
+     - area (um2)
+   * - ``fakeregfile_64x64``
+     - 2
+     - 8.36 x 28.0
+     - 468.2
+   * - ``fakeregfile_128x64``
+     - 2
+     - 8.36 x 33.6
+     - 561.8
+   * - ``fakeram_256x64``
+     - 3
+     - 16.72 x 42.0
+     - 2,106.7
+   * - ``fakeram7_256x32``
+     - 1
+     - 8.36 x 42.0
+     - 351.1
+   * - total
+     - 8
+     -
+     - 3,487.8
+
+At 50% utilization the core needs (6,700 + 3,488) / 0.5 = 20,400 um2, which
+as a 3:2 rectangle is about 175 x 117 um. The floorplan script recomputes the
+outline from the synthesized area, rounded to whole rows and sites. The final
+outline is to be entered here from the synthesis at RTL freeze.
+
+The north row is 3 x 16.72 + 2 x 8.36 = 66.9 um of macros plus two channels,
+about 87 um, and the tag and parked macros with their channel and a 20 um
+offset from the west corner take about 47 um more. The north edge keeps
+about 40 um between the two groups for the fetch pins and wiring. The 42 um
+row depth leaves about 75 um of height below it for the logic.
+
+
+Clock tree
+----------
+
+``clk_core`` enters at the southwest corner. The tree starts with a placed
+trunk of two buffers, one at the corner pin and one halfway to the center of
+the registers, whose nets are routed with double width and double spacing on
+the clock layers (M4 to M7). The trunk is the first branch of a balanced tree
+that the tree builder grows from its end, with a skew target of 40 ps and
+clusters of at most 24 sinks within 40 um. The window and age matrix, which
+hold most of the flops, sit nearest the root. SRAM clock pins hang on the
+register tree. Clock gates are at leaf level. Clock buffers may be SLVT,
+within the 25% SLVT limit. The insertion delay is at most 350 ps from the
+corner pin and the skew at most 80 ps, measured by the project's script at the
+slow corner.
+
+The longest branch runs from the corner to the clock pins of the
+northeast macros, about 160 um east and 75 um north of it. The insertion is
+budgeted level by level at SS as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 50 20 20
+
+   * - level
+     - stage
+     - reach (um)
+     - budget (ps)
+   * - 0
+     - corner pin and root buffer
+     - 5
+     - 25
+   * - 1
+     - trunk to the center of the registers, one buffer halfway
+     - 140
+     - 75
+   * - 2
+     - first branch, center to region
+     - 60
+     - 45
+   * - 3
+     - second branch
+     - 30
+     - 40
+   * - 4
+     - third branch
+     - 15
+     - 35
+   * - 5
+     - leaf buffer, about 20 sinks
+     - 10
+     - 35
+   * - 6
+     - leaf clock gate and wire to the clock pins
+     - 5
+     - 40
+   * -
+     - total
+     -
+     - 295
+
+This leaves 55 ps against the 350 ps cap for the wire of the farthest
+branch and for the derate. The skew is shared as 30 ps between the branch
+near the root and the far northeast branch, 25 ps for unequal leaf loads and
+25 ps between gated and ungated leaves. The budget is an estimate until the
+first clock-tree pass measures it.
+
+
+Power grid
+----------
+
+The grid has M1 and M2 followpin rails, M6 straps of 0.288 um and M7 straps
+of 0.544 um, both at a 10.8 um pitch, and an M8 and M9 mesh of 1.6 um straps
+at a 21.6 um pitch, whose straps are the block's supply pins. M6 runs along
+the rails, and a strap lying over a rail of the other net would cut that rail
+off from the M7 straps it crosses. Each M6 strap is therefore centred on a
+rail of its own net, and its width is the widest that keeps 0.072 um from the
+next rail's via stack. The rail under a strap is joined to it, and the other
+rails reach M7 through via stacks. Over the macros, M5 and M6 straps at a
+4.32 um pitch run over the macros' M4 supply pins and tie to the M7 straps.
+The via connects through V6 and above are given an explicit cut pitch,
+because the default cut arrays break the spacing rules there. M8 and M9 carry
+only power, and only their straps become pins.
+
+The static drop is limited to 3% of VDD at the typical corner, 21 mV at
+0.7 V. It is split evenly, 10.5 mV for the rails and vias below M6 and
+10.5 mV for M6 and above. The macro powers assumed for the analysis are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 20 25
+
+   * - macro
+     - count
+     - power each (mW)
+     - total (mW)
+   * - ``fakeram_256x64``
+     - 3
+     - 3.0
+     - 9.0
+   * - ``fakeregfile_128x64``
+     - 2
+     - 3.0
+     - 6.0
+   * - ``fakeregfile_64x64``
+     - 2
+     - 1.5
+     - 3.0
+   * - ``fakeram7_256x32``
+     - 1
+     - 1.5
+     - 1.5
+   * - total
+     - 8
+     -
+     - 19.5
+
+The north row draws 15 mW, about 21 mA at 0.7 V, from a strip along the north
+edge. The cell power comes from the activity of the sustained workload run.
+
+
+Timing plan
+-----------
+
+Setup is timed at SS, 0.63 V, 100 C and hold at SS and FF, with 5% OCV on
+cells and nets, 10% on the macros, 36 ps setup uncertainty and 8 ps hold
+uncertainty. The main Vt is LVT, and flops are LVT. SLVT is used only where a
+path or the clock insertion needs it and is kept to at most 25% of cells. With
+the uncertainty taken off, 1,164 ps of the core period is left for logic and
+wire.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - path
+     - budget at SS
+   * - age pick loop (masked pick, grant, age and allowance update)
+     - 900 ps
+   * - SRAM read to flop (240 ps access, forwarding mux, no cross-die wire)
+     - 800 ps
+   * - k correction, R1 to R2
+     - one cycle, outside the read cycle
+   * - 32-bit counter increment in the register file
+     - one cycle, the longest path of ``ahb_regs``
+   * - AHB, either way
+     - 1,464 ps on clk_fabric
+   * - crossing, other domain to a synchronizer's first stage
+     - 1,200 ps max delay, no hold check
+   * - reset ports to their synchronizers
+     - 1,200 ps max delay, no hold check
+
+Each port figure is the period less the port budget and less the 36 ps setup
+uncertainty. Into the first flop it counts from the mean clock arrival at the
+registers, and from the last flop to the pin likewise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - port
+     - budget (ps)
+     - direction
+     - figure (ps)
+   * - ``doorbell_valid``, ``doorbell_data``
+     - 540
+     - into flop
+     - 624
+   * - ``doorbell_ready``
+     - 540
+     - to pin
+     - 624
+   * - ``ack_valid``, ``ack_data``
+     - 600
+     - into flop
+     - 564
+   * - ``ack_ready``
+     - 600
+     - to pin
+     - 564
+   * - ``fill_valid``, ``fill_data``
+     - 480
+     - into flop
+     - 684
+   * - ``fill_ready``
+     - 480
+     - to pin
+     - 684
+   * - ``fetch_ready``
+     - 480
+     - into flop
+     - 684
+   * - ``fetch_valid``, ``fetch_data``
+     - 480
+     - to pin
+     - 684
+   * - ``descriptor_ready``
+     - 660
+     - into flop
+     - 504
+   * - ``descriptor_valid``, ``descriptor_data``
+     - 660
+     - to pin
+     - 504
+   * - AHB inputs and outputs
+     - 1,000 on clk_fabric
+     - either
+     - 1,464
+
+The tightest are ``descriptor_ready`` and the descriptor outputs at 504 ps.
+``descriptor_ready`` drives the load enable of the output register and the
+buffer. ``descriptor_out`` is placed against the south edge and its enable
+logic is kept to a few gates.
+
+The per-stage setup margins are set so that no stage predicts a better WNS
+than the routed, extracted result. They are added to the 36 ps uncertainty:
+40 ps at placement, 20 ps after the clock tree and 10 ps after routing, with
+5 ps on hold. The per-layer RC values in the flow's setup must put the
+routed wire-capacitance estimate within 5% of OpenRCX on each layer, and the
+routed pre-extraction slack of the 500 worst endpoints within 20 ps of
+signed-off slack. The margins and the RC values are first estimates, to be
+checked against the correlation records of the runs.
+
+
+Sizes and margins
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - item
+     - size
+     - derivation
+   * - age pick loop
+     - 264 ps margin
+     - 1,164 ps left after uncertainty less the 900 ps budget
+   * - window
+     - 32 entries
+     - synthesis gave 50,572 cells at 32 entries, 54,288 at 40, 57,154 at 48
+       and 66,003 at 64, so 32 comes nearest 50,000 placed cells
+   * - non-resident entries
+     - at most 16
+     - one per fetch entry, so at least 16 entries stay for resident QPs
+   * - fetch entries and parked slots
+     - 16 x 16
+     - the 256 words of the parked macro
+   * - resend table
+     - 16 lines
+     - QPs rewound and not yet resent at one time, with further NAKs and
+       timeouts held in the event queue
+   * - event queue
+     - 8 entries
+     - ``ack_ready`` comes from a flop, so a beat taken in a cycle must fit
+       in the next, and ACK merging keeps the queue short under one QP's
+       ACK stream
+   * - doorbell queue
+     - 3 entries
+     - pin register plus a two-entry skid, since ``doorbell_ready`` is a flop
+   * - side-op queue
+     - 3 entries
+     - the head waiting for its bank, the lookup being decided and the one
+       being granted, so that the decide stage never waits
+   * - bitmap set queue
+     - 16 entries, room flag at 6
+     - up to 10 sets can still arrive from the pipe after the room flag falls
+   * - descriptor slots
+     - 5
+     - one per issue between the pick register and P1, plus the enabled pick,
+       with the registered pick enable
+   * - side-op wait before block
+     - 7 cycles
+     - bounds the wait of an operation of another line at the cost of one
+       pick
+   * - clock insertion
+     - 55 ps margin
+     - 350 ps cap less the 295 ps level budget
+   * - static IR drop
+     - 10.5 mV per part
+     - 3% of 0.7 V split evenly below and above M6
+
+
+RTL freeze
+----------
+
+The RTL is not frozen yet.
