@@ -84,11 +84,17 @@ module ahb_regs (
     end
   end
 
+  // The class is picked by a loop of fixed selects because a variable
+  // part-select on the left simulates wrongly once synthesized.
   always_ff @(posedge clk) begin
     if (rst) begin
       quantum <= {8{QUANTUM_RESET}};
     end else if (write_strobe && quantum_selected) begin
-      quantum[quantum_index*16 +: 16] <= write_low_nonzero;
+      for (int index = 0; index < 8; index++) begin
+        if (quantum_index == 3'(index)) begin
+          quantum[index*16 +: 16] <= write_low_nonzero;
+        end
+      end
     end
   end
 

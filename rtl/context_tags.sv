@@ -304,6 +304,9 @@ module context_tags
   // The fill's write takes a lookup slot, so no read shares its edge. The
   // victim write waits one cycle in a register, and a fill request is held
   // off in that cycle.
+  // The way's field is placed by shifting the whole word. A variable
+  // part-select on the left becomes a negative shift in the synthesized
+  // netlist, which simulates wrongly.
   always_comb begin
     tag_write_enable = 1'b0;
     tag_write_address = victim_write_set;
@@ -311,13 +314,13 @@ module context_tags
     tag_write_mask = '0;
     if (victim_write_valid) begin
       tag_write_enable = 1'b1;
-      tag_write_data[victim_write_way*TAG_WIDTH +: QP_BITS] = victim_write_qp;
-      tag_write_mask[victim_write_way*TAG_WIDTH +: TAG_WIDTH] = '1;
+      tag_write_data = 64'(victim_write_qp) << (victim_write_way*TAG_WIDTH);
+      tag_write_mask = 64'({TAG_WIDTH{1'b1}}) << (victim_write_way*TAG_WIDTH);
     end else if (grant_handler && handler_request_fill) begin
       tag_write_enable = 1'b1;
       tag_write_address = handler_fill_line[SET_BITS-1:0];
-      tag_write_data[handler_fill_line[LINE_BITS-1 -: WAY_BITS]*TAG_WIDTH +: QP_BITS] = handler_fill_qp;
-      tag_write_mask[handler_fill_line[LINE_BITS-1 -: WAY_BITS]*TAG_WIDTH +: TAG_WIDTH] = '1;
+      tag_write_data = 64'(handler_fill_qp) << (handler_fill_line[LINE_BITS-1 -: WAY_BITS]*TAG_WIDTH);
+      tag_write_mask = 64'({TAG_WIDTH{1'b1}}) << (handler_fill_line[LINE_BITS-1 -: WAY_BITS]*TAG_WIDTH);
     end
   end
 
