@@ -440,7 +440,14 @@ module context_pipe
 
   assign side_bank = side_p1_bank;
   assign issue_bank = issue_p1_bank;
-  assign merged = side_p1_valid && issue_p1_valid && (side_p1_bank == issue_p1_bank);
+  // registered on its own, since it steers every candidate of the cycle
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      merged <= 1'b0;
+    end else begin
+      merged <= cand_go && issue_valid && (issue_line[0] == cand_line[0]);
+    end
+  end
 
   // side word
   logic [HOT_BITS-1:0]    side_in;
@@ -588,7 +595,6 @@ module context_pipe
   // resend table
   // One rewind and one issue at most update it per cycle, so each has one
   // adder in front of its selected entry.
-  logic [LINE_BITS-1:0]      issue_p1_line;
   logic [LINE_BITS-1:0]      side_p1_line;
   logic [RESEND_ENTRIES-1:0] issue_match;
   logic [RESEND_ENTRIES-1:0] rewind_match;
@@ -604,15 +610,46 @@ module context_pipe
   logic [CREDIT_BITS-1:0]    issue_count_new;
   logic                      retransmit;
 
-  assign issue_p1_line = p1_line[issue_bank];
   assign side_p1_line = p1_line[side_bank];
   assign rewind_here = side_p1_valid && side_rewind;
   assign merged_rewind = rewind_here && merged;
 
+  // The line compares are made at P0 and registered. An entry freed since
+  // then is masked by its valid bit, and an entry just taken by the
+  // previous operation of the same line is added from resend_taken.
+  logic [RESEND_ENTRIES-1:0] p0_issue_match;
+  logic [RESEND_ENTRIES-1:0] p0_side_match;
+  logic [RESEND_ENTRIES-1:0] issue_p1_match;
+  logic [RESEND_ENTRIES-1:0] side_p1_match;
+  logic [RESEND_ENTRIES-1:0] resend_taken;
+  logic                      resend_taken_bank;
+  logic [RESEND_ENTRIES-1:0] issue_taken;
+  logic [RESEND_ENTRIES-1:0] side_taken;
+
   always_comb begin
     for (int i = 0; i < RESEND_ENTRIES; i++) begin
-      issue_match[i] = resend_valid[i] && (resend_line[i] == issue_p1_line);
-      rewind_match[i] = resend_valid[i] && (resend_line[i] == side_p1_line);
+      p0_issue_match[i] = resend_valid[i] && (resend_line[i] == issue_line);
+      p0_side_match[i] = resend_valid[i] && (resend_line[i] == cand_line);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      issue_p1_match <= '0;
+      side_p1_match <= '0;
+    end else begin
+      issue_p1_match <= p0_issue_match;
+      side_p1_match <= p0_side_match;
+    end
+  end
+
+  assign issue_taken = (p1_forward[issue_bank] && (resend_taken_bank == issue_bank)) ? resend_taken : '0;
+  assign side_taken = (p1_forward[side_bank] && (resend_taken_bank == side_bank)) ? resend_taken : '0;
+
+  always_comb begin
+    for (int i = 0; i < RESEND_ENTRIES; i++) begin
+      issue_match[i] = (issue_p1_match[i] && resend_valid[i]) || issue_taken[i];
+      rewind_match[i] = (side_p1_match[i] && resend_valid[i]) || side_taken[i];
     end
     free_slot = '0;
     for (int i = RESEND_ENTRIES - 1; i >= 0; i--) begin
@@ -634,6 +671,16 @@ module context_pipe
   assign rewind_count_new = rewind_count_old + rewound - {{(CREDIT_BITS-1){1'b0}}, merged_rewind};
   assign issue_count_new = issue_count_old - 1'b1;
   assign retransmit = issue_hit || merged_rewind;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      resend_taken <= '0;
+      resend_taken_bank <= 1'b0;
+    end else begin
+      resend_taken <= (rewind_hit || (rewind_count_new == '0)) ? '0 : rewind_target;
+      resend_taken_bank <= side_bank;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin

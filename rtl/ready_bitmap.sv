@@ -283,7 +283,7 @@ module ready_bitmap
       bitmap_empty <= 1'b0;
       set_room <= 1'b0;
     end else begin
-      bitmap_empty <= core_up && (summary == '0) && (queue_count == '0) && (set_valid == '0) && !held_valid_next && !offer_valid_next;
+      bitmap_empty <= core_up && (summary == '0) && (queue_count == '0) && (set_valid == '0) && !held_valid && !loading && !offer_valid;
       set_room <= queue_count_next <= COUNT_BITS'(SET_ROOM_LIMIT);
     end
   end
