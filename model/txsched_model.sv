@@ -1,5 +1,8 @@
 package txsched_model_pkg;
 
+  timeunit 1ns;
+  timeprecision 1ps;
+
   localparam int QPS = 4096;
   localparam int PSN_MASK = 24'hff_ffff;
   localparam int CREDIT_MAX = 65535;
@@ -51,6 +54,9 @@ package txsched_model_pkg;
     bit rewind_pending[QPS];
     int rewind_psn[QPS];
     int lines_held;
+    int recent_qp[8];
+    int recent_count[8];
+    int recent_next;
     int qp_class[QPS];
     bit class_known[QPS];
 
@@ -123,6 +129,11 @@ package txsched_model_pkg;
         rewind_psn[qp] = 0;
       end
       lines_held = 0;
+      for (int i = 0; i < 8; i++) begin
+        recent_qp[i] = -1;
+        recent_count[i] = 0;
+      end
+      recent_next = 0;
       doorbells_dropped = 0;
       fills_unmatched = 0;
       events_dropped = 0;
@@ -165,11 +176,15 @@ package txsched_model_pkg;
         qp_class[qp] = int'(beat[14:12]);
         class_known[qp] = 1;
       end
+      recent_qp[recent_next] = qp;
+      recent_count[recent_next] = 0;
+      recent_next = (recent_next + 1) % 8;
       if (count == 0 || posted_open(qp) + count > CREDIT_MAX) begin
         doorbells_dropped++;
         error_status[0] = 1;
         return 0;
       end
+      recent_count[(recent_next + 7) % 8] = count;
       credits[qp] += count;
       posted_total += count;
       return 1;
@@ -265,6 +280,10 @@ package txsched_model_pkg;
           error = $sformatf("write-back of qp %0d carries psn %06h, next psn is %06h", qp, psn, next_psn[qp]);
           return 0;
         end
+        if (credits[qp] > unlooked_credits(qp)) begin
+          error = $sformatf("write-back of qp %0d drops %0d credits that no recent doorbell explains", qp, credits[qp]);
+          return 0;
+        end
         host_next[qp] = psn;
         host_oldest[qp] = psn;
         resident[qp] = 0;
@@ -277,8 +296,12 @@ package txsched_model_pkg;
           error = $sformatf("fetch of qp %0d carries psn %06h", qp, psn);
           return 0;
         end
-        if (resident[qp] || fetching[qp]) begin
-          error = $sformatf("fetch of qp %0d, which is %s", qp, resident[qp] ? "resident" : "already being fetched");
+        if (resident[qp]) begin
+          error = $sformatf("fetch of qp %0d, which is resident", qp);
+          return 0;
+        end
+        if (fetching[qp]) begin
+          error = $sformatf("fetch of qp %0d, which is already being fetched", qp);
           return 0;
         end
         if (!doorbell_since_fill[qp]) begin
@@ -360,6 +383,16 @@ package txsched_model_pkg;
       events_dropped++;
       error_status[2] = 1;
       return EVENT_DROPPED;
+    endfunction
+
+    // credits of the last few doorbells, which may not have reached the tag lookup yet
+    function int unlooked_credits(int qp);
+      int sum;
+      sum = 0;
+      for (int i = 0; i < 8; i++)
+        if (recent_qp[i] == qp)
+          sum += recent_count[i];
+      return sum;
     endfunction
 
     function bit quiet(int qp);

@@ -1,9 +1,9 @@
 module txsched_tb;
 
-  import txsched_model_pkg::*;
-
   timeunit 1ns;
   timeprecision 1ps;
+
+  import txsched_model_pkg::*;
 
   localparam real FABRIC_PERIOD = 2.5;
   localparam int SWEEP_CYCLES = 64;
@@ -120,6 +120,8 @@ module txsched_tb;
   int max_cycles;
   int errors;
   bit finished;
+  int total_fetches;
+  int total_writebacks;
 
   // run control
   task automatic finish_run();
@@ -227,8 +229,6 @@ module txsched_tb;
   // measurement
   int descriptors_moved;
   int doorbells_moved;
-  int total_fetches;
-  int total_writebacks;
   int latency_qp;
   int latency_start;
   int latency_result;
@@ -479,7 +479,7 @@ module txsched_tb;
     if (checks_enabled && (edge_in_reset || release_edges <= SWEEP_CYCLES)) begin
       if (s_doorbell_ready || s_fill_ready || s_ack_ready)
         fail($sformatf("ready high %s (doorbell %0d fill %0d ack %0d)",
-                       edge_in_reset ? "while the core is in reset" : $sformatf("%0d cycles after core reset", release_edges),
+                       edge_in_reset ? string'("while the core is in reset") : $sformatf("%0d cycles after core reset", release_edges),
                        s_doorbell_ready, s_fill_ready, s_ack_ready));
     end
     if (checks_enabled && edge_in_reset && reset_edges >= 2 && (s_descriptor_valid || s_fetch_valid))
@@ -854,7 +854,7 @@ module txsched_tb;
     bit error;
     ahb_access(write, addr, 32'h0000_0001, size, value, error);
     if (!error)
-      fail($sformatf("%s: AHB %s %03h size %0d completed OKAY, expected ERROR", what, write ? "write" : "read", addr, size));
+      fail($sformatf("%s: AHB %s %03h size %0d completed OKAY, expected ERROR", what, write ? string'("write") : string'("read"), addr, size));
   endtask
 
   // time helpers
@@ -1132,6 +1132,59 @@ module txsched_tb;
       fail($sformatf("back-to-back read of INFLIGHT_LIMIT gave %h", ahb_result_data[ids[10]]));
     for (int c = 0; c < 8; c++)
       reg_write(REG_QUANTUM0 + 12'(4 * c), 32'h8);
+    random_register_burst(60);
+  endtask
+
+  // back-to-back mix of writes, reads and refused accesses against a shadow copy
+  task automatic random_register_burst(int count);
+    logic [31:0] shadow[8];
+    logic [31:0] expected[$];
+    bit expect_error[$];
+    bit is_read[$];
+    int ids[$];
+    for (int c = 0; c < 8; c++)
+      shadow[c] = 32'h8;
+    for (int i = 0; i < count; i++) begin
+      int c;
+      int kind;
+      logic [31:0] value;
+      c = random_range(0, 7);
+      kind = random_range(0, 9);
+      value = $urandom;
+      if (kind < 4) begin
+        ids.push_back(ahb_post(1, REG_QUANTUM0 + 12'(4 * c), value, 3'd2));
+        shadow[c] = {16'h0, value[15:0]};
+        expected.push_back(32'h0);
+        expect_error.push_back(0);
+        is_read.push_back(0);
+      end else if (kind < 8) begin
+        ids.push_back(ahb_post(0, REG_QUANTUM0 + 12'(4 * c), 32'h0, 3'd2));
+        expected.push_back(shadow[c]);
+        expect_error.push_back(0);
+        is_read.push_back(1);
+      end else if (kind == 8) begin
+        ids.push_back(ahb_post(1, REG_QUANTUM0 + 12'(4 * c), value, 3'(random_range(0, 1))));
+        expected.push_back(32'h0);
+        expect_error.push_back(1);
+        is_read.push_back(0);
+      end else begin
+        ids.push_back(ahb_post(0, 12'h060 + 12'(4 * c), 32'h0, 3'd2));
+        expected.push_back(32'h0);
+        expect_error.push_back(0);
+        is_read.push_back(1);
+      end
+    end
+    ahb_wait(ids[ids.size() - 1]);
+    foreach (ids[i]) begin
+      if (ahb_result_error[ids[i]] != expect_error[i])
+        fail($sformatf("burst access %0d: ERROR %0d, expected %0d", i, ahb_result_error[ids[i]], expect_error[i]));
+      else if (is_read[i] && ahb_result_data[ids[i]] != expected[i])
+        fail($sformatf("burst access %0d: read %h, expected %h", i, ahb_result_data[ids[i]], expected[i]));
+    end
+    for (int c = 0; c < 8; c++) begin
+      reg_expect(REG_QUANTUM0 + 12'(4 * c), shadow[c], $sformatf("QUANTUM%0d after the burst", c));
+      reg_write(REG_QUANTUM0 + 12'(4 * c), 32'h8);
+    end
   endtask
 
   task automatic test_workload();
@@ -1275,6 +1328,54 @@ module txsched_tb;
     drain(6000, "parked slots full");
   endtask
 
+  // every line pinned by credits alone while paused, then misses press for victims
+  task automatic pinned_pressure();
+    int held[$];
+    reg_write(REG_CONTROL, 32'h1);
+    for (int i = 0; i < 100; i++) begin
+      int qp;
+      qp = spread_qp(3000 + i);
+      if (!qp_touched[qp]) begin
+        new_qp(qp);
+        held.push_back(qp);
+        post(qp, 5);
+      end
+    end
+    for (int i = 0; i < 300; i++) begin
+      int qp;
+      qp = spread_qp(3200 + 7 * i);
+      if (!qp_touched[qp]) begin
+        new_qp(qp);
+        post(qp, 1);
+      end
+    end
+    cycles(2500);
+    reg_write(REG_CONTROL, 32'h0);
+    drain(30000, "pinned pressure");
+  endtask
+
+  // three ways pinned by credits, a fourth filling, and a further miss to the same set
+  task automatic filling_pinned(int group[8]);
+    reg_write(REG_CONTROL, 32'h1);
+    for (int i = 0; i < 8; i++)
+      new_qp(group[i]);
+    for (int i = 0; i < 3; i++)
+      post(group[i], 4);
+    cycles(300);
+    fill_hold = 1;
+    post(group[3], 2);
+    post(group[3], 1);
+    while (!model.fetching[group[3]])
+      cycles(1);
+    post(group[4], 1);
+    post(group[5], 1);
+    cycles(200);
+    fill_hold = 0;
+    cycles(400);
+    reg_write(REG_CONTROL, 32'h0);
+    drain(10000, "filling line pinned");
+  endtask
+
   task automatic test_miss();
     int group[8];
     max_cycles = 60000;
@@ -1327,6 +1428,13 @@ module txsched_tb;
       group[i] = (50 << 6) | (i + 1);
     same_set_race(group);
     parked_full();
+    for (int i = 0; i < 8; i++)
+      group[i] = ((i + 20) << 6) | 33;
+    filling_pinned(group);
+    for (int i = 0; i < 8; i++)
+      group[i] = (33 << 6) | (i + 20);
+    filling_pinned(group);
+    pinned_pressure();
     fill_race((50 << 6) | 9, 1);
     fill_race((9 << 6) | 45, 64);
     fill_race(3000, 1);
