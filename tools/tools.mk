@@ -3,6 +3,7 @@ LAYPNR := laypnr
 EQCHECK := eqcheck
 OPENROAD := openroad
 THREADS := 4
+ROUTE_THREADS := 8
 
 # synthesis
 synthesis_command = $(GATESYN) tools/synth.tcl $(TECH_DIR)/tech.tcl $(1) $(TOP) $(SDC_FUNC) $(SYNTH_DIR) $(THREADS)
@@ -23,3 +24,6 @@ equivalence_command = cd $$(realpath $(1)) && $(EQCHECK) --config job.yaml
 POPPY := poppy
 simulation_command = $(POPPY) sim --timescale 1ns/1ps --seed 1 --threads $(THREADS) --build-threads $(THREADS) $(1) --top $(2)
 netlist_simulation_options := -nospecify
+
+# commands of the router's own, sourced by the layout stages at their hooks
+export FLOW_HOOKS := tools/hooks
