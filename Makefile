@@ -13,18 +13,23 @@ SIGNOFF_CONFIG := signoff/txsched.toml
 RTL_LIST ?=
 
 include tools/tools.mk
+include tests/tests.mk
+include model/murphi/model.mk
 
 export FLOW_BLOCK := $(BLOCK_DIR)
 export FLOW_OUT := $(LAYOUT_DIR)
 export TECH_TCL := $(TECH_DIR)/tech.tcl
 export FLOW_THREADS := $(THREADS)
+export FLOW_ROUTE_THREADS := $(ROUTE_THREADS)
 export FLOW_NETLIST := $(SYNTH_DIR)/$(TOP).v
+export FLOW_RC := flow/tech/asap7_rc.tcl
 
 STAMP := python3 scripts/stamp.py
 FLOW_LIBRARY := flow/lib/common.tcl flow/lib/scan.tcl
 BLOCK_SETUP := $(BLOCK_DIR)/setup.tcl $(SDC_FILES)
+LAYOUT_SETUP := $(FLOW_LIBRARY) $(BLOCK_SETUP) $(FLOW_RC)
 
-.PHONY: tech synth floorplan global_place place ci-flow flow-checks layout-check check-cases equivalence early clean-flow FORCE
+.PHONY: own-check-cases tech synth floorplan global_place place cts route eco final gds views image final-checks signoff signoff-slack ci-flow flow-checks layout-check check-cases equivalence early clean-flow FORCE
 FORCE:
 
 # technology set-up
@@ -43,7 +48,7 @@ $(SYNTH_DIR)/files.f: FORCE
 	@if [ -n "$(RTL_LIST)" ]; then cp $(RTL_LIST) $@.new; else python3 scripts/design_files.py design.json > $@.new; fi
 	@cmp -s $@.new $@ || mv $@.new $@; rm -f $@.new
 $(SYNTH_DIR)/inputs.sha256: $(SYNTH_DIR)/files.f $(TECH_DIR)/tech.tcl FORCE
-	@$(STAMP) $@ $$(cat $(SYNTH_DIR)/files.f) $(SYNTH_DIR)/files.f $(TECH_DIR)/tech.tcl $(synthesis_scripts) $(BLOCK_SETUP) \
+	@$(STAMP) $@ $$(cat $(SYNTH_DIR)/files.f) $(SYNTH_DIR)/files.f $(TECH_DIR)/tech.tcl $(synthesis_scripts) $(SDC_FILES) \
 	  --text '$(call synthesis_command,$(SYNTH_DIR)/files.f)'
 $(SYNTH_DIR)/$(TOP).v: $(SYNTH_DIR)/inputs.sha256
 	rm -rf $(SYNTH_DIR)/stages
@@ -54,21 +59,99 @@ $(SYNTH_DIR)/$(TOP).v: $(SYNTH_DIR)/inputs.sha256
 floorplan: $(LAYOUT_DIR)/floorplan.odb
 global_place: $(LAYOUT_DIR)/global_place.odb
 place: $(LAYOUT_DIR)/place.odb
+cts: $(LAYOUT_DIR)/cts.odb
+route: $(LAYOUT_DIR)/route.odb
+final: $(LAYOUT_DIR)/final.odb
+eco: $(LAYOUT_DIR)/eco.odb
 
 $(LAYOUT_DIR)/floorplan.sha256: $(SYNTH_DIR)/$(TOP).v FORCE
-	@$(STAMP) $@ $(SYNTH_DIR)/$(TOP).v $(TECH_DIR)/tech.tcl $(FLOW_LIBRARY) $(BLOCK_SETUP) flow/lib/floorplan.tcl \
-	  $(BLOCK_DIR)/floorplan.tcl $(BLOCK_DIR)/pdn.tcl $(BLOCK_DIR)/scan.tcl --text '$(call layout_command,flow/lib/floorplan.tcl)'
+	@$(STAMP) $@ $(SYNTH_DIR)/$(TOP).v $(TECH_DIR)/tech.tcl $(LAYOUT_SETUP) flow/lib/floorplan.tcl flow/lib/power.tcl \
+	  $(BLOCK_DIR)/floorplan.tcl $(BLOCK_DIR)/pdn.tcl $(BLOCK_DIR)/pins.tcl $(BLOCK_DIR)/scan.tcl --text '$(call layout_command,flow/lib/floorplan.tcl)'
 $(LAYOUT_DIR)/global_place.sha256: $(LAYOUT_DIR)/floorplan.odb FORCE
-	@$(STAMP) $@ $(LAYOUT_DIR)/floorplan.odb $(FLOW_LIBRARY) $(BLOCK_SETUP) flow/lib/global_place.tcl \
+	@$(STAMP) $@ $(LAYOUT_DIR)/floorplan.odb $(LAYOUT_SETUP) flow/lib/global_place.tcl $(BLOCK_DIR)/route.tcl \
 	  $(BLOCK_DIR)/place.tcl $(BLOCK_DIR)/scan.tcl --text '$(call layout_command,flow/lib/global_place.tcl)'
 $(LAYOUT_DIR)/place.sha256: $(LAYOUT_DIR)/global_place.odb FORCE
-	@$(STAMP) $@ $(LAYOUT_DIR)/global_place.odb $(FLOW_LIBRARY) $(BLOCK_SETUP) flow/lib/place.tcl \
+	@$(STAMP) $@ $(LAYOUT_DIR)/global_place.odb $(LAYOUT_SETUP) flow/lib/place.tcl \
 	  $(BLOCK_DIR)/place.tcl --text '$(call layout_command,flow/lib/place.tcl)'
+
+$(LAYOUT_DIR)/cts.sha256: $(LAYOUT_DIR)/place.odb FORCE
+	@$(STAMP) $@ $(LAYOUT_DIR)/place.odb $(LAYOUT_SETUP) flow/lib/cts.tcl flow/lib/clock.tcl $(BLOCK_DIR)/cts.tcl \
+	  $(wildcard $(FLOW_HOOKS)/cts*.tcl) --text '$(call layout_command,flow/lib/cts.tcl)'
+
+$(LAYOUT_DIR)/route.sha256: $(LAYOUT_DIR)/cts.odb FORCE
+	@$(STAMP) $@ $(LAYOUT_DIR)/cts.odb $(LAYOUT_SETUP) flow/lib/route.tcl $(BLOCK_DIR)/route.tcl \
+	  $(wildcard $(FLOW_HOOKS)/route*.tcl) --text '$(call layout_command,flow/lib/route.tcl) $(ROUTE_THREADS)'
+
+# The ECO stage runs only where the routed block still misses (make ... ECO=1); the final stage then starts from it.
+ECO ?= 0
+export FLOW_FINAL_SOURCE := $(if $(filter 1,$(ECO)),eco,route)
+$(LAYOUT_DIR)/eco.sha256: $(LAYOUT_DIR)/route.odb FORCE
+	@$(STAMP) $@ $(LAYOUT_DIR)/route.odb $(LAYOUT_SETUP) flow/lib/eco.tcl $(BLOCK_DIR)/eco.tcl \
+	  --text '$(call layout_command,flow/lib/eco.tcl) $(ROUTE_THREADS)'
+$(LAYOUT_DIR)/final.sha256: $(LAYOUT_DIR)/$(FLOW_FINAL_SOURCE).odb FORCE
+	@$(STAMP) $@ $(LAYOUT_DIR)/$(FLOW_FINAL_SOURCE).odb $(LAYOUT_SETUP) flow/lib/finish.tcl flow/lib/extract.tcl \
+	  --text '$(call layout_command,flow/lib/finish.tcl) $(FLOW_FINAL_SOURCE)'
+$(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/final.sha256
+	EXTRACT_DEF=$(LAYOUT_DIR)/$(FLOW_FINAL_SOURCE).def EXTRACT_SPEF=$(LAYOUT_DIR)/final.spef $(OPENROAD) -exit flow/lib/extract.tcl \
+	  > $(LAYOUT_DIR)/extract.log 2>&1 || (tail -20 $(LAYOUT_DIR)/extract.log; false)
+	$(call layout_command,flow/lib/finish.tcl) > $(LAYOUT_DIR)/final.log 2>&1 || (tail -20 $(LAYOUT_DIR)/final.log; false)
+	@cat $(LAYOUT_DIR)/reports/final.summary
 
 $(LAYOUT_DIR)/%.odb: $(LAYOUT_DIR)/%.sha256
 	@mkdir -p $(LAYOUT_DIR)
 	$(call layout_command,flow/lib/$*.tcl) > $(LAYOUT_DIR)/$*.log 2>&1 || (tail -20 $(LAYOUT_DIR)/$*.log; false)
 	@cat $(LAYOUT_DIR)/reports/$*.summary
+
+# the routed block: DEF, GDS and netlist as sign-off reads them
+FINAL_DIR := $(FLOW_DIR)/final
+VIEW_DIR := build/views
+gds: $(FINAL_DIR)/$(TOP).gds
+$(FINAL_DIR)/$(TOP).def: $(LAYOUT_DIR)/final.odb
+	@mkdir -p $(FINAL_DIR)
+	cp $(LAYOUT_DIR)/final.def $@
+$(FINAL_DIR)/$(TOP).gds: $(FINAL_DIR)/$(TOP).def scripts/def_to_gds.py
+	klayout -zz -r scripts/def_to_gds.py -rd tech=$(KLAYOUT_TECH) -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
+	  -rd gds="$(CELL_GDS)" -rd allow_empty='$(GDS_ALLOW_EMPTY)' -rd layout_def=$< -rd out=$@ > $(FINAL_DIR)/gds.log 2>&1 \
+	  || (tail $(FINAL_DIR)/gds.log; false)
+	@tail -1 $(FINAL_DIR)/gds.log
+
+# hand-off views: GDS, abstract LEF, Liberty for each corner, netlist, SPEF and SDC
+views: $(FINAL_DIR)/$(TOP).gds
+	@mkdir -p $(VIEW_DIR)
+	for corner in slow typical fast; do \
+	  VIEW_CORNER=$$corner VIEW_DIR=$(VIEW_DIR) $(call layout_command,flow/lib/views.tcl) > $(VIEW_DIR)/$$corner.log 2>&1 \
+	    || (tail $(VIEW_DIR)/$$corner.log; exit 1) || exit 1; \
+	done
+	cp $(FINAL_DIR)/$(TOP).gds $(VIEW_DIR)/
+	@ls $(VIEW_DIR)
+
+# picture of the routed layout
+image: $(FINAL_DIR)/$(TOP).def
+	@mkdir -p runs
+	QT_QPA_PLATFORM=offscreen TECH_TCL=$(TECH_DIR)/tech.tcl LAYOUT_DEF=$< LAYOUT_PNG=runs/$(TOP)_layout.png \
+	  $(OPENROAD) -exit scripts/layout_image.tcl > $(FINAL_DIR)/image.log 2>&1 || (tail $(FINAL_DIR)/image.log; false)
+
+# own checks on the routed block: clock tree, threshold mix, RC and slack correlation
+CHECK_DIR := $(FLOW_DIR)/checks
+final-checks: $(FINAL_DIR)/$(TOP).def
+	@mkdir -p $(CHECK_DIR)
+	CHECK_STAGE=final $(call layout_command,checks/clock_tree.tcl) > $(CHECK_DIR)/clock_tree.log 2>&1; status=$$?; \
+	  grep '^clock_tree' $(CHECK_DIR)/clock_tree.log; exit $$status
+	python3 checks/slvt_share.py $(LAYOUT_DIR)/final.v
+	python3 checks/rc_correlation.py --def $(FINAL_DIR)/$(TOP).def --spef $(LAYOUT_DIR)/final.spef \
+	  --estimate $(LAYOUT_DIR)/reports/route.net_caps.tsv --rc $(FLOW_RC) --out $(CHECK_DIR)/rc_correlation.tsv
+	SLACK_DEF=$(FINAL_DIR)/$(TOP).def SLACK_SPEF=$(LAYOUT_DIR)/final.spef SLACK_SDC=$(SDC_FUNC) SLACK_OUT=$(CHECK_DIR)/extracted.endpoints.tsv \
+	  $(OPENROAD) -exit checks/endpoint_slacks.tcl > $(CHECK_DIR)/endpoint_slacks.log 2>&1 || (tail $(CHECK_DIR)/endpoint_slacks.log; false)
+	@grep '^endpoint_slacks' $(CHECK_DIR)/endpoint_slacks.log
+	python3 checks/slack_correlation.py --estimate $(LAYOUT_DIR)/reports/route.endpoints.tsv \
+	  --signoff $(or $(wildcard build/signoff/full/timing/func/SS/sta.tsv),$(CHECK_DIR)/extracted.endpoints.tsv) \
+	  --out $(CHECK_DIR)/slack_correlation.tsv
+
+# sign-off of the routed block: the whole run, or slack and electrical alone between layouts
+signoff: $(FINAL_DIR)/$(TOP).gds
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full; status=$$?; $(MAKE) final-checks || status=1; exit $$status
+signoff-slack: $(FINAL_DIR)/$(TOP).gds
+	signoff run $(SIGNOFF_CONFIG) --only slack,electrical --out build/signoff/slack
 
 # checks of a layout stage: constraints that name nothing, constrained endpoints, macros, supplies, floorplan and scan targets
 flow-checks: $(LAYOUT_DIR)/global_place.odb
@@ -100,8 +183,28 @@ clean-flow:
 # the layout check must fail on each case, with the miss that the case names
 check-cases: $(LAYOUT_DIR)/global_place.odb
 	@for case in tests/cases/*.tcl; do \
+	  grep -q '^# check: ' $$case && continue; \
 	  CHECK_EDIT=$$case $(call layout_command,checks/layout_check.tcl) > $(LAYOUT_DIR)/case.log 2>&1; status=$$?; \
 	  expected=$$(sed -n 's/^# expect: //p' $$case); \
 	  if [ $$status -eq 0 ] || ! grep -q "$$expected" $(LAYOUT_DIR)/case.log; then echo "check-cases: $$case was not caught"; exit 1; fi; \
 	  echo "check-cases: $$case caught: $$(grep -m1 'MISS' $(LAYOUT_DIR)/case.log)"; \
 	done
+
+# each own check of the routed block must fail on its bad input
+own-check-cases: $(LAYOUT_DIR)/final.odb
+	@mkdir -p $(CHECK_DIR)
+	@CHECK_STAGE=final CHECK_EDIT=tests/cases/clock_register_on_port.tcl $(call layout_command,checks/clock_tree.tcl) \
+	  > $(CHECK_DIR)/case_clock.log 2>&1 && (echo "own-check-cases: clock tree case not caught"; exit 1) || \
+	  grep -q "FAIL skew over the limit" $(CHECK_DIR)/case_clock.log || (echo "own-check-cases: clock tree case not caught"; exit 1)
+	@echo "own-check-cases: clock_register_on_port caught: $$(grep -m1 FAIL $(CHECK_DIR)/case_clock.log)"
+	@! python3 checks/slvt_share.py tests/cases/slvt_over_limit.v > $(CHECK_DIR)/case_slvt.log 2>&1 || \
+	  (echo "own-check-cases: SLVT case not caught"; exit 1)
+	@echo "own-check-cases: slvt_over_limit caught: $$(grep -m1 FAIL $(CHECK_DIR)/case_slvt.log)"
+	@! python3 checks/rc_correlation.py --def $(FINAL_DIR)/$(TOP).def --spef $(LAYOUT_DIR)/final.spef \
+	  --estimate $(LAYOUT_DIR)/reports/route.net_caps.tsv --rc tests/cases/rc_m4_capacitance_high.tcl --estimate-rc $(FLOW_RC) \
+	  > $(CHECK_DIR)/case_rc.log 2>&1 || \
+	  (echo "own-check-cases: RC case not caught"; exit 1)
+	@echo "own-check-cases: rc_m4_capacitance_high caught: $$(grep -m1 FAIL $(CHECK_DIR)/case_rc.log)"
+	@! python3 checks/slack_correlation.py --estimate tests/cases/slack_estimate.tsv --signoff tests/cases/slack_signoff_optimistic.tsv \
+	  --count 3 > $(CHECK_DIR)/case_slack.log 2>&1 || (echo "own-check-cases: slack case not caught"; exit 1)
+	@echo "own-check-cases: slack_signoff_optimistic caught: $$(grep -m1 FAIL $(CHECK_DIR)/case_slack.log)"

@@ -13,7 +13,10 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram* */fakeregfi
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram* */fakeregfile*}]
 
 # port environment
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The block's timing views are written without the driver, or the model counts it into every arc.
+if {![info exists ::block_views] || !$::block_views} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # port groups
@@ -37,3 +40,30 @@ set scan_in_core [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in
                              scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
 set scan_out_core [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8]
                               scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
+
+# crossings between the clocks, the same in every mode
+proc registers_under {clock pattern} {
+  set found {}
+  foreach cell [all_registers -clock $clock -cells] {
+    if {[string match $pattern [get_full_name $cell]]} { lappend found $cell }
+  }
+  return $found
+}
+
+# Each synchronizer's first stage samples a level from the other domain's registers. The bound keeps the wire short
+# and no hold check applies. A reset port that reaches a synchronizer has its own exceptions in each mode.
+set core_synchronizers [registers_under clk_core */u_*sync*/*]
+set fabric_synchronizers [registers_under clk_fabric */u_*sync*/*]
+set_max_delay 1200 -ignore_clock_latency -from [all_registers -clock clk_fabric] -to $core_synchronizers
+set_false_path -hold -from [all_registers -clock clk_fabric] -to $core_synchronizers
+set_max_delay 1200 -ignore_clock_latency -from [all_registers -clock clk_core] -to $fabric_synchronizers
+set_false_path -hold -from [all_registers -clock clk_core] -to $fabric_synchronizers
+
+# Address, write data and read data are held stable in the bridge while the four-phase request is open,
+# so the receiving domain samples them only after the handshake has passed its synchronizers.
+set fabric_bridge [registers_under clk_fabric u_register_bridge/*]
+set core_bridge [registers_under clk_core u_register_bridge/*]
+set_max_delay 1200 -ignore_clock_latency -from $fabric_bridge -to [get_clocks clk_core]
+set_false_path -hold -from $fabric_bridge -to [get_clocks clk_core]
+set_max_delay 1200 -ignore_clock_latency -from $core_bridge -to [get_clocks clk_fabric]
+set_false_path -hold -from $core_bridge -to [get_clocks clk_fabric]

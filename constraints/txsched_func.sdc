@@ -59,34 +59,10 @@ set_input_delay {*}$fabric -min 0 $scan_in_fabric
 set_output_delay {*}$fabric -max 1000 $scan_out_fabric
 set_output_delay {*}$fabric -min 0 $scan_out_fabric
 
-# crossings
-proc registers_under {clock pattern} {
-  set found {}
-  foreach cell [all_registers -clock $clock -cells] {
-    if {[string match $pattern [get_full_name $cell]]} { lappend found $cell }
-  }
-  return $found
-}
-
-# Resets assert asynchronously and release through their own reset synchronizer, so the port only needs a bound.
+# Resets assert asynchronously and release through their own reset synchronizer, so the registers they reach only need
+# a bound. The ready outputs that a reset gates directly keep their port budget on the domain's clock: under the bound
+# alone their 1.0 ns output delay left 200 ps, less the clock's own latency at the input.
 set_input_delay {*}$core 0 [get_ports rst_core_n]
 set_input_delay {*}$fabric 0 [get_ports rst_fabric_n]
-set_max_delay 1200 -ignore_clock_latency -from [get_ports {rst_core_n rst_fabric_n}]
+set_max_delay 1200 -ignore_clock_latency -from [get_ports {rst_core_n rst_fabric_n}] -to [all_registers]
 set_false_path -hold -from [get_ports {rst_core_n rst_fabric_n}]
-
-# Each synchronizer's first stage samples a level from the other domain. The bound keeps the wire short and no hold check applies.
-set core_synchronizers [registers_under clk_core */u_*sync*/*]
-set fabric_synchronizers [registers_under clk_fabric */u_*sync*/*]
-set_max_delay 1200 -ignore_clock_latency -from [get_clocks clk_fabric] -to $core_synchronizers
-set_false_path -hold -from [get_clocks clk_fabric] -to $core_synchronizers
-set_max_delay 1200 -ignore_clock_latency -from [get_clocks clk_core] -to $fabric_synchronizers
-set_false_path -hold -from [get_clocks clk_core] -to $fabric_synchronizers
-
-# Address, write data and read data are held stable in the bridge while the four-phase request is open,
-# so the receiving domain samples them only after the handshake has passed its synchronizers.
-set fabric_bridge [registers_under clk_fabric u_register_bridge/*]
-set core_bridge [registers_under clk_core u_register_bridge/*]
-set_max_delay 1200 -ignore_clock_latency -from $fabric_bridge -to [get_clocks clk_core]
-set_false_path -hold -from $fabric_bridge -to [get_clocks clk_core]
-set_max_delay 1200 -ignore_clock_latency -from $core_bridge -to [get_clocks clk_fabric]
-set_false_path -hold -from $core_bridge -to [get_clocks clk_fabric]

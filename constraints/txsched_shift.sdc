@@ -25,3 +25,7 @@ set_input_delay {*}$fabric -max 4000 $fabric_in
 set_input_delay {*}$fabric -min 0 $fabric_in
 set_output_delay {*}$fabric -max 4000 $fabric_out
 set_output_delay {*}$fabric -min 0 $fabric_out
+
+# The resets assert asynchronously and release through their own reset synchronizers, which test_mode bypasses, so a
+# port's release carries no removal check in shift either.
+set_false_path -hold -from [get_ports {rst_core_n rst_fabric_n}]

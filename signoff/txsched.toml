@@ -21,6 +21,7 @@ model = ["tb/macros/fakeregfile_64x64.v"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["tb/macros/fakeregfile_128x64.v"]
+lef = "build/flow/tech/fakeregfile_128x64.lef"
 
 [[macro]]
 name = "fakeram_256x64"

@@ -70,3 +70,15 @@ reset-x-case: $(SYNTH_DIR)/files.f $(CELL_MODELS)
 	@$(call reset_x_run,-f $(abspath $(XCHECK_DIR)/case/files.f),$(XCHECK_DIR)/case/reset_x.log); \
 	  if [ $$status -eq 0 ] || ! grep -q '^RESET X CHECK FAIL' $(XCHECK_DIR)/case/reset_x.log; then \
 	    echo "reset-x-case: the unreset ready was not caught"; exit 1; fi
+
+# continuous integration: the function checks of the sign-off command, the flow through global placement
+# with its own checks, and the bad inputs of the project's own checks
+.PHONY: test ci-function ci-cases
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
+
+ci-cases: check-cases reset-x-rtl reset-x-case
+
+test:
+	$(MAKE) -j2 ci-function ci-flow
+	$(MAKE) ci-cases

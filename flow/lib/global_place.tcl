@@ -4,7 +4,8 @@ source [file join [file dirname [info script]] scan.tcl]
 load_stage floorplan
 source $flow(block)/place.tcl
 
-global_placement -timing_driven -density $design(place_density)
+source $flow(block)/route.tcl
+global_placement -timing_driven -routability_driven -density $design(place_density)
 
 # chains are stitched by location, so after the first placement
 source $flow(block)/scan.tcl
@@ -12,5 +13,5 @@ scan_stitch_chains $flow(out)/reports/scan_chains.tsv
 
 estimate_parasitics -placement
 check_setup -verbose > $flow(out)/reports/global_place.check_setup.rpt
-report_stage global_place
+report_stage global_place place
 save_stage global_place

@@ -1,8 +1,18 @@
 source [file join [file dirname [info script]] common.tcl]
 
-load_stage global_place
+load_stage global_place slow place
 source $flow(block)/place.tcl
 
+# every switching port meets a buffer of its own, which later repairs may size but not bypass
+buffer_ports
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+    $net setDoNotTouch 1
+  }
+}
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -30,8 +30,9 @@ EXTRA_DONT_USE = [
 # the only flop with an asynchronous clear; reset synchronizers need it and stay off the chains
 ALLOWED_ASYNC_FLOP = "DFFASRHQNx1_ASAP7_75t_"
 
-CLOCK_BUFFERS = ["BUFx4_ASAP7_75t_L", "BUFx8_ASAP7_75t_L", "BUFx12f_ASAP7_75t_L", "BUFx16f_ASAP7_75t_L"]
-CLOCK_ROOT_BUFFER = "BUFx16f_ASAP7_75t_L"
+# the clock tree is SLVT, since the insertion cap from the far corner leaves no room for LVT stages
+CLOCK_BUFFERS = ["BUFx4_ASAP7_75t_SL", "BUFx8_ASAP7_75t_SL", "BUFx12f_ASAP7_75t_SL", "BUFx16f_ASAP7_75t_SL"]
+CLOCK_ROOT_BUFFER = "BUFx16f_ASAP7_75t_SL"
 HOLD_BUFFERS = ["BUFx2_ASAP7_75t_L"]
 TIE_CELLS = {"high": ("TIEHIx1_ASAP7_75t_L", "H"), "low": ("TIELOx1_ASAP7_75t_L", "L")}
 SCAN_FLOP = "SDFHx1_ASAP7_75t_L"
@@ -74,6 +75,33 @@ def lef_macros(path):
         elif words[:1] == ["SIZE"] and name:
             sizes[name] = (float(words[1]), float(words[3]))
     return sizes
+
+
+# The 128x64 register file's M4 supply stripes end 24 nm from its signal pins, where the layer's wide-metal rule
+# asks 72 nm, so no wire lands on most of its pins without a marker. The flow reads a copy in the build folder whose
+# stripes start 96 nm in from either edge, as the 64x64 register file's do; pins, size and obstructions are unchanged.
+STRIPE_INSET = {"fakeregfile_128x64": ("0.048", "8.312", "0.096", "8.264")}
+
+
+def inset_supply_stripes(path, out_dir, old_start, old_end, new_start, new_end):
+    lines = open(path).read().splitlines()
+    supply = False
+    changed = 0
+    for index, line in enumerate(lines):
+        words = line.split()
+        if words[:1] == ["PIN"]:
+            supply = False
+        if words[:2] == ["USE", "POWER"] or words[:2] == ["USE", "GROUND"]:
+            supply = True
+        if supply and words[:1] == ["RECT"] and words[1] == old_start and words[3] == old_end:
+            lines[index] = line.replace(f"RECT {old_start} ", f"RECT {new_start} ").replace(f" {old_end} ", f" {new_end} ")
+            changed += 1
+    if not changed:
+        sys.exit(f"asap7_setup: no supply stripe from {old_start} to {old_end} in {path}")
+    copy = os.path.abspath(os.path.join(out_dir, os.path.basename(path)))
+    with open(copy, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    return copy
 
 
 def tcl_list(items):
@@ -183,6 +211,10 @@ def main():
 
     tech_lef = os.path.join(lef_dir, "asap7_tech_1x_201209.lef")
     macro_lefs = [os.path.join(lef_dir, f"{macro}.lef") for macro in MACROS]
+    os.makedirs(args.out, exist_ok=True)
+    for index, macro in enumerate(MACROS):
+        if macro in STRIPE_INSET:
+            macro_lefs[index] = inset_supply_stripes(macro_lefs[index], args.out, *STRIPE_INSET[macro])
     for path in [tech_lef] + cell_lefs + macro_lefs + macro_libs + sum(libs.values(), []):
         if not os.path.isfile(path):
             sys.exit(f"asap7_setup: missing {path}")
@@ -235,6 +267,15 @@ def main():
     for role in CORNERS:
         mk.append(f"LIBS_{role.upper()} := {' '.join(libs[role])}")
     mk.append(f"DONT_USE := {' '.join(dont_use)}")
+    cell_gds = [os.path.join(platform, "gds", f"asap7sc7p5t_28_{tag}_220121a.gds") for tag in ("L", "SL", "R")]
+    layer_map = os.path.join(platform, "KLayout", "asap7.lyt")
+    for path in cell_gds + [layer_map]:
+        if not os.path.isfile(path):
+            sys.exit(f"asap7_setup: missing {path}")
+    mk.append(f"CELL_GDS := {' '.join(cell_gds)}")
+    mk.append(f"KLAYOUT_TECH := {layer_map}")
+    # the macros of the kit have no layout: they stay empty cells in the GDS
+    mk.append("GDS_ALLOW_EMPTY := fake(ram|regfile).*")
     mk.append(f"TIE_CELLS := {' '.join(TIE_CELLS['low'] + TIE_CELLS['high'])}")
     with open(os.path.join(args.out, "tech.mk"), "w") as handle:
         handle.write("\n".join(mk) + "\n")

@@ -32,9 +32,11 @@ foreach lib [[ord::get_db] getLibs] {
 set site_width [microns [$site getWidth]]
 set row_height [microns [$site getHeight]]
 set core_area [expr {($cell_area + $macro_area) / $design(utilization)}]
-# place_macro puts macros on a 0.024 um grid, so the height steps by 1.08 um to keep the north row flush
+# place_macro puts a macro's pins on the M4 tracks, 0.048 um apart with a 0.024 um offset. The north row is flush only
+# when the height is an odd number of 1.08 um steps, four rows each.
 set height_step [expr {4 * $row_height}]
-set die_height [expr {ceil(sqrt($core_area / $design(aspect)) / $height_step) * $height_step}]
+set steps [expr {2 * round((sqrt($core_area / $design(aspect)) / $height_step - 1) / 2) + 1}]
+set die_height [expr {$steps * $height_step}]
 set die_width [expr {ceil($core_area / $die_height / $site_width) * $site_width}]
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.1f um2 for %.0f%% utilization, outline %.3f x %.3f um" \
   $cell_area $macro_area $core_area [expr {100 * $design(utilization)}] $die_width $die_height]
@@ -100,36 +102,6 @@ foreach inst [$block getInsts] {
 # Rows in the pin channels and other slivers beside macros would get no tap, so rows under the minimum width are cut.
 tapcell -tapcell_master $tech(tap_cell) -endcap_master $tech(tap_cell) -distance $design(tap_distance) \
   -halo_width_x $design(macro_halo) -halo_width_y $design(macro_halo) -row_min_width $design(row_min_width)
-
-# pins
-proc ports_named {patterns} {
-  set names {}
-  foreach port [get_ports $patterns] {
-    lappend names [get_full_name $port]
-  }
-  return $names
-}
-
-set edge_margin 2.0
-set clock_group [ports_named {clk_fabric rst_core_n rst_fabric_n scan_en test_mode scan_in[*] scan_out[*]}]
-set doorbell_group [ports_named {doorbell_*}]
-set ahb_group [ports_named {ahb_*}]
-set west_low [expr {$bitmap_bottom - $design(macro_halo)}]
-set clock_top [expr {$west_low * [llength $clock_group] / ([llength $clock_group] + [llength $doorbell_group])}]
-
-# clk_core enters at the southwest corner, next to the clock generator
-place_pin -pin_name clk_core -layer $tech(pin_layers,horizontal) -location "0 $edge_margin" -pin_size {0.048 0.048}
-
-set_io_pin_constraint -pin_names $clock_group -region "left:[expr {$edge_margin + 1.0}]-$clock_top"
-set_io_pin_constraint -pin_names $doorbell_group -region "left:$clock_top-$west_low"
-set_io_pin_constraint -pin_names $ahb_group \
-  -region "left:[expr {$bitmap_top + $design(macro_halo)}]-[expr {$die_height - $edge_margin}]"
-set_io_pin_constraint -pin_names [ports_named {fetch_*}] -region "top:$edge_margin-[expr {$die_width / 2}]"
-set_io_pin_constraint -pin_names [ports_named {fill_*}] -region "top:[expr {$die_width / 2}]-[expr {$die_width - $edge_margin}]"
-set_io_pin_constraint -pin_names [ports_named {ack_*}] \
-  -region "right:[expr {0.2 * $die_height}]-[expr {$north_row_bottom - $design(macro_halo)}]"
-set_io_pin_constraint -pin_names [ports_named {descriptor_*}] -region "bottom:[expr {0.25 * $die_width}]-[expr {0.75 * $die_width}]"
-place_pins -hor_layers $tech(pin_layers,horizontal) -ver_layers $tech(pin_layers,vertical) -min_distance 1 -min_distance_in_tracks
 
 # layers
 set_routing_layers -signal $tech(signal_layers) -clock $tech(clock_layers)

@@ -12,9 +12,36 @@ set design(tap_distance) 25
 set design(row_min_width) 14.0
 set design(max_utilization) 0.70
 
+# power grid: M7 straps in pairs, ground first
+set design(strap_width) 0.544
+set design(strap_spacing) 0.128
+set design(strap_pitch) 10.8
+set design(strap_offset) 2.7
+
 # placement
 set design(place_density) 0.62
 set design(max_fanout) 24
+
+# timing, in ps
+# Repairs aim this far beyond the 36 ps uncertainty. Reports take the setup margins instead, set from the third routed
+# run: its placement read 144.8 ps before the tree, the tree stage 11.4, global route 10.2, and the routed, extracted
+# block 5.9 (the reset-to-hreadyout bound).
+set design(setup_uncertainty) 36
+set design(repair_margin,place) 40
+set design(repair_margin,cts) 20
+set design(repair_margin,route) 10
+set design(setup_margin,place) 140
+set design(setup_margin,cts) 30
+set design(setup_margin,route) 20
+set design(hold_margin) 10
+
+# clock tree
+set design(clock_ports) {clk_core clk_fabric}
+set design(scan_enable) scan_en
+set design(trunk_width) {M4:M7 *2}
+set design(trunk_spacing) {M4:M7 *2}
+set design(cts_options) [list -buf_list $tech(clock_buffers) -root_buf $tech(clock_root_buffer) -max_skew 40 \
+  -sink_clustering_size 24 -sink_clustering_max_diameter 40]
 
 # scan
 set design(scan_chains) 16
