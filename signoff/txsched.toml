@@ -39,9 +39,55 @@ reason = "scan chains are stitched after global placement; functional mode holds
 
 [[crossing]]
 scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_reset_sync_core.stages"]
+modes = ["func"]
+reason = "the core reset asserts asynchronously and is released through its own reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_fabric_n"]
+to = ["u_reset_sync_fabric.stages"]
+modes = ["func"]
+reason = "the fabric reset asserts asynchronously and is released through its own reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset_sync_core.stages[1]", "u_reset_sync_fabric.stages[1]"]
+modes = ["func"]
+reason = "the last stage of each reset synchronizer drives that domain's synchronous resets"
+
+[[crossing]]
+scheme = "other"
 from = ["rst_core_n", "rst_fabric_n"]
 modes = ["func"]
-reason = "each domain's reset enters through its own reset synchronizer"
+reason = "the scan bypass of each reset synchronizer passes the raw reset only while test_mode is 1, and functional mode holds test_mode at 0 by case analysis; synthesis builds the bypass as a glitch-free consensus gate whose reset pin a structural search cannot cut"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_bridge.request", "u_register_bridge.acknowledge"]
+reason = "the four-phase request and acknowledge levels of the register bridge, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_bridge.held_address", "u_register_bridge.held_write", "u_register_bridge.held_write_data"]
+to = ["u_register_bridge.reg_address", "u_register_bridge.reg_write", "u_register_bridge.reg_write_data"]
+reason = "address, write flag and write data are held while the request is high and loaded in the core domain only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_bridge.response_data", "u_register_bridge.response_error"]
+reason = "read data and error are held while the acknowledge is high and used in the fabric domain only after the synchronized acknowledge"
+
+[[allow]]
+what = "unread_input"
+names = ["doorbell_data[15]", "doorbell_data[32]", "doorbell_data[33]", "doorbell_data[34]", "doorbell_data[35]", "doorbell_data[36]", "doorbell_data[37]", "doorbell_data[38]", "doorbell_data[39]", "doorbell_data[40]", "doorbell_data[41]", "doorbell_data[42]", "doorbell_data[43]", "doorbell_data[44]", "doorbell_data[45]", "doorbell_data[46]", "doorbell_data[47]", "doorbell_data[48]", "doorbell_data[49]", "doorbell_data[50]", "doorbell_data[51]", "doorbell_data[52]", "doorbell_data[53]", "doorbell_data[54]", "doorbell_data[55]", "doorbell_data[56]", "doorbell_data[57]", "doorbell_data[58]", "doorbell_data[59]", "doorbell_data[60]", "doorbell_data[61]", "doorbell_data[62]", "doorbell_data[63]", "ack_data[14]", "ack_data[15]", "ack_data[40]", "ack_data[41]", "ack_data[42]", "ack_data[43]", "ack_data[44]", "ack_data[45]", "ack_data[46]", "ack_data[47]"]
+reason = "reserved bits of the doorbell and event formats, which the specification says are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "every writable register is 16 bits wide or less, and NONSEQ and SEQ transfers are told from IDLE and BUSY by HTRANS[1] alone"
 
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
