@@ -722,8 +722,9 @@ Throughput
 ----------
 
 While contexts hit, the block sends one descriptor per core cycle, which is
-833 M/s against 595 Mpps of minimum frames at 400GbE. The rate rests on the
-two shared resources below.
+833 M/s against 595 Mpps of minimum frames at 400GbE. Under back-pressure the
+rate is one descriptor in every cycle in which ``descriptor_ready`` is high.
+The rate rests on the two shared resources below.
 
 - The tag lookup handles one request per cycle. Each doorbell, scanner
   insert and event takes one lookup, and so do each fill and each replayed

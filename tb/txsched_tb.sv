@@ -206,6 +206,7 @@ module txsched_tb;
   int quiet_until[4096];
   int last_descriptor_cycle[4096];
   int first_descriptor_cycle[4096];
+  bit hold_acks[4096];
 
   typedef struct {
     int due;
@@ -239,6 +240,7 @@ module txsched_tb;
   bit core_in_reset;
   bit checks_enabled;
   int class_count[8];
+  int ready_high_cycles;
 
   // values sampled at the last falling edge, which the next rising edge sees
   logic s_doorbell_ready;
@@ -396,7 +398,7 @@ module txsched_tb;
   // receive engine reaction to a descriptor
   task automatic receive_descriptor(int qp, int psn);
     int delay;
-    if (!receive_enable)
+    if (!receive_enable || hold_acks[qp])
       return;
     delay = random_range(ack_delay_min, ack_delay_max);
     since_ack[qp]++;
@@ -417,7 +419,7 @@ module txsched_tb;
     foreach (qp_list[i]) begin
       int qp;
       qp = qp_list[i];
-      if (model.inflight(qp) != 0 && !model.rewind_pending[qp] && scheduled_events[qp] == 0 &&
+      if (model.inflight(qp) != 0 && !model.rewind_pending[qp] && scheduled_events[qp] == 0 && !hold_acks[qp] &&
           cycle - last_descriptor_cycle[qp] > sweep_age)
         schedule_event(qp, FLAVOR_ACK, (model.next_psn[qp] - 1) & PSN_MASK, random_range(0, 8));
     end
@@ -473,6 +475,8 @@ module txsched_tb;
     fill_moved = fill_valid && s_fill_ready;
     ack_moved = ack_valid && s_ack_ready;
     descriptor_moved = s_descriptor_valid && descriptor_ready;
+    if (descriptor_ready)
+      ready_high_cycles++;
     fetch_moved = s_fetch_valid && fetch_ready;
 
     // readies low in reset and through the sweep
@@ -956,7 +960,7 @@ module txsched_tb;
     foreach (qp_list[i]) begin
       int qp;
       qp = qp_list[i];
-      if (!model.quiet(qp) || model.fetching[qp] || queued_count[qp] != 0)
+      if (!hold_acks[qp] && (!model.quiet(qp) || model.fetching[qp] || queued_count[qp] != 0))
         return 0;
     end
     return 1;
@@ -968,7 +972,7 @@ module txsched_tb;
     foreach (qp_list[i]) begin
       int qp;
       qp = qp_list[i];
-      if ((!model.quiet(qp) || model.fetching[qp] || queued_count[qp] != 0) && shown < 4) begin
+      if (!hold_acks[qp] && (!model.quiet(qp) || model.fetching[qp] || queued_count[qp] != 0) && shown < 4) begin
         fail($sformatf("%s: qp %0d not drained: credits %0d, in flight %0d, next %06h, oldest %06h, rewind pending %0d, fetching %0d, resident %0d, queued %0d",
                        where, qp, model.credits[qp], model.inflight(qp), model.next_psn[qp], model.oldest_psn[qp],
                        model.rewind_pending[qp], model.fetching[qp], model.resident[qp], queued_count[qp]));
@@ -1220,33 +1224,100 @@ module txsched_tb;
     check_counters("workload");
   endtask
 
+  // one-packet doorbells to resident idle queue pairs, each timed from its doorbell beat
+  task automatic latency_round(string where, inout int worst, inout int usual);
+    foreach (qp_list[i]) begin
+      int qp;
+      int start;
+      qp = qp_list[i];
+      if (hold_acks[qp])
+        continue;
+      cycles(40);
+      latency_qp = qp;
+      latency_start = -1;
+      latency_result = -1;
+      post(qp, 1);
+      start = cycle;
+      while (latency_result < 0 && cycle - start < 300)
+        cycles(1);
+      if (latency_result < 0) begin
+        fail($sformatf("%s: no descriptor for qp %0d within 300 cycles of its doorbell", where, qp));
+      end else begin
+        if (latency_result > worst)
+          worst = latency_result;
+        // the stage list fixes the path, so every uncontended hit takes the same time
+        if (usual < 0)
+          usual = latency_result;
+        else if (latency_result != usual)
+          fail($sformatf("%s: hit latency of qp %0d is %0d cycles, other hits take %0d", where, qp, latency_result, usual));
+      end
+      drain(3000, where);
+    end
+    latency_qp = -1;
+  endtask
+
   task automatic test_latency();
     int worst;
+    int usual;
+    int held;
+    int streamer;
     register_checks();
     add_qps(40, 8, 0, 24'hff_ffff);
     warm_all(2);
     worst = 0;
-    for (int round = 0; round < 2; round++) begin
-      foreach (qp_list[i]) begin
-        int qp;
-        int start;
-        qp = qp_list[i];
-        cycles(40);
-        latency_qp = qp;
-        latency_start = -1;
-        latency_result = -1;
-        post(qp, 1);
-        start = cycle;
-        while (latency_result < 0 && cycle - start < 300)
-          cycles(1);
-        if (latency_result < 0)
-          fail($sformatf("no descriptor for qp %0d within 300 cycles of its doorbell", qp));
-        else if (latency_result > worst)
-          worst = latency_result;
-        drain(3000, "latency");
-      end
+    usual = -1;
+    for (int round = 0; round < 2; round++)
+      latency_round("latency", worst, usual);
+
+    // again beside a queue pair that waits at its limit with credits, which must stay quiet
+    reg_write(REG_INFLIGHT_LIMIT, 32'd2);
+    held = spread_qp(60);
+    new_qp(held);
+    post(held, 1);
+    drain(3000, "latency, limited queue pair");
+    hold_acks[held] = 1;
+    post(held, 2);
+    while (model.inflight(held) < 2 && cycle < max_cycles)
+      cycles(1);
+    post(held, 3);
+    cycles(60);
+    latency_round("latency beside a queue pair at its limit", worst, usual);
+    hold_acks[held] = 0;
+    schedule_event(held, FLAVOR_ACK, (model.next_psn[held] - 1) & PSN_MASK, 0);
+    drain(3000, "latency, limited queue pair released");
+
+    // hits in the bank of a queue pair that streams alone, so each doorbell's
+    // operation waits for its bank slot, which it must take after 7 cycles
+    reg_write(REG_INFLIGHT_LIMIT, 32'd1000);
+    streamer = spread_qp(62);
+    new_qp(streamer);
+    post(streamer, 1);
+    drain(3000, "latency, streaming queue pair");
+    post(streamer, 900);
+    cycles(60);
+    foreach (qp_list[i]) begin
+      int qp;
+      int start;
+      qp = qp_list[i];
+      if (qp == streamer || qp == held || (qp & 1) != (streamer & 1))
+        continue;
+      latency_qp = qp;
+      latency_start = -1;
+      latency_result = -1;
+      post(qp, 1);
+      start = cycle;
+      while (latency_result < 0 && cycle - start < 600)
+        cycles(1);
+      $display("hit of qp %0d beside qp %0d streaming in its bank: %0d cycles", qp, streamer, latency_result);
+      // 12 cycles of path, 7 of waiting for the bank and one quantum of the streaming class
+      if (latency_result < 0 || latency_result > 12 + 7 + 8 + 8)
+        fail($sformatf("hit of qp %0d beside a queue pair streaming in its bank took %0d cycles", qp, latency_result));
+      cycles(40);
     end
     latency_qp = -1;
+    drain(6000, "latency, streaming queue pair");
+    reg_write(REG_INFLIGHT_LIMIT, 32'h40);
+
     $display("FIGURE hit_latency_cycles %0d", worst);
     if (worst > 12)
       fail($sformatf("hit latency %0d cycles exceeds 12", worst));
@@ -1349,31 +1420,115 @@ module txsched_tb;
         post(qp, 1);
       end
     end
-    cycles(2500);
+    cycles(1500);
     reg_write(REG_CONTROL, 32'h0);
     drain(30000, "pinned pressure");
   endtask
 
-  // three ways pinned by credits, a fourth filling, and a further miss to the same set
-  task automatic filling_pinned(int group[8]);
-    reg_write(REG_CONTROL, 32'h1);
-    for (int i = 0; i < 8; i++)
-      new_qp(group[i]);
-    for (int i = 0; i < 3; i++)
-      post(group[i], 4);
-    cycles(300);
-    fill_hold = 1;
-    post(group[3], 2);
-    post(group[3], 1);
-    while (!model.fetching[group[3]])
+  // queue pair that makes the k-th miss of a set in a sweep round
+  function automatic int sweep_qp(int round, int set, int k);
+    return ((8 + 8 * round + k) << 6) | set;
+  endfunction
+
+  task automatic wait_doorbells_taken(int extra);
+    while ((doorbell_queue.size() != 0 || doorbell_valid) && cycle < max_cycles)
       cycles(1);
-    post(group[4], 1);
-    post(group[5], 1);
-    cycles(200);
-    fill_hold = 0;
-    cycles(400);
+    cycles(extra);
+  endtask
+
+  // wait for the misses of one batch of eight sets to be fetched, or to be filled
+  task automatic sweep_wait(int round, int batch, int first_k, int last_k, bit filled, string what);
+    int start;
+    int done;
+    if (batch < 0)
+      return;
+    start = cycle;
+    do begin
+      cycles(1);
+      done = 0;
+      for (int set = 8 * batch; set < 8 * batch + 8; set++)
+        for (int k = first_k; k <= last_k; k++)
+          if (model.resident[sweep_qp(round, set, k)] || (!filled && model.fetching[sweep_qp(round, set, k)]))
+            done++;
+    end while (done < 8 * (last_k - first_k + 1) && cycle - start < 2000);
+    if (done < 8 * (last_k - first_k + 1))
+      fail($sformatf("sweep round %0d, sets %0d to %0d: %s for %0d of %0d misses only, though each set has lines free of every pin",
+                     round, 8 * batch, 8 * batch + 7, what, done, 8 * (last_k - first_k + 1)));
+  endtask
+
+  // Every line of the cache in turn is pinned by credits alone (the window
+  // being full), with its sibling way idle and the pseudo-LRU pointing at it,
+  // and two misses then press its set. After a core reset the k-th miss of a
+  // set takes way k, so the roles of the ways are known.
+  task automatic sweep_round(int round);
+    int test_way[64];
+    reset_core_only(8);
+    wait_core_ready(1000);
+    foreach (qp_list[i])
+      queued_count[qp_list[i]] = 0;
+    fill_delay_min = 8;
+    fill_delay_max = 30;
+    for (int set = 0; set < 64; set++)
+      test_way[set] = (round + 2 * (set & 1)) % 4;
+
+    // fill every way of every set
+    for (int k = 0; k < 4; k++)
+      for (int set = 0; set < 64; set++) begin
+        new_qp(sweep_qp(round, set, k));
+        post(sweep_qp(round, set, k), 1);
+      end
+    drain(20000, "sweep, filling the cache");
+
+    // the ways that take the second miss are hit one at a time in line order
+    for (int way = 0; way < 4; way++)
+      for (int set = 0; set < 64; set++)
+        if ((test_way[set] ^ 2) == way) begin
+          post(sweep_qp(round, set, way), 1);
+          cycles(6);
+        end
+    drain(4000, "sweep, hits in line order");
+
+    // paused: the fourth ways fill the window, the ways under test then hold credits alone
+    reg_write(REG_CONTROL, 32'h1);
+    for (int set = 0; set < 64; set++)
+      post(sweep_qp(round, set, test_way[set] ^ 3), 2);
+    for (int set = 0; set < 64; set++)
+      post(sweep_qp(round, set, test_way[set]), 3);
+    wait_doorbells_taken(40);
+
+    // dropped ACKs touch the sibling way and then the other half
+    for (int set = 0; set < 64; set++)
+      schedule_raw_drop(make_event(sweep_qp(round, set, test_way[set] ^ 1), 0, 0), 0);
+    for (int set = 0; set < 64; set++)
+      schedule_raw_drop(make_event(sweep_qp(round, set, test_way[set] ^ 2), 0, 0), 0);
+    while ((event_queue.size() != 0 || ack_valid) && cycle < max_cycles)
+      cycles(1);
+    cycles(40);
+
+    // two misses per set, the second while the first still fills; each set
+    // has two lines free of every pin, so both must be fetched
+    fill_delay_min = 40;
+    fill_delay_max = 60;
+    for (int batch = 0; batch < 8 && errors == 0; batch++) begin
+      sweep_wait(round, batch - 1, 4, 5, 1, "earlier fills returned");
+      cycles(30);
+      for (int i = 0; i < 8; i++) begin
+        new_qp(sweep_qp(round, 8 * batch + i, 4));
+        post(sweep_qp(round, 8 * batch + i, 4), 1);
+      end
+      sweep_wait(round, batch, 4, 4, 0, "first misses fetched");
+      for (int i = 0; i < 8; i++) begin
+        new_qp(sweep_qp(round, 8 * batch + i, 5));
+        post(sweep_qp(round, 8 * batch + i, 5), 1);
+      end
+      for (int i = 0; i < 8; i++)
+        for (int extra = 2; extra <= 4; extra++)
+          post(sweep_qp(round, 8 * batch + i, 5), extra);
+      sweep_wait(round, batch, 5, 5, 0, "second misses fetched");
+    end
     reg_write(REG_CONTROL, 32'h0);
-    drain(10000, "filling line pinned");
+    drain(20000, "sweep, pinned lines released");
+    check_counters($sformatf("sweep round %0d", round));
   endtask
 
   task automatic test_miss();
@@ -1428,17 +1583,13 @@ module txsched_tb;
       group[i] = (50 << 6) | (i + 1);
     same_set_race(group);
     parked_full();
-    for (int i = 0; i < 8; i++)
-      group[i] = ((i + 20) << 6) | 33;
-    filling_pinned(group);
-    for (int i = 0; i < 8; i++)
-      group[i] = (33 << 6) | (i + 20);
-    filling_pinned(group);
     pinned_pressure();
     fill_race((50 << 6) | 9, 1);
     fill_race((9 << 6) | 45, 64);
     fill_race(3000, 1);
     check_counters("miss");
+    for (int round = 0; round < 4; round++)
+      sweep_round(round);
   endtask
 
   task automatic test_gobackn();
@@ -1629,8 +1780,43 @@ module txsched_tb;
     end
   endtask
 
+  // Hits with the packet engine ready in some cycles only. Each cycle in
+  // which descriptor_ready is high must still move a descriptor.
+  task automatic ready_rate();
+    int start_count;
+    int start_ready;
+    real rate;
+    add_qps(3300, 64, 0, 24'hff_ffff);
+    doorbell_count_min = 8;
+    doorbell_count_max = 8;
+    warm_all(8);
+    doorbell_count_max = 24;
+    doorbell_target = 32;
+    generate_doorbells = 1;
+    cycles(300);
+    for (int percent = 75; percent >= 50; percent -= 25) begin
+      descriptor_ready_rate = percent;
+      cycles(200);
+      start_count = descriptors_moved;
+      start_ready = ready_high_cycles;
+      cycles(1000);
+      rate = real'(descriptors_moved - start_count) / real'(ready_high_cycles - start_ready);
+      $display("descriptor_ready in %0d%% of cycles: %0d descriptors in %0d ready cycles, %0.3f per ready cycle",
+               percent, descriptors_moved - start_count, ready_high_cycles - start_ready, rate);
+      if (rate < 0.99)
+        fail($sformatf("%0.3f descriptors per cycle with descriptor_ready high, ready in %0d%% of cycles", rate, percent));
+    end
+    generate_doorbells = 0;
+    descriptor_ready_rate = 100;
+    drain(20000, "ready rate");
+    check_counters("ready rate");
+    // these stay resident but take no part in the traffic that follows
+    qp_list.delete();
+  endtask
+
   task automatic test_backpressure();
     max_cycles = 60000;
+    ready_rate();
     mixed_traffic(200, 1200);
     fill_gap = 30;
     fetch_ready_rate = 60;
@@ -1965,6 +2151,7 @@ module txsched_tb;
     presented_flavor = 0;
     for (int c = 0; c < 8; c++)
       class_count[c] = 0;
+    ready_high_cycles = 0;
     for (int qp = 0; qp < 4096; qp++) begin
       qp_touched[qp] = 0;
       qp_class_of[qp] = qp % 8;
@@ -1976,6 +2163,7 @@ module txsched_tb;
       quiet_until[qp] = 0;
       last_descriptor_cycle[qp] = 0;
       first_descriptor_cycle[qp] = -1;
+      hold_acks[qp] = 0;
     end
     configure_defaults();
     rst_core_n = 0;
