@@ -82,12 +82,18 @@ $(LAYOUT_DIR)/route.sha256: $(LAYOUT_DIR)/cts.odb FORCE
 	@$(STAMP) $@ $(LAYOUT_DIR)/cts.odb $(LAYOUT_SETUP) flow/lib/route.tcl $(BLOCK_DIR)/route.tcl \
 	  $(wildcard $(FLOW_HOOKS)/route*.tcl) --text '$(call layout_command,flow/lib/route.tcl) $(ROUTE_THREADS)'
 
-# The ECO stage runs only where the routed block still misses (make ... ECO=1); the final stage then starts from it.
-ECO ?= 0
+# The ECO stage mends what the routed block still misses on extracted parasitics (the slew of the scan_en tree, which
+# the earlier stages cannot see while scan_en is held); the final stage starts from it. ECO=0 leaves it out.
+ECO ?= 1
 export FLOW_FINAL_SOURCE := $(if $(filter 1,$(ECO)),eco,route)
 $(LAYOUT_DIR)/eco.sha256: $(LAYOUT_DIR)/route.odb FORCE
-	@$(STAMP) $@ $(LAYOUT_DIR)/route.odb $(LAYOUT_SETUP) flow/lib/eco.tcl $(BLOCK_DIR)/eco.tcl \
+	@$(STAMP) $@ $(LAYOUT_DIR)/route.odb $(LAYOUT_SETUP) flow/lib/eco.tcl flow/lib/extract.tcl $(BLOCK_DIR)/eco.tcl \
 	  --text '$(call layout_command,flow/lib/eco.tcl) $(ROUTE_THREADS)'
+$(LAYOUT_DIR)/eco.odb: $(LAYOUT_DIR)/eco.sha256
+	EXTRACT_DEF=$(LAYOUT_DIR)/route.def EXTRACT_SPEF=$(LAYOUT_DIR)/route.spef $(OPENROAD) -exit flow/lib/extract.tcl \
+	  > $(LAYOUT_DIR)/extract_route.log 2>&1 || (tail -20 $(LAYOUT_DIR)/extract_route.log; false)
+	$(call layout_command,flow/lib/eco.tcl) > $(LAYOUT_DIR)/eco.log 2>&1 || (tail -20 $(LAYOUT_DIR)/eco.log; false)
+	@cat $(LAYOUT_DIR)/reports/eco.summary
 $(LAYOUT_DIR)/final.sha256: $(LAYOUT_DIR)/$(FLOW_FINAL_SOURCE).odb FORCE
 	@$(STAMP) $@ $(LAYOUT_DIR)/$(FLOW_FINAL_SOURCE).odb $(LAYOUT_SETUP) flow/lib/finish.tcl flow/lib/extract.tcl \
 	  --text '$(call layout_command,flow/lib/finish.tcl) $(FLOW_FINAL_SOURCE)'

@@ -7,18 +7,20 @@ load_stage route {slow fast} eco
 set_propagated_clock [all_clocks]
 source $flow(block)/eco.tcl
 
-foreach corner {slow fast} {
-  set spef $flow(out)/eco.$corner.spef
-  if {![file exists $spef]} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $tech(rcx_rules)
-    write_spef $spef
-  }
-  read_spef -corner $corner $spef
-}
+# OpenRCX's parasitics of the routed block for both corners: the kit has one set of rules
+read_spef -corner slow $flow(out)/route.spef
+read_spef -corner fast $flow(out)/route.spef
 read_constraints eco
 set_propagated_clock [all_clocks]
 report_stage eco_before
+
+# fill and decap cells leave, so that new cells find room; the decaps are no fillers to remove_fillers
+set fill_masters $tech(fillers)
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] in $fill_masters} {
+    odb::dbInst_destroy $inst
+  }
+}
 
 # the cells as they stand keep their places
 set fixed {}
@@ -30,12 +32,15 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 set nets_before [eco_net_pins]
 
-remove_fillers
+# scan_en is left free for the slew repair too: held at 0, its tree carries no slew for the repair to see, while
+# sign-off limits it in both modes
 global_route -start_incremental
+unset_case_analysis [get_ports $design(scan_enable)]
 repair_design
+set_case_analysis 0 [get_ports $design(scan_enable)]
 repair_timing -setup -skip_pin_swap -setup_margin $design(eco_setup_margin)
 unset_case_analysis [get_ports $design(scan_enable)]
-repair_timing -hold -hold_margin $design(hold_margin)
+repair_timing -hold -hold_margin $design(eco_hold_margin)
 set_case_analysis 0 [get_ports $design(scan_enable)]
 detailed_placement
 foreach inst $fixed {

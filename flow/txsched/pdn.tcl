@@ -17,8 +17,9 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing $m6_spacing -pitch [expr {40 * $rail_pitch}] -offset $m6_offset
 add_pdn_stripe -grid core -layer M7 -width $design(strap_width) -spacing $design(strap_spacing) -pitch $design(strap_pitch) \
   -offset $design(strap_offset)
-# At a 21.6 um mesh pitch and the sparser macro straps below, the static drop reached 4.97% at the hot-state
-# register files (3 mW each), against the specification's 3%; the mesh and the macro straps are twice as dense.
+# At a 21.6 um mesh pitch and 0.12 um M5 macro straps, the static drop reached 4.97% at the hot-state register
+# files (3 mW each), against the specification's 3%. The mesh is twice as dense and the M5 macro straps wider; macro
+# straps at twice the density pushed global-route overflow from 59 to 119 and broke the slack correlation.
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.2 -pitch 10.8 -offset 5.4
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.2 -pitch 10.8 -offset 5.4
 add_pdn_connect -grid core -layers {M1 M2}
@@ -45,8 +46,8 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 define_pdn_grid -macro -cells $macro_masters -name macros -voltage_domains CORE \
   -halo "$design(macro_halo) $design(macro_halo) $design(macro_halo) $design(macro_halo)"
-add_pdn_stripe -grid macros -layer M5 -width 0.216 -spacing 0.072 -pitch 2.16 -offset 1.5
-add_pdn_stripe -grid macros -layer M6 -width 0.288 -spacing 0.096 -pitch 2.16 -offset 1.5
+add_pdn_stripe -grid macros -layer M5 -width 0.216 -spacing 0.072 -pitch 4.32 -offset 1.5
+add_pdn_stripe -grid macros -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.5
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch 0.078
