@@ -41,6 +41,13 @@ set die_width [expr {ceil($core_area / $die_height / $site_width) * $site_width}
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.1f um2 for %.0f%% utilization, outline %.3f x %.3f um" \
   $cell_area $macro_area $core_area [expr {100 * $design(utilization)}] $die_width $die_height]
 
+# frozen outline
+# After RTL freeze the outline no longer follows the netlist; the figure above is printed for comparison only.
+if {[info exists design(outline)]} {
+  lassign $design(outline) die_width die_height
+  puts [format "floorplan: frozen outline %.3f x %.3f um" $die_width $die_height]
+}
+
 set handle [open $flow(out)/reports/floorplan.tsv w]
 puts $handle "cell_area\t$cell_area\nmacro_area\t$macro_area\ncore_area\t$core_area\nwidth\t$die_width\nheight\t$die_height"
 close $handle

@@ -5,6 +5,8 @@ set design(sdc_shift) constraints/txsched_shift.sdc
 # floorplan
 set design(utilization) 0.50
 set design(aspect) 1.5
+# fixed at RTL freeze from the frozen netlist at 50% utilization
+set design(outline) {175.662 115.56}
 set design(macro_halo) 2.0
 set design(pin_channel) 10.0
 set design(north_west_offset) 20.0
