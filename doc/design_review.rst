@@ -5,7 +5,8 @@ Before design work began, the plan was reviewed by engineers who had no part
 in writing it and who worked only from the requirements and the plan. They
 worked concrete cases through it cycle by cycle, recomputed its timing, clock
 and area budgets, and reported only faults they could show with a failing
-case. The faults below were fixed in the plan before the RTL was written. The
+case. Rows R1 to R12 were fixed in the plan before the RTL was written. R13
+was found after the review, by the whole sign-off run, and is not fixed. The
 runs named in the last column are those of the top-level testbench
 (``+test=NAME``), and the message and cycle models are the two Murphi models
 described in the Plan, section Protocol models.
@@ -138,12 +139,29 @@ described in the Plan, section Protocol models.
      - SLVT clock buffers within the 25% limit, north-row macros flipped so
        that their clock pins face south, clock gates at leaf level, the trunk
        as the first branch of the tree, and an insertion budget per level.
-     - not yet covered (no clock-tree pass has run)
+     - the clock-tree check on run 011 (230.9 ps insertion from the corner
+       pin, 21.1 ps skew, SS on OpenRCX parasitics), and the clocks check of
+       the whole sign-off runs 008 and 011 (mean ``clk_core`` arrival 200.6
+       and 212.1 ps, skew 24.2 and 19.4 ps), all estimates
    * - R12
      - The timing table gave 600 ps from input to flop without the 36 ps
        uncertainty and left out the ready ports.
      - minor
      - Each port figure is the period less its budget and the uncertainty,
        ready ports included.
-     - no testbench run. The early sign-off run checks the port budgets of
-       the functional constraints.
+     - no testbench run. The sdc check of the early sign-off run, which
+       passed on the functional and shift constraints, and that of the whole
+       sign-off runs. Run 008 failed only on the reset ports, which were then
+       made asynchronous inputs with a bound, and run 011 passes.
+   * - R13
+     - The third static-context RAM (``fakeram_256x64``,
+       ``u_static_ram_2``) holds context bits [191:128], the upper part of
+       the WQE base, which with the local key in the second RAM is the
+       static context that no field of the 128-bit descriptor carries. The
+       macro serves no output, and its read data is never used.
+     - serious (area, and the sign-off rtl check fails)
+     - None in this design, since the architecture fixes both the eight
+       macros and the descriptor fields. The owner of the architecture must
+       widen the descriptor, hand the WQE base to the transmit packet engine
+       another way, or drop the macro.
+     - the sign-off rtl check, which fails on it (runs 008 and 011)

@@ -131,7 +131,7 @@ Power
 -----
 
 The block's supply pins are the straps of its M8 and M9 mesh, 1.6 um wide at
-a 21.6 um pitch. The chip connects its grid to them on M9 or above. Signals
+a 10.8 um pitch. The chip connects its grid to them on M9 or above. Signals
 use M2 to M7, and nothing but power runs on M8 and M9. The block's share of
 the 3% static IR drop is split evenly between its rails below M6 and its
 straps above. The drop in the chip's grid above the block adds to it and
@@ -141,27 +141,43 @@ must be budgeted at the chip level.
 Delivered views
 ---------------
 
+``make views`` builds the views of the routed block into ``build/views``.
+Each Liberty model is written in a session of its own corner, from the
+extracted parasitics and without the port drivers of the constraints.
+
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 20 30 50
 
    * - view
+     - file
      - contents
    * - GDS
-     - the routed block, merged with the kit's cell and macro layouts
+     - ``txsched.gds``
+     - the routed block, merged with the kit's cell layouts, the macros
+       left as empty cells
    * - LEF
+     - ``txsched.lef``
      - the abstract, with pins and obstructions up to M9
    * - Liberty
-     - one timing model per corner (SS for setup, SS and FF for hold)
+     - ``txsched_slow.lib``, ``txsched_typical.lib``, ``txsched_fast.lib``
+     - one timing model per corner, SS for setup, SS and FF for hold, and TT
    * - netlist
+     - ``txsched.v``
      - the routed Verilog netlist with scan stitched
    * - SPEF
+     - ``txsched.spef``
      - extracted parasitics of the routed block
    * - SDC
-     - the functional and shift constraints of the block
-
-**Placeholder:** the make target that builds these views and the folder it
-writes them to are not yet defined.
+     - ``txsched.sdc``
+     - the functional constraints of the block as the layout applied them
 
 The kit's SRAM views are typical-only, and the timing figures in the Liberty
 models that depend on the macros are estimates.
+
+The layout reads a copy of the kit's ``fakeregfile_128x64`` abstract whose
+M4 supply stripes start 96 nm in from the pin edge. The kit's own abstract
+starts them 48 nm in, 24 nm from the signal pins, where M4 asks 72 nm, and its
+pins cannot be routed clean. The pins, size and obstructions of the copy are
+those of the kit. A real register file in those two places must keep its M4
+supply at least 96 nm from its pin edge, or the block must be routed again.

@@ -36,74 +36,83 @@ filled in from the synthesis report of each run that changes them.
      - pin register and skid, one lookup request at a time, count-0 drop
      - 3-entry queue
      - 1,500
-     -
+     - 265
    * - ``ready_bitmap``
      - 4,096-bit bitmap in the 64x64 macro, summary, round-robin scanner,
        set queue, sweep after reset
      - summary 64, held row 64, 16-entry set queue
      - 1,500
-     -
+     - 2,438
    * - ``context_tags``
      - one lookup per cycle for doorbell, scanner, event and miss handler,
        way compare, victim choice, side-op stream
      - valid 256, PLRU 192, 3-entry side-op queue
      - 1,500
-     -
+     - 3,632
    * - ``line_state``
      - per-line flags that pin a line, last doorbell class
      - 256 x 8
      - 2,500
-     -
+     - 8,077
    * - ``sched_window``
      - ``WINDOW_ENTRIES`` entries, merge, fill and rewind match ports,
        allowance, pick registers
      - 32 x 45
      - 13,000
-     -
+     - 9,506
    * - ``age_matrix``
      - masked oldest-ready pick and age update in one cycle
      - 496 (upper triangle of 32 x 32)
      - 11,500
-     -
+     - 1,239
    * - ``class_arbiter``
      - deficit weighted round robin over eight classes, one cycle ahead
      - 8 deficits of 17 bits
      - 1,500
-     -
+     - 888
    * - ``context_pipe``
      - two bank pipes with forwarding and k correction, static reads,
        descriptor build, resend table, write-back reads
      - 2 x 4 stages, hold register, 16-entry resend table
      - 4,000
-     -
+     - 6,420
    * - ``descriptor_out``
      - output register and buffer on the south edge
      - 5 x 128
      - 800
-     -
+     - 1,240
    * - ``miss_handler``
      - 16 fetch entries, in-order request queue, fill register and match,
        parked doorbells and replay
      - 16 entries
      - 3,500
-     -
+     - 6,309
    * - ``go_back_n``
      - event pin register and queue with ACK merging, rewind gate
      - 8 entries
      - 1,500
-     -
+     - 1,533
    * - ``ahb_regs``, ``register_bridge``
      - AHB-Lite slave on ``clk_fabric``, crossing, registers and counters in
        the core domain
      - 6 counters, configuration, bridge halves
      - 3,000
-     -
+     - 2,032
 
 The age matrix grows with the square of ``WINDOW_ENTRIES`` and the window
 linearly. The parameter may be 32 to 96 and was set after the first synthesis
 so that the placed count comes nearest 50,000 (see Sizes and margins). No unit
 is padded or trimmed to reach that number. The estimates above are for 64
 entries.
+
+The synthesized figures are those of the synthesis that run 011 was laid out
+from, at 32 entries: 48,407 cells besides the eight macros, 9,559 of them
+flops, and 6,659.8 um2. The window's own figure leaves out the age matrix and
+the class arbiter inside it (11,633 cells together). The top level adds 4,822
+cells of request merging, counters and reset gating, and the two reset
+synchronizers 6. The line state, context pipe, miss handler, context tags
+and ready bitmap run well over their estimates. Sign-off counted 56,115 placed cells in run 008
+against 48,737 synthesized, 1.15 times as many.
 
 
 Memories
@@ -571,9 +580,18 @@ average about 0.075 um2, which gives about 6,700 um2.
      - 3,487.8
 
 At 50% utilization the core needs (6,700 + 3,488) / 0.5 = 20,400 um2, which
-as a 3:2 rectangle is about 175 x 117 um. The floorplan script recomputes the
-outline from the synthesized area, rounded to whole rows and sites. The final
-outline is to be entered here from the synthesis at RTL freeze.
+as a 3:2 rectangle is about 175 x 117 um.
+
+The floorplan script computes the outline from the synthesized cell area in
+the same way. The height is the odd number of 1.08 um row pairs nearest the
+3:2 height, so that the north macros sit flush with the edge on the M4 track
+grid, and the width is rounded up to whole sites. From 6,681.3 um2 of cells
+and the macros the core needs (6,681.3 + 3,487.8) / 0.5 = 20,338.1 um2, and
+the flow gives 176.04 x 115.56 um for both die and core (107 row pairs,
+20,343.18 um2). This is the outline of runs 007 to 009 and the one the first
+whole sign-off run checked. The synthesis of run 011 has 6,659.8 um2 of cells,
+and the same rule gives 175.66 x 115.56 um (20,299.5 um2). The outline is
+fixed with the netlist at RTL freeze.
 
 The north row is 3 x 16.72 + 2 x 8.36 = 66.9 um of macros plus two channels,
 about 87 um, and the tag and parked macros with their channel and a 20 um
@@ -645,25 +663,71 @@ budgeted level by level at SS as follows.
 This leaves 55 ps against the 350 ps cap for the wire of the farthest
 branch and for the derate. The skew is shared as 30 ps between the branch
 near the root and the far northeast branch, 25 ps for unequal leaf loads and
-25 ps between gated and ungated leaves. The budget is an estimate until the
-first clock-tree pass measures it.
+25 ps between gated and ungated leaves.
+
+The tree as built differs from the plan in three points. The tree builder adds
+one root buffer of its own between the corner pin and the trunk, and the trunk
+nets are routed on M6 and M7. Each of the twelve macro clock pins hangs on its
+own ``BUFx16f`` beside the nearest leaf buffer and fed from that buffer's
+input, because a macro pin of about 25 fF on a leaf net made that leaf 50 ps
+late. The measured figures are well inside the budget.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - measurement, ``clk_core`` at SS
+     - insertion (ps)
+     - skew (ps)
+     - run
+   * - clock-tree check on OpenRCX parasitics, no OCV, 9,493 sinks
+     - 230.9 (209.8 earliest)
+     - 21.1
+     - 011
+   * - tree builder's own report
+     - 212.8 to 228.2
+     - 15.4
+     - 011
+   * - sign-off clocks check, mean arrival at the registers
+     - 200.6
+     - 24.2
+     - 008
+
+The sign-off clocks check of run 011 gives a mean arrival of 212.1 ps and a
+skew of 19.4 ps, the skew at the port registers at most 12.5 ps against its
+60 ps limit, and the worst clock slew 28.3 ps against 60 ps. ``clk_fabric`` arrives at 79.0 to 82.9 ps in run 011.
+Every figure is an estimate, since the macro clock pins load the tree through
+typical-only views.
 
 
 Power grid
 ----------
 
 The grid has M1 and M2 followpin rails, M6 straps of 0.288 um and M7 straps
-of 0.544 um, both at a 10.8 um pitch, and an M8 and M9 mesh of 1.6 um straps
-at a 21.6 um pitch, whose straps are the block's supply pins. M6 runs along
-the rails, and a strap lying over a rail of the other net would cut that rail
-off from the M7 straps it crosses. Each M6 strap is therefore centred on a
-rail of its own net, and its width is the widest that keeps 0.072 um from the
-next rail's via stack. The rail under a strap is joined to it, and the other
-rails reach M7 through via stacks. Over the macros, M5 and M6 straps at a
-4.32 um pitch run over the macros' M4 supply pins and tie to the M7 straps.
-The via connects through V6 and above are given an explicit cut pitch,
-because the default cut arrays break the spacing rules there. M8 and M9 carry
-only power, and only their straps become pins.
+of 0.544 um in pairs, both at a 10.8 um pitch, and an M8 and M9 mesh of 1.6 um
+straps at a 10.8 um pitch, whose straps are the block's supply pins. M6 runs
+along the rails, and a strap lying over a rail of the other net would cut that
+rail off from the M7 straps it crosses. Each M6 strap is therefore centred on
+a rail of its own net, the ground strap 24 rows in and the power strap three
+rows above it, and its width is the widest that keeps 0.072 um from the next
+rail's via stack. Every rail, including the one under an M6 strap, reaches M7
+through an ordinary V2 to V5 stack at each M7 strap of its net. The flow lays
+these stacks itself, because the tool that builds the grid joins a rail to a
+strap above it only by one via array along the whole rail. Over the macros,
+M5 straps of 0.216 um and M6 straps of 0.288 um at a 4.32 um pitch run over the
+macros' M4 supply pins and tie to the M7 straps. The via connects through V6
+and above are given an explicit cut pitch, because the default cut arrays
+break the spacing rules there. M8 and M9 carry only power, and only their
+straps become pins.
+
+This is the grid of run 011, whose whole sign-off run gives a static drop of
+2.07% on VDD and 1.83% on VSS, both at ``u_hot_ram_1`` (estimates). Up to run
+008 the mesh pitch was 21.6 um and the macro M5 straps 0.12 um, and the drop
+was 4.97% on VDD and 3.43% on VSS at the same macro. The worst standard cell
+was then at 1.6%, so the drop lay in the path into the macros. Macro straps at
+a 2.16 um pitch (run 009) blocked the routes over the macros and were taken
+back. The split of the drop between the parts below and above M6 has not been
+measured.
 
 The static drop is limited to 3% of VDD at the typical corner, 21 mV at
 0.7 V. It is split evenly, 10.5 mV for the rails and vias below M6 and
@@ -796,13 +860,44 @@ buffer. ``descriptor_out`` is placed against the south edge and its enable
 logic is kept to a few gates.
 
 The per-stage setup margins are set so that no stage predicts a better WNS
-than the routed, extracted result. They are added to the 36 ps uncertainty:
-40 ps at placement, 20 ps after the clock tree and 10 ps after routing, with
-5 ps on hold. The per-layer RC values in the flow's setup must put the
-routed wire-capacitance estimate within 5% of OpenRCX on each layer, and the
-routed pre-extraction slack of the 500 worst endpoints within 20 ps of
-signed-off slack. The margins and the RC values are first estimates, to be
-checked against the correlation records of the runs.
+than the routed, extracted result, and they are added to the 36 ps
+uncertainty in the stage reports. A stage's need is its WNS before the margin
+less the final extracted WNS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - run
+     - placement need (ps)
+     - clock tree need (ps)
+     - routing need (ps)
+   * - 004
+     - 138.9
+     - 5.5
+     - 4.3
+   * - 007
+     - 54.1
+     - -9.9
+     - -4.7
+   * - 008
+     - 70.9
+     - 5.9
+     - -2.7
+   * - 011
+     - 67.0
+     - -16.3
+     - 2.8
+
+The flow therefore reports with margins of 140 ps at placement, 30 ps after
+the clock tree and 20 ps after routing, and no run since 007 has predicted
+better than its final figure. Repairs aim at 40, 20 and 10 ps beyond the
+uncertainty, and hold is repaired with a 10 ps margin at SS and FF. The
+per-layer RC values in the flow's setup must put the routed wire-capacitance
+estimate within 5% of OpenRCX on each layer, and the routed pre-extraction
+slack of the 500 worst endpoints within 20 ps of signed-off slack. Run 011
+meets the first (every layer within 3%) and misses the second on 9 port and
+window endpoints, by up to 37.9 ps.
 
 
 Sizes and margins

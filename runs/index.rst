@@ -1,0 +1,186 @@
+Runs
+====
+
+Run 001 is the first synthesis. Runs 002 to 011 are the layout runs r1 to
+r10, each taken from a netlist through floorplan, placement, clock tree,
+routing and extraction to the final stage, and the whole sign-off runs carry
+the number of the layout they checked. The reports of each layout run are kept
+in ``build/flow/runs/rN`` and those of the latest in ``build/flow/layout``.
+
+WNS, TNS and worst hold are those of the final stage, the router's timer at SS
+on OpenRCX parasitics (on the router's own extraction in run 002), and carry
+no stage margin. Every timing, power and IR figure rests on the typical-only
+SRAM views and is an estimate. Global-route overflow is given in tracks over
+the adjusted capacity, after the first pass and after repair. The cell area
+is that of the routed block without fill.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 9 8 8 8 9 10 10
+
+   * - run
+     - what changed
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - worst hold (ps)
+     - overflow
+     - router markers, DRC
+     - cell area (um2)
+   * - 001
+     - first synthesis, window size set to 32 entries
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 002 (r1)
+     - first routed block of the 32-entry netlist, outline 173.29 x
+       116.64 um, with the copied register-file abstract and the pin and
+       rail-stack fixes
+     - final
+     - 72.4
+     - 0
+     - -30.1
+     - 250, 171
+     - 0
+     - 7,950.7
+   * - 003 (r2)
+     - OpenRCX at the final stage, per-layer RC fitted to it, window cells
+       padded
+     - final
+     - 20.2
+     - 0
+     - 16.9
+     - 86, 60
+     - 0
+     - 7,932.9
+   * - 004 (r3)
+     - port buffers, crossings in both modes, line-state cells padded, hold
+       margin 10 ps
+     - final
+     - 5.9
+     - not kept
+     - not kept
+     - 102, 85
+     - 0
+     - not kept
+   * - 005 (r4)
+     - reports not kept
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 006 (r5)
+     - new synthesis, outline 174.42 x 116.64 um, reset bound to registers
+       only
+     - final
+     - 5.9
+     - 0
+     - 29.9
+     - 131, 109
+     - 0
+     - 8,091.0
+   * - 007 (r6)
+     - odd number of row pairs, outline 176.04 x 115.56 um, stage margins
+       140, 30 and 20 ps
+     - final
+     - 47.5
+     - 0
+     - 27.5
+     - 77, 59
+     - 0
+     - 8,109.8
+   * - 008 (r7)
+     - macro clock buffers renamed, port buffer nets kept, RC set to the
+       mean of two scalings
+     - final
+     - 32.0
+     - 0
+     - 27.9
+     - 68, 59
+     - 0
+     - 8,091.3
+   * - 009 (r8)
+     - M8 and M9 mesh at 10.8 um, macro straps of 0.216 um at 2.16 um
+     - final
+     - 38.9
+     - 0
+     - 26.3
+     - 119, 119
+     - 0
+     - 8,128.4
+   * - 010 (r9)
+     - new synthesis, macro straps back to 4.32 um, reset bound as first
+       written
+     - final
+     - -8.0
+     - -8.0
+     - 25.2
+     - 225, 170
+     - 0
+     - 8,105.9
+   * - 011 (r10)
+     - new synthesis, outline 175.66 x 115.56 um, repair on OpenRCX
+       parasitics after routing
+     - final
+     - 41.3
+     - 0
+     - 29.7
+     - 183, 154
+     - 0
+     - 8,061.0
+   * - 008, sign-off
+     - whole sign-off of the run 008 block
+     - sign-off
+     - 36.2
+     - 0
+     - 6.9 (FF)
+     -
+     - 0, DRC passed
+     - 8,027.9
+   * - 011, sign-off
+     - whole sign-off of the run 011 block
+     - sign-off
+     - 45.6
+     - 0
+     - 9.0 (FF)
+     -
+     - 0, DRC passed
+     - 7,997.6
+
+The sign-off rows give setup at SS and hold at FF over every mode and corner,
+and their DRC ran on 44 of the die's 216 windows. Neither run signed the block
+off. Run 008 failed on the static drop (4.97% on VDD), which run 011 passes at
+2.07%, and run 011 still fails on the rtl, crossings, constrained, mutants and
+record checks and on 19 pins over the slew limit at SS. Run 004's figures come from
+its timing reports of the time, which were not kept with the run. The
+outline of run 011 is narrower than that of runs 007 to 010 because its
+synthesis has less cell area.
+
+Records
+-------
+
+* ``001_first_synthesis.rst``: the window size from four syntheses.
+* ``002_power_grid_m6_straps.rst``: M6 straps centred on rails of their own
+  net and the rail stacks under them.
+* ``002_register_file_pins.rst``: router markers at the hot-state register
+  files and the copied abstract.
+* ``002_clock_tree_macro_clocks.rst``: the trunk and a buffer of its own
+  for each macro clock pin.
+* ``003_extraction_and_rc.rst``: OpenRCX at the final stage and the
+  per-layer RC values.
+* ``003_global_route_overflow.rst``: cell padding and the remaining
+  overflow.
+* ``004_signoff_slack_runs.rst``: the slack and electrical runs between
+  layouts and the reset bound.
+* ``007_floorplan_north_row.rst``: the north row flush with the edge.
+* ``008_first_whole_signoff.rst``: the first whole sign-off run, what was
+  done about each failing check, and the whole run on the block of run 011.
+* ``009_ir_drop_and_eco.rst``: the static drop at the register files, the
+  denser mesh and the first repair after routing.
