@@ -310,6 +310,10 @@ for {set index 0} {$index < $design(scan_chains)} {incr index} {
     }
   }
 }
+# Asynchronous inputs carry a bound by set_max_delay instead of an input delay.
+foreach port $design(asynchronous_inputs) {
+  lappend inserted $port
+}
 set report $flow(out)/reports/layout_check.check_setup.rpt
 check_setup -verbose > $report
 set handle [open $report]

@@ -961,4 +961,27 @@ Sizes and margins
 RTL freeze
 ----------
 
-The RTL is not frozen yet.
+The RTL is frozen at commit 5900917, the last change under ``rtl/``, with
+``WINDOW_ENTRIES`` at 32. Its synthesis gave 48,407 cells with 6,659.8 um2 of
+cell area, and with the 3,487.8 um2 of the eight macros at 50% starting
+utilization the floorplan computed a core of 20,295.3 um2. The outline is
+fixed at that figure, on the row and site grid:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - die and core width
+     - 175.662 um
+   * - die and core height
+     - 115.56 um
+   * - die area
+     - 20,299.5 um2
+   * - aspect
+     - 1.52 (3:2)
+
+The core equals the die, since the block's pins sit on the die edge. The
+floorplan now takes the outline from the block's setup and no longer from the
+netlist. A later change to the RTL needs a reason from a report, a review or
+a failing test.

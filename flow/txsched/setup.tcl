@@ -1,6 +1,7 @@
 set design(top) txsched
 set design(sdc) constraints/txsched_func.sdc
 set design(sdc_shift) constraints/txsched_shift.sdc
+set design(asynchronous_inputs) {rst_core_n rst_fabric_n}
 
 # floorplan
 set design(utilization) 0.50
