@@ -242,6 +242,16 @@ module txsched_tb;
   int class_count[8];
   int ready_high_cycles;
 
+  // timing probe of the directed cases
+  int probe_qp;
+  int probe_doorbell;
+  int probe_doorbell_last;
+  int probe_fetch;
+  int probe_fill;
+  int probe_idle;
+  int probe_descriptor;
+  int probe_descriptors;
+
   // values sampled at the last falling edge, which the next rising edge sees
   logic s_doorbell_ready;
   logic s_fill_ready;
@@ -504,6 +514,26 @@ module txsched_tb;
     // latency probe
     if (latency_start >= 0 && latency_result < 0 && s_descriptor_valid && int'(s_descriptor_data[11:0]) == latency_qp)
       latency_result = cycle - latency_start;
+
+    // directed case probe, cycles of the probed queue pair's beats
+    if (probe_qp >= 0 && checks_enabled && !edge_in_reset) begin
+      if (doorbell_moved && int'(doorbell_data[11:0]) == probe_qp) begin
+        if (probe_doorbell < 0)
+          probe_doorbell = cycle;
+        probe_doorbell_last = cycle;
+      end
+      if (fetch_moved && s_fetch_data[13:12] == 2'd1 && int'(s_fetch_data[11:0]) == probe_qp)
+        probe_fetch = cycle;
+      if (fill_moved && int'(fill_data[11:0]) == probe_qp)
+        probe_fill = cycle;
+      if (descriptor_moved && int'(s_descriptor_data[11:0]) == probe_qp) begin
+        if (probe_descriptor < 0)
+          probe_descriptor = cycle;
+        probe_descriptors++;
+      end
+      if (probe_doorbell >= 0 && probe_idle < 0 && cycle > probe_doorbell && !descriptor_moved)
+        probe_idle = cycle;
+    end
 
     // descriptor beats
     if (descriptor_moved && checks_enabled) begin
@@ -1324,6 +1354,27 @@ module txsched_tb;
     check_counters("latency");
   endtask
 
+  task automatic probe_start(int qp);
+    probe_qp = qp;
+    probe_doorbell = -1;
+    probe_doorbell_last = -1;
+    probe_fetch = -1;
+    probe_fill = -1;
+    probe_idle = -1;
+    probe_descriptor = -1;
+    probe_descriptors = 0;
+  endtask
+
+  task automatic wait_quiet(int qp, int limit, string where);
+    int start;
+    start = cycle;
+    while (!(model.quiet(qp) && !model.fetching[qp] && queued_count[qp] == 0) && cycle - start < limit)
+      cycles(1);
+    if (!model.quiet(qp) || model.fetching[qp] || queued_count[qp] != 0)
+      fail($sformatf("%s: qp %0d not drained within %0d cycles: credits %0d, in flight %0d, fetching %0d, resident %0d",
+                     where, qp, limit, model.credits[qp], model.inflight(qp), model.fetching[qp], model.resident[qp]));
+  endtask
+
   // four idle residents in one set, then a hit and a miss to that set on consecutive cycles
   task automatic same_set_race(int group[8]);
     for (int i = 0; i < 8; i++)
@@ -1531,6 +1582,116 @@ module txsched_tb;
     check_counters($sformatf("sweep round %0d", round));
   endtask
 
+  // A new bank 0 queue pair misses into an empty way while resident queue
+  // pairs of bank 0 issue in every cycle, so its victim read waits for the
+  // bank. The first cycle without a descriptor marks the first free bank slot,
+  // two cycles earlier by the stage list. The fill moves delay + 1 cycles
+  // after the fetch.
+  task automatic busy_bank_miss(string name, int qp, int delay, inout int reached);
+    int slot;
+    new_qp(qp);
+    fill_delay_min = delay;
+    fill_delay_max = delay;
+    probe_start(qp);
+    post(qp, 3);
+    wait_quiet(qp, 400, {"case ", name});
+    probe_qp = -1;
+    slot = probe_idle - 2;
+    $display("case %s: qp %0d, fetch %0d cycles after the doorbell, fill %0d cycles after the fetch, first free bank slot %0d cycles after the fill, %0d descriptors",
+             name, qp, probe_fetch - probe_doorbell, probe_fill - probe_fetch, slot - probe_fill, probe_descriptors);
+    if (probe_fetch >= 0 && probe_fill > probe_fetch && slot > probe_fill)
+      reached++;
+    if (probe_descriptors != 3)
+      fail($sformatf("case %s: qp %0d sent %0d descriptors for 3 posted", name, qp, probe_descriptors));
+  endtask
+
+  task automatic busy_bank_cases();
+    int streamers[$];
+    int probed[$];
+    int reached;
+    int fetches;
+    int left;
+    int misses;
+    int start;
+    start = cycle;
+    reset_core_only(8);
+    wait_core_ready(1000);
+    foreach (qp_list[i])
+      queued_count[qp_list[i]] = 0;
+    reg_write(REG_INFLIGHT_LIMIT, 32'd1000);
+    fill_delay_min = 8;
+    fill_delay_max = 20;
+    for (int set = 0; set < 8; set += 2) begin
+      new_qp((56 << 6) | set);
+      streamers.push_back((56 << 6) | set);
+      post((56 << 6) | set, 1);
+    end
+    drain(4000, "busy bank setup");
+
+    // streamers hold ACKs, so no event takes a bank slot
+    foreach (streamers[i]) begin
+      hold_acks[streamers[i]] = 1;
+      post(streamers[i], 250);
+    end
+    cycles(40);
+
+    reached = 0;
+    probed.push_back((57 << 6) | 8);
+    busy_bank_miss("fill_before_victim_read", probed[0], 0, reached);
+    if (reached == 0)
+      fail("case fill_before_victim_read: the fill never moved before the victim read had a bank slot");
+
+    reached = 0;
+    for (int delay = 1; delay <= 12; delay++) begin
+      probed.push_back((57 << 6) | (8 + 2 * delay));
+      busy_bank_miss("fill_match_before_insert", probed[delay], delay - 1, reached);
+    end
+    $display("case fill_match_before_insert: fill ahead of the victim read's bank slot for %0d of 12 fill delays", reached);
+    if (reached == 0)
+      fail("case fill_match_before_insert: no fill delay put the fill ahead of the victim read");
+    foreach (streamers[i])
+      if (model.credits[streamers[i]] == 0)
+        fail($sformatf("busy bank: streamer qp %0d ran dry before the cases ended", streamers[i]));
+    foreach (streamers[i]) begin
+      hold_acks[streamers[i]] = 0;
+      schedule_event(streamers[i], FLAVOR_ACK, (model.next_psn[streamers[i]] - 1) & PSN_MASK, 0);
+    end
+    fill_delay_min = 8;
+    fill_delay_max = 20;
+    drain(4000, "busy bank");
+
+    // the first probed line takes a later doorbell as a hit
+    fetches = total_fetches;
+    post(probed[0], 2);
+    drain(2000, "case fill_before_victim_read, later doorbell");
+    if (total_fetches != fetches)
+      fail("case fill_before_victim_read: a later doorbell fetched the context again");
+
+    // misses into every probed set until each probed line has been reused
+    misses = 0;
+    do begin
+      foreach (probed[i])
+        if (model.resident[probed[i]])
+          for (int k = 0; k < 2; k++) begin
+            new_qp(((40 + misses + k) << 6) | (probed[i] & 63));
+            post(((40 + misses + k) << 6) | (probed[i] & 63), 1);
+          end
+      misses += 2;
+      drain(6000, "busy bank eviction pressure");
+      left = 0;
+      foreach (probed[i])
+        if (model.resident[probed[i]])
+          left++;
+    end while (left != 0 && misses < 8);
+    $display("case fill_match_before_insert: %0d of %0d probed lines reused after up to %0d misses per set",
+             probed.size() - left, probed.size(), misses);
+    if (left != 0)
+      fail($sformatf("case fill_match_before_insert: %0d probed lines were never reused under eviction pressure", left));
+    reg_write(REG_INFLIGHT_LIMIT, 32'h40);
+    check_counters("busy bank");
+    $display("case fill_before_victim_read and fill_match_before_insert: %0d core cycles", cycle - start);
+  endtask
+
   task automatic test_miss();
     int group[8];
     max_cycles = 60000;
@@ -1590,6 +1751,7 @@ module txsched_tb;
     check_counters("miss");
     for (int round = 0; round < 4; round++)
       sweep_round(round);
+    busy_bank_cases();
   endtask
 
   task automatic test_gobackn();
@@ -1965,6 +2127,53 @@ module txsched_tb;
     check_counters("fabric reset");
   endtask
 
+  // The second doorbell of a queue pair at allowance 1 and credits 1 lands
+  // around the pick. By the stage list the pick comes 7 cycles after the first
+  // doorbell and the credit add 4 cycles after the second, so they meet when
+  // the second doorbell moves 7 cycles before the first descriptor.
+  task automatic same_cycle_pick();
+    int qp;
+    int offset;
+    int met[3];
+    int start;
+    start = cycle;
+    qp = -1;
+    foreach (qp_list[i])
+      if (qp < 0 && model.resident[qp_list[i]] && model.quiet(qp_list[i]))
+        qp = qp_list[i];
+    if (qp < 0) begin
+      fail("case k_correction_same_cycle_pick: no resident idle queue pair");
+      return;
+    end
+    reg_write(REG_INFLIGHT_LIMIT, 32'd2);
+    for (int count = 1; count <= 2; count++) begin
+      met[count] = 0;
+      for (int gap = 1; gap <= 7; gap++) begin
+        hold_acks[qp] = 1;
+        probe_start(qp);
+        post(qp, 1);
+        cycles(gap);
+        post(qp, count);
+        cycles(40);
+        probe_qp = -1;
+        offset = probe_descriptor - probe_doorbell_last;
+        $display("case k_correction_same_cycle_pick: count %0d, doorbells %0d cycles apart, second doorbell %0d cycles before the first descriptor, %0d descriptors",
+                 count, probe_doorbell_last - probe_doorbell, offset, probe_descriptors);
+        if (offset == 7)
+          met[count]++;
+        if (probe_descriptors != 2)
+          fail($sformatf("case k_correction_same_cycle_pick: %0d descriptors with 2 in flight allowed and %0d posted",
+                         probe_descriptors, 1 + count));
+        hold_acks[qp] = 0;
+        schedule_event(qp, FLAVOR_ACK, (model.next_psn[qp] - 1) & PSN_MASK, 0);
+        wait_quiet(qp, 400, "case k_correction_same_cycle_pick");
+      end
+      if (met[count] == 0)
+        fail($sformatf("case k_correction_same_cycle_pick: with count %0d no second doorbell met the pick", count));
+    end
+    $display("case k_correction_same_cycle_pick: qp %0d, %0d core cycles", qp, cycle - start);
+  endtask
+
   task automatic test_race();
     max_cycles = 60000;
     add_qps(2200, 96, 0, 24'hff_ffff);
@@ -1981,6 +2190,7 @@ module txsched_tb;
     doorbell_target = 16;
     run_traffic(4000);
     drain(20000, "race, limit 2");
+    same_cycle_pick();
     check_counters("race");
   endtask
 
@@ -2152,6 +2362,7 @@ module txsched_tb;
     for (int c = 0; c < 8; c++)
       class_count[c] = 0;
     ready_high_cycles = 0;
+    probe_qp = -1;
     for (int qp = 0; qp < 4096; qp++) begin
       qp_touched[qp] = 0;
       qp_class_of[qp] = qp % 8;
