@@ -436,8 +436,10 @@ The models found three faults in the plan, each fixed in the design above.
        with gaps of 0 to 6 cycles. Expect exactly 2 descriptors. Repeat with
        limits 1 and 3 and counts 1 and 2.
 
-None of the three tests is yet among the testbench runs, and the faults are
-covered only by the models so far.
+Each fault is a directed case of the testbench: the first two are
+``fill_before_victim_read`` and ``fill_match_before_insert`` in the miss run,
+the third is ``k_correction_same_cycle_pick`` in the race run. Each case fails
+its run if the timing it aims at, measured at the ports, is never reached.
 
 
 Clocks, resets and crossing
