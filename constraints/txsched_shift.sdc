@@ -13,9 +13,9 @@ set core [at_mean_arrival clk_core]
 set fabric [at_mean_arrival clk_fabric]
 
 # every port at 40% of the shift period, on the clock of the logic behind it
-set core_in [concat $doorbell_in $fetch_in $fill_in $ack_in $descriptor_in $scan_in_core [get_ports {scan_en test_mode}]]
+set core_in [concat $doorbell_in $fetch_in $fill_in $ack_in $descriptor_in $scan_in_core [get_ports {rst_core_n scan_en test_mode}]]
 set core_out [concat $doorbell_out $fetch_out $fill_out $ack_out $descriptor_out $scan_out_core]
-set fabric_in [concat $ahb_in $scan_in_fabric]
+set fabric_in [concat $ahb_in $scan_in_fabric [get_ports rst_fabric_n]]
 set fabric_out [concat $ahb_out $scan_out_fabric]
 set_input_delay {*}$core -max 4000 $core_in
 set_input_delay {*}$core -min 0 $core_in
@@ -26,7 +26,5 @@ set_input_delay {*}$fabric -min 0 $fabric_in
 set_output_delay {*}$fabric -max 4000 $fabric_out
 set_output_delay {*}$fabric -min 0 $fabric_out
 
-# The resets are asynchronous inputs in shift as in functional mode: they stand still while the chains shift, and
-# test_mode passes them around the synchronizers, so they get only a bound and no hold or removal check.
-set_max_delay 1200 -ignore_clock_latency -from [get_ports {rst_core_n rst_fabric_n}]
-set_false_path -hold -from [get_ports {rst_core_n rst_fabric_n}]
+# In shift test_mode passes the resets around their synchronizers, so they are clocked ports like the others, with
+# the shift budget and their hold and removal checks.
