@@ -153,6 +153,25 @@ is that of the routed block without fill.
      -
      - 0, DRC passed
      - 7,997.6
+   * - 012, sign-off
+     - whole sign-off of the run 011 block after the repair stage, shift
+       reset ports asynchronous
+     - sign-off
+     - 45.6 (func), -3290.8 (shift outputs)
+     - 0 (func)
+     - 9.0 (FF)
+     -
+     - 0, DRC passed
+     - 8,000.8
+   * - 013, slack
+     - slack of the same block with the reset ports clocked in shift
+     - sign-off slack
+     - 45.6
+     - 0
+     - removal -25.8 (shift)
+     -
+     -
+     -
 
 The sign-off rows give setup at SS and hold at FF over every mode and corner,
 and their DRC ran on 44 of the die's 216 windows. Neither run signed the block
@@ -184,3 +203,7 @@ Records
   done about each failing check, and the whole run on the block of run 011.
 * ``009_ir_drop_and_eco.rst``: the static drop at the register files, the
   denser mesh and the first repair after routing.
+* ``012_final_signoff.rst``: the whole sign-off of the repaired block, with
+  26 checks passed and rtl and slack failed.
+* ``013_shift_reset_ports.rst``: three forms of the reset ports' shift
+  constraints and what each left open.
