@@ -75,9 +75,11 @@ described in the Plan, section Protocol models.
        merge in the event queue, and the pick turns to the other bank while
        an operation waits. The interface specification states the doorbell
        and event rates under which the full rate holds.
-     - run ``workload`` (``bench_descriptors_per_cycle`` at least 0.99),
-       and run ``classes``, which reports the rate of one streaming QP
-       without a bound
+     - run ``workload`` (``bench_descriptors_per_cycle`` 1.000 against at
+       least 0.99), and run ``classes``, which reports 0.86 descriptors per
+       cycle for one QP streaming alone: its entry leaves the window when
+       the allowance runs out and returns through the bitmap, so the single
+       QP case is not fully met
    * - R6
      - A fabric reset alone flips a toggle request and the core performs a
        spurious write of 0. A core reset during an open write ends it with
