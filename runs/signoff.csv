@@ -7,11 +7,11 @@ txsched,core_area_um2,20299.5
 txsched,die_area_um2,20299.5
 txsched,excepted_endpoints,32834
 txsched,exceptions,16
-txsched,hold_slack_ns,0.008969
+txsched,hold_slack_ns,-0.025757
 txsched,max_delays_ns,1.2
 txsched,period_ns,1.2
 txsched,power_mw,62.3318
-txsched,setup_slack_ns,-3.29082
+txsched,setup_slack_ns,0.045608
 txsched,synth_cells,48407
 txsched,timed_endpoints,40067
 txsched,wire_length_um,395183
