@@ -76,3 +76,10 @@ clock-tree insertion of 230.9 ps and skew of 21.1 ps from the corner pin at
 SS, an SLVT share of 2.6% of 55,552 cells, every layer's wire capacitance
 within 3.1% of OpenRCX, and a slack correlation of 11 of the 500 worst
 endpoints beyond 20 ps (largest 43.6 ps at ``descriptor_valid``), which fails.
+
+A fresh clone of commit 0970aae, after its continuous-integration run, built
+the same block with ``make gds views image``: the stage reports gave the same
+figures as run 011 (placement -31.7 ps, tree -5.0 ps, route 24.1 ps, final
+41.3 ps) and the GDS was byte for byte the one signed off here. The views
+(GDS, LEF, Liberty at the slow, typical and fast corners, netlist, SPEF and
+SDC) were written in 6 minutes after the stages of that run.
