@@ -80,6 +80,7 @@ endpoints beyond 20 ps (largest 43.6 ps at ``descriptor_valid``), which fails.
 A fresh clone of commit 0970aae, after its continuous-integration run, built
 the same block with ``make gds views image``: the stage reports gave the same
 figures as run 011 (placement -31.7 ps, tree -5.0 ps, route 24.1 ps, final
-41.3 ps) and the GDS was byte for byte the one signed off here. The views
+41.3 ps), and its GDS had the same 9,200,523 records as the one signed off
+here, differing only in the dates of the library and structure headers. The views
 (GDS, LEF, Liberty at the slow, typical and fast corners, netlist, SPEF and
 SDC) were written in 6 minutes after the stages of that run.
