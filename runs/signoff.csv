@@ -5,8 +5,8 @@ txsched,bench_single_qp_descriptors_per_cycle,0.86
 txsched,cell_area_um2,8000.76
 txsched,core_area_um2,20299.5
 txsched,die_area_um2,20299.5
-txsched,excepted_endpoints,32834
-txsched,exceptions,16
+txsched,excepted_endpoints,16562
+txsched,exceptions,14
 txsched,hold_slack_ns,-0.025757
 txsched,max_delays_ns,1.2
 txsched,period_ns,1.2
