@@ -20,8 +20,9 @@ Ports
 
 The core clock ``clk_core`` runs at 833 MHz (1.2 ns) and the fabric clock
 ``clk_fabric`` at 400 MHz (2.5 ns). The two are asynchronous. Both resets
-are active low with asynchronous assertion and are synchronized inside the
-block. The budget is the part of the period that the outside of the block
+are active low and may change at any time. Each is sampled by a two-flop
+synchronizer on its own clock, so its assertion and its release both take
+effect on clock edges. The budget is the part of the period that the outside of the block
 takes, given as the input or output delay on the port's clock in functional
 mode. In scan shift mode both clocks run at 10 ns and each port has a budget
 of 40% of the period.
@@ -160,9 +161,10 @@ handshake needs them in the same cycle: ``descriptor_ready`` and
 ``fetch_ready`` drive the load enable of their output stage, and the AHB
 address-phase controls drive the decode of the bridge. Each ready output
 (``doorbell_ready``, ``fill_ready``, ``ack_ready`` and ``ahb_hreadyout``) is
-the AND of its flop and the synchronized reset of its domain. It falls as
-soon as a reset asserts. ``ahb_hreadyout`` is therefore low during a fabric
-reset, unlike the usual AHB-Lite convention, so that no address phase is
+the AND of its flop and the synchronized reset of its domain. It falls at the
+edge at which the synchronized reset asserts, two or three edges after the
+port falls, and every output changes only on an edge of its clock.
+``ahb_hreadyout`` is therefore low during a fabric reset, unlike the usual AHB-Lite convention, so that no address phase is
 taken by a bridge that is still in reset.
 
 The five streaming links follow one valid/ready rule. A beat moves at a
@@ -170,8 +172,9 @@ rising edge of ``clk_core`` where valid and ready are both high. Once valid is
 high it stays high, with the data unchanged, until the beat moves. Ready may
 rise and fall freely, and the sender must not wait for ready before raising
 valid. The block keeps this rule as a sender, except that ``fetch_valid`` and
-``descriptor_valid`` fall at once when the core enters reset, and a beat that
-was offered then and not taken is withdrawn. The receiver must drop it.
+``descriptor_valid`` fall one edge after the core's synchronized reset
+asserts, and a beat that was offered then and not taken is withdrawn. The
+receiver must drop it. A beat that moves at that edge is complete and valid.
 
 
 Data formats
@@ -395,7 +398,9 @@ after a core reset.
      - CONTROL
      - RW
      - 0x0000_0000
-     - [0] pause: while 1 no new packet is picked
+     - [0] pause: while 1 no new packet is picked.
+       [1] start: see Reset and initialization. Once written 1 it reads 1
+       until the next core reset, and a write of 0 to it has no effect.
    * - 0x008
      - INFLIGHT_LIMIT
      - RW
@@ -405,12 +410,19 @@ after a core reset.
      - STATUS
      - RO
      - 0x0000_0000
-     - [0] core ready: the core is out of reset and the sweep has ended
+     - [0] core ready: the core is out of reset and the sweep has ended.
+       [1] retire busy: a retire is in progress (see Retiring a QP)
    * - 0x010
      - ERROR_STATUS
      - W1C
      - 0x0000_0000
      - [0] doorbell dropped, [1] fill unmatched, [2] event dropped
+   * - 0x018
+     - RETIRE
+     - WO
+     - 0
+     - [11:0] QP to retire. A write while STATUS[1] is 1 completes with
+       ERROR and has no effect.
    * - 0x020 + 4n
      - QUANTUMn, n = 0 to 7
      - RW
@@ -600,6 +612,33 @@ return the written-back state. A core reset drops all contexts without a
 write-back, and the host image keeps whatever was last written back.
 
 
+Retiring a QP
+~~~~~~~~~~~~~
+
+A QP whose connection has ended, or whose peer no longer answers, is removed
+by writing its number to RETIRE. STATUS[1] reads 1 from the write until the
+retire has been applied. A retire of a resident QP removes its window entry,
+sets its credits to 0 and its oldest psn to its next psn, forgets its resend
+count and invalidates its line without a write-back. The line can then be
+chosen as a victim at once. A retire of a QP whose fetch is outstanding waits
+until the fill has been applied and the parked doorbells replayed, and is
+then applied as above. A retire of a QP that is neither resident nor being
+fetched has no effect. A retire is not an event and is not counted.
+
+The host must post no doorbell for the QP from the write to RETIRE until it
+has read STATUS[1] as 0, and must then set up the QP's host image as for a
+new QP before it posts a doorbell for it again. Descriptors of the QP that
+were picked before the retire reached the window may still be sent while
+STATUS[1] is 1. Events for a retired QP are dropped as for a QP that is not
+resident. The retire takes one lookup and one bank slot, like an event.
+
+A retire ends every pin on a line. It is the only way to recover a set whose
+four lines are held by QPs that keep packets in flight, for example because
+their peers no longer acknowledge and each timeout sends the packets again.
+While such a set has no victim, a doorbell for another QP of the set waits at
+the head of the intake and holds back the doorbells behind it.
+
+
 Meeting requests
 ----------------
 
@@ -681,14 +720,23 @@ shown.
    * - A second fill for one fetch
      - The first fill matches. The second matches nothing and is dropped and
        counted.
+   * - A retire and an operation of the same QP
+     - They are applied in lookup order, which is free. An operation looked
+       up before the retire is applied before it and then undone by it. One
+       looked up after it finds the QP not resident.
+   * - A retire and a pick of the same QP
+     - A packet picked before the retire reaches the window is sent. Its
+       update of the hot state comes before the retire's.
 
 
 Reset and initialization
 ------------------------
 
-Each reset is asserted asynchronously and released through the block's own
-synchronizer on the domain's clock. No port accepts a transfer while the logic
-behind it is in reset or initializing.
+Each reset port is sampled by a two-flop synchronizer on its domain's clock,
+and the synchronizer's output asserts and releases the reset of every flop in
+that domain. Both edges of the internal reset are therefore timed like any
+other register path, and no flop or output sees the port directly. No port
+accepts a transfer while the logic behind it is in reset or initializing.
 
 A core reset alone clears the whole core domain. All contexts are dropped
 without a write-back, outstanding fetches and parked doorbells are forgotten,
@@ -696,11 +744,18 @@ the window and event queue are emptied and the configuration registers return
 to their reset values. After the reset is released the core sweeps the 64
 rows of the ready bitmap. ``doorbell_ready``, ``ack_ready`` and
 ``fill_ready`` stay low until the sweep has ended, and STATUS[0] then reads 1.
-No fetch request or descriptor is offered before then either. A fill that
-returns after a core reset for a fetch sent before it matches nothing and is
-counted as unmatched. An AHB access that was open when the core reset
-asserted, or that starts during it or during the sweep, ends with ERROR and
-is not performed.
+No fetch request or descriptor is offered before then either. An AHB access
+that was open when the core reset asserted, or that starts during it or
+during the sweep, ends with ERROR and is not performed.
+
+The context DMA is not reset with the core, and it may still hold fills for
+fetches that were sent before the reset. Such a fill could match a new fetch
+of the same QP and install an old image. After the sweep the core therefore
+waits for CONTROL[1] (start). Until it is written 1, ``fill_ready`` is high,
+every fill is taken and dropped and counted as unmatched, and
+``doorbell_ready`` and ``ack_ready`` stay low. The host writes CONTROL[1]
+once the context DMA has returned every fill that it owed at the reset. At
+power-up it may write it as soon as STATUS[0] reads 1.
 
 A fabric reset alone returns the AHB side of the bridge to idle and ends any
 open access. The core keeps its configuration and its traffic, and the core
@@ -711,11 +766,12 @@ any later access. An access in the first fabric cycle after a fabric reset
 completes normally, after the wait states that hold it until the bridge
 leaves reset.
 
-Both clocks must run during a reset. The shortest low pulse that the other
-domain is sure to see is 2.5 ns (one fabric period) on ``rst_core_n`` and
-1.2 ns (one core period) on ``rst_fabric_n``. A shorter core reset still
-resets the core, and an access open across it still ends with ERROR and is
-not performed.
+Both clocks must run during a reset. A low pulse on either reset port must
+last at least 5 ns (two fabric periods). The domain's own synchronizer is
+then sure to sample it low, and its synchronized reset lasts long enough for
+the other domain's copy to see it. A pulse shorter than one period of the
+domain's clock may be missed, in which case nothing is reset. A pulse that is
+seen resets the whole domain, whatever its length.
 
 
 Throughput
