@@ -59,7 +59,7 @@ set_input_delay {*}$fabric -min 0 $scan_in_fabric
 set_output_delay {*}$fabric -max 1000 $scan_out_fabric
 set_output_delay {*}$fabric -min 0 $scan_out_fabric
 
-# Resets assert asynchronously and release through their own reset synchronizer, so the ports are asynchronous
-# inputs with no input delay, and only a bound on the wire to the synchronizer.
+# Each reset port is sampled by its own two-flop synchronizer, so the ports are asynchronous inputs with no input
+# delay, and only a bound on the wire to the first stage.
 set_max_delay 1200 -ignore_clock_latency -from [get_ports {rst_core_n rst_fabric_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_fabric_n}]

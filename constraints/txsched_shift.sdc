@@ -27,4 +27,4 @@ set_output_delay {*}$fabric -max 4000 $fabric_out
 set_output_delay {*}$fabric -min 0 $fabric_out
 
 # In shift test_mode passes the resets around their synchronizers, so they are clocked ports like the others, with
-# the shift budget and their hold and removal checks.
+# the shift budget and their hold checks.

@@ -9,13 +9,10 @@ module reset_sync #(
 
   logic [STAGES-1:0] stages;
 
-  // these are the only asynchronously reset flops of the block
-  always_ff @(posedge clk or negedge reset_in_n) begin
-    if (!reset_in_n) begin
-      stages <= '0;
-    end else begin
-      stages <= {stages[STAGES-2:0], 1'b1};
-    end
+  // Both edges of the reset are sampled, so the domain enters and leaves
+  // reset on a clock edge. These are the only flops without a reset.
+  always_ff @(posedge clk) begin
+    stages <= {stages[STAGES-2:0], reset_in_n};
   end
 
   // scan bypass

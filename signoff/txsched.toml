@@ -38,24 +38,10 @@ stage = "layout"
 reason = "scan chains are stitched after global placement; functional mode holds scan_en and test_mode low"
 
 [[crossing]]
-scheme = "reset"
-from = ["rst_core_n"]
-to = ["u_reset_sync_core.stages"]
-modes = ["func"]
-reason = "the core reset asserts asynchronously and is released through its own reset synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_fabric_n"]
-to = ["u_reset_sync_fabric.stages"]
-modes = ["func"]
-reason = "the fabric reset asserts asynchronously and is released through its own reset synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from = ["u_reset_sync_core.stages[1]", "u_reset_sync_fabric.stages[1]"]
-modes = ["func"]
-reason = "the last stage of each reset synchronizer drives that domain's synchronous resets"
+scheme = "synchroniser"
+from = ["rst_core_n", "rst_fabric_n"]
+to = ["u_reset_sync_core.stages", "u_reset_sync_fabric.stages"]
+reason = "each reset port is sampled by its own two-flop synchronizer, whose output asserts and releases the domain's synchronous resets"
 
 [[crossing]]
 scheme = "other"

@@ -20,15 +20,13 @@ EXTRA_DONT_USE = [
     ("DFFHQx4_ASAP7_75t_*", "no scan twin; plain flops must be DFFHQN so that the SDFH swap keeps polarity"),
     ("DFFLQ*_ASAP7_75t_*", "falling-edge flop; the design has rising-edge flops only"),
     ("DHLx*_ASAP7_75t_*", "latch without a scan twin"),
+    ("DFFASRHQNx1_ASAP7_75t_*", "asynchronous clear and preset; every flop resets synchronously"),
     ("DLLx*_ASAP7_75t_*", "latch without a scan twin; lock-up latches are placed by the scan script"),
     ("FAx1_ASAP7_75t_*", "full-adder cell with inverted outputs, slow at SS"),
     ("BUFx24_ASAP7_75t_*", "oversized for nets inside a 200 um block"),
     ("CKINVDCx16_ASAP7_75t_*", "oversized for nets inside a 200 um block"),
     ("CKINVDCx20_ASAP7_75t_*", "oversized for nets inside a 200 um block"),
 ]
-
-# the only flop with an asynchronous clear; reset synchronizers need it and stay off the chains
-ALLOWED_ASYNC_FLOP = "DFFASRHQNx1_ASAP7_75t_"
 
 # the clock tree is SLVT, since the insertion cap from the far corner leaves no room for LVT stages
 CLOCK_BUFFERS = ["BUFx4_ASAP7_75t_SL", "BUFx8_ASAP7_75t_SL", "BUFx12f_ASAP7_75t_SL", "BUFx16f_ASAP7_75t_SL"]
@@ -170,7 +168,7 @@ def main():
                 reasons[cell] = reason
                 break
         else:
-            if cell.startswith("DFF") and not cell.startswith(ALLOWED_ASYNC_FLOP) and vt == "SL":
+            if cell.startswith("DFF") and vt == "SL":
                 reasons[cell] = "flops are LVT"
     dont_use = sorted(reasons)
     if not set(c for c in cells if any(fnmatch.fnmatch(c, p) for p in platform_dont_use)) <= set(dont_use):
