@@ -77,22 +77,27 @@ runs through the block from an input to an output.
 Resets
 ------
 
-``rst_core_n`` and ``rst_fabric_n`` are active low. They may assert at any
-time and are released through the block's own synchronizer on each domain's
-clock. All other flops have a synchronous reset, and both clocks must run while
-either reset is low. The shortest pulse is 2.5 ns on ``rst_core_n`` and
-1.2 ns on ``rst_fabric_n``, which is what the other domain is sure to see.
+``rst_core_n`` and ``rst_fabric_n`` are active low and may change at any
+time. Each is sampled by the block's own two-flop synchronizer on its
+domain's clock, which then asserts and releases the synchronous reset of the
+domain, so the block enters and leaves reset two or three edges after the
+port changes. Both clocks must run while either reset is low. A low pulse
+must last at least 5 ns on either port, and a pulse shorter than one period
+of the domain's clock may be missed altogether.
 The two resets may be released in either order, and each may be asserted
 alone while the other domain runs. At power-up both are held low until both
 clocks run.
 
 A core reset drops all cached contexts without a write-back and forgets the
 outstanding fetches. The chip must let the context DMA finish the requests it
-has already taken. Fills that return for fetches sent before the reset are
-taken and counted as unmatched. After a core reset the block sweeps its ready
-bitmap for 64 core cycles, and its ready outputs stay low until the sweep
-ends. ``fetch_valid`` and ``descriptor_valid`` fall as soon as the core reset
-asserts. A beat that was offered and not taken is withdrawn and must be
+has already taken. After a core reset the block sweeps its ready bitmap for
+64 core cycles, and its ready outputs stay low until the sweep ends. It then
+takes every fill and drops it as unmatched, and keeps ``doorbell_ready`` and
+``ack_ready`` low, until software writes CONTROL[1]. Software must write it
+only when the context DMA has returned every fill that it owed at the reset,
+since such a fill could otherwise match a new fetch of the same QP and install
+an old image. ``fetch_valid`` and ``descriptor_valid`` fall one edge after the
+core's synchronized reset asserts. A beat that was offered and not taken is withdrawn and must be
 dropped by the receiver. The configuration registers return to their reset
 values, and software must write them again after a core reset.
 
@@ -112,6 +117,20 @@ after a write-back of the same QP returns the written-back state. On a
 write-back it sets the next and oldest unacknowledged PSN of the host image to
 the carried PSN and the credits to 0. Fills may return in any order, one
 256-bit beat each.
+
+
+Ending a QP
+-----------
+
+The block keeps no state that ends a connection by itself. When the transport
+gives up on a QP (its retry count is spent) or software destroys it, software
+writes the QP number to RETIRE, stops posting doorbells for it and polls
+STATUS[1] until it reads 0. The block then holds nothing of the QP, and its
+line is free. A QP whose peer has stopped answering keeps its packets in
+flight, because every timeout sends them again, and four such QPs in one
+cache set block every doorbell that misses in that set, and with it the
+doorbell intake. Software must retire them to recover. Before a QP number is
+used again, its host image must be set up as for a new QP.
 
 
 Scan

@@ -625,12 +625,18 @@ until the fill has been applied and the parked doorbells replayed, and is
 then applied as above. A retire of a QP that is neither resident nor being
 fetched has no effect. A retire is not an event and is not counted.
 
-The host must post no doorbell for the QP from the write to RETIRE until it
-has read STATUS[1] as 0, and must then set up the QP's host image as for a
-new QP before it posts a doorbell for it again. Descriptors of the QP that
-were picked before the retire reached the window may still be sent while
-STATUS[1] is 1. Events for a retired QP are dropped as for a QP that is not
-resident. The retire takes one lookup and one bank slot, like an event.
+The retire is not ordered with the doorbell port. Before it writes RETIRE,
+the host must stop posting doorbells for the QP and drop those it still holds
+that have not moved on the port. A doorbell of the QP that moved before the
+write may be applied before or after the retire, and one applied after it
+finds the QP not resident and fetches its host image again. After STATUS[1]
+reads 0 the host must set up the QP's host image as for a new QP before it
+posts a doorbell for it again. Descriptors of the QP that were picked before
+the retire reached the window may still be sent, also after STATUS[1] has
+fallen while ``descriptor_ready`` holds them in the output stage. Events for
+a retired QP are dropped as for a QP that is not resident. The retire takes
+one lookup and one bank slot, like an event, and stops the picks of its bank
+for five cycles.
 
 A retire ends every pin on a line. It is the only way to recover a set whose
 four lines are held by QPs that keep packets in flight, for example because
@@ -751,8 +757,8 @@ during the sweep, ends with ERROR and is not performed.
 The context DMA is not reset with the core, and it may still hold fills for
 fetches that were sent before the reset. Such a fill could match a new fetch
 of the same QP and install an old image. After the sweep the core therefore
-waits for CONTROL[1] (start). Until it is written 1, ``fill_ready`` is high,
-every fill is taken and dropped and counted as unmatched, and
+waits for CONTROL[1] (start). Until it is written 1, fills are taken at the
+usual rate and each is dropped and counted as unmatched, and
 ``doorbell_ready`` and ``ack_ready`` stay low. The host writes CONTROL[1]
 once the context DMA has returned every fill that it owed at the reset. At
 power-up it may write it as soon as STATUS[0] reads 1.

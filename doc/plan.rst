@@ -446,11 +446,15 @@ Clocks, resets and crossing
 ---------------------------
 
 ``clk_core`` (1.2 ns) clocks everything except the AHB half of the bridge,
-which runs on ``clk_fabric`` (2.5 ns). Each domain has its own ``reset_sync``
-of two stages. These are the only flops with asynchronous reset, and all
-other flops are reset synchronously from their domain's synchronized reset. In
-scan, ``test_mode`` bypasses the synchronizers. Both clocks must run during
-a reset, and the shortest pulses are derived from the crossing below.
+which runs on ``clk_fabric`` (2.5 ns). Each domain has its own ``reset_sync``,
+a two-flop synchronizer that samples the reset port on the domain's clock.
+Its output asserts and releases the synchronous reset of every other flop in
+the domain, so the reset enters the domain on a clock edge in both directions
+and both edges are timed as register paths from the second stage. No flop in
+the block has an asynchronous reset. Each ready output is the AND of its flop
+and the synchronized reset, and therefore also changes only on an edge. In
+scan, ``test_mode`` bypasses the synchronizers. Both clocks must run during a
+reset, and the shortest pulse is derived from the crossing below.
 
 The domains meet only in ``register_bridge``. The fabric half captures an AHB
 access, holds address and write data stable and raises a level request. The
@@ -464,13 +468,15 @@ waits two edges and the core half 16 edges before trusting the synchronizers,
 so that a request or acknowledge left over from before the reset is answered
 with an error or consumed, and is not performed.
 
-The synchronized core reset lasts the pulse plus at least one core period, and
-the fabric half sees it only if that covers one fabric period with setup and
-hold. A pulse of 2.5 ns on ``rst_core_n`` is therefore sure to be seen. The
-synchronized fabric reset lasts at least one fabric period, which is longer
-than a core period, so any pulse that resets the fabric synchronizer is seen
-by the core. The figure for ``rst_fabric_n`` is one core period, 1.2 ns. A
-core reset too short for the fabric half to see is still safe, because the
+A pulse on a reset port is sure to be sampled low by its own synchronizer once
+it lasts one period of that clock plus the flop's setup and hold window. The
+synchronized reset then lasts at least the pulse less one period of its
+clock. The other domain sees it through a two-flop synchronizer, which needs
+it to last one period of the other clock with setup and hold. A 5 ns pulse
+on ``rst_core_n`` gives a synchronized core reset of at least 3.8 ns, over
+one fabric period of 2.5 ns, and on ``rst_fabric_n`` at least 2.5 ns, over
+one core period of 1.2 ns. The specification asks for 5 ns on either port.
+A core reset too short for the fabric half to see is still safe, because the
 16-edge wait answers any open access with an error.
 
 The held request fields and the response fields have no reset and do not load

@@ -13,8 +13,14 @@ module ahb_regs (
 
   // configuration
   output logic         pause,
+  output logic         start,
   output logic [15:0]  inflight_limit,
   output logic [127:0] quantum,
+
+  // retire command
+  output logic         retire_request,
+  output logic [11:0]  retire_qp,
+  input  logic         retire_done,
 
   // status
   input  logic         core_ready,
@@ -35,6 +41,7 @@ module ahb_regs (
   localparam logic [11:0] ADDRESS_INFLIGHT_LIMIT = 12'h008;
   localparam logic [11:0] ADDRESS_STATUS = 12'h00C;
   localparam logic [11:0] ADDRESS_ERROR_STATUS = 12'h010;
+  localparam logic [11:0] ADDRESS_RETIRE = 12'h018;
   localparam logic [11:0] ADDRESS_DOORBELLS_DROPPED = 12'h040;
   localparam logic [11:0] ADDRESS_FILLS_UNMATCHED = 12'h044;
   localparam logic [11:0] ADDRESS_EVENTS_DROPPED = 12'h048;
@@ -43,6 +50,7 @@ module ahb_regs (
   localparam logic [11:0] ADDRESS_WRITEBACKS_SENT = 12'h054;
 
   logic        write_strobe;
+  logic        retire_refused;
   logic [15:0] write_low_nonzero;
   logic        quantum_selected;
   logic [2:0]  quantum_index;
@@ -61,7 +69,10 @@ module ahb_regs (
   assign unused_write_data = ^reg_write_data[31:16];
 
   // requests before the sweep ends are filtered by the bridge
-  assign write_strobe = reg_request & reg_write & core_ready;
+  assign write_strobe = reg_request & reg_write & core_ready & ~retire_refused;
+
+  // one retire at a time
+  assign retire_refused = reg_write & (reg_address == ADDRESS_RETIRE) & retire_request;
 
   // limit and quantum store 0 as 1
   assign write_low_nonzero = (reg_write_data[15:0] == 16'd0) ? 16'd1 : reg_write_data[15:0];
@@ -73,14 +84,29 @@ module ahb_regs (
   always_ff @(posedge clk) begin
     if (rst) begin
       pause <= 1'b0;
+      start <= 1'b0;
       inflight_limit <= INFLIGHT_LIMIT_RESET;
     end else if (write_strobe) begin
       if (reg_address == ADDRESS_CONTROL) begin
         pause <= reg_write_data[0];
+        start <= start | reg_write_data[1];
       end
       if (reg_address == ADDRESS_INFLIGHT_LIMIT) begin
         inflight_limit <= write_low_nonzero;
       end
+    end
+  end
+
+  // retire request, held until the core reports it applied
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      retire_request <= 1'b0;
+      retire_qp <= '0;
+    end else if (write_strobe && reg_address == ADDRESS_RETIRE) begin
+      retire_request <= 1'b1;
+      retire_qp <= reg_write_data[11:0];
+    end else if (retire_done) begin
+      retire_request <= 1'b0;
     end
   end
 
@@ -138,9 +164,9 @@ module ahb_regs (
     end
     case (reg_address)
       ADDRESS_ID: read_value = ID_VALUE;
-      ADDRESS_CONTROL: read_value = {31'd0, pause};
+      ADDRESS_CONTROL: read_value = {30'd0, start, pause};
       ADDRESS_INFLIGHT_LIMIT: read_value = {16'd0, inflight_limit};
-      ADDRESS_STATUS: read_value = {31'd0, core_ready};
+      ADDRESS_STATUS: read_value = {30'd0, retire_request, core_ready};
       ADDRESS_ERROR_STATUS: read_value = {29'd0, error_status};
       ADDRESS_DOORBELLS_DROPPED: read_value = doorbells_dropped_count;
       ADDRESS_FILLS_UNMATCHED: read_value = fills_unmatched_count;
@@ -160,7 +186,7 @@ module ahb_regs (
       reg_error <= 1'b0;
     end else begin
       reg_done <= reg_request;
-      reg_error <= reg_request & ~core_ready;
+      reg_error <= reg_request & (~core_ready | retire_refused);
       if (reg_request) begin
         reg_read_data <= reg_write ? 32'd0 : read_value;
       end

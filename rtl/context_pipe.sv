@@ -46,6 +46,7 @@ module context_pipe
 
   output logic                            rewind_valid,
   output logic [QP_BITS-1:0]              rewind_qp,
+  output logic                            retire_applied,
 
   input  logic                            bitmap_empty,
   input  logic                            set_room,
@@ -88,6 +89,7 @@ module context_pipe
   localparam logic [2:0] SIDE_TIMEOUT = 3'd4;
   localparam logic [2:0] SIDE_FILL = 3'd5;
   localparam logic [2:0] SIDE_VICTIM = 3'd6;
+  localparam logic [2:0] SIDE_RETIRE = 3'd7;
 
   // A side op that loses its bank this many cycles in a row blocks the
   // next pick of that bank.
@@ -147,7 +149,42 @@ module context_pipe
     end
   end
 
-  assign side_ready = !hold_valid && ((side_kind == SIDE_FILL) ? (fill_state == FILL_GO) : set_room);
+  // retire sequencing
+  // Picks of the retire's bank stop from the cycle before it enters P0 until
+  // its window entry is gone, so every issue of its line is ahead of it in
+  // the pipe and none merges with it. The hold register is empty from the
+  // start, so step 2 always takes the retire.
+  logic [2:0] retire_step;
+  logic       retire_bank;
+  logic       retire_start;
+  logic       retire_block_next;
+
+  assign retire_start = side_valid && (side_kind == SIDE_RETIRE) && !hold_valid && (retire_step == 3'd0);
+  assign retire_block_next = retire_start || (retire_step != 3'd0);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      retire_step <= 3'd0;
+      retire_bank <= 1'b0;
+    end else begin
+      if (retire_start) begin
+        retire_bank <= side_line[0];
+      end
+      if (retire_block_next) begin
+        retire_step <= (retire_step == 3'd4) ? 3'd0 : retire_step + 3'd1;
+      end
+    end
+  end
+
+  always_comb begin
+    if (side_kind == SIDE_FILL) begin
+      side_ready = !hold_valid && (fill_state == FILL_GO);
+    end else if (side_kind == SIDE_RETIRE) begin
+      side_ready = !hold_valid && (retire_step == 3'd2);
+    end else begin
+      side_ready = !hold_valid && set_room;
+    end
+  end
 
   // candidate side op
   logic                   take;
@@ -500,6 +537,7 @@ module context_pipe
   logic timeout_go;
   logic ack_go;
   logic side_rewind;
+  logic retire_go;
 
   always_comb begin
     case (side_p1_kind)
@@ -516,6 +554,7 @@ module context_pipe
   assign nak_go = (side_p1_kind == SIDE_NAK) && psn_outstanding;
   assign timeout_go = (side_p1_kind == SIDE_TIMEOUT) && in_flight_nonzero;
   assign side_rewind = nak_go || timeout_go;
+  assign retire_go = side_p1_kind == SIDE_RETIRE;
 
   // candidates, the merged issue folded in
   logic [CREDIT_BITS-1:0] issue_mask;
@@ -561,6 +600,10 @@ module context_pipe
       credits_side = credits_rewind;
       next_side = oldest_plus;
       merged_psn = oldest_psn;
+    end
+    if (retire_go) begin
+      credits_side = '0;
+      oldest_side = next_psn;
     end
   end
 
@@ -691,7 +734,9 @@ module context_pipe
       end
     end else begin
       for (int i = 0; i < RESEND_ENTRIES; i++) begin
-        if (rewind_target[i]) begin
+        if (side_p1_valid && retire_go && rewind_match[i]) begin
+          resend_valid[i] <= 1'b0;
+        end else if (rewind_target[i]) begin
           resend_valid[i] <= rewind_count_new != '0;
           resend_line[i] <= side_p1_line;
           resend_count[i] <= rewind_count_new;
@@ -858,6 +903,7 @@ module context_pipe
       op_final <= 1'b0;
       rewind_valid <= 1'b0;
       rewind_qp <= '0;
+      retire_applied <= 1'b0;
       write_back_valid <= 1'b0;
       write_back_qp <= '0;
       write_back_psn <= '0;
@@ -873,7 +919,8 @@ module context_pipe
       r2_line <= '0;
     end else begin
       op_valid <= side_r1_valid && (((side_r1_kind == SIDE_CREDIT) && side_r1_ok) || (side_r1_kind == SIDE_INSERT) || (side_r1_kind == SIDE_VICTIM));
-      rewind_valid <= side_r1_valid && side_r1_ok && ((side_r1_kind == SIDE_NAK) || (side_r1_kind == SIDE_TIMEOUT));
+      rewind_valid <= side_r1_valid && ((side_r1_ok && ((side_r1_kind == SIDE_NAK) || (side_r1_kind == SIDE_TIMEOUT))) || (side_r1_kind == SIDE_RETIRE));
+      retire_applied <= side_r1_valid && (side_r1_kind == SIDE_RETIRE);
       write_back_valid <= side_r1_valid && (side_r1_kind == SIDE_VICTIM) && side_r1_victim_valid;
       doorbell_overflow <= side_r1_valid && (side_r1_kind == SIDE_CREDIT) && !side_r1_ok;
       event_dropped <= side_r1_valid && !side_r1_ok && ((side_r1_kind == SIDE_ACK) || (side_r1_kind == SIDE_NAK) || (side_r1_kind == SIDE_TIMEOUT));
@@ -936,7 +983,7 @@ module context_pipe
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       bank_avoid_next[b] = hold_next_valid && (hold_next_bank == b[0]);
-      bank_block_next[b] = bank_avoid_next[b] && (wait_count_next >= 3'(WAIT_LIMIT));
+      bank_block_next[b] = (bank_avoid_next[b] && (wait_count_next >= 3'(WAIT_LIMIT))) || (retire_block_next && ((retire_start ? side_line[0] : retire_bank) == b[0]));
     end
   end
 

@@ -25,6 +25,10 @@ module context_tags
   input  logic [PSN_BITS-1:0]             event_psn,
   output logic                            event_dropped_miss,
 
+  input  logic                            retire_request,
+  input  logic [QP_BITS-1:0]              retire_qp,
+  output logic                            retire_missed,
+
   output logic                            side_valid,
   input  logic                            side_ready,
   output logic [2:0]                      side_kind,
@@ -93,12 +97,14 @@ module context_tags
   localparam logic [2:0] SIDE_ACK = 3'd2;
   localparam logic [2:0] SIDE_FILL = 3'd5;
   localparam logic [2:0] SIDE_VICTIM = 3'd6;
+  localparam logic [2:0] SIDE_RETIRE = 3'd7;
 
   localparam logic [2:0] SOURCE_DOORBELL = 3'd0;
   localparam logic [2:0] SOURCE_SCAN = 3'd1;
   localparam logic [2:0] SOURCE_EVENT = 3'd2;
   localparam logic [2:0] SOURCE_FILL = 3'd3;
   localparam logic [2:0] SOURCE_REPLAY = 3'd4;
+  localparam logic [2:0] SOURCE_RETIRE = 3'd5;
 
   // side-op queue depth
   // A lookup is granted only while the queue has room for it and for the
@@ -135,9 +141,15 @@ module context_tags
   logic       grant_scan;
   logic       grant_event;
   logic       grant_handler;
+  logic       grant_retire;
   logic       grant_any;
   logic [1:0] round_robin;
   logic       hazard_now;
+
+  // retire requester
+  logic       retire_offer;
+  logic       retire_busy;
+  logic       retire_sleep;
 
   // stage 1
   logic                   stage_valid;
@@ -193,6 +205,11 @@ module context_tags
   logic                   done_now;
   logic                   retry_now;
   logic                   event_drop_now;
+  logic                   retire_hit_now;
+  logic                   retire_retry_now;
+  logic                   retire_none_now;
+  logic                   retire_wake;
+  logic [WAY_BITS-1:0]    invalidate_way;
   logic                   park_now;
   logic                   allocate_now;
   logic                   touch;
@@ -221,6 +238,11 @@ module context_tags
   // nothing else is granted in that cycle.
   assign recirculate = stage_valid && stage_hazard;
 
+  // The retire takes the event requester's turn and goes ahead of the
+  // events. After a retry it sleeps until a fetch entry completes, since
+  // only that can change its outcome.
+  assign retire_offer = retire_request && !retire_busy && !retire_sleep;
+
   // arbitration
   always_comb begin
     grant_doorbell = 1'b0;
@@ -235,14 +257,14 @@ module context_tags
           2'd1: begin
             if (scan_valid) begin
               grant_scan = 1'b1;
-            end else if (event_valid) begin
+            end else if (event_valid || retire_offer) begin
               grant_event = 1'b1;
             end else if (lookup_valid) begin
               grant_doorbell = 1'b1;
             end
           end
           2'd2: begin
-            if (event_valid) begin
+            if (event_valid || retire_offer) begin
               grant_event = 1'b1;
             end else if (lookup_valid) begin
               grant_doorbell = 1'b1;
@@ -255,7 +277,7 @@ module context_tags
               grant_doorbell = 1'b1;
             end else if (scan_valid) begin
               grant_scan = 1'b1;
-            end else if (event_valid) begin
+            end else if (event_valid || retire_offer) begin
               grant_event = 1'b1;
             end
           end
@@ -265,9 +287,10 @@ module context_tags
   end
 
   assign grant_any = grant_doorbell || grant_scan || grant_event || grant_handler;
+  assign grant_retire = grant_event && retire_offer;
   assign lookup_ready = grant_doorbell;
   assign scan_ready = grant_scan;
-  assign event_ready = grant_event;
+  assign event_ready = grant_event && !retire_offer;
   assign handler_grant = grant_handler;
 
   always_ff @(posedge clk) begin
@@ -291,6 +314,8 @@ module context_tags
       read_address = lookup_qp[SET_BITS-1:0];
     end else if (grant_scan) begin
       read_address = scan_qp[SET_BITS-1:0];
+    end else if (retire_offer) begin
+      read_address = retire_qp[SET_BITS-1:0];
     end else begin
       read_address = event_qp[SET_BITS-1:0];
     end
@@ -348,6 +373,9 @@ module context_tags
       end else if (grant_scan) begin
         stage_source <= SOURCE_SCAN;
         stage_qp <= scan_qp;
+      end else if (grant_retire) begin
+        stage_source <= SOURCE_RETIRE;
+        stage_qp <= retire_qp;
       end else if (grant_event) begin
         stage_source <= SOURCE_EVENT;
         stage_qp <= event_qp;
@@ -440,6 +468,9 @@ module context_tags
     done_now = 1'b0;
     retry_now = 1'b0;
     event_drop_now = 1'b0;
+    retire_hit_now = 1'b0;
+    retire_retry_now = 1'b0;
+    retire_none_now = 1'b0;
     park_now = 1'b0;
     allocate_now = 1'b0;
     touch = 1'b0;
@@ -496,6 +527,17 @@ module context_tags
             event_drop_now = 1'b1;
           end
         end
+        SOURCE_RETIRE: begin
+          if (hit && !hit_filling) begin
+            push = 1'b1;
+            push_kind = SIDE_RETIRE;
+            retire_hit_now = 1'b1;
+          end else if (hit || cam_hit) begin
+            retire_retry_now = 1'b1;
+          end else begin
+            retire_none_now = 1'b1;
+          end
+        end
         SOURCE_FILL: begin
           push = 1'b1;
           push_kind = SIDE_FILL;
@@ -538,6 +580,10 @@ module context_tags
   assign filling_set_line = victim_line;
 
   // valid bits, pseudo-LRU and victim write
+  // A retired line is dropped without a write-back, through the victim's
+  // clear of its valid bit.
+  assign invalidate_way = retire_hit_now ? hit_way : victim_way;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       way_valid <= '0;
@@ -548,8 +594,10 @@ module context_tags
       victim_write_qp <= '0;
     end else begin
       victim_write_valid <= allocate_now;
+      if (allocate_now || retire_hit_now) begin
+        way_valid[stage_set][invalidate_way] <= 1'b0;
+      end
       if (allocate_now) begin
-        way_valid[stage_set][victim_way] <= 1'b0;
         victim_write_set <= stage_set;
         victim_write_way <= victim_way;
         victim_write_qp <= stage_qp;
@@ -574,10 +622,27 @@ module context_tags
       lookup_done <= 1'b0;
       lookup_retry <= 1'b0;
       event_dropped_miss <= 1'b0;
+      retire_missed <= 1'b0;
     end else begin
       lookup_done <= done_now;
       lookup_retry <= retry_now;
       event_dropped_miss <= event_drop_now;
+      retire_missed <= retire_none_now;
+    end
+  end
+
+  // retire requester
+  // The request stays high until the retire is done, so the requester
+  // stays busy from its grant until the request falls.
+  assign retire_wake = decide && (stage_source == SOURCE_REPLAY) && handler_op_final;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      retire_busy <= 1'b0;
+      retire_sleep <= 1'b0;
+    end else begin
+      retire_busy <= retire_request && (grant_retire || (retire_busy && !retire_retry_now));
+      retire_sleep <= retire_request && (retire_retry_now || (retire_sleep && !retire_wake));
     end
   end
 

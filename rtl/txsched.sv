@@ -76,7 +76,14 @@ module txsched
 
   // configuration and status
   logic                  core_up;
+  logic                  start;
+  logic                  intake_up;
   logic                  pause;
+  logic                  retire_request;
+  logic [QP_BITS-1:0]    retire_qp;
+  logic                  retire_done;
+  logic                  retire_missed;
+  logic                  retire_applied;
   logic [CREDIT_BITS-1:0] inflight_limit;
   logic [CLASSES*CREDIT_BITS-1:0] quantum;
   logic                  doorbell_dropped;
@@ -240,7 +247,7 @@ module txsched
   logic [DESCRIPTOR_BITS-1:0] descriptor_push_data;
   logic [2:0]                 descriptor_free;
 
-  // ready outputs fall as soon as reset asserts
+  // ready outputs fall with the synchronized reset
   // HREADYOUT is held low too, so an AHB address phase waits out the
   // fabric reset instead of completing against a bridge in reset.
   assign doorbell_ready = intake_ready & core_reset_n;
@@ -248,10 +255,20 @@ module txsched
   assign ack_ready = event_queue_ready & core_reset_n;
   assign ahb_hreadyout = bridge_hreadyout & fabric_reset_n;
 
+  // Doorbells and events wait for the start bit after a core reset, so that
+  // fills owed from before the reset drain unmatched.
+  always_ff @(posedge clk_core) begin
+    if (rst_core) begin
+      intake_up <= 1'b0;
+    end else begin
+      intake_up <= core_up & start;
+    end
+  end
+
   doorbell_intake u_doorbell_intake (
     .clk            (clk_core),
     .rst            (rst_core),
-    .core_up        (core_up),
+    .core_up        (intake_up),
     .doorbell_valid (doorbell_valid),
     .doorbell_data  (doorbell_data),
     .doorbell_ready (intake_ready),
@@ -306,6 +323,9 @@ module txsched
     .event_kind            (event_kind),
     .event_psn             (event_psn),
     .event_dropped_miss    (event_dropped_miss),
+    .retire_request        (retire_request),
+    .retire_qp             (retire_qp),
+    .retire_missed         (retire_missed),
     .side_valid            (side_valid),
     .side_ready            (side_ready),
     .side_kind             (side_kind),
@@ -464,6 +484,7 @@ module txsched
     .op_final               (op_final),
     .rewind_valid           (rewind_valid),
     .rewind_qp              (rewind_qp),
+    .retire_applied         (retire_applied),
     .bitmap_empty           (bitmap_empty),
     .set_room               (set_room),
     .side_set_valid         (side_set_valid),
@@ -554,7 +575,7 @@ module txsched
   go_back_n u_go_back_n (
     .clk                (clk_core),
     .rst                (rst_core),
-    .core_up            (core_up),
+    .core_up            (intake_up),
     .ack_valid          (ack_valid),
     .ack_data           (ack_data),
     .ack_ready          (event_queue_ready),
@@ -569,6 +590,9 @@ module txsched
     .pipe_event_dropped (pipe_event_dropped),
     .event_dropped      (event_dropped)
   );
+
+  // a retire ends in the pipe, or at the lookup when the QP is not cached
+  assign retire_done = retire_applied | retire_missed;
 
   // The handshake is registered before the counter, because
   // descriptor_ready arrives late and the 32-bit increment follows it.
@@ -591,6 +615,10 @@ module txsched
     .reg_read_data    (reg_read_data),
     .reg_error        (reg_error),
     .pause            (pause),
+    .start            (start),
+    .retire_request   (retire_request),
+    .retire_qp        (retire_qp),
+    .retire_done      (retire_done),
     .inflight_limit   (inflight_limit),
     .quantum          (quantum),
     .core_ready       (core_up),
