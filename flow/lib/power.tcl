@@ -118,12 +118,17 @@ proc rail_stacks_under_straps {rail_layer strap_layer column_layer} {
   puts "power: $removed rail-long via arrays under $strap_layer straps replaced by $added vias at the $column_layer straps"
 }
 
-# place_pins exclusions along every die edge where a supply shape on one of the pin layers comes within margin of it
-proc supply_edge_exclusions {layers margin} {
+# place_pins exclusions along every die edge where a supply shape on one of the pin layers comes within depth of it,
+# widened by margin on either side; depth is the margin unless given
+proc supply_edge_exclusions {layers margin {depth ""}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set die [$block getDieArea]
-  set reach [expr {round($margin * $dbu)}]
+  if {$depth eq ""} {
+    set depth $margin
+  }
+  set widen [expr {round($margin * $dbu)}]
+  set reach [expr {round($depth * $dbu)}]
   set levels [lmap layer $layers {[[ord::get_db_tech] findLayer $layer] getRoutingLevel}]
   set excluded {}
   foreach net [$block getNets] {
@@ -147,10 +152,10 @@ proc supply_edge_exclusions {layers margin} {
         } elseif {[[$box getTechLayer] getName] ni $layers} {
           continue
         }
-        set x0 [expr {double([$box xMin] - $reach) / $dbu}]
-        set x1 [expr {double([$box xMax] + $reach) / $dbu}]
-        set y0 [expr {double([$box yMin] - $reach) / $dbu}]
-        set y1 [expr {double([$box yMax] + $reach) / $dbu}]
+        set x0 [expr {double([$box xMin] - $widen) / $dbu}]
+        set x1 [expr {double([$box xMax] + $widen) / $dbu}]
+        set y0 [expr {double([$box yMin] - $widen) / $dbu}]
+        set y1 [expr {double([$box yMax] + $widen) / $dbu}]
         if {[$box yMax] + $reach >= [$die yMax]} { lappend excluded top:[format %.3f-%.3f $x0 $x1] }
         if {[$box yMin] - $reach <= [$die yMin]} { lappend excluded bottom:[format %.3f-%.3f $x0 $x1] }
         if {[$box xMin] - $reach <= [$die xMin]} { lappend excluded left:[format %.3f-%.3f $y0 $y1] }

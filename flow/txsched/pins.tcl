@@ -44,5 +44,8 @@ set_io_pin_constraint -pin_names [ports_named {ack_*}] \
 set_io_pin_constraint -pin_names [ports_named {descriptor_*}] -region "bottom:[expr {0.25 * $die_width}]-[expr {0.75 * $die_width}]"
 # Supply shapes reach the die edge (rail stacks on the edge rails, macro straps on the north row), so pins keep off them.
 set excluded [supply_edge_exclusions [list $tech(pin_layers,horizontal) $tech(pin_layers,vertical)] 0.2]
+# The rail stacks under each M7 strap pair block every M5 track beneath it at each rail, so a north or south pin
+# there has no way out on its own layer. Pins keep off the stacks of the first two rows.
+lappend excluded {*}[supply_edge_exclusions [list $tech(pin_layers,vertical)] 0.1 [expr {2 * $tech(row_height)}]]
 place_pins -hor_layers $tech(pin_layers,horizontal) -ver_layers $tech(pin_layers,vertical) -min_distance 1 -min_distance_in_tracks \
   {*}$excluded
