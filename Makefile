@@ -38,7 +38,9 @@ $(TECH_DIR)/inputs.sha256: FORCE
 	@$(STAMP) $@ flow/tech/asap7_setup.py
 $(TECH_DIR)/tech.tcl: $(TECH_DIR)/inputs.sha256
 	python3 flow/tech/asap7_setup.py --out $(TECH_DIR)
+# make reads the cell lists again once the set-up has written them, also in an empty build folder
 $(TECH_DIR)/tech.mk: $(TECH_DIR)/tech.tcl
+	@touch $@
 -include $(TECH_DIR)/tech.mk
 
 # synthesis
@@ -139,6 +141,10 @@ image: $(FINAL_DIR)/$(TOP).def
 
 # own checks on the routed block: clock tree, threshold mix, RC and slack correlation
 CHECK_DIR := $(FLOW_DIR)/checks
+# The slack correlation compares the estimate of the stage that the final layout comes from with sign-off's timing
+# of that layout. Sign-off reads build/flow alone, and its timing counts only when it is newer than the layout;
+# otherwise the own extraction stands in.
+SIGNOFF_TIMING ?= $(if $(filter build/flow,$(FLOW_DIR)),build/signoff/full/timing/func/SS/sta.tsv)
 final-checks: $(FINAL_DIR)/$(TOP).def
 	@mkdir -p $(CHECK_DIR)
 	CHECK_STAGE=final $(call layout_command,checks/clock_tree.tcl) > $(CHECK_DIR)/clock_tree.log 2>&1; status=$$?; \
@@ -149,9 +155,11 @@ final-checks: $(FINAL_DIR)/$(TOP).def
 	SLACK_DEF=$(FINAL_DIR)/$(TOP).def SLACK_SPEF=$(LAYOUT_DIR)/final.spef SLACK_SDC=$(SDC_FUNC) SLACK_OUT=$(CHECK_DIR)/extracted.endpoints.tsv \
 	  $(OPENROAD) -exit checks/endpoint_slacks.tcl > $(CHECK_DIR)/endpoint_slacks.log 2>&1 || (tail $(CHECK_DIR)/endpoint_slacks.log; false)
 	@grep '^endpoint_slacks' $(CHECK_DIR)/endpoint_slacks.log
-	python3 checks/slack_correlation.py --estimate $(LAYOUT_DIR)/reports/route.endpoints.tsv \
-	  --signoff $(or $(wildcard build/signoff/full/timing/func/SS/sta.tsv),$(CHECK_DIR)/extracted.endpoints.tsv) \
-	  --out $(CHECK_DIR)/slack_correlation.tsv
+	@reference=$(CHECK_DIR)/extracted.endpoints.tsv; \
+	  if [ -n "$(SIGNOFF_TIMING)" ] && [ "$(SIGNOFF_TIMING)" -nt $(FINAL_DIR)/$(TOP).def ]; then reference=$(SIGNOFF_TIMING); fi; \
+	  echo "slack_correlation: $(LAYOUT_DIR)/reports/$(FLOW_FINAL_SOURCE).endpoints.tsv against $$reference"; \
+	  python3 checks/slack_correlation.py --estimate $(LAYOUT_DIR)/reports/$(FLOW_FINAL_SOURCE).endpoints.tsv \
+	    --signoff $$reference --out $(CHECK_DIR)/slack_correlation.tsv
 
 # sign-off of the routed block: the whole run, or slack and electrical alone between layouts
 signoff: $(FINAL_DIR)/$(TOP).gds

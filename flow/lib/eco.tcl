@@ -70,6 +70,9 @@ filler_placement $tech(fillers)
 global_connect
 check_placement -verbose
 
+# The final stage extracts this database, so the slack correlation reads the estimate written here and not the
+# route stage's, whose netlist the repairs above have changed.
 estimate_parasitics -global_routing
 report_stage eco
+write_endpoint_slacks $flow(out)/reports/eco.endpoints.tsv 500 eco
 save_stage eco
