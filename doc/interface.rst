@@ -422,7 +422,7 @@ after a core reset.
      - WO
      - 0
      - [11:0] QP to retire. A write while STATUS[1] is 1 completes with
-       ERROR and has no effect.
+       ERROR and has no effect. Reads return 0.
    * - 0x020 + 4n
      - QUANTUMn, n = 0 to 7
      - RW

@@ -41,6 +41,7 @@ package txsched_model_pkg;
     // configuration as the core holds it
     int limit;
     bit pause;
+    bit started;
     int quantum[8];
 
     // per queue pair, as observed at the ports
@@ -58,11 +59,16 @@ package txsched_model_pkg;
     int recent_count[8];
     int recent_next;
     int qp_class[QPS];
+    bit [7:0] class_mask[QPS];
     bit class_known[QPS];
+    logic [191:0] context_static[QPS];
+    bit retire_pending[QPS];
+    bit retired[QPS];
 
     // host images kept by the context DMA
     int host_next[QPS];
     int host_oldest[QPS];
+    int host_generation[QPS];
     int salt;
 
     // counters and error status
@@ -89,8 +95,7 @@ package txsched_model_pkg;
       for (int qp = 0; qp < QPS; qp++) begin
         host_next[qp] = 0;
         host_oldest[qp] = 0;
-        qp_class[qp] = 0;
-        class_known[qp] = 0;
+        host_generation[qp] = 0;
       end
       posted_total = 0;
       issued_total = 0;
@@ -111,10 +116,21 @@ package txsched_model_pkg;
       end
     endfunction
 
+    // the host sets up the image of a new or retired queue pair with new keys
+    function void set_host_image(int qp, int psn);
+      host_generation[qp]++;
+      set_host_psn(qp, psn);
+    endfunction
+
+    function logic [191:0] host_static(int qp);
+      return static_image(qp, salt + 7919 * host_generation[qp]);
+    endfunction
+
     // core reset drops every context without write-back
     function void core_reset();
       limit = 64;
       pause = 0;
+      started = 0;
       for (int c = 0; c < 8; c++)
         quantum[c] = 8;
       for (int qp = 0; qp < QPS; qp++) begin
@@ -127,6 +143,12 @@ package txsched_model_pkg;
         doorbell_since_fill[qp] = 0;
         rewind_pending[qp] = 0;
         rewind_psn[qp] = 0;
+        qp_class[qp] = 0;
+        class_mask[qp] = '0;
+        class_known[qp] = 0;
+        context_static[qp] = '0;
+        retire_pending[qp] = 0;
+        retired[qp] = 0;
       end
       lines_held = 0;
       for (int i = 0; i < 8; i++) begin
@@ -165,6 +187,17 @@ package txsched_model_pkg;
       return limit;
     endfunction
 
+    // the start bit is set-only until the next core reset
+    function void write_control(logic [31:0] value);
+      pause = value[0];
+      if (value[1])
+        started = 1;
+    endfunction
+
+    function logic [31:0] read_control();
+      return {30'h0, started, pause};
+    endfunction
+
     // doorbell beat accepted; returns 1 when the count reaches the credits
     function bit doorbell(logic [63:0] beat);
       int qp;
@@ -172,8 +205,10 @@ package txsched_model_pkg;
       qp = int'(beat[11:0]);
       count = int'(beat[31:16]);
       doorbell_since_fill[qp] = 1;
-      if (!class_known[qp]) begin
+      // an entry takes the latest class when inserted, so an older one may still be in use
+      if (!class_known[qp] || int'(beat[14:12]) != qp_class[qp]) begin
         qp_class[qp] = int'(beat[14:12]);
+        class_mask[qp] |= 8'(1 << qp_class[qp]);
         class_known[qp] = 1;
       end
       recent_qp[recent_next] = qp;
@@ -200,9 +235,13 @@ package txsched_model_pkg;
       qp = int'(beat[11:0]);
       psn = int'(beat[39:16]);
       retransmit = beat[15];
-      image = static_image(qp, salt);
+      image = context_static[qp];
       descriptors_sent++;
       issued_total++;
+      if (retired[qp]) begin
+        error = $sformatf("descriptor for qp %0d psn %06h after STATUS[1] read 0 for its retire", qp, psn);
+        return 0;
+      end
       if (!resident[qp]) begin
         error = $sformatf("descriptor for qp %0d, which has no context filled", qp);
         return 0;
@@ -211,10 +250,13 @@ package txsched_model_pkg;
         error = $sformatf("descriptor qp %0d has nonzero bits [127:108]", qp);
         return 0;
       end
-      if (class_known[qp] && int'(beat[14:12]) != qp_class[qp]) begin
-        error = $sformatf("descriptor qp %0d class %0d, doorbells carry %0d", qp, beat[14:12], qp_class[qp]);
+      if (class_known[qp] && !class_mask[qp][beat[14:12]]) begin
+        error = $sformatf("descriptor qp %0d class %0d, the latest doorbell carries %0d (classes allowed %b)",
+                          qp, beat[14:12], qp_class[qp], class_mask[qp]);
         return 0;
       end
+      if (int'(beat[14:12]) == qp_class[qp])
+        class_mask[qp] = 8'(1 << qp_class[qp]);
       if (beat[43:40] != image[15:12] || beat[51:44] != image[23:16] ||
           beat[75:52] != image[47:24] || beat[107:76] != image[79:48]) begin
         error = $sformatf("descriptor qp %0d static fields %h do not match the context image", qp, beat[107:40]);
@@ -268,6 +310,10 @@ package txsched_model_pkg;
       end
       if (beat[13:12] == 2'd2) begin
         writebacks_sent++;
+        if (retire_pending[qp] || retired[qp]) begin
+          error = $sformatf("write-back of qp %0d, which was retired", qp);
+          return 0;
+        end
         if (!resident[qp]) begin
           error = $sformatf("write-back of qp %0d, which is not resident", qp);
           return 0;
@@ -324,7 +370,7 @@ package txsched_model_pkg;
     function logic [255:0] fill_image(int qp);
       logic [255:0] image;
       image = '0;
-      image[191:0] = static_image(qp, salt);
+      image[191:0] = host_static(qp);
       image[215:192] = 24'(host_next[qp]);
       image[239:216] = 24'(host_oldest[qp]);
       image[255:240] = '0;
@@ -335,13 +381,15 @@ package txsched_model_pkg;
     function bit fill(logic [255:0] beat);
       int qp;
       qp = int'(beat[11:0]);
-      if (!fetching[qp]) begin
+      if (!started || !fetching[qp]) begin
         fills_unmatched++;
         error_status[1] = 1;
         return 0;
       end
       fetching[qp] = 0;
       resident[qp] = 1;
+      retired[qp] = 0;
+      context_static[qp] = beat[191:0];
       doorbell_since_fill[qp] = 0;
       next_psn[qp] = int'(beat[215:192]);
       oldest_psn[qp] = int'(beat[239:216]);
@@ -355,6 +403,11 @@ package txsched_model_pkg;
       int psn;
       qp = int'(beat[11:0]);
       psn = int'(beat[39:16]);
+      if (!resident[qp]) begin
+        events_dropped++;
+        error_status[2] = 1;
+        return EVENT_DROPPED;
+      end
       case (beat[13:12])
         2'd0: begin
           if (!rewind_pending[qp] && outstanding(qp, psn)) begin
@@ -383,6 +436,26 @@ package txsched_model_pkg;
       events_dropped++;
       error_status[2] = 1;
       return EVENT_DROPPED;
+    endfunction
+
+    // A retire is written, then applied once STATUS[1] reads 0. Descriptors
+    // picked before it reached the window may come in between.
+    function void retire_write(int qp);
+      retire_pending[qp] = 1;
+    endfunction
+
+    function void retire_done(int qp);
+      retire_pending[qp] = 0;
+      if (!resident[qp])
+        return;
+      resident[qp] = 0;
+      retired[qp] = 1;
+      lines_held--;
+      credits[qp] = 0;
+      rewind_pending[qp] = 0;
+      next_psn[qp] = host_next[qp];
+      oldest_psn[qp] = host_oldest[qp];
+      high_psn[qp] = host_next[qp];
     endfunction
 
     // credits of the last few doorbells, which may not have reached the tag lookup yet

@@ -14,6 +14,7 @@ module txsched_tb;
   localparam logic [11:0] REG_INFLIGHT_LIMIT = 12'h008;
   localparam logic [11:0] REG_STATUS = 12'h00c;
   localparam logic [11:0] REG_ERROR_STATUS = 12'h010;
+  localparam logic [11:0] REG_RETIRE = 12'h018;
   localparam logic [11:0] REG_QUANTUM0 = 12'h020;
   localparam logic [11:0] REG_DOORBELLS_DROPPED = 12'h040;
   localparam logic [11:0] REG_FILLS_UNMATCHED = 12'h044;
@@ -207,6 +208,14 @@ module txsched_tb;
   int last_descriptor_cycle[4096];
   int first_descriptor_cycle[4096];
   bit hold_acks[4096];
+  bit directed[4096];
+  int qp_descriptors[4096];
+  int qp_fetches[4096];
+  logic [127:0] first_descriptor_data[4096];
+  int silent_qps[$];
+  bit keep_fills;
+  int old_fills_taken;
+  int fill_stall;
 
   typedef struct {
     int due;
@@ -242,6 +251,12 @@ module txsched_tb;
   int class_count[8];
   int ready_high_cycles;
 
+  // class of one queue pair's descriptors
+  int class_watch_qp;
+  int class_watch_class;
+  int class_watch_wrong;
+  int class_watch_retransmits;
+
   // timing probe of the directed cases
   int probe_qp;
   int probe_doorbell;
@@ -260,7 +275,11 @@ module txsched_tb;
   logic [127:0] s_descriptor_data;
   logic s_fetch_valid;
   logic [63:0] s_fetch_data;
-  logic s_rst_core_n;
+  bit retire_open;
+  logic core_port_at_edge;
+  int fall_edges;
+  bit start_pending;
+  bit draining_fills;
   bit held_descriptor;
   logic [127:0] held_descriptor_data;
   bit held_fetch;
@@ -440,7 +459,7 @@ module txsched_tb;
       int qp;
       int count;
       qp = qp_list[$urandom % qp_list.size()];
-      if (cycle >= quiet_until[qp] && (doorbell_target == 0 || model.credits[qp] + queued_count[qp] < doorbell_target)) begin
+      if (cycle >= quiet_until[qp] && !directed[qp] && (doorbell_target == 0 || model.credits[qp] + queued_count[qp] < doorbell_target)) begin
         count = chance(doorbell_zero) ? 0 : random_range(doorbell_count_min, doorbell_count_max);
         if (model.posted_open(qp) + queued_count[qp] + count <= CREDIT_MAX)
           post(qp, count);
@@ -449,11 +468,17 @@ module txsched_tb;
     if (receive_enable && stale_rate > 0 && int'($urandom % 1000) < stale_rate && qp_list.size() != 0) begin
       int qp;
       qp = qp_list[$urandom % qp_list.size()];
-      if (!rewind_scheduled[qp] && scheduled_events[qp] == 0)
+      if (!rewind_scheduled[qp] && scheduled_events[qp] == 0 && !directed[qp])
         schedule_event(qp, FLAVOR_STALE_ACK + int'($urandom % 6), 0, random_range(0, 20));
     end
     if (receive_enable && (cycle % 64) == 0)
       sweep_acks();
+
+    // a peer that never answers: timeouts only
+    if ((cycle % 150) == 0)
+      foreach (silent_qps[i])
+        if (scheduled_events[silent_qps[i]] == 0 && !model.rewind_pending[silent_qps[i]] && model.inflight(silent_qps[i]) != 0)
+          schedule_event(silent_qps[i], FLAVOR_TIMEOUT, 0, 0);
   endtask
 
   // core link engine: judge the rising edge just past, then drive the next one
@@ -467,19 +492,28 @@ module txsched_tb;
     bit any_activity;
 
     cycle++;
-    edge_in_reset = !s_rst_core_n;
+    edge_in_reset = !core_port_at_edge;
     if (cycle > max_cycles) begin
       fail($sformatf("watchdog: test %s still running after %0d core cycles", test_name, max_cycles));
       finish_run();
     end
 
-    // reset bookkeeping
+    // reset bookkeeping, edges counted from the one that first sees the port low
     if (edge_in_reset) begin
       reset_edges++;
       release_edges = 0;
+      if (reset_edges == 1) begin
+        fall_edges = 0;
+        start_pending = 1;
+        draining_fills = 0;
+      end
     end else begin
       release_edges++;
     end
+    if (edge_in_reset || release_edges <= 4)
+      fall_edges++;
+    else
+      fall_edges = 0;
 
     doorbell_moved = doorbell_valid && s_doorbell_ready;
     fill_moved = fill_valid && s_fill_ready;
@@ -489,22 +523,40 @@ module txsched_tb;
       ready_high_cycles++;
     fetch_moved = s_fetch_valid && fetch_ready;
 
-    // readies low in reset and through the sweep
-    if (checks_enabled && (edge_in_reset || release_edges <= SWEEP_CYCLES)) begin
+    // The synchronized reset asserts two or three edges after the port falls
+    // and takes the readies with it, so they may still be high at the first
+    // three edges that see the port low. The valids fall one edge later.
+    if (checks_enabled && ((edge_in_reset && reset_edges >= 4) || (!edge_in_reset && release_edges <= SWEEP_CYCLES))) begin
       if (s_doorbell_ready || s_fill_ready || s_ack_ready)
         fail($sformatf("ready high %s (doorbell %0d fill %0d ack %0d)",
-                       edge_in_reset ? string'("while the core is in reset") : $sformatf("%0d cycles after core reset", release_edges),
+                       edge_in_reset ? $sformatf("%0d edges into a core reset", reset_edges) : $sformatf("%0d cycles after core reset", release_edges),
                        s_doorbell_ready, s_fill_ready, s_ack_ready));
     end
-    if (checks_enabled && edge_in_reset && reset_edges >= 2 && (s_descriptor_valid || s_fetch_valid))
-      fail($sformatf("output valid held in core reset (descriptor %0d fetch %0d)", s_descriptor_valid, s_fetch_valid));
+    if (checks_enabled && edge_in_reset && reset_edges >= 5 && (s_descriptor_valid || s_fetch_valid))
+      fail($sformatf("output valid held %0d edges into a core reset (descriptor %0d fetch %0d)", reset_edges, s_descriptor_valid, s_fetch_valid));
 
-    // outputs keep valid and data until the beat moves
-    if (checks_enabled && !edge_in_reset && reset_edges == 0) begin
-      if (held_descriptor && (!s_descriptor_valid || s_descriptor_data != held_descriptor_data))
-        fail($sformatf("descriptor changed before it moved: %h -> valid %0d %h", held_descriptor_data, s_descriptor_valid, s_descriptor_data));
-      if (held_fetch && (!s_fetch_valid || s_fetch_data != held_fetch_data))
-        fail($sformatf("request changed before it moved: %h -> valid %0d %h", held_fetch_data, s_fetch_valid, s_fetch_data));
+    // intake closed until the start bit, fills drained meanwhile
+    if (checks_enabled && start_pending && !(edge_in_reset && reset_edges <= 3) && (s_doorbell_ready || s_ack_ready))
+      fail($sformatf("ready high before CONTROL[1] was written (doorbell %0d ack %0d)", s_doorbell_ready, s_ack_ready));
+    if (fill_valid && !s_fill_ready)
+      fill_stall++;
+    else
+      fill_stall = 0;
+    if (checks_enabled && draining_fills && fill_stall == 2)
+      fail("a fill offered after the sweep waited 2 cycles while the core waits for CONTROL[1], so fills are not taken at the usual rate");
+
+    // outputs keep valid and data until the beat moves, withdrawn only by a core reset
+    if (checks_enabled) begin
+      if (held_descriptor && s_descriptor_valid && s_descriptor_data != held_descriptor_data)
+        fail($sformatf("descriptor changed before it moved: %h -> %h", held_descriptor_data, s_descriptor_data));
+      if (held_descriptor && !s_descriptor_valid && !(fall_edges >= 4 && fall_edges <= 5))
+        fail($sformatf("descriptor %h withdrawn %s", held_descriptor_data,
+                       fall_edges == 0 ? string'("outside a core reset") : $sformatf("%0d edges after the reset port fell", fall_edges)));
+      if (held_fetch && s_fetch_valid && s_fetch_data != held_fetch_data)
+        fail($sformatf("request changed before it moved: %h -> %h", held_fetch_data, s_fetch_data));
+      if (held_fetch && !s_fetch_valid && !(fall_edges >= 4 && fall_edges <= 5))
+        fail($sformatf("request %h withdrawn %s", held_fetch_data,
+                       fall_edges == 0 ? string'("outside a core reset") : $sformatf("%0d edges after the reset port fell", fall_edges)));
     end
     held_descriptor = s_descriptor_valid && !descriptor_ready;
     held_descriptor_data = s_descriptor_data;
@@ -547,9 +599,20 @@ module txsched_tb;
         fail(model.error);
       if (model.pause && pause_check_from >= 0 && cycle > pause_check_from)
         fail($sformatf("descriptor qp %0d psn %06h sent while paused", qp, psn));
-      if (first_descriptor_cycle[qp] < 0)
+      if (first_descriptor_cycle[qp] < 0) begin
         first_descriptor_cycle[qp] = cycle;
+        first_descriptor_data[qp] = s_descriptor_data;
+      end
       last_descriptor_cycle[qp] = cycle;
+      qp_descriptors[qp]++;
+      if (class_watch_qp == qp && int'(s_descriptor_data[14:12]) != class_watch_class) begin
+        if (class_watch_wrong == 0)
+          fail($sformatf("case class_kept: qp %0d descriptor psn %06h carries class %0d, its only doorbell since it went quiet carries class %0d",
+                         qp, psn, s_descriptor_data[14:12], class_watch_class));
+        class_watch_wrong++;
+      end
+      if (class_watch_qp == qp && s_descriptor_data[15])
+        class_watch_retransmits++;
       receive_descriptor(qp, psn);
     end
 
@@ -562,6 +625,7 @@ module txsched_tb;
       end else if (s_fetch_data[13:12] == 2'd1) begin
         fill_item_t item;
         total_fetches++;
+        qp_fetches[qp]++;
         item.due = cycle + random_range(fill_delay_min, fill_delay_max);
         item.image = model.fill_image(qp);
         fill_queue.push_back(item);
@@ -571,6 +635,8 @@ module txsched_tb;
     end
 
     // fills
+    if (fill_moved && keep_fills && !model.started && queued_count[int'(fill_data[11:0])] != 0)
+      old_fills_taken++;
     if (fill_moved) begin
       void'(model.fill(fill_data));
       fill_valid <= 0;
@@ -606,10 +672,12 @@ module txsched_tb;
       doorbell_valid <= 0;
     end
 
-    // core reset takes the model and the sinks with it
-    if (edge_in_reset && reset_edges == 1 && checks_enabled) begin
+    // Core reset takes the model and the sinks with it. Input beats taken in
+    // the first three edges are lost, output beats up to the fourth are real.
+    if (edge_in_reset && reset_edges == 4 && checks_enabled) begin
       model.core_reset();
-      fill_queue.delete();
+      if (!keep_fills)
+        fill_queue.delete();
       event_queue.delete();
       foreach (qp_list[i]) begin
         scheduled_events[qp_list[i]] = 0;
@@ -699,6 +767,29 @@ module txsched_tb;
       quiet_cycles++;
   endtask
 
+  always @(posedge clk_core)
+    core_port_at_edge = rst_core_n;
+
+  // every output changes only at a rising edge of its own clock
+  realtime core_edge_time;
+  realtime fabric_edge_time;
+
+  always @(posedge clk_core)
+    core_edge_time = $realtime;
+
+  always @(posedge clk_fabric)
+    fabric_edge_time = $realtime;
+
+  always @(doorbell_ready or fill_ready or ack_ready or descriptor_valid or descriptor_data or fetch_valid or fetch_data)
+    if (checks_enabled && !finished && $realtime != core_edge_time)
+      fail($sformatf("core output changed at %0.3f ns, %0.3f ns after the last rising edge of clk_core (doorbell_ready %0d fill_ready %0d ack_ready %0d descriptor_valid %0d fetch_valid %0d)",
+                     $realtime, $realtime - core_edge_time, doorbell_ready, fill_ready, ack_ready, descriptor_valid, fetch_valid));
+
+  always @(ahb_hreadyout or ahb_hrdata or ahb_hresp)
+    if (checks_enabled && !finished && $realtime != fabric_edge_time)
+      fail($sformatf("AHB output changed at %0.3f ns, %0.3f ns after the last rising edge of clk_fabric (hreadyout %0d hresp %0d)",
+                     $realtime, $realtime - fabric_edge_time, ahb_hreadyout, ahb_hresp));
+
   always @(negedge clk_core) begin
     if (!finished) begin
       core_step();
@@ -709,7 +800,6 @@ module txsched_tb;
       s_descriptor_data = descriptor_data;
       s_fetch_valid = fetch_valid;
       s_fetch_data = fetch_data;
-      s_rst_core_n = rst_core_n;
     end
   end
 
@@ -739,7 +829,10 @@ module txsched_tb;
   logic s_hreadyout;
   logic s_hresp;
   logic [31:0] s_hrdata;
-  logic s_rst_fabric_n;
+  logic fabric_port_at_edge;
+  logic fabric_sync_first;
+  logic [2:0] fabric_reset_history;
+  bit fabric_reset_seen;
   logic last_hreadyout;
   logic last_hresp;
   int ahb_wait_cycles;
@@ -760,11 +853,25 @@ module txsched_tb;
     ahb_hsize <= 3'd2;
   endtask
 
+  // The master is reset through two flops like the bridge, so both leave the
+  // bus after the same edge. HREADYOUT must be low once the bridge has been in
+  // reset for two edges, which covers a synchronizer that takes three.
   task automatic fabric_step();
+    bit was_reset;
     fabric_cycle++;
-    if (!s_rst_fabric_n) begin
+    was_reset = fabric_reset_history[0];
+    fabric_reset_history = {fabric_reset_history[1:0], !fabric_sync_first};
+    fabric_sync_first = fabric_port_at_edge;
+    if (fabric_reset_history[1] && fabric_reset_history[2] && s_hreadyout && checks_enabled)
+      fail("AHB HREADYOUT high after the fabric domain had been in reset for two edges");
+    if (fabric_reset_history[1] && !s_hreadyout)
+      fabric_reset_seen = 1;
+    if (was_reset || fabric_reset_history[0]) begin
+      // a data phase that ended at this edge, before the reset
+      if (!was_reset && s_hreadyout && ahb_data_active)
+        ahb_complete(ahb_data, s_hrdata, s_hresp, 0);
       fabric_release_edges = 0;
-      if (ahb_data_active)
+      if (ahb_data_active && (was_reset || !s_hreadyout))
         ahb_complete(ahb_data, 32'h0, 1, 1);
       if (ahb_address_active)
         ahb_complete(ahb_address, 32'h0, 1, 1);
@@ -772,6 +879,7 @@ module txsched_tb;
       ahb_address_active = 0;
       ahb_drive_idle();
       ahb_hwdata <= '0;
+      ahb_wait_cycles = 0;
       last_hreadyout = 1;
       last_hresp = 0;
       return;
@@ -816,13 +924,15 @@ module txsched_tb;
     last_hresp = s_hresp;
   endtask
 
+  always @(posedge clk_fabric)
+    fabric_port_at_edge = rst_fabric_n;
+
   always @(negedge clk_fabric) begin
     if (!finished) begin
       fabric_step();
       s_hreadyout = ahb_hreadyout;
       s_hresp = ahb_hresp;
       s_hrdata = ahb_hrdata;
-      s_rst_fabric_n = rst_fabric_n;
     end
   end
 
@@ -856,13 +966,18 @@ module txsched_tb;
     bit error;
     if (addr == REG_CONTROL && !value[0])
       pause_check_from = -1;
+    if (addr == REG_CONTROL && value[1]) begin
+      start_pending = 0;
+      draining_fills = 0;
+      model.started = 1;
+    end
     ahb_access(1, addr, value, 3'd2, rdata, error);
     if (error)
       fail($sformatf("AHB write %03h = %h got ERROR", addr, value));
     if (addr == REG_INFLIGHT_LIMIT)
       model.write_limit(int'(value));
     if (addr == REG_CONTROL) begin
-      model.pause = value[0];
+      model.write_control(value);
       pause_check_from = value[0] ? cycle + 40 : -1;
     end
     if (addr >= REG_QUANTUM0 && addr < REG_QUANTUM0 + 32)
@@ -910,6 +1025,16 @@ module txsched_tb;
     end while (error || !value[0]);
   endtask
 
+  // after the sweep: fills drain unmatched until the start bit is written
+  task automatic core_start(int limit);
+    wait_core_ready(limit);
+    draining_fills = 1;
+    reg_expect(REG_CONTROL, 32'h0, "CONTROL before the start bit");
+    reg_expect(REG_STATUS, 32'h1, "STATUS before the start bit");
+    reg_write(REG_CONTROL, 32'h2);
+    reg_expect(REG_CONTROL, 32'h2, "CONTROL after the start bit");
+  endtask
+
   task automatic configure_defaults();
     generate_doorbells = 0;
     doorbell_rate = 100;
@@ -949,12 +1074,6 @@ module txsched_tb;
   task automatic start_up();
     rst_core_n = 0;
     rst_fabric_n = 0;
-    #0.3;
-    rst_core_n = 1;
-    rst_fabric_n = 1;
-    #0.1;
-    rst_core_n = 0;
-    rst_fabric_n = 0;
     cycles(4);
     checks_enabled = 1;
     cycles(12);
@@ -964,7 +1083,7 @@ module txsched_tb;
     cycles(3);
     #0.2;
     rst_core_n = 1;
-    wait_core_ready(400);
+    core_start(400);
   endtask
 
   // wait for every posted packet to be issued and acknowledged
@@ -1025,10 +1144,12 @@ module txsched_tb;
     reg_expect(REG_WRITEBACKS_SENT, 32'(model.writebacks_sent), {where, ": WRITEBACKS_SENT"});
     reg_expect(REG_ERROR_STATUS, {29'h0, model.error_status}, {where, ": ERROR_STATUS"});
     reg_expect(REG_INFLIGHT_LIMIT, 32'(model.read_limit()), {where, ": INFLIGHT_LIMIT"});
-    reg_expect(REG_CONTROL, {31'h0, model.pause}, {where, ": CONTROL"});
+    reg_expect(REG_CONTROL, model.read_control(), {where, ": CONTROL"});
     reg_read(REG_STATUS, value);
     if (!value[0])
       fail($sformatf("%s: STATUS %h does not show the core ready", where, value));
+    if (value[1] && !retire_open)
+      fail($sformatf("%s: STATUS %h shows a retire busy with none written", where, value));
   endtask
 
   // W1C one bit at a time
@@ -1089,7 +1210,7 @@ module txsched_tb;
     logic [11:0] unmapped[8];
     int ids[$];
     reg_expect(REG_ID, ID_VALUE, "ID");
-    reg_expect(REG_CONTROL, 32'h0, "CONTROL after reset");
+    reg_expect(REG_CONTROL, 32'h2, "CONTROL after reset and start");
     reg_expect(REG_INFLIGHT_LIMIT, 32'h40, "INFLIGHT_LIMIT after reset");
     reg_expect(REG_ERROR_STATUS, 32'h0, "ERROR_STATUS after reset");
     for (int c = 0; c < 8; c++)
@@ -1113,13 +1234,14 @@ module txsched_tb;
     for (int c = 0; c < 8; c++)
       reg_expect(REG_QUANTUM0 + 12'(4 * c), 32'(c * 257 + 3), $sformatf("QUANTUM%0d after write", c));
     reg_write(REG_CONTROL, 32'hffff_fffe);
-    reg_expect(REG_CONTROL, 32'h0, "CONTROL after writing fffffffe");
+    reg_expect(REG_CONTROL, 32'h2, "CONTROL after writing fffffffe");
     reg_write(REG_CONTROL, 32'h1);
-    reg_expect(REG_CONTROL, 32'h1, "CONTROL after writing 1");
+    reg_expect(REG_CONTROL, 32'h3, "CONTROL after writing 1");
     reg_write(REG_CONTROL, 32'h0);
+    reg_expect(REG_CONTROL, 32'h2, "CONTROL after writing 0");
 
     // unmapped offsets read 0 and ignore writes
-    unmapped = '{12'h014, 12'h018, 12'h01c, 12'h058, 12'h05c, 12'h100, 12'h400, 12'hffc};
+    unmapped = '{12'h014, 12'h01c, 12'h058, 12'h05c, 12'h060, 12'h100, 12'h400, 12'hffc};
     foreach (unmapped[i]) begin
       reg_write(unmapped[i], 32'hffff_ffff);
       reg_expect(unmapped[i], 32'h0, "unmapped offset");
@@ -1375,6 +1497,18 @@ module txsched_tb;
                      where, qp, limit, model.credits[qp], model.inflight(qp), model.fetching[qp], model.resident[qp]));
   endtask
 
+  task automatic wait_descriptors(int qp, int count, int limit);
+    int start;
+    start = cycle;
+    while (qp_descriptors[qp] < count && cycle - start < limit)
+      cycles(1);
+  endtask
+
+  task automatic ack_all(int qp);
+    if (model.inflight(qp) != 0)
+      schedule_event(qp, FLAVOR_ACK, (model.next_psn[qp] - 1) & PSN_MASK, 0);
+  endtask
+
   // four idle residents in one set, then a hit and a miss to that set on consecutive cycles
   task automatic same_set_race(int group[8]);
     for (int i = 0; i < 8; i++)
@@ -1514,7 +1648,7 @@ module txsched_tb;
   task automatic sweep_round(int round);
     int test_way[64];
     reset_core_only(8);
-    wait_core_ready(1000);
+    core_start(1000);
     foreach (qp_list[i])
       queued_count[qp_list[i]] = 0;
     fill_delay_min = 8;
@@ -1615,7 +1749,7 @@ module txsched_tb;
     int start;
     start = cycle;
     reset_core_only(8);
-    wait_core_ready(1000);
+    core_start(1000);
     foreach (qp_list[i])
       queued_count[qp_list[i]] = 0;
     reg_write(REG_INFLIGHT_LIMIT, 32'd1000);
@@ -1754,6 +1888,198 @@ module txsched_tb;
     busy_bank_cases();
   endtask
 
+  task automatic retire_start(int qp);
+    retire_open = 1;
+    model.retire_write(qp);
+    reg_write(REG_RETIRE, 32'(qp));
+  endtask
+
+  // the retire has been applied once STATUS[1] reads 0
+  task automatic retire_wait(int qp, int limit, string where);
+    logic [31:0] value;
+    int start;
+    bit done;
+    start = cycle;
+    done = 0;
+    while (!done && cycle - start < limit) begin
+      reg_read(REG_STATUS, value);
+      done = !value[1];
+    end
+    if (!done)
+      fail($sformatf("%s: STATUS[1] still 1 %0d cycles after the RETIRE write for qp %0d", where, cycle - start, qp));
+    model.retire_done(qp);
+    retire_open = 0;
+  endtask
+
+  task automatic events_settled(int qp);
+    while ((scheduled_events[qp] != 0 || (ack_valid && int'(ack_data[11:0]) == qp) || cycle < last_event_cycle[qp] + 100) &&
+           cycle < max_cycles)
+      cycles(1);
+  endtask
+
+  // Four queue pairs of one set keep packets in flight against a peer that
+  // never answers, so a doorbell for a fifth queue pair of the set holds the
+  // intake until one of the four is retired.
+  task automatic retire_cases();
+    int set;
+    int stuck[4];
+    int blocked;
+    int second;
+    int healthy;
+    int pending;
+    int absent;
+    int sent;
+    int fetched;
+    int start;
+    int new_psn;
+    logic [31:0] value;
+    logic [31:0] rdata;
+    logic [191:0] image;
+    bit error;
+    start = cycle;
+    set = 30;
+    for (int i = 0; i < 4; i++) begin
+      stuck[i] = ((40 + i) << 6) | set;
+      new_qp(stuck[i]);
+      directed[stuck[i]] = 1;
+      post(stuck[i], 1);
+    end
+    blocked = (44 << 6) | set;
+    new_qp(blocked);
+    directed[blocked] = 1;
+    second = (46 << 6) | set;
+    new_qp(second);
+    directed[second] = 1;
+    healthy = -1;
+    foreach (qp_list[i])
+      if (healthy < 0 && model.resident[qp_list[i]] && (qp_list[i] & 63) != set)
+        healthy = qp_list[i];
+    directed[healthy] = 1;
+    drain(4000, "case retire setup");
+
+    // timeouts send the packets again and again
+    foreach (stuck[i]) begin
+      hold_acks[stuck[i]] = 1;
+      post(stuck[i], 24);
+      silent_qps.push_back(stuck[i]);
+    end
+    cycles(400);
+    sent = qp_descriptors[healthy];
+    post(blocked, 3);
+    post(second, 2);
+    post(healthy, 5);
+    cycles(500);
+    if (qp_descriptors[healthy] != sent)
+      fail($sformatf("case retire_blocked: qp %0d sent %0d descriptors while the doorbell ahead of it, for qp %0d, had no victim in set %0d",
+                     healthy, qp_descriptors[healthy] - sent, blocked, set));
+    if (qp_fetches[blocked] != 0 || qp_fetches[second] != 0)
+      fail($sformatf("case retire_blocked: qp %0d or %0d was fetched while every line of their set held packets in flight", blocked, second));
+
+    // retire one of the four; no write-back may follow for it
+    silent_qps.delete();
+    for (int i = 1; i < 4; i++)
+      silent_qps.push_back(stuck[i]);
+    events_settled(stuck[0]);
+    retire_start(stuck[0]);
+    retire_wait(stuck[0], 3000, "case retire_blocked");
+    wait_descriptors(healthy, sent + 5, 1500);
+    wait_descriptors(blocked, 3, 100);
+    wait_descriptors(second, 2, 100);
+    if (qp_descriptors[healthy] != sent + 5 || qp_descriptors[blocked] != 3 || qp_descriptors[second] != 2)
+      fail($sformatf("case retire_blocked: after the retire of qp %0d, qp %0d sent %0d of 5, qp %0d %0d of 3 and qp %0d %0d of 2",
+                     stuck[0], healthy, qp_descriptors[healthy] - sent, blocked, qp_descriptors[blocked], second, qp_descriptors[second]));
+
+    // events for the retired queue pair are dropped as not resident
+    schedule_raw_drop(make_event(stuck[0], 0, model.next_psn[stuck[0]] - 1), 0);
+    schedule_raw_drop(make_event(stuck[0], 2, 0), 0);
+    events_settled(stuck[0]);
+    reg_expect(REG_EVENTS_DROPPED, 32'(model.events_dropped), "case retire_blocked: EVENTS_DROPPED after an ACK and a timeout for the retired queue pair");
+
+    // a retire of a queue pair being fetched waits for the fill and the replays
+    pending = (45 << 6) | (set + 1);
+    new_qp(pending);
+    directed[pending] = 1;
+    hold_acks[pending] = 1;
+    fill_hold = 1;
+    post(pending, 2);
+    post(pending, 3);
+    post(pending, 1);
+    while (!model.fetching[pending] && cycle < max_cycles)
+      cycles(1);
+    probe_start(pending);
+    retire_start(pending);
+    for (int i = 0; i < 4; i++) begin
+      cycles(60);
+      reg_read(REG_STATUS, value);
+      if (!value[1])
+        fail($sformatf("case retire_fetch: STATUS[1] read 0 while the fill of qp %0d was still held by the context DMA", pending));
+    end
+
+    // a second RETIRE while one is open is refused
+    fetched = qp_fetches[healthy];
+    ahb_access(1, REG_RETIRE, 32'(healthy), 3'd2, rdata, error);
+    if (!error)
+      fail($sformatf("case retire_busy: a RETIRE write for qp %0d while STATUS[1] was 1 completed OKAY", healthy));
+    fill_hold = 0;
+    retire_wait(pending, 3000, "case retire_fetch");
+    if (probe_fill < 0)
+      fail($sformatf("case retire_fetch: STATUS[1] read 0 before the fill of qp %0d moved", pending));
+    $display("case retire_fetch: qp %0d sent %0d descriptors between its fill and the retire", pending, probe_descriptors);
+    probe_qp = -1;
+    hold_acks[pending] = 0;
+
+    // the refused retire left its queue pair resident
+    sent = qp_descriptors[healthy];
+    post(healthy, 4);
+    wait_descriptors(healthy, sent + 4, 400);
+    if (qp_descriptors[healthy] != sent + 4 || qp_fetches[healthy] != fetched)
+      fail($sformatf("case retire_busy: after the refused RETIRE, qp %0d sent %0d of 4 with %0d fetches",
+                     healthy, qp_descriptors[healthy] - sent, qp_fetches[healthy] - fetched));
+
+    // the other three answer again
+    silent_qps.delete();
+    for (int i = 1; i < 4; i++)
+      hold_acks[stuck[i]] = 0;
+    drain(8000, "case retire, stuck queue pairs answered");
+
+    // a retire of a queue pair that is neither resident nor fetched leaves its set alone
+    absent = (62 << 6) | set;
+    retire_start(absent);
+    retire_wait(absent, 2000, "case retire_absent");
+    check_counters("case retire_absent");
+    fetched = 0;
+    for (int i = 1; i < 4; i++) begin
+      fetched += qp_fetches[stuck[i]];
+      post(stuck[i], 2);
+    end
+    drain(4000, "case retire_absent");
+    for (int i = 1; i < 4; i++)
+      fetched -= qp_fetches[stuck[i]];
+    if (fetched != 0)
+      fail($sformatf("case retire_absent: %0d queue pairs of set %0d were fetched again after the retire of qp %0d, which was not resident",
+                     -fetched, set, absent));
+
+    // the retired number comes back with a new image
+    new_psn = random_range(0, 24'hff_ffff);
+    model.set_host_image(stuck[0], new_psn);
+    image = model.host_static(stuck[0]);
+    hold_acks[stuck[0]] = 0;
+    first_descriptor_cycle[stuck[0]] = -1;
+    fetched = qp_fetches[stuck[0]];
+    sent = qp_descriptors[stuck[0]];
+    post(stuck[0], 4);
+    wait_descriptors(stuck[0], sent + 4, 1000);
+    if (qp_descriptors[stuck[0]] != sent + 4 || qp_fetches[stuck[0]] != fetched + 1)
+      fail($sformatf("case retire_reuse: qp %0d sent %0d of 4 with %0d fetches after it was set up again",
+                     stuck[0], qp_descriptors[stuck[0]] - sent, qp_fetches[stuck[0]] - fetched));
+    else if (int'(first_descriptor_data[stuck[0]][39:16]) != new_psn || first_descriptor_data[stuck[0]][107:76] != image[79:48])
+      fail($sformatf("case retire_reuse: qp %0d first descriptor psn %06h key %h, the new image has psn %06h key %h",
+                     stuck[0], first_descriptor_data[stuck[0]][39:16], first_descriptor_data[stuck[0]][107:76], new_psn, image[79:48]));
+    drain(4000, "case retire_reuse");
+    check_counters("case retire");
+    $display("case retire: %0d core cycles", cycle - start);
+  endtask
+
   task automatic test_gobackn();
     max_cycles = 60000;
     add_qps(800, 24, 24'hff_ff00, 24'hf0);
@@ -1800,6 +2126,123 @@ module txsched_tb;
                      model.wraps_seen, model.rewinds_seen, model.retransmits_seen, model.events_dropped));
     check_counters("go-back-n");
     clear_error_status();
+    retire_cases();
+  endtask
+
+  // A doorbell for a queue pair at its limit makes no entry, since its
+  // allowance would be 0. The ACK that makes room starts the queue pair again.
+  task automatic at_limit_doorbell();
+    int qp;
+    int sent;
+    int start;
+    start = cycle;
+    reg_write(REG_INFLIGHT_LIMIT, 32'd16);
+    qp = spread_qp(1300);
+    new_qp(qp);
+    directed[qp] = 1;
+    post(qp, 1);
+    wait_quiet(qp, 2000, "case at_limit_doorbell setup");
+    hold_acks[qp] = 1;
+    sent = qp_descriptors[qp];
+    post(qp, 16);
+    wait_descriptors(qp, sent + 16, 500);
+    cycles(40);
+    if (model.inflight(qp) != 16 || model.credits[qp] != 0)
+      fail($sformatf("case at_limit_doorbell: setup left qp %0d with %0d in flight and %0d credits", qp, model.inflight(qp), model.credits[qp]));
+    sent = qp_descriptors[qp];
+    post(qp, 8);
+    cycles(150);
+    if (qp_descriptors[qp] != sent)
+      fail($sformatf("case at_limit_doorbell: qp %0d sent %0d packets at its limit of 16 before any ACK", qp, qp_descriptors[qp] - sent));
+
+    // an ACK of 4 makes room for exactly 4
+    schedule_event(qp, FLAVOR_ACK, (model.oldest_psn[qp] + 3) & PSN_MASK, 0);
+    wait_descriptors(qp, sent + 4, 400);
+    cycles(60);
+    if (qp_descriptors[qp] != sent + 4)
+      fail($sformatf("case at_limit_doorbell: qp %0d sent %0d packets after an ACK that made room for 4 of the 8 posted at its limit",
+                     qp, qp_descriptors[qp] - sent));
+    schedule_event(qp, FLAVOR_ACK, (model.next_psn[qp] - 1) & PSN_MASK, 0);
+    wait_descriptors(qp, sent + 8, 400);
+    if (qp_descriptors[qp] != sent + 8)
+      fail($sformatf("case at_limit_doorbell: qp %0d sent %0d of the 8 packets posted at its limit after the ACKs, with no further doorbell",
+                     qp, qp_descriptors[qp] - sent));
+    hold_acks[qp] = 0;
+    ack_all(qp);
+    wait_quiet(qp, 1000, "case at_limit_doorbell");
+    $display("case at_limit_doorbell: qp %0d, %0d core cycles", qp, cycle - start);
+  endtask
+
+  // more queue pairs at their limit, with credits, than the window has entries
+  task automatic at_limit_window();
+    int group[$];
+    int base[$];
+    int healthy;
+    int sent;
+    int short_count;
+    int start;
+    int wait_start;
+    start = cycle;
+    reg_write(REG_INFLIGHT_LIMIT, 32'd16);
+    for (int i = 0; i < 40; i++) begin
+      group.push_back(spread_qp(1310 + i));
+      new_qp(group[i]);
+      directed[group[i]] = 1;
+      post(group[i], 1);
+    end
+    healthy = spread_qp(1350);
+    new_qp(healthy);
+    directed[healthy] = 1;
+    post(healthy, 1);
+    drain(6000, "case at_limit_window setup");
+    foreach (group[i]) begin
+      hold_acks[group[i]] = 1;
+      base.push_back(qp_descriptors[group[i]] + 16);
+      post(group[i], 16);
+    end
+    wait_start = cycle;
+    do begin
+      cycles(10);
+      short_count = 0;
+      foreach (group[i])
+        if (qp_descriptors[group[i]] < base[i])
+          short_count++;
+    end while (short_count != 0 && cycle - wait_start < 3000);
+    if (short_count != 0)
+      fail($sformatf("case at_limit_window: %0d of 40 queue pairs did not reach their limit of 16", short_count));
+    cycles(40);
+    foreach (group[i])
+      post(group[i], 8);
+    wait_doorbells_taken(60);
+
+    // the window holds no entry for them, so another queue pair goes ahead
+    sent = qp_descriptors[healthy];
+    post(healthy, 4);
+    wait_descriptors(healthy, sent + 4, 300);
+    if (qp_descriptors[healthy] != sent + 4)
+      fail($sformatf("case at_limit_window: qp %0d sent %0d of 4 packets within 300 cycles while 40 queue pairs held credits at their limit",
+                     healthy, qp_descriptors[healthy] - sent));
+    foreach (group[i])
+      if (qp_descriptors[group[i]] != base[i])
+        fail($sformatf("case at_limit_window: qp %0d sent beyond its limit before any ACK", group[i]));
+
+    // ACKs make room and every queue pair sends its 8
+    foreach (group[i]) begin
+      hold_acks[group[i]] = 0;
+      ack_all(group[i]);
+    end
+    wait_start = cycle;
+    do begin
+      cycles(10);
+      short_count = 0;
+      foreach (group[i])
+        if (qp_descriptors[group[i]] < base[i] + 8)
+          short_count++;
+    end while (short_count != 0 && cycle - wait_start < 4000);
+    if (short_count != 0)
+      fail($sformatf("case at_limit_window: %0d of 40 queue pairs did not send the 8 packets posted at their limit after their ACKs", short_count));
+    drain(6000, "case at_limit_window");
+    $display("case at_limit_window: %0d core cycles", cycle - start);
   endtask
 
   task automatic test_limit();
@@ -1833,6 +2276,8 @@ module txsched_tb;
     doorbell_count_max = 100;
     run_traffic(2000);
     drain(40000, "limit 3");
+    at_limit_doorbell();
+    at_limit_window();
     check_counters("limit");
   endtask
 
@@ -1898,7 +2343,7 @@ module txsched_tb;
     reg_write(REG_CONTROL, 32'h0);
     cycles(600);
     reset_core_only(8);
-    wait_core_ready(1000);
+    core_start(1000);
     check_counters("after core reset");
     foreach (qp_list[i])
       queued_count[qp_list[i]] = 0;
@@ -2018,6 +2463,147 @@ module txsched_tb;
     clear_error_bits();
   endtask
 
+  // a point in the cycle, at least 7 ps from either edge
+  function automatic real cycle_offset(real period);
+    return 0.007 + real'($urandom % 1000) / 1000.0 * (period - 0.014);
+  endfunction
+
+  // Fills for fetches sent before a core reset are still owed by the context
+  // DMA after it. The host changes the images during the reset and writes the
+  // start bit only once the old fills are back, so the new fetches install the
+  // new images.
+  task automatic old_fills();
+    int qps[$];
+    int new_psn[$];
+    int fetched[$];
+    int waiting;
+    int start;
+    logic [191:0] image;
+    start = cycle;
+    for (int i = 0; i < 16; i++) begin
+      qps.push_back((52 << 6) | (4 * i + 1));
+      new_qp(qps[i]);
+      directed[qps[i]] = 1;
+    end
+    fill_hold = 1;
+    keep_fills = 1;
+    foreach (qps[i])
+      post(qps[i], 2);
+    do begin
+      cycles(1);
+      waiting = 0;
+      foreach (qps[i])
+        if (model.fetching[qps[i]])
+          waiting++;
+    end while (waiting < 16 && cycle - start < 1000);
+    if (waiting != 16)
+      fail($sformatf("case old_fills: %0d of 16 fetches outstanding before the reset", waiting));
+    cycles(20);
+
+    // new images while the core is in reset
+    @(posedge clk_core);
+    #(cycle_offset(core_period));
+    rst_core_n = 0;
+    cycles(8);
+    foreach (qps[i]) begin
+      model.set_host_image(qps[i], random_range(0, 24'hff_ffff));
+      new_psn.push_back(model.host_next[qps[i]]);
+    end
+    #(cycle_offset(core_period));
+    rst_core_n = 1;
+    foreach (qp_list[i])
+      queued_count[qp_list[i]] = 0;
+
+    // doorbells wait on the link while the old fills drain
+    foreach (qps[i]) begin
+      post(qps[i], 3);
+      first_descriptor_cycle[qps[i]] = -1;
+      fetched.push_back(qp_fetches[qps[i]]);
+    end
+    wait_core_ready(1000);
+    draining_fills = 1;
+    reg_expect(REG_CONTROL, 32'h0, "case old_fills: CONTROL after the core reset");
+    old_fills_taken = 0;
+    fill_hold = 0;
+    while ((fill_queue.size() != 0 || fill_valid) && cycle - start < 5000)
+      cycles(1);
+    cycles(4);
+    if (model.fills_unmatched != 16)
+      fail($sformatf("case old_fills: %0d fills counted unmatched before the start bit, 16 were owed", model.fills_unmatched));
+    reg_expect(REG_FILLS_UNMATCHED, 32'd16, "case old_fills: FILLS_UNMATCHED once the owed fills are back");
+    $display("case old_fills: %0d owed fills taken before the start bit, each while a doorbell for its queue pair waited on the link",
+             old_fills_taken);
+    keep_fills = 0;
+    reg_write(REG_CONTROL, 32'h2);
+    drain(6000, "case old_fills");
+    foreach (qps[i]) begin
+      image = model.host_static(qps[i]);
+      if (qp_fetches[qps[i]] != fetched[i] + 1)
+        fail($sformatf("case old_fills: qp %0d was fetched %0d times after the start bit", qps[i], qp_fetches[qps[i]] - fetched[i]));
+      else if (first_descriptor_cycle[qps[i]] < 0)
+        fail($sformatf("case old_fills: qp %0d sent nothing after the start bit", qps[i]));
+      else if (int'(first_descriptor_data[qps[i]][39:16]) != new_psn[i] || first_descriptor_data[qps[i]][107:76] != image[79:48])
+        fail($sformatf("case old_fills: qp %0d first descriptor psn %06h key %h, the image written during the reset has psn %06h key %h",
+                       qps[i], first_descriptor_data[qps[i]][39:16], first_descriptor_data[qps[i]][107:76], new_psn[i], image[79:48]));
+    end
+    check_counters("case old_fills");
+    $display("case old_fills: %0d core cycles", cycle - start);
+  endtask
+
+  // 5 ns core reset pulses at random points of the cycle: a request offered on
+  // the fetch link moves whole or is withdrawn, and an AHB access open across
+  // the pulse ends with ERROR.
+  task automatic reset_pulses();
+    int qp;
+    int id;
+    int start;
+    int moved;
+    logic [63:0] offered;
+    start = cycle;
+    for (int pulse = 0; pulse < 3; pulse++) begin
+      // four idle lines in set 50, then a miss that evicts one of them
+      for (int k = 0; k < 4; k++) begin
+        qp = ((10 * pulse + k + 1) << 6) | 50;
+        new_qp(qp);
+        directed[qp] = 1;
+        post(qp, 1);
+      end
+      drain(4000, "case reset_pulse setup");
+      fetch_ready_rate = 0;
+      qp = ((10 * pulse + 5) << 6) | 50;
+      new_qp(qp);
+      directed[qp] = 1;
+      post(qp, 1);
+      while (!s_fetch_valid && cycle - start < 20000)
+        cycles(1);
+      offered = s_fetch_data;
+      id = ahb_post(1, REG_INFLIGHT_LIMIT, 32'd17, 3'd2);
+      while (!(ahb_data_active && ahb_data.id == id))
+        @(posedge clk_fabric);
+      @(posedge clk_core);
+      #(pulse == 1 ? 0.007 : cycle_offset(core_period));
+      rst_core_n = 0;
+      moved = total_writebacks + total_fetches;
+
+      // the DMA stays away, takes the beat at once, or takes it at random
+      fetch_ready_rate = pulse == 0 ? 0 : (pulse == 1 ? 100 : 50);
+      #5.0;
+      rst_core_n = 1;
+      ahb_wait(id);
+      $display("case reset_pulse %0d: %s of qp %0d offered when the reset fell, %s", pulse,
+               offered[13:12] == 2'd2 ? string'("write-back") : string'("fetch"), offered[11:0],
+               total_writebacks + total_fetches != moved ? string'("taken during the reset") : string'("withdrawn"));
+      if (!ahb_result_error[id])
+        fail($sformatf("case reset_pulse %0d: the INFLIGHT_LIMIT write open across a 5 ns core reset completed OKAY", pulse));
+      fetch_ready_rate = 100;
+      foreach (qp_list[i])
+        queued_count[qp_list[i]] = 0;
+      core_start(1000);
+      reg_expect(REG_INFLIGHT_LIMIT, 32'h40, $sformatf("case reset_pulse %0d: INFLIGHT_LIMIT after a 5 ns core reset", pulse));
+    end
+    $display("case reset_pulse: %0d core cycles", cycle - start);
+  endtask
+
   task automatic test_core_reset();
     int id;
     int ids[$];
@@ -2028,15 +2614,17 @@ module txsched_tb;
       generate_doorbells = 1;
       cycles(2500 + 700 * round);
 
-      // reset lands while a write is open
+      // reset lands while a write is open, 7 ps before a core edge or anywhere in the cycle
       id = ahb_post(1, REG_INFLIGHT_LIMIT, 32'd17, 3'd2);
       repeat (2 + round) @(posedge clk_fabric);
       #0.2;
       @(posedge clk_core);
-      #0.2;
+      #(round == 0 ? core_period - 0.007 : cycle_offset(core_period));
       rst_core_n = 0;
       generate_doorbells = 0;
       ahb_wait(id);
+      if (!ahb_result_error[id])
+        fail("core reset: the INFLIGHT_LIMIT write open when the core reset asserted completed OKAY");
 
       // accesses while the core is in reset
       reg_expect_error(0, REG_ID, 3'd2, "read in core reset");
@@ -2048,7 +2636,7 @@ module txsched_tb;
       post(qp_list[0], 3);
       post(qp_list[1], 2);
       @(posedge clk_core);
-      #0.2;
+      #(round == 0 ? 0.007 : cycle_offset(core_period));
       rst_core_n = 1;
       begin
         fill_item_t item;
@@ -2065,7 +2653,7 @@ module txsched_tb;
       ahb_wait(ids[1]);
       if (!ahb_result_error[ids[0]] || !ahb_result_error[ids[1]])
         fail("access in the first fabric cycle after core reset completed OKAY before the sweep");
-      wait_core_ready(1000);
+      core_start(1000);
       reg_expect(REG_INFLIGHT_LIMIT, 32'h40, "INFLIGHT_LIMIT after core reset");
       reg_expect(REG_QUANTUM0 + 12'd8, 32'h8, "QUANTUM2 after core reset");
       reg_expect(REG_QUANTUM0 + 12'd12, 32'h8, "QUANTUM3 after core reset");
@@ -2073,6 +2661,10 @@ module txsched_tb;
       if (model.fills_unmatched != 1 || model.events_dropped != 1)
         fail($sformatf("bench: first-cycle beats counted %0d fills, %0d events", model.fills_unmatched, model.events_dropped));
     end
+    generate_doorbells = 0;
+    drain(20000, "core reset rounds");
+    old_fills();
+    reset_pulses();
     generate_doorbells = 1;
     cycles(2000);
     drain(20000, "core reset");
@@ -2096,14 +2688,24 @@ module txsched_tb;
         id = ahb_post(0, REG_INFLIGHT_LIMIT, 32'h0, 3'd2);
       else
         id = ahb_post(1, REG_QUANTUM0 + 12'd20, 32'h777, 3'd2);
+      // pulses of 5 ns except the last, falling anywhere in the cycle or 7 ps from an edge
       repeat (1 + round) @(posedge clk_fabric);
-      #0.2;
+      case (round)
+        1: #(FABRIC_PERIOD - 0.007);
+        2: #0.007;
+        default: #(cycle_offset(FABRIC_PERIOD));
+      endcase
       rst_fabric_n = 0;
       moved = descriptors_moved;
-      ahb_wait(id);
-      repeat (3 + 2 * round) @(posedge clk_fabric);
-      #0.2;
+      if (round < 3) begin
+        #5.0;
+      end else begin
+        ahb_wait(id);
+        repeat (9) @(posedge clk_fabric);
+        #(cycle_offset(FABRIC_PERIOD));
+      end
       rst_fabric_n = 1;
+      ahb_wait(id);
       id = ahb_post(0, REG_ID, 32'h0, 3'd2);
       ahb_wait(id);
       if (ahb_result_error[id] || ahb_result_data[id] != ID_VALUE)
@@ -2113,7 +2715,7 @@ module txsched_tb;
         fail("no descriptor moved while the fabric was in reset");
       reg_expect(REG_INFLIGHT_LIMIT, 32'd40, "INFLIGHT_LIMIT after fabric reset");
       reg_expect(REG_QUANTUM0 + 12'd4, 32'd5, "QUANTUM1 after fabric reset");
-      reg_expect(REG_CONTROL, 32'd0, "CONTROL after fabric reset");
+      reg_expect(REG_CONTROL, 32'd2, "CONTROL after fabric reset");
       reg_read(REG_QUANTUM0 + 12'd20, value);
       if (value != 32'h8 && value != 32'h777)
         fail($sformatf("QUANTUM5 reads %h after a write cut by fabric reset", value));
@@ -2122,6 +2724,20 @@ module txsched_tb;
         fail("STATUS shows the core not ready after a fabric reset");
       cycles(random_range(100, 400));
     end
+
+    // a 5 ns pulse with the bus idle must still take HREADYOUT low
+    while (ahb_queue.size() != 0 || ahb_address_active || ahb_data_active)
+      @(posedge clk_fabric);
+    fabric_reset_seen = 0;
+    @(posedge clk_fabric);
+    #(cycle_offset(FABRIC_PERIOD));
+    rst_fabric_n = 0;
+    #5.0;
+    rst_fabric_n = 1;
+    cycles(12);
+    if (!fabric_reset_seen)
+      fail("case reset_pulse: HREADYOUT never fell during a 5 ns fabric reset with the bus idle");
+    reg_expect(REG_ID, ID_VALUE, "case reset_pulse: ID after a 5 ns fabric reset");
     generate_doorbells = 0;
     drain(20000, "fabric reset");
     check_counters("fabric reset");
@@ -2174,6 +2790,60 @@ module txsched_tb;
     $display("case k_correction_same_cycle_pick: qp %0d, %0d core cycles", qp, cycle - start);
   endtask
 
+  // Two doorbells of 16 with limit 16: the merge finds no room, so 16 go out
+  // before an ACK and the rest after it.
+  task automatic merge_room_once();
+    int qp;
+    int sent;
+    int start;
+    string how;
+    start = cycle;
+    reg_write(REG_INFLIGHT_LIMIT, 32'd16);
+    qp = spread_qp(2300);
+    new_qp(qp);
+    directed[qp] = 1;
+    post(qp, 1);
+    wait_quiet(qp, 2000, "case merge_room_once setup");
+    for (int variant = 0; variant < 14; variant++) begin
+      hold_acks[qp] = 1;
+      sent = qp_descriptors[qp];
+      if (variant == 0) begin
+        how = "paused";
+        reg_write(REG_CONTROL, 32'h3);
+        post(qp, 16);
+        cycles(40);
+        post(qp, 16);
+        cycles(40);
+        reg_write(REG_CONTROL, 32'h2);
+      end else if (variant == 1) begin
+        how = "descriptor_ready low";
+        descriptor_ready_rate = 0;
+        post(qp, 16);
+        cycles(40);
+        post(qp, 16);
+        cycles(40);
+        descriptor_ready_rate = 100;
+      end else begin
+        how = $sformatf("doorbells %0d cycles apart", variant - 1);
+        post(qp, 16);
+        cycles(variant - 1);
+        post(qp, 16);
+      end
+      cycles(150);
+      if (qp_descriptors[qp] - sent != 16)
+        fail($sformatf("case merge_room_once, %s: qp %0d sent %0d packets before an ACK, with limit 16 and two doorbells of 16",
+                       how, qp, qp_descriptors[qp] - sent));
+      ack_all(qp);
+      wait_descriptors(qp, sent + 32, 400);
+      if (qp_descriptors[qp] - sent != 32)
+        fail($sformatf("case merge_room_once, %s: qp %0d sent %0d of 32 packets after the ACK", how, qp, qp_descriptors[qp] - sent));
+      hold_acks[qp] = 0;
+      ack_all(qp);
+      wait_quiet(qp, 1000, "case merge_room_once");
+    end
+    $display("case merge_room_once: qp %0d, %0d core cycles", qp, cycle - start);
+  endtask
+
   task automatic test_race();
     max_cycles = 60000;
     add_qps(2200, 96, 0, 24'hff_ffff);
@@ -2191,6 +2861,7 @@ module txsched_tb;
     run_traffic(4000);
     drain(20000, "race, limit 2");
     same_cycle_pick();
+    merge_room_once();
     check_counters("race");
   endtask
 
@@ -2201,6 +2872,113 @@ module txsched_tb;
     cycles(length);
     for (int c = 0; c < 8; c++)
       counts[c] = class_count[c] - first[c];
+  endtask
+
+  task automatic wait_retransmit(int qp, int flavor, string what);
+    int seen;
+    int start;
+    seen = class_watch_retransmits;
+    for (int attempt = 0; attempt < 4 && class_watch_retransmits == seen; attempt++) begin
+      start = cycle;
+      while ((rewind_scheduled[qp] || model.rewind_pending[qp] || model.inflight(qp) == 0) && cycle - start < 400)
+        cycles(1);
+      schedule_event(qp, flavor, 0, 0);
+      start = cycle;
+      while (class_watch_retransmits == seen && cycle - start < 400)
+        cycles(1);
+    end
+    if (class_watch_retransmits == seen)
+      fail($sformatf("case class_kept: qp %0d sent nothing again after a %s", qp, what));
+  endtask
+
+  // A class 5 doorbell for a queue pair whose earlier doorbells carried
+  // class 1 finds the window full. Every later entry of the queue pair, made
+  // by the scanner after the re-arm, after the limit and after rewinds,
+  // carries class 5 and is charged to class 5.
+  task automatic class_kept();
+    int qp;
+    int counts[8];
+    int start;
+    int sent;
+    int begin_cycle;
+    real ratio;
+    begin_cycle = cycle;
+    qp = spread_qp(2440);
+    new_qp(qp);
+    qp_class_of[qp] = 1;
+    directed[qp] = 1;
+    for (int i = 0; i < 8; i++) begin
+      new_qp(spread_qp(2450 + i));
+      qp_class_of[spread_qp(2450 + i)] = 0;
+    end
+    foreach (qp_list[i])
+      post(qp_list[i], 2);
+    drain(6000, "case class_kept setup");
+    reg_write(REG_QUANTUM0, 32'd2);
+    reg_write(REG_QUANTUM0 + 12'd4, 32'd1);
+    reg_write(REG_QUANTUM0 + 12'd20, 32'd12);
+
+    // paused, 40 doorbells fill the window, then the class 5 doorbell
+    reg_write(REG_CONTROL, 32'h3);
+    foreach (qp_list[i])
+      if (qp_list[i] != qp)
+        post(qp_list[i], 4);
+    wait_doorbells_taken(60);
+    qp_class_of[qp] = 5;
+    class_watch_qp = qp;
+    class_watch_class = 5;
+    class_watch_wrong = 0;
+    class_watch_retransmits = 0;
+    post(qp, 1600);
+    wait_doorbells_taken(40);
+
+    // against a backlog of class 0 only
+    foreach (qp_list[i])
+      if (qp_class_of[qp_list[i]] == 5)
+        directed[qp_list[i]] = 1;
+    reg_write(REG_CONTROL, 32'h2);
+    doorbell_count_min = 32;
+    doorbell_count_max = 64;
+    doorbell_target = 160;
+    ack_every = 4;
+    ack_delay_min = 4;
+    ack_delay_max = 16;
+    generate_doorbells = 1;
+    cycles(300);
+    class_phase(1500, counts);
+    generate_doorbells = 0;
+    ratio = real'(counts[5]) / real'(counts[0] == 0 ? 1 : counts[0]);
+    $display("case class_kept: qp %0d (class 5, quantum 12) against class 0 (quantum 2): %0d and %0d descriptors, ratio %0.2f",
+             qp, counts[5], counts[0], ratio);
+    if (counts[1] != 0)
+      fail($sformatf("case class_kept: %0d descriptors of class 1, whose only queue pair now posts with class 5", counts[1]));
+    if (ratio < 1.2)
+      fail($sformatf("case class_kept: qp %0d with class 5 doorbells sent %0d descriptors against %0d of class 0 with quanta 12 and 2 (class 1 has quantum 1), so its picks are not charged to class 5",
+                     qp, counts[5], counts[0]));
+
+    // with no further doorbell: the entry empties at the limit and the ACK
+    // re-arms the queue pair, then a NAK and a timeout rewind it
+    if (model.credits[qp] < 200)
+      fail($sformatf("case class_kept: qp %0d has only %0d credits left for the rest of the case", qp, model.credits[qp]));
+    hold_acks[qp] = 1;
+    start = cycle;
+    while (model.inflight(qp) < 64 && cycle - start < 1000)
+      cycles(1);
+    cycles(60);
+    if (model.inflight(qp) != 64)
+      fail($sformatf("case class_kept: qp %0d reached %0d in flight, not its limit of 64", qp, model.inflight(qp)));
+    sent = qp_descriptors[qp];
+    hold_acks[qp] = 0;
+    ack_all(qp);
+    wait_descriptors(qp, sent + 32, 600);
+    if (qp_descriptors[qp] < sent + 32)
+      fail($sformatf("case class_kept: qp %0d sent %0d packets after the ACK that made room at its limit", qp, qp_descriptors[qp] - sent));
+    wait_retransmit(qp, FLAVOR_NAK, "NAK");
+    wait_retransmit(qp, FLAVOR_TIMEOUT, "timeout");
+    drain(20000, "case class_kept");
+    $display("case class_kept: qp %0d, %0d descriptors, %0d retransmitted, %0d with a class other than 5, %0d core cycles",
+             qp, qp_descriptors[qp], class_watch_retransmits, class_watch_wrong, cycle - begin_cycle);
+    class_watch_qp = -1;
   endtask
 
   task automatic test_classes();
@@ -2278,26 +3056,109 @@ module txsched_tb;
     drain(20000, "single queue pair");
     for (int i = 0; i < 32; i++)
       quiet_until[qp_list[i]] = 0;
+    class_kept();
     check_counters("classes");
   endtask
 
-  task automatic run_test(string name);
-    case (name)
-      "workload": test_workload();
-      "latency": test_latency();
-      "miss": test_miss();
-      "gobackn": test_gobackn();
-      "limit": test_limit();
-      "overflow": test_overflow();
-      "backpressure": test_backpressure();
-      "random": test_random();
-      "core_reset": test_core_reset();
-      "fabric_reset": test_fabric_reset();
-      "race": test_race();
-      "classes": test_classes();
-      default: fail($sformatf("unknown test %s", name));
-    endcase
-  endtask
+  // Each test runs in a process of its own, which keeps every compiled unit
+  // of the bench small.
+  event bench_up;
+
+  initial begin
+    @(bench_up);
+    if (test_name == "workload") begin
+      test_workload();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(bench_up);
+    if (test_name == "latency") begin
+      test_latency();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(bench_up);
+    if (test_name == "miss") begin
+      test_miss();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(bench_up);
+    if (test_name == "gobackn") begin
+      test_gobackn();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(bench_up);
+    if (test_name == "limit") begin
+      test_limit();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(bench_up);
+    if (test_name == "overflow") begin
+      test_overflow();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(bench_up);
+    if (test_name == "backpressure") begin
+      test_backpressure();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(bench_up);
+    if (test_name == "random") begin
+      test_random();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(bench_up);
+    if (test_name == "core_reset") begin
+      test_core_reset();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(bench_up);
+    if (test_name == "fabric_reset") begin
+      test_fabric_reset();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(bench_up);
+    if (test_name == "race") begin
+      test_race();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(bench_up);
+    if (test_name == "classes") begin
+      test_classes();
+      finish_run();
+    end
+  end
 
   initial begin
     cycle = 0;
@@ -2334,7 +3195,10 @@ module txsched_tb;
     s_hreadyout = 0;
     s_hresp = 0;
     s_hrdata = '0;
-    s_rst_fabric_n = 0;
+    fabric_port_at_edge = 0;
+    fabric_sync_first = 0;
+    fabric_reset_history = '1;
+    fabric_reset_seen = 0;
     s_doorbell_ready = 0;
     s_fill_ready = 0;
     s_ack_ready = 0;
@@ -2342,7 +3206,13 @@ module txsched_tb;
     s_descriptor_data = '0;
     s_fetch_valid = 0;
     s_fetch_data = '0;
-    s_rst_core_n = 0;
+    core_edge_time = 0;
+    fabric_edge_time = 0;
+    core_port_at_edge = 0;
+    fall_edges = 0;
+    start_pending = 1;
+    draining_fills = 0;
+    retire_open = 0;
     held_descriptor = 0;
     held_descriptor_data = '0;
     held_fetch = 0;
@@ -2363,6 +3233,13 @@ module txsched_tb;
       class_count[c] = 0;
     ready_high_cycles = 0;
     probe_qp = -1;
+    class_watch_qp = -1;
+    class_watch_class = 0;
+    class_watch_wrong = 0;
+    class_watch_retransmits = 0;
+    keep_fills = 0;
+    old_fills_taken = 0;
+    fill_stall = 0;
     for (int qp = 0; qp < 4096; qp++) begin
       qp_touched[qp] = 0;
       qp_class_of[qp] = qp % 8;
@@ -2375,6 +3252,10 @@ module txsched_tb;
       last_descriptor_cycle[qp] = 0;
       first_descriptor_cycle[qp] = -1;
       hold_acks[qp] = 0;
+      directed[qp] = 0;
+      qp_descriptors[qp] = 0;
+      qp_fetches[qp] = 0;
+      first_descriptor_data[qp] = '0;
     end
     configure_defaults();
     rst_core_n = 0;
@@ -2389,8 +3270,12 @@ module txsched_tb;
     model = new(int'($urandom % 1000));
 
     start_up();
-    run_test(test_name);
-    finish_run();
+    if (!(test_name inside {"workload", "latency", "miss", "gobackn", "limit", "overflow", "backpressure", "random",
+                            "core_reset", "fabric_reset", "race", "classes"})) begin
+      fail($sformatf("unknown test %s", test_name));
+      finish_run();
+    end
+    -> bench_up;
   end
 
 endmodule
