@@ -27,4 +27,10 @@ set_output_delay {*}$fabric -max 4000 $fabric_out
 set_output_delay {*}$fabric -min 0 $fabric_out
 
 # In shift test_mode passes the resets around their synchronizers, so they are clocked ports like the others, with
-# the shift budget and their hold checks.
+# the shift budget and their hold checks. Through the bypass each reset port also reaches the other domain's
+# synchronized copy of that reset, a crossing like those from registers in the common file, whose bound is the shift
+# period less the port's budget.
+set_max_delay 6000 -ignore_clock_latency -from [get_ports rst_fabric_n] -to $core_synchronizers
+set_false_path -hold -from [get_ports rst_fabric_n] -to $core_synchronizers
+set_max_delay 6000 -ignore_clock_latency -from [get_ports rst_core_n] -to $fabric_synchronizers
+set_false_path -hold -from [get_ports rst_core_n] -to $fabric_synchronizers

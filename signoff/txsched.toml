@@ -44,10 +44,10 @@ to = ["u_reset_sync_core.stages", "u_reset_sync_fabric.stages"]
 reason = "each reset port is sampled by its own two-flop synchronizer, whose output asserts and releases the domain's synchronous resets"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_fabric_n"]
+scheme = "reset"
+from = ["u_reset_sync_core.stages[1]", "u_reset_sync_fabric.stages[1]"]
 modes = ["func"]
-reason = "the scan bypass of each reset synchronizer passes the raw reset only while test_mode is 1, and functional mode holds test_mode at 0 by case analysis; synthesis builds the bypass as a glitch-free consensus gate whose reset pin a structural search cannot cut"
+reason = "the synchronized reset of each domain reaches the other domain only through the register bridge's two-flop synchronizer of it"
 
 [[crossing]]
 scheme = "synchroniser"
