@@ -81,7 +81,7 @@ $(LAYOUT_DIR)/cts.sha256: $(LAYOUT_DIR)/place.odb FORCE
 	  $(wildcard $(FLOW_HOOKS)/cts*.tcl) --text '$(call layout_command,flow/lib/cts.tcl)'
 
 $(LAYOUT_DIR)/route.sha256: $(LAYOUT_DIR)/cts.odb FORCE
-	@$(STAMP) $@ $(LAYOUT_DIR)/cts.odb $(LAYOUT_SETUP) flow/lib/route.tcl $(BLOCK_DIR)/route.tcl \
+	@$(STAMP) $@ $(LAYOUT_DIR)/cts.odb $(LAYOUT_SETUP) flow/lib/route.tcl flow/lib/power.tcl $(BLOCK_DIR)/route.tcl \
 	  $(wildcard $(FLOW_HOOKS)/route*.tcl) --text '$(call layout_command,flow/lib/route.tcl) $(ROUTE_THREADS)'
 
 # The ECO stage mends what the routed block still misses on extracted parasitics (the slew of the scan_en tree, which

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] power.tcl]
 
 set ::clock_tree_built 1
 load_stage cts {slow fast} route
