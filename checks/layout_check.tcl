@@ -310,16 +310,25 @@ for {set index 0} {$index < $design(scan_chains)} {incr index} {
     }
   }
 }
-# Asynchronous inputs carry a bound by set_max_delay instead of an input delay.
+# Asynchronous inputs carry a bound by set_max_delay instead of an input delay, so the first stage that samples each
+# of them has no clocked check on its data pin either.
 foreach port $design(asynchronous_inputs) {
   lappend inserted $port
 }
+set samplers $design(asynchronous_samplers)
 set report $flow(out)/reports/layout_check.check_setup.rpt
 check_setup -verbose > $report
 set handle [open $report]
 foreach line [split [read $handle] "\n"] {
   if {[regexp {^\s+(\S+)$} $line -> item]} {
-    if {[string map {\\ {}} $item] ni $inserted} {
+    set item [string map {\\ {}} $item]
+    set sampler 0
+    foreach pattern $samplers {
+      if {[string match $pattern/D $item]} {
+        set sampler 1
+      }
+    }
+    if {$item ni $inserted && !$sampler} {
       miss "check_setup: $item"
     }
   } elseif {$line ne "" && ![string match "Warning: There are *" $line]} {

@@ -2,6 +2,7 @@ set design(top) txsched
 set design(sdc) constraints/txsched_func.sdc
 set design(sdc_shift) constraints/txsched_shift.sdc
 set design(asynchronous_inputs) {rst_core_n rst_fabric_n}
+set design(asynchronous_samplers) [list {u_reset_sync_core/stages\[0\]*} {u_reset_sync_fabric/stages\[0\]*}]
 
 # floorplan
 set design(utilization) 0.50
