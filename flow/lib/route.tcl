@@ -6,6 +6,14 @@ load_stage cts {slow fast} route
 set_propagated_clock [all_clocks]
 source $flow(block)/route.tcl
 
+# rail stacks under the straps, narrowed for routing alone
+if {[info exists design(narrow_rail_stacks)]} {
+  narrow_rail_stacks {*}$design(narrow_rail_stacks)
+  foreach net {VDD VSS} {
+    check_power_grid -net $net
+  }
+}
+
 # global route, judged before any detailed routing
 set_routing_layers -signal $tech(signal_layers) -clock $tech(clock_layers)
 global_route -congestion_report_file $flow(out)/reports/groute.congestion.rpt -verbose

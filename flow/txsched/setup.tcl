@@ -21,6 +21,9 @@ set design(strap_width) 0.544
 set design(strap_spacing) 0.128
 set design(strap_pitch) 10.8
 set design(strap_offset) 2.7
+# The rail stacks under the M7 straps keep their full via arrays through placement and the clock tree, where they gave
+# the better timing. Their pads cut every M3 and M5 track under a strap at each rail, so routing gets one cut per layer.
+set design(narrow_rail_stacks) {M2 M7}
 
 # placement
 set design(place_density) 0.62
