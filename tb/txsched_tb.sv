@@ -535,6 +535,12 @@ module txsched_tb;
     if (checks_enabled && edge_in_reset && reset_edges >= 5 && (s_descriptor_valid || s_fetch_valid))
       fail($sformatf("output valid held %0d edges into a core reset (descriptor %0d fetch %0d)", reset_edges, s_descriptor_valid, s_fetch_valid));
 
+    // In test mode the port drives the core's resets without the synchronizer,
+    // so the readies are low at every edge that sees it low.
+    if (checks_enabled && test_mode && edge_in_reset && (s_doorbell_ready || s_fill_ready || s_ack_ready))
+      fail($sformatf("ready high %0d edges into a core reset in test mode (doorbell %0d fill %0d ack %0d)",
+                     reset_edges, s_doorbell_ready, s_fill_ready, s_ack_ready));
+
     // intake closed until the start bit, fills drained meanwhile
     if (checks_enabled && start_pending && !(edge_in_reset && reset_edges <= 3) && (s_doorbell_ready || s_ack_ready))
       fail($sformatf("ready high before CONTROL[1] was written (doorbell %0d ack %0d)", s_doorbell_ready, s_ack_ready));
@@ -780,13 +786,14 @@ module txsched_tb;
   always @(posedge clk_fabric)
     fabric_edge_time = $realtime;
 
+  // in test mode the readies follow the reset port directly
   always @(doorbell_ready or fill_ready or ack_ready or descriptor_valid or descriptor_data or fetch_valid or fetch_data)
-    if (checks_enabled && !finished && $realtime != core_edge_time)
+    if (checks_enabled && !finished && !test_mode && $realtime != core_edge_time)
       fail($sformatf("core output changed at %0.3f ns, %0.3f ns after the last rising edge of clk_core (doorbell_ready %0d fill_ready %0d ack_ready %0d descriptor_valid %0d fetch_valid %0d)",
                      $realtime, $realtime - core_edge_time, doorbell_ready, fill_ready, ack_ready, descriptor_valid, fetch_valid));
 
   always @(ahb_hreadyout or ahb_hrdata or ahb_hresp)
-    if (checks_enabled && !finished && $realtime != fabric_edge_time)
+    if (checks_enabled && !finished && !test_mode && $realtime != fabric_edge_time)
       fail($sformatf("AHB output changed at %0.3f ns, %0.3f ns after the last rising edge of clk_fabric (hreadyout %0d hresp %0d)",
                      $realtime, $realtime - fabric_edge_time, ahb_hreadyout, ahb_hresp));
 
@@ -855,14 +862,17 @@ module txsched_tb;
 
   // The master is reset through two flops like the bridge, so both leave the
   // bus after the same edge. HREADYOUT must be low once the bridge has been in
-  // reset for two edges, which covers a synchronizer that takes three.
+  // reset for two edges, which covers a synchronizer that takes three. In
+  // test mode both see the port directly.
   task automatic fabric_step();
     bit was_reset;
     fabric_cycle++;
+    if (checks_enabled && test_mode && !fabric_port_at_edge && s_hreadyout)
+      fail("AHB HREADYOUT high at an edge that sees the fabric reset port low in test mode");
     was_reset = fabric_reset_history[0];
-    fabric_reset_history = {fabric_reset_history[1:0], !fabric_sync_first};
+    fabric_reset_history = {fabric_reset_history[1:0], test_mode ? !fabric_port_at_edge : !fabric_sync_first};
     fabric_sync_first = fabric_port_at_edge;
-    if (fabric_reset_history[1] && fabric_reset_history[2] && s_hreadyout && checks_enabled)
+    if (fabric_reset_history[1] && fabric_reset_history[2] && s_hreadyout && checks_enabled && !test_mode)
       fail("AHB HREADYOUT high after the fabric domain had been in reset for two edges");
     if (fabric_reset_history[1] && !s_hreadyout)
       fabric_reset_seen = 1;
@@ -2245,6 +2255,108 @@ module txsched_tb;
     $display("case at_limit_window: %0d core cycles", cycle - start);
   endtask
 
+  // untouched queue pair of a set, from the top row down
+  function automatic int free_qp(int set);
+    for (int row = 63; row >= 0; row--)
+      if (!qp_touched[(row << 6) | set])
+        return (row << 6) | set;
+    return -1;
+  endfunction
+
+  // ACK re-arms of a queue pair that holds a window entry, seen through a
+  // raised limit. The queue pair sits on way 3 of set 31. While paused it has
+  // six packets in flight and an entry of allowance 2 at limit 8, and
+  // re-armed queue pairs of the 48 rows after its own fill the scan ahead of
+  // it. In the first round the ACK of one packet finds room 2 and must not
+  // re-arm it. In the second the limit is lowered to 6 first, so the ACK finds
+  // no room and re-arms it. The limit is then set to 7, the entry leaves at
+  // it after the pause, and the limit is raised to 16, so only a re-arm lets
+  // the scanner insert the queue pair again before its next ACK.
+  task automatic limit_rearm();
+    int qp;
+    int fillers[$];
+    int waiters[$];
+    int sent;
+    int start;
+    int row;
+    start = cycle;
+    reg_write(REG_INFLIGHT_LIMIT, 32'd8);
+
+    // empty set 31, then its four ways fill in order
+    foreach (qp_list[i])
+      if ((qp_list[i] & 63) == 31 && model.resident[qp_list[i]]) begin
+        retire_start(qp_list[i]);
+        retire_wait(qp_list[i], 2000, "case limit_rearm setup");
+      end
+    for (int way = 0; way < 4; way++) begin
+      qp = free_qp(31);
+      new_qp(qp);
+      directed[qp] = 1;
+      post(qp, 1);
+      drain(4000, "case limit_rearm setup");
+    end
+    row = qp >> 6;
+
+    // residents for the window and for the scan
+    for (int index = 0; index < 79; index++) begin
+      int other;
+      other = -1;
+      for (int step = 0; step < 64 && other < 0; step++) begin
+        int set;
+        int other_row;
+        set = index < 31 ? index : (index + 1 + 17 * step) % 64;
+        other_row = index < 31 ? 63 - step : (row + index - 30) % 64;
+        if (set != 31 && !qp_touched[(other_row << 6) | set])
+          other = (other_row << 6) | set;
+      end
+      new_qp(other);
+      directed[other] = 1;
+      qp_class_of[other] = 0;
+      if (index < 31)
+        fillers.push_back(other);
+      else
+        waiters.push_back(other);
+      post(other, 1);
+    end
+    drain(6000, "case limit_rearm setup");
+
+    for (int round = 0; round < 2; round++) begin
+      reg_write(REG_INFLIGHT_LIMIT, 32'd8);
+      hold_acks[qp] = 1;
+      post(qp, 6);
+      wait_descriptors(qp, qp_descriptors[qp] + 6, 400);
+      reg_write(REG_CONTROL, 32'h3);
+      post(qp, 10);
+      cycles(40);
+      foreach (fillers[i])
+        post(fillers[i], 1);
+      cycles(100);
+      foreach (waiters[i])
+        post(waiters[i], 16);
+      cycles(150);
+      if (round == 1)
+        reg_write(REG_INFLIGHT_LIMIT, 32'd6);
+      schedule_event(qp, FLAVOR_ACK, model.oldest_psn[qp], 0);
+      cycles(60);
+      reg_write(REG_INFLIGHT_LIMIT, 32'd7);
+      sent = qp_descriptors[qp];
+      reg_write(REG_CONTROL, 32'h2);
+      wait_descriptors(qp, sent + 2, 400);
+      reg_write(REG_INFLIGHT_LIMIT, 32'd16);
+      drain(20000, "case limit_rearm");
+      if (round == 0 && qp_descriptors[qp] - sent != 2)
+        fail($sformatf("case limit_rearm: qp %0d sent %0d packets after the pause, expected its allowance of 2, since the ACK found room and did not re-arm it",
+                       qp, qp_descriptors[qp] - sent));
+      if (round == 1 && qp_descriptors[qp] - sent != 10)
+        fail($sformatf("case limit_rearm: qp %0d sent %0d packets after the pause, expected 2 and then 8 at the raised limit, since the ACK found no room and re-armed it",
+                       qp, qp_descriptors[qp] - sent));
+      hold_acks[qp] = 0;
+      ack_all(qp);
+      drain(4000, "case limit_rearm");
+    end
+    $display("case limit_rearm: qp %0d, %0d core cycles", qp, cycle - start);
+  endtask
+
   task automatic test_limit();
     max_cycles = 60000;
     reg_write(REG_INFLIGHT_LIMIT, 32'd8);
@@ -2278,6 +2390,7 @@ module txsched_tb;
     drain(40000, "limit 3");
     at_limit_doorbell();
     at_limit_window();
+    limit_rearm();
     check_counters("limit");
   endtask
 
@@ -2604,6 +2717,45 @@ module txsched_tb;
     $display("case reset_pulse: %0d core cycles", cycle - start);
   endtask
 
+  // A core reset with test_mode high and scan_en low, as in a test-mode
+  // bring-up. The readies must fall with the port instead of two or three
+  // edges later, and the core starts as after any other reset.
+  task automatic test_mode_reset();
+    int start;
+    start = cycle;
+    drain(4000, "case test_mode_reset setup");
+    cycles(20);
+    if (!(s_doorbell_ready && s_fill_ready && s_ack_ready))
+      fail($sformatf("case test_mode_reset: readies not all high before the reset (doorbell %0d fill %0d ack %0d)",
+                     s_doorbell_ready, s_fill_ready, s_ack_ready));
+    test_mode = 1;
+    cycles(4);
+    @(posedge clk_core);
+    #0.2;
+    rst_core_n = 0;
+    cycles(10);
+    #0.2;
+    rst_core_n = 1;
+    foreach (qp_list[i])
+      queued_count[qp_list[i]] = 0;
+    core_start(1000);
+    reg_expect(REG_INFLIGHT_LIMIT, 32'h40, "case test_mode_reset: INFLIGHT_LIMIT after the reset");
+
+    // the same for the fabric port, with the bus idle
+    while (ahb_queue.size() != 0 || ahb_address_active || ahb_data_active)
+      @(posedge clk_fabric);
+    @(posedge clk_fabric);
+    #0.2;
+    rst_fabric_n = 0;
+    repeat (4) @(posedge clk_fabric);
+    #0.2;
+    rst_fabric_n = 1;
+    reg_expect(REG_ID, ID_VALUE, "case test_mode_reset: ID after a fabric reset");
+    cycles(4);
+    test_mode = 0;
+    $display("case test_mode_reset: %0d core cycles", cycle - start);
+  endtask
+
   task automatic test_core_reset();
     int id;
     int ids[$];
@@ -2665,6 +2817,7 @@ module txsched_tb;
     drain(20000, "core reset rounds");
     old_fills();
     reset_pulses();
+    test_mode_reset();
     generate_doorbells = 1;
     cycles(2000);
     drain(20000, "core reset");
@@ -2844,6 +2997,71 @@ module txsched_tb;
     $display("case merge_room_once: qp %0d, %0d core cycles", qp, cycle - start);
   endtask
 
+  // A paused window is filled with 32 entries of class 0, then one resident
+  // queue pair in each of six rows posts in ascending row order and is
+  // re-armed. After the pause the scanner must insert them in round-robin
+  // order of rows, so their descriptors come in ascending row order from
+  // wherever the scan starts. They share bank 0, because a turn of the pick
+  // to the other bank would reorder them.
+  task automatic scanner_rows();
+    int fillers[$];
+    int waiters[$];
+    int order[$];
+    int descents;
+    int start;
+    string rows;
+    start = cycle;
+    for (int index = 0; index < 38; index++) begin
+      int qp;
+      int set;
+      set = index < 32 ? index : 2 * index - 32;
+      qp = -1;
+      for (int step = 0; step < 64 && qp < 0; step++) begin
+        int row;
+        row = index < 32 ? 63 - step : (10 * (index - 32) + 4 + step) % 64;
+        if (!qp_touched[(row << 6) | set])
+          qp = (row << 6) | set;
+      end
+      new_qp(qp);
+      directed[qp] = 1;
+      qp_class_of[qp] = 0;
+      if (index < 32)
+        fillers.push_back(qp);
+      else
+        waiters.push_back(qp);
+      post(qp, 1);
+    end
+    drain(4000, "case scanner_rows setup");
+    reg_write(REG_CONTROL, 32'h3);
+    foreach (fillers[i])
+      post(fillers[i], 1);
+    cycles(150);
+    foreach (waiters[i]) begin
+      first_descriptor_cycle[waiters[i]] = -1;
+      post(waiters[i], 1);
+    end
+    cycles(150);
+    reg_write(REG_CONTROL, 32'h2);
+    drain(4000, "case scanner_rows");
+
+    // order of the first descriptors, as rows
+    foreach (waiters[i])
+      if (first_descriptor_cycle[waiters[i]] < 0)
+        fail($sformatf("case scanner_rows: qp %0d sent nothing", waiters[i]));
+    order = waiters;
+    order.sort(qp) with (first_descriptor_cycle[qp]);
+    rows = "";
+    descents = 0;
+    foreach (order[i]) begin
+      rows = {rows, $sformatf(" %0d", order[i] >> 6)};
+      if ((order[i] >> 6) > (order[(i + 1) % order.size()] >> 6))
+        descents++;
+    end
+    if (descents != 1)
+      fail($sformatf("case scanner_rows: re-armed queue pairs sent in rows%s, not in round-robin order of rows", rows));
+    $display("case scanner_rows: rows%s, %0d core cycles", rows, cycle - start);
+  endtask
+
   task automatic test_race();
     max_cycles = 60000;
     add_qps(2200, 96, 0, 24'hff_ffff);
@@ -2862,6 +3080,7 @@ module txsched_tb;
     drain(20000, "race, limit 2");
     same_cycle_pick();
     merge_room_once();
+    scanner_rows();
     check_counters("race");
   endtask
 
@@ -3196,8 +3415,8 @@ module txsched_tb;
     s_hresp = 0;
     s_hrdata = '0;
     fabric_port_at_edge = 0;
-    fabric_sync_first = 0;
-    fabric_reset_history = '1;
+    fabric_sync_first = 1;
+    fabric_reset_history = '0;
     fabric_reset_seen = 0;
     s_doorbell_ready = 0;
     s_fill_ready = 0;
