@@ -28,12 +28,9 @@ set_output_delay {*}$fabric -min 0 $fabric_out
 
 # In shift test_mode passes the resets around their synchronizers, so they are clocked ports like the others, with
 # the shift budget and their hold checks. Each port still reaches its own synchronizer's first stage, and through the
-# bypass the other domain's synchronized copy of that reset. Both are crossings like those from registers in the
-# common file, with the shift period less the port's budget as their bound.
+# bypass the other domain's synchronized copy of that reset. A synchronizer samples these ports a cycle late at
+# worst, so their hold checks go, while setup stays timed on the ports' budget.
 set reset_samplers [concat [registers_under clk_core u_reset_sync_core/*] [registers_under clk_fabric u_reset_sync_fabric/*]]
-set_max_delay 6000 -ignore_clock_latency -from [get_ports {rst_core_n rst_fabric_n}] -to $reset_samplers
 set_false_path -hold -from [get_ports {rst_core_n rst_fabric_n}] -to $reset_samplers
-set_max_delay 6000 -ignore_clock_latency -from [get_ports rst_fabric_n] -to $core_synchronizers
 set_false_path -hold -from [get_ports rst_fabric_n] -to $core_synchronizers
-set_max_delay 6000 -ignore_clock_latency -from [get_ports rst_core_n] -to $fabric_synchronizers
 set_false_path -hold -from [get_ports rst_core_n] -to $fabric_synchronizers
