@@ -42,8 +42,15 @@ for net in outputs.group(1).split(","):
 text = rest
 open(os.path.join(inputs, "net.v"), "w").write(text)
 
-# the hints are copied, since the checker refuses a path through a link
+# The hints are copied, since the checker refuses a path through a link. The unread RAM leaves each stage of
+# synthesis as well, or the checker drops the whole ladder for a box with no partner and the search runs out.
 shutil.copytree(args.stages, os.path.join(inputs, "stages"))
+instance = r"^\s*fakeram_256x64 " + unread_macro + r"\s*\(.*?\);\n"
+for name in os.listdir(os.path.join(inputs, "stages")):
+    if name.endswith(".v"):
+        path = os.path.join(inputs, "stages", name)
+        stage = open(path).read()
+        open(path, "w").write(re.sub(instance, "", stage, flags=re.M | re.S))
 
 libraries = ", ".join(f"'{os.path.abspath(lib)}'" for lib in args.libs)
 job = f"""input_paths:
@@ -57,7 +64,10 @@ golden_x: free
 coarse_cells: true
 clock: ['clk_core', 'clk_fabric']
 control_rule: off
-constants: {{scan_en: 0}}
+constants: {{scan_en: 0, test_mode: 0}}
+reset: {{rst_core_n: 0, rst_fabric_n: 0}}
+reset_cycles: 4
+unset_registers: chosen_after_reset
 hints: ['inputs/stages']
 budget_wall_s: {args.wall}
 threads: {args.threads}
