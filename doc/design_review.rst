@@ -6,8 +6,12 @@ in writing it and who worked only from the requirements and the plan. They
 worked concrete cases through it cycle by cycle, recomputed its timing, clock
 and area budgets, and reported only faults they could show with a failing
 case. Rows R1 to R12 were fixed in the plan before the RTL was written. R13
-was found after the review, by the whole sign-off run, and is not fixed. The
-runs named in the last column are those of the top-level testbench
+was found after the review, by the whole sign-off run, and is not fixed.
+Rows R14 to R19 come from a second reading of the plan against the
+requirements, after the RTL freeze. Each was turned into a directed test and
+run on the design as it stood. R14, R15 and R19 passed there and the design
+was left alone. R16 to R18 were faults, fixed in the specification and the
+RTL. The runs named in the last column are those of the top-level testbench
 (``+test=NAME``), and the message and cycle models are the two Murphi models
 described in the Plan, section Protocol models.
 
@@ -167,3 +171,79 @@ described in the Plan, section Protocol models.
        widen the descriptor, hand the WQE base to the transmit packet engine
        another way, or drop the macro.
      - the sign-off rtl check, which fails on it (runs 008 and 011)
+   * - R14
+     - With a limit of 16, a resident QP with 16 packets in flight and no
+       credits gets a doorbell of 8. An entry made with an allowance of 0 is
+       never picked, so it never leaves, and the ACK that makes room finds
+       it and adds nothing. The 8 packets wait for another doorbell, and 32
+       such entries stop the scheduler.
+     - serious
+     - Already handled. No entry is made when the allowance would be 0, and
+       the QP keeps its credits. The ACK that makes room re-arms it, and the
+       scanner inserts it.
+     - run ``limit`` (``at_limit_doorbell``, and ``at_limit_window`` with
+       more QPs at their limit than window entries)
+   * - R15
+     - A doorbell of class 5 for a resident QP while the window is full only
+       adds credits and sets the QP's bitmap bit. The scanner's later insert,
+       a re-arm after the entry empties, and the insert after a NAK or
+       timeout all need a class, but the bitmap, the hot word and the static
+       context hold none.
+     - serious
+     - Already handled. The line state keeps the class of each line's latest
+       doorbell in flops, written at the victim choice and at every doorbell
+       that hits, and every insert reads it.
+     - run ``classes`` (``class_kept``: descriptors and DWRR charge class 5
+       after a scanner insert, a re-arm, a NAK and a timeout)
+   * - R16
+     - Four QPs of one set keep packets in flight because their peers no
+       longer answer, and every timeout sends them again, so all four lines
+       stay pinned. A doorbell for another QP of the set then finds no victim
+       and waits at the head of the intake, which stops every doorbell. Only
+       a core reset recovers, and a QP number that is reused can hit its old
+       context.
+     - serious
+     - A RETIRE register removes a QP: its window entry, credits, packets in
+       flight and resend count, and its line without a write-back. STATUS[1]
+       shows the retire in progress. A doorbell of the QP that the host had
+       already posted may still be applied after the retire and fetch the
+       host image again, which the specification leaves to the host.
+     - run ``gobackn`` (a set held by four QPs whose peer never answers,
+       retire while a fetch is outstanding, retire of an unknown QP, a
+       second write while busy, a reused QP number)
+   * - R17
+     - A core reset drops 16 outstanding fetches, but the context DMA still
+       holds their fills. After the sweep a doorbell misses and fetches QP 9
+       again, and the old fill of QP 9, drained after the reset, matches the
+       new fetch and installs the old PSNs and keys.
+     - serious
+     - After the sweep the core takes and drops every fill until the host
+       writes CONTROL[1], which it does once the context DMA has returned
+       what it owed. Doorbells and events wait for the same bit.
+     - run ``core_reset`` (``old_fills``: 16 fills held across the reset,
+       host images changed during it)
+   * - R18
+     - The reset port cleared the synchronizer asynchronously, and its output
+       fed the data pins of the synchronously reset flops and the ready
+       gates. A reset falling just before an edge cleared some bits of an
+       offered write-back and not others, and dropped a ready inside the
+       receiver's setup window, with no timing check on either.
+     - serious
+     - Each reset port is sampled by a two-flop synchronizer without an
+       asynchronous clear, so the domain enters and leaves reset on an edge
+       and both edges are timed as register paths. The shortest reset pulse
+       is 5 ns.
+     - every run (each output may change only at an edge of its clock, with
+       resets asserted at any point of the cycle), run ``core_reset``
+       (``reset_pulses``), the sign-off crossing and timing checks
+   * - R19
+     - With a limit of 16 and nothing in flight, a doorbell of 16 inserts a
+       QP with an allowance of 16. A second doorbell of 16 before the first
+       pick merges another 16, since the hot state still shows nothing in
+       flight, and 32 packets leave without an ACK.
+     - serious
+     - Already handled. A merge raises the allowance to at most the room,
+       counted after the picks still in the pipe and the one in the window's
+       grant register.
+     - run ``race`` (``merge_room_once``, also with picks of the QP in the
+       pipe when the merge arrives)

@@ -22,7 +22,9 @@ The core clock ``clk_core`` runs at 833 MHz (1.2 ns) and the fabric clock
 ``clk_fabric`` at 400 MHz (2.5 ns). The two are asynchronous. Both resets
 are active low and may change at any time. Each is sampled by a two-flop
 synchronizer on its own clock, so its assertion and its release both take
-effect on clock edges. The budget is the part of the period that the outside of the block
+effect on clock edges. While ``test_mode`` is high the reset ports bypass
+the synchronizers and reach their domain's resets and ready outputs
+directly. The budget is the part of the period that the outside of the block
 takes, given as the input or output delay on the port's clock in functional
 mode. In scan shift mode both clocks run at 10 ns and each port has a budget
 of 40% of the period.

@@ -993,3 +993,9 @@ The core equals the die, since the block's pins sit on the die edge. The
 floorplan now takes the outline from the block's setup and no longer from the
 netlist. A later change to the RTL needs a reason from a report, a review or
 a failing test.
+
+The second reading of the plan (Design review, rows R16 to R18) changed the
+RTL after the freeze, at commits 518d214 and 24c0d4f: the RETIRE command,
+the start bit after a core reset and the plain two-flop reset synchronizer.
+Their synthesis gave 50,311 cells with 6,834.4 um2 of cell area, 2.6% more,
+in the same outline (run 014).
