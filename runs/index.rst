@@ -135,6 +135,17 @@ is that of the routed block without fill.
      - 183, 154
      - 0
      - 8,061.0
+   * - 014
+     - review fixes R16 to R18 in the RTL, pins off the rail stacks, rail
+       stacks narrowed at the route stage, estimate taken after the repair
+       stage
+     - final
+     - 43.0
+     - 0
+     - 29.6
+     - 25, 16
+     - 0
+     - 8,247.0
    * - 008, sign-off
      - whole sign-off of the run 008 block
      - sign-off
@@ -172,10 +183,20 @@ is that of the routed block without fill.
      -
      -
      -
+   * - 014, sign-off
+     - whole sign-off of the run 014 block
+     - sign-off
+     - 43.9
+     - 0
+     - 8.8 (FF)
+     -
+     - 0, DRC passed
+     - 8,195.2
 
 The sign-off rows give setup at SS and hold at FF over every mode and corner,
-and their DRC ran on 44 of the die's 216 windows. Neither run signed the block
-off. Run 008 failed on the static drop (4.97% on VDD), which run 011 passes at
+and their DRC ran on 44 of the die's 216 windows. None of them signed the
+block off. Run 014 leaves only the rtl check open, on the third static-context
+RAM (review row R13). Run 008 failed on the static drop (4.97% on VDD), which run 011 passes at
 2.07%, and run 011 still fails on the rtl, crossings, constrained, mutants and
 record checks and on 19 pins over the slew limit at SS. Run 004's figures come from
 its timing reports of the time, which were not kept with the run. The
@@ -207,3 +228,5 @@ Records
   26 checks passed and rtl and slack failed.
 * ``013_shift_reset_ports.rst``: three forms of the reset ports' shift
   constraints and what each left open.
+* ``014_review_fixes.rst``: the review fixes R16 to R18 through layout and
+  sign-off, and the attempts at the global-route overflow.
