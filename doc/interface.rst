@@ -243,8 +243,9 @@ Context image
 
 A context image is one 256-bit fill beat. Bits [191:0] are the static
 context, which the block does not change, and bits [255:192] are the hot
-state. The static context is held as three 64-bit words (word 0 is
-[63:0], word 1 is [127:64], word 2 is [191:128]).
+state. The static context is held as three 64-bit words in three single-port
+RAMs (word 0 is [63:0], word 1 is [127:64], word 2 is [191:128]). Each word
+holds part of the descriptor, so every issue reads all three.
 
 .. list-table::
    :header-rows: 1
@@ -265,21 +266,29 @@ state. The static context is held as three 64-bit words (word 0 is
    * - [47:24]
      - destination qp
      - copied to the descriptor
-   * - [79:48]
-     - remote key
-     - copied to the descriptor
-   * - [111:80]
-     - local key
-     - held, not used by the block
-   * - [175:112]
-     - WQE base
-     - held, not used by the block
-   * - [191:176]
+   * - [63:48]
      - reserved
-     -
+     - held, not used
+   * - [95:64]
+     - remote key
+     - held, not passed on
+   * - [159:96]
+     - WQE base
+     - bits 63:12 (image bits [159:108]) are copied to the descriptor as the
+       WQE page, and bits 11:0 are ignored
+   * - [191:160]
+     - local key
+     - held, not passed on
    * - [255:192]
      - hot state
      - see below
+
+The WQE base must be 4 KB aligned. Its low 12 bits are not checked and never
+reach the descriptor, so a base that is not aligned is sent as the page that
+holds it. The two keys are stored as the image carries them but are not sent,
+because the 128-bit descriptor has no room for them beside the WQE page. The
+transmit packet engine takes each transfer's keys from its work entry, which
+it finds from the WQE page and the PSN.
 
 Hot state
 ~~~~~~~~~
@@ -361,12 +370,13 @@ Descriptor
    * - [75:52]
      - destination qp
      - from the static context
-   * - [107:76]
-     - remote key
-     - from the static context
-   * - [127:108]
-     - reserved
-     - 0
+   * - [127:76]
+     - WQE page
+     - bits 63:12 of the WQE base from the static context
+
+The fields sum to exactly 128 bits, with these widths: qp 12, class 3,
+retransmit 1, psn 24, mtu 4, path 8, destination qp 24 and WQE page 52. The
+descriptor has no reserved bits.
 
 
 Registers
@@ -594,6 +604,15 @@ order through the same path as a resident doorbell. A fill that matches no
 outstanding fetch is taken from the link and dropped. It increments
 FILLS_UNMATCHED and sets ERROR_STATUS[1].
 
+Both bank pipes share the three static RAMs, which have one port each. A fill
+writes all three words of its line in one cycle, at the first pipe stage, and
+the fill goes first. When a fill reaches the bank pipe, the window makes no
+pick in the next cycle, in either bank, and the fill writes the static RAMs
+two cycles later, in the cycle that pick would have issued. No issue reads the
+static RAMs in that cycle, and no issue can read a line that is partly
+written. The fill always enters the pipe in that cycle, since no issue
+competes for its bank, and each fill therefore costs exactly one pick.
+
 Events and the scanner do not cause fetches. An event for a QP that is not
 resident is dropped as above, and a re-armed QP that is not resident is
 skipped, since it has no credits.
@@ -725,6 +744,12 @@ shown.
        once, as issued (see Reset and initialization).
    * - A write to INFLIGHT_LIMIT while entries hold allowance
      - See Window, allowance and issue. Allowance already granted is kept.
+   * - A fill and issues of either bank in one cycle
+     - The fill writes the static RAMs first. The pick made one cycle
+       after the fill reaches the bank pipe is dropped, so one descriptor
+       slot is lost for each fill and no issue reads a partly written line.
+       Issues of the filled line start only after the fill match has marked
+       its entry resident.
    * - A second fill for one fetch
      - The first fill matches. The second matches nothing and is dropped and
        counted.

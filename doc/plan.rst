@@ -157,7 +157,7 @@ estimate.
      - ``fakeram_256x64``
      - 3
      - 1RW
-     - one line per word, 192 bits across three
+     - one line per word, 192 bits across three, each word read by every issue
      - 16.72 x 42.0
    * - parked doorbells
      - ``fakeram7_256x32``
