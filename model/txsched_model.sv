@@ -17,23 +17,39 @@ package txsched_model_pkg;
     return (to_psn - from_psn) & PSN_MASK;
   endfunction
 
-  // static context of a queue pair, fixed per run by the salt
-  function automatic logic [191:0] static_image(int qp, int salt);
+  // 64-bit mix of a queue pair, salt and word number
+  function automatic logic [63:0] static_mix(int qp, int salt, int word);
     logic [63:0] mix;
-    logic [191:0] image;
-    mix = 64'h9e37_79b9_7f4a_7c15 * (64'(qp) + 64'(salt) * 64'd4099 + 64'd1);
+    mix = 64'h9e37_79b9_7f4a_7c15 * (64'(qp) + 64'(salt) * 64'd4099 + 64'(word) * 64'd16777259 + 64'd1);
     mix = mix ^ (mix >> 29);
     mix = mix * 64'hbf58_476d_1ce4_e5b9;
     mix = mix ^ (mix >> 32);
+    return mix;
+  endfunction
+
+  // static context of a queue pair, fixed per run by the salt
+  // Every field is nonzero and differs between queue pairs and words, so a
+  // dropped, swapped or stale word shows in the descriptor.
+  function automatic logic [191:0] static_image(int qp, int salt);
+    logic [63:0] mix [3];
+    logic [191:0] image;
+    for (int word = 0; word < 3; word++)
+      mix[word] = static_mix(qp, salt, word) | 64'h0001_0001_0001_0001;
     image = '0;
     image[11:0] = 12'(qp);
-    image[15:12] = mix[3:0];
-    image[23:16] = mix[11:4];
-    image[47:24] = mix[35:12];
-    image[79:48] = mix[63:32] ^ 32'(salt);
-    image[111:80] = ~mix[31:0];
-    image[175:112] = {mix[47:0], mix[63:48]};
+    image[15:12] = mix[0][3:0];
+    image[23:16] = mix[0][11:4];
+    image[47:24] = mix[0][35:12];
+    image[63:48] = mix[0][63:48];
+    image[95:64] = mix[1][31:0];
+    image[159:96] = {mix[2][31:0], mix[1][63:32]};
+    image[191:160] = mix[2][63:32];
     return image;
+  endfunction
+
+  // descriptor fields taken from the static context
+  function automatic logic [87:0] static_descriptor_fields(logic [191:0] image);
+    return {image[159:108], image[47:24], image[23:16], image[15:12]};
   endfunction
 
   class txsched_model;
@@ -246,10 +262,6 @@ package txsched_model_pkg;
         error = $sformatf("descriptor for qp %0d, which has no context filled", qp);
         return 0;
       end
-      if (beat[127:108] != '0) begin
-        error = $sformatf("descriptor qp %0d has nonzero bits [127:108]", qp);
-        return 0;
-      end
       if (class_known[qp] && !class_mask[qp][beat[14:12]]) begin
         error = $sformatf("descriptor qp %0d class %0d, the latest doorbell carries %0d (classes allowed %b)",
                           qp, beat[14:12], qp_class[qp], class_mask[qp]);
@@ -257,9 +269,9 @@ package txsched_model_pkg;
       end
       if (int'(beat[14:12]) == qp_class[qp])
         class_mask[qp] = 8'(1 << qp_class[qp]);
-      if (beat[43:40] != image[15:12] || beat[51:44] != image[23:16] ||
-          beat[75:52] != image[47:24] || beat[107:76] != image[79:48]) begin
-        error = $sformatf("descriptor qp %0d static fields %h do not match the context image", qp, beat[107:40]);
+      if (beat[127:40] != static_descriptor_fields(image)) begin
+        error = $sformatf("descriptor qp %0d static fields %h, the context image gives %h (WQE page %h, destination qp %h, path %h, mtu %h)",
+                          qp, beat[127:40], static_descriptor_fields(image), image[159:108], image[47:24], image[23:16], image[15:12]);
         return 0;
       end
       if (rewind_pending[qp] && psn == rewind_psn[qp]) begin

@@ -2082,9 +2082,9 @@ module txsched_tb;
     if (qp_descriptors[stuck[0]] != sent + 4 || qp_fetches[stuck[0]] != fetched + 1)
       fail($sformatf("case retire_reuse: qp %0d sent %0d of 4 with %0d fetches after it was set up again",
                      stuck[0], qp_descriptors[stuck[0]] - sent, qp_fetches[stuck[0]] - fetched));
-    else if (int'(first_descriptor_data[stuck[0]][39:16]) != new_psn || first_descriptor_data[stuck[0]][107:76] != image[79:48])
-      fail($sformatf("case retire_reuse: qp %0d first descriptor psn %06h key %h, the new image has psn %06h key %h",
-                     stuck[0], first_descriptor_data[stuck[0]][39:16], first_descriptor_data[stuck[0]][107:76], new_psn, image[79:48]));
+    else if (int'(first_descriptor_data[stuck[0]][39:16]) != new_psn || first_descriptor_data[stuck[0]][127:76] != image[159:108])
+      fail($sformatf("case retire_reuse: qp %0d first descriptor psn %06h WQE page %h, the new image has psn %06h WQE page %h",
+                     stuck[0], first_descriptor_data[stuck[0]][39:16], first_descriptor_data[stuck[0]][127:76], new_psn, image[159:108]));
     drain(4000, "case retire_reuse");
     check_counters("case retire");
     $display("case retire: %0d core cycles", cycle - start);
@@ -2655,9 +2655,9 @@ module txsched_tb;
         fail($sformatf("case old_fills: qp %0d was fetched %0d times after the start bit", qps[i], qp_fetches[qps[i]] - fetched[i]));
       else if (first_descriptor_cycle[qps[i]] < 0)
         fail($sformatf("case old_fills: qp %0d sent nothing after the start bit", qps[i]));
-      else if (int'(first_descriptor_data[qps[i]][39:16]) != new_psn[i] || first_descriptor_data[qps[i]][107:76] != image[79:48])
-        fail($sformatf("case old_fills: qp %0d first descriptor psn %06h key %h, the image written during the reset has psn %06h key %h",
-                       qps[i], first_descriptor_data[qps[i]][39:16], first_descriptor_data[qps[i]][107:76], new_psn[i], image[79:48]));
+      else if (int'(first_descriptor_data[qps[i]][39:16]) != new_psn[i] || first_descriptor_data[qps[i]][127:76] != image[159:108])
+        fail($sformatf("case old_fills: qp %0d first descriptor psn %06h WQE page %h, the image written during the reset has psn %06h WQE page %h",
+                       qps[i], first_descriptor_data[qps[i]][39:16], first_descriptor_data[qps[i]][127:76], new_psn[i], image[159:108]));
     end
     check_counters("case old_fills");
     $display("case old_fills: %0d core cycles", cycle - start);
