@@ -751,9 +751,8 @@ module context_pipe
   // descriptor build
   assign descriptor_push = issue_p1_valid;
   assign descriptor_push_data = {
-    20'd0,
-    static_read_data[1][15:0],
-    static_read_data[0][63:48],
+    static_read_data[2][31:0],
+    static_read_data[1][63:44],
     static_read_data[0][47:24],
     static_read_data[0][23:16],
     static_read_data[0][15:12],
