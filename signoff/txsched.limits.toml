@@ -94,3 +94,9 @@ min = 0.99
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 12
+
+# outline fixed at RTL freeze: 175.662 x 115.56 um, 3:2 on the row-pair grid at 50% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 20299.0
+max = 20300.0
