@@ -1,202 +1,529 @@
 Integration
 ===========
 
-txsched is delivered as one hard macro for each 400GbE port of the NIC. It has
-two clocks, two resets, five streaming links on ``clk_core``, an AHB-Lite
-slave on ``clk_fabric``, and 16 scan chains. The ports, formats, registers and
-rules of operation are in the Interface specification. This page lists what
-the chip needs to place, clock, power and connect the block.
+txsched is delivered as one hard macro for each 400GbE port of the NIC,
+175.662 x 115.56 um (fixed at RTL freeze), with its signal pins on the die
+edge and its supply pins on the M8 and M9 mesh. It has two clocks, two resets, five streaming links on
+``clk_core``, an AHB-Lite slave on ``clk_fabric`` and 16 scan chains. The
+ports, formats, registers and rules of operation are in the Interface
+specification. This page gives what the chip must provide and what it may
+rely on.
 
-
-Clocks
-------
-
-``clk_core`` (833 MHz, 1.2 ns) enters at the southwest corner, on the lowest
-pin of the west edge, next to the NIC clock generator. The block's tree is
-built from that pin, and its insertion delay of at most 350 ps and skew of at
-most 80 ps are measured from it. The chip must bring the clock to that pin and
-account for the block's insertion delay when it balances the links to the
-neighbouring units.
-
-``clk_fabric`` (400 MHz, 2.5 ns) enters on the west edge south of the
-doorbells and is asynchronous to ``clk_core``. It clocks only the AHB side of
-the register bridge. In scan shift both clocks run at 10 ns (100 MHz).
-
-Each port budget is counted from the mean arrival of the clock at the
-block's registers, not from the clock pin. The clock of the neighbouring units
-must be balanced to that arrival, which lies up to 350 ps after the pin.
+Every figure below names the run it comes from. Every timing, power and drop
+figure rests on the kit's typical-only SRAM views and is therefore an
+estimate. These are the clock insertion and skew, the slacks, the static drop
+and the power. The pin positions and the scan chain lengths are exact figures
+of the routed block.
 
 
 Pins
 ----
 
+Signal pins sit on the die edge, on M4 on the west and east edges and on M5
+on the north and south edges. Positions are measured along the edge from the
+southwest corner and are those of the routed block of run 014.
+
 .. list-table::
    :header-rows: 1
-   :widths: 24 46 30
+   :widths: 12 8 30 10 22 18
 
    * - edge
-     - interface
-     - budget on its clock (ns)
-   * - north, west half
-     - context fetch request (``fetch_*``)
-     - 0.48
-   * - north, east half
-     - context fill response (``fill_*``)
-     - 0.48
-   * - east
-     - ACK, NAK and timeout events (``ack_*``)
-     - 0.60
-   * - south, middle
-     - descriptors (``descriptor_*``)
-     - 0.66
-   * - west, middle
-     - doorbells (``doorbell_*``)
-     - 0.54
-   * - west, north of the doorbells
-     - AHB-Lite (``ahb_*``)
-     - 1.0 on clk_fabric
-   * - west, south of the doorbells
-     - ``clk_fabric``, resets, ``scan_en``, ``test_mode``, ``scan_in``,
-       ``scan_out``
-     - 40% of 10 in shift
-   * - west, southwest corner
+     - layer
+     - ports
+     - pins
+     - span along the edge (um)
+     - run
+   * - west
+     - M4
      - ``clk_core``
+     - 1
+     - 1.98
+     - 014
+   * - west
+     - M4
+     - ``clk_fabric``, ``rst_core_n``, ``rst_fabric_n``, ``scan_en``,
+       ``test_mode``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - 37
+     - 3.0 to 15.0
+     - 014
+   * - west
+     - M4
+     - ``doorbell_*``
+     - 66
+     - 15.0 to 41.8
+     - 014
+   * - west
+     - M4
+     - ``ahb_*``
+     - 86
+     - 73.8 to 113.5
+     - 014
+   * - north
+     - M5
+     - ``fetch_*``
+     - 66
+     - 49.8 to 62.5
+     - 014
+   * - north
+     - M5
+     - ``fill_*``
+     - 258
+     - 87.9 to 158.9
+     - 014
+   * - east
+     - M4
+     - ``ack_*``
+     - 50
+     - 23.1 to 71.5
+     - 014
+   * - south
+     - M5
+     - ``descriptor_*``
+     - 130
+     - 90.2 to 131.7
+     - 014
+   * - above
+     - M8, M9
+     - ``VDD``, ``VSS``
+     - 2
+     - the whole outline (see Power)
+     - 014
+
+The west edge between the doorbells and the AHB pins is taken by the ready
+bitmap macro, which is flush with the edge, and carries no pins. The
+``clk_core`` pin is 0.096 x 0.024 um on an M4 track at the corner.
+
+The descriptor carries the WQE page in bits [127:76], so all 128 data bits
+of ``descriptor_data`` are used (Interface specification, section
+Descriptor).
+
+
+Clocks
+------
+
+``clk_core`` (833 MHz, 1.2 ns) enters at the southwest corner on the lowest
+pin of the west edge, next to the NIC clock generator. The block's tree is
+built from that pin, and its insertion and skew are measured from it at SS.
+``clk_fabric`` (400 MHz, 2.5 ns) enters on the west edge at 15.0 um, is
+asynchronous to ``clk_core`` and clocks only the AHB side of the register
+bridge. In scan shift both clocks run at 10 ns (100 MHz).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 16 16 24
+
+   * - ``clk_core`` at SS
+     - limit
+     - measured
+     - run
+   * - insertion from the corner pin, project's clock-tree check
+     - 350 ps
+     - 217.0 ps
+     - 014, own check
+   * - skew, project's clock-tree check
+     - 80 ps
+     - 19.3 ps
+     - 014, own check
+   * - mean arrival at the registers, sign-off clocks check
      -
+     - 199.5 ps
+     - 014, sign-off
+   * - skew, sign-off clocks check
+     -
+     - 19.1 ps
+     - 014, sign-off
 
-The budget is the share of the cycle that the chip may use outside the block,
-for input and output delay alike, and it includes the ready signals of each
-link. Inputs are assumed driven by a ``BUFx4_ASAP7_75t_R`` and outputs to
-drive 10 fF.
+The insertion of ``clk_fabric`` was not recorded for run 014. Run 011
+measured 79.0 to 82.9 ps.
 
-``descriptor_ready``, ``fetch_ready`` and the AHB address-phase controls reach
-logic before the first flop inside the block, because the handshake needs them
-in the same cycle. All outputs come from flops, and no combinational path
-runs through the block from an input to an output.
+The chip must bring ``clk_core`` to the corner pin and account for the
+block's insertion when it balances the links to the neighbouring units. Port
+budgets count from the mean arrival at the block's registers (199.5 ps after
+the pin in run 014), so the clock of the neighbouring units must be balanced
+to that arrival and not to the pin.
+
+
+Port timing
+-----------
+
+The budget is the part of the period that the chip may use outside the
+block, given as the maximum input or output delay on the port's clock. It
+applies to inputs and outputs alike and includes the ready signal of each
+link. Inputs were timed as driven by a ``BUFx4_ASAP7_75t_R`` and outputs
+with a 10 fF load. Hold was checked with a minimum input and output delay of
+0 ns on every clocked port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 22 28
+
+   * - ports
+     - clock
+     - functional budget (ns)
+     - shift budget (ns)
+   * - ``doorbell_*``
+     - clk_core
+     - 0.54
+     - 4.0
+   * - ``fetch_*``
+     - clk_core
+     - 0.48
+     - 4.0
+   * - ``fill_*``
+     - clk_core
+     - 0.48
+     - 4.0
+   * - ``ack_*``
+     - clk_core
+     - 0.60
+     - 4.0
+   * - ``descriptor_*``
+     - clk_core
+     - 0.66
+     - 4.0
+   * - ``ahb_*``
+     - clk_fabric
+     - 1.0
+     - 4.0
+   * - ``scan_in[15:1]``, ``scan_out[15:1]``
+     - clk_core
+     - 0.48
+     - 4.0
+   * - ``scan_in[0]``, ``scan_out[0]``
+     - clk_fabric
+     - 1.0
+     - 4.0
+   * - ``scan_en``, ``test_mode``
+     - clk_core in shift
+     - held low
+     - 4.0
+   * - ``rst_core_n``
+     - asynchronous, clk_core in shift
+     - 1.2 maximum delay to the synchronizer
+     - 4.0, no hold check at the synchronizers
+   * - ``rst_fabric_n``
+     - asynchronous, clk_fabric in shift
+     - 1.2 maximum delay to the synchronizer
+     - 4.0, no hold check at the synchronizers
+
+``descriptor_ready``, ``fetch_ready`` and the AHB address-phase controls
+reach logic before the first flop inside the block, because the handshake
+needs them in the same cycle. Every output comes from a flop, the ready
+outputs through an AND with the synchronized reset of their domain. In
+functional mode no combinational path runs through the block from an input
+to an output. While ``test_mode`` is high the reset ports reach the ready
+outputs without a flop.
+
+The block was closed against these budgets with the following slack. Setup
+is at SS, 0.63 V, 100 C, with 5% OCV, 10% on the macros and 36 ps
+uncertainty, and hold at SS, TT and FF with 8 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - figure
+     - slack
+     - run
+   * - setup, functional
+     - 43.9 ps
+     - 014, sign-off
+   * - setup, scan shift
+     - 907.6 ps
+     - 014, sign-off
+   * - hold, worst mode and corner (FF)
+     - 8.8 ps
+     - 014, sign-off
+
+
+Power
+-----
+
+The block's supply pins are the straps of its M8 and M9 mesh. Each layer has
+1.6 um straps in pairs, ground first, 1.2 um apart, at a 10.8 um pitch that
+starts 5.4 um in from the edge. M8 runs east-west and M9 north-south, across
+the whole outline. The chip connects its grid to the M9 straps from above.
+The block has one supply, VDD at 0.7 V nominal, and ground VSS.
+
+The static drop is limited to 3% of VDD at the typical corner (21 mV at
+0.7 V), split evenly between the block's rails and vias below M6 and its
+straps from M6 up. The drop in the chip's grid down to the block's supply
+pins adds to the block's own and must be budgeted at the chip level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 22 24 18
+
+   * - part of the grid
+     - budget
+     - measured
+     - run
+   * - rails and vias below M6
+     - 1.5% (10.5 mV)
+     - not measured
+     -
+   * - M6 and above, to the supply pins
+     - 1.5% (10.5 mV)
+     - not measured
+     -
+   * - whole block, VDD
+     - 3% (21 mV)
+     - 2.07%, at ``u_hot_ram_1``
+     - 014, sign-off
+
+The drop has been measured only for the block as a whole, and its split
+between the parts below and above M6 has not been measured. The run 014
+record gives no figure for VSS (1.83% in run 011).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - power
+     - value
+     - run
+   * - the bench's sustained workload at 1.2 ns
+     - 62.4 mW
+     - 014, sign-off
+
+The drop analysis assumes 19.5 mW for the eight macros, as the
+specification's macro powers give (3.0 mW for each 256x64 RAM and 128x64
+register file, 1.5 mW for each 64x64 register file and for the 256x32 RAM).
+These are not measured figures.
+
+
+Routing and keep-outs
+---------------------
+
+The block reserves M1 to M9 over its whole outline. Its signals use M2 to M7
+and nothing but power runs on M8 and M9. The chip must not route across the
+block on any of these layers, and connects to it only at the edge pins and
+at the M9 supply straps.
+
+Supply metal of the block runs to the die edge. The M1 and M2 rails and the
+M6 straps reach all four edges, the M7 and M9 straps the north and south
+edges, and the M8 straps the west and east edges. The core equals the die,
+and no halo was left inside the outline. The chip must therefore keep its own
+shapes on those layers at least the layer's spacing from the block's edge.
+
+Each signal pin is reached from outside the outline on its own layer, M4 on
+the west and east edges and M5 on the north and south edges. Pins are at
+least one track apart.
+
+
+Host and context DMA
+--------------------
+
+The block relies on the host and the context DMA for the rules below. None of
+them is checked by the block beyond what the last column says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 46 36
+
+   * - rule
+     - the host or context DMA must
+     - otherwise
+   * - credit ceiling
+     - keep each QP's credits plus packets in flight at or below 65,535 and
+       post no doorbell with a count of 0
+     - the doorbell is dropped, DOORBELLS_DROPPED counts it and
+       ERROR_STATUS[0] is set
+   * - WQE base
+     - give a WQE base aligned to 4 KB in image bits [159:96]. Bits 11:0 are
+       ignored, and bits 63:12 are sent as the WQE page in descriptor bits
+       [127:76]
+     - an unaligned base is sent as the page that holds it, without an error
+   * - keys
+     - let the transmit packet engine take each transfer's keys from its
+       work entry, found from the WQE page and the PSN
+     - the descriptor carries no key
+   * - link order
+     - perform fetch and write-back requests in the order in which they
+       cross the fetch link, so that a fetch after a write-back of the same
+       QP returns the written-back state. Fills may return in any order, one
+       256-bit beat each
+     - a stale context is installed
+   * - write-back image
+     - on a write-back, set the next and oldest PSN of the host image to the
+       carried PSN and the credits to 0. The first image of a new QP must be
+       set up the same way
+     - the block takes the hot state of a fill as it is
+   * - start bit
+     - after a core reset, write CONTROL[1] only when the context DMA has
+       returned every fill that it owed at the reset. At power-up it may be
+       written as soon as STATUS[0] reads 1
+     - an old fill can match a new fetch of the same QP and install an old
+       image
+   * - retire
+     - stop posting doorbells for the QP and drop those not yet moved, write
+       the QP number to RETIRE, poll STATUS[1] until it reads 0, and set up
+       the host image as for a new QP before the number is used again
+     - a RETIRE write while STATUS[1] is 1 ends with ERROR and has no
+       effect
+
+The block keeps no state that ends a connection by itself. A QP whose retry
+count is spent, or that software destroys, must be retired. A QP whose peer
+has stopped answering keeps its packets in flight, because every timeout
+sends them again. Four such QPs in one cache set block every doorbell that
+misses in that set, and with it the doorbell intake, until software retires
+them.
 
 
 Resets
 ------
 
 ``rst_core_n`` and ``rst_fabric_n`` are active low and may change at any
-time. Each is sampled by the block's own two-flop synchronizer on its
-domain's clock, which then asserts and releases the synchronous reset of the
-domain, so the block enters and leaves reset two or three edges after the
-port changes. Both clocks must run while either reset is low. A low pulse
-must last at least 5 ns on either port, and a pulse shorter than one period
-of the domain's clock may be missed altogether.
-The two resets may be released in either order, and each may be asserted
-alone while the other domain runs. At power-up both are held low until both
-clocks run.
+time. Each is sampled by a two-flop synchronizer on its own domain's clock,
+so the domain enters and leaves reset two or three edges after the port
+changes. Both clocks must run while either reset is low. A low pulse must
+last at least 5 ns on either port, and a pulse shorter than one period of the
+domain's clock may be missed, in which case nothing is reset. A pulse that is
+seen resets the whole domain.
 
-A core reset drops all cached contexts without a write-back and forgets the
-outstanding fetches. The chip must let the context DMA finish the requests it
-has already taken. After a core reset the block sweeps its ready bitmap for
-64 core cycles, and its ready outputs stay low until the sweep ends. It then
-takes every fill and drops it as unmatched, and keeps ``doorbell_ready`` and
-``ack_ready`` low, until software writes CONTROL[1]. Software must write it
-only when the context DMA has returned every fill that it owed at the reset,
-since such a fill could otherwise match a new fetch of the same QP and install
-an old image. ``fetch_valid`` and ``descriptor_valid`` fall one edge after the
-core's synchronized reset asserts. A beat that was offered and not taken is withdrawn and must be
-dropped by the receiver. The configuration registers return to their reset
-values, and software must write them again after a core reset.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
 
-A fabric reset alone ends any open AHB access and leaves the core's traffic and
-configuration as they were. ``ahb_hreadyout`` is held low while the fabric
-domain is in reset and for two fabric cycles after ``rst_fabric_n`` rises,
-which departs from the usual AHB-Lite convention. The chip's AHB interconnect
-must not assume that the block's HREADYOUT is high in reset.
+   * - sequence
+     - the chip must
+     - the block
+   * - power-up
+     - hold both resets low until both clocks run, then release them in
+       either order. Software polls STATUS, writes the configuration
+       registers and writes CONTROL[1]
+     - sweeps the ready bitmap for 64 core cycles after the core reset
+       releases, then sets STATUS[0]. AHB accesses end with ERROR until then
+   * - core reset alone
+     - keep both clocks running and let the context DMA finish the requests
+       it has already taken. Software writes the configuration registers
+       again and writes CONTROL[1] under the start-bit rule
+     - drops every cached context without a write-back, forgets outstanding
+       fetches and parked doorbells, empties the window and event queue and
+       returns the configuration registers to their reset values, then
+       sweeps as at power-up
+   * - fabric reset alone
+     - keep both clocks running. The AHB interconnect must not assume that
+       ``ahb_hreadyout`` is high in reset
+     - ends any open AHB access, which is performed once or not at all, and
+       keeps the core's configuration and traffic
+   * - both together
+     - as at power-up, and under the start-bit rule if the context DMA was
+       not reset with the block
+     - as a core reset and a fabric reset
 
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
 
-Context DMA
------------
+   * - port
+     - during reset
+     - after the reset is released
+   * - ``doorbell_ready``, ``ack_ready``
+     - low from the edge at which the synchronized core reset asserts
+     - low through the sweep and until CONTROL[1] is written 1
+   * - ``fill_ready``
+     - low from the edge at which the synchronized core reset asserts
+     - low through the sweep, then high. Each fill is taken and dropped as
+       unmatched (FILLS_UNMATCHED, ERROR_STATUS[1]) until CONTROL[1] is
+       written 1
+   * - ``fetch_valid``, ``descriptor_valid``
+     - fall one edge after the synchronized core reset asserts. A beat that
+       was offered and not taken is withdrawn and must be dropped by the
+       receiver
+     - no request or descriptor is offered before the sweep ends
+   * - AHB response during a core reset
+     - every access ends with the two-cycle ERROR response and is not
+       performed
+     - ERROR until the sweep ends and STATUS[0] reads 1
+   * - ``ahb_hreadyout``
+     - low while the fabric domain is in reset, unlike the usual AHB-Lite
+       convention
+     - low until the fabric synchronizer releases, two fabric edges after
+       ``rst_fabric_n`` rises. A waiting address phase is then taken
+       normally
 
-Fetch and write-back requests share the fetch link. The context DMA must
-perform them in the order in which they cross the link, so that a fetch sent
-after a write-back of the same QP returns the written-back state. On a
-write-back it sets the next and oldest unacknowledged PSN of the host image to
-the carried PSN and the credits to 0. Fills may return in any order, one
-256-bit beat each.
-
-
-Ending a QP
------------
-
-The block keeps no state that ends a connection by itself. When the transport
-gives up on a QP (its retry count is spent) or software destroys it, software
-writes the QP number to RETIRE, stops posting doorbells for it and polls
-STATUS[1] until it reads 0. The block then holds nothing of the QP, and its
-line is free. A QP whose peer has stopped answering keeps its packets in
-flight, because every timeout sends them again, and four such QPs in one
-cache set block every doorbell that misses in that set, and with it the
-doorbell intake. Software must retire them to recover. Before a QP number is
-used again, its host image must be set up as for a new QP.
+CONTROL[1] reads 1 once written, until the next core reset, and a write of
+0 to it has no effect.
 
 
 Scan
 ----
 
-All flops except the two reset synchronizers are scan flops. There are 16
-chains. ``scan_in[0]`` and ``scan_out[0]`` are the ``clk_fabric`` chain and
-chains 1 to 15 shift on ``clk_core``. The scan flop has only an inverted
-output, and each chain inverts. ``test_mode`` must be high during all of scan.
-It bypasses the reset synchronizers, so that the reset pins control the
-flops' resets directly. ``scan_en`` opens all clock gates. Chains are
+Every flop of the block is a scan flop, the reset synchronizers included.
+Chain 0 holds the ``clk_fabric`` flops and chains 1 to 15 the ``clk_core``
+flops, so no chain mixes domains. Chains are
 stitched by location after placement, and the order is delivered with the
-netlist.
-
-
-Power
------
-
-The block's supply pins are the straps of its M8 and M9 mesh, 1.6 um wide at
-a 10.8 um pitch. The chip connects its grid to them on M9 or above. Signals
-use M2 to M7, and nothing but power runs on M8 and M9. The block's share of
-the 3% static IR drop is split evenly between its rails below M6 and its
-straps above. The drop in the chip's grid above the block adds to it and
-must be budgeted at the chip level.
-
-
-Delivered views
----------------
-
-``make views`` builds the views of the routed block into ``build/views``.
-Each Liberty model is written in a session of its own corner, from the
-extracted parasitics and without the port drivers of the constraints.
+netlist. The scan flop has only an inverted output, so a chain of odd length
+returns its data inverted.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 30 50
+   :widths: 20 20 20 20 20
 
-   * - view
-     - file
-     - contents
-   * - GDS
-     - ``txsched.gds``
-     - the routed block, merged with the kit's cell layouts, the macros
-       left as empty cells
-   * - LEF
-     - ``txsched.lef``
-     - the abstract, with pins and obstructions up to M9
-   * - Liberty
-     - ``txsched_slow.lib``, ``txsched_typical.lib``, ``txsched_fast.lib``
-     - one timing model per corner, SS for setup, SS and FF for hold, and TT
-   * - netlist
-     - ``txsched.v``
-     - the routed Verilog netlist with scan stitched
-   * - SPEF
-     - ``txsched.spef``
-     - extracted parasitics of the routed block
-   * - SDC
-     - ``txsched.sdc``
-     - the functional constraints of the block as the layout applied them
+   * - chain
+     - clock
+     - flops
+     - inverts
+     - run
+   * - 0
+     - clk_fabric
+     - 74
+     - no
+     - 014
+   * - 1, 8
+     - clk_core
+     - 633 each
+     - yes
+     - 014
+   * - 2 to 7, 9 to 15
+     - clk_core
+     - 634 each
+     - no
+     - 014
+   * - total
+     -
+     - 9,582
+     -
+     - 014
 
-The kit's SRAM views are typical-only, and the timing figures in the Liberty
-models that depend on the macros are estimates.
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
 
-The layout reads a copy of the kit's ``fakeregfile_128x64`` abstract whose
-M4 supply stripes start 96 nm in from the pin edge. The kit's own abstract
-starts them 48 nm in, 24 nm from the signal pins, where M4 asks 72 nm, and its
-pins cannot be routed clean. The pins, size and obstructions of the copy are
-those of the kit. A real register file in those two places must keep its M4
-supply at least 96 nm from its pin edge, or the block must be routed again.
+   * - port
+     - functional mode
+     - scan
+   * - ``test_mode``
+     - held low
+     - high throughout. It bypasses the reset synchronizers, so the reset
+       ports drive their domain's resets directly
+   * - ``scan_en``
+     - held low
+     - high in shift. It opens every clock gate
+   * - ``rst_core_n``, ``rst_fabric_n``
+     - as in Resets
+     - held high in shift
+   * - ``clk_core``, ``clk_fabric``
+     - 1.2 ns and 2.5 ns
+     - 10 ns in shift
+
+
+Memories
+--------
+
+The kit gives only typical views of its SRAM macros, so every timing, power
+and drop figure on this page is an estimate. The block was routed against a
+copy of the kit's ``fakeregfile_128x64`` abstract whose M4 supply stripes
+start 96 nm in from the pin edge. The kit's own abstract starts them 48 nm
+in, 24 nm from the signal pins, where M4 asks 72 nm, and its pins cannot be
+routed clean. The pins, size and obstructions of the copy are those of the
+kit. A real register file in those two places (``u_hot_ram_0`` and
+``u_hot_ram_1``) must keep its M4 supply at least 96 nm from its pin edge, or
+the block must be routed again.
+
+
+Hand-off views
+--------------
+
+The views of the routed block that the chip reads are listed here.

@@ -908,6 +908,188 @@ meets the first (every layer within 3%) and misses the second on 9 port and
 window endpoints, by up to 37.9 ps.
 
 
+Technology set-up
+-----------------
+
+The technology set-up is a script that reads the installed ASAP7 platform
+(its make settings, Liberty, LEF, GDS and layer map) and writes the view of
+the kit that every later step reads. It writes four things into the build
+folder: a Tcl array for the synthesis, layout and check scripts, a make
+include with the same file lists, a report of every barred cell with its
+reason, and a copy of one macro abstract. The kit's own files are never
+changed.
+
+Every list is held to the kit. A cell that the set-up names must be in the
+kit's Liberty, and a clock, hold or tie cell must also not be barred. The
+dont-use list must contain every cell that the platform bars, the signal
+layers must lie within the platform's routing range, and the Liberty, LEF
+and GDS files and the layer map must exist. The script stops with an error
+when any of these fails. Apart
+from the register-file abstract below, the set-up only narrows or removes
+relative to the kit and adds no cell, layer or value that the kit lacks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 20 32
+
+   * - entry
+     - written
+     - kit's setting
+     - reason
+   * - Liberty, per corner
+     - SS, TT and FF views of INVBUF, SIMPLE, AO and OA at LVT and SLVT,
+       SEQ at LVT, INVBUF and SEQ at RVT, and the four macros
+     - the platform's files for each threshold
+     - LVT is the main threshold and SLVT is allowed up to 25% of cells.
+       No SLVT flop view is read, so every flop is LVT. The RVT views are
+       read only so that the port driver of the constraints and the RVT
+       clock gate of the ``clock_gate`` wrapper resolve. Where the kit holds
+       several releases the oldest is taken, which is the one the platform
+       names. The macros have one typical view, which stands in every corner
+   * - LEF
+     - technology LEF, cell LEFs of L, SL and R, and the four macro LEFs
+     - the same files
+     - the ``fakeregfile_128x64`` abstract is the copy described below
+   * - signal layers
+     - M2 to M7
+     - M2 to M7
+     - the script refuses a wider range. M8 and M9 are left to the supply
+       mesh
+   * - clock layers
+     - M4 to M7
+     - M4 to M7
+     - keeps clock nets off M2 and M3. The trunk's double width and spacing
+       apply on these layers
+   * - power layers
+     - M8, M9
+     - none named
+     - no step reads this entry, since the grid script names its layers
+   * - pin layers
+     - M4 horizontal, M5 vertical
+     - none named
+     - the pin placement uses M4 on the west and east edges and M5 on the
+       north and south edges
+   * - site, row height
+     - ``asap7sc7p5t``, 0.27 um
+     - ``asap7sc7p5t``
+     - the row height is written as a constant for the grid and pin scripts
+   * - tap cell
+     - ``TAPCELL_ASAP7_75t_L``
+     - the platform's tap cell at the primary threshold
+     - also used as the end cap
+   * - dont-use list
+     - 234 of the 441 cells read (run 014)
+     - 168 cells by four patterns
+     - see the table below
+   * - clock buffers
+     - ``BUFx4``, ``BUFx8``, ``BUFx12f`` and ``BUFx16f``, all SLVT, with
+       ``BUFx16f_ASAP7_75t_SL`` as root buffer
+     - none named
+     - the insertion cap from the far corner leaves no room for LVT stages.
+       The root buffer also drives the trunk and each macro clock pin
+   * - hold buffer
+     - ``BUFx2_ASAP7_75t_L``
+     - ``BUFx2`` at the primary threshold
+     - checked against the dont-use list. The hold repair does not read it
+       and chooses its buffers among the usable cells
+   * - tie cells
+     - ``TIEHIx1_ASAP7_75t_L``, ``TIELOx1_ASAP7_75t_L``
+     - the same cells at the primary threshold
+     - synthesis ties constants with them
+   * - fillers
+     - the platform's seven filler and decap cells (``FILLERxp5``,
+       ``FILLER``, ``DECAPx1`` to ``DECAPx10``) at LVT and SLVT, 14 cells
+     - the same seven at each threshold in use
+     - the route and repair stages fill the rows with them. The script
+       stops if one has no LEF
+   * - scan flop, lock-up latch
+     - ``SDFHx1_ASAP7_75t_L``, ``DLLx1_ASAP7_75t_L``
+     - none named
+     - checked to be in the kit. No step reads either entry, because the
+       scan swap names ``SDFHx1`` to ``SDFHx3`` itself and no chain mixes
+       clocks
+   * - port driver
+     - ``BUFx4_ASAP7_75t_R``
+     - none named
+     - checked to be in the kit. The constraints name the cell themselves
+   * - tracks
+     - the platform's track script
+     - the same file
+     - read by the floorplan
+   * - RC
+     - the platform's per-layer RC script and its OpenRCX rules
+     - the same files
+     - the extraction reads the rules unchanged. No step reads the RC
+       script, since the layout reads the project's fitted values instead
+       (see below)
+   * - GDS
+     - cell GDS of L, SL and R, the KLayout layer map, and the macros as
+       cells that may stay empty
+     - the same files
+     - the kit's macros have no layout, so the merged GDS keeps them as
+       empty cells
+
+The dont-use list bars each cell for the first of these reasons that applies.
+The counts are those of the set-up in run 014.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 50
+
+   * - reason
+     - cells
+     - cells barred
+   * - barred by the platform
+     - 168
+     - every cell of fractional drive (``*xp*``, ``*x1p*``), every scan
+       flop (``SDF*``) and every clock gate (``ICG*``). The scan flops are
+       swapped in by the floorplan script and the clock gates come from the
+       RTL, so the bar only keeps synthesis and repair from adding more
+   * - threshold other than LVT and SLVT
+     - 46
+     - the RVT cells that the platform's patterns leave
+   * - oversized for nets inside a 200 um block
+     - 6
+     - ``BUFx24``, ``CKINVDCx16`` and ``CKINVDCx20`` at LVT and SLVT
+   * - falling-edge flop, since every flop is rising-edge
+     - 4
+     - ``DFFLQNx1`` to ``DFFLQNx3``, ``DFFLQx4``
+   * - latch without a scan twin
+     - 6
+     - ``DHLx1`` to ``DHLx3``, ``DLLx1`` to ``DLLx3``
+   * - flop without a scan twin
+     - 1
+     - ``DFFHQx4``. Plain flops must be ``DFFHQN``, so that the swap to
+       ``SDFH`` keeps the polarity
+   * - asynchronous clear and preset, since every flop resets synchronously
+     - 1
+     - ``DFFASRHQNx1``
+   * - full adder with inverted outputs, slow at SS
+     - 2
+     - ``FAx1`` at LVT and SLVT
+   * - SLVT flop
+     - 0
+     - none, since no SLVT flop view is read
+
+The one entry that does not narrow the kit is the copy of the
+``fakeregfile_128x64`` abstract. The kit's M4 supply stripes on that macro
+run from 0.048 to 8.312 um, which leaves 24 nm to the signal pins where M4
+asks 72 nm, and no wire lands on most of its pins without a marker. The copy
+starts them 96 nm in from either edge (0.096 to 8.264 um), as the 64x64
+register file's are. Its pins, size and obstructions are the kit's, and the
+script stops if it finds no stripe to move. The copy is a looser abstract
+than the kit's, so it holds only for a real register file that keeps its M4
+supply that far from its pin edge (Integration, section Memories).
+
+The per-layer RC values of the layout's estimates are not written by the
+set-up. They are the project's own, fitted so that the router's estimate on
+global routes matches OpenRCX layer by layer (see Timing plan). Their
+resistances are the kit's to three figures, their capacitances lie 8 to 19%
+below the kit's on M2 to M6 and 7% above it on M7, and they add resistances
+on M8 and M9 for the drop analysis. They are therefore a fit and not a
+narrowing of the kit.
+
+
 Sizes and margins
 -----------------
 
