@@ -29,7 +29,7 @@ FLOW_LIBRARY := flow/lib/common.tcl flow/lib/scan.tcl
 BLOCK_SETUP := $(BLOCK_DIR)/setup.tcl $(SDC_FILES)
 LAYOUT_SETUP := $(FLOW_LIBRARY) $(BLOCK_SETUP) $(FLOW_RC)
 
-.PHONY: own-check-cases tech synth floorplan global_place place cts route eco final gds views image final-checks signoff signoff-slack ci-flow flow-checks layout-check check-cases equivalence early clean-flow FORCE
+.PHONY: own-checks layout-check-final scan-shift-final reset-x-final own-check-cases tech synth floorplan global_place place cts route eco final gds views image final-checks signoff signoff-slack ci-flow flow-checks layout-check check-cases equivalence early clean-flow FORCE
 FORCE:
 
 # technology set-up
@@ -161,9 +161,25 @@ final-checks: $(FINAL_DIR)/$(TOP).def
 	  python3 checks/slack_correlation.py --estimate $(LAYOUT_DIR)/reports/$(FLOW_FINAL_SOURCE).endpoints.tsv \
 	    --signoff $$reference --out $(CHECK_DIR)/slack_correlation.tsv
 
-# sign-off of the routed block: the whole run, or slack and electrical alone between layouts
+# sign-off of the routed block: the whole run and every own check, or slack and electrical alone between layouts
 signoff: $(FINAL_DIR)/$(TOP).gds
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full; status=$$?; $(MAKE) final-checks || status=1; exit $$status
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full; status=$$?; $(MAKE) own-checks || status=1; exit $$status
+
+# Every own check runs, and the summary names each that failed.
+OWN_CHECKS := final-checks layout-check-final scan-shift-final reset-x-rtl reset-x-final
+own-checks: $(FINAL_DIR)/$(TOP).gds
+	@failed=""; for check in $(OWN_CHECKS); do \
+	  echo "== $$check"; $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks: FAIL$$failed"; exit 1; fi; echo "own checks: PASS ($(words $(OWN_CHECKS)) checks)"
+layout-check-final: $(LAYOUT_DIR)/final.odb
+	@mkdir -p $(CHECK_DIR)
+	CHECK_STAGE=final $(call layout_command,checks/layout_check.tcl) > $(CHECK_DIR)/layout_check.log 2>&1 || (tail -30 $(CHECK_DIR)/layout_check.log; false)
+	@grep '^layout_check' $(CHECK_DIR)/layout_check.log
+scan-shift-final: $(LAYOUT_DIR)/final.odb
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(LAYOUT_DIR)/final.v SCAN_REPORT=$(LAYOUT_DIR)/reports/scan_chains.tsv
+reset-x-final: $(LAYOUT_DIR)/final.odb
+	$(MAKE) --no-print-directory reset-x-netlist XCHECK_NETLISTS="$(SYNTH_DIR)/$(TOP).v $(LAYOUT_DIR)/final.v"
 signoff-slack: $(FINAL_DIR)/$(TOP).gds
 	signoff run $(SIGNOFF_CONFIG) --only slack,electrical --out build/signoff/slack
 
