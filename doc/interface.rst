@@ -745,11 +745,12 @@ shown.
    * - A write to INFLIGHT_LIMIT while entries hold allowance
      - See Window, allowance and issue. Allowance already granted is kept.
    * - A fill and issues of either bank in one cycle
-     - The fill writes the static RAMs first. The pick made one cycle
-       after the fill reaches the bank pipe is dropped, so one descriptor
-       slot is lost for each fill and no issue reads a partly written line.
-       Issues of the filled line start only after the fill match has marked
-       its entry resident.
+     - The fill writes the static RAMs first. The window makes no pick in
+       the cycle after the fill reaches the bank pipe, and the fill writes in
+       the cycle that pick would have issued. One descriptor slot is lost for
+       each fill, no entry loses allowance, and no issue reads a partly
+       written line. Issues of the filled line start only after the fill
+       match has marked its entry resident.
    * - A second fill for one fetch
      - The first fill matches. The second matches nothing and is dropped and
        counted.
@@ -891,4 +892,7 @@ can move. Cycle n below ends at the n-th edge after the doorbell's.
      - descriptor valid at the south edge
 
 The path takes 10 cycles. The two spare cycles are left for wire stages
-between the north macro row, the window and the south edge.
+before P0, between the north macro row and the window. A stage after P1 is
+not counted by the descriptor credit, so it would need a sixth slot in
+``descriptor_out`` and a credit that counts it (see the Plan, section
+Descriptor credit).

@@ -354,7 +354,9 @@ Descriptor credit
 buffer. ``pick_enable`` is registered and allows a pick only while the free
 slots exceed the issues at P0 and P1 plus the pick being enabled. A
 descriptor is thus not built without a slot. Five slots sustain one issue per
-cycle with this registered loop.
+cycle with this registered loop. The count is exact only while nothing lies
+between P1 and the slots. A wire stage there would need a sixth slot and a
+credit that counts it, so spare latency cycles are spent before P0.
 
 
 Protocol models
@@ -794,6 +796,10 @@ wire.
      - 900 ps
    * - SRAM read to flop (240 ps access, forwarding mux, no cross-die wire)
      - 800 ps
+   * - P1 to ``descriptor_out``: static and hot read, PSN and retransmit,
+       the wire from the north macro row to the south edge (80 to 190 um)
+       and the slot mux
+     - 1,020 ps, which leaves 144 ps for OCV and skew
    * - k correction, R1 to R2
      - one cycle, outside the read cycle
    * - 32-bit counter increment in the register file
