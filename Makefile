@@ -29,7 +29,7 @@ FLOW_LIBRARY := flow/lib/common.tcl flow/lib/scan.tcl
 BLOCK_SETUP := $(BLOCK_DIR)/setup.tcl $(SDC_FILES)
 LAYOUT_SETUP := $(FLOW_LIBRARY) $(BLOCK_SETUP) $(FLOW_RC)
 
-.PHONY: own-checks layout-check-final scan-shift-final reset-x-final own-check-cases tech synth floorplan global_place place cts route eco final gds views image final-checks signoff signoff-slack ci-flow flow-checks layout-check check-cases equivalence early clean-flow FORCE
+.PHONY: own-checks layout-check-final scan-shift-final reset-x-final own-check-cases tech synth floorplan global_place place cts route eco final gds views image final-checks correlation-record signoff signoff-slack ci-flow flow-checks layout-check check-cases equivalence early clean-flow FORCE
 FORCE:
 
 # technology set-up
@@ -133,11 +133,14 @@ views: $(FINAL_DIR)/$(TOP).gds
 	cp $(FINAL_DIR)/$(TOP).gds $(VIEW_DIR)/
 	@ls $(VIEW_DIR)
 
-# picture of the routed layout
+# pictures of the block: cells by unit with the macros and clock entry, and the signal routing
 image: $(FINAL_DIR)/$(TOP).def
 	@mkdir -p runs
-	QT_QPA_PLATFORM=offscreen TECH_TCL=$(TECH_DIR)/tech.tcl LAYOUT_DEF=$< LAYOUT_PNG=runs/$(TOP)_layout.png \
-	  $(OPENROAD) -exit scripts/layout_image.tcl > $(FINAL_DIR)/image.log 2>&1 || (tail $(FINAL_DIR)/image.log; false)
+	klayout -zz -r scripts/layout_image.py -rd lefs="$(CELL_LEFS) $(MACRO_LEFS)" -rd layout_def=$< \
+	  -rd out=runs/$(TOP)_layout.png > $(FINAL_DIR)/image.log 2>&1 || (tail $(FINAL_DIR)/image.log; false)
+	@tail -1 $(FINAL_DIR)/image.log
+	QT_QPA_PLATFORM=offscreen TECH_TCL=$(TECH_DIR)/tech.tcl LAYOUT_DEF=$< LAYOUT_PNG=runs/$(TOP)_routed.png \
+	  $(OPENROAD) -exit scripts/routed_image.tcl > $(FINAL_DIR)/routed_image.log 2>&1 || (tail $(FINAL_DIR)/routed_image.log; false)
 
 # own checks on the routed block: clock tree, threshold mix, RC and slack correlation
 CHECK_DIR := $(FLOW_DIR)/checks
@@ -161,12 +164,20 @@ final-checks: $(FINAL_DIR)/$(TOP).def
 	  python3 checks/slack_correlation.py --estimate $(LAYOUT_DIR)/reports/$(FLOW_FINAL_SOURCE).endpoints.tsv \
 	    --signoff $$reference --out $(CHECK_DIR)/slack_correlation.tsv
 
+# RC, slack and stage-margin correlation of a finished build as tables for the run record, from the files that
+# final-checks writes; the final WNS is taken from the same timing as the slack correlation
+correlation-record:
+	@reference=$(CHECK_DIR)/extracted.endpoints.tsv; \
+	  if [ -n "$(SIGNOFF_TIMING)" ] && [ "$(SIGNOFF_TIMING)" -nt $(FINAL_DIR)/$(TOP).def ]; then reference=$(SIGNOFF_TIMING); fi; \
+	  python3 scripts/correlation_record.py --flow $(FLOW_DIR) --block $(BLOCK_DIR) --library flow/lib \
+	    --estimate-stage $(FLOW_FINAL_SOURCE) --final-timing $$reference --out runs/$(TOP)_correlation.rst
+
 # sign-off of the routed block: the whole run and every own check, or slack and electrical alone between layouts
 signoff: $(FINAL_DIR)/$(TOP).gds
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full; status=$$?; $(MAKE) own-checks || status=1; exit $$status
 
 # Every own check runs, and the summary names each that failed.
-OWN_CHECKS := final-checks layout-check-final scan-shift-final reset-x-rtl reset-x-final
+OWN_CHECKS := final-checks correlation-record layout-check-final scan-shift-final reset-x-rtl reset-x-final
 own-checks: $(FINAL_DIR)/$(TOP).gds
 	@failed=""; for check in $(OWN_CHECKS); do \
 	  echo "== $$check"; $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
@@ -238,3 +249,7 @@ own-check-cases: $(LAYOUT_DIR)/final.odb
 	@! python3 checks/slack_correlation.py --estimate tests/cases/slack_estimate.tsv --signoff tests/cases/slack_signoff_optimistic.tsv \
 	  --count 3 > $(CHECK_DIR)/case_slack.log 2>&1 || (echo "own-check-cases: slack case not caught"; exit 1)
 	@echo "own-check-cases: slack_signoff_optimistic caught: $$(grep -m1 FAIL $(CHECK_DIR)/case_slack.log)"
+	@! python3 scripts/correlation_record.py --flow tests/cases/stage_margin_optimistic --out $(CHECK_DIR)/case_record.rst \
+	  > $(CHECK_DIR)/case_record.log 2>&1 || (echo "own-check-cases: stage margin case not caught"; exit 1)
+	@grep -q "predicts a better WNS" $(CHECK_DIR)/case_record.log || (echo "own-check-cases: stage margin case not caught"; exit 1)
+	@echo "own-check-cases: stage_margin_optimistic caught: $$(grep -m1 FAIL $(CHECK_DIR)/case_record.log)"
