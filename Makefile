@@ -112,7 +112,6 @@ $(LAYOUT_DIR)/%.odb: $(LAYOUT_DIR)/%.sha256
 
 # the routed block: DEF, GDS and netlist as sign-off reads them
 FINAL_DIR := $(FLOW_DIR)/final
-VIEW_DIR := build/views
 gds: $(FINAL_DIR)/$(TOP).gds
 $(FINAL_DIR)/$(TOP).def: $(LAYOUT_DIR)/final.odb
 	@mkdir -p $(FINAL_DIR)
@@ -123,15 +122,7 @@ $(FINAL_DIR)/$(TOP).gds: $(FINAL_DIR)/$(TOP).def scripts/def_to_gds.py
 	  || (tail $(FINAL_DIR)/gds.log; false)
 	@tail -1 $(FINAL_DIR)/gds.log
 
-# hand-off views: GDS, abstract LEF, Liberty for each corner, netlist, SPEF and SDC
-views: $(FINAL_DIR)/$(TOP).gds
-	@mkdir -p $(VIEW_DIR)
-	for corner in slow typical fast; do \
-	  VIEW_CORNER=$$corner VIEW_DIR=$(VIEW_DIR) $(call layout_command,flow/lib/views.tcl) > $(VIEW_DIR)/$$corner.log 2>&1 \
-	    || (tail $(VIEW_DIR)/$$corner.log; exit 1) || exit 1; \
-	done
-	cp $(FINAL_DIR)/$(TOP).gds $(VIEW_DIR)/
-	@ls $(VIEW_DIR)
+include flow/views.mk
 
 # pictures of the block: cells by unit with the macros and clock entry, and the signal routing
 image: $(FINAL_DIR)/$(TOP).def
@@ -177,7 +168,7 @@ signoff: $(FINAL_DIR)/$(TOP).gds
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full; status=$$?; $(MAKE) own-checks || status=1; exit $$status
 
 # Every own check runs, and the summary names each that failed.
-OWN_CHECKS := final-checks correlation-record layout-check-final scan-shift-final reset-x-rtl reset-x-final
+OWN_CHECKS := final-checks correlation-record layout-check-final scan-shift-final reset-x-rtl reset-x-final views-check
 own-checks: $(FINAL_DIR)/$(TOP).gds
 	@failed=""; for check in $(OWN_CHECKS); do \
 	  echo "== $$check"; $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
@@ -204,9 +195,10 @@ flow-checks: $(LAYOUT_DIR)/global_place.odb
 layout-check: $(LAYOUT_DIR)/place.odb
 	CHECK_STAGE=place $(call layout_command,checks/layout_check.tcl)
 
-# equivalence of the global placement netlist with the RTL
+# equivalence of the global placement netlist, or another layout netlist, with the RTL
+EQUIVALENCE_NETLIST ?= $(LAYOUT_DIR)/global_place.v
 equivalence: $(LAYOUT_DIR)/global_place.odb
-	python3 tools/equivalence_job.py --rtl $(SYNTH_DIR)/files.f --netlist $(LAYOUT_DIR)/global_place.v \
+	python3 tools/equivalence_job.py --rtl $(SYNTH_DIR)/files.f --netlist $(EQUIVALENCE_NETLIST) \
 	  --stages $(SYNTH_DIR)/stages --libs $(LIBS_SLOW) $(MACRO_LIBS) --threads $(THREADS) --out $(EQUIVALENCE_DIR)
 	$(call reference_command,$(EQUIVALENCE_DIR)/inputs,$$(cat $(SYNTH_DIR)/files.f)) > $(EQUIVALENCE_DIR)/ref.log 2>&1 || (tail $(EQUIVALENCE_DIR)/ref.log; false)
 	$(call equivalence_command,$(EQUIVALENCE_DIR)) > $(CURDIR)/$(EQUIVALENCE_DIR)/equivalence.log 2>&1 || (tail -30 $(CURDIR)/$(EQUIVALENCE_DIR)/equivalence.log; false)

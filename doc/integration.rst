@@ -526,4 +526,68 @@ the block must be routed again.
 Hand-off views
 --------------
 
-The views of the routed block that the chip reads are listed here.
+``make views`` builds the views of the routed block into ``build/views``
+from the signed-off database, its extracted parasitics and the GDS that
+sign-off reads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 34 46
+
+   * - view
+     - file
+     - contents
+   * - GDS
+     - ``txsched.gds``
+     - the routed block with filler and decap cells, merged with the kit's
+       cell layouts, the macros left as empty cells
+   * - LEF
+     - ``txsched.lef``
+     - the abstract, with signal pins on M4 and M5, obstructions up to M9,
+       and the VDD and VSS straps on M8 and M9 as supply pins
+   * - Liberty
+     - ``txsched_func_slow.lib``, ``txsched_func_typical.lib``,
+       ``txsched_func_fast.lib``, and the same for ``shift``
+     - one timing model for each mode and corner, SS for setup, SS and FF
+       for hold, and TT
+   * - netlist
+     - ``txsched.v``, ``txsched_scan_chains.tsv``
+     - the routed netlist without filler, decap and tap cells, and the order
+       of the flops in each scan chain
+   * - SPEF
+     - ``txsched.spef``
+     - extracted parasitics of the routed block
+   * - SDC
+     - ``txsched_func.sdc``, ``txsched_shift.sdc``
+     - the constraints of each mode as sign-off applies them
+
+Each model is written in a session of its own corner, without the port
+drivers of the constraints. Its arcs count from the clock pin and include
+the block's insertion delay and the 5% on-chip variation of the block's
+sign-off, so the top must not derate the model again. The port budgets in
+the Plan, section Timing plan, count from the mean clock arrival at the
+registers, which is written for each mode and corner beside the model in
+``txsched_<mode>_<corner>.ports.tsv``.
+
+The shift models time the scan ports and the reset ports at the 10 ns shift
+clock. In shift, ``test_mode`` passes the resets around their synchronizers,
+so ``rst_core_n`` reaches ``ack_ready``, ``descriptor_valid``,
+``doorbell_ready`` and ``fill_ready``, and ``rst_fabric_n`` reaches
+``ahb_hreadyout``, without a register between them.
+
+The kit's extraction rules have one RC corner, the nominal one, so one SPEF
+serves every timing corner and no separate slow and fast SPEF exists. The
+kit's SRAM views are typical-only, and the timing figures in the models that
+depend on the macros are estimates.
+
+``make views-check`` compares the views with the block. The abstract's pins
+must match the placed pins in name, direction, edge, layer and shape, with
+both supplies on M8 and M9. At SS, every port's setup and clock-to-output in
+the functional model, counted from the mean clock arrival, must be within its
+port figure, and at every corner the model must agree with the block's own
+port timing within 20 ps. Every scan chain must be traced in the delivered
+netlist in the order of the stitching, and the delivered netlist is proved
+equal to the RTL. ``make views-check-cases`` shows that each of the first
+three comparisons fails on its bad input in ``tests/cases``. The shift
+models are built but not checked against a budget, since the plan gives
+none for shift beyond the sign-off timing.

@@ -47,8 +47,8 @@ def read_netlist(path):
             outputs[name] = ("flop", pins.get("QN"))
             if pins.get("SI"):
                 loads[pins["SI"]].append((name, "SI"))
-        elif master.startswith(("BUF", "HB", "INV")) and "A" in pins and "Y" in pins:
-            outputs[name] = ("invert" if master.startswith("INV") else "buffer", pins["Y"])
+        elif master.startswith(("BUF", "HB", "INV", "CKINV")) and "A" in pins and "Y" in pins:
+            outputs[name] = ("invert" if master.startswith(("INV", "CKINV")) else "buffer", pins["Y"])
             loads[pins["A"]].append((name, "A"))
     assigns = {plain(left): plain(right) for left, right in
                re.findall(r"^\s*assign\s+(\\\S+|[^\s=]+)\s*=\s*(\\\S+|[^\s;]+)\s*;", body, re.M)}
