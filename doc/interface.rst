@@ -638,26 +638,66 @@ Retiring a QP
 
 A QP whose connection has ended, or whose peer no longer answers, is removed
 by writing its number to RETIRE. STATUS[1] reads 1 from the write until the
-retire has been applied. A retire of a resident QP removes its window entry,
-sets its credits to 0 and its oldest psn to its next psn, forgets its resend
-count and invalidates its line without a write-back. The line can then be
-chosen as a victim at once. A retire of a QP whose fetch is outstanding waits
-until the fill has been applied and the parked doorbells replayed, and is
-then applied as above. A retire of a QP that is neither resident nor being
-fetched has no effect. A retire is not an event and is not counted.
+retire has ended. The retire passes the single tag lookup like an event, and
+what it does depends on the QP's context at that lookup.
 
-The retire is not ordered with the doorbell port. Before it writes RETIRE,
-the host must stop posting doorbells for the QP and drop those it still holds
-that have not moved on the port. A doorbell of the QP that moved before the
-write may be applied before or after the retire, and one applied after it
-finds the QP not resident and fetches its host image again. After STATUS[1]
-reads 0 the host must set up the QP's host image as for a new QP before it
-posts a doorbell for it again. Descriptors of the QP that were picked before
-the retire reached the window may still be sent, also after STATUS[1] has
-fallen while ``descriptor_ready`` holds them in the output stage. Events for
-a retired QP are dropped as for a QP that is not resident. The retire takes
-one lookup and one bank slot, like an event, and stops the picks of its bank
-for five cycles.
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - context at the lookup
+     - effect of the retire
+   * - resident
+     - Removes the QP's window entry, sets its credits to 0 and its oldest
+       psn to its next psn, forgets its resend count and invalidates its
+       line without a write-back. The line can then be chosen as a victim at
+       once. STATUS[1] falls when this has been applied.
+   * - fetch outstanding
+     - Waits until the fill has been applied and the parked doorbells have
+       been replayed, and is then applied as for a resident QP.
+   * - neither resident nor being fetched
+     - Changes no context. This includes a QP whose line has been chosen as
+       a victim and whose write-back has not yet moved on the link, for
+       example while ``fetch_ready`` is low. That write-back is sent as
+       usual, and STATUS[1] stays 1 until no write-back of the QP is left to
+       move.
+
+A retire of a resident QP takes one lookup and one bank slot and stops the
+picks of its bank for five cycles. A retire is not an event and is not
+counted. Events for a retired QP are dropped as for a QP that is not
+resident. Descriptors of the QP that were picked before the retire reached
+the window may still be sent, also after STATUS[1] has fallen while
+``descriptor_ready`` holds them in the output stage.
+
+Before it writes RETIRE, the host must stop posting doorbells for the QP and
+drop those it still holds that have not moved on the port. A doorbell of the
+QP that moved before the write is either applied before the retire or
+dropped, and never applied after it. Which of the two happens depends on
+where the doorbell is when the retire passes the lookup.
+
+- A doorbell whose lookup was completed before the retire's is applied
+  before the retire, which then removes its credits. This covers a doorbell
+  that hit the line, one that was parked behind the QP's fetch and one that
+  started that fetch, in which case the retire waits for the fill.
+- A doorbell that is still in the intake is dropped. So is one at the head
+  of the intake whose lookup came first but could not be completed and has
+  to be repeated (all 16 fetches outstanding, no victim in the set, or the
+  QP's parked slots full).
+
+A dropped doorbell increments DOORBELLS_DROPPED and sets ERROR_STATUS[0]
+when it reaches the head of the intake. If it waits behind a head that
+cannot be handled, this can be long after STATUS[1] has fallen. The retire
+does not wait for the intake, because it may be the retire that frees the
+set the head is waiting for. Where a doorbell of the QP reaches the lookup at
+about the same time as the retire, the order of the two is free.
+
+After STATUS[1] reads 0 no fetch or write-back of the retired QP will move
+on the link. Requests for it may have moved before, namely a write-back from
+an eviction that came before the retire and a fetch whose fill the retire
+waited for. The context DMA performs requests in link order, and the host
+must let it perform every request that moved before STATUS[1] read 0 before
+it sets up the QP's host image as for a new QP. Only then may it post a
+doorbell for the QP again.
 
 A retire ends every pin on a line. It is the only way to recover a set whose
 four lines are held by QPs that keep packets in flight, for example because
@@ -756,8 +796,22 @@ shown.
        counted.
    * - A retire and an operation of the same QP
      - They are applied in lookup order, which is free. An operation looked
-       up before the retire is applied before it and then undone by it. One
-       looked up after it finds the QP not resident.
+       up before the retire is applied before it and then undone by it. An
+       event or scanner insert looked up after it finds the QP not resident.
+       No doorbell of the QP is looked up after it (see the next row).
+   * - A retire and a doorbell of the same QP
+     - A doorbell whose lookup was completed before the retire's is applied
+       before it. A doorbell that is still in the intake when the retire
+       passes the lookup, or whose lookup has to be repeated, is dropped. It
+       is counted in DOORBELLS_DROPPED and ERROR_STATUS[0] when it reaches
+       the head of the intake, which can be after STATUS[1] has fallen. A
+       doorbell that reaches the lookup at about the same time as the retire
+       is either applied before it or dropped.
+   * - A retire and a write-back of the same QP
+     - A write-back that has not moved on the link when the retire passes
+       the lookup is sent as usual, and STATUS[1] stays 1 until it has
+       moved. No fetch or write-back of the QP moves after STATUS[1] has
+       fallen.
    * - A retire and a pick of the same QP
      - A packet picked before the retire reaches the window is sent. Its
        update of the hot state comes before the retire's.
