@@ -77,6 +77,7 @@ module context_pipe
   output logic [DESCRIPTOR_BITS-1:0]      descriptor_push_data,
 
   input  logic                            doorbell_zero_dropped,
+  input  logic                            doorbell_retired,
   output logic                            doorbell_dropped,
   output logic                            event_dropped
 );
@@ -1015,12 +1016,12 @@ module context_pipe
   end
 
   // doorbell drop count
-  // An overflow here and a zero-count doorbell at the intake can meet in
-  // one cycle, so the second is carried and counted a cycle later.
+  // An overflow here and a zero-count or retired doorbell at the intake can
+  // meet in one cycle, so the later ones are carried and counted after it.
   logic [2:0] drop_backlog;
   logic [2:0] drop_total;
 
-  assign drop_total = drop_backlog + {2'b00, doorbell_overflow} + {2'b00, doorbell_zero_dropped};
+  assign drop_total = drop_backlog + {2'b00, doorbell_overflow} + {2'b00, doorbell_zero_dropped} + {2'b00, doorbell_retired};
 
   always_ff @(posedge clk) begin
     if (rst) begin

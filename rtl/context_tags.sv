@@ -27,6 +27,7 @@ module context_tags
 
   input  logic                            retire_request,
   input  logic [QP_BITS-1:0]              retire_qp,
+  output logic                            retire_granted,
   output logic                            retire_missed,
 
   output logic                            side_valid,
@@ -292,6 +293,7 @@ module context_tags
   assign scan_ready = grant_scan;
   assign event_ready = grant_event && !retire_offer;
   assign handler_grant = grant_handler;
+  assign retire_granted = grant_retire;
 
   always_ff @(posedge clk) begin
     if (rst) begin

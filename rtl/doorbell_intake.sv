@@ -17,7 +17,11 @@ module doorbell_intake
   input  logic                     lookup_done,
   input  logic                     lookup_retry,
 
-  output logic                     doorbell_bad
+  input  logic                     retire_granted,
+  input  logic [QP_BITS-1:0]       retire_qp,
+
+  output logic                     doorbell_bad,
+  output logic                     doorbell_retired
 );
 
   // The pin register and the two skid entries form one three-entry queue
@@ -28,6 +32,7 @@ module doorbell_intake
   logic [DEPTH-1:0][QP_BITS-1:0]     entry_qp;
   logic [DEPTH-1:0][CLASS_BITS-1:0]  entry_class;
   logic [DEPTH-1:0][CREDIT_BITS-1:0] entry_count;
+  logic [DEPTH-1:0]                  entry_retired;
 
   logic ready_q;
   logic waiting;
@@ -43,6 +48,11 @@ module doorbell_intake
   logic [DEPTH-1:0] valid_next;
   logic [1:0]       used_next;
   logic             head_valid;
+  logic             head_retired;
+  logic             head_leave;
+  logic             discard;
+  logic [DEPTH-1:0] retire_match;
+  logic             in_retire_match;
 
   // pin fields
   assign in_qp = doorbell_data[11:0];
@@ -54,9 +64,24 @@ module doorbell_intake
   assign in_push = in_take && (in_count != '0);
   assign in_bad = in_take && (in_count == '0);
 
+  // doorbells of a retired QP
+  // Every doorbell of the QP that has not yet had its lookup is marked when
+  // the retire is granted the lookup, and is dropped at the head instead of
+  // looked up after the retire. A head whose lookup is out keeps its place
+  // ahead of the retire and is dropped only if that lookup is retried.
+  always_comb begin
+    for (int slot = 0; slot < DEPTH; slot++) begin
+      retire_match[slot] = retire_granted && (entry_qp[slot] == retire_qp);
+    end
+  end
+
+  assign in_retire_match = retire_granted && (in_qp == retire_qp);
+  assign discard = entry_valid[0] && entry_retired[0] && (!waiting || lookup_retry);
+  assign head_leave = lookup_done || discard;
+
   // queue occupancy
   always_comb begin
-    valid_shifted = lookup_done ? {1'b0, entry_valid[DEPTH-1:1]} : entry_valid;
+    valid_shifted = head_leave ? {1'b0, entry_valid[DEPTH-1:1]} : entry_valid;
     valid_next = valid_shifted;
     for (int slot = 0; slot < DEPTH; slot++) begin
       if (in_push && !valid_next[slot] && ((slot == 0) || valid_shifted[slot-1])) begin
@@ -72,6 +97,7 @@ module doorbell_intake
       entry_qp <= '0;
       entry_class <= '0;
       entry_count <= '0;
+      entry_retired <= '0;
       ready_q <= 1'b0;
     end else begin
       entry_valid <= valid_next;
@@ -81,10 +107,14 @@ module doorbell_intake
           entry_qp[slot] <= in_qp;
           entry_class[slot] <= in_class;
           entry_count[slot] <= in_count;
-        end else if (lookup_done && (slot < DEPTH - 1)) begin
+          entry_retired[slot] <= in_retire_match;
+        end else if (head_leave && (slot < DEPTH - 1)) begin
           entry_qp[slot] <= entry_qp[slot+1];
           entry_class[slot] <= entry_class[slot+1];
           entry_count[slot] <= entry_count[slot+1];
+          entry_retired[slot] <= entry_retired[slot+1] || retire_match[slot+1];
+        end else begin
+          entry_retired[slot] <= entry_retired[slot] || retire_match[slot];
         end
       end
     end
@@ -95,7 +125,8 @@ module doorbell_intake
   // their order when one is retried. The outcome arrives registered, and
   // the next head is offered in that same cycle.
   assign head_valid = lookup_done ? entry_valid[1] : entry_valid[0];
-  assign lookup_valid = head_valid && (!waiting || lookup_done || lookup_retry);
+  assign head_retired = lookup_done ? entry_retired[1] : entry_retired[0];
+  assign lookup_valid = head_valid && !head_retired && (!waiting || lookup_done || lookup_retry);
   assign lookup_qp = lookup_done ? entry_qp[1] : entry_qp[0];
   assign lookup_class = lookup_done ? entry_class[1] : entry_class[0];
   assign lookup_count = lookup_done ? entry_count[1] : entry_count[0];
@@ -110,12 +141,14 @@ module doorbell_intake
     end
   end
 
-  // bad doorbell
+  // bad and retired doorbells
   always_ff @(posedge clk) begin
     if (rst) begin
       doorbell_bad <= 1'b0;
+      doorbell_retired <= 1'b0;
     end else begin
       doorbell_bad <= in_bad;
+      doorbell_retired <= discard;
     end
   end
 

@@ -17,6 +17,9 @@ module miss_handler
   input  logic [QP_BITS-1:0]        write_back_qp,
   input  logic [PSN_BITS-1:0]       write_back_psn,
 
+  input  logic [QP_BITS-1:0]        retire_qp,
+  output logic                      retire_write_back_pending,
+
   input  logic [QP_BITS-1:0]        cam_qp,
   output logic                      cam_hit,
   output logic [3:0]                cam_entry,
@@ -92,6 +95,7 @@ module miss_handler
   logic [FETCH_BITS-1:0] request_data;
   logic                  request_is_write_back;
   logic                  request_load;
+  logic                  retire_write_back_now;
 
   // parked macro
   logic                            park_write_valid;
@@ -367,6 +371,27 @@ module miss_handler
   end
 
   assign fetch_valid = request_valid;
+
+  // write-back of the retired QP still to move
+  // A retire of a QP whose line was just evicted finds nothing to change,
+  // but it must not end before that write-back has moved, or the write-back
+  // could overwrite the host's new image.
+  always_comb begin
+    retire_write_back_now = request_valid && (fetch_data[13:12] == FETCH_OP_WRITE_BACK) && (fetch_data[QP_BITS-1:0] == retire_qp);
+    for (int entry = 0; entry < FETCH_ENTRIES; entry++) begin
+      if (entry_valid[entry] && entry_write_back[entry] && !entry_write_back_sent[entry] && (entry_victim_qp[entry] == retire_qp)) begin
+        retire_write_back_now = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      retire_write_back_pending <= 1'b0;
+    end else begin
+      retire_write_back_pending <= retire_write_back_now;
+    end
+  end
 
   // fill register
   assign fill_ready = fill_ready_q && core_up;

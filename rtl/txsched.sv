@@ -82,8 +82,11 @@ module txsched
   logic                  retire_request;
   logic [QP_BITS-1:0]    retire_qp;
   logic                  retire_done;
+  logic                  retire_granted;
   logic                  retire_missed;
   logic                  retire_applied;
+  logic                  retire_ended;
+  logic                  retire_write_back_pending;
   logic [CREDIT_BITS-1:0] inflight_limit;
   logic [CLASSES*CREDIT_BITS-1:0] quantum;
   logic                  doorbell_dropped;
@@ -112,6 +115,7 @@ module txsched
   logic                   lookup_done;
   logic                   lookup_retry;
   logic                   doorbell_bad;
+  logic                   doorbell_retired;
   logic                   intake_ready;
 
   // scanner lookup
@@ -279,7 +283,10 @@ module txsched
     .lookup_count   (lookup_count),
     .lookup_done    (lookup_done),
     .lookup_retry   (lookup_retry),
-    .doorbell_bad   (doorbell_bad)
+    .retire_granted (retire_granted),
+    .retire_qp      (retire_qp),
+    .doorbell_bad   (doorbell_bad),
+    .doorbell_retired (doorbell_retired)
   );
 
   // the window's reject and a side op's own set never fall in one cycle
@@ -325,6 +332,7 @@ module txsched
     .event_dropped_miss    (event_dropped_miss),
     .retire_request        (retire_request),
     .retire_qp             (retire_qp),
+    .retire_granted        (retire_granted),
     .retire_missed         (retire_missed),
     .side_valid            (side_valid),
     .side_ready            (side_ready),
@@ -507,6 +515,7 @@ module txsched
     .descriptor_push        (descriptor_push),
     .descriptor_push_data   (descriptor_push_data),
     .doorbell_zero_dropped  (doorbell_bad),
+    .doorbell_retired       (doorbell_retired),
     .doorbell_dropped       (doorbell_dropped),
     .event_dropped          (pipe_event_dropped)
   );
@@ -536,6 +545,8 @@ module txsched
     .write_back_valid      (write_back_valid),
     .write_back_qp         (write_back_qp),
     .write_back_psn        (write_back_psn),
+    .retire_qp             (retire_qp),
+    .retire_write_back_pending (retire_write_back_pending),
     .cam_qp                (cam_qp),
     .cam_hit               (cam_hit),
     .cam_entry             (cam_entry),
@@ -591,8 +602,17 @@ module txsched
     .event_dropped      (event_dropped)
   );
 
-  // a retire ends in the pipe, or at the lookup when the QP is not cached
-  assign retire_done = retire_applied | retire_missed;
+  // A retire ends in the pipe, or at the lookup when the QP is not cached,
+  // and is held there while a write-back of the QP has still to move.
+  always_ff @(posedge clk_core) begin
+    if (rst_core) begin
+      retire_ended <= 1'b0;
+    end else begin
+      retire_ended <= retire_request & ~retire_done & (retire_ended | retire_applied | retire_missed);
+    end
+  end
+
+  assign retire_done = (retire_applied | retire_missed | retire_ended) & ~retire_write_back_pending;
 
   // The handshake is registered before the counter, because
   // descriptor_ready arrives late and the 32-bit increment follows it.
