@@ -357,10 +357,13 @@ them is checked by the block beyond what the last column says.
        image
    * - retire
      - stop posting doorbells for the QP and drop those not yet moved, write
-       the QP number to RETIRE, poll STATUS[1] until it reads 0, and set up
-       the host image as for a new QP before the number is used again
+       the QP number to RETIRE and poll STATUS[1] until it reads 0. Then let
+       the context DMA perform every request that moved on the fetch link
+       before that read, and set up the host image as for a new QP before
+       the number is used again
      - a RETIRE write while STATUS[1] is 1 ends with ERROR and has no
-       effect
+       effect. A write-back that moved before the read, performed after
+       the new image is set up, overwrites its PSNs
 
 The block keeps no state that ends a connection by itself. A QP whose retry
 count is spent, or that software destroys, must be retired. A QP whose peer
