@@ -101,12 +101,17 @@ module ahb_regs (
   always_ff @(posedge clk) begin
     if (rst) begin
       retire_request <= 1'b0;
-      retire_qp <= '0;
     end else if (write_strobe && reg_address == ADDRESS_RETIRE) begin
       retire_request <= 1'b1;
-      retire_qp <= reg_write_data[11:0];
     end else if (retire_done) begin
       retire_request <= 1'b0;
+    end
+  end
+
+  // The QP is not readable and is used only while retire_request is set.
+  always_ff @(posedge clk) begin
+    if (write_strobe && reg_address == ADDRESS_RETIRE) begin
+      retire_qp <= reg_write_data[11:0];
     end
   end
 
@@ -182,14 +187,17 @@ module ahb_regs (
   always_ff @(posedge clk) begin
     if (rst) begin
       reg_done <= 1'b0;
-      reg_read_data <= '0;
       reg_error <= 1'b0;
     end else begin
       reg_done <= reg_request;
       reg_error <= reg_request & (~core_ready | retire_refused);
-      if (reg_request) begin
-        reg_read_data <= reg_write ? 32'd0 : read_value;
-      end
+    end
+  end
+
+  // read only behind reg_done
+  always_ff @(posedge clk) begin
+    if (reg_request) begin
+      reg_read_data <= reg_write ? 32'd0 : read_value;
     end
   end
 

@@ -266,30 +266,28 @@ module context_pipe
   always_ff @(posedge clk) begin
     if (rst) begin
       hold_valid <= 1'b0;
-      hold_kind <= '0;
-      hold_qp <= '0;
-      hold_class <= '0;
-      hold_line <= '0;
-      hold_count <= '0;
-      hold_psn <= '0;
-      hold_final <= 1'b0;
       hold_victim_valid <= 1'b0;
-      hold_victim_qp <= '0;
       wait_count <= '0;
     end else begin
       hold_valid <= hold_next_valid;
       wait_count <= wait_count_next;
       if (take && !cand_go) begin
-        hold_kind <= side_kind;
-        hold_qp <= side_qp;
-        hold_class <= side_class;
-        hold_line <= side_line;
-        hold_count <= side_count;
-        hold_psn <= side_psn;
-        hold_final <= side_final;
         hold_victim_valid <= side_victim_valid;
-        hold_victim_qp <= side_victim_qp;
       end
+    end
+  end
+
+  // held fields, read only behind hold_valid
+  always_ff @(posedge clk) begin
+    if (take && !cand_go) begin
+      hold_kind <= side_kind;
+      hold_qp <= side_qp;
+      hold_class <= side_class;
+      hold_line <= side_line;
+      hold_count <= side_count;
+      hold_psn <= side_psn;
+      hold_final <= side_final;
+      hold_victim_qp <= side_victim_qp;
     end
   end
 
@@ -401,59 +399,55 @@ module context_pipe
     if (rst) begin
       p1_valid <= '0;
       p1_forward <= '0;
-      for (int b = 0; b < 2; b++) begin
-        p1_line[b] <= '0;
-      end
     end else begin
       for (int b = 0; b < 2; b++) begin
         p1_valid[b] <= p0_valid[b];
-        p1_line[b] <= p0_line[b];
         p1_forward[b] <= p1_valid[b] && (p1_line[b] == p0_line[b]);
       end
+    end
+  end
+
+  // The line of an empty bank slot is unknown, so p1_line is read only
+  // behind p1_valid.
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 2; b++) begin
+      p1_line[b] <= p0_line[b];
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       side_p1_valid <= 1'b0;
-      side_p1_bank <= 1'b0;
-      side_p1_kind <= '0;
-      side_p1_qp <= '0;
-      side_p1_class <= '0;
-      side_p1_count <= '0;
-      side_p1_psn <= '0;
-      side_p1_psn_next <= '0;
-      side_p1_final <= 1'b0;
-      side_p1_hot <= '0;
       side_p1_victim_valid <= 1'b0;
-      side_p1_victim_qp <= '0;
       issue_p1_valid <= 1'b0;
-      issue_p1_bank <= 1'b0;
-      issue_p1_qp <= '0;
-      issue_p1_class <= '0;
-      issue_p1_last <= 1'b0;
     end else begin
       side_p1_valid <= cand_go;
       if (cand_go) begin
-        side_p1_bank <= cand_line[0];
-        side_p1_kind <= cand_kind;
-        side_p1_qp <= cand_qp;
-        side_p1_class <= cand_class;
-        side_p1_count <= cand_count;
-        side_p1_psn <= cand_psn;
-        side_p1_psn_next <= cand_psn + 1'b1;
-        side_p1_final <= cand_final;
-        side_p1_hot <= side_hot;
         side_p1_victim_valid <= cand_victim_valid;
-        side_p1_victim_qp <= cand_victim_qp;
       end
       issue_p1_valid <= issue_valid;
-      if (issue_valid) begin
-        issue_p1_bank <= issue_line[0];
-        issue_p1_qp <= issue_qp;
-        issue_p1_class <= issue_class;
-        issue_p1_last <= issue_last;
-      end
+    end
+  end
+
+  // P1 fields, read only behind side_p1_valid and issue_p1_valid
+  always_ff @(posedge clk) begin
+    if (cand_go) begin
+      side_p1_bank <= cand_line[0];
+      side_p1_kind <= cand_kind;
+      side_p1_qp <= cand_qp;
+      side_p1_class <= cand_class;
+      side_p1_count <= cand_count;
+      side_p1_psn <= cand_psn;
+      side_p1_psn_next <= cand_psn + 1'b1;
+      side_p1_final <= cand_final;
+      side_p1_hot <= side_hot;
+      side_p1_victim_qp <= cand_victim_qp;
+    end
+    if (issue_valid) begin
+      issue_p1_bank <= issue_line[0];
+      issue_p1_qp <= issue_qp;
+      issue_p1_class <= issue_class;
+      issue_p1_last <= issue_last;
     end
   end
 
@@ -729,22 +723,29 @@ module context_pipe
   always_ff @(posedge clk) begin
     if (rst) begin
       resend_valid <= '0;
-      for (int i = 0; i < RESEND_ENTRIES; i++) begin
-        resend_line[i] <= '0;
-        resend_count[i] <= '0;
-      end
     end else begin
       for (int i = 0; i < RESEND_ENTRIES; i++) begin
         if (side_p1_valid && retire_go && rewind_match[i]) begin
           resend_valid[i] <= 1'b0;
         end else if (rewind_target[i]) begin
           resend_valid[i] <= rewind_count_new != '0;
-          resend_line[i] <= side_p1_line;
-          resend_count[i] <= rewind_count_new;
         end else if (issue_p1_valid && issue_match[i]) begin
           resend_valid[i] <= issue_count_new != '0;
-          resend_count[i] <= issue_count_new;
         end
+      end
+    end
+  end
+
+  // An entry's line and count are read only behind resend_valid, or through
+  // resend_taken right after the rewind that wrote them. A retire clears the
+  // valid bit, so the count it leaves behind is never read.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < RESEND_ENTRIES; i++) begin
+      if (rewind_target[i]) begin
+        resend_line[i] <= side_p1_line;
+        resend_count[i] <= rewind_count_new;
+      end else if (issue_p1_valid && issue_match[i]) begin
+        resend_count[i] <= issue_count_new;
       end
     end
   end
@@ -784,54 +785,45 @@ module context_pipe
   always_ff @(posedge clk) begin
     if (rst) begin
       r1_valid <= '0;
-      for (int b = 0; b < 2; b++) begin
-        r1_line[b] <= '0;
-        r1_hot[b] <= '0;
-      end
       side_r1_valid <= 1'b0;
-      side_r1_bank <= 1'b0;
-      side_r1_kind <= '0;
-      side_r1_ok <= 1'b0;
-      side_r1_qp <= '0;
-      side_r1_class <= '0;
-      side_r1_count <= '0;
-      side_r1_final <= 1'b0;
       side_r1_victim_valid <= 1'b0;
-      side_r1_victim_qp <= '0;
-      side_r1_in_flight_before <= '0;
-      side_r1_later_issue <= 1'b0;
       issue_r1_valid <= 1'b0;
-      issue_r1_bank <= 1'b0;
-      issue_r1_qp <= '0;
-      issue_r1_last <= 1'b0;
     end else begin
       for (int b = 0; b < 2; b++) begin
         r1_valid[b] <= p1_valid[b];
-        if (p1_valid[b]) begin
-          r1_line[b] <= p1_line[b];
-          r1_hot[b] <= hot_out[b];
-        end
       end
       side_r1_valid <= side_p1_valid;
       if (side_p1_valid) begin
-        side_r1_bank <= side_bank;
-        side_r1_kind <= side_p1_kind;
-        side_r1_ok <= side_ok;
-        side_r1_qp <= side_p1_qp;
-        side_r1_class <= side_p1_class;
-        side_r1_count <= side_p1_count;
-        side_r1_final <= side_p1_final;
         side_r1_victim_valid <= side_p1_victim_valid;
-        side_r1_victim_qp <= side_p1_victim_qp;
-        side_r1_in_flight_before <= in_flight;
-        side_r1_later_issue <= p0_issue[side_bank] && (issue_line == side_p1_line);
       end
       issue_r1_valid <= issue_p1_valid;
-      if (issue_p1_valid) begin
-        issue_r1_bank <= issue_bank;
-        issue_r1_qp <= issue_p1_qp;
-        issue_r1_last <= issue_p1_last;
+    end
+  end
+
+  // R1 fields, read only behind r1_valid, side_r1_valid and issue_r1_valid
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 2; b++) begin
+      if (p1_valid[b]) begin
+        r1_line[b] <= p1_line[b];
+        r1_hot[b] <= hot_out[b];
       end
+    end
+    if (side_p1_valid) begin
+      side_r1_bank <= side_bank;
+      side_r1_kind <= side_p1_kind;
+      side_r1_ok <= side_ok;
+      side_r1_qp <= side_p1_qp;
+      side_r1_class <= side_p1_class;
+      side_r1_count <= side_p1_count;
+      side_r1_final <= side_p1_final;
+      side_r1_victim_qp <= side_p1_victim_qp;
+      side_r1_in_flight_before <= in_flight;
+      side_r1_later_issue <= p0_issue[side_bank] && (issue_line == side_p1_line);
+    end
+    if (issue_p1_valid) begin
+      issue_r1_bank <= issue_bank;
+      issue_r1_qp <= issue_p1_qp;
+      issue_r1_last <= issue_p1_last;
     end
   end
 
@@ -892,31 +884,15 @@ module context_pipe
   always_ff @(posedge clk) begin
     if (rst) begin
       op_valid <= 1'b0;
-      op_qp <= '0;
-      op_class <= '0;
-      op_line <= '0;
-      op_resident <= 1'b0;
-      op_count <= '0;
-      op_credits <= '0;
-      op_room <= '0;
-      op_may_insert <= 1'b0;
-      op_final <= 1'b0;
       rewind_valid <= 1'b0;
-      rewind_qp <= '0;
       retire_applied <= 1'b0;
       write_back_valid <= 1'b0;
-      write_back_qp <= '0;
-      write_back_psn <= '0;
       doorbell_overflow <= 1'b0;
       event_dropped <= 1'b0;
       side_set_r2 <= 1'b0;
-      side_set_qp_r2 <= '0;
       side_set_valid <= 1'b0;
-      side_set_qp <= '0;
       issue_set_valid <= 1'b0;
-      issue_set_qp <= '0;
       r2_valid <= 1'b0;
-      r2_line <= '0;
     end else begin
       op_valid <= side_r1_valid && (((side_r1_kind == SIDE_CREDIT) && side_r1_ok) || (side_r1_kind == SIDE_INSERT) || (side_r1_kind == SIDE_VICTIM));
       rewind_valid <= side_r1_valid && ((side_r1_ok && ((side_r1_kind == SIDE_NAK) || (side_r1_kind == SIDE_TIMEOUT))) || (side_r1_kind == SIDE_RETIRE));
@@ -926,32 +902,36 @@ module context_pipe
       event_dropped <= side_r1_valid && !side_r1_ok && ((side_r1_kind == SIDE_ACK) || (side_r1_kind == SIDE_NAK) || (side_r1_kind == SIDE_TIMEOUT));
       side_set_r2 <= side_r1_valid && (ack_rearm || (side_r1_ok && ((side_r1_kind == SIDE_NAK) || (side_r1_kind == SIDE_TIMEOUT))));
       r2_valid <= side_r1_valid;
-      if (side_r1_valid) begin
-        op_qp <= side_r1_qp;
-        op_class <= side_r1_class;
-        op_line <= side_line_r1;
-        op_resident <= side_r1_kind != SIDE_VICTIM;
-        op_count <= (side_r1_kind == SIDE_CREDIT) ? side_r1_count : '0;
-        op_credits <= credits_true;
-        op_room <= room_true;
-        op_may_insert <= (side_r1_kind != SIDE_CREDIT) || bitmap_empty;
-        op_final <= (side_r1_kind == SIDE_CREDIT) && side_r1_final;
-        rewind_qp <= side_r1_qp;
-        write_back_qp <= side_r1_victim_qp;
-        write_back_psn <= side_hot_r1[23:0];
-        side_set_qp_r2 <= side_r1_qp;
-        r2_line <= side_line_r1;
-      end
 
       // A side op's own set leaves one cycle after its result, where the
       // window's reject of the same op would appear, so the two never meet.
       side_set_valid <= side_set_r2;
-      side_set_qp <= side_set_qp_r2;
 
       issue_set_valid <= issue_rearm;
-      if (issue_r1_valid) begin
-        issue_set_qp <= issue_r1_qp;
-      end
+    end
+  end
+
+  // R2 fields, read only behind the valid of their port
+  always_ff @(posedge clk) begin
+    if (side_r1_valid) begin
+      op_qp <= side_r1_qp;
+      op_class <= side_r1_class;
+      op_line <= side_line_r1;
+      op_resident <= side_r1_kind != SIDE_VICTIM;
+      op_count <= (side_r1_kind == SIDE_CREDIT) ? side_r1_count : '0;
+      op_credits <= credits_true;
+      op_room <= room_true;
+      op_may_insert <= (side_r1_kind != SIDE_CREDIT) || bitmap_empty;
+      op_final <= (side_r1_kind == SIDE_CREDIT) && side_r1_final;
+      rewind_qp <= side_r1_qp;
+      write_back_qp <= side_r1_victim_qp;
+      write_back_psn <= side_hot_r1[23:0];
+      side_set_qp_r2 <= side_r1_qp;
+      r2_line <= side_line_r1;
+    end
+    side_set_qp <= side_set_qp_r2;
+    if (issue_r1_valid) begin
+      issue_set_qp <= issue_r1_qp;
     end
   end
 

@@ -356,17 +356,17 @@ module context_tags
     if (rst) begin
       stage_valid <= 1'b0;
       stage_hazard <= 1'b0;
-      stage_source <= SOURCE_DOORBELL;
-      stage_qp <= '0;
-      stage_class <= '0;
-      stage_count <= '0;
-      stage_kind <= '0;
-      stage_psn <= '0;
     end else if (recirculate) begin
       stage_hazard <= hazard_now;
     end else begin
       stage_valid <= grant_any;
       stage_hazard <= hazard_now;
+    end
+  end
+
+  // stage 1 fields, used only behind stage_valid
+  always_ff @(posedge clk) begin
+    if (!recirculate) begin
       if (grant_doorbell) begin
         stage_source <= SOURCE_DOORBELL;
         stage_qp <= lookup_qp;
@@ -591,18 +591,10 @@ module context_tags
       way_valid <= '0;
       plru <= '0;
       victim_write_valid <= 1'b0;
-      victim_write_set <= '0;
-      victim_write_way <= '0;
-      victim_write_qp <= '0;
     end else begin
       victim_write_valid <= allocate_now;
       if (allocate_now || retire_hit_now) begin
         way_valid[stage_set][invalidate_way] <= 1'b0;
-      end
-      if (allocate_now) begin
-        victim_write_set <= stage_set;
-        victim_write_way <= victim_way;
-        victim_write_qp <= stage_qp;
       end
       if (grant_handler && handler_request_fill) begin
         way_valid[handler_fill_line[SET_BITS-1:0]][handler_fill_line[LINE_BITS-1 -: WAY_BITS]] <= 1'b1;
@@ -615,6 +607,14 @@ module context_tags
           plru[stage_set][1] <= !touch_way[0];
         end
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (allocate_now) begin
+      victim_write_set <= stage_set;
+      victim_write_way <= victim_way;
+      victim_write_qp <= stage_qp;
     end
   end
 
@@ -655,44 +655,45 @@ module context_tags
   always_ff @(posedge clk) begin
     if (rst) begin
       queue_valid <= '0;
-      queue_kind <= '0;
-      queue_qp <= '0;
-      queue_class <= '0;
-      queue_line <= '0;
-      queue_count <= '0;
-      queue_psn <= '0;
-      queue_final <= '0;
       queue_victim_valid <= '0;
-      queue_victim_qp <= '0;
     end else begin
       for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
         if (push && !queue_shifted[slot] && ((slot == 0) || queue_shifted[slot-1])) begin
           queue_valid[slot] <= 1'b1;
-          queue_kind[slot] <= push_kind;
-          queue_qp[slot] <= push_qp;
-          queue_class[slot] <= push_class;
-          queue_line[slot] <= push_line;
-          queue_count[slot] <= push_count;
-          queue_psn[slot] <= push_psn;
-          queue_final[slot] <= push_final;
           queue_victim_valid[slot] <= push_victim_valid;
-          queue_victim_qp[slot] <= push_victim_qp;
         end else if (queue_pop) begin
           if (slot < QUEUE_DEPTH - 1) begin
             queue_valid[slot] <= queue_valid[slot+1];
-            queue_kind[slot] <= queue_kind[slot+1];
-            queue_qp[slot] <= queue_qp[slot+1];
-            queue_class[slot] <= queue_class[slot+1];
-            queue_line[slot] <= queue_line[slot+1];
-            queue_count[slot] <= queue_count[slot+1];
-            queue_psn[slot] <= queue_psn[slot+1];
-            queue_final[slot] <= queue_final[slot+1];
             queue_victim_valid[slot] <= queue_victim_valid[slot+1];
-            queue_victim_qp[slot] <= queue_victim_qp[slot+1];
           end else begin
             queue_valid[slot] <= 1'b0;
           end
         end
+      end
+    end
+  end
+
+  // slot fields, read only behind queue_valid
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
+      if (push && !queue_shifted[slot] && ((slot == 0) || queue_shifted[slot-1])) begin
+        queue_kind[slot] <= push_kind;
+        queue_qp[slot] <= push_qp;
+        queue_class[slot] <= push_class;
+        queue_line[slot] <= push_line;
+        queue_count[slot] <= push_count;
+        queue_psn[slot] <= push_psn;
+        queue_final[slot] <= push_final;
+        queue_victim_qp[slot] <= push_victim_qp;
+      end else if (queue_pop && (slot < QUEUE_DEPTH - 1)) begin
+        queue_kind[slot] <= queue_kind[slot+1];
+        queue_qp[slot] <= queue_qp[slot+1];
+        queue_class[slot] <= queue_class[slot+1];
+        queue_line[slot] <= queue_line[slot+1];
+        queue_count[slot] <= queue_count[slot+1];
+        queue_psn[slot] <= queue_psn[slot+1];
+        queue_final[slot] <= queue_final[slot+1];
+        queue_victim_qp[slot] <= queue_victim_qp[slot+1];
       end
     end
   end
@@ -720,11 +721,13 @@ module context_tags
   always_ff @(posedge clk) begin
     if (rst) begin
       fill_match_valid <= 1'b0;
-      fill_match_qp <= '0;
     end else begin
       fill_match_valid <= fill_taken;
-      fill_match_qp <= queue_qp[0];
     end
+  end
+
+  always_ff @(posedge clk) begin
+    fill_match_qp <= queue_qp[0];
   end
 
 endmodule

@@ -69,6 +69,7 @@ module descriptor_out (
   end
 
   // buffer entries, one clock gate each
+  // An entry is read only while buffer_count holds it, so it has no reset.
   for (genvar entry = 0; entry < BUFFER_ENTRIES; entry++) begin : g_entry
     assign entry_load[entry] = push_to_buffer & (buffer_tail == 2'(entry));
 
@@ -76,17 +77,13 @@ module descriptor_out (
 
     clock_gate u_gate (
       .clk(clk),
-      .enable(entry_load[entry] | rst),
+      .enable(entry_load[entry]),
       .scan_en(scan_en),
       .gated_clk(entry_clk[entry])
     );
 
     always_ff @(posedge entry_clk[entry]) begin
-      if (rst) begin
-        entry_data <= '0;
-      end else begin
-        entry_data <= push_data;
-      end
+      entry_data <= push_data;
     end
 
     assign buffer_data[entry] = entry_data;

@@ -94,9 +94,6 @@ module doorbell_intake
   always_ff @(posedge clk) begin
     if (rst) begin
       entry_valid <= '0;
-      entry_qp <= '0;
-      entry_class <= '0;
-      entry_count <= '0;
       entry_retired <= '0;
       ready_q <= 1'b0;
     end else begin
@@ -104,18 +101,27 @@ module doorbell_intake
       ready_q <= used_next != 2'(DEPTH);
       for (int slot = 0; slot < DEPTH; slot++) begin
         if (in_push && !valid_shifted[slot] && ((slot == 0) || valid_shifted[slot-1])) begin
-          entry_qp[slot] <= in_qp;
-          entry_class[slot] <= in_class;
-          entry_count[slot] <= in_count;
           entry_retired[slot] <= in_retire_match;
         end else if (head_leave && (slot < DEPTH - 1)) begin
-          entry_qp[slot] <= entry_qp[slot+1];
-          entry_class[slot] <= entry_class[slot+1];
-          entry_count[slot] <= entry_count[slot+1];
           entry_retired[slot] <= entry_retired[slot+1] || retire_match[slot+1];
         end else begin
           entry_retired[slot] <= entry_retired[slot] || retire_match[slot];
         end
+      end
+    end
+  end
+
+  // entry fields, read only behind entry_valid
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < DEPTH; slot++) begin
+      if (in_push && !valid_shifted[slot] && ((slot == 0) || valid_shifted[slot-1])) begin
+        entry_qp[slot] <= in_qp;
+        entry_class[slot] <= in_class;
+        entry_count[slot] <= in_count;
+      end else if (head_leave && (slot < DEPTH - 1)) begin
+        entry_qp[slot] <= entry_qp[slot+1];
+        entry_class[slot] <= entry_class[slot+1];
+        entry_count[slot] <= entry_count[slot+1];
       end
     end
   end

@@ -43,16 +43,16 @@ module go_back_n
   always_ff @(posedge clk) begin
     if (rst) begin
       pin_valid <= 1'b0;
-      pin_qp <= '0;
-      pin_kind <= '0;
-      pin_psn <= '0;
     end else begin
       pin_valid <= ack_valid & ack_ready;
-      if (ack_valid & ack_ready) begin
-        pin_qp <= ack_data[11:0];
-        pin_kind <= ack_data[13:12];
-        pin_psn <= ack_data[39:16];
-      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ack_valid & ack_ready) begin
+      pin_qp <= ack_data[11:0];
+      pin_kind <= ack_data[13:12];
+      pin_psn <= ack_data[39:16];
     end
   end
 
@@ -156,33 +156,40 @@ module go_back_n
     if (rst) begin
       entry_valid <= '0;
       count <= '0;
-      for (int i = 0; i < DEPTH; i++) begin
-        entry_qp[i] <= '0;
-        entry_kind[i] <= '0;
-        entry_psn[i] <= '0;
-      end
     end else begin
       for (int i = 0; i < DEPTH; i++) begin
         if (dequeue) begin
           if (i < DEPTH - 1) begin
             entry_valid[i] <= merged_valid[i+1];
-            entry_qp[i] <= entry_qp[i+1];
-            entry_kind[i] <= entry_kind[i+1];
-            entry_psn[i] <= merged_psn[i+1];
           end else begin
             entry_valid[i] <= 1'b0;
           end
-        end else begin
-          entry_psn[i] <= merged_psn[i];
         end
         if (append && (count_shifted == i[COUNT_BITS-1:0])) begin
           entry_valid[i] <= 1'b1;
-          entry_qp[i] <= pin_qp;
-          entry_kind[i] <= pin_kind;
-          entry_psn[i] <= pin_psn;
         end
       end
       count <= count_next;
+    end
+  end
+
+  // entry fields, read only behind entry_valid
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < DEPTH; i++) begin
+      if (dequeue) begin
+        if (i < DEPTH - 1) begin
+          entry_qp[i] <= entry_qp[i+1];
+          entry_kind[i] <= entry_kind[i+1];
+          entry_psn[i] <= merged_psn[i+1];
+        end
+      end else begin
+        entry_psn[i] <= merged_psn[i];
+      end
+      if (append && (count_shifted == i[COUNT_BITS-1:0])) begin
+        entry_qp[i] <= pin_qp;
+        entry_kind[i] <= pin_kind;
+        entry_psn[i] <= pin_psn;
+      end
     end
   end
 

@@ -58,7 +58,6 @@ module line_state
       windowed <= '0;
       credits_nonzero <= '0;
       inflight_nonzero <= '0;
-      class_of_line <= '0;
     end else begin
       for (int line = 0; line < LINES; line++) begin
         if (filling_set_valid && (filling_set_line == LINE_BITS'(line))) begin
@@ -79,10 +78,16 @@ module line_state
             inflight_nonzero[line] <= flags_inflight_nonzero[bank];
           end
         end
+      end
+    end
+  end
 
-        if (class_write_valid && (class_write_line == LINE_BITS'(line))) begin
-          class_of_line[line] <= class_write_class;
-        end
+  // A line's class is written when the line is allocated, before its fill
+  // can make it hit, so it is read only after that write.
+  always_ff @(posedge clk) begin
+    for (int line = 0; line < LINES; line++) begin
+      if (class_write_valid && (class_write_line == LINE_BITS'(line))) begin
+        class_of_line[line] <= class_write_class;
       end
     end
   end

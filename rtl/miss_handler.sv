@@ -218,15 +218,11 @@ module miss_handler
   always_ff @(posedge clk) begin
     if (rst) begin
       entry_valid <= '0;
-      entry_qp <= '0;
-      entry_line <= '0;
       entry_fetched <= '0;
       entry_filled <= '0;
       entry_write_back <= '0;
       entry_write_back_ready <= '0;
       entry_write_back_sent <= '0;
-      entry_victim_qp <= '0;
-      entry_victim_psn <= '0;
       entry_head <= '0;
       entry_tail <= '0;
       entry_count <= '0;
@@ -234,14 +230,11 @@ module miss_handler
       for (int entry = 0; entry < FETCH_ENTRIES; entry++) begin
         if (allocate_valid && (free_index == ENTRY_BITS'(entry))) begin
           entry_valid[entry] <= 1'b1;
-          entry_qp[entry] <= allocate_qp;
-          entry_line[entry] <= allocate_line;
           entry_fetched[entry] <= 1'b0;
           entry_filled[entry] <= 1'b0;
           entry_write_back[entry] <= allocate_victim_valid;
           entry_write_back_ready[entry] <= 1'b0;
           entry_write_back_sent[entry] <= 1'b0;
-          entry_victim_qp[entry] <= allocate_victim_qp;
           entry_head[entry] <= '0;
           entry_tail[entry] <= SLOT_BITS'(1);
           entry_count[entry] <= (SLOT_BITS+1)'(1);
@@ -266,7 +259,6 @@ module miss_handler
           // write-back psn from the bank pipe
           if (write_back_valid && entry_valid[entry] && entry_write_back[entry] && !entry_write_back_ready[entry] && (entry_victim_qp[entry] == write_back_qp)) begin
             entry_write_back_ready[entry] <= 1'b1;
-            entry_victim_psn[entry] <= write_back_psn;
           end
 
           if (request_load && (order_head == ENTRY_BITS'(entry))) begin
@@ -281,21 +273,36 @@ module miss_handler
     end
   end
 
+  // entry fields, read only behind entry_valid
+  // The victim psn is read only once entry_write_back_ready is set.
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < FETCH_ENTRIES; entry++) begin
+      if (allocate_valid && (free_index == ENTRY_BITS'(entry))) begin
+        entry_qp[entry] <= allocate_qp;
+        entry_line[entry] <= allocate_line;
+        entry_victim_qp[entry] <= allocate_victim_qp;
+      end else if (write_back_valid && entry_valid[entry] && entry_write_back[entry] && !entry_write_back_ready[entry] && (entry_victim_qp[entry] == write_back_qp)) begin
+        entry_victim_psn[entry] <= write_back_psn;
+      end
+    end
+  end
+
   // parked macro
   always_ff @(posedge clk) begin
     if (rst) begin
       park_write_valid <= 1'b0;
-      park_write_address <= '0;
-      park_write_data <= '0;
     end else begin
       park_write_valid <= park_valid || allocate_valid;
-      if (allocate_valid) begin
-        park_write_address <= {free_index, SLOT_BITS'(0)};
-        park_write_data <= 32'({allocate_class, allocate_count});
-      end else begin
-        park_write_address <= {park_entry, entry_tail[park_entry]};
-        park_write_data <= 32'({park_class, park_count});
-      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (allocate_valid) begin
+      park_write_address <= {free_index, SLOT_BITS'(0)};
+      park_write_data <= 32'({allocate_class, allocate_count});
+    end else begin
+      park_write_address <= {park_entry, entry_tail[park_entry]};
+      park_write_data <= 32'({park_class, park_count});
     end
   end
 
@@ -335,19 +342,24 @@ module miss_handler
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      order_entry <= '0;
       order_read <= '0;
       order_write <= '0;
       order_used <= '0;
     end else begin
       if (allocate_valid) begin
-        order_entry[order_write] <= free_index;
         order_write <= order_write + ENTRY_BITS'(1);
       end
       if (order_pop) begin
         order_read <= order_read + ENTRY_BITS'(1);
       end
       order_used <= order_used + (ENTRY_BITS+1)'(allocate_valid) - (ENTRY_BITS+1)'(order_pop);
+    end
+  end
+
+  // order slots, read only while order_used is nonzero
+  always_ff @(posedge clk) begin
+    if (allocate_valid) begin
+      order_entry[order_write] <= free_index;
     end
   end
 
@@ -414,7 +426,6 @@ module miss_handler
       fill_checked <= 1'b0;
       fill_granted <= 1'b0;
       fill_entry <= '0;
-      fill_word <= '0;
       fill_ready_q <= 1'b0;
       fill_unmatched <= 1'b0;
     end else begin
@@ -422,7 +433,6 @@ module miss_handler
       fill_ready_q <= !fill_full_next;
       fill_unmatched <= fill_full && !fill_checked && !fill_match_any;
       if (fill_take) begin
-        fill_word <= fill_data;
         fill_checked <= 1'b0;
         fill_granted <= 1'b0;
       end else if (fill_full && !fill_checked) begin
@@ -432,6 +442,13 @@ module miss_handler
       if (handler_grant && request_fill) begin
         fill_granted <= 1'b1;
       end
+    end
+  end
+
+  // fill word, read only while fill_full is set
+  always_ff @(posedge clk) begin
+    if (fill_take) begin
+      fill_word <= fill_data;
     end
   end
 

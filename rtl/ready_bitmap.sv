@@ -102,23 +102,24 @@ module ready_bitmap
       queue_head <= '0;
       queue_tail <= '0;
       queue_count <= '0;
-      for (int i = 0; i < QUEUE_DEPTH; i++) begin
-        queue_qp[i] <= '0;
-      end
     end else begin
-      for (int i = 0; i < SET_PORTS; i++) begin
-        logic [QUEUE_BITS-1:0] slot;
-        slot = queue_tail;
-        for (int j = 0; j < i; j++) begin
-          slot = slot + {{(QUEUE_BITS-1){1'b0}}, set_valid[j]};
-        end
-        if (set_valid[i]) begin
-          queue_qp[slot] <= set_qp[i*QP_BITS +: QP_BITS];
-        end
-      end
       queue_tail <= queue_tail + arrivals[QUEUE_BITS-1:0];
       queue_head <= queue_head + {{(QUEUE_BITS-1){1'b0}}, dequeue};
       queue_count <= queue_count_next;
+    end
+  end
+
+  // queue slots, read only while queue_count holds them
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < SET_PORTS; i++) begin
+      logic [QUEUE_BITS-1:0] slot;
+      slot = queue_tail;
+      for (int j = 0; j < i; j++) begin
+        slot = slot + {{(QUEUE_BITS-1){1'b0}}, set_valid[j]};
+      end
+      if (set_valid[i]) begin
+        queue_qp[slot] <= set_qp[i*QP_BITS +: QP_BITS];
+      end
     end
   end
 
@@ -205,25 +206,28 @@ module ready_bitmap
       pointer <= '0;
       held_valid <= 1'b0;
       loading <= 1'b0;
-      held_row <= '0;
-      held_bits <= '0;
       offer_valid <= 1'b0;
-      offer_qp <= '0;
     end else begin
       if (scan_load) begin
         summary[load_row] <= 1'b0;
         pointer <= load_row + 1'b1;
-        held_row <= load_row;
       end else if (dequeue && !merge_into_held) begin
         summary[head_row] <= 1'b1;
       end
       loading <= scan_load;
       held_valid <= held_valid_next;
-      held_bits <= held_bits_next;
       offer_valid <= offer_valid_next;
-      if (take) begin
-        offer_qp <= {held_row, take_bit};
-      end
+    end
+  end
+
+  // held row and offer, read only behind held_valid, loading and offer_valid
+  always_ff @(posedge clk) begin
+    if (scan_load) begin
+      held_row <= load_row;
+    end
+    held_bits <= held_bits_next;
+    if (take) begin
+      offer_qp <= {held_row, take_bit};
     end
   end
 

@@ -194,15 +194,13 @@ module register_bridge (
 
   // core half
   // The response fields have no reset either and change only on the edge
-  // that raises acknowledge.
+  // that raises acknowledge. The request fields have none and are read only
+  // behind reg_request.
   always_ff @(posedge clk_core) begin
     if (rst_core) begin
       core_state <= CORE_WAIT_IDLE;
       acknowledge <= 1'b0;
       reg_request <= 1'b0;
-      reg_write <= 1'b0;
-      reg_address <= '0;
-      reg_write_data <= '0;
     end else begin
       reg_request <= 1'b0;
       case (core_state)

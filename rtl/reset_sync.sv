@@ -10,7 +10,7 @@ module reset_sync #(
   logic [STAGES-1:0] stages;
 
   // Both edges of the reset are sampled, so the domain enters and leaves
-  // reset on a clock edge. These are the only flops without a reset.
+  // reset on a clock edge.
   always_ff @(posedge clk) begin
     stages <= {stages[STAGES-2:0], reset_in_n};
   end
