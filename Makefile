@@ -14,6 +14,7 @@ RTL_LIST ?=
 
 include tools/tools.mk
 include tests/tests.mk
+include tests/wqe_faults.mk
 include model/murphi/model.mk
 
 export FLOW_BLOCK := $(BLOCK_DIR)

@@ -12,6 +12,22 @@ The sign-off command runs the twelve runs on the RTL, on the synthesized
 netlist and on the final netlist, and measures line and branch coverage and
 mutants with them.
 
+The model gives every QP a static context of its own, drawn per run, in which
+the three words and every field differ between QPs. A field that is drawn as
+0 is given another value rather than a fixed bit, so that no descriptor bit
+is constant over the QPs and a stuck bit shows as well as a swapped or stale
+word. A QP whose host image is set up again after a retire gets a new static
+context. The static fields of every descriptor are checked against the image
+that the QP's latest fill carried, for resends and for lines filled again
+alike.
+
+The model judges an event when its beat moves. A timeout sent to a QP with
+nothing in flight can wait in the block's event queue for several hundred
+cycles, for example behind a NAK while the resend table is full, and the
+specification leaves its order against a later doorbell of the QP free. The
+bench therefore posts no doorbell for such a QP until EVENTS_DROPPED, read
+during traffic, has counted the timeout.
+
 Checks in every run
 -------------------
 
@@ -21,8 +37,8 @@ Checks in every run
 
    * - check
      - rule of the specification
-   * - descriptor PSN, retransmit flag, class and static fields, reserved
-       bits 0
+   * - descriptor PSN, retransmit flag and class, and the static fields
+       against the QP's latest fill, also for resends and refilled lines
      - Data formats, Go-back-N
    * - packets issued never above packets posted, in flight never above
        INFLIGHT_LIMIT
@@ -62,16 +78,23 @@ Runs and directed cases
      - R9, R10
    * - ``miss``
      - parked doorbells and late, reordered fills; unsolicited fills;
-       eviction and refetch over 468 QPs; a hit and a miss in one set on
+       eviction and refetch over 468 QPs with NAKs and timeouts, which must
+       resend packets of refilled lines; a hit and a miss in one set on
        consecutive cycles; a QP's parked slots overfilled; pinned sets and a
-       pinned cache; the two fill orderings that the protocol models found
+       pinned cache; the two fill orderings that the protocol models found.
+       ``fill_beside_issues``: four QPs of one bank issue in every cycle
+       while fills of the other bank land, singly and three held fills offered
+       in a row, for either bank. Each fill must take exactly one descriptor slot,
+       after its beat and ahead of its QP's first descriptor, and the filled
+       QP's descriptors must carry its image
      - R1, R4
    * - ``gobackn``
      - NAKs, timeouts, stale and reserved events across the PSN wrap; a full
        resend table. ``retire_cases``: a set held by four QPs whose peer never
        answers, with the intake blocked behind it, recovered by RETIRE; a
        retire while the QP's fetch is outstanding; a retire of an unknown QP;
-       a second write while busy (ERROR); a reused QP number with a new image
+       a second write while busy (ERROR); a reused QP number with a new image,
+       whose four packets a timeout sends again from that image
      - R4, R16
    * - ``limit``
      - limits 8, 0 (read as 1) and 3 with long doorbells and late ACKs.
@@ -115,13 +138,62 @@ Runs and directed cases
        NAK and a timeout
      - R5, R15
 
+Seeds
+-----
+
+Every random choice of the bench, in every process, is drawn from one
+generator seeded by ``+seed`` (1 when it is absent), so a run is fixed by its
+plusargs. ``$urandom`` is not used, because simulators differ in whether
+``$urandom(seed)`` reaches processes other than the caller. The sign-off
+command's random starts of the netlists therefore change the state of the
+design but not the traffic. Each run prints its seed and a checksum of every
+beat that moved, which tells runs of different seeds apart, and the number
+of descriptors whose static fields were checked on refilled lines and on
+changed images, with their resends.
+
+The ``random`` and ``backpressure`` runs were repeated on seeds 1 to 7, 101
+and 9999, and every other run on seeds 3 and 4. All passed, each seed with a
+checksum of its own.
+
+Faults of the descriptor build
+------------------------------
+
+``make wqe-faults`` applies each patch ``tests/cases/descriptor_*.patch`` to a
+copy of the RTL in ``build/wqe_faults/`` and runs the bench run that the patch
+names. It passes only when every such run fails with the message that the
+patch names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 34 32
+
+   * - fault
+     - run
+     - caught by
+   * - WQE page bit 30 stuck at 1
+     - ``workload``
+     - static fields of a descriptor
+   * - static words 1 and 2 swapped
+     - ``workload``
+     - static fields of a descriptor
+   * - a pick in the cycle before a fill enters the bank pipe
+     - ``workload``
+     - PSN of a descriptor
+   * - a fill that keeps the window from picking for two cycles
+     - ``miss``
+     - ``fill_beside_issues``, two slots lost for one fill
+
 Not covered by the bench
 ------------------------
 
 Scan shift and the four-state reset check are own checks with benches of
 their own (the README, section Own checks). Timing, crossings and layout are
-left to the sign-off command. The Murphi protocol models (the Plan, section
-Protocol models) leave out the retire command and the start bit.
+left to the sign-off command. The bench must not reach inside the design, so
+the rule that no issue reads the static RAMs in a fill's write cycle is
+checked at the ports alone, by the static fields of every descriptor and the
+exact slot count of ``fill_beside_issues``. The Murphi protocol models (the
+Plan, section Protocol models) leave out the retire command and the start
+bit.
 
 Mutants that survive
 --------------------

@@ -28,13 +28,15 @@ package txsched_model_pkg;
   endfunction
 
   // static context of a queue pair, fixed per run by the salt
-  // Every field is nonzero and differs between queue pairs and words, so a
-  // dropped, swapped or stale word shows in the descriptor.
+  // Every field differs between queue pairs and words, so a dropped, swapped
+  // or stale word shows in the descriptor. A field that comes out 0 is given
+  // another value instead of a fixed bit, so no descriptor bit is constant
+  // over the queue pairs and a stuck bit shows too.
   function automatic logic [191:0] static_image(int qp, int salt);
     logic [63:0] mix [3];
     logic [191:0] image;
     for (int word = 0; word < 3; word++)
-      mix[word] = static_mix(qp, salt, word) | 64'h0001_0001_0001_0001;
+      mix[word] = static_mix(qp, salt, word);
     image = '0;
     image[11:0] = 12'(qp);
     image[15:12] = mix[0][3:0];
@@ -44,6 +46,14 @@ package txsched_model_pkg;
     image[95:64] = mix[1][31:0];
     image[159:96] = {mix[2][31:0], mix[1][63:32]};
     image[191:160] = mix[2][63:32];
+    if (image[15:12] == '0)
+      image[15:12] = 4'(qp % 15 + 1);
+    if (image[23:16] == '0)
+      image[23:16] = 8'(qp % 255 + 1);
+    if (image[47:24] == '0)
+      image[47:24] = 24'(qp + 1);
+    if (image[159:108] == '0)
+      image[159:108] = 52'(qp + 1);
     return image;
   endfunction
 
@@ -78,6 +88,8 @@ package txsched_model_pkg;
     bit [7:0] class_mask[QPS];
     bit class_known[QPS];
     logic [191:0] context_static[QPS];
+    logic [191:0] first_static[QPS];
+    int fills_taken[QPS];
     bit retire_pending[QPS];
     bit retired[QPS];
 
@@ -104,6 +116,14 @@ package txsched_model_pkg;
     int wraps_seen;
     int acks_taken;
 
+    // descriptors whose static fields were checked, by kind of line
+    int static_checked;
+    int static_retransmits;
+    int static_refetched;
+    int static_refetched_retransmits;
+    int static_new_image;
+    int static_new_image_retransmits;
+
     string error;
 
     function new(int run_salt);
@@ -112,6 +132,8 @@ package txsched_model_pkg;
         host_next[qp] = 0;
         host_oldest[qp] = 0;
         host_generation[qp] = 0;
+        fills_taken[qp] = 0;
+        first_static[qp] = '0;
       end
       posted_total = 0;
       issued_total = 0;
@@ -119,6 +141,12 @@ package txsched_model_pkg;
       retransmits_seen = 0;
       wraps_seen = 0;
       acks_taken = 0;
+      static_checked = 0;
+      static_retransmits = 0;
+      static_refetched = 0;
+      static_refetched_retransmits = 0;
+      static_new_image = 0;
+      static_new_image_retransmits = 0;
       core_reset();
     endfunction
 
@@ -297,6 +325,7 @@ package txsched_model_pkg;
       end
       if (retransmit)
         retransmits_seen++;
+      count_static(qp, retransmit);
       if (psn == PSN_MASK)
         wraps_seen++;
       credits[qp]--;
@@ -402,6 +431,9 @@ package txsched_model_pkg;
       resident[qp] = 1;
       retired[qp] = 0;
       context_static[qp] = beat[191:0];
+      if (fills_taken[qp] == 0)
+        first_static[qp] = beat[191:0];
+      fills_taken[qp]++;
       doorbell_since_fill[qp] = 0;
       next_psn[qp] = int'(beat[215:192]);
       oldest_psn[qp] = int'(beat[239:216]);
@@ -478,6 +510,24 @@ package txsched_model_pkg;
         if (recent_qp[i] == qp)
           sum += recent_count[i];
       return sum;
+    endfunction
+
+    // A line filled again after an eviction, a retire or a core reset, and one
+    // whose host image changed since the first fill, are counted apart.
+    function void count_static(int qp, bit retransmit);
+      static_checked++;
+      if (retransmit)
+        static_retransmits++;
+      if (fills_taken[qp] > 1) begin
+        static_refetched++;
+        if (retransmit)
+          static_refetched_retransmits++;
+      end
+      if (context_static[qp] != first_static[qp]) begin
+        static_new_image++;
+        if (retransmit)
+          static_new_image_retransmits++;
+      end
     endfunction
 
     function bit quiet(int qp);

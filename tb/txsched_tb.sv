@@ -117,6 +117,8 @@ module txsched_tb;
   string test_name;
   bit verbose;
   int seed;
+  logic [63:0] random_state = 64'h0;
+  logic [31:0] traffic_checksum = 32'h0;
   int cycle;
   int max_cycles;
   int errors;
@@ -132,6 +134,10 @@ module txsched_tb;
     $display("summary: test %s, %0d core cycles, %0d posted, %0d descriptors, %0d rewinds, %0d retransmits, %0d fetches, %0d write-backs",
              test_name, cycle, model.posted_total, model.issued_total, model.rewinds_seen, model.retransmits_seen,
              total_fetches, total_writebacks);
+    $display("seed %0d, traffic checksum %08h", seed, traffic_checksum);
+    $display("static fields checked: %0d descriptors (%0d retransmits), %0d of lines filled again (%0d retransmits), %0d of changed images (%0d retransmits)",
+             model.static_checked, model.static_retransmits, model.static_refetched, model.static_refetched_retransmits,
+             model.static_new_image, model.static_new_image_retransmits);
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -146,14 +152,37 @@ module txsched_tb;
       finish_run();
   endtask
 
+  // bench random stream
+  // Every process draws from this one generator, seeded by +seed. $urandom
+  // is not used because simulators differ in whether $urandom(seed) reaches
+  // the stream of any process other than the caller.
+  function automatic logic [31:0] random_word();
+    logic [63:0] mix;
+    random_state = random_state + 64'h9e37_79b9_7f4a_7c15;
+    mix = random_state;
+    mix = (mix ^ (mix >> 30)) * 64'hbf58_476d_1ce4_e5b9;
+    mix = (mix ^ (mix >> 27)) * 64'h94d0_49bb_1331_11eb;
+    mix = mix ^ (mix >> 31);
+    return mix[63:32];
+  endfunction
+
   function automatic int random_range(int low, int high);
     if (high <= low)
       return low;
-    return low + int'($urandom % (high - low + 1));
+    return low + int'(random_word() % (high - low + 1));
   endfunction
 
   function automatic bit chance(int percent);
-    return int'($urandom % 100) < percent;
+    return int'(random_word() % 100) < percent;
+  endfunction
+
+  // checksum of every beat that moves, which tells runs of different seeds apart
+  function automatic void traffic_add(int link, logic [255:0] beat);
+    logic [31:0] fold;
+    fold = 32'(link);
+    for (int i = 0; i < 8; i++)
+      fold = (fold ^ beat[32*i +: 32]) * 32'h0100_0193;
+    traffic_checksum = {traffic_checksum[26:0], traffic_checksum[31:27]} ^ fold;
   endfunction
 
   // clocks
@@ -213,6 +242,9 @@ module txsched_tb;
   int qp_fetches[4096];
   logic [127:0] first_descriptor_data[4096];
   int silent_qps[$];
+  int drop_awaited[4096];
+  int drops_awaited;
+  int drops_seen;
   bit keep_fills;
   int old_fills_taken;
   int fill_stall;
@@ -267,6 +299,12 @@ module txsched_tb;
   int probe_descriptor;
   int probe_descriptors;
 
+  // descriptor slots lost and fills moved while a directed case watches
+  bit slot_watch;
+  int lost_slots[$];
+  int slot_fills[$];
+  int slot_fill_qps[$];
+
   // values sampled at the last falling edge, which the next rising edge sees
   logic s_doorbell_ready;
   logic s_fill_ready;
@@ -287,7 +325,7 @@ module txsched_tb;
 
   function automatic logic [63:0] make_doorbell(int qp, int count);
     logic [63:0] beat;
-    beat = {$urandom, $urandom};
+    beat = {random_word(), random_word()};
     beat[11:0] = 12'(qp);
     beat[14:12] = 3'(qp_class_of[qp]);
     beat[31:16] = 16'(count);
@@ -375,7 +413,7 @@ module txsched_tb;
           discard = 1;
           return 0;
         end
-        item.beat = make_event(qp, 2, $urandom);
+        item.beat = make_event(qp, 2, random_word());
         return 1;
       end
       FLAVOR_STALE_ACK, FLAVOR_STALE_NAK: begin
@@ -395,7 +433,7 @@ module txsched_tb;
       FLAVOR_RESERVED: begin
         if (event_recent(qp))
           return 0;
-        item.beat = make_event(qp, 3, $urandom);
+        item.beat = make_event(qp, 3, random_word());
         return 1;
       end
       FLAVOR_IDLE_TIMEOUT: begin
@@ -405,7 +443,7 @@ module txsched_tb;
           discard = 1;
           return 0;
         end
-        item.beat = make_event(qp, 2, $urandom);
+        item.beat = make_event(qp, 2, random_word());
         return 1;
       end
       FLAVOR_RAW_DROP: begin
@@ -436,9 +474,9 @@ module txsched_tb;
       schedule_event(qp, FLAVOR_ACK, psn, delay);
     end
     if (!rewind_scheduled[qp] && !model.rewind_pending[qp]) begin
-      if (nak_rate > 0 && int'($urandom % 1000) < nak_rate)
+      if (nak_rate > 0 && int'(random_word() % 1000) < nak_rate)
         schedule_event(qp, FLAVOR_NAK, 0, delay + random_range(0, 8));
-      else if (timeout_rate > 0 && int'($urandom % 1000) < timeout_rate)
+      else if (timeout_rate > 0 && int'(random_word() % 1000) < timeout_rate)
         schedule_event(qp, FLAVOR_TIMEOUT, 0, delay + random_range(0, 8));
     end
   endtask
@@ -458,18 +496,19 @@ module txsched_tb;
     if (generate_doorbells && doorbell_queue.size() < 2 && chance(doorbell_rate) && qp_list.size() != 0) begin
       int qp;
       int count;
-      qp = qp_list[$urandom % qp_list.size()];
-      if (cycle >= quiet_until[qp] && !directed[qp] && (doorbell_target == 0 || model.credits[qp] + queued_count[qp] < doorbell_target)) begin
+      qp = qp_list[random_word() % qp_list.size()];
+      if (cycle >= quiet_until[qp] && drop_awaited[qp] <= drops_seen && !directed[qp] &&
+          (doorbell_target == 0 || model.credits[qp] + queued_count[qp] < doorbell_target)) begin
         count = chance(doorbell_zero) ? 0 : random_range(doorbell_count_min, doorbell_count_max);
         if (model.posted_open(qp) + queued_count[qp] + count <= CREDIT_MAX)
           post(qp, count);
       end
     end
-    if (receive_enable && stale_rate > 0 && int'($urandom % 1000) < stale_rate && qp_list.size() != 0) begin
+    if (receive_enable && stale_rate > 0 && int'(random_word() % 1000) < stale_rate && qp_list.size() != 0) begin
       int qp;
-      qp = qp_list[$urandom % qp_list.size()];
+      qp = qp_list[random_word() % qp_list.size()];
       if (!rewind_scheduled[qp] && scheduled_events[qp] == 0 && !directed[qp])
-        schedule_event(qp, FLAVOR_STALE_ACK + int'($urandom % 6), 0, random_range(0, 20));
+        schedule_event(qp, FLAVOR_STALE_ACK + int'(random_word() % 6), 0, random_range(0, 20));
     end
     if (receive_enable && (cycle % 64) == 0)
       sweep_acks();
@@ -522,6 +561,16 @@ module txsched_tb;
     if (descriptor_ready)
       ready_high_cycles++;
     fetch_moved = s_fetch_valid && fetch_ready;
+    if (doorbell_moved)
+      traffic_add(0, 256'(doorbell_data));
+    if (fill_moved)
+      traffic_add(1, fill_data);
+    if (ack_moved)
+      traffic_add(2, 256'(ack_data));
+    if (descriptor_moved)
+      traffic_add(3, 256'(s_descriptor_data));
+    if (fetch_moved)
+      traffic_add(4, 256'(s_fetch_data));
 
     // The synchronized reset asserts two or three edges after the port falls
     // and takes the readies with it, so they may still be high at the first
@@ -593,6 +642,15 @@ module txsched_tb;
         probe_idle = cycle;
     end
 
+    if (slot_watch && checks_enabled && !edge_in_reset) begin
+      if (descriptor_ready && !descriptor_moved)
+        lost_slots.push_back(cycle);
+      if (fill_moved) begin
+        slot_fills.push_back(cycle);
+        slot_fill_qps.push_back(int'(fill_data[11:0]));
+      end
+    end
+
     // descriptor beats
     if (descriptor_moved && checks_enabled) begin
       int qp;
@@ -661,6 +719,10 @@ module txsched_tb;
         fail($sformatf("bench: event %h of flavour %0d judged %s", ack_data, presented_flavor, result.name()));
       if (flavor_drops(presented_flavor))
         quiet_until[qp] = cycle + 100;
+      if (presented_flavor == FLAVOR_IDLE_TIMEOUT && result == EVENT_DROPPED) begin
+        drop_awaited[qp] = model.events_dropped;
+        drops_awaited = model.events_dropped;
+      end
       if (presented_flavor == FLAVOR_NAK || presented_flavor == FLAVOR_TIMEOUT)
         rewind_scheduled[qp] = 0;
       ack_valid <= 0;
@@ -689,7 +751,10 @@ module txsched_tb;
         scheduled_events[qp_list[i]] = 0;
         rewind_scheduled[qp_list[i]] = 0;
         since_ack[qp_list[i]] = 0;
+        drop_awaited[qp_list[i]] = 0;
       end
+      drops_awaited = 0;
+      drops_seen = 0;
       if (!reset_sources_hold) begin
         fill_valid <= 0;
         ack_valid <= 0;
@@ -709,7 +774,7 @@ module txsched_tb;
         doorbell_valid <= 1;
       end else begin
         doorbell_valid <= 0;
-        doorbell_data <= {$urandom, $urandom};
+        doorbell_data <= {random_word(), random_word()};
       end
     end
 
@@ -721,7 +786,7 @@ module txsched_tb;
           due.push_back(i);
       if (due.size() != 0) begin
         int pick;
-        pick = due[$urandom % due.size()];
+        pick = due[random_word() % due.size()];
         fill_data <= fill_queue[pick].image;
         fill_valid <= 1;
         fill_queue.delete(pick);
@@ -855,7 +920,7 @@ module txsched_tb;
   task automatic ahb_drive_idle();
     ahb_hsel <= 0;
     ahb_htrans <= 2'b00;
-    ahb_haddr <= 12'($urandom);
+    ahb_haddr <= 12'(random_word());
     ahb_hwrite <= 0;
     ahb_hsize <= 3'd2;
   endtask
@@ -922,7 +987,7 @@ module txsched_tb;
       if (ahb_data_active && ahb_data.write)
         ahb_hwdata <= ahb_data.wdata;
       else
-        ahb_hwdata <= 32'($urandom);
+        ahb_hwdata <= 32'(random_word());
     end else begin
       if (!ahb_data_active && fabric_release_edges > 4)
         fail("AHB HREADYOUT low with no transfer in its data phase");
@@ -1316,7 +1381,7 @@ module txsched_tb;
       logic [31:0] value;
       c = random_range(0, 7);
       kind = random_range(0, 9);
-      value = $urandom;
+      value = random_word();
       if (kind < 4) begin
         ids.push_back(ahb_post(1, REG_QUANTUM0 + 12'(4 * c), value, 3'd2));
         shadow[c] = {16'h0, value[15:0]};
@@ -1836,6 +1901,135 @@ module txsched_tb;
     $display("case fill_before_victim_read and fill_match_before_insert: %0d core cycles", cycle - start);
   endtask
 
+  function automatic string cycle_list(int cycles_seen[$]);
+    string text;
+    text = "";
+    foreach (cycles_seen[i])
+      text = $sformatf("%s %0d", text, cycles_seen[i]);
+    return cycles_seen.size() == 0 ? " none" : text;
+  endfunction
+
+  // Misses of the given queue pairs, three packets each, while the other
+  // bank issues in every cycle. Every fill must take exactly one descriptor
+  // slot, after its beat and ahead of the first descriptor of its queue pair,
+  // and every descriptor must carry the static fields of its own image.
+  task automatic fill_slot_round(int bank, int qps[$]);
+    int sent[$];
+    int start;
+    bit done;
+    lost_slots.delete();
+    slot_fills.delete();
+    slot_fill_qps.delete();
+    foreach (qps[i]) begin
+      new_qp(qps[i]);
+      hold_acks[qps[i]] = 1;
+      sent.push_back(qp_descriptors[qps[i]]);
+    end
+    slot_watch = 1;
+    cycles(4);
+    fill_hold = qps.size() > 1;
+    foreach (qps[i])
+      post(qps[i], 3);
+    start = cycle;
+
+    // several fills are held until all are fetched, so each is offered as soon as the one before moves
+    while (fill_hold && fill_queue.size() < qps.size() && cycle - start < 400)
+      cycles(1);
+    cycles(fill_delay_max);
+    fill_hold = 0;
+    do begin
+      cycles(1);
+      done = 1;
+      foreach (qps[i])
+        if (qp_descriptors[qps[i]] < sent[i] + 3)
+          done = 0;
+    end while (!done && cycle - start < 400);
+    cycles(20);
+    slot_watch = 0;
+
+    foreach (qps[i]) begin
+      if (qp_descriptors[qps[i]] != sent[i] + 3)
+        fail($sformatf("case fill_beside_issues: qp %0d sent %0d of 3 descriptors", qps[i], qp_descriptors[qps[i]] - sent[i]));
+      else if (first_descriptor_data[qps[i]][127:40] != static_descriptor_fields(model.host_static(qps[i])))
+        fail($sformatf("case fill_beside_issues: qp %0d first descriptor has static fields %h, its host image gives %h",
+                       qps[i], first_descriptor_data[qps[i]][127:40], static_descriptor_fields(model.host_static(qps[i]))));
+    end
+    if (slot_fills.size() != qps.size() || lost_slots.size() != slot_fills.size()) begin
+      fail($sformatf("case fill_beside_issues: bank %0d issuing, %0d descriptor slots lost for %0d fills of %0d misses (fills at cycles%s, slots lost at cycles%s)",
+                     bank, lost_slots.size(), slot_fills.size(), qps.size(), cycle_list(slot_fills), cycle_list(lost_slots)));
+      return;
+    end
+    foreach (slot_fills[i]) begin
+      int qp;
+      qp = slot_fill_qps[i];
+      $display("case fill_beside_issues: bank %0d issuing, fill of qp %0d at cycle %0d, slot lost %0d cycles later, first descriptor of qp %0d %0d cycles later",
+               bank, qp, slot_fills[i], lost_slots[i] - slot_fills[i], qp, first_descriptor_cycle[qp] - slot_fills[i]);
+      if (lost_slots[i] <= slot_fills[i] || lost_slots[i] >= first_descriptor_cycle[qp])
+        fail($sformatf("case fill_beside_issues: slot lost at cycle %0d, outside the fill of qp %0d at %0d and its first descriptor at %0d",
+                       lost_slots[i], qp, slot_fills[i], first_descriptor_cycle[qp]));
+    end
+  endtask
+
+  // Four queue pairs of one bank hold their ACKs and issue in every cycle,
+  // so any slot without a descriptor is the cost of a fill. Single fills,
+  // then three held fills offered back to back, land in the other bank, for
+  // either bank in turn.
+  task automatic fill_beside_issues();
+    int streamers[$];
+    int probes[$];
+    int start;
+    int count;
+    start = cycle;
+    max_cycles = cycle + 12000;
+    reset_core_only(8);
+    core_start(1000);
+    foreach (qp_list[i])
+      queued_count[qp_list[i]] = 0;
+    reg_write(REG_INFLIGHT_LIMIT, 32'd1000);
+    descriptor_ready_rate = 100;
+    fill_delay_min = 10;
+    fill_delay_max = 10;
+    count = 0;
+    for (int bank = 0; bank < 2; bank++) begin
+      streamers.delete();
+      for (int i = 0; i < 4; i++) begin
+        streamers.push_back(free_qp(16 + 2 * i + bank));
+        new_qp(streamers[i]);
+        post(streamers[i], 1);
+      end
+      drain(4000, "case fill_beside_issues, set-up");
+      foreach (streamers[i]) begin
+        hold_acks[streamers[i]] = 1;
+        post(streamers[i], 200);
+      end
+      cycles(40);
+
+      for (int round = 0; round < 4; round++) begin
+        probes.delete();
+        probes.push_back(free_qp(40 + 4 * round + 1 - bank));
+        if (round == 3) begin
+          probes.push_back(free_qp(42 + 4 * round + 1 - bank));
+          probes.push_back(free_qp(44 + 4 * round + 1 - bank));
+        end
+        fill_slot_round(bank, probes);
+        count += probes.size();
+      end
+      foreach (streamers[i])
+        if (model.credits[streamers[i]] == 0)
+          fail($sformatf("case fill_beside_issues: streamer qp %0d ran dry before the fills ended", streamers[i]));
+
+      foreach (qp_list[i])
+        if (hold_acks[qp_list[i]]) begin
+          hold_acks[qp_list[i]] = 0;
+          ack_all(qp_list[i]);
+        end
+      drain(4000, "case fill_beside_issues");
+    end
+    reg_write(REG_INFLIGHT_LIMIT, 32'h40);
+    check_counters("case fill_beside_issues");
+    $display("case fill_beside_issues: %0d fills, %0d core cycles", count, cycle - start);
+  endtask
+
   task automatic test_miss();
     int group[8];
     max_cycles = 60000;
@@ -1873,10 +2067,15 @@ module txsched_tb;
     doorbell_target = 8;
     ack_delay_min = 4;
     ack_delay_max = 30;
+    nak_rate = 10;
+    timeout_rate = 5;
     run_traffic(9000);
     drain(20000, "eviction");
     if (total_writebacks == 0)
       fail("no write-back happened in the eviction phase");
+    if (model.static_refetched_retransmits == 0)
+      fail($sformatf("bench: eviction phase resent no packet of a line filled again (%0d descriptors of such lines)",
+                     model.static_refetched));
 
     // one set under either index: low or high six bits of the qp
     fill_delay_min = 10;
@@ -1942,6 +2141,7 @@ module txsched_tb;
     int fetched;
     int start;
     int new_psn;
+    int resent;
     logic [31:0] value;
     logic [31:0] rdata;
     logic [191:0] image;
@@ -2073,7 +2273,6 @@ module txsched_tb;
     new_psn = random_range(0, 24'hff_ffff);
     model.set_host_image(stuck[0], new_psn);
     image = model.host_static(stuck[0]);
-    hold_acks[stuck[0]] = 0;
     first_descriptor_cycle[stuck[0]] = -1;
     fetched = qp_fetches[stuck[0]];
     sent = qp_descriptors[stuck[0]];
@@ -2085,6 +2284,15 @@ module txsched_tb;
     else if (int'(first_descriptor_data[stuck[0]][39:16]) != new_psn || first_descriptor_data[stuck[0]][127:76] != image[159:108])
       fail($sformatf("case retire_reuse: qp %0d first descriptor psn %06h WQE page %h, the new image has psn %06h WQE page %h",
                      stuck[0], first_descriptor_data[stuck[0]][39:16], first_descriptor_data[stuck[0]][127:76], new_psn, image[159:108]));
+
+    // the four packets are sent again from the new image after a timeout
+    resent = model.static_new_image_retransmits;
+    schedule_event(stuck[0], FLAVOR_TIMEOUT, 0, 0);
+    wait_descriptors(stuck[0], sent + 8, 1000);
+    if (model.static_new_image_retransmits - resent != 4)
+      fail($sformatf("case retire_reuse: qp %0d resent %0d of 4 packets after a timeout", stuck[0], model.static_new_image_retransmits - resent));
+    hold_acks[stuck[0]] = 0;
+    ack_all(stuck[0]);
     drain(4000, "case retire_reuse");
     check_counters("case retire");
     $display("case retire: %0d core cycles", cycle - start);
@@ -2578,7 +2786,7 @@ module txsched_tb;
 
   // a point in the cycle, at least 7 ps from either edge
   function automatic real cycle_offset(real period);
-    return 0.007 + real'($urandom % 1000) / 1000.0 * (period - 0.014);
+    return 0.007 + real'(random_word() % 1000) / 1000.0 * (period - 0.014);
   endfunction
 
   // Fills for fetches sent before a core reset are still owed by the context
@@ -3279,10 +3487,28 @@ module txsched_tb;
     check_counters("classes");
   endtask
 
-  // Each test runs in a process of its own, which keeps every compiled unit
-  // of the bench small.
   event bench_up;
 
+  // The block may hold an event in its queue for a long time, for example
+  // behind a NAK while the resend table is full. A queue pair whose timeout
+  // found nothing in flight at the port therefore gets no doorbell until
+  // EVENTS_DROPPED shows the timeout applied. Otherwise a packet picked first
+  // would meet the timeout and be sent again.
+  initial begin
+    @(bench_up);
+    forever begin
+      int id;
+      wait (drops_awaited > drops_seen);
+      id = ahb_post(0, REG_EVENTS_DROPPED, 32'h0, 3'd2);
+      ahb_wait(id);
+      if (!ahb_result_error[id] && int'(ahb_result_data[id]) > drops_seen)
+        drops_seen = int'(ahb_result_data[id]);
+      cycles(8);
+    end
+  end
+
+  // Each test runs in a process of its own, which keeps every compiled unit
+  // of the bench small.
   initial begin
     @(bench_up);
     if (test_name == "workload") begin
@@ -3299,12 +3525,20 @@ module txsched_tb;
     end
   end
 
+  event miss_done;
+
   initial begin
     @(bench_up);
     if (test_name == "miss") begin
       test_miss();
-      finish_run();
+      -> miss_done;
     end
+  end
+
+  initial begin
+    @(miss_done);
+    fill_beside_issues();
+    finish_run();
   end
 
   initial begin
@@ -3452,6 +3686,7 @@ module txsched_tb;
       class_count[c] = 0;
     ready_high_cycles = 0;
     probe_qp = -1;
+    slot_watch = 0;
     class_watch_qp = -1;
     class_watch_class = 0;
     class_watch_wrong = 0;
@@ -3475,7 +3710,10 @@ module txsched_tb;
       qp_descriptors[qp] = 0;
       qp_fetches[qp] = 0;
       first_descriptor_data[qp] = '0;
+      drop_awaited[qp] = 0;
     end
+    drops_awaited = 0;
+    drops_seen = 0;
     configure_defaults();
     rst_core_n = 0;
     rst_fabric_n = 0;
@@ -3483,10 +3721,11 @@ module txsched_tb;
     verbose = $test$plusargs("verbose");
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
-    void'($urandom(seed));
+    random_state = 64'(seed) * 64'hd6e8_feb8_6659_fd93;
+    traffic_checksum = '0;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
-    model = new(int'($urandom % 1000));
+    model = new(int'(random_word() % 1000));
 
     start_up();
     if (!(test_name inside {"workload", "latency", "miss", "gobackn", "limit", "overflow", "backpressure", "random",
