@@ -205,6 +205,7 @@ for label, box in macros:
     text = text_region(label, text_height, rotate=True).moved(box.center().x, box.center().y)
     labels += text
 
+OFFSETS = sorted(((dx, dy) for dx in range(-60, 61) for dy in range(-40, 41)), key=lambda d: d[0] ** 2 + d[1] ** 2)
 for unit, _, color in UNITS:
     if unit_regions[unit].is_empty():
         fail(f"no cells of {unit}")
@@ -217,19 +218,17 @@ for unit, _, color in UNITS:
     text = text_region(unit, text_height)
     pad = round(0.8 / layout.dbu)
     gap = round(1.2 / layout.dbu)
+    # nearest free place on a 1.5 um grid around that square
     best = None
-    for step in range(0, 40):
-        for dx, dy in ((0, 1), (0, -1), (1, 0), (-1, 0)):
-            offset = step * round(1.5 / layout.dbu)
-            x = round(cx) + dx * offset
-            y = round(cy) + dy * offset
-            ground = text.bbox().moved(x, y).enlarged(pad, pad)
-            if not die_box.contains(ground.p1) or not die_box.contains(ground.p2):
-                continue
-            if (taken & pya.Region(ground.enlarged(gap, gap))).is_empty():
-                best = (x, y, ground)
-                break
-        if best:
+    step = round(1.5 / layout.dbu)
+    for dx, dy in OFFSETS:
+        x = round(cx) + dx * step
+        y = round(cy) + dy * step
+        ground = text.bbox().moved(x, y).enlarged(pad, pad)
+        if not die_box.contains(ground.p1) or not die_box.contains(ground.p2):
+            continue
+        if (taken & pya.Region(ground.enlarged(gap, gap))).is_empty():
+            best = (x, y, ground)
             break
     if best is None:
         fail(f"no room for the label of {unit}")
