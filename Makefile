@@ -150,10 +150,14 @@ final-checks: $(FINAL_DIR)/$(TOP).def
 	SLACK_DEF=$(FINAL_DIR)/$(TOP).def SLACK_SPEF=$(LAYOUT_DIR)/final.spef SLACK_SDC=$(SDC_FUNC) SLACK_OUT=$(CHECK_DIR)/extracted.endpoints.tsv \
 	  $(OPENROAD) -exit checks/endpoint_slacks.tcl > $(CHECK_DIR)/endpoint_slacks.log 2>&1 || (tail $(CHECK_DIR)/endpoint_slacks.log; false)
 	@grep '^endpoint_slacks' $(CHECK_DIR)/endpoint_slacks.log
+	SLACK_DEF=$(FINAL_DIR)/$(TOP).def SLACK_SPEF=$(LAYOUT_DIR)/$(FLOW_FINAL_SOURCE).estimate.spef SLACK_SDC=$(SDC_FUNC) \
+	  SLACK_OUT=$(CHECK_DIR)/estimate.endpoints.tsv $(OPENROAD) -exit checks/endpoint_slacks.tcl > $(CHECK_DIR)/estimate_slacks.log 2>&1 \
+	  || (tail $(CHECK_DIR)/estimate_slacks.log; false)
+	@grep '^endpoint_slacks' $(CHECK_DIR)/estimate_slacks.log
 	@reference=$(CHECK_DIR)/extracted.endpoints.tsv; \
 	  if [ -n "$(SIGNOFF_TIMING)" ] && [ "$(SIGNOFF_TIMING)" -nt $(FINAL_DIR)/$(TOP).def ]; then reference=$(SIGNOFF_TIMING); fi; \
-	  echo "slack_correlation: $(LAYOUT_DIR)/reports/$(FLOW_FINAL_SOURCE).endpoints.tsv against $$reference"; \
-	  python3 checks/slack_correlation.py --estimate $(LAYOUT_DIR)/reports/$(FLOW_FINAL_SOURCE).endpoints.tsv \
+	  echo "slack_correlation: the $(FLOW_FINAL_SOURCE) stage's estimated parasitics against $$reference"; \
+	  python3 checks/slack_correlation.py --estimate $(CHECK_DIR)/estimate.endpoints.tsv \
 	    --signoff $$reference --out $(CHECK_DIR)/slack_correlation.tsv
 
 # RC, slack and stage-margin correlation of a finished build as tables for the run record, from the files that

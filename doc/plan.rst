@@ -910,8 +910,18 @@ uncertainty, and hold is repaired with a 10 ps margin at SS and FF. The
 per-layer RC values in the flow's setup must put the routed wire-capacitance
 estimate within 5% of OpenRCX on each layer, and the routed pre-extraction
 slack of the 500 worst endpoints within 20 ps of signed-off slack. Run 011
-meets the first (every layer within 3%) and misses the second on 9 port and
-window endpoints, by up to 37.9 ps.
+met the first (every layer within 3%) and missed the second on 9 port and
+window endpoints, by up to 37.9 ps, while the estimate was still taken before
+the ECO stage.
+
+The pre-extraction slack is the ECO stage's global-route parasitics, written
+as SPEF and timed by the same timer as sign-off. The router's own timer reads
+the conditional arcs of some complex cells (AO32, OA331) more pessimistically
+than the sign-off's, by up to 15 ps on one path on the same SPEF, and that
+difference, not the wire estimate, put one endpoint 20.4 ps off in the first
+layout of the WQE page change. Timed by the sign-off's timer, the same
+estimate gives a mean difference of -5.2 ps and a largest of 16.6 ps. The
+router's own figures stay in the stage reports and the stage margins.
 
 
 Technology set-up

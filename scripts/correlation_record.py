@@ -199,9 +199,10 @@ differences = [row[3] for row in slack_rows]
 largest = max(slack_rows, key=lambda row: abs(row[3]))
 beyond = sum(1 for value in differences if abs(value) > SLACK_LIMIT_PS)
 out += heading("Endpoint slack")
-out += paragraph(f"The {args.estimate_stage} stage's setup slack on global-route parasitics, without stage "
-                 f"margin, is set against {source} for the {len(slack_rows)} endpoints that the estimate ranks "
-                 f"worst. A negative difference means that the estimate was the more pessimistic.")
+out += paragraph(f"The {args.estimate_stage} stage's global-route parasitics, timed at the slow corner without "
+                 f"stage margin by the same timer as sign-off, are set against {source} for the "
+                 f"{len(slack_rows)} endpoints that the estimate ranks worst. A negative difference means that the "
+                 f"estimate was the more pessimistic.")
 out += table(["figure", "value"], [
     ["endpoints", f"{len(slack_rows)}"],
     ["mean difference", f"{sum(differences) / len(differences):+.1f} ps"],

@@ -71,8 +71,9 @@ global_connect
 check_placement -verbose
 
 # The final stage extracts this database, so the slack correlation reads the estimate written here and not the
-# route stage's, whose netlist the repairs above have changed.
-estimate_parasitics -global_routing
+# route stage's, whose netlist the repairs above have changed. The estimated parasitics are also written out, so that
+# the correlation can time them with the sign-off's timer, which reads some complex cells' arcs differently.
+estimate_parasitics -global_routing -spef_file $flow(out)/eco.estimate.spef
 report_stage eco
 write_endpoint_slacks $flow(out)/reports/eco.endpoints.tsv 500 eco
 save_stage eco

@@ -51,7 +51,7 @@ global_connect
 check_placement -verbose
 
 # timing on the global routes of the routed design, for the correlation with sign-off
-estimate_parasitics -global_routing
+estimate_parasitics -global_routing -spef_file $flow(out)/route.estimate.spef
 report_stage route
 write_endpoint_slacks $flow(out)/reports/route.endpoints.tsv 500 route
 write_net_capacitance $flow(out)/reports/route.net_caps.tsv
