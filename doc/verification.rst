@@ -28,6 +28,14 @@ specification leaves its order against a later doorbell of the QP free. The
 bench therefore posts no doorbell for such a QP until EVENTS_DROPPED, read
 during traffic, has counted the timeout.
 
+A doorbell that moved shortly before a RETIRE write of its QP may meet the
+retire at the lookup in either order, so it is either applied before the
+retire or dropped. The case that writes RETIRE gives the model the number of
+such late doorbells. DOORBELLS_DROPPED may then read up to that many above
+the model's count, each drop read is added to the count, and ERROR_STATUS[0]
+may be set at any time. The case closes this allowance once the intake is
+known to have passed the late doorbells.
+
 Checks in every run
 -------------------
 
@@ -48,6 +56,10 @@ Checks in every run
      - Misses, fills and parked doorbells; Eviction and the context DMA
    * - counters and ERROR_STATUS against the model at quiet points
      - Registers
+   * - no fetch or write-back of a retired QP after STATUS[1] reads 0, until
+       its image has been set up again and a doorbell posted; a write-back
+       while the retire is open only for an idle resident line
+     - Retiring a QP
    * - valid and data held until the beat moves
      - Ports
    * - each output changes only at a rising edge of its clock, sampled
@@ -94,7 +106,21 @@ Runs and directed cases
        answers, with the intake blocked behind it, recovered by RETIRE; a
        retire while the QP's fetch is outstanding; a retire of an unknown QP;
        a second write while busy (ERROR); a reused QP number with a new image,
-       whose four packets a timeout sends again from that image
+       whose four packets a timeout sends again from that image.
+       ``retire_late_doorbells``: two doorbells of a resident QP wait behind
+       a head doorbell that has no fetch entry, all 16 being held by the
+       context DMA, and a retried head doorbell of a QP with one more behind
+       it. STATUS[1] must fall while the head still waits. Each late
+       doorbell must be counted in DOORBELLS_DROPPED and ERROR_STATUS[0]
+       when it reaches the head, not before, and no request of the QP may
+       move until its new image is fetched. In eight more rounds the fills
+       are released 0 to 7 cycles after the RETIRE write of a retried head,
+       and the doorbell must be either fetched before the retire or dropped.
+       ``retire_pending_write_back``: three ways of a set hold packets in
+       flight, so a miss takes the idle fourth way while ``fetch_ready`` is
+       low. Its write-back waits on the link, and in a second round inside
+       the block behind another fetch. STATUS[1] must read 1 until the
+       write-back has moved, and both QPs come back with new images
      - R4, R16
    * - ``limit``
      - limits 8, 0 (read as 1) and 3 with long doorbells and late ACKs.
@@ -153,15 +179,16 @@ changed images, with their resends.
 
 The ``random`` and ``backpressure`` runs were repeated on seeds 1 to 7, 101
 and 9999, and every other run on seeds 3 and 4. All passed, each seed with a
-checksum of its own.
+checksum of its own. After the two retire cases were added, the ``gobackn``
+run was repeated on seeds 2 to 8, 101 and 9999, and passed on each.
 
-Faults of the descriptor build
-------------------------------
+Faults of the descriptor build and the retire
+---------------------------------------------
 
-``make wqe-faults`` applies each patch ``tests/cases/descriptor_*.patch`` to a
-copy of the RTL in ``build/wqe_faults/`` and runs the bench run that the patch
-names. It passes only when every such run fails with the message that the
-patch names.
+``make wqe-faults`` applies each patch ``tests/cases/descriptor_*.patch`` and
+``tests/cases/retire_*.patch`` to a copy of the RTL in ``build/wqe_faults/``
+and runs the bench run that the patch names. It passes only when every such
+run fails with the message that the patch names.
 
 .. list-table::
    :header-rows: 1
@@ -182,6 +209,27 @@ patch names.
    * - a fill that keeps the window from picking for two cycles
      - ``miss``
      - ``fill_beside_issues``, two slots lost for one fill
+   * - the intake marks no doorbell of a retired QP
+     - ``gobackn``
+     - ``retire_late_doorbells``, a fetch after STATUS[1] fell and no drop
+       counted
+   * - the retire marks no doorbell at the head of the intake
+     - ``gobackn``
+     - ``retire_late_doorbells``, the retried head is fetched after STATUS[1]
+       fell and holds back the doorbells behind it
+   * - doorbells dropped for a retire are not counted
+     - ``gobackn``
+     - ``retire_late_doorbells``, DOORBELLS_DROPPED and ERROR_STATUS[0]
+   * - the retire marks the doorbells of every QP in the intake
+     - ``gobackn``
+     - DOORBELLS_DROPPED against the model, in ``retire_absent``
+   * - a retire leaves its line valid
+     - ``gobackn``
+     - a descriptor of the reused QP carries the image of before its retire
+   * - a retire ends without waiting for a write-back of its QP
+     - ``gobackn``
+     - ``retire_pending_write_back``, STATUS[1] reads 0 while the write-back
+       waits, and the write-back moves after it
 
 Not covered by the bench
 ------------------------
@@ -191,9 +239,14 @@ their own (the README, section Own checks). Timing, crossings and layout are
 left to the sign-off command. The bench must not reach inside the design, so
 the rule that no issue reads the static RAMs in a fill's write cycle is
 checked at the ports alone, by the static fields of every descriptor and the
-exact slot count of ``fill_beside_issues``. The Murphi protocol models (the
-Plan, section Protocol models) leave out the retire command and the start
-bit.
+exact slot count of ``fill_beside_issues``. Late doorbells of a retired QP are
+directed only behind a head that waits for a fetch entry, not behind a head
+that has no victim or whose QP has its parked slots full. The model takes
+every descriptor of a retired QP after STATUS[1] reads 0 as an error, although
+the specification allows one that ``descriptor_ready`` held in the output
+stage, so every retire case keeps ``descriptor_ready`` high. The Murphi
+protocol models (the Plan, section Protocol models) leave out the retire
+command and the start bit.
 
 Mutants that survive
 --------------------

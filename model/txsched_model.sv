@@ -92,15 +92,18 @@ package txsched_model_pkg;
     int fills_taken[QPS];
     bit retire_pending[QPS];
     bit retired[QPS];
+    logic [191:0] retired_static[QPS];
 
     // host images kept by the context DMA
     int host_next[QPS];
     int host_oldest[QPS];
     int host_generation[QPS];
+    bit image_renewed[QPS];
     int salt;
 
     // counters and error status
     int doorbells_dropped;
+    int doorbells_dropped_free;
     int fills_unmatched;
     int events_dropped;
     int descriptors_sent;
@@ -132,6 +135,7 @@ package txsched_model_pkg;
         host_next[qp] = 0;
         host_oldest[qp] = 0;
         host_generation[qp] = 0;
+        image_renewed[qp] = 0;
         fills_taken[qp] = 0;
         first_static[qp] = '0;
       end
@@ -163,6 +167,7 @@ package txsched_model_pkg;
     // the host sets up the image of a new or retired queue pair with new keys
     function void set_host_image(int qp, int psn);
       host_generation[qp]++;
+      image_renewed[qp] = 1;
       set_host_psn(qp, psn);
     endfunction
 
@@ -193,6 +198,7 @@ package txsched_model_pkg;
         context_static[qp] = '0;
         retire_pending[qp] = 0;
         retired[qp] = 0;
+        retired_static[qp] = '0;
       end
       lines_held = 0;
       for (int i = 0; i < 8; i++) begin
@@ -201,6 +207,7 @@ package txsched_model_pkg;
       end
       recent_next = 0;
       doorbells_dropped = 0;
+      doorbells_dropped_free = 0;
       fills_unmatched = 0;
       events_dropped = 0;
       descriptors_sent = 0;
@@ -249,6 +256,10 @@ package txsched_model_pkg;
       qp = int'(beat[11:0]);
       count = int'(beat[31:16]);
       doorbell_since_fill[qp] = 1;
+      if (image_renewed[qp]) begin
+        retired[qp] = 0;
+        image_renewed[qp] = 0;
+      end
       // an entry takes the latest class when inserted, so an older one may still be in use
       if (!class_known[qp] || int'(beat[14:12]) != qp_class[qp]) begin
         qp_class[qp] = int'(beat[14:12]);
@@ -284,6 +295,10 @@ package txsched_model_pkg;
       issued_total++;
       if (retired[qp]) begin
         error = $sformatf("descriptor for qp %0d psn %06h after STATUS[1] read 0 for its retire", qp, psn);
+        return 0;
+      end
+      if (!resident[qp] && retired_static[qp] != '0 && beat[127:40] == static_descriptor_fields(retired_static[qp])) begin
+        error = $sformatf("descriptor for qp %0d psn %06h carries the image it had before its retire", qp, psn);
         return 0;
       end
       if (!resident[qp]) begin
@@ -351,8 +366,8 @@ package txsched_model_pkg;
       end
       if (beat[13:12] == 2'd2) begin
         writebacks_sent++;
-        if (retire_pending[qp] || retired[qp]) begin
-          error = $sformatf("write-back of qp %0d, which was retired", qp);
+        if (retired[qp]) begin
+          error = $sformatf("write-back of qp %0d after STATUS[1] read 0 for its retire", qp);
           return 0;
         end
         if (!resident[qp]) begin
@@ -381,6 +396,10 @@ package txsched_model_pkg;
         fetches_sent++;
         if (psn != 0) begin
           error = $sformatf("fetch of qp %0d carries psn %06h", qp, psn);
+          return 0;
+        end
+        if (retired[qp]) begin
+          error = $sformatf("fetch of qp %0d after STATUS[1] read 0 for its retire, with no doorbell since a new image", qp);
           return 0;
         end
         if (resident[qp]) begin
@@ -483,19 +502,26 @@ package txsched_model_pkg;
     endfunction
 
     // A retire is written, then applied once STATUS[1] reads 0. Descriptors
-    // picked before it reached the window may come in between.
-    function void retire_write(int qp);
+    // picked before it reached the window may come in between, and so may a
+    // write-back of an eviction that came first. Late doorbells are those of
+    // the queue pair that moved before the write and may reach the lookup
+    // after the retire. Each is either applied before it or dropped.
+    function void retire_write(int qp, int late);
       retire_pending[qp] = 1;
+      doorbells_dropped_free += late;
     endfunction
 
+    // No request of the queue pair may move after this until the host has
+    // set up a new image and posted a doorbell for it.
     function void retire_done(int qp);
       retire_pending[qp] = 0;
+      retired[qp] = 1;
+      credits[qp] = 0;
+      retired_static[qp] = context_static[qp];
       if (!resident[qp])
         return;
       resident[qp] = 0;
-      retired[qp] = 1;
       lines_held--;
-      credits[qp] = 0;
       rewind_pending[qp] = 0;
       next_psn[qp] = host_next[qp];
       oldest_psn[qp] = host_oldest[qp];
@@ -528,6 +554,33 @@ package txsched_model_pkg;
         if (retransmit)
           static_new_image_retransmits++;
       end
+    endfunction
+
+    // DOORBELLS_DROPPED as read. Drops of late doorbells are taken as they
+    // are counted, and the rest stay free.
+    function bit doorbells_dropped_read(int value);
+      if (value < doorbells_dropped || value > doorbells_dropped + doorbells_dropped_free) begin
+        error = $sformatf("DOORBELLS_DROPPED reads %0d, expected %0d%s", value, doorbells_dropped,
+                          doorbells_dropped_free == 0 ? "" : $sformatf(" to %0d with late doorbells of a retired queue pair", doorbells_dropped + doorbells_dropped_free));
+        return 0;
+      end
+      if (value != doorbells_dropped)
+        error_status[0] = 1;
+      doorbells_dropped_free -= value - doorbells_dropped;
+      doorbells_dropped = value;
+      return 1;
+    endfunction
+
+    // a late doorbell not yet counted may set bit 0 at any time
+    function bit error_status_read(logic [2:0] value);
+      if (value[0] && doorbells_dropped_free != 0)
+        error_status[0] = 1;
+      return value == error_status;
+    endfunction
+
+    // every late doorbell has passed the head of the intake
+    function void late_doorbells_settled();
+      doorbells_dropped_free = 0;
     endfunction
 
     function bit quiet(int qp);

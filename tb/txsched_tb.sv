@@ -240,6 +240,7 @@ module txsched_tb;
   bit directed[4096];
   int qp_descriptors[4096];
   int qp_fetches[4096];
+  int qp_requests[4096];
   logic [127:0] first_descriptor_data[4096];
   int silent_qps[$];
   int drop_awaited[4096];
@@ -684,6 +685,7 @@ module txsched_tb;
     if (fetch_moved && checks_enabled) begin
       int qp;
       qp = int'(s_fetch_data[11:0]);
+      qp_requests[qp]++;
       if (!model.fetch_request(s_fetch_data)) begin
         fail(model.error);
       end else if (s_fetch_data[13:12] == 2'd1) begin
@@ -1211,13 +1213,17 @@ module txsched_tb;
   // counters and error status against the model, at a quiet point
   task automatic check_counters(string where);
     logic [31:0] value;
-    reg_expect(REG_DOORBELLS_DROPPED, 32'(model.doorbells_dropped), {where, ": DOORBELLS_DROPPED"});
+    reg_read(REG_DOORBELLS_DROPPED, value);
+    if (!model.doorbells_dropped_read(int'(value)))
+      fail($sformatf("%s: %s", where, model.error));
     reg_expect(REG_FILLS_UNMATCHED, 32'(model.fills_unmatched), {where, ": FILLS_UNMATCHED"});
     reg_expect(REG_EVENTS_DROPPED, 32'(model.events_dropped), {where, ": EVENTS_DROPPED"});
     reg_expect(REG_DESCRIPTORS_SENT, 32'(model.descriptors_sent), {where, ": DESCRIPTORS_SENT"});
     reg_expect(REG_FETCHES_SENT, 32'(model.fetches_sent), {where, ": FETCHES_SENT"});
     reg_expect(REG_WRITEBACKS_SENT, 32'(model.writebacks_sent), {where, ": WRITEBACKS_SENT"});
-    reg_expect(REG_ERROR_STATUS, {29'h0, model.error_status}, {where, ": ERROR_STATUS"});
+    reg_read(REG_ERROR_STATUS, value);
+    if (value[31:3] != 0 || !model.error_status_read(value[2:0]))
+      fail($sformatf("%s: ERROR_STATUS (%03h) reads %h, expected %h", where, REG_ERROR_STATUS, value, {29'h0, model.error_status}));
     reg_expect(REG_INFLIGHT_LIMIT, 32'(model.read_limit()), {where, ": INFLIGHT_LIMIT"});
     reg_expect(REG_CONTROL, model.read_control(), {where, ": CONTROL"});
     reg_read(REG_STATUS, value);
@@ -2097,9 +2103,9 @@ module txsched_tb;
     busy_bank_cases();
   endtask
 
-  task automatic retire_start(int qp);
+  task automatic retire_start(int qp, int late = 0);
     retire_open = 1;
-    model.retire_write(qp);
+    model.retire_write(qp, late);
     reg_write(REG_RETIRE, 32'(qp));
   endtask
 
@@ -2116,6 +2122,10 @@ module txsched_tb;
     end
     if (!done)
       fail($sformatf("%s: STATUS[1] still 1 %0d cycles after the RETIRE write for qp %0d", where, cycle - start, qp));
+    if (done && model.fetching[qp])
+      fail($sformatf("%s: STATUS[1] read 0 while the fetch of qp %0d had not been filled", where, qp));
+    if (done && held_fetch && int'(held_fetch_data[11:0]) == qp)
+      fail($sformatf("%s: STATUS[1] read 0 while a request of qp %0d (%h) waited on the fetch link", where, qp, held_fetch_data));
     model.retire_done(qp);
     retire_open = 0;
   endtask
@@ -2296,6 +2306,348 @@ module txsched_tb;
     drain(4000, "case retire_reuse");
     check_counters("case retire");
     $display("case retire: %0d core cycles", cycle - start);
+  endtask
+
+  // fresh queue pairs of consecutive sets miss with one packet each, and
+  // their fills are held, so every fetch entry stays taken
+  task automatic fetches_held(int count, int first_set, ref int held[$]);
+    int start;
+    int fetching;
+    held.delete();
+    fill_hold = 1;
+    for (int i = 0; i < count; i++) begin
+      int qp;
+      qp = free_qp((first_set + i) % 64);
+      new_qp(qp);
+      directed[qp] = 1;
+      held.push_back(qp);
+      post(qp, 1);
+    end
+    start = cycle;
+    do begin
+      cycles(1);
+      fetching = 0;
+      foreach (held[i])
+        if (model.fetching[held[i]])
+          fetching++;
+    end while (fetching < count && cycle - start < 400);
+    if (fetching < count)
+      fail($sformatf("case retire_late_doorbells: %0d of %0d misses fetched with every fill held", fetching, count));
+  endtask
+
+  task automatic wait_doorbells_moved(int qp, int limit, string where);
+    int start;
+    start = cycle;
+    while (queued_count[qp] != 0 && cycle - start < limit)
+      cycles(1);
+    if (queued_count[qp] != 0)
+      fail($sformatf("%s: doorbells of qp %0d still on the port after %0d cycles", where, qp, limit));
+  endtask
+
+  // the host sets up a retired queue pair again with a new image
+  task automatic retire_reuse_check(int qp, string where);
+    int new_psn;
+    int fetched;
+    int sent;
+    logic [191:0] image;
+    new_psn = random_range(0, 24'hff_ffff);
+    model.set_host_image(qp, new_psn);
+    image = model.host_static(qp);
+    first_descriptor_cycle[qp] = -1;
+    hold_acks[qp] = 0;
+    fetched = qp_fetches[qp];
+    sent = qp_descriptors[qp];
+    post(qp, 3);
+    wait_descriptors(qp, sent + 3, 1000);
+    if (qp_descriptors[qp] != sent + 3 || qp_fetches[qp] != fetched + 1)
+      fail($sformatf("%s: qp %0d sent %0d of 3 with %0d fetches after it was set up again",
+                     where, qp, qp_descriptors[qp] - sent, qp_fetches[qp] - fetched));
+    else if (int'(first_descriptor_data[qp][39:16]) != new_psn || first_descriptor_data[qp][127:76] != image[159:108])
+      fail($sformatf("%s: qp %0d first descriptor psn %06h WQE page %h, the new image has psn %06h WQE page %h",
+                     where, qp, first_descriptor_data[qp][39:16], first_descriptor_data[qp][127:76], new_psn, image[159:108]));
+  endtask
+
+  // Doorbells of a queue pair that moved before its RETIRE write but had
+  // no lookup yet. Behind a head that waits for a fetch entry they are
+  // dropped when they reach the head, after STATUS[1] has fallen. A head
+  // of the queue pair whose lookup is retried is dropped at its retry. A
+  // doorbell let through at about the time of the retire is either applied
+  // before it or dropped, and the rounds accept both.
+  task automatic retire_late_doorbells();
+    int held[$];
+    int late;
+    int probe;
+    int head;
+    int start;
+    int base;
+    int requests;
+    int sent;
+    string outcomes;
+    logic [31:0] value;
+    start = cycle;
+    max_cycles = cycle + 30000;
+    reset_core_only(8);
+    core_start(1000);
+    foreach (qp_list[i])
+      queued_count[qp_list[i]] = 0;
+    descriptor_ready_rate = 100;
+    fetch_ready_rate = 100;
+    fill_delay_min = 10;
+    fill_delay_max = 30;
+
+    // two doorbells of a resident queue pair behind a head with no fetch entry
+    late = free_qp(50);
+    new_qp(late);
+    directed[late] = 1;
+    probe = free_qp(51);
+    new_qp(probe);
+    directed[probe] = 1;
+    post(late, 2);
+    post(probe, 1);
+    drain(4000, "case retire_late_doorbells setup");
+    fetches_held(16, 0, held);
+    head = free_qp(40);
+    new_qp(head);
+    directed[head] = 1;
+    sent = qp_descriptors[probe];
+    post(head, 1);
+    post(late, 3);
+    post(late, 4);
+    post(probe, 1);
+    wait_doorbells_moved(late, 100, "case retire_late_doorbells setup");
+    cycles(30);
+    if (qp_requests[head] != 0 || qp_descriptors[probe] != sent)
+      fail($sformatf("case retire_late_doorbells setup: qp %0d was fetched or qp %0d sent while all 16 fetches were held",
+                     head, probe));
+    base = model.doorbells_dropped;
+    requests = qp_requests[late];
+    retire_start(late, 2);
+    retire_wait(late, 1500, "case retire_late_doorbells, behind a waiting head");
+    cycles(30);
+    reg_expect(REG_DOORBELLS_DROPPED, 32'(base),
+               $sformatf("case retire_late_doorbells: DOORBELLS_DROPPED while both doorbells of qp %0d still wait behind the head", late));
+    reg_expect(REG_ERROR_STATUS, 32'h0,
+               $sformatf("case retire_late_doorbells: ERROR_STATUS while both doorbells of qp %0d still wait behind the head", late));
+    fill_hold = 0;
+    wait_descriptors(probe, sent + 1, 1000);
+    cycles(30);
+    reg_expect(REG_DOORBELLS_DROPPED, 32'(base + 2),
+               $sformatf("case retire_late_doorbells: DOORBELLS_DROPPED after the two doorbells of qp %0d reached the head", late));
+    reg_expect(REG_ERROR_STATUS, 32'h1,
+               $sformatf("case retire_late_doorbells: ERROR_STATUS after the two doorbells of qp %0d reached the head", late));
+    drain(4000, "case retire_late_doorbells, behind a waiting head");
+    if (qp_requests[late] != requests)
+      fail($sformatf("case retire_late_doorbells: %0d requests of qp %0d moved after STATUS[1] read 0 for its retire",
+                     qp_requests[late] - requests, late));
+    check_counters("case retire_late_doorbells, behind a waiting head");
+    model.late_doorbells_settled();
+    clear_error_status();
+    retire_reuse_check(late, "case retire_late_doorbells, behind a waiting head");
+
+    // the retried head is itself a doorbell of the retired queue pair
+    late = free_qp(52);
+    new_qp(late);
+    directed[late] = 1;
+    fetches_held(16, 16, held);
+    sent = qp_descriptors[probe];
+    post(late, 2);
+    post(late, 5);
+    post(probe, 1);
+    wait_doorbells_moved(late, 100, "case retire_late_doorbells setup");
+    cycles(30);
+    if (qp_requests[late] != 0 || qp_descriptors[probe] != sent)
+      fail($sformatf("case retire_late_doorbells setup: qp %0d was fetched or qp %0d sent while all 16 fetches were held",
+                     late, probe));
+    base = model.doorbells_dropped;
+    retire_start(late, 2);
+    retire_wait(late, 1500, "case retire_late_doorbells, retried head");
+    wait_descriptors(probe, sent + 1, 300);
+    if (qp_descriptors[probe] != sent + 1)
+      fail($sformatf("case retire_late_doorbells: qp %0d sent nothing in 300 cycles after the retire, held behind the retried head doorbell of qp %0d",
+                     probe, late));
+    cycles(30);
+    reg_expect(REG_DOORBELLS_DROPPED, 32'(base + 2),
+               $sformatf("case retire_late_doorbells: DOORBELLS_DROPPED after the retried head of qp %0d and the doorbell behind it", late));
+    reg_expect(REG_ERROR_STATUS, 32'h1,
+               $sformatf("case retire_late_doorbells: ERROR_STATUS after the retried head of qp %0d and the doorbell behind it", late));
+    fill_hold = 0;
+    drain(4000, "case retire_late_doorbells, retried head");
+    if (qp_requests[late] != 0)
+      fail($sformatf("case retire_late_doorbells: %0d requests of qp %0d moved, whose only doorbells were dropped by its retire",
+                     qp_requests[late], late));
+    check_counters("case retire_late_doorbells, retried head");
+    model.late_doorbells_settled();
+    clear_error_status();
+    retire_reuse_check(late, "case retire_late_doorbells, retried head");
+
+    // a fetch entry frees at about the time the retire reaches the lookup
+    outcomes = "";
+    for (int round = 0; round < 8; round++) begin
+      int id;
+      int fetched;
+      late = free_qp(53 + round);
+      new_qp(late);
+      directed[late] = 1;
+      hold_acks[late] = 1;
+      fetches_held(16, 8 * round, held);
+      fill_delay_min = 0;
+      fill_delay_max = 0;
+      post(late, 1);
+      wait_doorbells_moved(late, 100, "case retire_late_doorbells setup");
+      cycles(30);
+      base = model.doorbells_dropped;
+      fetched = qp_fetches[late];
+      retire_open = 1;
+      model.retire_write(late, 1);
+      id = ahb_post(1, REG_RETIRE, 12'(late), 3'd2);
+      cycles(round);
+      fill_hold = 0;
+      ahb_wait(id);
+      if (ahb_result_error[id])
+        fail($sformatf("case retire_late_doorbells: RETIRE write for qp %0d got ERROR", late));
+      retire_wait(late, 1500, "case retire_late_doorbells, race");
+      fill_delay_min = 10;
+      fill_delay_max = 30;
+      drain(4000, "case retire_late_doorbells, race");
+      reg_read(REG_DOORBELLS_DROPPED, value);
+      if (int'(value) - base + qp_fetches[late] - fetched != 1)
+        fail($sformatf("case retire_late_doorbells: the doorbell of qp %0d, with the fills released %0d cycles after its RETIRE write was posted, was dropped %0d times and fetched %0d times, expected one of the two",
+                       late, round, int'(value) - base, qp_fetches[late] - fetched));
+      outcomes = {outcomes, qp_fetches[late] != fetched ? " applied" : " dropped"};
+      check_counters("case retire_late_doorbells, race");
+      model.late_doorbells_settled();
+      clear_error_status();
+    end
+    $display("case retire_late_doorbells: retried heads, fills released 0 to 7 cycles after the RETIRE write was posted:%s", outcomes);
+    $display("case retire_late_doorbells: %0d core cycles", cycle - start);
+  endtask
+
+  task automatic write_back_offered(int qp, string where);
+    int start;
+    start = cycle;
+    while (!(held_fetch && held_fetch_data[13:12] == 2'd2 && int'(held_fetch_data[11:0]) == qp) && cycle - start < 200)
+      cycles(1);
+    if (!(held_fetch && held_fetch_data[13:12] == 2'd2 && int'(held_fetch_data[11:0]) == qp))
+      fail($sformatf("%s: no write-back of qp %0d offered within 200 cycles", where, qp));
+  endtask
+
+  // The retire of a queue pair whose write-back waits, with fetch_ready low,
+  // must not end before the write-back has moved.
+  task automatic retire_write_back_round(int qp, string where);
+    logic [31:0] value;
+    int requests;
+    bit busy;
+    requests = qp_requests[qp];
+    retire_start(qp);
+    busy = 1;
+    for (int i = 0; i < 5 && busy; i++) begin
+      cycles(60);
+      reg_read(REG_STATUS, value);
+      busy = value[1];
+    end
+    if (!busy)
+      fail($sformatf("case retire_pending_write_back: STATUS[1] read 0 while the write-back of qp %0d waited %s with fetch_ready low",
+                     qp, where));
+    else if (qp_requests[qp] != requests)
+      fail($sformatf("case retire_pending_write_back: a request of qp %0d moved with fetch_ready low", qp));
+
+    // a retire that ended early is taken as ended, so the write-back is judged after it
+    if (busy)
+      fetch_ready_rate = 100;
+    retire_wait(qp, 1000, "case retire_pending_write_back");
+    fetch_ready_rate = 100;
+    cycles(10);
+    if (qp_requests[qp] != requests + 1)
+      fail($sformatf("case retire_pending_write_back: %0d requests of qp %0d moved before STATUS[1] read 0, expected its write-back alone",
+                     qp_requests[qp] - requests, qp));
+    requests = qp_requests[qp];
+    drain(4000, "case retire_pending_write_back");
+    if (qp_requests[qp] != requests)
+      fail($sformatf("case retire_pending_write_back: %0d requests of qp %0d moved after STATUS[1] read 0 for its retire",
+                     qp_requests[qp] - requests, qp));
+  endtask
+
+  // Three ways of a set hold packets in flight, so a miss to the set takes
+  // the fourth, idle way. Its write-back waits on the link first, then in
+  // the block behind another fetch.
+  task automatic retire_pending_write_back();
+    int set;
+    int idle;
+    int first;
+    int miss;
+    int other;
+    int pinned[3];
+    int start;
+    int sent;
+    start = cycle;
+    max_cycles = cycle + 20000;
+    reset_core_only(8);
+    core_start(1000);
+    foreach (qp_list[i])
+      queued_count[qp_list[i]] = 0;
+    descriptor_ready_rate = 100;
+    fetch_ready_rate = 100;
+    fill_delay_min = 10;
+    fill_delay_max = 30;
+    set = 20;
+    idle = free_qp(set);
+    new_qp(idle);
+    directed[idle] = 1;
+    post(idle, 1);
+    drain(4000, "case retire_pending_write_back setup");
+    for (int i = 0; i < 3; i++) begin
+      pinned[i] = free_qp(set);
+      new_qp(pinned[i]);
+      directed[pinned[i]] = 1;
+      post(pinned[i], 1);
+      drain(4000, "case retire_pending_write_back setup");
+    end
+    for (int i = 0; i < 3; i++) begin
+      hold_acks[pinned[i]] = 1;
+      sent = qp_descriptors[pinned[i]];
+      post(pinned[i], 2);
+      wait_descriptors(pinned[i], sent + 2, 400);
+    end
+
+    // the write-back waits on the link
+    fetch_ready_rate = 0;
+    cycles(4);
+    miss = free_qp(set);
+    new_qp(miss);
+    directed[miss] = 1;
+    post(miss, 1);
+    write_back_offered(idle, "case retire_pending_write_back setup");
+    retire_write_back_round(idle, "on the fetch link");
+    first = idle;
+
+    // the write-back waits in the block behind the fetch of another set
+    wait_quiet(miss, 1000, "case retire_pending_write_back setup");
+    fetch_ready_rate = 0;
+    cycles(4);
+    other = free_qp(set + 1);
+    new_qp(other);
+    directed[other] = 1;
+    post(other, 1);
+    while (!(held_fetch && int'(held_fetch_data[11:0]) == other) && cycle < max_cycles)
+      cycles(1);
+    idle = miss;
+    miss = free_qp(set);
+    new_qp(miss);
+    directed[miss] = 1;
+    post(miss, 1);
+    wait_doorbells_moved(miss, 100, "case retire_pending_write_back setup");
+    cycles(40);
+    retire_write_back_round(idle, $sformatf("behind the fetch of qp %0d", other));
+
+    foreach (pinned[i]) begin
+      hold_acks[pinned[i]] = 0;
+      ack_all(pinned[i]);
+    end
+    drain(4000, "case retire_pending_write_back");
+    retire_reuse_check(first, "case retire_pending_write_back");
+    retire_reuse_check(idle, "case retire_pending_write_back");
+    check_counters("case retire_pending_write_back");
+    $display("case retire_pending_write_back: %0d core cycles", cycle - start);
   endtask
 
   task automatic test_gobackn();
@@ -3541,12 +3893,27 @@ module txsched_tb;
     finish_run();
   end
 
+  event gobackn_done;
+  event late_doorbells_done;
+
   initial begin
     @(bench_up);
     if (test_name == "gobackn") begin
       test_gobackn();
-      finish_run();
+      -> gobackn_done;
     end
+  end
+
+  initial begin
+    @(gobackn_done);
+    retire_late_doorbells();
+    -> late_doorbells_done;
+  end
+
+  initial begin
+    @(late_doorbells_done);
+    retire_pending_write_back();
+    finish_run();
   end
 
   initial begin
@@ -3709,6 +4076,7 @@ module txsched_tb;
       directed[qp] = 0;
       qp_descriptors[qp] = 0;
       qp_fetches[qp] = 0;
+      qp_requests[qp] = 0;
       first_descriptor_data[qp] = '0;
       drop_awaited[qp] = 0;
     end
