@@ -6,14 +6,17 @@ in writing it and who worked only from the requirements and the plan. They
 worked concrete cases through it cycle by cycle, recomputed its timing, clock
 and area budgets, and reported only faults they could show with a failing
 case. Rows R1 to R12 were fixed in the plan before the RTL was written. R13
-was found after the review, by the whole sign-off run, and is not fixed.
-Rows R14 to R19 come from a second reading of the plan against the
-requirements, after the RTL freeze. Each was turned into a directed test and
-run on the design as it stood. R14, R15 and R19 passed there and the design
-was left alone. R16 to R18 were faults, fixed in the specification and the
-RTL. The runs named in the last column are those of the top-level testbench
-(``+test=NAME``), and the message and cycle models are the two Murphi models
-described in the Plan, section Protocol models.
+was found after the review, by the whole sign-off run, and was later fixed by
+a change of the descriptor. Rows R14 to R19 come from a second reading of the
+plan against the requirements, after the RTL freeze. Each was turned into a
+directed test and run on the design as it stood. R14, R15 and R19 passed there
+and the design was left alone. R16 to R18 were faults, fixed in the
+specification and the RTL. Rows R13a to R13f and the size row come from a
+reading of the plan as changed for R13, and R20 to R25 from a further review
+of the changed specification and plan by a reviewer who had only those and
+the requirements. The runs named in the last column are those of the
+top-level testbench (``+test=NAME``), and the message and cycle models are
+the two Murphi models described in the Plan, section Protocol models.
 
 .. list-table::
    :header-rows: 1
@@ -161,16 +164,77 @@ described in the Plan, section Protocol models.
        made asynchronous inputs with a bound, and run 011 passes.
    * - R13
      - The third static-context RAM (``fakeram_256x64``,
-       ``u_static_ram_2``) holds context bits [191:128], the upper part of
-       the WQE base, which with the local key in the second RAM is the
-       static context that no field of the 128-bit descriptor carries. The
-       macro serves no output, and its read data is never used.
+       ``u_static_ram_2``) held context bits [191:128], the upper part of
+       the WQE base, which no field of the 128-bit descriptor carried. The
+       macro served no output and the sign-off rtl check failed. By count,
+       128 descriptor bits less the 40 per-packet bits leave 88 for about
+       180 bits of static fields, so some static field is always held
+       unread.
      - serious (area, and the sign-off rtl check fails)
-     - None in this design, since the architecture fixes both the eight
-       macros and the descriptor fields. The owner of the architecture must
-       widen the descriptor, hand the WQE base to the transmit packet engine
-       another way, or drop the macro.
-     - the sign-off rtl check, which fails on it (runs 008 and 011)
+     - The descriptor carries the WQE base's page number (bits 63:12) in
+       place of the remote key and the reserved bits, and the static words
+       are laid out so that each of the three feeds the descriptor. The
+       keys are held and not passed on.
+     - every run (each descriptor's static fields against the model, with
+       distinct nonzero words per QP, resends and refetched lines
+       included), ``make wqe-faults`` (a stuck WQE page bit and swapped
+       words fail the bench), the sign-off rtl check (run 015)
+   * - R13a
+     - With a 16-bit path the descriptor fields sum to 144 bits, 16 over.
+     - serious as read
+     - The plan gave no widths. With the specification's MTU code of 4 bits
+       and path of 8 they sum to exactly 128, and the specification now
+       states every width.
+     - the specification's descriptor table, every run
+   * - R13b
+     - Both bank pipes share the three single-port static RAMs, so a fill's
+       write and an issue's read can fall in one cycle, and a yielding fill
+       could be lost or leave another QP's WQE page in the line.
+     - serious
+     - The fill goes first. The window makes no pick in the cycle after the
+       fill reaches the bank pipe, and the fill writes all three words in
+       the cycle that pick would have issued, at the cost of one descriptor
+       slot.
+     - run ``miss`` (``fill_beside_issues``: 12 fills while the other bank
+       issues every cycle, exactly one slot lost each), ``make wqe-faults``
+       (a pick beside a fill, a fill that costs two slots)
+   * - R13c
+     - The hot word alone cannot tell a retransmitted packet from a new one.
+     - serious as read
+     - Already handled. The resend table holds each rewound QP's next PSN
+       from before the rewind and sets the retransmit flag.
+     - run ``gobackn``, every run's retransmit check
+   * - R13d
+     - The plan's unit table predicts far fewer cells at 32 entries than
+       synthesis gives, and correcting the planned size could hide logic
+       that serves no function.
+     - serious
+     - Cells are counted by unit at each synthesis. Flops whose reset value
+       no behaviour depends on lost their reset (4,717 bits, 51,027 to
+       49,203 cells on the same inputs). The corrected size stands beside
+       the requirement in the Plan, section Sizes and margins.
+     - run 015 record (cells by unit), reset X check on RTL and netlists,
+       the sign-off gatesim from random starts and all ones
+   * - R13e
+     - The outline's aspect is 1.52, not 1.50.
+     - minor
+     - Accepted. The height is held to an odd number of 1.08 um steps for
+       the north macros' pin grid, and the width gives 50% utilization.
+     - the die-area goal of the sign-off limits
+   * - R13f
+     - A WQE base that is not 4 KB aligned is passed on silently.
+     - minor
+     - Host rule. The specification states that the low 12 bits are
+       ignored.
+     - every run (the model's images carry nonzero low bits, which never
+       reach the descriptor)
+   * - size
+     - At the smallest window of 32 entries the routed block has about
+       57,800 placed cells against the requirements' 50,000.
+     - estimate
+     - The planned size is corrected to about 58,000 placed cells. Nothing
+       is padded or cut.
+     - the placed cell count in each run record
    * - R14
      - With a limit of 16, a resident QP with 16 packets in flight and no
        credits gets a doorbell of 8. An entry made with an allowance of 0 is
@@ -205,9 +269,8 @@ described in the Plan, section Protocol models.
      - serious
      - A RETIRE register removes a QP: its window entry, credits, packets in
        flight and resend count, and its line without a write-back. STATUS[1]
-       shows the retire in progress. A doorbell of the QP that the host had
-       already posted may still be applied after the retire and fetch the
-       host image again, which the specification leaves to the host.
+       shows the retire in progress. A doorbell of the QP that had already
+       moved on the port is applied before the retire or dropped (R20).
      - run ``gobackn`` (a set held by four QPs whose peer never answers,
        retire while a fetch is outstanding, retire of an unknown QP, a
        second write while busy, a reused QP number)
@@ -247,3 +310,56 @@ described in the Plan, section Protocol models.
        grant register.
      - run ``race`` (``merge_room_once``, also with picks of the QP in the
        pipe when the merge arrives)
+   * - R20
+     - A doorbell of QP A moves on the port before RETIRE(A) but waits in
+       the intake behind a head that has no fetch entry. The retire is
+       applied, STATUS[1] falls, and the doorbell then misses and fetches
+       A's old host image before the host has set up the new one, so the
+       new connection's descriptors carry the old WQE page.
+     - serious
+     - When the retire passes the tag lookup, every doorbell of the QP
+       still in the intake is marked and dropped at the head, and counted
+       in DOORBELLS_DROPPED. A doorbell whose lookup came first is applied
+       before the retire. The retire does not wait for the intake.
+     - run ``gobackn`` (``retire_late_doorbells``, with eight release
+       timings), ``make wqe-faults`` (four faults of the drop)
+   * - R21
+     - A's idle line is chosen as a victim and its write-back waits while
+       ``fetch_ready`` is low. RETIRE(A) changes nothing and STATUS[1]
+       falls. The host sets up A's new image, and the write-back then
+       moves and overwrites its PSNs.
+     - serious
+     - STATUS[1] stays 1 until no write-back of the QP is left to move. The
+       host lets the context DMA perform every request that moved before
+       STATUS[1] read 0 before it sets up the new image.
+     - run ``gobackn`` (``retire_pending_write_back``, the write-back held
+       on the link and inside the block), ``make wqe-faults``
+   * - R22
+     - The specification described the lost pick beside a fill in two ways.
+       Read as a pick that is made and then dropped, an entry with
+       allowance 1 leaves without its descriptor.
+     - minor
+     - The specification now says in both places that no pick is made.
+     - run ``miss`` (``fill_beside_issues``)
+   * - R23
+     - The timing plan gave no budget for the path from the bank pipe's P1
+       stage across the die to the descriptor slots, 80 to 190 um.
+     - minor
+     - The timing plan budgets it at 1,020 ps. Placed timing has over 800
+       ps of slack on the static words to ``descriptor_out``.
+     - placement of run 015, sign-off setup
+   * - R24
+     - A wire stage after P1, which the latency budget seemed to allow,
+       is not counted by the descriptor credit, so six descriptors could
+       land in five slots.
+     - minor
+     - Spare latency cycles are spent before P0, and the plan says so.
+     - run ``backpressure`` (no descriptor lost or duplicated under random
+       ``descriptor_ready``)
+   * - R25
+     - No model and no named test covered the cross-bank port rule of the
+       static RAMs.
+     - minor
+     - A directed test lands fills in one bank while the other issues
+       every cycle.
+     - run ``miss`` (``fill_beside_issues``)
