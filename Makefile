@@ -150,7 +150,7 @@ final-checks: $(FINAL_DIR)/$(TOP).def
 	SLACK_DEF=$(FINAL_DIR)/$(TOP).def SLACK_SPEF=$(LAYOUT_DIR)/final.spef SLACK_SDC=$(SDC_FUNC) SLACK_OUT=$(CHECK_DIR)/extracted.endpoints.tsv \
 	  $(OPENROAD) -exit checks/endpoint_slacks.tcl > $(CHECK_DIR)/endpoint_slacks.log 2>&1 || (tail $(CHECK_DIR)/endpoint_slacks.log; false)
 	@grep '^endpoint_slacks' $(CHECK_DIR)/endpoint_slacks.log
-	SLACK_DEF=$(FINAL_DIR)/$(TOP).def SLACK_SPEF=$(LAYOUT_DIR)/$(FLOW_FINAL_SOURCE).estimate.spef SLACK_SDC=$(SDC_FUNC) \
+	SLACK_DEF=$(FINAL_DIR)/$(TOP).def SLACK_SPEF=$(LAYOUT_DIR)/$(FLOW_FINAL_SOURCE).estimate_slow.spef SLACK_SDC=$(SDC_FUNC) \
 	  SLACK_OUT=$(CHECK_DIR)/estimate.endpoints.tsv $(OPENROAD) -exit checks/endpoint_slacks.tcl > $(CHECK_DIR)/estimate_slacks.log 2>&1 \
 	  || (tail $(CHECK_DIR)/estimate_slacks.log; false)
 	@grep '^endpoint_slacks' $(CHECK_DIR)/estimate_slacks.log

@@ -72,7 +72,8 @@ check_placement -verbose
 
 # The final stage extracts this database, so the slack correlation reads the estimate written here and not the
 # route stage's, whose netlist the repairs above have changed. The estimated parasitics are also written out, so that
-# the correlation can time them with the sign-off's timer, which reads some complex cells' arcs differently.
+# the correlation can time them with the sign-off's timer, which reads some complex cells' arcs differently. With two
+# corners loaded, one file is written for each, named after the corner (eco.estimate_slow.spef).
 estimate_parasitics -global_routing -spef_file $flow(out)/eco.estimate.spef
 report_stage eco
 write_endpoint_slacks $flow(out)/reports/eco.endpoints.tsv 500 eco
