@@ -1,7 +1,7 @@
 Plan
 ====
 
-txsched is one flat level on ASAP7, closed at 833 MHz with about 50,000
+txsched is one flat level on ASAP7, closed at 833 MHz with about 58,000
 placed cells and eight SRAM macros. Doorbells enter on the west edge, pass
 one tag lookup per cycle and then one of two hot-state bank pipes, and land in
 a 32-entry scheduling window in the middle of the die. The window picks one
@@ -36,83 +36,86 @@ filled in from the synthesis report of each run that changes them.
      - pin register and skid, one lookup request at a time, count-0 drop
      - 3-entry queue
      - 1,500
-     - 265
+     - 412
    * - ``ready_bitmap``
      - 4,096-bit bitmap in the 64x64 macro, summary, round-robin scanner,
        set queue, sweep after reset
      - summary 64, held row 64, 16-entry set queue
      - 1,500
-     - 2,438
+     - 2,342
    * - ``context_tags``
      - one lookup per cycle for doorbell, scanner, event and miss handler,
        way compare, victim choice, side-op stream
      - valid 256, PLRU 192, 3-entry side-op queue
      - 1,500
-     - 3,632
+     - 4,053
    * - ``line_state``
      - per-line flags that pin a line, last doorbell class
      - 256 x 8
      - 2,500
-     - 8,077
+     - 8,722
    * - ``sched_window``
      - ``WINDOW_ENTRIES`` entries, merge, fill and rewind match ports,
        allowance, pick registers
      - 32 x 45
      - 13,000
-     - 9,506
+     - 9,854
    * - ``age_matrix``
      - masked oldest-ready pick and age update in one cycle
      - 496 (upper triangle of 32 x 32)
      - 11,500
-     - 1,239
+     - 1,246
    * - ``class_arbiter``
      - deficit weighted round robin over eight classes, one cycle ahead
      - 8 deficits of 17 bits
      - 1,500
-     - 888
+     - 924
    * - ``context_pipe``
      - two bank pipes with forwarding and k correction, static reads,
        descriptor build, resend table, write-back reads
      - 2 x 4 stages, hold register, 16-entry resend table
      - 4,000
-     - 6,420
+     - 6,499
    * - ``descriptor_out``
      - output register and buffer on the south edge
      - 5 x 128
      - 800
-     - 1,240
+     - 1,253
    * - ``miss_handler``
      - 16 fetch entries, in-order request queue, fill register and match,
        parked doorbells and replay
      - 16 entries
      - 3,500
-     - 6,309
+     - 6,538
    * - ``go_back_n``
      - event pin register and queue with ACK merging, rewind gate
      - 8 entries
      - 1,500
-     - 1,533
+     - 1,696
    * - ``ahb_regs``, ``register_bridge``
      - AHB-Lite slave on ``clk_fabric``, crossing, registers and counters in
        the core domain
      - 6 counters, configuration, bridge halves
      - 3,000
-     - 2,032
+     - 2,012
 
 The age matrix grows with the square of ``WINDOW_ENTRIES`` and the window
 linearly. The parameter may be 32 to 96 and was set after the first synthesis
-so that the placed count comes nearest 50,000 (see Sizes and margins). No unit
+so that the placed count comes nearest the requirements' 50,000 (see Sizes and
+margins). No unit
 is padded or trimmed to reach that number. The estimates above are for 64
 entries.
 
-The synthesized figures are those of the synthesis that run 011 was laid out
-from, at 32 entries: 48,407 cells besides the eight macros, 9,559 of them
-flops, and 6,659.8 um2. The window's own figure leaves out the age matrix and
-the class arbiter inside it (11,633 cells together). The top level adds 4,822
+The synthesized figures are those of the synthesis that run 016 was laid out
+from, at 32 entries: 50,108 cells besides the eight macros, 9,588 of them
+flops, and 6,809.2 um2. The window's own figure leaves out the age matrix and
+the class arbiter inside it (2,170 cells together). The top level adds 4,551
 cells of request merging, counters and reset gating, and the two reset
 synchronizers 6. The line state, context pipe, miss handler, context tags
-and ready bitmap run well over their estimates. Sign-off counted 56,115 placed cells in run 008
-against 48,737 synthesized, 1.15 times as many.
+and ready bitmap run well over their estimates. Run 016 places 57,888 cells
+against the 50,108 synthesized, 1.16 times as many. The reset was taken off
+4,717 data flop bits whose value no behaviour depends on before that run,
+which saved 1,824 cells on the same synthesis inputs (Design review, R13d).
 
 
 Memories
@@ -1123,6 +1126,16 @@ Sizes and margins
      - 32 entries
      - synthesis gave 50,572 cells at 32 entries, 54,288 at 40, 57,154 at 48
        and 66,003 at 64, so 32 comes nearest 50,000 placed cells
+   * - placed cells
+     - about 58,000
+     - The requirements ask for about 50,000 placed cells, an estimate made
+       before the design. At the smallest window the architecture allows,
+       run 016 places 57,888 cells (50,108 synthesized, 1.16 times as many
+       after scan, repair, clock tree and taps), so the plan is corrected to
+       about 58,000. Nothing is padded or cut to reach either figure. The
+       sign-off limits' cell figure of 100,000 is a ceiling on synthesis,
+       which the sign-off size check allows up to 1.5 times, not the planned
+       size
    * - non-resident entries
      - at most 16
      - one per fetch entry, so at least 16 entries stay for resident QPs
@@ -1197,3 +1210,12 @@ RTL after the freeze, at commits 518d214 and 24c0d4f: the RETIRE command,
 the start bit after a core reset and the plain two-flop reset synchronizer.
 Their synthesis gave 50,311 cells with 6,834.4 um2 of cell area, 2.6% more,
 in the same outline (run 014).
+
+The whole sign-off runs after the freeze failed the rtl check on the third
+static RAM, which nothing read (Design review, R13), and the RTL was changed
+again for that reason. Commit 262e5bc builds the descriptor's WQE page from
+static words 1 and 2, commit a4ae1e0 drops a retired QP's late doorbells and
+holds the retire for a pending write-back (R20, R21, found by the review of
+that change), and commit 3973dc8 takes the reset off 4,717 data flop bits
+(R13d). The synthesis of the result gives 50,108 cells with 6,809.2 um2 of
+cell area, in the same outline (run 016).
