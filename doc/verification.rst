@@ -53,6 +53,7 @@ Checks in every run
      - Window, allowance and issue
    * - fetch only for a QP neither resident nor being fetched, write-back
        only for an idle line and ahead of its fetch, at most 256 contexts
+       and at most four in a set
      - Misses, fills and parked doorbells; Eviction and the context DMA
    * - counters and ERROR_STATUS against the model at quiet points
      - Registers
@@ -98,7 +99,16 @@ Runs and directed cases
        while fills of the other bank land, singly and three held fills offered
        in a row, for either bank. Each fill must take exactly one descriptor slot,
        after its beat and ahead of its QP's first descriptor, and the filled
-       QP's descriptors must carry its image
+       QP's descriptors must carry its image.
+       ``filling_line_kept``: ways 0 to 2 of a set hold credits while paused
+       and the window is full, and a miss takes way 3, the line filled last.
+       While its fill is held, a second miss of the set must wait with no
+       request on the link, and it is fetched once the set frees up. In the
+       sweep of pinned lines the two misses of each set come one set at a
+       time and the second fill is released first, so the next set's first
+       miss takes the fetch entry replayed last. Over the four rounds every
+       line is thus filled while it is the line last cleared, and a second
+       miss of its set follows while the fill is outstanding
      - R1, R4
    * - ``gobackn``
      - NAKs, timeouts, stale and reserved events across the PSN wrap; a full
@@ -180,15 +190,19 @@ changed images, with their resends.
 The ``random`` and ``backpressure`` runs were repeated on seeds 1 to 7, 101
 and 9999, and every other run on seeds 3 and 4. All passed, each seed with a
 checksum of its own. After the two retire cases were added, the ``gobackn``
-run was repeated on seeds 2 to 8, 101 and 9999, and passed on each.
+run was repeated on seeds 2 to 8, 101 and 9999, and passed on each. After
+``filling_line_kept`` and the check of four contexts in a set were added,
+every run was repeated on the same seeds and passed, and the ``miss`` run
+passed on them again after the sweep of pinned lines was changed.
 
-Faults of the descriptor build and the retire
----------------------------------------------
+Faults of the descriptor build, the retire and the line state
+-------------------------------------------------------------
 
-``make wqe-faults`` applies each patch ``tests/cases/descriptor_*.patch`` and
-``tests/cases/retire_*.patch`` to a copy of the RTL in ``build/wqe_faults/``
-and runs the bench run that the patch names. It passes only when every such
-run fails with the message that the patch names.
+``make wqe-faults`` applies each patch ``tests/cases/descriptor_*.patch``,
+``tests/cases/retire_*.patch`` and ``tests/cases/line_*.patch`` to a copy of
+the RTL in ``build/wqe_faults/`` and runs the bench run that the patch names.
+It passes only when every such run fails with the message that the patch
+names.
 
 .. list-table::
    :header-rows: 1
@@ -230,6 +244,16 @@ run fails with the message that the patch names.
      - ``gobackn``
      - ``retire_pending_write_back``, STATUS[1] reads 0 while the write-back
        waits, and the write-back moves after it
+   * - a line's filling flag is cleared in cycles without a valid clear, so
+       the line loses its pin while its fill is outstanding
+     - ``miss``
+     - ``filling_line_kept``, the second miss is fetched into the filling
+       line, a fifth context of the set
+   * - the same fault on line 43 alone, in the form the sign-off command's
+       mutant takes in the netlist
+     - ``miss``
+     - the sweep of pinned lines, in the round in which line 43 takes the
+       first miss of set 43
 
 Not covered by the bench
 ------------------------
@@ -252,11 +276,17 @@ Mutants that survive
 --------------------
 
 The sign-off command draws its mutants from the RTL, and each survivor got a
-directed test where the specification supports one. Four survive the bench
-for reasons given here. Two change nothing at the ports: the reset value of a
-side-operation queue slot, which is written by every push before it is read,
-and the clear of the bridge's held write flag, which the core reads only
-while a request holds it. Two change behaviour that the specification leaves
-open: the moment at which a re-arm makes the ready bitmap non-empty for a
-later doorbell, and the order among doorbells, scanner inserts and events at
-the tag lookup, for which no fairness is specified.
+directed test where the specification supports one. Mutant 33 inverts the
+valid of the filling clear of a single line of the netlist (line 43). It
+survived until ``filling_line_kept`` was added and the sweep of pinned lines
+was made to fill every line while it is the line last cleared. Three survive
+the bench for reasons given here, numbered as in the sign-off command's
+report. Mutant 98 changes nothing at the ports. It clears the bridge's held
+write flag in every idle fabric cycle without a transfer, and the core reads
+that flag only while a request holds it. Mutants 104 and 108 change
+behaviour that the specification leaves open. In 104 the ready bitmap reads
+empty whenever the scanner has nothing loaded or on offer, which moves the
+moment at which a re-arm makes the bitmap non-empty for a later doorbell. In
+108 an event grant no longer hands the turn back to the doorbells, which
+changes the order among doorbells, scanner inserts and events at the tag
+lookup, for which no fairness is specified.

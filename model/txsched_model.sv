@@ -418,6 +418,11 @@ package txsched_model_pkg;
           error = $sformatf("fetch of qp %0d while all 256 lines hold or await a context, so a write-back is missing", qp);
           return 0;
         end
+        if (set_held(qp).len() != 0) begin
+          error = $sformatf("fetch of qp %0d while the four ways of set %0d hold or await the contexts of qps%s",
+                            qp, qp % 64, set_held(qp));
+          return 0;
+        end
         fetching[qp] = 1;
         lines_held++;
         return 1;
@@ -526,6 +531,25 @@ package txsched_model_pkg;
       next_psn[qp] = host_next[qp];
       oldest_psn[qp] = host_oldest[qp];
       high_psn[qp] = host_next[qp];
+    endfunction
+
+    // The queue pairs of a set that hold or await a line, listed only when
+    // they take all four ways. One whose retire is open may already have
+    // lost its line, so it is not counted.
+    function string set_held(int qp);
+      string held;
+      int count;
+      held = "";
+      count = 0;
+      for (int row = 0; row < 64; row++) begin
+        int other;
+        other = (row << 6) | (qp % 64);
+        if ((resident[other] || fetching[other]) && !retire_pending[other]) begin
+          held = $sformatf("%s %0d", held, other);
+          count++;
+        end
+      end
+      return count >= 4 ? held : "";
     endfunction
 
     // credits of the last few doorbells, which may not have reached the tag lookup yet

@@ -1702,24 +1702,21 @@ module txsched_tb;
     cycles(extra);
   endtask
 
-  // wait for the misses of one batch of eight sets to be fetched, or to be filled
-  task automatic sweep_wait(int round, int batch, int first_k, int last_k, bit filled, string what);
+  // wait for the misses of one set to be fetched, or to be filled
+  task automatic sweep_wait(int round, int set, int first_k, int last_k, bit filled, string what);
     int start;
     int done;
-    if (batch < 0)
-      return;
     start = cycle;
     do begin
       cycles(1);
       done = 0;
-      for (int set = 8 * batch; set < 8 * batch + 8; set++)
-        for (int k = first_k; k <= last_k; k++)
-          if (model.resident[sweep_qp(round, set, k)] || (!filled && model.fetching[sweep_qp(round, set, k)]))
-            done++;
-    end while (done < 8 * (last_k - first_k + 1) && cycle - start < 2000);
-    if (done < 8 * (last_k - first_k + 1))
-      fail($sformatf("sweep round %0d, sets %0d to %0d: %s for %0d of %0d misses only, though each set has lines free of every pin",
-                     round, 8 * batch, 8 * batch + 7, what, done, 8 * (last_k - first_k + 1)));
+      for (int k = first_k; k <= last_k; k++)
+        if (model.resident[sweep_qp(round, set, k)] || (!filled && model.fetching[sweep_qp(round, set, k)]))
+          done++;
+    end while (done < last_k - first_k + 1 && cycle - start < 2000);
+    if (done < last_k - first_k + 1)
+      fail($sformatf("sweep round %0d, set %0d: %s for %0d of %0d misses only, though the set has lines free of every pin",
+                     round, set, what, done, last_k - first_k + 1));
   endtask
 
   // Every line of the cache in turn is pinned by credits alone (the window
@@ -1737,13 +1734,17 @@ module txsched_tb;
     for (int set = 0; set < 64; set++)
       test_way[set] = (round + 2 * (set & 1)) % 4;
 
-    // fill every way of every set
+    // fill every way of every set, the last line alone so that the first
+    // fetch entry is the one replayed last
     for (int k = 0; k < 4; k++)
       for (int set = 0; set < 64; set++) begin
         new_qp(sweep_qp(round, set, k));
-        post(sweep_qp(round, set, k), 1);
+        if (k < 3 || set < 63)
+          post(sweep_qp(round, set, k), 1);
       end
     drain(20000, "sweep, filling the cache");
+    post(sweep_qp(round, 63, 3), 1);
+    drain(2000, "sweep, filling the cache");
 
     // the ways that take the second miss are hit one at a time in line order
     for (int way = 0; way < 4; way++)
@@ -1771,27 +1772,29 @@ module txsched_tb;
       cycles(1);
     cycles(40);
 
-    // two misses per set, the second while the first still fills; each set
-    // has two lines free of every pin, so both must be fetched
-    fill_delay_min = 40;
-    fill_delay_max = 60;
-    for (int batch = 0; batch < 8 && errors == 0; batch++) begin
-      sweep_wait(round, batch - 1, 4, 5, 1, "earlier fills returned");
+    // Two misses per set, one set at a time, the second while the first still
+    // fills. Each set has two lines free of every pin, so both must be
+    // fetched. The second fill is released first, so the next set's first
+    // miss takes the fetch entry replayed last and its line becomes the last
+    // one cleared, which every line of the cache is in turn over the rounds.
+    fill_hold = 1;
+    for (int set = 0; set < 64 && errors == 0; set++) begin
+      new_qp(sweep_qp(round, set, 4));
+      post(sweep_qp(round, set, 4), 1);
+      sweep_wait(round, set, 4, 4, 0, "first miss fetched");
+      new_qp(sweep_qp(round, set, 5));
+      post(sweep_qp(round, set, 5), 1);
+      for (int extra = 2; extra <= 4; extra++)
+        post(sweep_qp(round, set, 5), extra);
+      sweep_wait(round, set, 5, 5, 0, "second miss fetched");
+      foreach (fill_queue[i])
+        fill_queue[i].due = cycle + (int'(fill_queue[i].image[11:0]) == sweep_qp(round, set, 4) ? 12 : 0);
+      fill_hold = 0;
+      sweep_wait(round, set, 4, 5, 1, "fills returned");
       cycles(30);
-      for (int i = 0; i < 8; i++) begin
-        new_qp(sweep_qp(round, 8 * batch + i, 4));
-        post(sweep_qp(round, 8 * batch + i, 4), 1);
-      end
-      sweep_wait(round, batch, 4, 4, 0, "first misses fetched");
-      for (int i = 0; i < 8; i++) begin
-        new_qp(sweep_qp(round, 8 * batch + i, 5));
-        post(sweep_qp(round, 8 * batch + i, 5), 1);
-      end
-      for (int i = 0; i < 8; i++)
-        for (int extra = 2; extra <= 4; extra++)
-          post(sweep_qp(round, 8 * batch + i, 5), extra);
-      sweep_wait(round, batch, 5, 5, 0, "second misses fetched");
+      fill_hold = 1;
     end
+    fill_hold = 0;
     reg_write(REG_CONTROL, 32'h0);
     drain(20000, "sweep, pinned lines released");
     check_counters($sformatf("sweep round %0d", round));
@@ -2036,9 +2039,95 @@ module txsched_tb;
     $display("case fill_beside_issues: %0d fills, %0d core cycles", count, cycle - start);
   endtask
 
+  // Ways 0 to 2 of a set hold credits while paused, with the window full, and
+  // a miss takes the idle way 3, which was the last line filled. While its
+  // fill is held, a second miss of the set has no victim and must wait.
+  task automatic filling_line_kept();
+    int set;
+    int ways[4];
+    int fillers[$];
+    int filling;
+    int pressing;
+    int start;
+    int moved;
+    int fetched;
+    start = cycle;
+    reset_core_only(8);
+    core_start(1000);
+    foreach (qp_list[i])
+      queued_count[qp_list[i]] = 0;
+    descriptor_ready_rate = 100;
+    fetch_ready_rate = 100;
+    fill_delay_min = 8;
+    fill_delay_max = 20;
+    set = 27;
+
+    // residents of other sets, more than the window holds
+    for (int i = 0; i < 36; i++) begin
+      fillers.push_back(free_qp((set + 1 + i) % 64));
+      new_qp(fillers[i]);
+      post(fillers[i], 1);
+    end
+    drain(6000, "case filling_line_kept, set-up");
+
+    // after the reset the k-th miss of the set takes way k
+    for (int k = 0; k < 4; k++) begin
+      ways[k] = free_qp(set);
+      new_qp(ways[k]);
+      post(ways[k], 1);
+      drain(4000, "case filling_line_kept, set-up");
+    end
+
+    reg_write(REG_CONTROL, 32'h1);
+    foreach (fillers[i])
+      post(fillers[i], 2);
+    for (int k = 0; k < 3; k++)
+      post(ways[k], 2);
+    wait_doorbells_taken(40);
+
+    // the miss evicts way 3 and its fill is held
+    fill_hold = 1;
+    filling = free_qp(set);
+    new_qp(filling);
+    post(filling, 1);
+    moved = cycle;
+    while (!model.fetching[filling] && cycle - moved < 400)
+      cycles(1);
+    if (!model.fetching[filling] || model.resident[ways[3]])
+      fail($sformatf("case filling_line_kept: the miss of qp %0d was not fetched in place of the idle qp %0d of way 3 (fetching %0d, way 3 resident %0d)",
+                     filling, ways[3], model.fetching[filling], model.resident[ways[3]]));
+
+    pressing = free_qp(set);
+    new_qp(pressing);
+    post(pressing, 1);
+    wait_doorbells_moved(pressing, 100, "case filling_line_kept");
+    moved = cycle;
+    cycles(200);
+    if (qp_requests[pressing] != 0 || qp_requests[filling] != 1)
+      fail($sformatf("case filling_line_kept: %0d requests of qp %0d and %0d of qp %0d moved while ways 0 to 2 of set %0d held credits and the fill of qp %0d into way 3 was held, so a filling line was chosen as a victim",
+                     qp_requests[pressing], pressing, qp_requests[filling] - 1, filling, set, filling));
+
+    // the set frees up once the fill lands and the pause ends
+    fill_hold = 0;
+    while (!model.resident[filling] && cycle - moved < 600)
+      cycles(1);
+    reg_write(REG_CONTROL, 32'h0);
+    while (!model.fetching[pressing] && !model.resident[pressing] && cycle - moved < 2000)
+      cycles(1);
+    fetched = cycle;
+    drain(6000, "case filling_line_kept");
+    if (qp_fetches[pressing] != 1 || qp_fetches[filling] != 1)
+      fail($sformatf("case filling_line_kept: qp %0d fetched %0d times and qp %0d %0d times, once each expected",
+                     pressing, qp_fetches[pressing], filling, qp_fetches[filling]));
+    check_counters("case filling_line_kept");
+    $display("case filling_line_kept: set %0d, qp %0d filling in way 3, qp %0d fetched %0d cycles after its doorbell, %0d core cycles",
+             set, filling, pressing, fetched - moved, cycle - start);
+  endtask
+
   task automatic test_miss();
     int group[8];
-    max_cycles = 60000;
+    max_cycles = 80000;
+    filling_line_kept();
 
     // parked doorbells and fills out of order
     add_qps(200, 48, 0, 24'hff_ffff);
