@@ -25,32 +25,10 @@ text = re.sub(r",\s*\n\s*scan_out\)", ")", text, count=1)
 text = re.sub(r"^\s*output \[15:0\] scan_out;\n", " wire [15:0] scan_out;\n", text, count=1, flags=re.M)
 text = re.sub(r"^\s*TAPCELL_\w+ \S+ \(\);\n", "", text, flags=re.M)
 
-# The third static-context RAM holds only fields that no output carries (WQE base and local key), so the
-# reference drops it while synthesis keeps the macro. It is taken out of the candidate as well, but only after
-# checking that nothing in the netlist reads its outputs.
-unread_macro = r"\\u_context_pipe/u_static_ram_2/u_macro"
-match = re.search(r"^\s*fakeram_256x64 " + unread_macro + r"\s*\((.*?)\);\n", text, flags=re.M | re.S)
-if not match:
-    raise SystemExit("equivalence job: the third static-context RAM is not in the netlist")
-outputs = re.search(r"\.rd_out\(\{(.*?)\}\)", match.group(1), flags=re.S)
-rest = text[:match.start()] + text[match.end():]
-connections = re.sub(r"^\s*wire .*\n", "", rest.split(");", 1)[1], flags=re.M)
-for net in outputs.group(1).split(","):
-    net = net.strip()
-    if net and re.search(re.escape(net) + r"(?![\w\[])", connections):
-        raise SystemExit(f"equivalence job: {net} of the third static-context RAM is read")
-text = rest
 open(os.path.join(inputs, "net.v"), "w").write(text)
 
-# The hints are copied, since the checker refuses a path through a link. The unread RAM leaves each stage of
-# synthesis as well, or the checker drops the whole ladder for a box with no partner and the search runs out.
+# the hints are copied, since the checker refuses a path through a link
 shutil.copytree(args.stages, os.path.join(inputs, "stages"))
-instance = r"^\s*fakeram_256x64 " + unread_macro + r"\s*\(.*?\);\n"
-for name in os.listdir(os.path.join(inputs, "stages")):
-    if name.endswith(".v"):
-        path = os.path.join(inputs, "stages", name)
-        stage = open(path).read()
-        open(path, "w").write(re.sub(instance, "", stage, flags=re.M | re.S))
 
 libraries = ", ".join(f"'{os.path.abspath(lib)}'" for lib in args.libs)
 job = f"""input_paths:
