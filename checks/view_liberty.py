@@ -171,8 +171,13 @@ if not pins:
 
 def figures(pin, slew):
     _, arguments, attributes, children = pin
+    # The model gives an output the wire inside the block as pin capacitance, which the chip's timer adds to the
+    # load on the net, so the tables are read at the external load plus that capacitance.
+    load = args.load
+    if attributes.get("direction", [""])[0] == "output":
+        load += float(attributes.get("capacitance", ["0"])[0])
     point = {"related_pin_transition": slew, "constrained_pin_transition": slew,
-             "input_net_transition": slew, "total_output_net_capacitance": args.load}
+             "input_net_transition": slew, "total_output_net_capacitance": load}
     found = {}
     for kind, _, timing, tables in children:
         if kind != "timing":
