@@ -162,11 +162,13 @@ final-checks: $(FINAL_DIR)/$(TOP).def
 
 # RC, slack and stage-margin correlation of a finished build as tables for the run record, from the files that
 # final-checks writes; the final WNS is taken from the same timing as the slack correlation
+RECORD_RUN ?=
 correlation-record:
 	@reference=$(CHECK_DIR)/extracted.endpoints.tsv; \
 	  if [ -n "$(SIGNOFF_TIMING)" ] && [ "$(SIGNOFF_TIMING)" -nt $(FINAL_DIR)/$(TOP).def ]; then reference=$(SIGNOFF_TIMING); fi; \
 	  python3 scripts/correlation_record.py --flow $(FLOW_DIR) --block $(BLOCK_DIR) --library flow/lib \
-	    --estimate-stage $(FLOW_FINAL_SOURCE) --final-timing $$reference --out runs/$(TOP)_correlation.rst
+	    --estimate-stage $(FLOW_FINAL_SOURCE) --final-timing $$reference --out runs/$(TOP)_correlation.rst \
+	    --run "$(RECORD_RUN)" --commit $$(git rev-parse --short HEAD)
 
 # sign-off of the routed block: the whole run and every own check, or slack and electrical alone between layouts
 signoff: $(FINAL_DIR)/$(TOP).gds

@@ -158,6 +158,8 @@ parser.add_argument("--library", default="flow/lib", help="the flow's stage scri
 parser.add_argument("--estimate-stage", default="route", help="the stage whose estimate the slack correlation read")
 parser.add_argument("--final-timing", help="extracted slack of every endpoint; the own extraction unless given")
 parser.add_argument("--out", required=True, help="reStructuredText fragment")
+parser.add_argument("--run", default="", help="the run that the build belongs to")
+parser.add_argument("--commit", default="", help="the commit that the build was made from")
 args = parser.parse_args()
 
 checks = os.path.join(args.flow, "checks")
@@ -184,6 +186,9 @@ if stale:
 final_wns = min(final.values())
 source = "the own extraction (OpenRCX, slow corner)" if own_extraction else "sign-off's timing at SS"
 out = []
+if args.run or args.commit:
+    named = ", ".join(part for part in (f"run {args.run}" if args.run else "", f"commit {args.commit}" if args.commit else "") if part)
+    out += paragraph(f"These tables come from the build of {named}.")
 
 out += heading("Wire capacitance")
 out += paragraph(f"The route stage's estimate of each net's wire capacitance is set against OpenRCX on the routed "
