@@ -21,7 +21,7 @@ Pins
 
 Signal pins sit on the die edge, on M4 on the west and east edges and on M5
 on the north and south edges. Positions are measured along the edge from the
-southwest corner and are those of the routed block of run 014.
+southwest corner and are those of the routed block of run 016.
 
 .. list-table::
    :header-rows: 1
@@ -38,56 +38,56 @@ southwest corner and are those of the routed block of run 014.
      - ``clk_core``
      - 1
      - 1.98
-     - 014
+     - 016
    * - west
      - M4
      - ``clk_fabric``, ``rst_core_n``, ``rst_fabric_n``, ``scan_en``,
        ``test_mode``, ``scan_in[15:0]``, ``scan_out[15:0]``
      - 37
      - 3.0 to 15.0
-     - 014
+     - 016
    * - west
      - M4
      - ``doorbell_*``
      - 66
      - 15.0 to 41.8
-     - 014
+     - 016
    * - west
      - M4
      - ``ahb_*``
      - 86
      - 73.8 to 113.5
-     - 014
+     - 016
    * - north
      - M5
      - ``fetch_*``
      - 66
-     - 49.8 to 62.5
-     - 014
+     - 55.7 to 65.7
+     - 016
    * - north
      - M5
      - ``fill_*``
      - 258
      - 87.9 to 158.9
-     - 014
+     - 016
    * - east
      - M4
      - ``ack_*``
      - 50
      - 23.1 to 71.5
-     - 014
+     - 016
    * - south
      - M5
      - ``descriptor_*``
      - 130
-     - 90.2 to 131.7
-     - 014
+     - 88.4 to 131.7
+     - 016
    * - above
      - M8, M9
      - ``VDD``, ``VSS``
      - 2
      - the whole outline (see Power)
-     - 014
+     - 016
 
 The west edge between the doorbells and the AHB pins is taken by the ready
 bitmap macro, which is flush with the edge, and carries no pins. The
@@ -118,28 +118,28 @@ bridge. In scan shift both clocks run at 10 ns (100 MHz).
      - run
    * - insertion from the corner pin, project's clock-tree check
      - 350 ps
-     - 217.0 ps
-     - 014, own check
+     - 226.3 ps
+     - 016, own check
    * - skew, project's clock-tree check
      - 80 ps
-     - 19.3 ps
-     - 014, own check
+     - 16.9 ps
+     - 016, own check
    * - mean arrival at the registers, sign-off clocks check
      -
-     - 199.5 ps
-     - 014, sign-off
+     - 210.9 ps
+     - 016, sign-off
    * - skew, sign-off clocks check
      -
-     - 19.1 ps
-     - 014, sign-off
+     - 13.9 ps
+     - 016, sign-off
 
-The insertion of ``clk_fabric`` was not recorded for run 014. Run 011
-measured 79.0 to 82.9 ps.
+The mean arrival of ``clk_fabric`` at its registers is 72.0 ps at SS (run
+016, sign-off).
 
 The chip must bring ``clk_core`` to the corner pin and account for the
 block's insertion when it balances the links to the neighbouring units. Port
-budgets count from the mean arrival at the block's registers (199.5 ps after
-the pin in run 014), so the clock of the neighbouring units must be balanced
+budgets count from the mean arrival at the block's registers (210.9 ps after
+the pin in run 016), so the clock of the neighbouring units must be balanced
 to that arrival and not to the pin.
 
 
@@ -226,14 +226,14 @@ uncertainty, and hold at SS, TT and FF with 8 ps.
      - slack
      - run
    * - setup, functional
-     - 43.9 ps
-     - 014, sign-off
+     - 27.0 ps
+     - 016, sign-off
    * - setup, scan shift
-     - 907.6 ps
-     - 014, sign-off
+     - 904.4 ps
+     - 016, sign-off
    * - hold, worst mode and corner (FF)
-     - 8.8 ps
-     - 014, sign-off
+     - 8.5 ps
+     - 016, sign-off
 
 
 Power
@@ -269,11 +269,18 @@ pins adds to the block's own and must be budgeted at the chip level.
    * - whole block, VDD
      - 3% (21 mV)
      - 2.07%, at ``u_hot_ram_1``
-     - 014, sign-off
+     - 016, sign-off
+   * - whole block, VSS
+     - 3% (21 mV)
+     - 1.83%, at ``u_hot_ram_1``
+     - 016, sign-off
 
-The drop has been measured only for the block as a whole, and its split
-between the parts below and above M6 has not been measured. The run 014
-record gives no figure for VSS (1.83% in run 011).
+Sign-off measures the drop of the block as a whole, and the split between the
+parts below and above M6 has not been measured on the signed-off layout. The
+router's own analysis of a layout with the same grid on an earlier netlist,
+with M6 and above made ideal and the workload's cell powers, put the worst
+cell at 6.7 mV on VDD and 6.8 mV on VSS below M6 (run 015, control draw 1),
+within the 10.5 mV share.
 
 .. list-table::
    :header-rows: 1
@@ -282,9 +289,9 @@ record gives no figure for VSS (1.83% in run 011).
    * - power
      - value
      - run
-   * - the bench's sustained workload at 1.2 ns
-     - 62.4 mW
-     - 014, sign-off
+   * - the bench's sustained workload at 1.2 ns, TT
+     - 62.7 mW
+     - 016, sign-off
 
 The drop analysis assumes 19.5 mW for the eight macros, as the
 specification's macro powers give (3.0 mW for each 256x64 RAM and 128x64
@@ -473,22 +480,22 @@ returns its data inverted.
      - clk_fabric
      - 74
      - no
-     - 014
-   * - 1, 8
+     - 016
+   * - 4, 8, 12, 15
      - clk_core
-     - 633 each
+     - 635 each
      - yes
-     - 014
-   * - 2 to 7, 9 to 15
+     - 016
+   * - 1 to 3, 5 to 7, 9 to 11, 13, 14
      - clk_core
      - 634 each
      - no
-     - 014
+     - 016
    * - total
      -
-     - 9,582
+     - 9,588
      -
-     - 014
+     - 016
 
 .. list-table::
    :header-rows: 1

@@ -705,10 +705,20 @@ late. The measured figures are well inside the budget.
      - 200.6
      - 24.2
      - 008
+   * - clock-tree check on OpenRCX parasitics, no OCV, 9,522 sinks
+     - 226.3 (209.4 earliest)
+     - 16.9
+     - 016
+   * - sign-off clocks check, mean arrival at the registers
+     - 210.9
+     - 13.9
+     - 016
 
 The sign-off clocks check of run 011 gives a mean arrival of 212.1 ps and a
 skew of 19.4 ps, the skew at the port registers at most 12.5 ps against its
 60 ps limit, and the worst clock slew 28.3 ps against 60 ps. ``clk_fabric`` arrives at 79.0 to 82.9 ps in run 011.
+In run 016 the port registers are within 7.1 ps, the worst clock slew is 29.3
+ps and ``clk_fabric`` arrives at 72.0 ps on average.
 Every figure is an estimate, since the macro clock pins load the tree through
 typical-only views.
 
@@ -734,7 +744,8 @@ break the spacing rules there. M8 and M9 carry only power, and only their
 straps become pins.
 
 This is the grid of run 011, whose whole sign-off run gives a static drop of
-2.07% on VDD and 1.83% on VSS, both at ``u_hot_ram_1`` (estimates). Up to run
+2.07% on VDD and 1.83% on VSS, both at ``u_hot_ram_1`` (estimates), and run
+016 gives the same. Up to run
 008 the mesh pitch was 21.6 um and the macro M5 straps 0.12 um, and the drop
 was 4.97% on VDD and 3.43% on VSS at the same macro. The worst standard cell
 was then at 1.6%, so the drop lay in the path into the macros. Macro straps at
@@ -997,7 +1008,7 @@ relative to the kit and adds no cell, layer or value that the kit lacks.
      - the platform's tap cell at the primary threshold
      - also used as the end cap
    * - dont-use list
-     - 234 of the 441 cells read (run 014)
+     - 234 of the 441 cells read (runs 014 and 016)
      - 168 cells by four patterns
      - see the table below
    * - clock buffers
@@ -1049,7 +1060,7 @@ relative to the kit and adds no cell, layer or value that the kit lacks.
        empty cells
 
 The dont-use list bars each cell for the first of these reasons that applies.
-The counts are those of the set-up in run 014.
+The counts are those of the set-up in runs 014 and 016, which are the same.
 
 .. list-table::
    :header-rows: 1

@@ -146,6 +146,26 @@ is that of the routed block without fill.
      - 25, 16
      - 0
      - 8,247.0
+   * - 015
+     - M3 spines under the M7 straps (not adopted), on the run 016
+       netlist
+     - final
+     - 41.2
+     - 0
+     - 26.0
+     - 0, 0
+     - 0
+     -
+   * - 016
+     - descriptor carries the WQE page, retire fixes R20 and R21, reset
+       off the data flops; estimate timed by the sign-off's timer
+     - final
+     - 26.7
+     - 0
+     - 28.4
+     - 18, 7
+     - 0
+     - 8,207.4
    * - 008, sign-off
      - whole sign-off of the run 008 block
      - sign-off
@@ -192,11 +212,20 @@ is that of the routed block without fill.
      -
      - 0, DRC passed
      - 8,195.2
+   * - 016, sign-off
+     - whole sign-off of the run 016 block, SIGNOFF PASS
+     - sign-off
+     - 27.0
+     - 0
+     - 8.5 (FF)
+     -
+     - 0, DRC passed
+     - 8,207.4
 
 The sign-off rows give setup at SS and hold at FF over every mode and corner,
 and their DRC ran on 44 of the die's 216 windows. None of them signed the
-block off. Run 014 leaves only the rtl check open, on the third static-context
-RAM (review row R13). Run 008 failed on the static drop (4.97% on VDD), which run 011 passes at
+block off until run 016, which passes every check. Run 014 leaves only the
+rtl check open, on the third static-context RAM (review row R13). Run 008 failed on the static drop (4.97% on VDD), which run 011 passes at
 2.07%, and run 011 still fails on the rtl, crossings, constrained, mutants and
 record checks and on 19 pins over the slew limit at SS. Run 004's figures come from
 its timing reports of the time, which were not kept with the run. The
@@ -230,3 +259,9 @@ Records
   constraints and what each left open.
 * ``014_review_fixes.rst``: the review fixes R16 to R18 through layout and
   sign-off, and the attempts at the global-route overflow.
+* ``015_rail_spines.rst``: the grid-side attempt at the overflow, which
+  removes it but moves the slack correlation out of its limit.
+* ``016_wqe_page_signoff.rst``: the WQE page change rebuilt and signed off,
+  with the violation classes before and after.
+* ``txsched_correlation.rst``: per-layer wire capacitance, endpoint slack and
+  stage margins of run 016, written by ``make correlation-record``.
