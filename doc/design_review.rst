@@ -178,7 +178,7 @@ the two Murphi models described in the Plan, section Protocol models.
      - every run (each descriptor's static fields against the model, with
        distinct nonzero words per QP, resends and refetched lines
        included), ``make wqe-faults`` (a stuck WQE page bit and swapped
-       words fail the bench), the sign-off rtl check (run 015)
+       words fail the bench), the sign-off rtl check (run 016)
    * - R13a
      - With a 16-bit path the descriptor fields sum to 144 bits, 16 over.
      - serious as read
@@ -213,7 +213,7 @@ the two Murphi models described in the Plan, section Protocol models.
        no behaviour depends on lost their reset (4,717 bits, 51,027 to
        49,203 cells on the same inputs). The corrected size stands beside
        the requirement in the Plan, section Sizes and margins.
-     - run 015 record (cells by unit), reset X check on RTL and netlists,
+     - the Plan's unit table (run 016), reset X check on RTL and netlists,
        the sign-off gatesim from random starts and all ones
    * - R13e
      - The outline's aspect is 1.52, not 1.50.
@@ -347,7 +347,7 @@ the two Murphi models described in the Plan, section Protocol models.
      - minor
      - The timing plan budgets it at 1,020 ps. Placed timing has over 800
        ps of slack on the static words to ``descriptor_out``.
-     - placement of run 015, sign-off setup
+     - placement of run 016, sign-off setup
    * - R24
      - A wire stage after P1, which the latency budget seemed to allow,
        is not counted by the descriptor credit, so six descriptors could
