@@ -221,6 +221,16 @@ is that of the routed block without fill.
      -
      - 0, DRC passed
      - 8,207.4
+   * - 017
+     - release 1.0 (commit 253c81c) from a clean checkout, ``make signoff``
+       and the release bars, both SIGNOFF PASS
+     - sign-off
+     - 27.0
+     - 0
+     - 8.5 (FF)
+     - 18, 7
+     - 0, DRC passed
+     - 8,207.4
 
 The sign-off rows give setup at SS and hold at FF over every mode and corner,
 and their DRC ran on 44 of the die's 216 windows. None of them signed the
@@ -263,5 +273,8 @@ Records
   removes it but moves the slack correlation out of its limit.
 * ``016_wqe_page_signoff.rst``: the WQE page change rebuilt and signed off,
   with the violation classes before and after.
+* ``017_release.rst``: release 1.0 rebuilt from a clean checkout and signed
+  off, with the release bars, and a new user's first steps.
 * ``txsched_correlation.rst``: per-layer wire capacitance, endpoint slack and
-  stage margins of run 016, written by ``make correlation-record``.
+  stage margins of run 017 (the layout of run 016), written by ``make
+  correlation-record``.
