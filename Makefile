@@ -124,6 +124,7 @@ $(FINAL_DIR)/$(TOP).gds: $(FINAL_DIR)/$(TOP).def scripts/def_to_gds.py
 	@tail -1 $(FINAL_DIR)/gds.log
 
 include flow/views.mk
+include eco/rev2/layout.mk
 
 # pictures of the block: cells by unit with the macros and clock entry, and the signal routing
 image: $(FINAL_DIR)/$(TOP).def
@@ -140,13 +141,15 @@ CHECK_DIR := $(FLOW_DIR)/checks
 # of that layout. Sign-off reads build/flow alone, and its timing counts only when it is newer than the layout;
 # otherwise the own extraction stands in.
 SIGNOFF_TIMING ?= $(if $(filter build/flow,$(FLOW_DIR)),build/signoff/full/timing/func/SS/sta.tsv)
+# the stage whose estimate of wire capacitance the RC correlation reads
+CAPS_STAGE ?= route
 final-checks: $(FINAL_DIR)/$(TOP).def
 	@mkdir -p $(CHECK_DIR)
 	CHECK_STAGE=final $(call layout_command,checks/clock_tree.tcl) > $(CHECK_DIR)/clock_tree.log 2>&1; status=$$?; \
 	  grep '^clock_tree' $(CHECK_DIR)/clock_tree.log; exit $$status
 	python3 checks/slvt_share.py $(LAYOUT_DIR)/final.v
 	python3 checks/rc_correlation.py --def $(FINAL_DIR)/$(TOP).def --spef $(LAYOUT_DIR)/final.spef \
-	  --estimate $(LAYOUT_DIR)/reports/route.net_caps.tsv --rc $(FLOW_RC) --out $(CHECK_DIR)/rc_correlation.tsv
+	  --estimate $(LAYOUT_DIR)/reports/$(CAPS_STAGE).net_caps.tsv --rc $(FLOW_RC) --out $(CHECK_DIR)/rc_correlation.tsv
 	SLACK_DEF=$(FINAL_DIR)/$(TOP).def SLACK_SPEF=$(LAYOUT_DIR)/final.spef SLACK_SDC=$(SDC_FUNC) SLACK_OUT=$(CHECK_DIR)/extracted.endpoints.tsv \
 	  $(OPENROAD) -exit checks/endpoint_slacks.tcl > $(CHECK_DIR)/endpoint_slacks.log 2>&1 || (tail $(CHECK_DIR)/endpoint_slacks.log; false)
 	@grep '^endpoint_slacks' $(CHECK_DIR)/endpoint_slacks.log
@@ -163,11 +166,13 @@ final-checks: $(FINAL_DIR)/$(TOP).def
 # RC, slack and stage-margin correlation of a finished build as tables for the run record, from the files that
 # final-checks writes; the final WNS is taken from the same timing as the slack correlation
 RECORD_RUN ?=
+RECORD_STAGES ?= all
+CORRELATION_RECORD ?= runs/$(TOP)_correlation.rst
 correlation-record:
 	@reference=$(CHECK_DIR)/extracted.endpoints.tsv; \
 	  if [ -n "$(SIGNOFF_TIMING)" ] && [ "$(SIGNOFF_TIMING)" -nt $(FINAL_DIR)/$(TOP).def ]; then reference=$(SIGNOFF_TIMING); fi; \
 	  python3 scripts/correlation_record.py --flow $(FLOW_DIR) --block $(BLOCK_DIR) --library flow/lib \
-	    --estimate-stage $(FLOW_FINAL_SOURCE) --final-timing $$reference --out runs/$(TOP)_correlation.rst \
+	    --estimate-stage $(FLOW_FINAL_SOURCE) --final-timing $$reference --out $(CORRELATION_RECORD) --stages $(RECORD_STAGES) \
 	    --run "$(RECORD_RUN)" --commit $$(git rev-parse --short HEAD)
 
 # sign-off of the routed block: the whole run and every own check, or slack and electrical alone between layouts
