@@ -30,7 +30,7 @@ FLOW_LIBRARY := flow/lib/common.tcl flow/lib/scan.tcl
 BLOCK_SETUP := $(BLOCK_DIR)/setup.tcl $(SDC_FILES)
 LAYOUT_SETUP := $(FLOW_LIBRARY) $(BLOCK_SETUP) $(FLOW_RC)
 
-.PHONY: own-checks layout-check-final scan-shift-final reset-x-final own-check-cases tech synth floorplan global_place place cts route eco final gds views image final-checks correlation-record signoff signoff-slack ci-flow flow-checks layout-check check-cases equivalence early clean-flow FORCE
+.PHONY: own-checks layout-check-final scan-shift-final reset-x-final own-check-cases tech synth floorplan global_place place cts route eco final gds views image grid-image final-checks correlation-record signoff signoff-slack ci-flow flow-checks layout-check check-cases equivalence early clean-flow FORCE
 FORCE:
 
 # technology set-up
@@ -133,6 +133,13 @@ image: $(FINAL_DIR)/$(TOP).def
 	@tail -1 $(FINAL_DIR)/image.log
 	QT_QPA_PLATFORM=offscreen TECH_TCL=$(TECH_DIR)/tech.tcl LAYOUT_DEF=$< LAYOUT_PNG=runs/$(TOP)_routed.png \
 	  $(OPENROAD) -exit scripts/routed_image.tcl > $(FINAL_DIR)/routed_image.log 2>&1 || (tail $(FINAL_DIR)/routed_image.log; false)
+
+# the grid's failed-via report over the static drop of the whole sign-off run
+grid-image: $(FINAL_DIR)/$(TOP).def
+	klayout -zz -r scripts/grid_image.py -rd lefs="$(MACRO_LEFS)" -rd layout_def=$< -rd report=$(LAYOUT_DIR)/reports/pdn_failed_vias.rpt \
+	  -rd ir=build/signoff/full/ir -rd run="$(RECORD_RUN)" -rd out=runs/$(TOP)_grid_vias.png > $(FINAL_DIR)/grid_image.log 2>&1 \
+	  || (tail $(FINAL_DIR)/grid_image.log; false)
+	@tail -1 $(FINAL_DIR)/grid_image.log
 
 # own checks on the routed block: clock tree, threshold mix, RC and slack correlation
 CHECK_DIR := $(FLOW_DIR)/checks
