@@ -231,6 +231,16 @@ is that of the routed block without fill.
      - 18, 7
      - 0, DRC passed
      - 8,207.4
+   * - 018
+     - the grid's failed-via report of run 017 read against its
+       databases and sign-off's static drop, no layout
+     - analysis
+     -
+     -
+     -
+     -
+     -
+     -
 
 The sign-off rows give setup at SS and hold at FF over every mode and corner,
 and their DRC ran on 44 of the die's 216 windows. None of them signed the
@@ -275,6 +285,9 @@ Records
   with the violation classes before and after.
 * ``017_release.rst``: release 1.0 rebuilt from a clean checkout and signed
   off, with the release bars, and a new user's first steps.
+* ``018_power_grid_vias.rst``: where the grid's 272 failed via stacks of
+  release 1.0 lie, the stacks that the flow lays in their place, and the
+  static drop around them.
 * ``txsched_correlation.rst``: per-layer wire capacitance, endpoint slack and
   stage margins of run 017 (the layout of run 016), written by ``make
   correlation-record``.
