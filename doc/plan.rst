@@ -743,6 +743,18 @@ and above are given an explicit cut pitch, because the default cut arrays
 break the spacing rules there. M8 and M9 carry only power, and only their
 straps become pins.
 
+The grid step reports 272 rail connections as obstructed in release 1.0, all
+on rails under an M6 strap of their own net. 255 are the stacks from such a
+rail to each M7 strap of its net, which the flow lays itself as described
+above, so each of them is in the grid. The other 17 are the rail-long
+M2-to-M6 arrays of the rails that end at a macro halo (west of the parked RAM,
+east of the bitmap and from the tag RAM to hot RAM 0), where the M6 strap
+stops at the last M7 strap before the halo. The flow's stacks join those
+rails too, and the grid check finds every shape connected (run 018). The
+highest standard-cell drop of that layout, 11.2 mV on VDD, lies at the east
+end of the rails between the tag RAM and hot RAM 0, which run on for 7.5 um
+past the last M7 strap of their net to the halo of hot RAM 0.
+
 This is the grid of run 011, whose whole sign-off run gives a static drop of
 2.07% on VDD and 1.83% on VSS, both at ``u_hot_ram_1`` (estimates), and run
 016 gives the same. Up to run
