@@ -241,6 +241,16 @@ is that of the routed block without fill.
      -
      -
      -
+   * - 019
+     - fan-out limit derived (76) and tried; not set, since any limit in
+       force in synthesis or layout changes release 1.0
+     - analysis
+     -
+     -
+     -
+     -
+     -
+     -
 
 The sign-off rows give setup at SS and hold at FF over every mode and corner,
 and their DRC ran on 44 of the die's 216 windows. None of them signed the
@@ -288,6 +298,8 @@ Records
 * ``018_power_grid_vias.rst``: where the grid's 272 failed via stacks of
   release 1.0 lie, the stacks that the flow lays in their place, and the
   static drop around them.
+* ``019_fanout_limit.rst``: sinks per net of release 1.0, the derived
+  fan-out limit, and the rebuilds that show why it is not yet set.
 * ``txsched_correlation.rst``: per-layer wire capacitance, endpoint slack and
   stage margins of run 017 (the layout of run 016), written by ``make
   correlation-record``.
