@@ -30,6 +30,8 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# Release 1.0's netlist was synthesized without the constraints' fan-out limit, and any limit below about 350 changes it.
+set ::fanout_limit_off 1
 read_sdc -read_dir /opt/signoff $sdc
 synthesize -stages $out_dir/stages
 
