@@ -12,6 +12,14 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram* */fakeregfile*}]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram* */fakeregfile*}]
 
+# design rules
+# Sign-off holds every net to 76 sinks, the most that an x4 inverter drives at SS within the slew limit. Synthesis
+# and the layout stages set fanout_limit_off, because a limit in force there changes the netlist and the clock-tree
+# repair of release 1.0, whose layout meets it regardless.
+if {![info exists ::fanout_limit_off] || !$::fanout_limit_off} {
+  set_max_fanout 76 [current_design]
+}
+
 # port environment
 # The block's timing views are written without the driver, or the model counts it into every arc.
 if {![info exists ::block_views] || !$::block_views} {

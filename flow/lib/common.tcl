@@ -29,12 +29,34 @@ proc read_libraries {{corners slow}} {
 
 # Repairs aim at the stage's repair margin beyond the clocks' setup uncertainty. Reports add the stage's setup margin
 # instead, so that no stage foretells a better slack than the routed, extracted layout.
+# The constraints' fan-out limit is held off, because release 1.0 was laid out without it and its clock-tree repair
+# reacts to any limit. A stage that repairs to it calls apply_fanout_limit afterwards.
 proc read_constraints {{stage ""}} {
   global design tech flow
+  set ::fanout_limit_off 1
   read_sdc $design(sdc)
   source $flow(rc)
   set_dont_use $tech(dont_use)
   stage_margin $stage repair_margin
+}
+
+# the fan-out limit that sign-off judges, once the flow's setting is seen to match every constraints file
+proc apply_fanout_limit {} {
+  global design
+  set limits {}
+  foreach file [glob [file dirname $design(sdc)]/*.sdc] {
+    set handle [open $file]
+    foreach line [split [read $handle] "\n"] {
+      if {[regexp {^\s*set_max_fanout (\S+) \[current_design\]} $line -> limit]} {
+        lappend limits $limit
+      }
+    }
+    close $handle
+  }
+  if {[lsort -unique $limits] ne $design(fanout_limit)} {
+    error "apply_fanout_limit: the constraints set {$limits} sinks, the flow $design(fanout_limit)"
+  }
+  set_max_fanout $design(fanout_limit) [current_design]
 }
 
 proc stage_margin {stage kind} {

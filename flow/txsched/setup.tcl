@@ -29,6 +29,11 @@ set design(narrow_rail_stacks) {M2 M7}
 set design(place_density) 0.62
 set design(max_fanout) 24
 
+# ECO of revision 2
+# Its repairs work to the constraints' fan-out limit through apply_fanout_limit, which stops if the figures differ.
+# Release 1.0's stages leave that limit to sign-off.
+set design(fanout_limit) 76
+
 # timing, in ps
 # Repairs aim this far beyond the 36 ps uncertainty. Reports take the setup margins instead, set from the third routed
 # run: its placement read 144.8 ps before the tree, the tree stage 11.4, global route 10.2, and the routed, extracted
