@@ -30,7 +30,7 @@ FLOW_LIBRARY := flow/lib/common.tcl flow/lib/scan.tcl
 BLOCK_SETUP := $(BLOCK_DIR)/setup.tcl $(SDC_FILES)
 LAYOUT_SETUP := $(FLOW_LIBRARY) $(BLOCK_SETUP) $(FLOW_RC)
 
-.PHONY: own-checks layout-check-final scan-shift-final reset-x-final own-check-cases tech synth floorplan global_place place cts route eco final gds views image grid-image final-checks correlation-record signoff signoff-slack ci-flow flow-checks layout-check check-cases equivalence early clean-flow FORCE
+.PHONY: own-checks signoff-fanout-case layout-check-final scan-shift-final reset-x-final own-check-cases tech synth floorplan global_place place cts route eco final gds views image grid-image final-checks correlation-record signoff signoff-slack ci-flow flow-checks layout-check check-cases equivalence early clean-flow FORCE
 FORCE:
 
 # technology set-up
@@ -196,6 +196,21 @@ scan-shift-final: $(LAYOUT_DIR)/final.odb
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(LAYOUT_DIR)/final.v SCAN_REPORT=$(LAYOUT_DIR)/reports/scan_chains.tsv
 reset-x-final: $(LAYOUT_DIR)/final.odb
 	$(MAKE) --no-print-directory reset-x-netlist XCHECK_NETLISTS="$(SYNTH_DIR)/$(TOP).v $(LAYOUT_DIR)/final.v"
+# Sign-off must judge the constraints' fan-out limit: a copy of them at 48 sinks fails on the routed block.
+FANOUT_CASE := tests/cases/fanout_limit_48.sed
+FANOUT_CASE_DIR := build/cases/fanout
+signoff-fanout-case: $(FINAL_DIR)/$(TOP).gds
+	@mkdir -p $(FANOUT_CASE_DIR)
+	@for file in $(SDC_FILES); do sed -f $(FANOUT_CASE) $$file > $(FANOUT_CASE_DIR)/$$(basename $$file); done
+	@! cmp -s constraints/txsched_common.sdc $(FANOUT_CASE_DIR)/txsched_common.sdc || \
+	  (echo "signoff-fanout-case: $(FANOUT_CASE) changed no constraint"; false)
+	@sed 's#"constraints/#"$(FANOUT_CASE_DIR)/#' $(SIGNOFF_CONFIG) > $(FANOUT_CASE_DIR)/$(TOP).toml
+	@signoff run $(FANOUT_CASE_DIR)/$(TOP).toml --only electrical --out build/signoff/fanout-case > $(FANOUT_CASE_DIR)/signoff.log 2>&1; \
+	  status=$$?; expected=$$(sed -n 's/^# expect: //p' $(FANOUT_CASE)); \
+	  if [ $$status -eq 0 ] || ! grep -qF "$$expected" $(FANOUT_CASE_DIR)/signoff.log; then \
+	    tail $(FANOUT_CASE_DIR)/signoff.log; echo "signoff-fanout-case: $(FANOUT_CASE) was not caught"; exit 1; fi; \
+	  echo "signoff-fanout-case: $(FANOUT_CASE) caught: $$(grep -m1 -F "$$expected" $(FANOUT_CASE_DIR)/signoff.log | sed "s/^ *//")"
+
 signoff-slack: $(FINAL_DIR)/$(TOP).gds
 	signoff run $(SIGNOFF_CONFIG) --only slack,electrical --out build/signoff/slack
 
