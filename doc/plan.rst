@@ -949,6 +949,35 @@ layout of the WQE page change. Timed by the sign-off's timer, the same
 estimate gives a mean difference of -5.2 ps and a largest of 16.6 ps. The
 router's own figures stay in the stage reports and the stage margins.
 
+Fan-out
+~~~~~~~
+
+The constraints of both modes limit every net to 76 sinks. The kit's Liberty
+sets no fan-out limit, so this is the limit that sign-off's electrical check
+judges, in both modes and at every corner. At SS with an 80 ps input slew an
+x4 inverter, the weakest inverter of the buffer trees, reaches the
+320 ps slew limit at 107.8 fF. The heaviest load per sink on the wide nets of
+run 017 is 1.40 fF (the ``scan_en`` leaves, whose pins are 1.05 fF each), so
+an x4 inverter stays within the slew limit up to 76 sinks. The limit lies
+above the widest fan-out of the data flow, one 64-bit word and the next
+buffer of a tree. Gates weaker than x4 remain held by the slew and
+capacitance limits.
+
+Synthesis and the layout stages read the constraints with the limit held off
+(the Tcl variable ``fanout_limit_off``). Synthesis changes its netlist for any
+limit below about 350 sinks, and the setup repair after the clock tree
+changes the layout for any limit below about 2,000, so a limit in force there
+would change release 1.0, from which the revision-2 ECO starts. Placement
+keeps building its buffer trees to 24 sinks, and after it the layout has no
+limit until sign-off. Release 1.0 meets the limit all the same. Its widest
+net that sign-off judges has 64 sinks, a row select of the ready bitmap. The
+``scan_en`` leaves reach 65 sinks, but ``scan_en`` is a constant in both
+modes and sign-off leaves its nets out (run 019).
+
+The revision-2 ECO repairs to the limit that sign-off judges. It applies the
+flow's setting of 76 sinks after reading the constraints, and the flow stops
+if that setting differs from the constraints.
+
 
 Technology set-up
 -----------------
