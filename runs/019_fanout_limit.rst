@@ -1,15 +1,15 @@
 Run 019: a fan-out limit for release 1.0 and revision 2
 =======================================================
 
-Neither the kit's Liberty nor the constraints limit fan-out, so sign-off's
-electrical check judges none. The flow's setup gives 24, which only the
+Neither the kit's Liberty nor the constraints limited fan-out, so sign-off's
+electrical check judged none. The flow's setup gives 24, which only the
 placement stages apply, and the routed block of release 1.0 (run 017) has
 292 signal nets with more than 24 sinks, up to 65, while every slew and
-capacitance passes. This record derives a limit, shows how the block's
-nets come to exceed 24, and records why the limit is not yet set: no limit
-that the layout meets can be put in force in synthesis or layout without
-changing the netlist or the layout that release 1.0 rebuilds to. The
-constraints and the flow are unchanged, and the choice is left open.
+capacitance passes. This record derives a limit of 76 sinks, shows how the
+block's nets come to exceed 24 and why the limit cannot be in force in
+synthesis or layout without changing release 1.0, and records the limit as
+set: in the constraints of both modes for sign-off, held off in synthesis and
+in the layout stages, and given to the revision-2 ECO as a flow setting.
 
 Sinks per net
 -------------
@@ -121,11 +121,11 @@ buffer of a tree) and within what the weakest tree inverter drives at SS.
 Gates below x4 stay held by the slew and capacitance checks; on the wide
 nets of run 017 they drive at most 29 sinks and 23 fF.
 
-Why the limit is not set
-------------------------
+Where a limit changes release 1.0
+---------------------------------
 
-The limit was tried in the constraints (a working copy, not committed), and
-each form changes what release 1.0 rebuilds to. Synthesis and layout were
+The limit was first tried in a working copy of the constraints, and each form
+changes what release 1.0 rebuilds to. Synthesis and layout were
 rebuilt from an empty build folder with four threads, and the clock-tree
 stage was also run alone from run 017's placement. Layout rows E1 and E2
 routed with four router threads, so their figures after global routing are
@@ -168,21 +168,64 @@ at placement. A limit in force in the layout, as the flow's setting would
 be, changes the clock-tree stage and everything after it, and with it the
 database that the revision-2 ECO is to start from.
 
-Sign-off's electrical check was run on the layout of run 017 with the
-working copy of the constraints, each with its own output folder:
+The limit as set
+----------------
+
+The constraints shared by both modes now set 76 sinks on the whole design,
+unless the Tcl variable ``fanout_limit_off`` is set. The synthesis script and
+the layout stages' reading of the constraints set it, so that neither sees
+the limit, and placement keeps its own 24. The flow setting
+``design(fanout_limit)`` holds the same 76 for the revision-2 ECO, whose stage
+applies it with ``apply_fanout_limit`` after reading the constraints. That
+procedure stops if the setting and the constraints differ.
+
+Release 1.0 was rebuilt with these files from an empty build folder with
+``make gds`` at the defaults (four threads, eight router threads), and
+compared with the build of run 017.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - output
+     - against run 017
+   * - synthesized netlist
+     - byte for byte the same
+   * - final DEF
+     - byte for byte the same (126,557 components, 58,815 nets)
+   * - stage summaries, floorplan to final
+     - the same in every figure (final WNS 26.7 ps)
+   * - GDS
+     - the same layout by KLayout's ``strmcmp``, the files differ in the
+       header's date
+
+Sign-off's electrical check on the rebuilt layout passes and judges the
+limit in both modes at every corner (its summary line, then two fan-out items
+of its report):
 
 ::
 
-    limit 76:  PASS  electrical   19 of 19 items passed
-               fanout/func/SS 0 pins over; worst rebuffer2941/Y 64 (at most 76)
-    limit 64:  PASS  electrical   19 of 19 items passed
-    limit 48:  FAIL  electrical   13 of 19 items passed
-               fail fanout/func/SS: 9 pins over; worst rebuffer2941/Y 64 (at most 48), rebuffer3081/Y 61 (at most 48)
+    PASS  electrical   19 of 19 items passed, 224 s
+    fanout/func/SS   pass  0 pins over; worst rebuffer2941/Y 64 (at most 76)
+    fanout/shift/SS  pass  0 pins over; worst rebuffer2941/Y 64 (at most 76)
 
-The check thus judges fan-out once the constraints set a limit, in both
-modes and at every corner, and fails on a limit below the layout's largest.
+The TT and FF items read the same. The bad input is a copy of the
+constraints with the limit at 48 (``make signoff-fanout-case``), which the
+check fails on the same layout:
 
-What was not done: no limit, test case or flow change was committed, the
-plan is unchanged, and no full rebuild at eight router threads was made,
-because the limit waits for the choice between a limit for sign-off alone and
-a new layout of release 1.0.
+::
+
+    FAIL  electrical   13 of 19 items passed, 151 s
+            fail fanout/func/SS: 9 pins over; worst rebuffer2941/Y 64 (at most 48), rebuffer3081/Y 61 (at most 48)
+    signoff-fanout-case: tests/cases/fanout_limit_48.sed caught: fail fanout/func/SS: 9 pins over; ...
+
+``apply_fanout_limit`` was run in the router on the final database: after it
+the router reports ``rebuffer2941/Y`` at 64 sinks against a limit of 76
+(met), before it no fan-out limit, and with the setting changed to 64 it
+stops with ``the constraints set {76} sinks, the flow 64``.
+
+Not done: the revision-2 ECO stage that applies the limit is not part of
+this run, so no repair to 76 sinks has been seen. The block's timing views
+are written from the constraints as the layout stages read them, so their
+constraints carry no fan-out limit. No whole sign-off run was made on the
+rebuilt layout, which is the same DEF as run 017's.

@@ -299,7 +299,8 @@ Records
   release 1.0 lie, the stacks that the flow lays in their place, and the
   static drop around them.
 * ``019_fanout_limit.rst``: sinks per net of release 1.0, the derived
-  fan-out limit, and the rebuilds that show why it is not yet set.
+  fan-out limit, why synthesis and layout hold it off, and release 1.0
+  rebuilt unchanged with the limit in the constraints.
 * ``txsched_correlation.rst``: per-layer wire capacitance, endpoint slack and
   stage margins of run 017 (the layout of run 016), written by ``make
   correlation-record``.
