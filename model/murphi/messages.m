@@ -2,11 +2,14 @@ const
   PSN_MOD: 4;
   CREDIT_MAX: 3;
   LIMIT: 2;
-  COUNT_MAX: 2;
+  COUNT_MAX: 1;
   INTAKE_SLOTS: 2;
   PARKED_SLOTS: 2;
-  LINK_SLOTS: 2;
+  LINK_SLOTS: 4;
+  DMA_SLOTS: 2;
   WINDOW_ENTRIES: 1;
+  -- RETIRE writes and the core reset; run.sh also runs counts of 2 without them
+  RETIRES: true;
 
 type
   qp_t: scalarset(2);
@@ -26,16 +29,21 @@ type
     qp: qp_t;
     count: count_t;
     seq: seq_t;
+    dropped: boolean;
+    late: boolean;
   end;
 
   line_state_t: enum { INVALID, RESIDENT, WAITING, REPLAYING };
   request_kind_t: enum { WRITE_BACK, FETCH };
 
+  -- moved: taken by the context dma, which performs requests in link order
   request_t: record
     kind: request_kind_t;
     qp: qp_t;
     psn: psn_t;
     ready: boolean;
+    moved: boolean;
+    stale: boolean;
   end;
 
   entry_t: record
@@ -43,6 +51,9 @@ type
     resident: boolean;
     allowance: allowance_t;
   end;
+
+  retire_state_t: enum { RETIRE_IDLE, RETIRE_OPEN, RETIRE_ASLEEP, RETIRE_ENDING };
+  host_phase_t: enum { LIVE, RETIRING, RETIRED };
 
 var
   -- doorbell intake
@@ -68,13 +79,23 @@ var
   fill_qp: qp_t;
   fill_hot: hot_t;
 
+  -- RETIRE register and STATUS[1]
+  retire_state: retire_state_t;
+  retire_qp: qp_t;
+
+  -- CONTROL[1], and one core reset
+  started: boolean;
+  reset_left: boolean;
+
   host: array [qp_t] of hot_t;
+  host_phase: array [qp_t] of host_phase_t;
   window: array [qp_t] of entry_t;
   bitmap: array [qp_t] of boolean;
 
   -- reference state
   spec: array [qp_t] of hot_t;
   posted: array [qp_t] of psn_t;
+  retire_passed: array [qp_t] of boolean;
 
 function inflight(h: hot_t): psn_t;
 begin
@@ -149,6 +170,36 @@ begin
   return exists i: 0..LINK_SLOTS-1 do i < link_count & link[i].kind = WRITE_BACK & link[i].qp = q end;
 end;
 
+function write_back_unmoved(q: qp_t): boolean;
+begin
+  return exists i: 0..LINK_SLOTS-1 do
+    i < link_count & !link[i].moved & link[i].kind = WRITE_BACK & link[i].qp = q
+  end;
+end;
+
+function request_moved(q: qp_t): boolean;
+begin
+  return exists i: 0..LINK_SLOTS-1 do i < link_count & link[i].moved & link[i].qp = q end;
+end;
+
+function fetch_moved(): boolean;
+begin
+  return exists i: 0..LINK_SLOTS-1 do i < link_count & link[i].moved & link[i].kind = FETCH end;
+end;
+
+-- moved requests come first on the link
+function moved_count(): 0..LINK_SLOTS;
+var n: 0..LINK_SLOTS;
+begin
+  n := 0;
+  for i := 0 to LINK_SLOTS-1 do
+    if i < link_count & link[i].moved then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
 -- seq is the doorbell's rank among its qp's queued doorbells
 procedure age_doorbells(q: qp_t);
 begin
@@ -164,21 +215,50 @@ begin
   end;
 end;
 
-function ranked(q: qp_t; k: seq_t): 0..INTAKE_SLOTS+PARKED_SLOTS;
-var n: 0..INTAKE_SLOTS+PARKED_SLOTS;
+-- doorbells parked ahead of a dropped one keep their rank
+procedure forget_doorbell(d: doorbell_t);
 begin
+  for i := 0 to INTAKE_SLOTS-1 do
+    if i < intake_count & intake[i].qp = d.qp & intake[i].seq > d.seq then
+      intake[i].seq := intake[i].seq - 1;
+    end;
+  end;
+  for i := 0 to PARKED_SLOTS-1 do
+    if i < parked_count & parked[i].qp = d.qp & parked[i].seq > d.seq then
+      parked[i].seq := parked[i].seq - 1;
+    end;
+  end;
+end;
+
+-- the ranks of a qp's queued doorbells are exactly 0 to n-1
+function ranks_exact(q: qp_t): boolean;
+var
+  seen: array [seq_t] of boolean;
+  n: 0..INTAKE_SLOTS+PARKED_SLOTS;
+begin
+  for k: seq_t do
+    seen[k] := false;
+  end;
   n := 0;
   for i := 0 to INTAKE_SLOTS-1 do
-    if i < intake_count & intake[i].qp = q & intake[i].seq = k then
+    if i < intake_count & intake[i].qp = q then
+      if seen[intake[i].seq] then
+        return false;
+      end;
+      seen[intake[i].seq] := true;
       n := n + 1;
     end;
   end;
   for i := 0 to PARKED_SLOTS-1 do
-    if i < parked_count & parked[i].qp = q & parked[i].seq = k then
+    if i < parked_count & parked[i].qp = q then
+      if seen[parked[i].seq] then
+        return false;
+      end;
+      seen[parked[i].seq] := true;
       n := n + 1;
     end;
   end;
-  return n;
+  return forall k: seq_t do seen[k] = (k < n) end;
 end;
 
 procedure leave(q: qp_t);
@@ -266,33 +346,56 @@ begin
   fill_valid := false;
   undefine fill_qp;
   undefine fill_hot;
+  retire_state := RETIRE_IDLE;
+  undefine retire_qp;
+  started := true;
+  reset_left := true;
   for q: qp_t do
     host[q].next := 0;
     host[q].oldest := 0;
     host[q].credits := 0;
+    host_phase[q] := LIVE;
     spec[q] := host[q];
     undefine window[q];
     window[q].present := false;
     bitmap[q] := false;
     posted[q] := 0;
+    retire_passed[q] := false;
   end;
 end;
 
 -- host
 ruleset q: qp_t; c: count_t do
   rule "host posts doorbell"
-    intake_count < INTAKE_SLOTS
+    started & host_phase[q] = LIVE & intake_count < INTAKE_SLOTS
   ==>
     intake[intake_count].qp := q;
     intake[intake_count].count := c;
     intake[intake_count].seq := queued(q);
+    intake[intake_count].dropped := false;
+    intake[intake_count].late := false;
     intake_count := intake_count + 1;
   end;
 end;
 
+-- a doorbell marked by a retire leaves the head without a lookup
+rule "retired doorbell dropped"
+  intake_count > 0 & intake[0].dropped
+==>
+var d: doorbell_t;
+begin
+  d := intake[0];
+  for i := 0 to INTAKE_SLOTS-2 do
+    intake[i] := intake[i+1];
+  end;
+  undefine intake[INTAKE_SLOTS-1];
+  intake_count := intake_count - 1;
+  forget_doorbell(d);
+end;
+
 -- doorbell lookup at the intake head
 rule "doorbell lookup"
-  intake_count > 0 &
+  intake_count > 0 & !intake[0].dropped &
   ((line_state = RESIDENT & line_qp = intake[0].qp) |
    (fetch_valid & fetch_qp = intake[0].qp & parked_count < PARKED_SLOTS) |
    (!fetch_valid & !(line_state = RESIDENT & line_qp = intake[0].qp) & victim_free()))
@@ -305,6 +408,7 @@ begin
   end;
   undefine intake[INTAKE_SLOTS-1];
   intake_count := intake_count - 1;
+  assert !d.late "doorbell looked up after its qp's retire";
 
   if line_state = RESIDENT & line_qp = d.qp then
     credit_add(d, true);
@@ -320,16 +424,20 @@ begin
     fetch_qp := d.qp;
     parked[0] := d;
     parked_count := 1;
-    assert link_count = 0 "request link busy at a new miss";
+    assert moved_count() = link_count "request of the last fetch entry still in the block at a new miss";
     if line_state = RESIDENT then
       link[link_count].kind := WRITE_BACK;
       link[link_count].qp := line_qp;
       link[link_count].ready := false;
+      link[link_count].moved := false;
+      link[link_count].stale := false;
       link_count := link_count + 1;
     end;
     link[link_count].kind := FETCH;
     link[link_count].qp := d.qp;
     link[link_count].ready := true;
+    link[link_count].moved := false;
+    link[link_count].stale := false;
     link_count := link_count + 1;
     line_state := WAITING;
     line_qp := d.qp;
@@ -342,12 +450,14 @@ rule "victim read"
   victim_pending
 ==>
 begin
-  if link_count > 0 & link[0].kind = WRITE_BACK then
-    assert !link[0].ready "second victim read";
-    assert hot.credits = 0 & hot.next = hot.oldest "evicted line still has work";
-    assert hot = spec[link[0].qp] "victim hot word is not the qp's state";
-    link[0].psn := hot.next;
-    link[0].ready := true;
+  for i := 0 to LINK_SLOTS-1 do
+    if i < link_count & !link[i].moved & link[i].kind = WRITE_BACK then
+      assert !link[i].ready "second victim read";
+      assert hot.credits = 0 & hot.next = hot.oldest "evicted line still has work";
+      assert hot = spec[link[i].qp] "victim hot word is not the qp's state";
+      link[i].psn := hot.next;
+      link[i].ready := true;
+    end;
   end;
   undefine hot;
   victim_pending := false;
@@ -356,9 +466,20 @@ begin
   end;
 end;
 
+-- fetch link handshake
+rule "request moves"
+  moved_count() < link_count & moved_count() < DMA_SLOTS & link[moved_count()].ready
+==>
+var i: 0..LINK_SLOTS-1;
+begin
+  i := moved_count();
+  assert host_phase[link[i].qp] != RETIRED "request of a retired qp moved after STATUS[1] read 0";
+  link[i].moved := true;
+end;
+
 -- context dma, in link order
 rule "context dma"
-  link_count > 0 & link[0].ready
+  link_count > 0 & link[0].moved
 ==>
 var r: request_t;
 begin
@@ -369,6 +490,7 @@ begin
   undefine link[LINK_SLOTS-1];
   link_count := link_count - 1;
 
+  assert !r.stale "request of a retired context performed on the new image";
   if r.kind = WRITE_BACK then
     host[r.qp].next := r.psn;
     host[r.qp].oldest := r.psn;
@@ -389,13 +511,17 @@ rule "fill"
 var q: qp_t;
 begin
   q := fill_qp;
-  assert fetch_valid & fetch_qp = q "fill without a fetch entry";
-  assert line_state = WAITING & line_qp = q "fill of a line that is not waiting";
-  assert fill_hot = spec[q] "fill returned stale context";
-  hot := fill_hot;
-  line_state := REPLAYING;
-  if window[q].present then
-    window[q].resident := true;
+
+  -- fills owed from before a core reset are dropped until CONTROL[1]
+  if started then
+    assert fetch_valid & fetch_qp = q "fill without a fetch entry";
+    assert line_state = WAITING & line_qp = q "fill of a line that is not waiting";
+    assert fill_hot = spec[q] "fill returned stale context";
+    hot := fill_hot;
+    line_state := REPLAYING;
+    if window[q].present then
+      window[q].resident := true;
+    end;
   end;
   fill_valid := false;
   undefine fill_qp;
@@ -468,7 +594,7 @@ end;
 -- receive engine events, any psn
 ruleset q: qp_t; p: psn_t do
   rule "ack"
-    true
+    started
   ==>
   begin
     if line_holds(q) then
@@ -485,7 +611,7 @@ ruleset q: qp_t; p: psn_t do
   end;
 
   rule "nak"
-    true
+    started
   ==>
   begin
     if line_holds(q) then
@@ -500,7 +626,7 @@ end;
 
 ruleset q: qp_t do
   rule "timeout"
-    true
+    started
   ==>
   begin
     if line_holds(q) then
@@ -511,6 +637,142 @@ ruleset q: qp_t do
       assert inflight(spec[q]) = 0 "event miss with packets in flight";
     end;
   end;
+end;
+
+-- retire
+ruleset q: qp_t do
+  rule "host writes RETIRE"
+    RETIRES & retire_state = RETIRE_IDLE & host_phase[q] = LIVE
+  ==>
+  begin
+    retire_state := RETIRE_OPEN;
+    retire_qp := q;
+    host_phase[q] := RETIRING;
+  end;
+end;
+
+-- The retire passes the lookup again once the qp's fetch entry has gone.
+rule "retire lookup"
+  retire_state = RETIRE_OPEN |
+  (retire_state = RETIRE_ASLEEP & !(fetch_valid & fetch_qp = retire_qp))
+==>
+var q: qp_t;
+begin
+  q := retire_qp;
+  for i := 0 to INTAKE_SLOTS-1 do
+    if i < intake_count & intake[i].qp = q then
+      intake[i].dropped := true;
+      intake[i].late := true;
+    end;
+  end;
+  retire_passed[q] := true;
+
+  if line_state = RESIDENT & line_qp = q then
+    if window[q].present then
+      leave(q);
+    end;
+    hot.credits := 0;
+    hot.oldest := hot.next;
+    spec[q] := hot;
+    posted[q] := hot.next;
+    line_state := INVALID;
+    undefine line_qp;
+    undefine hot;
+    retire_state := RETIRE_ENDING;
+  elsif fetch_valid & fetch_qp = q then
+    retire_state := RETIRE_ASLEEP;
+  else
+    retire_state := RETIRE_ENDING;
+  end;
+end;
+
+rule "retire ends"
+  retire_state = RETIRE_ENDING & !write_back_unmoved(retire_qp)
+==>
+begin
+  host_phase[retire_qp] := RETIRED;
+  retire_state := RETIRE_IDLE;
+  undefine retire_qp;
+end;
+
+-- after every request of the qp that moved has been performed
+ruleset q: qp_t do
+  rule "host sets up a new image"
+    host_phase[q] = RETIRED & !request_moved(q)
+  ==>
+  begin
+    host[q].next := 0;
+    host[q].oldest := 0;
+    host[q].credits := 0;
+    spec[q] := host[q];
+    for i := 0 to LINK_SLOTS-1 do
+      if i < link_count & link[i].qp = q then
+        link[i].stale := true;
+      end;
+    end;
+    posted[q] := 0;
+    retire_passed[q] := false;
+    host_phase[q] := LIVE;
+  end;
+end;
+
+-- core reset and start
+rule "core reset"
+  RETIRES & reset_left
+==>
+var n: 0..LINK_SLOTS;
+begin
+  reset_left := false;
+  started := false;
+  undefine intake;
+  intake_count := 0;
+  line_state := INVALID;
+  undefine line_qp;
+  undefine hot;
+  victim_pending := false;
+  fetch_valid := false;
+  undefine fetch_qp;
+  undefine parked;
+  parked_count := 0;
+
+  -- requests that have not moved are lost
+  n := moved_count();
+  for i := 0 to LINK_SLOTS-1 do
+    if i >= n then
+      undefine link[i];
+    end;
+  end;
+  link_count := n;
+
+  -- a qp's context is its host image once the moved write-backs are performed
+  for q: qp_t do
+    undefine window[q];
+    window[q].present := false;
+    bitmap[q] := false;
+    spec[q] := host[q];
+    for i := 0 to LINK_SLOTS-1 do
+      if i < link_count & link[i].kind = WRITE_BACK & link[i].qp = q then
+        spec[q].next := link[i].psn;
+        spec[q].oldest := link[i].psn;
+        spec[q].credits := 0;
+      end;
+    end;
+    posted[q] := spec[q].next;
+  end;
+
+  -- the host takes an open retire as ended
+  if retire_state != RETIRE_IDLE then
+    host_phase[retire_qp] := RETIRED;
+    retire_state := RETIRE_IDLE;
+    undefine retire_qp;
+  end;
+end;
+
+rule "host writes start"
+  !started & !fill_valid & !fetch_moved()
+==>
+begin
+  started := true;
 end;
 
 -- ownership
@@ -553,19 +815,17 @@ invariant "evicted qp is idle"
 
 invariant "host image current once written back"
   forall q: qp_t do
-    !line_holds(q) & !write_back_queued(q) -> host[q] = spec[q]
+    !line_holds(q) & !write_back_queued(q) & !retire_passed[q] -> host[q] = spec[q]
   end;
 
 invariant "doorbells neither lost nor doubled"
   forall q: qp_t do
-    forall k: seq_t do
-      ranked(q, k) = (k < queued(q) ? 1 : 0)
-    end
+    ranks_exact(q)
   end;
 
 -- progress
 liveness "all posted work drains"
-  intake_count = 0 & !fetch_valid &
+  intake_count = 0 & !fetch_valid & started & retire_state = RETIRE_IDLE &
   forall q: qp_t do
-    spec[q].credits = 0 & inflight(spec[q]) = 0
+    spec[q].credits = 0 & inflight(spec[q]) = 0 & host_phase[q] = LIVE
   end;

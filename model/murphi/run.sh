@@ -5,8 +5,22 @@ here=$(cd "$(dirname "$0")" && pwd)
 out=${MODEL_BUILD:-$(cd "$here/../.." && pwd)/build/model}
 mkdir -p "$out"
 
+# messages_counts is the message model with doorbells of 1 and 2 and no
+# retire or core reset, which would take it past five minutes
+sed -e 's/^  COUNT_MAX: 1;$/  COUNT_MAX: 2;/' -e 's/^  RETIRES: true;$/  RETIRES: false;/' \
+  "$here/messages.m" > "$out/messages_counts.m"
+if [ "$(grep -c -e '^  COUNT_MAX: 2;$' -e '^  RETIRES: false;$' "$out/messages_counts.m")" -ne 2 ]; then
+  echo "messages_counts: the constants of messages.m have changed" >&2
+  exit 1
+fi
+
 status=0
-for model in messages pipeline; do
+for model in messages messages_counts pipeline; do
+  source=$here/$model.m
+  if [ "$model" = messages_counts ]; then
+    source=$out/$model.m
+  fi
+
   # the cycle model checks safety only, its inputs can stop at any cycle
   deadlock=stuttering
   if [ "$model" = pipeline ]; then
@@ -14,7 +28,7 @@ for model in messages pipeline; do
   fi
 
   rumur --threads 4 --value-type int32_t --deadlock-detection "$deadlock" \
-    --output "$out/$model.c" "$here/$model.m"
+    --output "$out/$model.c" "$source"
   cc -O2 -mcx16 -o "$out/$model" "$out/$model.c" -lpthread
 
   start=$(date +%s)
