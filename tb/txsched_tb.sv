@@ -2739,6 +2739,136 @@ module txsched_tb;
     $display("case retire_pending_write_back: %0d core cycles", cycle - start);
   endtask
 
+  // Late doorbells of a retired queue pair behind a head that waits for the
+  // line the retire frees, and behind a head whose queue pair has its 16
+  // parked slots full. The message model meets the retire in both, with one
+  // line per set and two parked slots.
+  task automatic test_retire_heads();
+    int set;
+    int ways[4];
+    int head;
+    int late;
+    int probe;
+    int filling;
+    int sent;
+    int base;
+    int requests;
+    int write_backs;
+    int start;
+    start = cycle;
+    max_cycles = cycle + 30000;
+    set = 12;
+    probe = free_qp(set + 1);
+    new_qp(probe);
+    directed[probe] = 1;
+    post(probe, 1);
+    for (int i = 0; i < 4; i++) begin
+      ways[i] = free_qp(set);
+      new_qp(ways[i]);
+      directed[ways[i]] = 1;
+      post(ways[i], 1);
+      drain(4000, "case retire_heads setup");
+    end
+
+    // every way of the set holds packets in flight, so the head has no victim
+    for (int i = 0; i < 4; i++) begin
+      hold_acks[ways[i]] = 1;
+      sent = qp_descriptors[ways[i]];
+      post(ways[i], 2);
+      wait_descriptors(ways[i], sent + 2, 400);
+    end
+    head = free_qp(set);
+    new_qp(head);
+    directed[head] = 1;
+    late = ways[0];
+    sent = qp_descriptors[probe];
+    post(head, 1);
+    post(late, 3);
+    post(late, 4);
+    post(probe, 1);
+    wait_doorbells_moved(late, 100, "case retire_heads setup");
+    cycles(30);
+    if (qp_requests[head] != 0 || qp_descriptors[probe] != sent)
+      fail($sformatf("case retire_heads setup: qp %0d was fetched or qp %0d sent while every way of set %0d held packets in flight",
+                     head, probe, set));
+    base = model.doorbells_dropped;
+    requests = qp_requests[late];
+    write_backs = total_writebacks;
+    retire_start(late, 2);
+    retire_wait(late, 1500, "case retire_heads, no victim");
+    wait_descriptors(head, 1, 1000);
+    wait_descriptors(probe, sent + 1, 1000);
+    cycles(30);
+    if (qp_descriptors[head] != 1 || qp_descriptors[probe] != sent + 1)
+      fail($sformatf("case retire_heads: after the retire of qp %0d, qp %0d sent %0d of 1 and qp %0d %0d of 1",
+                     late, head, qp_descriptors[head], probe, qp_descriptors[probe] - sent));
+    reg_expect(REG_DOORBELLS_DROPPED, 32'(base + 2),
+               $sformatf("case retire_heads: DOORBELLS_DROPPED after the two doorbells of qp %0d passed the head it freed", late));
+    reg_expect(REG_ERROR_STATUS, 32'h1,
+               $sformatf("case retire_heads: ERROR_STATUS after the two doorbells of qp %0d passed the head it freed", late));
+    drain(4000, "case retire_heads, no victim");
+    if (qp_requests[late] != requests || total_writebacks != write_backs)
+      fail($sformatf("case retire_heads: %0d requests of qp %0d and %0d write-backs moved after its retire freed the line",
+                     qp_requests[late] - requests, late, total_writebacks - write_backs));
+    check_counters("case retire_heads, no victim");
+    model.late_doorbells_settled();
+    clear_error_status();
+    retire_reuse_check(late, "case retire_heads, no victim");
+    for (int i = 1; i < 4; i++) begin
+      hold_acks[ways[i]] = 0;
+      ack_all(ways[i]);
+    end
+    drain(4000, "case retire_heads, no victim");
+
+    // the head is a doorbell of a queue pair whose parked slots are full
+    filling = free_qp(set + 2);
+    new_qp(filling);
+    directed[filling] = 1;
+    late = free_qp(set + 3);
+    new_qp(late);
+    directed[late] = 1;
+    post(late, 2);
+    drain(4000, "case retire_heads setup");
+    fill_hold = 1;
+    for (int i = 0; i < 17; i++)
+      post(filling, 1);
+    sent = qp_descriptors[probe];
+    post(late, 3);
+    post(late, 4);
+    post(probe, 1);
+    wait_doorbells_moved(late, 200, "case retire_heads setup");
+    cycles(30);
+    if (!model.fetching[filling] || qp_descriptors[late] != 2 || qp_descriptors[probe] != sent)
+      fail($sformatf("case retire_heads setup: qp %0d not fetching, or qp %0d or %0d sent behind its 17th doorbell",
+                     filling, late, probe));
+    base = model.doorbells_dropped;
+    requests = qp_requests[late];
+    retire_start(late, 2);
+    retire_wait(late, 1500, "case retire_heads, parked slots full");
+    cycles(30);
+    reg_expect(REG_DOORBELLS_DROPPED, 32'(base),
+               $sformatf("case retire_heads: DOORBELLS_DROPPED while both doorbells of qp %0d still wait behind the head", late));
+    fill_hold = 0;
+    wait_descriptors(filling, 17, 1000);
+    wait_descriptors(probe, sent + 1, 1000);
+    cycles(30);
+    reg_expect(REG_DOORBELLS_DROPPED, 32'(base + 2),
+               $sformatf("case retire_heads: DOORBELLS_DROPPED after the two doorbells of qp %0d reached the head", late));
+    reg_expect(REG_ERROR_STATUS, 32'h1,
+               $sformatf("case retire_heads: ERROR_STATUS after the two doorbells of qp %0d reached the head", late));
+    drain(4000, "case retire_heads, parked slots full");
+    if (qp_descriptors[late] != 2 || qp_requests[late] != requests)
+      fail($sformatf("case retire_heads: qp %0d sent %0d descriptors and %0d requests after its retire",
+                     late, qp_descriptors[late] - 2, qp_requests[late] - requests));
+    check_counters("case retire_heads, parked slots full");
+    model.late_doorbells_settled();
+    clear_error_status();
+    retire_reuse_check(late, "case retire_heads, parked slots full");
+    drain(4000, "case retire_heads");
+    check_counters("case retire_heads");
+    $display("case retire_heads: %0d core cycles", cycle - start);
+  endtask
+
   task automatic test_gobackn();
     max_cycles = 60000;
     add_qps(800, 24, 24'hff_ff00, 24'hf0);
@@ -4007,6 +4137,14 @@ module txsched_tb;
 
   initial begin
     @(bench_up);
+    if (test_name == "retire_heads") begin
+      test_retire_heads();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(bench_up);
     if (test_name == "limit") begin
       test_limit();
       finish_run();
@@ -4186,7 +4324,7 @@ module txsched_tb;
 
     start_up();
     if (!(test_name inside {"workload", "latency", "miss", "gobackn", "limit", "overflow", "backpressure", "random",
-                            "core_reset", "fabric_reset", "race", "classes"})) begin
+                            "core_reset", "fabric_reset", "race", "classes", "retire_heads"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end

@@ -82,3 +82,21 @@ ci-cases: check-cases reset-x-rtl reset-x-case
 test:
 	$(MAKE) -j2 ci-function ci-flow
 	$(MAKE) ci-cases
+
+# bench runs on the RTL beyond the sign-off's twelve
+EXTRA_RUNS := retire_heads
+EXTRA_DIR := build/bench
+
+.PHONY: bench-extra
+bench-extra: $(CELL_MODELS)
+	@mkdir -p $(EXTRA_DIR)
+	@failed=0; for run in $(EXTRA_RUNS); do \
+	  log=$(EXTRA_DIR)/$$run.log; \
+	  $(call simulation_command,-f $(abspath $(CELL_MODELS)) $(abspath $(MACRO_MODELS) model/txsched_model.sv tb/txsched_tb.sv) \
+	    $$(python3 scripts/design_files.py design.json | sed "s#^#$(CURDIR)/#") +test=$$run +period_ns=1.2,txsched_tb) > $$log 2>&1; \
+	  if grep -q '^BENCH PASS' $$log && ! grep -q '^BENCH FAIL' $$log; then \
+	    echo "$$run: $$(grep -m1 '^summary' $$log)"; \
+	  else \
+	    echo "$$run: $$(grep -m1 '^BENCH' $$log || echo 'no verdict'), $$(grep -m1 '^ERROR' $$log)"; failed=1; \
+	  fi; \
+	done; [ $$failed -eq 0 ]
