@@ -322,7 +322,8 @@ the two Murphi models described in the Plan, section Protocol models.
        in DOORBELLS_DROPPED. A doorbell whose lookup came first is applied
        before the retire. The retire does not wait for the intake.
      - run ``gobackn`` (``retire_late_doorbells``, with eight release
-       timings), ``make wqe-faults`` (four faults of the drop)
+       timings), run ``retire_heads``, ``make wqe-faults`` (four faults of
+       the drop), message model and ``make model-faults``
    * - R21
      - A's idle line is chosen as a victim and its write-back waits while
        ``fetch_ready`` is low. RETIRE(A) changes nothing and STATUS[1]
@@ -333,7 +334,8 @@ the two Murphi models described in the Plan, section Protocol models.
        host lets the context DMA perform every request that moved before
        STATUS[1] read 0 before it sets up the new image.
      - run ``gobackn`` (``retire_pending_write_back``, the write-back held
-       on the link and inside the block), ``make wqe-faults``
+       on the link and inside the block), ``make wqe-faults``, message model
+       and ``make model-faults``
    * - R22
      - The specification described the lost pick beside a fill in two ways.
        Read as a pick that is made and then dropped, an entry with

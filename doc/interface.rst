@@ -697,7 +697,10 @@ an eviction that came before the retire and a fetch whose fill the retire
 waited for. The context DMA performs requests in link order, and the host
 must let it perform every request that moved before STATUS[1] read 0 before
 it sets up the QP's host image as for a new QP. Only then may it post a
-doorbell for the QP again.
+doorbell for the QP again. A core reset ends an open retire, and its late
+doorbells and any write-back that had not moved are lost with the rest of
+the core's state. The host then treats the retire as ended at the reset and
+lets the context DMA perform every request that moved before it.
 
 A retire ends every pin on a line. It is the only way to recover a set whose
 four lines are held by QPs that keep packets in flight, for example because

@@ -367,8 +367,10 @@ Protocol models
 
 The context protocol and the bank pipe were model-checked in Murphi before
 their RTL was written. ``make model`` runs both models outside CI with rumur,
-and each must finish within five minutes. The last run found no error in
-either.
+and each must finish within five minutes. The retire and the start bit were
+added to the message model after the RTL (see the Verification plan, section
+Retire in the message model), and the last run found no error in either
+model.
 
 .. list-table::
    :header-rows: 1
@@ -381,14 +383,16 @@ either.
    * - message
      - two QPs sharing one set of one way, so each miss evicts the other.
        Atomic bank operations (credit add, issue, ACK, NAK, timeout, victim
-       read, fill, replay), the in-order request link, host images, any pick
-       order, stale and out-of-range events. PSN modulo 4, credits plus in
-       flight at most 3, limit 2, counts 1 and 2, two parked slots, one
-       window entry.
-     - 163,559, liveness proved
+       read, fill, replay), the in-order request link with its handshake,
+       host images, any pick order, stale and out-of-range events, RETIRE
+       with its late doorbells and pending write-back, one core reset and
+       CONTROL[1]. PSN modulo 4, credits plus in flight at most 3, limit 2,
+       count 1, two parked slots, one window entry. A second run keeps
+       counts 1 and 2 without RETIRE and the reset.
+     - 2,449,018, and 181,829 with counts 1 and 2, liveness proved
      - two ways and a larger window (so the full window, the bitmap and the
-       scanner), the resend table and retransmit flag, static words, core
-       reset, doorbells of count 0, bank pipe timing
+       scanner), the resend table and retransmit flag, static words,
+       doorbells of count 0, bank pipe timing, more than one fetch entry
    * - cycle
      - one set of two ways, three QPs, one bank, one rule firing per core
        cycle. Tag read and compare, replay, victim choice, line flags, one

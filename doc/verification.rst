@@ -173,6 +173,20 @@ Runs and directed cases
        ``class_kept``: class 5 kept through a scanner insert, a re-arm, a
        NAK and a timeout
      - R5, R15
+   * - ``retire_heads``
+     - late doorbells of a retired QP behind a head that the retire itself
+       unblocks: the four ways of the set hold packets in flight, one of them
+       the retired QP's, so the head has no victim until the retire drops
+       that line without a write-back. Then behind the 17th doorbell of a QP
+       whose 16 parked slots are full while its fill is held. Both late
+       doorbells must be dropped and counted once they pass the head, none
+       before, with no request of the QP after STATUS[1] falls and its new
+       image used afterwards
+     - R20
+
+The twelve runs above ``retire_heads`` are those of the sign-off command,
+which takes no more. ``retire_heads`` runs from ``make bench-extra`` in about
+a second and must end with BENCH PASS.
 
 Seeds
 -----
@@ -255,6 +269,128 @@ names.
      - the sweep of pinned lines, in the round in which line 43 takes the
        first miss of set 43
 
+Retire in the message model
+---------------------------
+
+The retire, its late doorbells, its pending write-back and the start bit are
+checked in the message model of the Plan (section Protocol models), not in
+the cycle model. The faults of R20 and R21 are orders of messages between
+the host, the intake, the tag lookup and the context DMA. A doorbell is
+looked up after the retire, or a write-back is performed on the host's new
+image. Only the message model holds the host images, the request link in
+link order and the doorbells waiting in the intake. The cycle model has no
+host, no link and no write-back, so neither fault can occur in it.
+
+The model keeps its two QPs on one line, so each miss evicts the other QP.
+That is the smallest size at which a retire can meet its QP's fetch (the
+retire waits), the fill of that fetch, a write-back of its line still in the
+block, and a late doorbell behind a head that cannot be handled. With one
+line and one fetch entry, such a head waits either for the line that the
+retired QP holds or for the fetch entry. The intake holds two doorbells,
+each QP two parked ones, and the context DMA at most two requests that have
+moved. Doorbells carry a count of 1, because counts of 1 and 2 took the model
+past 6.8 million states without an end in five minutes. A second run of the
+same file, ``messages_counts``, keeps counts of 1 and 2 without the retire and
+the core reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 12 48
+
+   * - run of ``make model``
+     - states
+     - time
+     - scope
+   * - ``messages``
+     - 2,449,018
+     - 130 s
+     - retire, late doorbells, write-back, one core reset, start bit,
+       doorbells of 1
+   * - ``messages_counts``
+     - 181,829
+     - 10 s
+     - doorbells of 1 and 2, no retire or core reset
+   * - ``pipeline``
+     - 362,239
+     - 15 s
+     - the cycle model, unchanged
+
+The whole of ``make model`` took 2 min 48 s on four threads and found no
+error. Beside the checks of the Plan, the model stops on a doorbell that was
+in the intake when the retire passed the lookup and is looked up later, on a
+request of the QP that moves after STATUS[1] has fallen and before the host
+has set up the new image, and on a request of the retired context that the
+context DMA performs after that setup. A fill that arrives after CONTROL[1]
+with no fetch entry is an error, since the host writes start only once the
+context DMA has returned every fill it owed. Liveness requires that the
+retire ends, the host sets up the new image and start is written, as well as
+the drain of all posted work.
+
+The writer of the model had to decide the following.
+
+- The retire passes the lookup in one step, which marks the QP's doorbells
+  in the intake. A head whose lookup cannot be completed has not been looked
+  up in the model, so it is marked like the rest, as the specification's rule
+  for a repeated lookup gives.
+- The host writes RETIRE for either QP at any point, also before CONTROL[1],
+  but not for a QP whose retire has ended and whose new image is not yet set
+  up. The new image starts at PSN 0.
+- The static context is not modelled. A doorbell carries a flag that the
+  retire passed while it was in the intake, and a request a flag that the
+  host set up a new image while it was still in the block. These stand for
+  the new image's static words, which the write-back does not carry.
+- A core reset ends an open retire, and the host then waits as after
+  STATUS[1] falls. This rule is added to the Interface specification,
+  section Retiring a QP.
+- The model allows one core reset. With the reset always possible, every
+  state could reach the drained state through it and a deadlock would not
+  show. A reset in the start state leads back to the start state, so each
+  state before the reset has a twin after it, where liveness and deadlock
+  are checked without a reset.
+- The context DMA holds at most two moved requests, so that the link stays
+  bounded when a reset leaves a write-back in it.
+
+The model leaves out the ERROR response to a RETIRE write while STATUS[1] is
+1, DOORBELLS_DROPPED and ERROR_STATUS, the resend count that the retire
+forgets, the five cycles of stopped picks and the descriptors picked before
+the retire, more than one fetch entry (so a retire that sleeps while its
+QP's refetch waits behind its own write-back in another entry), events and
+scanner inserts other than in atomic order, and the fabric reset.
+
+``make model-faults`` applies each patch ``tests/cases/murphi_*.patch`` to a
+copy of the message model and passes only when the run stops on the
+assertion that the patch names. It was run on this change, and each fault
+was caught within 19 rules of its trace, in 27 s for all five.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 58
+
+   * - fault in the model
+     - caught by
+   * - the retire marks no doorbell in the intake (R20)
+     - a doorbell looked up after its QP's retire
+   * - the retire ends while a write-back of its QP is still in the block
+       (R21)
+     - a request of the retired QP moved after STATUS[1] read 0
+   * - the retire does not wait for its QP's outstanding fetch
+     - a request of the retired QP moved after STATUS[1] read 0
+   * - the host sets up the new image before the context DMA has performed
+       the QP's moved requests
+     - a request of the retired context performed on the new image
+   * - the host writes CONTROL[1] while the context DMA still owes a fill
+     - a fill without a fetch entry
+
+The model found no counterexample against the release 1.0 protocol, so it
+shows no fault of the RTL. Its collisions of a late doorbell with a head that
+waits for the retired QP's line or for a full parked list had not been
+directed in the bench, and ``retire_heads`` now directs both. It was seen to
+fail on four of the RTL retire faults of ``tests/cases``: the intake marks no
+doorbell, drops are not counted, the line is kept, and the doorbells of every
+QP are marked. It passes with the fault that marks no retried head, which
+only a head of the retired QP itself shows, as ``retire_late_doorbells``
+does.
+
 Not covered by the bench
 ------------------------
 
@@ -263,14 +399,11 @@ their own (the README, section Own checks). Timing, crossings and layout are
 left to the sign-off command. The bench must not reach inside the design, so
 the rule that no issue reads the static RAMs in a fill's write cycle is
 checked at the ports alone, by the static fields of every descriptor and the
-exact slot count of ``fill_beside_issues``. Late doorbells of a retired QP are
-directed only behind a head that waits for a fetch entry, not behind a head
-that has no victim or whose QP has its parked slots full. The model takes
+exact slot count of ``fill_beside_issues``. The model takes
 every descriptor of a retired QP after STATUS[1] reads 0 as an error, although
 the specification allows one that ``descriptor_ready`` held in the output
-stage, so every retire case keeps ``descriptor_ready`` high. The Murphi
-protocol models (the Plan, section Protocol models) leave out the retire
-command and the start bit.
+stage, so every retire case keeps ``descriptor_ready`` high. A core reset
+while a retire is open is checked only in the message model.
 
 Mutants that survive
 --------------------
