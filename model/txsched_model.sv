@@ -80,6 +80,8 @@ package txsched_model_pkg;
     bit doorbell_since_fill[QPS];
     bit rewind_pending[QPS];
     int rewind_psn[QPS];
+    int granted_bound[QPS];
+    int rewind_limit[QPS];
     int lines_held;
     int recent_qp[8];
     int recent_count[8];
@@ -192,6 +194,8 @@ package txsched_model_pkg;
         doorbell_since_fill[qp] = 0;
         rewind_pending[qp] = 0;
         rewind_psn[qp] = 0;
+        granted_bound[qp] = 0;
+        rewind_limit[qp] = 0;
         qp_class[qp] = 0;
         class_mask[qp] = '0;
         class_known[qp] = 0;
@@ -230,8 +234,54 @@ package txsched_model_pkg;
       return credits[qp] + inflight(qp);
     endfunction
 
+    function int stored_limit(int value);
+      return (value & 16'hffff) == 0 ? 1 : (value & 16'hffff);
+    endfunction
+
+    // A raise may reach the core before the write completes, so it counts
+    // from the start of the write.
+    function void write_limit_start(int value);
+      if (stored_limit(value) > limit) begin
+        limit = stored_limit(value);
+        for (int qp = 0; qp < QPS; qp++)
+          if (rewind_pending[qp] && rewind_limit[qp] < limit)
+            rewind_limit[qp] = limit;
+      end
+    endfunction
+
+    // An entry keeps the allowance granted under the old limit, so after a
+    // lowering each queue pair may still reach in flight plus allowance as
+    // it stood. That sum is at most the old limit and at most credits plus
+    // in flight, and only ACKs and rewinds lower it.
     function void write_limit(int value);
-      limit = (value & 16'hffff) == 0 ? 1 : (value & 16'hffff);
+      int lowered;
+      lowered = stored_limit(value);
+      if (lowered < limit)
+        for (int qp = 0; qp < QPS; qp++) begin
+          int bound;
+          bound = granted_bound[qp] > limit ? granted_bound[qp] : limit;
+          granted_bound[qp] = bound < posted_open(qp) ? bound : posted_open(qp);
+        end
+      limit = lowered;
+    endfunction
+
+    function void lower_bound(int qp, int packets);
+      granted_bound[qp] = granted_bound[qp] > packets ? granted_bound[qp] - packets : 0;
+    endfunction
+
+    // The block may have applied the rewind and inserted the queue pair again
+    // at any limit in force since the event moved, before a lowering that
+    // the model saw first.
+    function void rewind_bound(int qp, int packets);
+      lower_bound(qp, packets);
+      if (granted_bound[qp] < rewind_limit[qp])
+        granted_bound[qp] = rewind_limit[qp];
+      if (granted_bound[qp] > posted_open(qp))
+        granted_bound[qp] = posted_open(qp);
+    endfunction
+
+    function int inflight_bound(int qp);
+      return granted_bound[qp] > limit ? granted_bound[qp] : limit;
     endfunction
 
     function int read_limit();
@@ -318,6 +368,7 @@ package txsched_model_pkg;
         return 0;
       end
       if (rewind_pending[qp] && psn == rewind_psn[qp]) begin
+        rewind_bound(qp, psn_distance(next_psn[qp], rewind_psn[qp]));
         credits[qp] += psn_distance(next_psn[qp], rewind_psn[qp]);
         next_psn[qp] = rewind_psn[qp];
         rewind_pending[qp] = 0;
@@ -347,8 +398,9 @@ package txsched_model_pkg;
       next_psn[qp] = (psn + 1) & PSN_MASK;
       if (!expect_retransmit)
         high_psn[qp] = next_psn[qp];
-      if (inflight(qp) > limit) begin
-        error = $sformatf("descriptor qp %0d psn %06h makes %0d in flight, limit %0d", qp, psn, inflight(qp), limit);
+      if (inflight(qp) > inflight_bound(qp)) begin
+        error = $sformatf("descriptor qp %0d psn %06h makes %0d in flight, limit %0d%s", qp, psn, inflight(qp), limit,
+                          granted_bound[qp] > limit ? $sformatf(", allowance kept from a higher limit up to %0d", granted_bound[qp]) : "");
         return 0;
       end
       return 1;
@@ -479,6 +531,7 @@ package txsched_model_pkg;
       case (beat[13:12])
         2'd0: begin
           if (!rewind_pending[qp] && outstanding(qp, psn)) begin
+            lower_bound(qp, psn_distance((psn + 1) & PSN_MASK, oldest_psn[qp]));
             oldest_psn[qp] = (psn + 1) & PSN_MASK;
             acks_taken++;
             return EVENT_ADVANCE;
@@ -486,9 +539,11 @@ package txsched_model_pkg;
         end
         2'd1: begin
           if (!rewind_pending[qp] && outstanding(qp, psn)) begin
+            lower_bound(qp, psn_distance(psn, oldest_psn[qp]));
             oldest_psn[qp] = psn;
             rewind_pending[qp] = 1;
             rewind_psn[qp] = psn;
+            rewind_limit[qp] = limit;
             return EVENT_REWIND;
           end
         end
@@ -496,6 +551,7 @@ package txsched_model_pkg;
           if (!rewind_pending[qp] && inflight(qp) != 0) begin
             rewind_pending[qp] = 1;
             rewind_psn[qp] = oldest_psn[qp];
+            rewind_limit[qp] = limit;
             return EVENT_REWIND;
           end
         end
@@ -523,6 +579,7 @@ package txsched_model_pkg;
       retired[qp] = 1;
       credits[qp] = 0;
       retired_static[qp] = context_static[qp];
+      granted_bound[qp] = 0;
       if (!resident[qp])
         return;
       resident[qp] = 0;

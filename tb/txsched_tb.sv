@@ -1048,6 +1048,8 @@ module txsched_tb;
       draining_fills = 0;
       model.started = 1;
     end
+    if (addr == REG_INFLIGHT_LIMIT)
+      model.write_limit_start(int'(value));
     ahb_access(1, addr, value, 3'd2, rdata, error);
     if (error)
       fail($sformatf("AHB write %03h = %h got ERROR", addr, value));
