@@ -3151,6 +3151,32 @@ module txsched_tb;
     end
   endtask
 
+  // INFLIGHT_LIMIT lowered and raised in traffic, then set back
+  task automatic limit_churn(int length, int base);
+    int start;
+    int writes;
+    int lowered;
+    start = cycle;
+    writes = 0;
+    lowered = 0;
+    while (cycle - start < length) begin
+      int value;
+      cycles(random_range(30, 600));
+      if (chance(10))
+        value = 0;
+      else if (chance(30))
+        value = random_range(1, 4);
+      else
+        value = random_range(1, 2 * base);
+      if ((value == 0 ? 1 : value) < model.read_limit())
+        lowered++;
+      reg_write(REG_INFLIGHT_LIMIT, 32'(value));
+      writes++;
+    end
+    reg_write(REG_INFLIGHT_LIMIT, 32'(base));
+    $display("limit churn: %0d writes of INFLIGHT_LIMIT in traffic, %0d of them lowering it, back to %0d", writes, lowered, base);
+  endtask
+
   // Hits with the packet engine ready in some cycles only. Each cycle in
   // which descriptor_ready is high must still move a descriptor.
   task automatic ready_rate();
@@ -3196,7 +3222,10 @@ module txsched_tb;
     event_gap = 30;
     ahb_gap = 30;
     generate_doorbells = 1;
-    counter_monitor(10000);
+    fork
+      counter_monitor(10000);
+      limit_churn(10000, 64);
+    join
     generate_doorbells = 0;
     drain(30000, "back-pressure");
     check_counters("back-pressure");
@@ -3220,7 +3249,10 @@ module txsched_tb;
     ack_delay_min = 2;
     ack_delay_max = 120;
     generate_doorbells = 1;
-    counter_monitor(10000);
+    fork
+      counter_monitor(10000);
+      limit_churn(10000, 24);
+    join
     generate_doorbells = 0;
     drain(30000, "random");
     check_counters("random");
