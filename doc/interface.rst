@@ -873,7 +873,10 @@ The rate rests on the two shared resources below.
 - The tag lookup handles one request per cycle. Each doorbell, scanner
   insert and event takes one lookup, and so do each fill and each replayed
   doorbell, which go ahead of the others. An issue takes none, because its
-  window entry carries the line.
+  window entry carries the line. Doorbells, scanner inserts and events take
+  the lookups that are left in turn, a retire counting as an event, so a
+  doorbell that the intake offers is looked up after at most one scanner
+  insert and one event.
 - Each of the two bank pipes takes one operation per cycle. The bank of a QP
   is qp[0]. Each issue, doorbell, scanner insert and event takes one slot in
   the bank of its QP. An operation of the QP that the bank is issuing in
