@@ -3745,6 +3745,117 @@ module txsched_tb;
     $display("case scanner_rows: rows%s, %0d core cycles", rows, cycle - start);
   endtask
 
+  // An event stream at the ack port in every cycle, each event for a queue
+  // pair without a context, so it takes a lookup and is dropped there. A
+  // doorbell waits behind at most one event at the lookup, so a hit keeps
+  // the latency of 12 cycles plus one, and doorbells that wait in the intake
+  // are looked up one every two cycles.
+  task automatic events_every_cycle();
+    int qps[$];
+    int stream[$];
+    int next;
+    int start;
+    int worst;
+    int first_moved;
+    int last_moved;
+    int moved_before;
+    int event_gaps;
+    int events_before;
+    bit streaming;
+    start = cycle;
+    for (int i = 0; i < 16; i++) begin
+      int qp;
+      qp = spread_qp(2400 + i);
+      new_qp(qp);
+      directed[qp] = 1;
+      qps.push_back(qp);
+      post(qp, 1);
+    end
+    drain(4000, "case events_every_cycle setup");
+    for (int row = 63; row >= 0 && stream.size() < 160; row--)
+      for (int set = 0; set < 64; set += 5)
+        if (!qp_touched[(row << 6) | set] && !model.resident[(row << 6) | set] && !model.fetching[(row << 6) | set])
+          stream.push_back((row << 6) | set);
+
+    // event feeder
+    events_before = model.events_dropped;
+    event_gaps = 0;
+    next = 0;
+    streaming = 1;
+    fork
+      while (streaming) begin
+        int queued;
+        queued = 0;
+        foreach (event_queue[i])
+          if (event_queue[i].flavor == FLAVOR_RAW_DROP)
+            queued++;
+        for (; queued < 4; queued++) begin
+          schedule_raw_drop(make_event(stream[next], 0, random_word()), 0);
+          next = (next + 1) % stream.size();
+        end
+        @(posedge clk_core);
+        if (cycle > start && !ack_valid)
+          event_gaps++;
+      end
+    join_none
+    cycles(60);
+    event_gaps = 0;
+
+    // one doorbell at a time
+    worst = 0;
+    foreach (qps[i]) begin
+      int wait_start;
+      latency_qp = qps[i];
+      latency_start = -1;
+      latency_result = -1;
+      post(qps[i], 1);
+      wait_start = cycle;
+      while (latency_result < 0 && cycle - wait_start < 200)
+        cycles(1);
+      if (latency_result < 0)
+        fail($sformatf("case events_every_cycle: no descriptor for qp %0d within 200 cycles of its doorbell, events at the ack port in every cycle", qps[i]));
+      else if (latency_result > 13)
+        fail($sformatf("case events_every_cycle: hit latency of qp %0d is %0d cycles with events at the ack port in every cycle, more than 12 and one lookup",
+                       qps[i], latency_result));
+      if (latency_result > worst)
+        worst = latency_result;
+      cycles(random_range(15, 30));
+    end
+    latency_qp = -1;
+
+    // two doorbells for each queue pair, back to back and paused, so that
+    // their operations find their bank slots free
+    reg_write(REG_CONTROL, 32'h3);
+    cycles(40);
+    moved_before = doorbells_moved;
+    first_moved = -1;
+    last_moved = -1;
+    foreach (qps[i]) begin
+      post(qps[i], 1);
+      post(qps[i], 1);
+    end
+    for (int waited = 0; waited < 400 && doorbells_moved - moved_before < 32; waited++) begin
+      cycles(1);
+      if (first_moved < 0 && doorbells_moved != moved_before)
+        first_moved = cycle;
+      last_moved = cycle;
+    end
+    if (doorbells_moved - moved_before < 32)
+      fail($sformatf("case events_every_cycle: %0d of 32 doorbells moved within 400 cycles, events at the ack port in every cycle",
+                     doorbells_moved - moved_before));
+    else if (last_moved - first_moved > 2 * 31 + 4)
+      fail($sformatf("case events_every_cycle: 32 doorbells back to back took %0d cycles from the first to the last, more than two a lookup turn",
+                     last_moved - first_moved));
+    reg_write(REG_CONTROL, 32'h2);
+    streaming = 0;
+    cycles(2);
+    if (event_gaps != 0)
+      fail($sformatf("case events_every_cycle: ack_valid low in %0d cycles of the event stream", event_gaps));
+    drain(6000, "case events_every_cycle");
+    $display("case events_every_cycle: %0d events dropped at the lookup, worst hit %0d cycles, 32 doorbells in %0d cycles, %0d core cycles",
+             model.events_dropped - events_before, worst, last_moved - first_moved, cycle - start);
+  endtask
+
   task automatic test_race();
     max_cycles = 60000;
     add_qps(2200, 96, 0, 24'hff_ffff);
@@ -3764,6 +3875,7 @@ module txsched_tb;
     same_cycle_pick();
     merge_room_once();
     scanner_rows();
+    events_every_cycle();
     check_counters("race");
   endtask
 
