@@ -3750,6 +3750,9 @@ module txsched_tb;
   // doorbell waits behind at most one event at the lookup, so a hit keeps
   // the latency of 12 cycles plus one, and doorbells that wait in the intake
   // are looked up one every two cycles.
+  bit event_stream_on;
+  int event_stream_gaps;
+
   task automatic events_every_cycle();
     int qps[$];
     int stream[$];
@@ -3759,9 +3762,7 @@ module txsched_tb;
     int first_moved;
     int last_moved;
     int moved_before;
-    int event_gaps;
     int events_before;
-    bit streaming;
     start = cycle;
     for (int i = 0; i < 16; i++) begin
       int qp;
@@ -3779,11 +3780,10 @@ module txsched_tb;
 
     // event feeder
     events_before = model.events_dropped;
-    event_gaps = 0;
     next = 0;
-    streaming = 1;
+    event_stream_on = 1;
     fork
-      while (streaming) begin
+      while (event_stream_on) begin
         int queued;
         queued = 0;
         foreach (event_queue[i])
@@ -3794,12 +3794,12 @@ module txsched_tb;
           next = (next + 1) % stream.size();
         end
         @(posedge clk_core);
-        if (cycle > start && !ack_valid)
-          event_gaps++;
+        if (!ack_valid)
+          event_stream_gaps++;
       end
     join_none
     cycles(60);
-    event_gaps = 0;
+    event_stream_gaps = 0;
 
     // one doorbell at a time
     worst = 0;
@@ -3847,10 +3847,10 @@ module txsched_tb;
       fail($sformatf("case events_every_cycle: 32 doorbells back to back took %0d cycles from the first to the last, more than two a lookup turn",
                      last_moved - first_moved));
     reg_write(REG_CONTROL, 32'h2);
-    streaming = 0;
+    event_stream_on = 0;
     cycles(2);
-    if (event_gaps != 0)
-      fail($sformatf("case events_every_cycle: ack_valid low in %0d cycles of the event stream", event_gaps));
+    if (event_stream_gaps != 0)
+      fail($sformatf("case events_every_cycle: ack_valid low in %0d cycles of the event stream", event_stream_gaps));
     drain(6000, "case events_every_cycle");
     $display("case events_every_cycle: %0d events dropped at the lookup, worst hit %0d cycles, 32 doorbells in %0d cycles, %0d core cycles",
              model.events_dropped - events_before, worst, last_moved - first_moved, cycle - start);
