@@ -2741,6 +2741,243 @@ module txsched_tb;
     $display("case retire_pending_write_back: %0d core cycles", cycle - start);
   endtask
 
+  // a fresh core with a resident idle queue pair for the late doorbells and one for the probe
+  task automatic late_doorbells_setup(int late_set, int probe_set, output int late, output int probe, input string where);
+    reset_core_only(8);
+    core_start(1000);
+    foreach (qp_list[i])
+      queued_count[qp_list[i]] = 0;
+    descriptor_ready_rate = 100;
+    fetch_ready_rate = 100;
+    fill_delay_min = 10;
+    fill_delay_max = 30;
+    late = free_qp(late_set);
+    new_qp(late);
+    directed[late] = 1;
+    probe = free_qp(probe_set);
+    new_qp(probe);
+    directed[probe] = 1;
+    post(late, 2);
+    post(probe, 1);
+    drain(4000, where);
+  endtask
+
+  // four queue pairs of the set keep packets in flight, so the set has no victim
+  task automatic set_pinned(int set, ref int pinned[4], input bit hold);
+    foreach (pinned[i]) begin
+      int sent;
+      if (pinned[i] < 0) begin
+        pinned[i] = free_qp(set);
+        new_qp(pinned[i]);
+        directed[pinned[i]] = 1;
+      end
+      hold_acks[pinned[i]] = hold;
+      if (hold) begin
+        sent = qp_descriptors[pinned[i]];
+        post(pinned[i], 2);
+        wait_descriptors(pinned[i], sent + 2, 600);
+      end else begin
+        ack_all(pinned[i]);
+      end
+    end
+  endtask
+
+  // Late doorbells of a retired queue pair behind a head doorbell whose set
+  // has no victim. The retire does not wait for the intake, so STATUS[1]
+  // falls while the head still waits, and the late doorbells are dropped and
+  // counted when they reach the head. A retried head of the retired queue
+  // pair itself is dropped at its retry and frees the intake.
+  task automatic retire_late_no_victim();
+    int late;
+    int probe;
+    int head;
+    int set;
+    int pinned[4];
+    int base;
+    int requests;
+    int sent;
+    int start;
+    string where;
+    start = cycle;
+    max_cycles = cycle + 20000;
+    set = 24;
+    foreach (pinned[i])
+      pinned[i] = -1;
+    late_doorbells_setup(25, 26, late, probe, "case retire_late_no_victim setup");
+
+    // two doorbells of a resident queue pair behind the head
+    where = "case retire_late_no_victim, behind a head with no victim";
+    set_pinned(set, pinned, 1);
+    head = free_qp(set);
+    new_qp(head);
+    directed[head] = 1;
+    sent = qp_descriptors[probe];
+    post(head, 1);
+    post(late, 3);
+    post(late, 4);
+    post(probe, 1);
+    wait_doorbells_moved(late, 100, where);
+    cycles(30);
+    if (qp_requests[head] != 0 || qp_descriptors[probe] != sent)
+      fail($sformatf("%s: qp %0d was fetched or qp %0d sent while every way of set %0d held packets in flight", where, head, probe, set));
+    base = model.doorbells_dropped;
+    requests = qp_requests[late];
+    retire_start(late, 2);
+    retire_wait(late, 1500, where);
+    cycles(30);
+    if (qp_requests[head] != 0)
+      fail($sformatf("%s: qp %0d was fetched before its set had a victim", where, head));
+    reg_expect(REG_DOORBELLS_DROPPED, 32'(base), $sformatf("%s: DOORBELLS_DROPPED while both doorbells of qp %0d still wait", where, late));
+    reg_expect(REG_ERROR_STATUS, 32'h0, $sformatf("%s: ERROR_STATUS while both doorbells of qp %0d still wait", where, late));
+    set_pinned(set, pinned, 0);
+    wait_descriptors(probe, sent + 1, 1000);
+    cycles(30);
+    reg_expect(REG_DOORBELLS_DROPPED, 32'(base + 2), $sformatf("%s: DOORBELLS_DROPPED after the two doorbells of qp %0d reached the head", where, late));
+    reg_expect(REG_ERROR_STATUS, 32'h1, $sformatf("%s: ERROR_STATUS after the two doorbells of qp %0d reached the head", where, late));
+    drain(4000, where);
+    if (qp_requests[late] != requests)
+      fail($sformatf("%s: %0d requests of qp %0d moved after STATUS[1] read 0 for its retire", where, qp_requests[late] - requests, late));
+    if (qp_descriptors[head] != 1)
+      fail($sformatf("%s: qp %0d sent %0d of 1 packets once its set had a victim", where, head, qp_descriptors[head]));
+    check_counters(where);
+    model.late_doorbells_settled();
+    clear_error_status();
+    retire_reuse_check(late, where);
+
+    // the head is a doorbell of the retired queue pair, with one more behind it
+    where = "case retire_late_no_victim, retried head";
+    set_pinned(set, pinned, 1);
+    late = free_qp(set);
+    new_qp(late);
+    directed[late] = 1;
+    sent = qp_descriptors[probe];
+    post(late, 2);
+    post(late, 5);
+    post(probe, 1);
+    wait_doorbells_moved(late, 100, where);
+    cycles(30);
+    if (qp_requests[late] != 0 || qp_descriptors[probe] != sent)
+      fail($sformatf("%s: qp %0d was fetched or qp %0d sent while every way of set %0d held packets in flight", where, late, probe, set));
+    base = model.doorbells_dropped;
+    retire_start(late, 2);
+    retire_wait(late, 1500, where);
+    wait_descriptors(probe, sent + 1, 300);
+    if (qp_descriptors[probe] != sent + 1)
+      fail($sformatf("%s: qp %0d sent nothing in 300 cycles after the retire, held behind the retried head doorbell of qp %0d", where, probe, late));
+    cycles(30);
+    reg_expect(REG_DOORBELLS_DROPPED, 32'(base + 2), $sformatf("%s: DOORBELLS_DROPPED after the retried head of qp %0d and the doorbell behind it", where, late));
+    reg_expect(REG_ERROR_STATUS, 32'h1, $sformatf("%s: ERROR_STATUS after the retried head of qp %0d and the doorbell behind it", where, late));
+    set_pinned(set, pinned, 0);
+    drain(4000, where);
+    if (qp_requests[late] != 0)
+      fail($sformatf("%s: %0d requests of qp %0d moved, whose only doorbells were dropped by its retire", where, qp_requests[late], late));
+    check_counters(where);
+    model.late_doorbells_settled();
+    clear_error_status();
+    retire_reuse_check(late, where);
+    $display("case retire_late_no_victim: %0d core cycles", cycle - start);
+  endtask
+
+  // Late doorbells of a retired queue pair behind a head doorbell whose
+  // queue pair has its 16 parked slots full while its fill is held. STATUS[1]
+  // falls while the head waits, and the late doorbells are counted when they
+  // reach it. A retried head of the retired queue pair itself is dropped at
+  // its retry, while the retire waits for the fill and the replays.
+  task automatic retire_late_parked_full();
+    int late;
+    int probe;
+    int head;
+    int base;
+    int requests;
+    int sent;
+    int start;
+    string where;
+    logic [31:0] value;
+    start = cycle;
+    max_cycles = cycle + 20000;
+    late_doorbells_setup(33, 34, late, probe, "case retire_late_parked_full setup");
+
+    // two doorbells of a resident queue pair behind the head
+    where = "case retire_late_parked_full, behind a head with its parked slots full";
+    head = free_qp(32);
+    new_qp(head);
+    directed[head] = 1;
+    fill_hold = 1;
+    for (int i = 0; i < 17; i++)
+      post(head, 1);
+    wait_doorbells_moved(head, 200, where);
+    sent = qp_descriptors[probe];
+    post(late, 3);
+    post(late, 4);
+    post(probe, 1);
+    wait_doorbells_moved(late, 100, where);
+    cycles(30);
+    if (qp_descriptors[probe] != sent)
+      fail($sformatf("%s: qp %0d sent while the 17th doorbell of qp %0d waited for a parked slot", where, probe, head));
+    base = model.doorbells_dropped;
+    requests = qp_requests[late];
+    retire_start(late, 2);
+    retire_wait(late, 1500, where);
+    cycles(30);
+    reg_expect(REG_DOORBELLS_DROPPED, 32'(base), $sformatf("%s: DOORBELLS_DROPPED while both doorbells of qp %0d still wait", where, late));
+    reg_expect(REG_ERROR_STATUS, 32'h0, $sformatf("%s: ERROR_STATUS while both doorbells of qp %0d still wait", where, late));
+    fill_hold = 0;
+    wait_descriptors(probe, sent + 1, 1000);
+    cycles(30);
+    reg_expect(REG_DOORBELLS_DROPPED, 32'(base + 2), $sformatf("%s: DOORBELLS_DROPPED after the two doorbells of qp %0d reached the head", where, late));
+    reg_expect(REG_ERROR_STATUS, 32'h1, $sformatf("%s: ERROR_STATUS after the two doorbells of qp %0d reached the head", where, late));
+    drain(4000, where);
+    if (qp_requests[late] != requests)
+      fail($sformatf("%s: %0d requests of qp %0d moved after STATUS[1] read 0 for its retire", where, qp_requests[late] - requests, late));
+    if (qp_descriptors[head] != 17)
+      fail($sformatf("%s: qp %0d sent %0d of the 17 packets of its doorbells", where, head, qp_descriptors[head]));
+    check_counters(where);
+    model.late_doorbells_settled();
+    clear_error_status();
+    retire_reuse_check(late, where);
+
+    // the head is the retired queue pair's own 17th doorbell, with one more behind it
+    where = "case retire_late_parked_full, retried head";
+    late = free_qp(35);
+    new_qp(late);
+    directed[late] = 1;
+    hold_acks[late] = 1;
+    fill_hold = 1;
+    for (int i = 0; i < 18; i++)
+      post(late, 1);
+    sent = qp_descriptors[probe];
+    post(probe, 1);
+    wait_doorbells_moved(late, 200, where);
+    cycles(30);
+    if (qp_descriptors[probe] != sent || qp_fetches[late] != 1)
+      fail($sformatf("%s: qp %0d sent, or qp %0d has %0d fetches, while its 17th doorbell waited for a parked slot", where, probe, late, qp_fetches[late]));
+    base = model.doorbells_dropped;
+    retire_start(late, 2);
+    wait_descriptors(probe, sent + 1, 300);
+    if (qp_descriptors[probe] != sent + 1)
+      fail($sformatf("%s: qp %0d sent nothing in 300 cycles after the RETIRE write, held behind the retried head doorbell of qp %0d", where, probe, late));
+    cycles(30);
+    reg_read(REG_STATUS, value);
+    if (!value[1])
+      fail($sformatf("%s: STATUS[1] read 0 while the fill of qp %0d was still held by the context DMA", where, late));
+    reg_expect(REG_DOORBELLS_DROPPED, 32'(base + 2), $sformatf("%s: DOORBELLS_DROPPED after the retried head of qp %0d and the doorbell behind it", where, late));
+    reg_expect(REG_ERROR_STATUS, 32'h1, $sformatf("%s: ERROR_STATUS after the retried head of qp %0d and the doorbell behind it", where, late));
+    fill_hold = 0;
+    retire_wait(late, 1500, where);
+    requests = qp_requests[late];
+    drain(4000, where);
+    if (qp_requests[late] != requests)
+      fail($sformatf("%s: %0d requests of qp %0d moved after STATUS[1] read 0 for its retire", where, qp_requests[late] - requests, late));
+    if (qp_descriptors[late] > 16)
+      fail($sformatf("%s: qp %0d sent %0d packets, more than its 16 parked doorbells", where, late, qp_descriptors[late]));
+    check_counters(where);
+    model.late_doorbells_settled();
+    clear_error_status();
+    retire_reuse_check(late, where);
+    $display("case retire_late_parked_full: qp %0d sent %0d packets between its fill and the retire, %0d core cycles",
+             late, qp_descriptors[late] - 3, cycle - start);
+  endtask
+
   task automatic test_gobackn();
     max_cycles = 60000;
     add_qps(800, 24, 24'hff_ff00, 24'hf0);
@@ -4148,6 +4385,8 @@ module txsched_tb;
   initial begin
     @(late_doorbells_done);
     retire_pending_write_back();
+    retire_late_no_victim();
+    retire_late_parked_full();
     finish_run();
   end
 
