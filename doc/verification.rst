@@ -28,6 +28,16 @@ specification leaves its order against a later doorbell of the QP free. The
 bench therefore posts no doorbell for such a QP until EVENTS_DROPPED, read
 during traffic, has counted the timeout.
 
+An entry keeps the allowance it has when INFLIGHT_LIMIT is written, so the
+model bounds a QP's packets in flight by the larger of the limit and the sum
+of in flight and allowance that the QP may still hold from before a
+lowering. That sum is taken at each lowering as the smaller of the old limit
+and the QP's credits plus packets in flight, and ACKs and rewinds lower it.
+The block may apply a rewind and insert the QP again before a lowering that
+the bench sees first, so a rewind raises the sum to the highest limit in
+force since its event moved. A raise counts from the start of its write, and
+a lowering from its end.
+
 A doorbell that moved shortly before a RETIRE write of its QP may meet the
 retire at the lookup in either order, so it is either applied before the
 retire or dropped. The case that writes RETIRE gives the model the number of
@@ -49,7 +59,7 @@ Checks in every run
        against the QP's latest fill, also for resends and refilled lines
      - Data formats, Go-back-N
    * - packets issued never above packets posted, in flight never above
-       INFLIGHT_LIMIT
+       INFLIGHT_LIMIT or the allowance kept from before it was lowered
      - Window, allowance and issue
    * - fetch only for a QP neither resident nor being fetched, write-back
        only for an idle line and ahead of its fetch, at most 256 contexts
@@ -130,24 +140,40 @@ Runs and directed cases
        flight, so a miss takes the idle fourth way while ``fetch_ready`` is
        low. Its write-back waits on the link, and in a second round inside
        the block behind another fetch. STATUS[1] must read 1 until the
-       write-back has moved, and both QPs come back with new images
+       write-back has moved, and both QPs come back with new images.
+       ``retire_late_no_victim``: two late doorbells wait behind a head
+       doorbell whose set has its four ways holding packets in flight, and
+       in a second round the retried head is a doorbell of the retired QP
+       with one more behind it. ``retire_late_parked_full``: the same behind
+       the 17th doorbell of a QP whose fill is held, and in a second round
+       behind the retired QP's own 17th doorbell, so the retire also waits
+       for the fill and the replays. In each, STATUS[1] must fall while the
+       head waits, the late doorbells must be counted when they reach the
+       head, a retried head of the retired QP must be dropped at its retry
+       and free the intake, and no request of the QP may move until its new
+       image is fetched
      - R4, R16
    * - ``limit``
      - limits 8, 0 (read as 1) and 3 with long doorbells and late ACKs.
        ``at_limit_doorbell``: a doorbell for a QP at its limit makes no entry
        and the ACK restarts it. ``at_limit_window``: more QPs at their limit
        than window entries. ``limit_rearm``: an ACK re-arms a QP only when it
-       has no entry or had no room, also at a room of exactly 0
+       has no entry or had no room, also at a room of exactly 0.
+       ``limit_lowered_resends``: 17 QPs with 20 packets in flight each at
+       limit 32 are timed out after the limit is lowered to 2, and every
+       packet must be sent again and acknowledged (a listed miss)
      - R2, R14
    * - ``overflow``
      - credit overflow and count 0, counters and W1C, a core reset in traffic
      - R7
    * - ``backpressure``
      - random ready on every link and gaps on every source, DESCRIPTORS_SENT
-       read during traffic
+       read during traffic, INFLIGHT_LIMIT written every 30 to 600 cycles
+       to a value from 0 to 128, a third of them 4 or less
      - R10
    * - ``random``
-     - 300 QPs, limit 24, other quanta, mixed events
+     - 300 QPs, limit 24 with INFLIGHT_LIMIT written in traffic as in
+       ``backpressure`` (0 to 48), other quanta, mixed events
      -
    * - ``core_reset``
      - core reset in traffic during an open AHB write, accesses during the
@@ -166,7 +192,12 @@ Runs and directed cases
      - direct inserts racing the scanner, limit 2 re-arms, the same-cycle
        pick case. ``merge_room_once``: a second doorbell before the first
        pick adds no room twice. ``scanner_rows``: re-armed QPs leave the
-       bitmap in round-robin order of rows
+       bitmap in round-robin order of rows. ``events_every_cycle``: an
+       event at the ack port in every cycle, each for a QP without a context
+       and dropped at the lookup. One-packet doorbells to idle resident QPs
+       must reach the descriptor port within 13 cycles (12 and one lookup),
+       and 32 doorbells posted back to back while paused must move at one
+       every two cycles
      - R2, R3, R19
    * - ``classes``
      - DWRR ratios, pause, one class alone, one QP streaming.
@@ -195,14 +226,43 @@ run was repeated on seeds 2 to 8, 101 and 9999, and passed on each. After
 every run was repeated on the same seeds and passed, and the ``miss`` run
 passed on them again after the sweep of pinned lines was changed.
 
-Faults of the descriptor build, the retire and the line state
--------------------------------------------------------------
+After INFLIGHT_LIMIT was written in traffic and ``events_every_cycle``,
+``retire_late_no_victim``, ``retire_late_parked_full`` and
+``limit_lowered_resends`` were added, every run was repeated in the
+simulator and in Verilator, which the sign-off command uses, and the
+``random`` and ``backpressure`` runs on seeds 1 to 5 in both. The two order
+the draws of the bench's processes differently, so one seed gives other
+traffic in each. Every failure below is the hang of section Listed misses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - run
+     - simulator
+     - Verilator
+   * - ``random``, seeds 1 to 5
+     - 2 and 3 pass, 1, 4 and 5 fail
+     - 2 passes, 1, 3, 4 and 5 fail
+   * - ``backpressure``, seeds 1 to 5
+     - 2 to 5 pass, 1 fails
+     - 2 to 5 pass, 1 fails
+   * - ``limit``
+     - fails in ``limit_lowered_resends``
+     - fails in ``limit_lowered_resends``
+   * - the nine other runs
+     - pass
+     - pass
+
+Faults of the descriptor build, the retire, the line state, the limit and the lookup
+-------------------------------------------------------------------------------------
 
 ``make wqe-faults`` applies each patch ``tests/cases/descriptor_*.patch``,
-``tests/cases/retire_*.patch`` and ``tests/cases/line_*.patch`` to a copy of
-the RTL in ``build/wqe_faults/`` and runs the bench run that the patch names.
-It passes only when every such run fails with the message that the patch
-names.
+``tests/cases/retire_*.patch``, ``tests/cases/line_*.patch``,
+``tests/cases/limit_*.patch`` and ``tests/cases/lookup_*.patch`` to a copy
+of the RTL in ``build/wqe_faults/`` and runs the bench run that the patch
+names. It passes only when every such run fails with the message that the
+patch names. All 14 were caught in the simulator.
 
 .. list-table::
    :header-rows: 1
@@ -254,6 +314,23 @@ names.
      - ``miss``
      - the sweep of pinned lines, in the round in which line 43 takes the
        first miss of set 43
+   * - the bank pipe takes raises of INFLIGHT_LIMIT but no lowering, while
+       the register reads back the value written
+     - ``limit``
+     - a descriptor above the limit, in the first phase
+   * - an event grant keeps the turn at the tag lookup, the form of mutant
+       108
+     - ``race``
+     - ``events_every_cycle``, no descriptor for the first doorbell
+
+The retire faults were also run against ``retire_late_no_victim`` and
+``retire_late_parked_full`` alone, in a copy of the bench that starts the
+``gobackn`` run at them. Both cases fail on the five faults of the intake,
+the head, the drop count, the line and the marking of other QPs, and pass on
+the released RTL. The fault of the write-back is not in their path. The
+``random`` run of seed 2, which passes on the released RTL, fails on the
+limit fault both above the limit and above the allowance kept from a higher
+one.
 
 Not covered by the bench
 ------------------------
@@ -263,14 +340,49 @@ their own (the README, section Own checks). Timing, crossings and layout are
 left to the sign-off command. The bench must not reach inside the design, so
 the rule that no issue reads the static RAMs in a fill's write cycle is
 checked at the ports alone, by the static fields of every descriptor and the
-exact slot count of ``fill_beside_issues``. Late doorbells of a retired QP are
-directed only behind a head that waits for a fetch entry, not behind a head
-that has no victim or whose QP has its parked slots full. The model takes
+exact slot count of ``fill_beside_issues``. The model takes
 every descriptor of a retired QP after STATUS[1] reads 0 as an error, although
 the specification allows one that ``descriptor_ready`` held in the output
 stage, so every retire case keeps ``descriptor_ready`` high. The Murphi
 protocol models (the Plan, section Protocol models) leave out the retire
 command and the start bit.
+
+The turn at the tag lookup is checked with events alone ahead of the
+doorbells. No case puts a scanner insert and an event ahead of one doorbell,
+which the rule allows. The model's bound after a lowering is wide in two
+places, by design: between the write reaching the core and its completion it
+allows the old limit, and after a rewind whose event moved before a
+lowering it allows the highest limit since the event.
+
+Listed misses
+-------------
+
+Runs that fail stay in the bench, with their cause.
+
+``limit_lowered_resends`` in the ``limit`` run, the ``backpressure`` run of
+seed 1 and the failing seeds of the ``random`` run in section Seeds fail on
+one fault of the released block, a hang of the event port. A NAK or timeout
+is taken from the event queue only while one of the 16 resend counts is
+free, and the events behind it wait (Interface specification, section
+Go-back-N). A QP whose count is open may resend only up to a lowered limit
+and then needs an ACK for room and a re-arm, since a raise of the limit
+re-arms nothing (section Window, allowance and issue). Once all 16 counts
+belong to such QPs and another rewind reaches the head of the queue, their
+ACKs wait behind it, ``ack_ready`` stays low and the drain ends with credits
+left. The block does what its specification says, so the specification
+changes with the RTL. A copy of the bench that reads the block's state, not
+kept, showed a rewind at the head of the event queue and all 16 counts open
+at the end of the ``backpressure`` run of seed 1 and the ``random`` runs of
+seeds 1, 4 and 5 in the simulator.
+
+A fix was run on a copy of the RTL and is not applied, since the release
+1.0 RTL is not changed here. The room of a QP becomes at least its count of
+packets still to resend, and the last issue of an entry re-arms a QP that
+still has packets to resend, so every count drains without an ACK and in
+flight stays at most what it was before the rewind. With the model taking
+resent packets out of the in-flight bound, the copy passes all twelve runs
+and seeds 1 to 5 of ``random`` and ``backpressure`` in both simulators, and
+``limit_lowered_resends`` sends all 340 packets again.
 
 Mutants that survive
 --------------------
