@@ -875,8 +875,8 @@ The rate rests on the two shared resources below.
   doorbell, which go ahead of the others. An issue takes none, because its
   window entry carries the line. Doorbells, scanner inserts and events take
   the lookups that are left in turn, a retire counting as an event, so a
-  doorbell that the intake offers is looked up after at most one scanner
-  insert and one event.
+  request of any of the three kinds that is on offer is looked up after at
+  most one request of each of the other two.
 - Each of the two bank pipes takes one operation per cycle. The bank of a QP
   is qp[0]. Each issue, doorbell, scanner insert and event takes one slot in
   the bank of its QP. An operation of the QP that the bank is issuing in
