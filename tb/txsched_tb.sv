@@ -4025,18 +4025,60 @@ module txsched_tb;
     $display("case scanner_rows: rows%s, %0d core cycles", rows, cycle - start);
   endtask
 
-  // An event stream at the ack port in every cycle, each event for a queue
-  // pair without a context, so it takes a lookup and is dropped there. A
+  // event stream at the ack port, each event for a queue pair without a context
+  bit event_stream_on;
+  int event_stream_qps[$];
+  int event_stream_next;
+  int event_stream_gaps;
+  int event_stream_stall;
+  int event_stream_stall_max;
+
+  task automatic event_stream_start();
+    event_stream_qps.delete();
+    for (int row = 63; row >= 0 && event_stream_qps.size() < 160; row--)
+      for (int set = 0; set < 64; set += 5)
+        if (!qp_touched[(row << 6) | set] && !model.resident[(row << 6) | set] && !model.fetching[(row << 6) | set])
+          event_stream_qps.push_back((row << 6) | set);
+    event_stream_next = 0;
+    event_stream_on = 1;
+    fork
+      while (event_stream_on) begin
+        int queued;
+        queued = 0;
+        foreach (event_queue[i])
+          if (event_queue[i].flavor == FLAVOR_RAW_DROP)
+            queued++;
+        for (; queued < 4; queued++) begin
+          schedule_raw_drop(make_event(event_stream_qps[event_stream_next], 0, random_word()), 0);
+          event_stream_next = (event_stream_next + 1) % event_stream_qps.size();
+        end
+        @(posedge clk_core);
+        if (!ack_valid)
+          event_stream_gaps++;
+        event_stream_stall = ack_valid && !s_ack_ready ? event_stream_stall + 1 : 0;
+        if (event_stream_stall > event_stream_stall_max)
+          event_stream_stall_max = event_stream_stall;
+      end
+    join_none
+    cycles(60);
+    event_stream_gaps = 0;
+    event_stream_stall = 0;
+    event_stream_stall_max = 0;
+  endtask
+
+  task automatic event_stream_stop(string where);
+    event_stream_on = 0;
+    cycles(2);
+    if (event_stream_gaps != 0)
+      fail($sformatf("%s: ack_valid low in %0d cycles of the event stream", where, event_stream_gaps));
+  endtask
+
+  // Events at the ack port in every cycle, each dropped at the lookup. A
   // doorbell waits behind at most one event at the lookup, so a hit keeps
   // the latency of 12 cycles plus one, and doorbells that wait in the intake
   // are looked up one every two cycles.
-  bit event_stream_on;
-  int event_stream_gaps;
-
   task automatic events_every_cycle();
     int qps[$];
-    int stream[$];
-    int next;
     int start;
     int worst;
     int first_moved;
@@ -4053,33 +4095,8 @@ module txsched_tb;
       post(qp, 1);
     end
     drain(4000, "case events_every_cycle setup");
-    for (int row = 63; row >= 0 && stream.size() < 160; row--)
-      for (int set = 0; set < 64; set += 5)
-        if (!qp_touched[(row << 6) | set] && !model.resident[(row << 6) | set] && !model.fetching[(row << 6) | set])
-          stream.push_back((row << 6) | set);
-
-    // event feeder
     events_before = model.events_dropped;
-    next = 0;
-    event_stream_on = 1;
-    fork
-      while (event_stream_on) begin
-        int queued;
-        queued = 0;
-        foreach (event_queue[i])
-          if (event_queue[i].flavor == FLAVOR_RAW_DROP)
-            queued++;
-        for (; queued < 4; queued++) begin
-          schedule_raw_drop(make_event(stream[next], 0, random_word()), 0);
-          next = (next + 1) % stream.size();
-        end
-        @(posedge clk_core);
-        if (!ack_valid)
-          event_stream_gaps++;
-      end
-    join_none
-    cycles(60);
-    event_stream_gaps = 0;
+    event_stream_start();
 
     // one doorbell at a time
     worst = 0;
@@ -4127,13 +4144,66 @@ module txsched_tb;
       fail($sformatf("case events_every_cycle: 32 doorbells back to back took %0d cycles from the first to the last, more than two a lookup turn",
                      last_moved - first_moved));
     reg_write(REG_CONTROL, 32'h2);
-    event_stream_on = 0;
-    cycles(2);
-    if (event_stream_gaps != 0)
-      fail($sformatf("case events_every_cycle: ack_valid low in %0d cycles of the event stream", event_stream_gaps));
+    event_stream_stop("case events_every_cycle");
     drain(6000, "case events_every_cycle");
     $display("case events_every_cycle: %0d events dropped at the lookup, worst hit %0d cycles, 32 doorbells in %0d cycles, %0d core cycles",
              model.events_dropped - events_before, worst, last_moved - first_moved, cycle - start);
+  endtask
+
+  // Scanner inserts in every cycle beside an event at the ack port in every
+  // cycle. At limit 1, 160 queue pairs post one packet each while paused, so
+  // 32 wait in the window and the rest in the bitmap, and after the pause
+  // each entry leaves at its one issue and the scanner inserts the next
+  // queue pair. An event waits behind at most one scanner insert at the
+  // lookup, so the ack port must keep moving. The bound of 40 cycles covers
+  // the side-op queue waiting for bank slots, which stalls every lookup.
+  task automatic scanner_beside_events();
+    int qps[$];
+    int start;
+    int sent;
+    int burst;
+    int limit_before;
+    start = cycle;
+    limit_before = model.read_limit();
+    for (int i = 0; i < 160; i++) begin
+      int qp;
+      qp = spread_qp(2500 + i);
+      new_qp(qp);
+      directed[qp] = 1;
+      qps.push_back(qp);
+      post(qp, 1);
+    end
+    drain(8000, "case scanner_beside_events setup");
+    reg_write(REG_INFLIGHT_LIMIT, 32'd1);
+    reg_write(REG_CONTROL, 32'h3);
+    sent = descriptors_moved;
+    foreach (qps[i]) begin
+      hold_acks[qps[i]] = 1;
+      post(qps[i], 1);
+    end
+    while (doorbell_queue.size() != 0 || doorbell_valid)
+      cycles(1);
+    cycles(60);
+    event_stream_start();
+    reg_write(REG_CONTROL, 32'h2);
+    burst = cycle;
+    while (descriptors_moved - sent < 160 && cycle - burst < 2000)
+      cycles(1);
+    burst = cycle - burst;
+    event_stream_stop("case scanner_beside_events");
+    if (descriptors_moved - sent < 160)
+      fail($sformatf("case scanner_beside_events: %0d of 160 packets sent after the pause", descriptors_moved - sent));
+    if (event_stream_stall_max > 40)
+      fail($sformatf("case scanner_beside_events: the ack port stalled for %0d cycles while the scanner inserted 128 queue pairs, an event at the lookup behind more than one scanner insert",
+                     event_stream_stall_max));
+    foreach (qps[i]) begin
+      hold_acks[qps[i]] = 0;
+      ack_all(qps[i]);
+    end
+    drain(8000, "case scanner_beside_events");
+    reg_write(REG_INFLIGHT_LIMIT, 32'(limit_before));
+    $display("case scanner_beside_events: 160 packets in %0d cycles after the pause, longest stall of the ack port %0d cycles, %0d core cycles",
+             burst, event_stream_stall_max, cycle - start);
   endtask
 
   task automatic test_race();
@@ -4156,6 +4226,7 @@ module txsched_tb;
     merge_room_once();
     scanner_rows();
     events_every_cycle();
+    scanner_beside_events();
     check_counters("race");
   endtask
 
