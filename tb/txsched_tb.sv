@@ -1667,6 +1667,44 @@ module txsched_tb;
     drain(6000, "parked slots full");
   endtask
 
+  // Three doorbells for each of 16 missing queue pairs with the fills held,
+  // so every fetch entry parks two doorbells behind the one that took it.
+  task automatic parked_every_entry();
+    int qps[$];
+    int start;
+    int fetching;
+    start = cycle;
+    fill_hold = 1;
+    for (int i = 0; i < 16; i++) begin
+      int qp;
+      qp = free_qp((7 * i + 3) % 64);
+      new_qp(qp);
+      directed[qp] = 1;
+      qps.push_back(qp);
+      post(qp, 1);
+      post(qp, 2);
+      post(qp, 3);
+    end
+    do begin
+      cycles(1);
+      fetching = 0;
+      foreach (qps[i])
+        if (model.fetching[qps[i]])
+          fetching++;
+    end while (fetching < 16 && cycle - start < 600);
+    if (fetching < 16)
+      fail($sformatf("case parked_every_entry: %0d of 16 misses fetched with every fill held", fetching));
+    while (doorbell_queue.size() != 0 || doorbell_valid)
+      cycles(1);
+    cycles(40);
+    fill_hold = 0;
+    drain(4000, "case parked_every_entry");
+    foreach (qps[i])
+      if (qp_descriptors[qps[i]] != 6)
+        fail($sformatf("case parked_every_entry: qp %0d sent %0d of the 6 packets of its three doorbells", qps[i], qp_descriptors[qps[i]]));
+    $display("case parked_every_entry: %0d core cycles", cycle - start);
+  endtask
+
   // every line pinned by credits alone while paused, then misses press for victims
   task automatic pinned_pressure();
     int held[$];
@@ -2184,6 +2222,7 @@ module txsched_tb;
       group[i] = (50 << 6) | (i + 1);
     same_set_race(group);
     parked_full();
+    parked_every_entry();
     pinned_pressure();
     fill_race((50 << 6) | 9, 1);
     fill_race((9 << 6) | 45, 64);
