@@ -1,10 +1,10 @@
 FAULT_DIR := build/wqe_faults
-FAULT_PATCHES := $(wildcard tests/cases/descriptor_*.patch tests/cases/retire_*.patch tests/cases/line_*.patch tests/cases/limit_*.patch tests/cases/lookup_*.patch)
+FAULT_PATCHES := $(wildcard tests/cases/descriptor_*.patch tests/cases/retire_*.patch tests/cases/line_*.patch tests/cases/limit_*.patch tests/cases/lookup_*.patch tests/cases/parked_*.patch)
 FAULT_BENCH := $(abspath $(MACRO_MODELS) model/txsched_model.sv tb/txsched_tb.sv)
 
 .PHONY: wqe-faults
 
-# The bench must fail on a copy of the RTL with each fault of the descriptor build, the retire, the line state, the limit and the lookup turn.
+# The bench must fail on a copy of the RTL with each fault of the descriptor build, the retire, the line state, the limit, the lookup turn and the parked doorbells.
 # Each patch names its bench run and a part of the failing message in its first lines.
 wqe-faults: $(CELL_MODELS)
 	@failed=0; for patch in $(FAULT_PATCHES); do \
