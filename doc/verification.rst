@@ -105,6 +105,8 @@ Runs and directed cases
        resend packets of refilled lines; a hit and a miss in one set on
        consecutive cycles; a QP's parked slots overfilled; pinned sets and a
        pinned cache; the two fill orderings that the protocol models found.
+       ``parked_every_entry``: three doorbells for each of 16 missing QPs
+       with the fills held, so every fetch entry parks two behind the first.
        ``fill_beside_issues``: four QPs of one bank issue in every cycle
        while fills of the other bank land, singly and three held fills offered
        in a row, for either bank. Each fill must take exactly one descriptor slot,
@@ -197,7 +199,10 @@ Runs and directed cases
        and dropped at the lookup. One-packet doorbells to idle resident QPs
        must reach the descriptor port within 13 cycles (12 and one lookup),
        and 32 doorbells posted back to back while paused must move at one
-       every two cycles
+       every two cycles. ``scanner_beside_events``: at limit 1, 160 QPs post
+       one packet each while paused, so that after the pause the scanner
+       inserts a QP in every cycle beside the same event stream, and the ack
+       port must never stall for more than 40 cycles
      - R2, R3, R19
    * - ``classes``
      - DWRR ratios, pause, one class alone, one QP streaming.
@@ -227,6 +232,7 @@ every run was repeated on the same seeds and passed, and the ``miss`` run
 passed on them again after the sweep of pinned lines was changed.
 
 After INFLIGHT_LIMIT was written in traffic and ``events_every_cycle``,
+``scanner_beside_events``, ``parked_every_entry``,
 ``retire_late_no_victim``, ``retire_late_parked_full`` and
 ``limit_lowered_resends`` were added, every run was repeated in the
 simulator and in Verilator, which the sign-off command uses, and the
@@ -262,7 +268,7 @@ Faults of the descriptor build, the retire, the line state, the limit and the lo
 ``tests/cases/limit_*.patch`` and ``tests/cases/lookup_*.patch`` to a copy
 of the RTL in ``build/wqe_faults/`` and runs the bench run that the patch
 names. It passes only when every such run fails with the message that the
-patch names. All 14 were caught in the simulator.
+patch names. All 16 were caught in the simulator.
 
 .. list-table::
    :header-rows: 1
@@ -318,10 +324,16 @@ patch names. All 14 were caught in the simulator.
        the register reads back the value written
      - ``limit``
      - a descriptor above the limit, in the first phase
-   * - an event grant keeps the turn at the tag lookup, the form of mutant
-       108
+   * - an event grant keeps the turn at the tag lookup
      - ``race``
      - ``events_every_cycle``, no descriptor for the first doorbell
+   * - the turn at the tag lookup held at the doorbells outside reset, the
+       form of mutant 108
+     - ``race``
+     - ``scanner_beside_events``, the ack port stalls for 163 cycles
+   * - fetch entry 8 never advances its parked tail, the form of mutant 106
+     - ``miss``
+     - ``parked_every_entry``, packets of parked doorbells never sent
 
 The retire faults were also run against ``retire_late_no_victim`` and
 ``retire_late_parked_full`` alone, in a copy of the bench that starts the
@@ -347,9 +359,9 @@ stage, so every retire case keeps ``descriptor_ready`` high. The Murphi
 protocol models (the Plan, section Protocol models) leave out the retire
 command and the start bit.
 
-The turn at the tag lookup is checked with events alone ahead of the
-doorbells. No case puts a scanner insert and an event ahead of one doorbell,
-which the rule allows. The model's bound after a lowering is wide in two
+The turn at the tag lookup is checked for a doorbell behind events and for
+an event behind scanner inserts. No case offers all three kinds at once, and
+the wait of a scanner insert is not checked. The model's bound after a lowering is wide in two
 places, by design: between the write reaching the core and its completion it
 allows the old limit, and after a rewind whose event moved before a
 lowering it allows the highest limit since the event.
@@ -391,14 +403,37 @@ The sign-off command draws its mutants from the RTL, and each survivor got a
 directed test where the specification supports one. Mutant 33 inverts the
 valid of the filling clear of a single line of the netlist (line 43). It
 survived until ``filling_line_kept`` was added and the sweep of pinned lines
-was made to fill every line while it is the line last cleared. Three survive
-the bench for reasons given here, numbered as in the sign-off command's
-report. Mutant 98 changes nothing at the ports. It clears the bridge's held
-write flag in every idle fabric cycle without a transfer, and the core reads
-that flag only while a request holds it. Mutants 104 and 108 change
-behaviour that the specification leaves open. In 104 the ready bitmap reads
-empty whenever the scanner has nothing loaded or on offer, which moves the
-moment at which a re-arm makes the bitmap non-empty for a later doorbell. In
-108 an event grant no longer hands the turn back to the doorbells, which
-changes the order among doorbells, scanner inserts and events at the tag
-lookup, for which no fairness is specified.
+was made to fill every line while it is the line last cleared. Numbers below
+are those of the sign-off command's report.
+
+With the ``limit`` run and the ``backpressure`` run of seed 1 failing (section
+Listed misses), the mutant check cannot run on this bench, because every run
+must pass with no mutant on. It was therefore run on a copy of the tree in
+which only the call of ``limit_lowered_resends`` was left out and the
+``backpressure`` run took seed 2. Of 55 mutants, 49 were caught, 3 were
+proved equivalent, 2 were set aside by the command's rule for RAM pins, and
+one survived.
+
+Mutant 98 survives and changes nothing at the ports. It clears the bridge's
+held write flag in every idle fabric cycle without a transfer, and the core
+reads that flag only while a request holds it.
+
+Mutant 108 inverts the reset condition of the round robin at the tag lookup,
+so outside reset the turn stays at the doorbells, and doorbells, scanner
+inserts and events go in fixed priority. It survived while the order among
+them was left open. The Interface specification now gives the turn (section
+Throughput), and ``scanner_beside_events`` catches it: the ack port stalls
+for 163 cycles, where the RTL stalls it for 2. ``events_every_cycle`` does
+not catch it, because it only favours the doorbells.
+
+Mutant 106 keeps fetch entry 8 from advancing its parked tail. It was caught
+by the traffic of the ``random`` and ``backpressure`` runs until INFLIGHT_LIMIT
+was written in them, which changed that traffic, and ``parked_every_entry``
+now catches it in the ``miss`` run.
+
+Mutant 104 still changes only behaviour that the specification leaves open.
+The ready bitmap reads empty whenever the scanner has nothing loaded or on
+offer, which moves the moment at which a re-arm makes the bitmap non-empty
+for a later doorbell. The sign-off command counts it caught by the ``random``
+run of seed 2, but only because its traffic ends in the hang of section
+Listed misses. It passes every other run.
