@@ -28,6 +28,16 @@ specification leaves its order against a later doorbell of the QP free. The
 bench therefore posts no doorbell for such a QP until EVENTS_DROPPED, read
 during traffic, has counted the timeout.
 
+An entry keeps the allowance it has when INFLIGHT_LIMIT is written, so the
+model bounds a QP's packets in flight by the larger of the limit and the sum
+of in flight and allowance that the QP may still hold from before a
+lowering. That sum is taken at each lowering as the smaller of the old limit
+and the QP's credits plus packets in flight, and ACKs and rewinds lower it.
+The block may apply a rewind and insert the QP again before a lowering that
+the bench sees first, so a rewind raises the sum to the highest limit in
+force since its event moved. A raise counts from the start of its write, and
+a lowering from its end.
+
 A doorbell that moved shortly before a RETIRE write of its QP may meet the
 retire at the lookup in either order, so it is either applied before the
 retire or dropped. The case that writes RETIRE gives the model the number of
@@ -49,7 +59,7 @@ Checks in every run
        against the QP's latest fill, also for resends and refilled lines
      - Data formats, Go-back-N
    * - packets issued never above packets posted, in flight never above
-       INFLIGHT_LIMIT
+       INFLIGHT_LIMIT or the allowance kept from before it was lowered
      - Window, allowance and issue
    * - fetch only for a QP neither resident nor being fetched, write-back
        only for an idle line and ahead of its fetch, at most 256 contexts
@@ -95,6 +105,8 @@ Runs and directed cases
        resend packets of refilled lines; a hit and a miss in one set on
        consecutive cycles; a QP's parked slots overfilled; pinned sets and a
        pinned cache; the two fill orderings that the protocol models found.
+       ``parked_every_entry``: three doorbells for each of 16 missing QPs
+       with the fills held, so every fetch entry parks two behind the first.
        ``fill_beside_issues``: four QPs of one bank issue in every cycle
        while fills of the other bank land, singly and three held fills offered
        in a row, for either bank. Each fill must take exactly one descriptor slot,
@@ -130,24 +142,40 @@ Runs and directed cases
        flight, so a miss takes the idle fourth way while ``fetch_ready`` is
        low. Its write-back waits on the link, and in a second round inside
        the block behind another fetch. STATUS[1] must read 1 until the
-       write-back has moved, and both QPs come back with new images
+       write-back has moved, and both QPs come back with new images.
+       ``retire_late_no_victim``: two late doorbells wait behind a head
+       doorbell whose set has its four ways holding packets in flight, and
+       in a second round the retried head is a doorbell of the retired QP
+       with one more behind it. ``retire_late_parked_full``: the same behind
+       the 17th doorbell of a QP whose fill is held, and in a second round
+       behind the retired QP's own 17th doorbell, so the retire also waits
+       for the fill and the replays. In each, STATUS[1] must fall while the
+       head waits, the late doorbells must be counted when they reach the
+       head, a retried head of the retired QP must be dropped at its retry
+       and free the intake, and no request of the QP may move until its new
+       image is fetched
      - R4, R16
    * - ``limit``
      - limits 8, 0 (read as 1) and 3 with long doorbells and late ACKs.
        ``at_limit_doorbell``: a doorbell for a QP at its limit makes no entry
        and the ACK restarts it. ``at_limit_window``: more QPs at their limit
        than window entries. ``limit_rearm``: an ACK re-arms a QP only when it
-       has no entry or had no room, also at a room of exactly 0
+       has no entry or had no room, also at a room of exactly 0.
+       ``limit_lowered_resends``: 17 QPs with 20 packets in flight each at
+       limit 32 are timed out after the limit is lowered to 2, and every
+       packet must be sent again and acknowledged (a listed miss)
      - R2, R14
    * - ``overflow``
      - credit overflow and count 0, counters and W1C, a core reset in traffic
      - R7
    * - ``backpressure``
      - random ready on every link and gaps on every source, DESCRIPTORS_SENT
-       read during traffic
+       read during traffic, INFLIGHT_LIMIT written every 30 to 600 cycles
+       to a value from 0 to 128, a third of them 4 or less
      - R10
    * - ``random``
-     - 300 QPs, limit 24, other quanta, mixed events
+     - 300 QPs, limit 24 with INFLIGHT_LIMIT written in traffic as in
+       ``backpressure`` (0 to 48), other quanta, mixed events
      -
    * - ``core_reset``
      - core reset in traffic during an open AHB write, accesses during the
@@ -166,7 +194,15 @@ Runs and directed cases
      - direct inserts racing the scanner, limit 2 re-arms, the same-cycle
        pick case. ``merge_room_once``: a second doorbell before the first
        pick adds no room twice. ``scanner_rows``: re-armed QPs leave the
-       bitmap in round-robin order of rows
+       bitmap in round-robin order of rows. ``events_every_cycle``: an
+       event at the ack port in every cycle, each for a QP without a context
+       and dropped at the lookup. One-packet doorbells to idle resident QPs
+       must reach the descriptor port within 13 cycles (12 and one lookup),
+       and 32 doorbells posted back to back while paused must move at one
+       every two cycles. ``scanner_beside_events``: at limit 1, 160 QPs post
+       one packet each while paused, so that after the pause the scanner
+       inserts a QP in every cycle beside the same event stream, and the ack
+       port must never stall for more than 40 cycles
      - R2, R3, R19
    * - ``classes``
      - DWRR ratios, pause, one class alone, one QP streaming.
@@ -209,14 +245,44 @@ run was repeated on seeds 2 to 8, 101 and 9999, and passed on each. After
 every run was repeated on the same seeds and passed, and the ``miss`` run
 passed on them again after the sweep of pinned lines was changed.
 
-Faults of the descriptor build, the retire and the line state
--------------------------------------------------------------
+After INFLIGHT_LIMIT was written in traffic and ``events_every_cycle``,
+``scanner_beside_events``, ``parked_every_entry``,
+``retire_late_no_victim``, ``retire_late_parked_full`` and
+``limit_lowered_resends`` were added, every run was repeated in the
+simulator and in Verilator, which the sign-off command uses, and the
+``random`` and ``backpressure`` runs on seeds 1 to 5 in both. The two order
+the draws of the bench's processes differently, so one seed gives other
+traffic in each. Every failure below is the hang of section Listed misses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - run
+     - simulator
+     - Verilator
+   * - ``random``, seeds 1 to 5
+     - 2 and 3 pass, 1, 4 and 5 fail
+     - 2 passes, 1, 3, 4 and 5 fail
+   * - ``backpressure``, seeds 1 to 5
+     - 2 to 5 pass, 1 fails
+     - 2 to 5 pass, 1 fails
+   * - ``limit``
+     - fails in ``limit_lowered_resends``
+     - fails in ``limit_lowered_resends``
+   * - the nine other runs
+     - pass
+     - pass
+
+Faults of the descriptor build, the retire, the line state, the limit and the lookup
+-------------------------------------------------------------------------------------
 
 ``make wqe-faults`` applies each patch ``tests/cases/descriptor_*.patch``,
-``tests/cases/retire_*.patch`` and ``tests/cases/line_*.patch`` to a copy of
-the RTL in ``build/wqe_faults/`` and runs the bench run that the patch names.
-It passes only when every such run fails with the message that the patch
-names.
+``tests/cases/retire_*.patch``, ``tests/cases/line_*.patch``,
+``tests/cases/limit_*.patch`` and ``tests/cases/lookup_*.patch`` to a copy
+of the RTL in ``build/wqe_faults/`` and runs the bench run that the patch
+names. It passes only when every such run fails with the message that the
+patch names. All 16 were caught in the simulator.
 
 .. list-table::
    :header-rows: 1
@@ -268,6 +334,29 @@ names.
      - ``miss``
      - the sweep of pinned lines, in the round in which line 43 takes the
        first miss of set 43
+   * - the bank pipe takes raises of INFLIGHT_LIMIT but no lowering, while
+       the register reads back the value written
+     - ``limit``
+     - a descriptor above the limit, in the first phase
+   * - an event grant keeps the turn at the tag lookup
+     - ``race``
+     - ``events_every_cycle``, no descriptor for the first doorbell
+   * - the turn at the tag lookup held at the doorbells outside reset, the
+       form of mutant 108
+     - ``race``
+     - ``scanner_beside_events``, the ack port stalls for 163 cycles
+   * - fetch entry 8 never advances its parked tail, the form of mutant 106
+     - ``miss``
+     - ``parked_every_entry``, packets of parked doorbells never sent
+
+The retire faults were also run against ``retire_late_no_victim`` and
+``retire_late_parked_full`` alone, in a copy of the bench that starts the
+``gobackn`` run at them. Both cases fail on the five faults of the intake,
+the head, the drop count, the line and the marking of other QPs, and pass on
+the released RTL. The fault of the write-back is not in their path. The
+``random`` run of seed 2, which passes on the released RTL, fails on the
+limit fault both above the limit and above the allowance kept from a higher
+one.
 
 Retire in the message model
 ---------------------------
@@ -405,6 +494,43 @@ the specification allows one that ``descriptor_ready`` held in the output
 stage, so every retire case keeps ``descriptor_ready`` high. A core reset
 while a retire is open is checked only in the message model.
 
+The turn at the tag lookup is checked for a doorbell behind events and for
+an event behind scanner inserts. No case offers all three kinds at once, and
+the wait of a scanner insert is not checked. The model's bound after a lowering is wide in two
+places, by design: between the write reaching the core and its completion it
+allows the old limit, and after a rewind whose event moved before a
+lowering it allows the highest limit since the event.
+
+Listed misses
+-------------
+
+Runs that fail stay in the bench, with their cause.
+
+``limit_lowered_resends`` in the ``limit`` run, the ``backpressure`` run of
+seed 1 and the failing seeds of the ``random`` run in section Seeds fail on
+one fault of the released block, a hang of the event port. A NAK or timeout
+is taken from the event queue only while one of the 16 resend counts is
+free, and the events behind it wait (Interface specification, section
+Go-back-N). A QP whose count is open may resend only up to a lowered limit
+and then needs an ACK for room and a re-arm, since a raise of the limit
+re-arms nothing (section Window, allowance and issue). Once all 16 counts
+belong to such QPs and another rewind reaches the head of the queue, their
+ACKs wait behind it, ``ack_ready`` stays low and the drain ends with credits
+left. The block does what its specification says, so the specification
+changes with the RTL. A copy of the bench that reads the block's state, not
+kept, showed a rewind at the head of the event queue and all 16 counts open
+at the end of the ``backpressure`` run of seed 1 and the ``random`` runs of
+seeds 1, 4 and 5 in the simulator.
+
+A fix was run on a copy of the RTL and is not applied, since the release
+1.0 RTL is not changed here. The room of a QP becomes at least its count of
+packets still to resend, and the last issue of an entry re-arms a QP that
+still has packets to resend, so every count drains without an ACK and in
+flight stays at most what it was before the rewind. With the model taking
+resent packets out of the in-flight bound, the copy passes all twelve runs
+and seeds 1 to 5 of ``random`` and ``backpressure`` in both simulators, and
+``limit_lowered_resends`` sends all 340 packets again.
+
 Mutants that survive
 --------------------
 
@@ -412,14 +538,37 @@ The sign-off command draws its mutants from the RTL, and each survivor got a
 directed test where the specification supports one. Mutant 33 inverts the
 valid of the filling clear of a single line of the netlist (line 43). It
 survived until ``filling_line_kept`` was added and the sweep of pinned lines
-was made to fill every line while it is the line last cleared. Three survive
-the bench for reasons given here, numbered as in the sign-off command's
-report. Mutant 98 changes nothing at the ports. It clears the bridge's held
-write flag in every idle fabric cycle without a transfer, and the core reads
-that flag only while a request holds it. Mutants 104 and 108 change
-behaviour that the specification leaves open. In 104 the ready bitmap reads
-empty whenever the scanner has nothing loaded or on offer, which moves the
-moment at which a re-arm makes the bitmap non-empty for a later doorbell. In
-108 an event grant no longer hands the turn back to the doorbells, which
-changes the order among doorbells, scanner inserts and events at the tag
-lookup, for which no fairness is specified.
+was made to fill every line while it is the line last cleared. Numbers below
+are those of the sign-off command's report.
+
+With the ``limit`` run and the ``backpressure`` run of seed 1 failing (section
+Listed misses), the mutant check cannot run on this bench, because every run
+must pass with no mutant on. It was therefore run on a copy of the tree in
+which only the call of ``limit_lowered_resends`` was left out and the
+``backpressure`` run took seed 2. Of 55 mutants, 49 were caught, 3 were
+proved equivalent, 2 were set aside by the command's rule for RAM pins, and
+one survived.
+
+Mutant 98 survives and changes nothing at the ports. It clears the bridge's
+held write flag in every idle fabric cycle without a transfer, and the core
+reads that flag only while a request holds it.
+
+Mutant 108 inverts the reset condition of the round robin at the tag lookup,
+so outside reset the turn stays at the doorbells, and doorbells, scanner
+inserts and events go in fixed priority. It survived while the order among
+them was left open. The Interface specification now gives the turn (section
+Throughput), and ``scanner_beside_events`` catches it: the ack port stalls
+for 163 cycles, where the RTL stalls it for 2. ``events_every_cycle`` does
+not catch it, because it only favours the doorbells.
+
+Mutant 106 keeps fetch entry 8 from advancing its parked tail. It was caught
+by the traffic of the ``random`` and ``backpressure`` runs until INFLIGHT_LIMIT
+was written in them, which changed that traffic, and ``parked_every_entry``
+now catches it in the ``miss`` run.
+
+Mutant 104 still changes only behaviour that the specification leaves open.
+The ready bitmap reads empty whenever the scanner has nothing loaded or on
+offer, which moves the moment at which a re-arm makes the bitmap non-empty
+for a later doorbell. The sign-off command counts it caught by the ``random``
+run of seed 2, but only because its traffic ends in the hang of section
+Listed misses. It passes every other run.

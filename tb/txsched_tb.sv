@@ -1048,6 +1048,8 @@ module txsched_tb;
       draining_fills = 0;
       model.started = 1;
     end
+    if (addr == REG_INFLIGHT_LIMIT)
+      model.write_limit_start(int'(value));
     ahb_access(1, addr, value, 3'd2, rdata, error);
     if (error)
       fail($sformatf("AHB write %03h = %h got ERROR", addr, value));
@@ -1665,6 +1667,44 @@ module txsched_tb;
     drain(6000, "parked slots full");
   endtask
 
+  // Three doorbells for each of 16 missing queue pairs with the fills held,
+  // so every fetch entry parks two doorbells behind the one that took it.
+  task automatic parked_every_entry();
+    int qps[$];
+    int start;
+    int fetching;
+    start = cycle;
+    fill_hold = 1;
+    for (int i = 0; i < 16; i++) begin
+      int qp;
+      qp = free_qp((7 * i + 3) % 64);
+      new_qp(qp);
+      directed[qp] = 1;
+      qps.push_back(qp);
+      post(qp, 1);
+      post(qp, 2);
+      post(qp, 3);
+    end
+    do begin
+      cycles(1);
+      fetching = 0;
+      foreach (qps[i])
+        if (model.fetching[qps[i]])
+          fetching++;
+    end while (fetching < 16 && cycle - start < 600);
+    if (fetching < 16)
+      fail($sformatf("case parked_every_entry: %0d of 16 misses fetched with every fill held", fetching));
+    while (doorbell_queue.size() != 0 || doorbell_valid)
+      cycles(1);
+    cycles(40);
+    fill_hold = 0;
+    drain(4000, "case parked_every_entry");
+    foreach (qps[i])
+      if (qp_descriptors[qps[i]] != 6)
+        fail($sformatf("case parked_every_entry: qp %0d sent %0d of the 6 packets of its three doorbells", qps[i], qp_descriptors[qps[i]]));
+    $display("case parked_every_entry: %0d core cycles", cycle - start);
+  endtask
+
   // every line pinned by credits alone while paused, then misses press for victims
   task automatic pinned_pressure();
     int held[$];
@@ -2182,6 +2222,7 @@ module txsched_tb;
       group[i] = (50 << 6) | (i + 1);
     same_set_race(group);
     parked_full();
+    parked_every_entry();
     pinned_pressure();
     fill_race((50 << 6) | 9, 1);
     fill_race((9 << 6) | 45, 64);
@@ -2739,6 +2780,243 @@ module txsched_tb;
     $display("case retire_pending_write_back: %0d core cycles", cycle - start);
   endtask
 
+  // a fresh core with a resident idle queue pair for the late doorbells and one for the probe
+  task automatic late_doorbells_setup(int late_set, int probe_set, output int late, output int probe, input string where);
+    reset_core_only(8);
+    core_start(1000);
+    foreach (qp_list[i])
+      queued_count[qp_list[i]] = 0;
+    descriptor_ready_rate = 100;
+    fetch_ready_rate = 100;
+    fill_delay_min = 10;
+    fill_delay_max = 30;
+    late = free_qp(late_set);
+    new_qp(late);
+    directed[late] = 1;
+    probe = free_qp(probe_set);
+    new_qp(probe);
+    directed[probe] = 1;
+    post(late, 2);
+    post(probe, 1);
+    drain(4000, where);
+  endtask
+
+  // four queue pairs of the set keep packets in flight, so the set has no victim
+  task automatic set_pinned(int set, ref int pinned[4], input bit hold);
+    foreach (pinned[i]) begin
+      int sent;
+      if (pinned[i] < 0) begin
+        pinned[i] = free_qp(set);
+        new_qp(pinned[i]);
+        directed[pinned[i]] = 1;
+      end
+      hold_acks[pinned[i]] = hold;
+      if (hold) begin
+        sent = qp_descriptors[pinned[i]];
+        post(pinned[i], 2);
+        wait_descriptors(pinned[i], sent + 2, 600);
+      end else begin
+        ack_all(pinned[i]);
+      end
+    end
+  endtask
+
+  // Late doorbells of a retired queue pair behind a head doorbell whose set
+  // has no victim. The retire does not wait for the intake, so STATUS[1]
+  // falls while the head still waits, and the late doorbells are dropped and
+  // counted when they reach the head. A retried head of the retired queue
+  // pair itself is dropped at its retry and frees the intake.
+  task automatic retire_late_no_victim();
+    int late;
+    int probe;
+    int head;
+    int set;
+    int pinned[4];
+    int base;
+    int requests;
+    int sent;
+    int start;
+    string where;
+    start = cycle;
+    max_cycles = cycle + 20000;
+    set = 24;
+    foreach (pinned[i])
+      pinned[i] = -1;
+    late_doorbells_setup(25, 26, late, probe, "case retire_late_no_victim setup");
+
+    // two doorbells of a resident queue pair behind the head
+    where = "case retire_late_no_victim, behind a head with no victim";
+    set_pinned(set, pinned, 1);
+    head = free_qp(set);
+    new_qp(head);
+    directed[head] = 1;
+    sent = qp_descriptors[probe];
+    post(head, 1);
+    post(late, 3);
+    post(late, 4);
+    post(probe, 1);
+    wait_doorbells_moved(late, 100, where);
+    cycles(30);
+    if (qp_requests[head] != 0 || qp_descriptors[probe] != sent)
+      fail($sformatf("%s: qp %0d was fetched or qp %0d sent while every way of set %0d held packets in flight", where, head, probe, set));
+    base = model.doorbells_dropped;
+    requests = qp_requests[late];
+    retire_start(late, 2);
+    retire_wait(late, 1500, where);
+    cycles(30);
+    if (qp_requests[head] != 0)
+      fail($sformatf("%s: qp %0d was fetched before its set had a victim", where, head));
+    reg_expect(REG_DOORBELLS_DROPPED, 32'(base), $sformatf("%s: DOORBELLS_DROPPED while both doorbells of qp %0d still wait", where, late));
+    reg_expect(REG_ERROR_STATUS, 32'h0, $sformatf("%s: ERROR_STATUS while both doorbells of qp %0d still wait", where, late));
+    set_pinned(set, pinned, 0);
+    wait_descriptors(probe, sent + 1, 1000);
+    cycles(30);
+    reg_expect(REG_DOORBELLS_DROPPED, 32'(base + 2), $sformatf("%s: DOORBELLS_DROPPED after the two doorbells of qp %0d reached the head", where, late));
+    reg_expect(REG_ERROR_STATUS, 32'h1, $sformatf("%s: ERROR_STATUS after the two doorbells of qp %0d reached the head", where, late));
+    drain(4000, where);
+    if (qp_requests[late] != requests)
+      fail($sformatf("%s: %0d requests of qp %0d moved after STATUS[1] read 0 for its retire", where, qp_requests[late] - requests, late));
+    if (qp_descriptors[head] != 1)
+      fail($sformatf("%s: qp %0d sent %0d of 1 packets once its set had a victim", where, head, qp_descriptors[head]));
+    check_counters(where);
+    model.late_doorbells_settled();
+    clear_error_status();
+    retire_reuse_check(late, where);
+
+    // the head is a doorbell of the retired queue pair, with one more behind it
+    where = "case retire_late_no_victim, retried head";
+    set_pinned(set, pinned, 1);
+    late = free_qp(set);
+    new_qp(late);
+    directed[late] = 1;
+    sent = qp_descriptors[probe];
+    post(late, 2);
+    post(late, 5);
+    post(probe, 1);
+    wait_doorbells_moved(late, 100, where);
+    cycles(30);
+    if (qp_requests[late] != 0 || qp_descriptors[probe] != sent)
+      fail($sformatf("%s: qp %0d was fetched or qp %0d sent while every way of set %0d held packets in flight", where, late, probe, set));
+    base = model.doorbells_dropped;
+    retire_start(late, 2);
+    retire_wait(late, 1500, where);
+    wait_descriptors(probe, sent + 1, 300);
+    if (qp_descriptors[probe] != sent + 1)
+      fail($sformatf("%s: qp %0d sent nothing in 300 cycles after the retire, held behind the retried head doorbell of qp %0d", where, probe, late));
+    cycles(30);
+    reg_expect(REG_DOORBELLS_DROPPED, 32'(base + 2), $sformatf("%s: DOORBELLS_DROPPED after the retried head of qp %0d and the doorbell behind it", where, late));
+    reg_expect(REG_ERROR_STATUS, 32'h1, $sformatf("%s: ERROR_STATUS after the retried head of qp %0d and the doorbell behind it", where, late));
+    set_pinned(set, pinned, 0);
+    drain(4000, where);
+    if (qp_requests[late] != 0)
+      fail($sformatf("%s: %0d requests of qp %0d moved, whose only doorbells were dropped by its retire", where, qp_requests[late], late));
+    check_counters(where);
+    model.late_doorbells_settled();
+    clear_error_status();
+    retire_reuse_check(late, where);
+    $display("case retire_late_no_victim: %0d core cycles", cycle - start);
+  endtask
+
+  // Late doorbells of a retired queue pair behind a head doorbell whose
+  // queue pair has its 16 parked slots full while its fill is held. STATUS[1]
+  // falls while the head waits, and the late doorbells are counted when they
+  // reach it. A retried head of the retired queue pair itself is dropped at
+  // its retry, while the retire waits for the fill and the replays.
+  task automatic retire_late_parked_full();
+    int late;
+    int probe;
+    int head;
+    int base;
+    int requests;
+    int sent;
+    int start;
+    string where;
+    logic [31:0] value;
+    start = cycle;
+    max_cycles = cycle + 20000;
+    late_doorbells_setup(33, 34, late, probe, "case retire_late_parked_full setup");
+
+    // two doorbells of a resident queue pair behind the head
+    where = "case retire_late_parked_full, behind a head with its parked slots full";
+    head = free_qp(32);
+    new_qp(head);
+    directed[head] = 1;
+    fill_hold = 1;
+    for (int i = 0; i < 17; i++)
+      post(head, 1);
+    wait_doorbells_moved(head, 200, where);
+    sent = qp_descriptors[probe];
+    post(late, 3);
+    post(late, 4);
+    post(probe, 1);
+    wait_doorbells_moved(late, 100, where);
+    cycles(30);
+    if (qp_descriptors[probe] != sent)
+      fail($sformatf("%s: qp %0d sent while the 17th doorbell of qp %0d waited for a parked slot", where, probe, head));
+    base = model.doorbells_dropped;
+    requests = qp_requests[late];
+    retire_start(late, 2);
+    retire_wait(late, 1500, where);
+    cycles(30);
+    reg_expect(REG_DOORBELLS_DROPPED, 32'(base), $sformatf("%s: DOORBELLS_DROPPED while both doorbells of qp %0d still wait", where, late));
+    reg_expect(REG_ERROR_STATUS, 32'h0, $sformatf("%s: ERROR_STATUS while both doorbells of qp %0d still wait", where, late));
+    fill_hold = 0;
+    wait_descriptors(probe, sent + 1, 1000);
+    cycles(30);
+    reg_expect(REG_DOORBELLS_DROPPED, 32'(base + 2), $sformatf("%s: DOORBELLS_DROPPED after the two doorbells of qp %0d reached the head", where, late));
+    reg_expect(REG_ERROR_STATUS, 32'h1, $sformatf("%s: ERROR_STATUS after the two doorbells of qp %0d reached the head", where, late));
+    drain(4000, where);
+    if (qp_requests[late] != requests)
+      fail($sformatf("%s: %0d requests of qp %0d moved after STATUS[1] read 0 for its retire", where, qp_requests[late] - requests, late));
+    if (qp_descriptors[head] != 17)
+      fail($sformatf("%s: qp %0d sent %0d of the 17 packets of its doorbells", where, head, qp_descriptors[head]));
+    check_counters(where);
+    model.late_doorbells_settled();
+    clear_error_status();
+    retire_reuse_check(late, where);
+
+    // the head is the retired queue pair's own 17th doorbell, with one more behind it
+    where = "case retire_late_parked_full, retried head";
+    late = free_qp(35);
+    new_qp(late);
+    directed[late] = 1;
+    hold_acks[late] = 1;
+    fill_hold = 1;
+    for (int i = 0; i < 18; i++)
+      post(late, 1);
+    sent = qp_descriptors[probe];
+    post(probe, 1);
+    wait_doorbells_moved(late, 200, where);
+    cycles(30);
+    if (qp_descriptors[probe] != sent || qp_fetches[late] != 1)
+      fail($sformatf("%s: qp %0d sent, or qp %0d has %0d fetches, while its 17th doorbell waited for a parked slot", where, probe, late, qp_fetches[late]));
+    base = model.doorbells_dropped;
+    retire_start(late, 2);
+    wait_descriptors(probe, sent + 1, 300);
+    if (qp_descriptors[probe] != sent + 1)
+      fail($sformatf("%s: qp %0d sent nothing in 300 cycles after the RETIRE write, held behind the retried head doorbell of qp %0d", where, probe, late));
+    cycles(30);
+    reg_read(REG_STATUS, value);
+    if (!value[1])
+      fail($sformatf("%s: STATUS[1] read 0 while the fill of qp %0d was still held by the context DMA", where, late));
+    reg_expect(REG_DOORBELLS_DROPPED, 32'(base + 2), $sformatf("%s: DOORBELLS_DROPPED after the retried head of qp %0d and the doorbell behind it", where, late));
+    reg_expect(REG_ERROR_STATUS, 32'h1, $sformatf("%s: ERROR_STATUS after the retried head of qp %0d and the doorbell behind it", where, late));
+    fill_hold = 0;
+    retire_wait(late, 1500, where);
+    requests = qp_requests[late];
+    drain(4000, where);
+    if (qp_requests[late] != requests)
+      fail($sformatf("%s: %0d requests of qp %0d moved after STATUS[1] read 0 for its retire", where, qp_requests[late] - requests, late));
+    if (qp_descriptors[late] > 16)
+      fail($sformatf("%s: qp %0d sent %0d packets, more than its 16 parked doorbells", where, late, qp_descriptors[late]));
+    check_counters(where);
+    model.late_doorbells_settled();
+    clear_error_status();
+    retire_reuse_check(late, where);
+    $display("case retire_late_parked_full: qp %0d sent %0d packets between its fill and the retire, %0d core cycles",
+             late, qp_descriptors[late] - 3, cycle - start);
+  endtask
+
   // Late doorbells of a retired queue pair behind a head that waits for the
   // line the retire frees, and behind a head whose queue pair has its 16
   // parked slots full. The message model meets the retire in both, with one
@@ -3136,6 +3414,48 @@ module txsched_tb;
     $display("case limit_rearm: qp %0d, %0d core cycles", qp, cycle - start);
   endtask
 
+  // Rewinds of 20 packets each on 17 queue pairs after the limit has been
+  // lowered to 2. Sixteen take the resend entries and a timeout of the 17th waits
+  // at the head of the event queue for an entry, with the ACKs behind it.
+  // Every packet must still be sent again and acknowledged.
+  task automatic limit_lowered_resends();
+    int qps[$];
+    int start;
+    int resent;
+    start = cycle;
+    reg_write(REG_INFLIGHT_LIMIT, 32'd32);
+    for (int i = 0; i < 17; i++) begin
+      int qp;
+      qp = free_qp(40 + i);
+      new_qp(qp);
+      directed[qp] = 1;
+      qps.push_back(qp);
+      post(qp, 1);
+    end
+    drain(4000, "case limit_lowered_resends setup");
+    foreach (qps[i]) begin
+      hold_acks[qps[i]] = 1;
+      post(qps[i], 20);
+    end
+    foreach (qps[i])
+      wait_descriptors(qps[i], qp_descriptors[qps[i]] + 20, 600);
+    foreach (qps[i])
+      if (model.inflight(qps[i]) != 20)
+        fail($sformatf("case limit_lowered_resends setup: qp %0d has %0d packets in flight, expected 20", qps[i], model.inflight(qps[i])));
+    reg_write(REG_INFLIGHT_LIMIT, 32'd2);
+    resent = model.retransmits_seen;
+    foreach (qps[i])
+      schedule_event(qps[i], FLAVOR_TIMEOUT, 0, 0);
+    cycles(300);
+    foreach (qps[i]) begin
+      hold_acks[qps[i]] = 0;
+      schedule_event(qps[i], FLAVOR_ACK, (model.oldest_psn[qps[i]] + 1) & PSN_MASK, 0);
+    end
+    drain(6000, "case limit_lowered_resends");
+    $display("case limit_lowered_resends: %0d of 340 packets sent again, %0d core cycles", model.retransmits_seen - resent, cycle - start);
+    reg_write(REG_INFLIGHT_LIMIT, 32'h40);
+  endtask
+
   task automatic test_limit();
     max_cycles = 60000;
     reg_write(REG_INFLIGHT_LIMIT, 32'd8);
@@ -3170,6 +3490,7 @@ module txsched_tb;
     at_limit_doorbell();
     at_limit_window();
     limit_rearm();
+    limit_lowered_resends();
     check_counters("limit");
   endtask
 
@@ -3279,6 +3600,32 @@ module txsched_tb;
     end
   endtask
 
+  // INFLIGHT_LIMIT lowered and raised in traffic, then set back
+  task automatic limit_churn(int length, int base);
+    int start;
+    int writes;
+    int lowered;
+    start = cycle;
+    writes = 0;
+    lowered = 0;
+    while (cycle - start < length) begin
+      int value;
+      cycles(random_range(30, 600));
+      if (chance(10))
+        value = 0;
+      else if (chance(30))
+        value = random_range(1, 4);
+      else
+        value = random_range(1, 2 * base);
+      if ((value == 0 ? 1 : value) < model.read_limit())
+        lowered++;
+      reg_write(REG_INFLIGHT_LIMIT, 32'(value));
+      writes++;
+    end
+    reg_write(REG_INFLIGHT_LIMIT, 32'(base));
+    $display("limit churn: %0d writes of INFLIGHT_LIMIT in traffic, %0d of them lowering it, back to %0d", writes, lowered, base);
+  endtask
+
   // Hits with the packet engine ready in some cycles only. Each cycle in
   // which descriptor_ready is high must still move a descriptor.
   task automatic ready_rate();
@@ -3324,7 +3671,10 @@ module txsched_tb;
     event_gap = 30;
     ahb_gap = 30;
     generate_doorbells = 1;
-    counter_monitor(10000);
+    fork
+      counter_monitor(10000);
+      limit_churn(10000, 64);
+    join
     generate_doorbells = 0;
     drain(30000, "back-pressure");
     check_counters("back-pressure");
@@ -3348,7 +3698,10 @@ module txsched_tb;
     ack_delay_min = 2;
     ack_delay_max = 120;
     generate_doorbells = 1;
-    counter_monitor(10000);
+    fork
+      counter_monitor(10000);
+      limit_churn(10000, 24);
+    join
     generate_doorbells = 0;
     drain(30000, "random");
     check_counters("random");
@@ -3841,6 +4194,187 @@ module txsched_tb;
     $display("case scanner_rows: rows%s, %0d core cycles", rows, cycle - start);
   endtask
 
+  // event stream at the ack port, each event for a queue pair without a context
+  bit event_stream_on;
+  int event_stream_qps[$];
+  int event_stream_next;
+  int event_stream_gaps;
+  int event_stream_stall;
+  int event_stream_stall_max;
+
+  task automatic event_stream_start();
+    event_stream_qps.delete();
+    for (int row = 63; row >= 0 && event_stream_qps.size() < 160; row--)
+      for (int set = 0; set < 64; set += 5)
+        if (!qp_touched[(row << 6) | set] && !model.resident[(row << 6) | set] && !model.fetching[(row << 6) | set])
+          event_stream_qps.push_back((row << 6) | set);
+    event_stream_next = 0;
+    event_stream_on = 1;
+    fork
+      while (event_stream_on) begin
+        int queued;
+        queued = 0;
+        foreach (event_queue[i])
+          if (event_queue[i].flavor == FLAVOR_RAW_DROP)
+            queued++;
+        for (; queued < 4; queued++) begin
+          schedule_raw_drop(make_event(event_stream_qps[event_stream_next], 0, random_word()), 0);
+          event_stream_next = (event_stream_next + 1) % event_stream_qps.size();
+        end
+        @(posedge clk_core);
+        if (!ack_valid)
+          event_stream_gaps++;
+        event_stream_stall = ack_valid && !s_ack_ready ? event_stream_stall + 1 : 0;
+        if (event_stream_stall > event_stream_stall_max)
+          event_stream_stall_max = event_stream_stall;
+      end
+    join_none
+    cycles(60);
+    event_stream_gaps = 0;
+    event_stream_stall = 0;
+    event_stream_stall_max = 0;
+  endtask
+
+  task automatic event_stream_stop(string where);
+    event_stream_on = 0;
+    cycles(2);
+    if (event_stream_gaps != 0)
+      fail($sformatf("%s: ack_valid low in %0d cycles of the event stream", where, event_stream_gaps));
+  endtask
+
+  // Events at the ack port in every cycle, each dropped at the lookup. A
+  // doorbell waits behind at most one event at the lookup, so a hit keeps
+  // the latency of 12 cycles plus one, and doorbells that wait in the intake
+  // are looked up one every two cycles.
+  task automatic events_every_cycle();
+    int qps[$];
+    int start;
+    int worst;
+    int first_moved;
+    int last_moved;
+    int moved_before;
+    int events_before;
+    start = cycle;
+    for (int i = 0; i < 16; i++) begin
+      int qp;
+      qp = spread_qp(2400 + i);
+      new_qp(qp);
+      directed[qp] = 1;
+      qps.push_back(qp);
+      post(qp, 1);
+    end
+    drain(4000, "case events_every_cycle setup");
+    events_before = model.events_dropped;
+    event_stream_start();
+
+    // one doorbell at a time
+    worst = 0;
+    foreach (qps[i]) begin
+      int wait_start;
+      latency_qp = qps[i];
+      latency_start = -1;
+      latency_result = -1;
+      post(qps[i], 1);
+      wait_start = cycle;
+      while (latency_result < 0 && cycle - wait_start < 200)
+        cycles(1);
+      if (latency_result < 0)
+        fail($sformatf("case events_every_cycle: no descriptor for qp %0d within 200 cycles of its doorbell, events at the ack port in every cycle", qps[i]));
+      else if (latency_result > 13)
+        fail($sformatf("case events_every_cycle: hit latency of qp %0d is %0d cycles with events at the ack port in every cycle, more than 12 and one lookup",
+                       qps[i], latency_result));
+      if (latency_result > worst)
+        worst = latency_result;
+      cycles(random_range(15, 30));
+    end
+    latency_qp = -1;
+
+    // two doorbells for each queue pair, back to back and paused, so that
+    // their operations find their bank slots free
+    reg_write(REG_CONTROL, 32'h3);
+    cycles(40);
+    moved_before = doorbells_moved;
+    first_moved = -1;
+    last_moved = -1;
+    foreach (qps[i]) begin
+      post(qps[i], 1);
+      post(qps[i], 1);
+    end
+    for (int waited = 0; waited < 400 && doorbells_moved - moved_before < 32; waited++) begin
+      cycles(1);
+      if (first_moved < 0 && doorbells_moved != moved_before)
+        first_moved = cycle;
+      last_moved = cycle;
+    end
+    if (doorbells_moved - moved_before < 32)
+      fail($sformatf("case events_every_cycle: %0d of 32 doorbells moved within 400 cycles, events at the ack port in every cycle",
+                     doorbells_moved - moved_before));
+    else if (last_moved - first_moved > 2 * 31 + 4)
+      fail($sformatf("case events_every_cycle: 32 doorbells back to back took %0d cycles from the first to the last, more than two a lookup turn",
+                     last_moved - first_moved));
+    reg_write(REG_CONTROL, 32'h2);
+    event_stream_stop("case events_every_cycle");
+    drain(6000, "case events_every_cycle");
+    $display("case events_every_cycle: %0d events dropped at the lookup, worst hit %0d cycles, 32 doorbells in %0d cycles, %0d core cycles",
+             model.events_dropped - events_before, worst, last_moved - first_moved, cycle - start);
+  endtask
+
+  // Scanner inserts in every cycle beside an event at the ack port in every
+  // cycle. At limit 1, 160 queue pairs post one packet each while paused, so
+  // 32 wait in the window and the rest in the bitmap, and after the pause
+  // each entry leaves at its one issue and the scanner inserts the next
+  // queue pair. An event waits behind at most one scanner insert at the
+  // lookup, so the ack port must keep moving. The bound of 40 cycles covers
+  // the side-op queue waiting for bank slots, which stalls every lookup.
+  task automatic scanner_beside_events();
+    int qps[$];
+    int start;
+    int sent;
+    int burst;
+    int limit_before;
+    start = cycle;
+    limit_before = model.read_limit();
+    for (int i = 0; i < 160; i++) begin
+      int qp;
+      qp = spread_qp(2500 + i);
+      new_qp(qp);
+      directed[qp] = 1;
+      qps.push_back(qp);
+      post(qp, 1);
+    end
+    drain(8000, "case scanner_beside_events setup");
+    reg_write(REG_INFLIGHT_LIMIT, 32'd1);
+    reg_write(REG_CONTROL, 32'h3);
+    sent = descriptors_moved;
+    foreach (qps[i]) begin
+      hold_acks[qps[i]] = 1;
+      post(qps[i], 1);
+    end
+    while (doorbell_queue.size() != 0 || doorbell_valid)
+      cycles(1);
+    cycles(60);
+    event_stream_start();
+    reg_write(REG_CONTROL, 32'h2);
+    burst = cycle;
+    while (descriptors_moved - sent < 160 && cycle - burst < 2000)
+      cycles(1);
+    burst = cycle - burst;
+    event_stream_stop("case scanner_beside_events");
+    if (descriptors_moved - sent < 160)
+      fail($sformatf("case scanner_beside_events: %0d of 160 packets sent after the pause", descriptors_moved - sent));
+    if (event_stream_stall_max > 40)
+      fail($sformatf("case scanner_beside_events: the ack port stalled for %0d cycles while the scanner inserted 128 queue pairs, an event at the lookup behind more than one scanner insert",
+                     event_stream_stall_max));
+    foreach (qps[i]) begin
+      hold_acks[qps[i]] = 0;
+      ack_all(qps[i]);
+    end
+    drain(8000, "case scanner_beside_events");
+    reg_write(REG_INFLIGHT_LIMIT, 32'(limit_before));
+    $display("case scanner_beside_events: 160 packets in %0d cycles after the pause, longest stall of the ack port %0d cycles, %0d core cycles",
+             burst, event_stream_stall_max, cycle - start);
+  endtask
+
   task automatic test_race();
     max_cycles = 60000;
     add_qps(2200, 96, 0, 24'hff_ffff);
@@ -3860,6 +4394,8 @@ module txsched_tb;
     same_cycle_pick();
     merge_room_once();
     scanner_rows();
+    events_every_cycle();
+    scanner_beside_events();
     check_counters("race");
   endtask
 
@@ -4132,6 +4668,8 @@ module txsched_tb;
   initial begin
     @(late_doorbells_done);
     retire_pending_write_back();
+    retire_late_no_victim();
+    retire_late_parked_full();
     finish_run();
   end
 
