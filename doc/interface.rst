@@ -404,8 +404,8 @@ after a core reset.
    * - 0x000
      - ID
      - RO
-     - 0x5458_5301
-     - block identifier
+     - 0x5458_5302
+     - block identifier, 0x5458_5301 in revision 1
    * - 0x004
      - CONTROL
      - RW
@@ -470,6 +470,16 @@ after a core reset.
      - RO
      - 0
      - write-back requests moved
+   * - 0x058
+     - RESENDS_SENT
+     - RO
+     - 0
+     - descriptor beats moved with the retransmit flag set (revision 2)
+   * - 0x05C
+     - REWINDS
+     - RO
+     - 0
+     - NAKs and timeouts that rewound a QP (revision 2)
 
 Unused bits read 0. Counters are 32 bits and wrap. A counter or error bit
 may be updated a few cycles after its event, when several drops of one kind
@@ -483,6 +493,21 @@ effect: an access with ``ahb_hsize`` other than word, an access to an address
 that is not word-aligned, and any access while the core is in reset or before
 the sweep that follows a core reset has ended (STATUS[0] low). IDLE and BUSY
 transfers get a zero-wait OKAY response.
+
+Revision 2
+~~~~~~~~~~
+
+Revision 2 adds the go-back-N counters RESENDS_SENT and REWINDS and reads
+0x5458_5302 at ID. Nothing else differs. In revision 1 the offsets 0x058 and
+0x05C are unused, so accesses to them complete with OKAY, reads return 0 and
+writes have no effect. Software tells the two revisions apart by ID.
+
+RESENDS_SENT counts the descriptor beats that move with the retransmit flag
+set. REWINDS counts the NAKs and timeouts that rewind a QP (see Go-back-N).
+A dropped event is not counted, and neither is a retire. A rewind is counted
+when the block applies it. Its event may first wait in the event queue, so
+the count can follow the event beat by a long time, but it follows the first
+descriptor that sends a rewound packet again by a few cycles at most.
 
 
 Operation
