@@ -15,6 +15,7 @@ RTL_LIST ?=
 include tools/tools.mk
 include tests/tests.mk
 include tests/wqe_faults.mk
+include eco/rev2/rev2.mk
 include model/murphi/model.mk
 
 export FLOW_BLOCK := $(BLOCK_DIR)
