@@ -243,8 +243,8 @@ diff --git a/tb/txsched_tb.sv b/tb/txsched_tb.sv
    initial begin
      @(bench_up);
 +    if (test_name == "counters") begin
-+      gobackn_counts();
 +      test_overflow();
++      gobackn_counts();
 +      finish_run();
 +    end
 +  end
