@@ -72,7 +72,7 @@ reset-x-case: $(SYNTH_DIR)/files.f $(CELL_MODELS)
 	    echo "reset-x-case: the unreset ready was not caught"; exit 1; fi
 
 # continuous integration: the function checks of the sign-off command, the flow through global placement
-# with its own checks, and the bad inputs of the project's own checks
+# with its own checks, the bench of revision 2 and the bad inputs of the project's own checks
 .PHONY: test ci-function ci-cases
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
@@ -80,5 +80,5 @@ ci-function:
 ci-cases: check-cases reset-x-rtl reset-x-case
 
 test:
-	$(MAKE) -j2 ci-function ci-flow
+	$(MAKE) -j2 ci-function ci-flow ci-rev2
 	$(MAKE) ci-cases
