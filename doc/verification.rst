@@ -255,6 +255,77 @@ names.
      - the sweep of pinned lines, in the round in which line 43 takes the
        first miss of set 43
 
+Revision 2
+----------
+
+Revision 2 adds RESENDS_SENT and REWINDS (Interface specification, section
+Revision 2). Release 1.0's RTL, model and bench stay as committed, and the
+changes for revision 2 are patches in ``eco/rev2/``, which ``make rev2``
+applies to a copy in ``build/rev2/src``. It also writes the revision-2 design
+file, ``build/rev2/design.json``, which the sign-off configuration
+``signoff/txsched_rev2.toml`` names.
+
+The model counts every descriptor beat with the retransmit flag and every NAK
+or timeout that it judges to rewind a QP. The block counts a rewind only when
+it applies the event, which may wait in the event queue for a long time, so a
+read of REWINDS is accepted down to the rewinds that have surely been
+applied, namely those whose first resend has moved or whose QP has been
+retired. At a quiet point the two bounds meet. Both counters are read with
+the other counters at every quiet point, at the end of every run and in
+traffic in the ``backpressure`` and ``random`` runs. The register checks
+expect ID 0x5458_5302 and both registers read-only, 0 after reset.
+
+The sign-off command takes twelve runs at most, so the new run ``counters``
+contains the overflow run and takes its place in the revision-2 design file.
+It runs the overflow run unchanged and then ``gobackn_counts``. In six rounds
+a timeout and two NAKs rewind three QPs about twenty cycles apart with
+``descriptor_ready`` high in 75% of cycles, so that some rewinds are applied
+while another QP's resends move. Two NAKs that are not outstanding, two
+timeouts with nothing in flight, a NAK and a timeout for a QP that is not
+cached and a retire follow. REWINDS and RESENDS_SENT must then equal the
+rewinds and the resent packets that the case counted from its own events.
+
+``make rev2-faults`` applies each patch ``eco/rev2/faults/*.patch`` to a copy
+of the revision-2 RTL and runs the bench run that the patch names. It passes
+only when every such run fails with the message that the patch names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - fault
+     - run
+     - caught by
+   * - REWINDS loses a rewind applied in the cycle after a resend moved
+     - ``counters``
+     - REWINDS after the rounds, 11 of 18
+   * - REWINDS also counts dropped events
+     - ``counters``
+     - REWINDS after the dropped NAKs and timeouts, 6 too many
+   * - REWINDS also counts a retire
+     - ``counters``
+     - REWINDS after the retire, 1 too many
+   * - RESENDS_SENT counts every cycle in which a resend waits for
+       ``descriptor_ready``
+     - ``counters``
+     - RESENDS_SENT after the rounds
+   * - RESENDS_SENT loses a resend that moves in the cycle after another
+     - ``counters``
+     - RESENDS_SENT after the rounds
+
+On revision 2 the sign-off command's function checks passed (``make
+rev2-function``): every run of the bench, 99.6% of lines and 98.7% of
+branches, and 30 of 30 mutants and 16 of 20 in control logic caught. The draw
+differs from the release's after mutant 104. Mutants 98 and 104 survive for
+the reasons given below. Mutant 109 holds the tag lookup's round robin at its
+reset value while the core runs, so the lookup keeps one fixed order, which
+the specification leaves free as it does for the release's mutant 108. Mutant 107 holds bit 29 of REWINDS at 0, which
+no run of the bench can reach. It is the only mutant of the draw in the
+revision-2 logic. A run in which the directed case came before the overflow
+part let mutant 106, a parked-doorbell tail that never moves for one fetch
+entry, survive, because the fetch entries were then in another state. The
+overflow part therefore runs first.
+
 Not covered by the bench
 ------------------------
 
@@ -270,7 +341,10 @@ every descriptor of a retired QP after STATUS[1] reads 0 as an error, although
 the specification allows one that ``descriptor_ready`` held in the output
 stage, so every retire case keeps ``descriptor_ready`` high. The Murphi
 protocol models (the Plan, section Protocol models) leave out the retire
-command and the start bit.
+command and the start bit. The revision-2 counters are read in traffic only in
+the ``backpressure`` and ``random`` runs, because reads added to the other
+runs would move the directed accesses that land on a reset. Their high bits
+are not reached by any run.
 
 Mutants that survive
 --------------------
