@@ -324,7 +324,9 @@ no run of the bench can reach. It is the only mutant of the draw in the
 revision-2 logic. A run in which the directed case came before the overflow
 part let mutant 106, a parked-doorbell tail that never moves for one fetch
 entry, survive, because the fetch entries were then in another state. The
-overflow part therefore runs first.
+overflow part therefore runs first. The ``backpressure``, ``random``,
+``gobackn``, ``counters``, ``miss`` and ``core_reset`` runs of revision 2 also
+passed on seeds 3, 4 and 101.
 
 Not covered by the bench
 ------------------------
