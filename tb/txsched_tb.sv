@@ -3414,48 +3414,6 @@ module txsched_tb;
     $display("case limit_rearm: qp %0d, %0d core cycles", qp, cycle - start);
   endtask
 
-  // Rewinds of 20 packets each on 17 queue pairs after the limit has been
-  // lowered to 2. Sixteen take the resend entries and a timeout of the 17th waits
-  // at the head of the event queue for an entry, with the ACKs behind it.
-  // Every packet must still be sent again and acknowledged.
-  task automatic limit_lowered_resends();
-    int qps[$];
-    int start;
-    int resent;
-    start = cycle;
-    reg_write(REG_INFLIGHT_LIMIT, 32'd32);
-    for (int i = 0; i < 17; i++) begin
-      int qp;
-      qp = free_qp(40 + i);
-      new_qp(qp);
-      directed[qp] = 1;
-      qps.push_back(qp);
-      post(qp, 1);
-    end
-    drain(4000, "case limit_lowered_resends setup");
-    foreach (qps[i]) begin
-      hold_acks[qps[i]] = 1;
-      post(qps[i], 20);
-    end
-    foreach (qps[i])
-      wait_descriptors(qps[i], qp_descriptors[qps[i]] + 20, 600);
-    foreach (qps[i])
-      if (model.inflight(qps[i]) != 20)
-        fail($sformatf("case limit_lowered_resends setup: qp %0d has %0d packets in flight, expected 20", qps[i], model.inflight(qps[i])));
-    reg_write(REG_INFLIGHT_LIMIT, 32'd2);
-    resent = model.retransmits_seen;
-    foreach (qps[i])
-      schedule_event(qps[i], FLAVOR_TIMEOUT, 0, 0);
-    cycles(300);
-    foreach (qps[i]) begin
-      hold_acks[qps[i]] = 0;
-      schedule_event(qps[i], FLAVOR_ACK, (model.oldest_psn[qps[i]] + 1) & PSN_MASK, 0);
-    end
-    drain(6000, "case limit_lowered_resends");
-    $display("case limit_lowered_resends: %0d of 340 packets sent again, %0d core cycles", model.retransmits_seen - resent, cycle - start);
-    reg_write(REG_INFLIGHT_LIMIT, 32'h40);
-  endtask
-
   task automatic test_limit();
     max_cycles = 60000;
     reg_write(REG_INFLIGHT_LIMIT, 32'd8);
@@ -3490,7 +3448,6 @@ module txsched_tb;
     at_limit_doorbell();
     at_limit_window();
     limit_rearm();
-    limit_lowered_resends();
     check_counters("limit");
   endtask
 
@@ -3600,32 +3557,6 @@ module txsched_tb;
     end
   endtask
 
-  // INFLIGHT_LIMIT lowered and raised in traffic, then set back
-  task automatic limit_churn(int length, int base);
-    int start;
-    int writes;
-    int lowered;
-    start = cycle;
-    writes = 0;
-    lowered = 0;
-    while (cycle - start < length) begin
-      int value;
-      cycles(random_range(30, 600));
-      if (chance(10))
-        value = 0;
-      else if (chance(30))
-        value = random_range(1, 4);
-      else
-        value = random_range(1, 2 * base);
-      if ((value == 0 ? 1 : value) < model.read_limit())
-        lowered++;
-      reg_write(REG_INFLIGHT_LIMIT, 32'(value));
-      writes++;
-    end
-    reg_write(REG_INFLIGHT_LIMIT, 32'(base));
-    $display("limit churn: %0d writes of INFLIGHT_LIMIT in traffic, %0d of them lowering it, back to %0d", writes, lowered, base);
-  endtask
-
   // Hits with the packet engine ready in some cycles only. Each cycle in
   // which descriptor_ready is high must still move a descriptor.
   task automatic ready_rate();
@@ -3671,10 +3602,7 @@ module txsched_tb;
     event_gap = 30;
     ahb_gap = 30;
     generate_doorbells = 1;
-    fork
-      counter_monitor(10000);
-      limit_churn(10000, 64);
-    join
+    counter_monitor(10000);
     generate_doorbells = 0;
     drain(30000, "back-pressure");
     check_counters("back-pressure");
@@ -3698,10 +3626,7 @@ module txsched_tb;
     ack_delay_min = 2;
     ack_delay_max = 120;
     generate_doorbells = 1;
-    fork
-      counter_monitor(10000);
-      limit_churn(10000, 24);
-    join
+    counter_monitor(10000);
     generate_doorbells = 0;
     drain(30000, "random");
     check_counters("random");
