@@ -1,7 +1,7 @@
 diff --git a/model/txsched_model.sv b/model/txsched_model.sv
 --- a/model/txsched_model.sv
 +++ b/model/txsched_model.sv
-@@ -109,8 +109,15 @@
+@@ -111,8 +111,15 @@
      int descriptors_sent;
      int fetches_sent;
      int writebacks_sent;
@@ -17,7 +17,7 @@ diff --git a/model/txsched_model.sv b/model/txsched_model.sv
      // totals for the report
      longint posted_total;
      longint issued_total;
-@@ -213,6 +220,9 @@
+@@ -217,6 +224,9 @@
        descriptors_sent = 0;
        fetches_sent = 0;
        writebacks_sent = 0;
@@ -27,7 +27,7 @@ diff --git a/model/txsched_model.sv b/model/txsched_model.sv
        error_status = '0;
        error = "";
      endfunction
-@@ -292,6 +302,8 @@
+@@ -342,6 +352,8 @@
        retransmit = beat[15];
        image = context_static[qp];
        descriptors_sent++;
@@ -36,7 +36,7 @@ diff --git a/model/txsched_model.sv b/model/txsched_model.sv
        issued_total++;
        if (retired[qp]) begin
          error = $sformatf("descriptor for qp %0d psn %06h after STATUS[1] read 0 for its retire", qp, psn);
-@@ -322,6 +334,7 @@
+@@ -373,6 +385,7 @@
          next_psn[qp] = rewind_psn[qp];
          rewind_pending[qp] = 0;
          rewinds_seen++;
@@ -44,23 +44,33 @@ diff --git a/model/txsched_model.sv b/model/txsched_model.sv
        end
        if (psn != next_psn[qp]) begin
          error = $sformatf("descriptor qp %0d psn %06h, expected %06h%s", qp, psn, next_psn[qp],
-@@ -489,6 +502,7 @@
-             oldest_psn[qp] = psn;
+@@ -398,7 +411,8 @@
+       next_psn[qp] = (psn + 1) & PSN_MASK;
+       if (!expect_retransmit)
+         high_psn[qp] = next_psn[qp];
+-      if (inflight(qp) > inflight_bound(qp)) begin
++      // packets sent again are not held back by the limit
++      if (!retransmit && inflight(qp) > inflight_bound(qp)) begin
+         error = $sformatf("descriptor qp %0d psn %06h makes %0d in flight, limit %0d%s", qp, psn, inflight(qp), limit,
+                           granted_bound[qp] > limit ? $sformatf(", allowance kept from a higher limit up to %0d", granted_bound[qp]) : "");
+         return 0;
+@@ -544,6 +558,7 @@
              rewind_pending[qp] = 1;
              rewind_psn[qp] = psn;
+             rewind_limit[qp] = limit;
 +            rewinds++;
              return EVENT_REWIND;
            end
          end
-@@ -496,6 +510,7 @@
-           if (!rewind_pending[qp] && inflight(qp) != 0) begin
+@@ -552,6 +567,7 @@
              rewind_pending[qp] = 1;
              rewind_psn[qp] = oldest_psn[qp];
+             rewind_limit[qp] = limit;
 +            rewinds++;
              return EVENT_REWIND;
            end
          end
-@@ -527,6 +542,8 @@
+@@ -584,6 +600,8 @@
          return;
        resident[qp] = 0;
        lines_held--;

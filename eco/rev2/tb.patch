@@ -43,7 +43,7 @@ diff --git a/tb/txsched_tb.sv b/tb/txsched_tb.sv
      end
  
      // reset bookkeeping, edges counted from the one that first sees the port low
-@@ -1221,6 +1229,7 @@
+@@ -1223,6 +1231,7 @@
      reg_expect(REG_DESCRIPTORS_SENT, 32'(model.descriptors_sent), {where, ": DESCRIPTORS_SENT"});
      reg_expect(REG_FETCHES_SENT, 32'(model.fetches_sent), {where, ": FETCHES_SENT"});
      reg_expect(REG_WRITEBACKS_SENT, 32'(model.writebacks_sent), {where, ": WRITEBACKS_SENT"});
@@ -51,7 +51,7 @@ diff --git a/tb/txsched_tb.sv b/tb/txsched_tb.sv
      reg_read(REG_ERROR_STATUS, value);
      if (value[31:3] != 0 || !model.error_status_read(value[2:0]))
        fail($sformatf("%s: ERROR_STATUS (%03h) reads %h, expected %h", where, REG_ERROR_STATUS, value, {29'h0, model.error_status}));
-@@ -1233,6 +1242,29 @@
+@@ -1235,6 +1244,29 @@
        fail($sformatf("%s: STATUS %h shows a retire busy with none written", where, value));
    endtask
  
@@ -81,7 +81,7 @@ diff --git a/tb/txsched_tb.sv b/tb/txsched_tb.sv
    // W1C one bit at a time
    task automatic clear_error_bits();
      reg_write(REG_ERROR_STATUS, 32'h0);
-@@ -1296,7 +1328,7 @@
+@@ -1298,7 +1330,7 @@
      reg_expect(REG_ERROR_STATUS, 32'h0, "ERROR_STATUS after reset");
      for (int c = 0; c < 8; c++)
        reg_expect(REG_QUANTUM0 + 12'(4 * c), 32'h8, $sformatf("QUANTUM%0d after reset", c));
@@ -90,7 +90,7 @@ diff --git a/tb/txsched_tb.sv b/tb/txsched_tb.sv
        reg_expect(REG_DOORBELLS_DROPPED + 12'(4 * r), 32'h0, $sformatf("counter %03h after reset", REG_DOORBELLS_DROPPED + 12'(4 * r)));
      reg_read(REG_STATUS, value);
      if (!value[0])
-@@ -1322,7 +1354,7 @@
+@@ -1324,7 +1356,7 @@
      reg_expect(REG_CONTROL, 32'h2, "CONTROL after writing 0");
  
      // unmapped offsets read 0 and ignore writes
@@ -99,7 +99,7 @@ diff --git a/tb/txsched_tb.sv b/tb/txsched_tb.sv
      foreach (unmapped[i]) begin
        reg_write(unmapped[i], 32'hffff_ffff);
        reg_expect(unmapped[i], 32'h0, "unmapped offset");
-@@ -1335,6 +1367,10 @@
+@@ -1337,6 +1369,10 @@
      reg_expect(REG_ID, ID_VALUE, "ID after a write");
      reg_write(REG_DESCRIPTORS_SENT, 32'h1234);
      reg_expect(REG_DESCRIPTORS_SENT, 32'h0, "DESCRIPTORS_SENT after a write");
@@ -110,7 +110,64 @@ diff --git a/tb/txsched_tb.sv b/tb/txsched_tb.sv
  
      // sizes other than word and unaligned addresses
      reg_expect_error(1, REG_INFLIGHT_LIMIT, 3'd0, "byte write");
-@@ -3116,6 +3152,119 @@
+@@ -3414,6 +3450,48 @@
+     $display("case limit_rearm: qp %0d, %0d core cycles", qp, cycle - start);
+   endtask
+ 
++  // Rewinds of 20 packets each on 17 queue pairs after the limit has been
++  // lowered to 2. Sixteen take the resend entries and a timeout of the 17th waits
++  // at the head of the event queue for an entry, with the ACKs behind it.
++  // Every packet must still be sent again and acknowledged.
++  task automatic limit_lowered_resends();
++    int qps[$];
++    int start;
++    int resent;
++    start = cycle;
++    reg_write(REG_INFLIGHT_LIMIT, 32'd32);
++    for (int i = 0; i < 17; i++) begin
++      int qp;
++      qp = free_qp(40 + i);
++      new_qp(qp);
++      directed[qp] = 1;
++      qps.push_back(qp);
++      post(qp, 1);
++    end
++    drain(4000, "case limit_lowered_resends setup");
++    foreach (qps[i]) begin
++      hold_acks[qps[i]] = 1;
++      post(qps[i], 20);
++    end
++    foreach (qps[i])
++      wait_descriptors(qps[i], qp_descriptors[qps[i]] + 20, 600);
++    foreach (qps[i])
++      if (model.inflight(qps[i]) != 20)
++        fail($sformatf("case limit_lowered_resends setup: qp %0d has %0d packets in flight, expected 20", qps[i], model.inflight(qps[i])));
++    reg_write(REG_INFLIGHT_LIMIT, 32'd2);
++    resent = model.retransmits_seen;
++    foreach (qps[i])
++      schedule_event(qps[i], FLAVOR_TIMEOUT, 0, 0);
++    cycles(300);
++    foreach (qps[i]) begin
++      hold_acks[qps[i]] = 0;
++      schedule_event(qps[i], FLAVOR_ACK, (model.oldest_psn[qps[i]] + 1) & PSN_MASK, 0);
++    end
++    drain(6000, "case limit_lowered_resends");
++    $display("case limit_lowered_resends: %0d of 340 packets sent again, %0d core cycles", model.retransmits_seen - resent, cycle - start);
++    reg_write(REG_INFLIGHT_LIMIT, 32'h40);
++  endtask
++
+   task automatic test_limit();
+     max_cycles = 60000;
+     reg_write(REG_INFLIGHT_LIMIT, 32'd8);
+@@ -3448,6 +3526,7 @@
+     at_limit_doorbell();
+     at_limit_window();
+     limit_rearm();
++    limit_lowered_resends();
+     check_counters("limit");
+   endtask
+ 
+@@ -3524,6 +3603,119 @@
      check_counters("overflow end");
    endtask
  
@@ -230,7 +287,7 @@ diff --git a/tb/txsched_tb.sv b/tb/txsched_tb.sv
    task automatic mixed_traffic(int count, int first);
      add_qps(first, count, 0, 24'hff_ffff);
      doorbell_count_min = 1;
-@@ -3145,6 +3294,7 @@
+@@ -3553,10 +3745,37 @@
        else if (int'(ahb_result_data[id]) < earlier || int'(ahb_result_data[id]) > model.descriptors_sent)
          fail($sformatf("DESCRIPTORS_SENT read %0d in traffic, outside %0d..%0d", ahb_result_data[id], earlier,
                         model.descriptors_sent));
@@ -238,7 +295,61 @@ diff --git a/tb/txsched_tb.sv b/tb/txsched_tb.sv
        cycles(random_range(20, 200));
      end
    endtask
-@@ -4023,6 +4173,15 @@
+ 
++  // INFLIGHT_LIMIT lowered and raised in traffic, then set back
++  task automatic limit_churn(int length, int base);
++    int start;
++    int writes;
++    int lowered;
++    start = cycle;
++    writes = 0;
++    lowered = 0;
++    while (cycle - start < length) begin
++      int value;
++      cycles(random_range(30, 600));
++      if (chance(10))
++        value = 0;
++      else if (chance(30))
++        value = random_range(1, 4);
++      else
++        value = random_range(1, 2 * base);
++      if ((value == 0 ? 1 : value) < model.read_limit())
++        lowered++;
++      reg_write(REG_INFLIGHT_LIMIT, 32'(value));
++      writes++;
++    end
++    reg_write(REG_INFLIGHT_LIMIT, 32'(base));
++    $display("limit churn: %0d writes of INFLIGHT_LIMIT in traffic, %0d of them lowering it, back to %0d", writes, lowered, base);
++  endtask
++
+   // Hits with the packet engine ready in some cycles only. Each cycle in
+   // which descriptor_ready is high must still move a descriptor.
+   task automatic ready_rate();
+@@ -3602,7 +3821,10 @@
+     event_gap = 30;
+     ahb_gap = 30;
+     generate_doorbells = 1;
+-    counter_monitor(10000);
++    fork
++      counter_monitor(10000);
++      limit_churn(10000, 64);
++    join
+     generate_doorbells = 0;
+     drain(30000, "back-pressure");
+     check_counters("back-pressure");
+@@ -3626,7 +3848,10 @@
+     ack_delay_min = 2;
+     ack_delay_max = 120;
+     generate_doorbells = 1;
+-    counter_monitor(10000);
++    fork
++      counter_monitor(10000);
++      limit_churn(10000, 24);
++    join
+     generate_doorbells = 0;
+     drain(30000, "random");
+     check_counters("random");
+@@ -4624,6 +4849,15 @@
  
    initial begin
      @(bench_up);
@@ -254,12 +365,12 @@ diff --git a/tb/txsched_tb.sv b/tb/txsched_tb.sv
      if (test_name == "backpressure") begin
        test_backpressure();
        finish_run();
-@@ -4186,7 +4345,7 @@
+@@ -4787,7 +5021,7 @@
  
      start_up();
      if (!(test_name inside {"workload", "latency", "miss", "gobackn", "limit", "overflow", "backpressure", "random",
--                            "core_reset", "fabric_reset", "race", "classes"})) begin
-+                            "core_reset", "fabric_reset", "race", "classes", "counters"})) begin
+-                            "core_reset", "fabric_reset", "race", "classes", "retire_heads"})) begin
++                            "core_reset", "fabric_reset", "race", "classes", "retire_heads", "counters"})) begin
        fail($sformatf("unknown test %s", test_name));
        finish_run();
      end
