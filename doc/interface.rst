@@ -498,8 +498,9 @@ Revision 2
 ~~~~~~~~~~
 
 Revision 2 adds the go-back-N counters RESENDS_SENT and REWINDS and reads
-0x5458_5302 at ID. Nothing else differs. In revision 1 the offsets 0x058 and
-0x05C are unused, so accesses to them complete with OKAY, reads return 0 and
+0x5458_5302 at ID. It also sends rewound packets again whatever the limit
+(section Window, allowance and issue). Nothing else differs. In revision 1
+the offsets 0x058 and 0x05C are unused, so accesses to them complete with OKAY, reads return 0 and
 writes have no effect. Software tells the two revisions apart by ID.
 
 RESENDS_SENT counts the descriptor beats that move with the retransmit flag
@@ -547,6 +548,23 @@ The limit L is read at every insert, merge and re-arm. An entry keeps the
 allowance it already has when INFLIGHT_LIMIT is written. After the limit is
 lowered, a QP may exceed the new limit by that allowance until its entry
 leaves.
+
+In revision 2, packets that a rewind takes back are sent again whatever the
+limit. Until a QP has sent all of them again, L - in flight is replaced by
+the larger of that room and the number still to resend, so in flight stays at
+most what it was before the rewind. An issue that ends an entry re-arms the
+QP while it has packets to resend. A lowered limit therefore never holds a
+resend count open, which the event queue needs for NAKs and timeouts (see
+Go-back-N).
+
+Revision 1 (release 1.0) lacks this rule and holds resent packets to L like
+any others. Its event queue can therefore stop for good when the limit is
+lowered in traffic. A QP whose resend count is open may then send again only
+up to the new limit, and it needs an ACK for room and a re-arm. Once all 16
+counts belong to such QPs and another NAK or timeout reaches the head of the
+event queue, that event waits for a count and the ACKs wait behind it.
+Raising the limit does not help, because only an ACK re-arms a QP that left
+the window for lack of room.
 
 An entry is ready when its context is resident and its allowance is nonzero.
 A deficit weighted round robin over the eight classes chooses a class one
