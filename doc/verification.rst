@@ -36,7 +36,8 @@ and the QP's credits plus packets in flight, and ACKs and rewinds lower it.
 The block may apply a rewind and insert the QP again before a lowering that
 the bench sees first, so a rewind raises the sum to the highest limit in
 force since its event moved. A raise counts from the start of its write, and
-a lowering from its end.
+a lowering from its end. The revision-2 model also takes resent packets out of
+the bound, since revision 2 sends them whatever the limit.
 
 A doorbell that moved shortly before a RETIRE write of its QP may meet the
 retire at the lookup in either order, so it is either applied before the
@@ -161,21 +162,22 @@ Runs and directed cases
        and the ACK restarts it. ``at_limit_window``: more QPs at their limit
        than window entries. ``limit_rearm``: an ACK re-arms a QP only when it
        has no entry or had no room, also at a room of exactly 0.
-       ``limit_lowered_resends``: 17 QPs with 20 packets in flight each at
-       limit 32 are timed out after the limit is lowered to 2, and every
-       packet must be sent again and acknowledged (a listed miss)
+       ``limit_lowered_resends`` (revision 2 only): 17 QPs with 20 packets
+       in flight each at limit 32 are timed out after the limit is lowered
+       to 2, and every packet must be sent again and acknowledged
      - R2, R14
    * - ``overflow``
      - credit overflow and count 0, counters and W1C, a core reset in traffic
      - R7
    * - ``backpressure``
      - random ready on every link and gaps on every source, DESCRIPTORS_SENT
-       read during traffic, INFLIGHT_LIMIT written every 30 to 600 cycles
-       to a value from 0 to 128, a third of them 4 or less
+       read during traffic. In revision 2 only, INFLIGHT_LIMIT is written
+       every 30 to 600 cycles to a value from 0 to 128, a third of them 4 or
+       less
      - R10
    * - ``random``
-     - 300 QPs, limit 24 with INFLIGHT_LIMIT written in traffic as in
-       ``backpressure`` (0 to 48), other quanta, mixed events
+     - 300 QPs, limit 24, other quanta, mixed events. In revision 2 only,
+       INFLIGHT_LIMIT is written in traffic as in ``backpressure`` (0 to 48)
      -
    * - ``core_reset``
      - core reset in traffic during an open AHB write, accesses during the
@@ -245,34 +247,54 @@ run was repeated on seeds 2 to 8, 101 and 9999, and passed on each. After
 every run was repeated on the same seeds and passed, and the ``miss`` run
 passed on them again after the sweep of pinned lines was changed.
 
-After INFLIGHT_LIMIT was written in traffic and ``events_every_cycle``,
-``scanner_beside_events``, ``parked_every_entry``,
-``retire_late_no_victim``, ``retire_late_parked_full`` and
-``limit_lowered_resends`` were added, every run was repeated in the
-simulator and in Verilator, which the sign-off command uses, and the
-``random`` and ``backpressure`` runs on seeds 1 to 5 in both. The two order
-the draws of the bench's processes differently, so one seed gives other
-traffic in each. Every failure below is the hang of section Listed misses.
+After ``events_every_cycle``, ``scanner_beside_events``,
+``parked_every_entry``, ``retire_late_no_victim``, ``retire_late_parked_full``
+and the revision-2 cases were added, the twelve runs of each revision were
+run by the sign-off command in Verilator, and the ``random`` and
+``backpressure`` runs of revision 2 on seeds 1 to 5 in the simulator and in
+Verilator. The revision-2 bench was also run on a copy of the revision-2 RTL
+that has release 1.0's room logic (``eco/rev2/faults/resend_room_unfixed.patch``),
+so that the same traffic meets the released behaviour. The Verilator runs
+used the sign-off command's build of the bench, and for that copy a build
+with the same options. The two simulators order the draws of the bench's
+processes differently, so one seed gives other traffic in each. Every
+failure below is the hang of section Listed misses, a drain that ends with
+credits left.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 33 33
+   :widths: 25 25 25 25
 
    * - run
-     - simulator
-     - Verilator
-   * - ``random``, seeds 1 to 5
-     - 2 and 3 pass, 1, 4 and 5 fail
-     - 2 passes, 1, 3, 4 and 5 fail
-   * - ``backpressure``, seeds 1 to 5
-     - 2 to 5 pass, 1 fails
-     - 2 to 5 pass, 1 fails
-   * - ``limit``
-     - fails in ``limit_lowered_resends``
-     - fails in ``limit_lowered_resends``
-   * - the nine other runs
+     - release 1.0, committed bench
+     - revision 2
+     - revision-2 bench, release 1.0's room logic
+   * - the twelve runs of the design file
+     - pass (Verilator)
+     - pass (Verilator)
+     - ``limit`` fails in ``limit_lowered_resends`` in both simulators
+   * - ``random``, seeds 1 to 5, simulator
+     - not run
      - pass
+     - 1 passes, 2 to 5 fail
+   * - ``random``, seeds 1 to 5, Verilator
+     - not run
      - pass
+     - 1 and 5 pass, 2, 3 and 4 fail
+   * - ``backpressure``, seeds 1 to 5, simulator
+     - not run
+     - pass
+     - 2, 3 and 4 pass, 1 and 5 fail
+   * - ``backpressure``, seeds 1 to 5, Verilator
+     - not run
+     - pass
+     - 2 to 5 pass, 1 fails
+
+Before the revision-2 counters were in the same bench, the limit writes in
+traffic and ``limit_lowered_resends`` were run on the released RTL itself,
+with the model's bound not yet exempting resent packets. ``limit`` failed in
+both simulators, ``backpressure`` seed 1 in both, and ``random`` seeds 1, 4
+and 5 in the simulator and 1, 3, 4 and 5 in Verilator.
 
 Faults of the descriptor build, the retire, the line state, the limit and the lookup
 -------------------------------------------------------------------------------------
@@ -282,7 +304,7 @@ Faults of the descriptor build, the retire, the line state, the limit and the lo
 ``tests/cases/limit_*.patch`` and ``tests/cases/lookup_*.patch`` to a copy
 of the RTL in ``build/wqe_faults/`` and runs the bench run that the patch
 names. It passes only when every such run fails with the message that the
-patch names. All 16 were caught in the simulator.
+patch names. All 16 were caught in the simulator on the integrated bench.
 
 .. list-table::
    :header-rows: 1
@@ -353,10 +375,7 @@ The retire faults were also run against ``retire_late_no_victim`` and
 ``retire_late_parked_full`` alone, in a copy of the bench that starts the
 ``gobackn`` run at them. Both cases fail on the five faults of the intake,
 the head, the drop count, the line and the marking of other QPs, and pass on
-the released RTL. The fault of the write-back is not in their path. The
-``random`` run of seed 2, which passes on the released RTL, fails on the
-limit fault both above the limit and above the allowance kept from a higher
-one.
+the released RTL. The fault of the write-back is not in their path.
 
 Retire in the message model
 ---------------------------
@@ -484,11 +503,19 @@ Revision 2
 ----------
 
 Revision 2 adds RESENDS_SENT and REWINDS (Interface specification, section
-Revision 2). Release 1.0's RTL, model and bench stay as committed, and the
+Revision 2) and mends the hang of section Listed misses, so that rewound
+packets are sent again whatever the limit (section Window, allowance and
+issue). Release 1.0's RTL, model and bench stay as committed, and the
 changes for revision 2 are patches in ``eco/rev2/``, which ``make rev2``
 applies to a copy in ``build/rev2/src``. It also writes the revision-2 design
 file, ``build/rev2/design.json``, which the sign-off configuration
 ``signoff/txsched_rev2.toml`` names.
+
+The tests that pass only with the fix are in the revision-2 patches beside
+it: the limit writes in traffic of the ``random`` and ``backpressure`` runs,
+``limit_lowered_resends`` in the ``limit`` run, and the model's exemption of
+resent packets from the in-flight bound. The committed bench of release 1.0
+keeps every other case and passes on the released RTL.
 
 The model counts every descriptor beat with the retransmit flag and every NAK
 or timeout that it judges to rewind a QP. The block counts a rewind only when
@@ -537,6 +564,10 @@ only when every such run fails with the message that the patch names.
    * - RESENDS_SENT loses a resend that moves in the cycle after another
      - ``counters``
      - RESENDS_SENT after the rounds
+   * - the room of a line ignores its packets still to resend, which is
+       release 1.0's logic
+     - ``limit``
+     - ``limit_lowered_resends``, a QP left with 18 credits at the drain
 
 On revision 2 the sign-off command's function checks passed (``make
 rev2-function``): every run of the bench, 99.6% of lines and 98.7% of
@@ -580,32 +611,29 @@ lowering it allows the highest limit since the event.
 Listed misses
 -------------
 
-Runs that fail stay in the bench, with their cause.
+Release 1.0 can stop its event port for good after INFLIGHT_LIMIT is
+lowered in traffic. A NAK or timeout is taken from the event queue only while
+one of the 16 resend counts is free, and the events behind it wait
+(Interface specification, section Go-back-N). A QP whose count is open may
+resend only up to a lowered limit and then needs an ACK for room and a
+re-arm, since a raise of the limit re-arms nothing. Once all 16 counts belong
+to such QPs and another rewind reaches the head of the queue, their ACKs wait
+behind it, ``ack_ready`` stays low and the drain ends with credits left. The
+block does what its specification of revision 1 says, so the specification,
+the model and the RTL change together in revision 2. A copy of the bench
+that read the block's state, not kept, showed a rewind at the head of the
+event queue and all 16 counts open at the end of the failing runs.
 
-``limit_lowered_resends`` in the ``limit`` run, the ``backpressure`` run of
-seed 1 and the failing seeds of the ``random`` run in section Seeds fail on
-one fault of the released block, a hang of the event port. A NAK or timeout
-is taken from the event queue only while one of the 16 resend counts is
-free, and the events behind it wait (Interface specification, section
-Go-back-N). A QP whose count is open may resend only up to a lowered limit
-and then needs an ACK for room and a re-arm, since a raise of the limit
-re-arms nothing (section Window, allowance and issue). Once all 16 counts
-belong to such QPs and another rewind reaches the head of the queue, their
-ACKs wait behind it, ``ack_ready`` stays low and the drain ends with credits
-left. The block does what its specification says, so the specification
-changes with the RTL. A copy of the bench that reads the block's state, not
-kept, showed a rewind at the head of the event queue and all 16 counts open
-at the end of the ``backpressure`` run of seed 1 and the ``random`` runs of
-seeds 1, 4 and 5 in the simulator.
-
-A fix was run on a copy of the RTL and is not applied, since the release
-1.0 RTL is not changed here. The room of a QP becomes at least its count of
-packets still to resend, and the last issue of an entry re-arms a QP that
-still has packets to resend, so every count drains without an ACK and in
-flight stays at most what it was before the rewind. With the model taking
-resent packets out of the in-flight bound, the copy passes all twelve runs
-and seeds 1 to 5 of ``random`` and ``backpressure`` in both simulators, and
-``limit_lowered_resends`` sends all 340 packets again.
+The committed bench has neither the limit writes in traffic nor
+``limit_lowered_resends``, so release 1.0 passes it, and the miss is shown by
+revision 2's bench. It fails in
+``limit_lowered_resends`` and in the runs and seeds of section Seeds on the
+revision-2 RTL with release 1.0's room logic, and ``make rev2-faults`` fails
+if that copy ever passes the ``limit`` run. Every one of those runs passes on
+revision 2. The fix makes the room of a QP at least its count of packets
+still to resend, and the last issue of an entry re-arms a QP that still has
+packets to resend, so every count drains without an ACK and in flight stays
+at most what it was before the rewind.
 
 Mutants that survive
 --------------------
