@@ -569,20 +569,25 @@ only when every such run fails with the message that the patch names.
      - ``limit``
      - ``limit_lowered_resends``, a QP left with 18 credits at the drain
 
-On revision 2 the sign-off command's function checks passed (``make
-rev2-function``): every run of the bench, 99.6% of lines and 98.7% of
-branches, and 30 of 30 mutants and 16 of 20 in control logic caught. The draw
-differs from the release's after mutant 104. Mutants 98 and 104 survive for
-the reasons given below. Mutant 109 holds the tag lookup's round robin at its
-reset value while the core runs, so the lookup keeps one fixed order, which
-the specification leaves free as it does for the release's mutant 108. Mutant 107 holds bit 29 of REWINDS at 0, which
-no run of the bench can reach. It is the only mutant of the draw in the
-revision-2 logic. A run in which the directed case came before the overflow
-part let mutant 106, a parked-doorbell tail that never moves for one fetch
-entry, survive, because the fetch entries were then in another state. The
-overflow part therefore runs first. The ``backpressure``, ``random``,
-``gobackn``, ``counters``, ``miss`` and ``core_reset`` runs of revision 2 also
-passed on seeds 3, 4 and 101.
+On revision 2 as integrated here, one run of the sign-off command's lock,
+design, bench, coverage and mutant checks (``signoff/txsched_rev2.toml``)
+passed: every run
+of the bench, 99.5% of lines (1,489 of 1,497) and 98.6% of branches (617 of
+626), and 30 of 30 mutants and 17 of 20 in control logic caught, with 3
+proved equivalent and 2 set aside by the command's rule for RAM pins. The
+draw differs from the release's after mutant 104. Mutants 98 and 104 survive
+for the reasons given below. Mutant 107 holds bit 29 of REWINDS at 0, which
+no run of the bench can reach, and it is the only mutant of the draw in the
+revision-2 counters. Mutant 109, which holds the tag lookup's round robin at
+its reset value while the core runs, is caught by the ``race`` run. The
+branch of the fix for an issue merged with a retire of its line in the same
+cycle is not covered. A run in which the directed case of ``counters`` came
+before the overflow part let mutant 106, a parked-doorbell tail that never
+moves for one fetch entry, survive, because the fetch entries were then in
+another state. The overflow part therefore runs first. Before the fix and
+the limit writes in traffic were added, the ``backpressure``, ``random``,
+``gobackn``, ``counters``, ``miss`` and ``core_reset`` runs of revision 2
+also passed on seeds 3, 4 and 101.
 
 Not covered by the bench
 ------------------------
