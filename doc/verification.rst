@@ -650,13 +650,15 @@ survived until ``filling_line_kept`` was added and the sweep of pinned lines
 was made to fill every line while it is the line last cleared. Numbers below
 are those of the sign-off command's report.
 
-With the ``limit`` run and the ``backpressure`` run of seed 1 failing (section
-Listed misses), the mutant check cannot run on this bench, because every run
-must pass with no mutant on. It was therefore run on a copy of the tree in
-which only the call of ``limit_lowered_resends`` was left out and the
-``backpressure`` run took seed 2. Of 55 mutants, 49 were caught, 3 were
-proved equivalent, 2 were set aside by the command's rule for RAM pins, and
-one survived.
+On release 1.0 with the committed bench, one run of the sign-off command's
+lock, design, bench, coverage and mutant checks (``signoff/txsched.toml``)
+passed with 99.6% of lines (1,458 of 1,464) and 98.7% of branches (598 of
+606). Of 55 mutants, 48 were caught (30 of 30 and 18 of 20 in control
+logic), 3 were proved equivalent, 2 were set aside by the command's rule for
+RAM pins, and mutants 98 and 104 survived. Revision 2's figures are in
+section Revision 2. Before the tests that need the fix moved to revision 2,
+the check could not run on the bench, because every run must pass with no
+mutant on.
 
 Mutant 98 survives and changes nothing at the ports. It clears the bridge's
 held write flag in every idle fabric cycle without a transfer, and the core
@@ -670,14 +672,16 @@ Throughput), and ``scanner_beside_events`` catches it: the ack port stalls
 for 163 cycles, where the RTL stalls it for 2. ``events_every_cycle`` does
 not catch it, because it only favours the doorbells.
 
-Mutant 106 keeps fetch entry 8 from advancing its parked tail. It was caught
-by the traffic of the ``random`` and ``backpressure`` runs until INFLIGHT_LIMIT
-was written in them, which changed that traffic, and ``parked_every_entry``
-now catches it in the ``miss`` run.
+Mutant 106 keeps fetch entry 8 from advancing its parked tail. The traffic
+of the ``random`` and ``backpressure`` runs catches it only as long as their
+draws reach entry 8 (the release's check counts it caught by
+``backpressure``), and ``parked_every_entry`` in the ``miss`` run catches it
+directly (``tests/cases/parked_tail_stuck.patch``).
 
 Mutant 104 still changes only behaviour that the specification leaves open.
 The ready bitmap reads empty whenever the scanner has nothing loaded or on
 offer, which moves the moment at which a re-arm makes the bitmap non-empty
-for a later doorbell. The sign-off command counts it caught by the ``random``
-run of seed 2, but only because its traffic ends in the hang of section
-Listed misses. It passes every other run.
+for a later doorbell. It survives on both revisions. When the limit writes
+in traffic were in the committed bench, the sign-off command counted it
+caught by the ``random`` run of seed 2, only because that traffic ended in
+the hang of section Listed misses.
