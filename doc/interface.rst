@@ -404,8 +404,8 @@ after a core reset.
    * - 0x000
      - ID
      - RO
-     - 0x5458_5301
-     - block identifier
+     - 0x5458_5302
+     - block identifier, 0x5458_5301 in revision 1
    * - 0x004
      - CONTROL
      - RW
@@ -470,6 +470,16 @@ after a core reset.
      - RO
      - 0
      - write-back requests moved
+   * - 0x058
+     - RESENDS_SENT
+     - RO
+     - 0
+     - descriptor beats moved with the retransmit flag set (revision 2)
+   * - 0x05C
+     - REWINDS
+     - RO
+     - 0
+     - NAKs and timeouts that rewound a QP (revision 2)
 
 Unused bits read 0. Counters are 32 bits and wrap. A counter or error bit
 may be updated a few cycles after its event, when several drops of one kind
@@ -483,6 +493,22 @@ effect: an access with ``ahb_hsize`` other than word, an access to an address
 that is not word-aligned, and any access while the core is in reset or before
 the sweep that follows a core reset has ended (STATUS[0] low). IDLE and BUSY
 transfers get a zero-wait OKAY response.
+
+Revision 2
+~~~~~~~~~~
+
+Revision 2 adds the go-back-N counters RESENDS_SENT and REWINDS and reads
+0x5458_5302 at ID. It also sends rewound packets again whatever the limit
+(section Window, allowance and issue). Nothing else differs. In revision 1
+the offsets 0x058 and 0x05C are unused, so accesses to them complete with OKAY, reads return 0 and
+writes have no effect. Software tells the two revisions apart by ID.
+
+RESENDS_SENT counts the descriptor beats that move with the retransmit flag
+set. REWINDS counts the NAKs and timeouts that rewind a QP (see Go-back-N).
+A dropped event is not counted, and neither is a retire. A rewind is counted
+when the block applies it. Its event may first wait in the event queue, so
+the count can follow the event beat by a long time, but it follows the first
+descriptor that sends a rewound packet again by a few cycles at most.
 
 
 Operation
@@ -522,6 +548,23 @@ The limit L is read at every insert, merge and re-arm. An entry keeps the
 allowance it already has when INFLIGHT_LIMIT is written. After the limit is
 lowered, a QP may exceed the new limit by that allowance until its entry
 leaves.
+
+In revision 2, packets that a rewind takes back are sent again whatever the
+limit. Until a QP has sent all of them again, L - in flight is replaced by
+the larger of that room and the number still to resend, so in flight stays at
+most what it was before the rewind. An issue that ends an entry re-arms the
+QP while it has packets to resend. A lowered limit therefore never holds a
+resend count open, which the event queue needs for NAKs and timeouts (see
+Go-back-N).
+
+Revision 1 (release 1.0) lacks this rule and holds resent packets to L like
+any others. Its event queue can therefore stop for good when the limit is
+lowered in traffic. A QP whose resend count is open may then send again only
+up to the new limit, and it needs an ACK for room and a re-arm. Once all 16
+counts belong to such QPs and another NAK or timeout reaches the head of the
+event queue, that event waits for a count and the ACKs wait behind it.
+Raising the limit does not help, because only an ACK re-arms a QP that left
+the window for lack of room.
 
 An entry is ready when its context is resident and its allowance is nonzero.
 A deficit weighted round robin over the eight classes chooses a class one
@@ -697,7 +740,10 @@ an eviction that came before the retire and a fetch whose fill the retire
 waited for. The context DMA performs requests in link order, and the host
 must let it perform every request that moved before STATUS[1] read 0 before
 it sets up the QP's host image as for a new QP. Only then may it post a
-doorbell for the QP again.
+doorbell for the QP again. A core reset ends an open retire, and its late
+doorbells and any write-back that had not moved are lost with the rest of
+the core's state. The host then treats the retire as ended at the reset and
+lets the context DMA perform every request that moved before it.
 
 A retire ends every pin on a line. It is the only way to recover a set whose
 four lines are held by QPs that keep packets in flight, for example because
@@ -873,7 +919,10 @@ The rate rests on the two shared resources below.
 - The tag lookup handles one request per cycle. Each doorbell, scanner
   insert and event takes one lookup, and so do each fill and each replayed
   doorbell, which go ahead of the others. An issue takes none, because its
-  window entry carries the line.
+  window entry carries the line. Doorbells, scanner inserts and events take
+  the lookups that are left in turn, a retire counting as an event, so a
+  request of any of the three kinds that is on offer is looked up after at
+  most one request of each of the other two.
 - Each of the two bank pipes takes one operation per cycle. The bank of a QP
   is qp[0]. Each issue, doorbell, scanner insert and event takes one slot in
   the bank of its QP. An operation of the QP that the bank is issuing in

@@ -28,6 +28,17 @@ specification leaves its order against a later doorbell of the QP free. The
 bench therefore posts no doorbell for such a QP until EVENTS_DROPPED, read
 during traffic, has counted the timeout.
 
+An entry keeps the allowance it has when INFLIGHT_LIMIT is written, so the
+model bounds a QP's packets in flight by the larger of the limit and the sum
+of in flight and allowance that the QP may still hold from before a
+lowering. That sum is taken at each lowering as the smaller of the old limit
+and the QP's credits plus packets in flight, and ACKs and rewinds lower it.
+The block may apply a rewind and insert the QP again before a lowering that
+the bench sees first, so a rewind raises the sum to the highest limit in
+force since its event moved. A raise counts from the start of its write, and
+a lowering from its end. The revision-2 model also takes resent packets out of
+the bound, since revision 2 sends them whatever the limit.
+
 A doorbell that moved shortly before a RETIRE write of its QP may meet the
 retire at the lookup in either order, so it is either applied before the
 retire or dropped. The case that writes RETIRE gives the model the number of
@@ -49,7 +60,7 @@ Checks in every run
        against the QP's latest fill, also for resends and refilled lines
      - Data formats, Go-back-N
    * - packets issued never above packets posted, in flight never above
-       INFLIGHT_LIMIT
+       INFLIGHT_LIMIT or the allowance kept from before it was lowered
      - Window, allowance and issue
    * - fetch only for a QP neither resident nor being fetched, write-back
        only for an idle line and ahead of its fetch, at most 256 contexts
@@ -95,6 +106,8 @@ Runs and directed cases
        resend packets of refilled lines; a hit and a miss in one set on
        consecutive cycles; a QP's parked slots overfilled; pinned sets and a
        pinned cache; the two fill orderings that the protocol models found.
+       ``parked_every_entry``: three doorbells for each of 16 missing QPs
+       with the fills held, so every fetch entry parks two behind the first.
        ``fill_beside_issues``: four QPs of one bank issue in every cycle
        while fills of the other bank land, singly and three held fills offered
        in a row, for either bank. Each fill must take exactly one descriptor slot,
@@ -130,24 +143,41 @@ Runs and directed cases
        flight, so a miss takes the idle fourth way while ``fetch_ready`` is
        low. Its write-back waits on the link, and in a second round inside
        the block behind another fetch. STATUS[1] must read 1 until the
-       write-back has moved, and both QPs come back with new images
+       write-back has moved, and both QPs come back with new images.
+       ``retire_late_no_victim``: two late doorbells wait behind a head
+       doorbell whose set has its four ways holding packets in flight, and
+       in a second round the retried head is a doorbell of the retired QP
+       with one more behind it. ``retire_late_parked_full``: the same behind
+       the 17th doorbell of a QP whose fill is held, and in a second round
+       behind the retired QP's own 17th doorbell, so the retire also waits
+       for the fill and the replays. In each, STATUS[1] must fall while the
+       head waits, the late doorbells must be counted when they reach the
+       head, a retried head of the retired QP must be dropped at its retry
+       and free the intake, and no request of the QP may move until its new
+       image is fetched
      - R4, R16
    * - ``limit``
      - limits 8, 0 (read as 1) and 3 with long doorbells and late ACKs.
        ``at_limit_doorbell``: a doorbell for a QP at its limit makes no entry
        and the ACK restarts it. ``at_limit_window``: more QPs at their limit
        than window entries. ``limit_rearm``: an ACK re-arms a QP only when it
-       has no entry or had no room, also at a room of exactly 0
+       has no entry or had no room, also at a room of exactly 0.
+       ``limit_lowered_resends`` (revision 2 only): 17 QPs with 20 packets
+       in flight each at limit 32 are timed out after the limit is lowered
+       to 2, and every packet must be sent again and acknowledged
      - R2, R14
    * - ``overflow``
      - credit overflow and count 0, counters and W1C, a core reset in traffic
      - R7
    * - ``backpressure``
      - random ready on every link and gaps on every source, DESCRIPTORS_SENT
-       read during traffic
+       read during traffic. In revision 2 only, INFLIGHT_LIMIT is written
+       every 30 to 600 cycles to a value from 0 to 128, a third of them 4 or
+       less
      - R10
    * - ``random``
-     - 300 QPs, limit 24, other quanta, mixed events
+     - 300 QPs, limit 24, other quanta, mixed events. In revision 2 only,
+       INFLIGHT_LIMIT is written in traffic as in ``backpressure`` (0 to 48)
      -
    * - ``core_reset``
      - core reset in traffic during an open AHB write, accesses during the
@@ -166,13 +196,35 @@ Runs and directed cases
      - direct inserts racing the scanner, limit 2 re-arms, the same-cycle
        pick case. ``merge_room_once``: a second doorbell before the first
        pick adds no room twice. ``scanner_rows``: re-armed QPs leave the
-       bitmap in round-robin order of rows
+       bitmap in round-robin order of rows. ``events_every_cycle``: an
+       event at the ack port in every cycle, each for a QP without a context
+       and dropped at the lookup. One-packet doorbells to idle resident QPs
+       must reach the descriptor port within 13 cycles (12 and one lookup),
+       and 32 doorbells posted back to back while paused must move at one
+       every two cycles. ``scanner_beside_events``: at limit 1, 160 QPs post
+       one packet each while paused, so that after the pause the scanner
+       inserts a QP in every cycle beside the same event stream, and the ack
+       port must never stall for more than 40 cycles
      - R2, R3, R19
    * - ``classes``
      - DWRR ratios, pause, one class alone, one QP streaming.
        ``class_kept``: class 5 kept through a scanner insert, a re-arm, a
        NAK and a timeout
      - R5, R15
+   * - ``retire_heads``
+     - late doorbells of a retired QP behind a head that the retire itself
+       unblocks: the four ways of the set hold packets in flight, one of them
+       the retired QP's, so the head has no victim until the retire drops
+       that line without a write-back. Then behind the 17th doorbell of a QP
+       whose 16 parked slots are full while its fill is held. Both late
+       doorbells must be dropped and counted once they pass the head, none
+       before, with no request of the QP after STATUS[1] falls and its new
+       image used afterwards
+     - R20
+
+The twelve runs above ``retire_heads`` are those of the sign-off command,
+which takes no more. ``retire_heads`` runs from ``make bench-extra`` in about
+a second and must end with BENCH PASS.
 
 Seeds
 -----
@@ -195,14 +247,64 @@ run was repeated on seeds 2 to 8, 101 and 9999, and passed on each. After
 every run was repeated on the same seeds and passed, and the ``miss`` run
 passed on them again after the sweep of pinned lines was changed.
 
-Faults of the descriptor build, the retire and the line state
--------------------------------------------------------------
+After ``events_every_cycle``, ``scanner_beside_events``,
+``parked_every_entry``, ``retire_late_no_victim``, ``retire_late_parked_full``
+and the revision-2 cases were added, the twelve runs of each revision were
+run by the sign-off command in Verilator, and the ``random`` and
+``backpressure`` runs of revision 2 on seeds 1 to 5 in the simulator and in
+Verilator. The revision-2 bench was also run on a copy of the revision-2 RTL
+that has release 1.0's room logic (``eco/rev2/faults/resend_room_unfixed.patch``),
+so that the same traffic meets the released behaviour. The Verilator runs
+used the sign-off command's build of the bench, and for that copy a build
+with the same options. The two simulators order the draws of the bench's
+processes differently, so one seed gives other traffic in each. Every
+failure below is the hang of section Listed misses, a drain that ends with
+credits left.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - run
+     - release 1.0, committed bench
+     - revision 2
+     - revision-2 bench, release 1.0's room logic
+   * - the twelve runs of the design file
+     - pass (Verilator)
+     - pass (Verilator)
+     - ``limit`` fails in ``limit_lowered_resends`` in both simulators
+   * - ``random``, seeds 1 to 5, simulator
+     - not run
+     - pass
+     - 1 passes, 2 to 5 fail
+   * - ``random``, seeds 1 to 5, Verilator
+     - not run
+     - pass
+     - 1 and 5 pass, 2, 3 and 4 fail
+   * - ``backpressure``, seeds 1 to 5, simulator
+     - not run
+     - pass
+     - 2, 3 and 4 pass, 1 and 5 fail
+   * - ``backpressure``, seeds 1 to 5, Verilator
+     - not run
+     - pass
+     - 2 to 5 pass, 1 fails
+
+Before the revision-2 counters were in the same bench, the limit writes in
+traffic and ``limit_lowered_resends`` were run on the released RTL itself,
+with the model's bound not yet exempting resent packets. ``limit`` failed in
+both simulators, ``backpressure`` seed 1 in both, and ``random`` seeds 1, 4
+and 5 in the simulator and 1, 3, 4 and 5 in Verilator.
+
+Faults of the descriptor build, the retire, the line state, the limit and the lookup
+-------------------------------------------------------------------------------------
 
 ``make wqe-faults`` applies each patch ``tests/cases/descriptor_*.patch``,
-``tests/cases/retire_*.patch`` and ``tests/cases/line_*.patch`` to a copy of
-the RTL in ``build/wqe_faults/`` and runs the bench run that the patch names.
-It passes only when every such run fails with the message that the patch
-names.
+``tests/cases/retire_*.patch``, ``tests/cases/line_*.patch``,
+``tests/cases/limit_*.patch`` and ``tests/cases/lookup_*.patch`` to a copy
+of the RTL in ``build/wqe_faults/`` and runs the bench run that the patch
+names. It passes only when every such run fails with the message that the
+patch names. All 16 were caught in the simulator on the integrated bench.
 
 .. list-table::
    :header-rows: 1
@@ -254,6 +356,238 @@ names.
      - ``miss``
      - the sweep of pinned lines, in the round in which line 43 takes the
        first miss of set 43
+   * - the bank pipe takes raises of INFLIGHT_LIMIT but no lowering, while
+       the register reads back the value written
+     - ``limit``
+     - a descriptor above the limit, in the first phase
+   * - an event grant keeps the turn at the tag lookup
+     - ``race``
+     - ``events_every_cycle``, no descriptor for the first doorbell
+   * - the turn at the tag lookup held at the doorbells outside reset, the
+       form of mutant 108
+     - ``race``
+     - ``scanner_beside_events``, the ack port stalls for 163 cycles
+   * - fetch entry 8 never advances its parked tail, the form of mutant 106
+     - ``miss``
+     - ``parked_every_entry``, packets of parked doorbells never sent
+
+The retire faults were also run against ``retire_late_no_victim`` and
+``retire_late_parked_full`` alone, in a copy of the bench that starts the
+``gobackn`` run at them. Both cases fail on the five faults of the intake,
+the head, the drop count, the line and the marking of other QPs, and pass on
+the released RTL. The fault of the write-back is not in their path.
+
+Retire in the message model
+---------------------------
+
+The retire, its late doorbells, its pending write-back and the start bit are
+checked in the message model of the Plan (section Protocol models), not in
+the cycle model. The faults of R20 and R21 are orders of messages between
+the host, the intake, the tag lookup and the context DMA. A doorbell is
+looked up after the retire, or a write-back is performed on the host's new
+image. Only the message model holds the host images, the request link in
+link order and the doorbells waiting in the intake. The cycle model has no
+host, no link and no write-back, so neither fault can occur in it.
+
+The model keeps its two QPs on one line, so each miss evicts the other QP.
+That is the smallest size at which a retire can meet its QP's fetch (the
+retire waits), the fill of that fetch, a write-back of its line still in the
+block, and a late doorbell behind a head that cannot be handled. With one
+line and one fetch entry, such a head waits either for the line that the
+retired QP holds or for the fetch entry. The intake holds two doorbells,
+each QP two parked ones, and the context DMA at most two requests that have
+moved. Doorbells carry a count of 1, because counts of 1 and 2 took the model
+past 6.8 million states without an end in five minutes. A second run of the
+same file, ``messages_counts``, keeps counts of 1 and 2 without the retire and
+the core reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 12 48
+
+   * - run of ``make model``
+     - states
+     - time
+     - scope
+   * - ``messages``
+     - 2,449,018
+     - 130 s
+     - retire, late doorbells, write-back, one core reset, start bit,
+       doorbells of 1
+   * - ``messages_counts``
+     - 181,829
+     - 10 s
+     - doorbells of 1 and 2, no retire or core reset
+   * - ``pipeline``
+     - 362,239
+     - 15 s
+     - the cycle model, unchanged
+
+The whole of ``make model`` took 2 min 48 s on four threads and found no
+error. Beside the checks of the Plan, the model stops on a doorbell that was
+in the intake when the retire passed the lookup and is looked up later, on a
+request of the QP that moves after STATUS[1] has fallen and before the host
+has set up the new image, and on a request of the retired context that the
+context DMA performs after that setup. A fill that arrives after CONTROL[1]
+with no fetch entry is an error, since the host writes start only once the
+context DMA has returned every fill it owed. Liveness requires that the
+retire ends, the host sets up the new image and start is written, as well as
+the drain of all posted work.
+
+The writer of the model had to decide the following.
+
+- The retire passes the lookup in one step, which marks the QP's doorbells
+  in the intake. A head whose lookup cannot be completed has not been looked
+  up in the model, so it is marked like the rest, as the specification's rule
+  for a repeated lookup gives.
+- The host writes RETIRE for either QP at any point, also before CONTROL[1],
+  but not for a QP whose retire has ended and whose new image is not yet set
+  up. The new image starts at PSN 0.
+- The static context is not modelled. A doorbell carries a flag that the
+  retire passed while it was in the intake, and a request a flag that the
+  host set up a new image while it was still in the block. These stand for
+  the new image's static words, which the write-back does not carry.
+- A core reset ends an open retire, and the host then waits as after
+  STATUS[1] falls. This rule is added to the Interface specification,
+  section Retiring a QP.
+- The model allows one core reset. With the reset always possible, every
+  state could reach the drained state through it and a deadlock would not
+  show. A reset in the start state leads back to the start state, so each
+  state before the reset has a twin after it, where liveness and deadlock
+  are checked without a reset.
+- The context DMA holds at most two moved requests, so that the link stays
+  bounded when a reset leaves a write-back in it.
+
+The model leaves out the ERROR response to a RETIRE write while STATUS[1] is
+1, DOORBELLS_DROPPED and ERROR_STATUS, the resend count that the retire
+forgets, the five cycles of stopped picks and the descriptors picked before
+the retire, more than one fetch entry (so a retire that sleeps while its
+QP's refetch waits behind its own write-back in another entry), events and
+scanner inserts other than in atomic order, and the fabric reset.
+
+``make model-faults`` applies each patch ``tests/cases/murphi_*.patch`` to a
+copy of the message model and passes only when the run stops on the
+assertion that the patch names. It was run on this change, and each fault
+was caught within 19 rules of its trace, in 27 s for all five.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 58
+
+   * - fault in the model
+     - caught by
+   * - the retire marks no doorbell in the intake (R20)
+     - a doorbell looked up after its QP's retire
+   * - the retire ends while a write-back of its QP is still in the block
+       (R21)
+     - a request of the retired QP moved after STATUS[1] read 0
+   * - the retire does not wait for its QP's outstanding fetch
+     - a request of the retired QP moved after STATUS[1] read 0
+   * - the host sets up the new image before the context DMA has performed
+       the QP's moved requests
+     - a request of the retired context performed on the new image
+   * - the host writes CONTROL[1] while the context DMA still owes a fill
+     - a fill without a fetch entry
+
+The model found no counterexample against the release 1.0 protocol, so it
+shows no fault of the RTL. Its collisions of a late doorbell with a head that
+waits for the retired QP's line or for a full parked list had not been
+directed in the bench, and ``retire_heads`` now directs both. It was seen to
+fail on four of the RTL retire faults of ``tests/cases``: the intake marks no
+doorbell, drops are not counted, the line is kept, and the doorbells of every
+QP are marked. It passes with the fault that marks no retried head, which
+only a head of the retired QP itself shows, as ``retire_late_doorbells``
+does.
+
+Revision 2
+----------
+
+Revision 2 adds RESENDS_SENT and REWINDS (Interface specification, section
+Revision 2) and mends the hang of section Listed misses, so that rewound
+packets are sent again whatever the limit (section Window, allowance and
+issue). Release 1.0's RTL, model and bench stay as committed, and the
+changes for revision 2 are patches in ``eco/rev2/``, which ``make rev2``
+applies to a copy in ``build/rev2/src``. It also writes the revision-2 design
+file, ``build/rev2/design.json``, which the sign-off configuration
+``signoff/txsched_rev2.toml`` names.
+
+The tests that pass only with the fix are in the revision-2 patches beside
+it: the limit writes in traffic of the ``random`` and ``backpressure`` runs,
+``limit_lowered_resends`` in the ``limit`` run, and the model's exemption of
+resent packets from the in-flight bound. The committed bench of release 1.0
+keeps every other case and passes on the released RTL.
+
+The model counts every descriptor beat with the retransmit flag and every NAK
+or timeout that it judges to rewind a QP. The block counts a rewind only when
+it applies the event, which may wait in the event queue for a long time, so a
+read of REWINDS is accepted down to the rewinds that have surely been
+applied, namely those whose first resend has moved or whose QP has been
+retired. At a quiet point the two bounds meet. Both counters are read with
+the other counters at every quiet point, at the end of every run and in
+traffic in the ``backpressure`` and ``random`` runs. The register checks
+expect ID 0x5458_5302 and both registers read-only, 0 after reset.
+
+The sign-off command takes twelve runs at most, so the new run ``counters``
+contains the overflow run and takes its place in the revision-2 design file.
+It runs the overflow run unchanged and then ``gobackn_counts``. In six rounds
+a timeout and two NAKs rewind three QPs about twenty cycles apart with
+``descriptor_ready`` high in 75% of cycles, so that some rewinds are applied
+while another QP's resends move. Two NAKs that are not outstanding, two
+timeouts with nothing in flight, a NAK and a timeout for a QP that is not
+cached and a retire follow. REWINDS and RESENDS_SENT must then equal the
+rewinds and the resent packets that the case counted from its own events.
+
+``make rev2-faults`` applies each patch ``eco/rev2/faults/*.patch`` to a copy
+of the revision-2 RTL and runs the bench run that the patch names. It passes
+only when every such run fails with the message that the patch names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - fault
+     - run
+     - caught by
+   * - REWINDS loses a rewind applied in the cycle after a resend moved
+     - ``counters``
+     - REWINDS after the rounds, 11 of 18
+   * - REWINDS also counts dropped events
+     - ``counters``
+     - REWINDS after the dropped NAKs and timeouts, 6 too many
+   * - REWINDS also counts a retire
+     - ``counters``
+     - REWINDS after the retire, 1 too many
+   * - RESENDS_SENT counts every cycle in which a resend waits for
+       ``descriptor_ready``
+     - ``counters``
+     - RESENDS_SENT after the rounds
+   * - RESENDS_SENT loses a resend that moves in the cycle after another
+     - ``counters``
+     - RESENDS_SENT after the rounds
+   * - the room of a line ignores its packets still to resend, which is
+       release 1.0's logic
+     - ``limit``
+     - ``limit_lowered_resends``, a QP left with 18 credits at the drain
+
+On revision 2 as integrated here, one run of the sign-off command's lock,
+design, bench, coverage and mutant checks (``signoff/txsched_rev2.toml``)
+passed: every run
+of the bench, 99.5% of lines (1,489 of 1,497) and 98.6% of branches (617 of
+626), and 30 of 30 mutants and 17 of 20 in control logic caught, with 3
+proved equivalent and 2 set aside by the command's rule for RAM pins. The
+draw differs from the release's after mutant 104. Mutants 98 and 104 survive
+for the reasons given below. Mutant 107 holds bit 29 of REWINDS at 0, which
+no run of the bench can reach, and it is the only mutant of the draw in the
+revision-2 counters. Mutant 109, which holds the tag lookup's round robin at
+its reset value while the core runs, is caught by the ``race`` run. The
+branch of the fix for an issue merged with a retire of its line in the same
+cycle is not covered. A run in which the directed case of ``counters`` came
+before the overflow part let mutant 106, a parked-doorbell tail that never
+moves for one fetch entry, survive, because the fetch entries were then in
+another state. The overflow part therefore runs first. Before the fix and
+the limit writes in traffic were added, the ``backpressure``, ``random``,
+``gobackn``, ``counters``, ``miss`` and ``core_reset`` runs of revision 2
+also passed on seeds 3, 4 and 101.
 
 Not covered by the bench
 ------------------------
@@ -263,14 +597,48 @@ their own (the README, section Own checks). Timing, crossings and layout are
 left to the sign-off command. The bench must not reach inside the design, so
 the rule that no issue reads the static RAMs in a fill's write cycle is
 checked at the ports alone, by the static fields of every descriptor and the
-exact slot count of ``fill_beside_issues``. Late doorbells of a retired QP are
-directed only behind a head that waits for a fetch entry, not behind a head
-that has no victim or whose QP has its parked slots full. The model takes
+exact slot count of ``fill_beside_issues``. The model takes
 every descriptor of a retired QP after STATUS[1] reads 0 as an error, although
 the specification allows one that ``descriptor_ready`` held in the output
-stage, so every retire case keeps ``descriptor_ready`` high. The Murphi
-protocol models (the Plan, section Protocol models) leave out the retire
-command and the start bit.
+stage, so every retire case keeps ``descriptor_ready`` high. A core reset
+while a retire is open is checked only in the message model. The revision-2
+counters are read in traffic only in the ``backpressure`` and ``random`` runs,
+because reads added to the other runs would move the directed accesses that
+land on a reset. Their high bits are not reached by any run.
+
+The turn at the tag lookup is checked for a doorbell behind events and for
+an event behind scanner inserts. No case offers all three kinds at once, and
+the wait of a scanner insert is not checked. The model's bound after a lowering is wide in two
+places, by design: between the write reaching the core and its completion it
+allows the old limit, and after a rewind whose event moved before a
+lowering it allows the highest limit since the event.
+
+Listed misses
+-------------
+
+Release 1.0 can stop its event port for good after INFLIGHT_LIMIT is
+lowered in traffic. A NAK or timeout is taken from the event queue only while
+one of the 16 resend counts is free, and the events behind it wait
+(Interface specification, section Go-back-N). A QP whose count is open may
+resend only up to a lowered limit and then needs an ACK for room and a
+re-arm, since a raise of the limit re-arms nothing. Once all 16 counts belong
+to such QPs and another rewind reaches the head of the queue, their ACKs wait
+behind it, ``ack_ready`` stays low and the drain ends with credits left. The
+block does what its specification of revision 1 says, so the specification,
+the model and the RTL change together in revision 2. A copy of the bench
+that read the block's state, not kept, showed a rewind at the head of the
+event queue and all 16 counts open at the end of the failing runs.
+
+The committed bench has neither the limit writes in traffic nor
+``limit_lowered_resends``, so release 1.0 passes it, and the miss is shown by
+revision 2's bench. It fails in
+``limit_lowered_resends`` and in the runs and seeds of section Seeds on the
+revision-2 RTL with release 1.0's room logic, and ``make rev2-faults`` fails
+if that copy ever passes the ``limit`` run. Every one of those runs passes on
+revision 2. The fix makes the room of a QP at least its count of packets
+still to resend, and the last issue of an entry re-arms a QP that still has
+packets to resend, so every count drains without an ACK and in flight stays
+at most what it was before the rewind.
 
 Mutants that survive
 --------------------
@@ -279,14 +647,41 @@ The sign-off command draws its mutants from the RTL, and each survivor got a
 directed test where the specification supports one. Mutant 33 inverts the
 valid of the filling clear of a single line of the netlist (line 43). It
 survived until ``filling_line_kept`` was added and the sweep of pinned lines
-was made to fill every line while it is the line last cleared. Three survive
-the bench for reasons given here, numbered as in the sign-off command's
-report. Mutant 98 changes nothing at the ports. It clears the bridge's held
-write flag in every idle fabric cycle without a transfer, and the core reads
-that flag only while a request holds it. Mutants 104 and 108 change
-behaviour that the specification leaves open. In 104 the ready bitmap reads
-empty whenever the scanner has nothing loaded or on offer, which moves the
-moment at which a re-arm makes the bitmap non-empty for a later doorbell. In
-108 an event grant no longer hands the turn back to the doorbells, which
-changes the order among doorbells, scanner inserts and events at the tag
-lookup, for which no fairness is specified.
+was made to fill every line while it is the line last cleared. Numbers below
+are those of the sign-off command's report.
+
+On release 1.0 with the committed bench, one run of the sign-off command's
+lock, design, bench, coverage and mutant checks (``signoff/txsched.toml``)
+passed with 99.6% of lines (1,458 of 1,464) and 98.7% of branches (598 of
+606). Of 55 mutants, 48 were caught (30 of 30 and 18 of 20 in control
+logic), 3 were proved equivalent, 2 were set aside by the command's rule for
+RAM pins, and mutants 98 and 104 survived. Revision 2's figures are in
+section Revision 2. Before the tests that need the fix moved to revision 2,
+the check could not run on the bench, because every run must pass with no
+mutant on.
+
+Mutant 98 survives and changes nothing at the ports. It clears the bridge's
+held write flag in every idle fabric cycle without a transfer, and the core
+reads that flag only while a request holds it.
+
+Mutant 108 inverts the reset condition of the round robin at the tag lookup,
+so outside reset the turn stays at the doorbells, and doorbells, scanner
+inserts and events go in fixed priority. It survived while the order among
+them was left open. The Interface specification now gives the turn (section
+Throughput), and ``scanner_beside_events`` catches it: the ack port stalls
+for 163 cycles, where the RTL stalls it for 2. ``events_every_cycle`` does
+not catch it, because it only favours the doorbells.
+
+Mutant 106 keeps fetch entry 8 from advancing its parked tail. The traffic
+of the ``random`` and ``backpressure`` runs catches it only as long as their
+draws reach entry 8 (the release's check counts it caught by
+``backpressure``), and ``parked_every_entry`` in the ``miss`` run catches it
+directly (``tests/cases/parked_tail_stuck.patch``).
+
+Mutant 104 still changes only behaviour that the specification leaves open.
+The ready bitmap reads empty whenever the scanner has nothing loaded or on
+offer, which moves the moment at which a re-arm makes the bitmap non-empty
+for a later doorbell. It survives on both revisions. When the limit writes
+in traffic were in the committed bench, the sign-off command counted it
+caught by the ``random`` run of seed 2, only because that traffic ended in
+the hang of section Listed misses.
