@@ -7,7 +7,7 @@ import shutil
 parser = argparse.ArgumentParser()
 parser.add_argument("--rtl", required=True)
 parser.add_argument("--netlist", required=True)
-parser.add_argument("--stages", required=True)
+parser.add_argument("--stages", nargs="+", required=True, help="synthesis stage folders, given to the checker as hints")
 parser.add_argument("--libs", nargs="+", required=True)
 parser.add_argument("--out", required=True)
 parser.add_argument("--top", default="txsched")
@@ -27,8 +27,13 @@ text = re.sub(r"^\s*TAPCELL_\w+ \S+ \(\);\n", "", text, flags=re.M)
 
 open(os.path.join(inputs, "net.v"), "w").write(text)
 
-# the hints are copied, since the checker refuses a path through a link
-shutil.copytree(args.stages, os.path.join(inputs, "stages"))
+# the hints are copied, since the checker refuses a path through a link; an ECO's netlist takes the hints of both
+# syntheses, the one that its unchanged logic came from and the one of its patch
+hints = []
+for index, stages in enumerate(args.stages):
+    hint = os.path.join("inputs", "stages" if index == 0 else f"stages_{index}")
+    shutil.copytree(stages, os.path.join(args.out, hint))
+    hints.append(f"'{hint}'")
 
 libraries = ", ".join(f"'{os.path.abspath(lib)}'" for lib in args.libs)
 job = f"""input_paths:
@@ -46,7 +51,7 @@ constants: {{scan_en: 0, test_mode: 0}}
 reset: {{rst_core_n: 0, rst_fabric_n: 0}}
 reset_cycles: 4
 unset_registers: chosen_after_reset
-hints: ['inputs/stages']
+hints: [{', '.join(hints)}]
 budget_wall_s: {args.wall}
 threads: {args.threads}
 report_json: report.json
