@@ -126,6 +126,7 @@ $(FINAL_DIR)/$(TOP).gds: $(FINAL_DIR)/$(TOP).def scripts/def_to_gds.py
 
 include flow/views.mk
 include eco/rev2/layout.mk
+include eco/rev2/image.mk
 
 # pictures of the block: cells by unit with the macros and clock entry, and the signal routing
 image: $(FINAL_DIR)/$(TOP).def
@@ -184,8 +185,10 @@ correlation-record:
 	    --run "$(RECORD_RUN)" --commit $$(git rev-parse --short HEAD)
 
 # sign-off of the routed block: the whole run and every own check, or slack and electrical alone between layouts
+# release 1.0 and then revision 2, each with its own configuration and own checks
 signoff: $(FINAL_DIR)/$(TOP).gds
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full; status=$$?; $(MAKE) own-checks || status=1; exit $$status
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full; status=$$?; $(MAKE) own-checks || status=1; \
+	  $(MAKE) rev2-signoff || status=1; exit $$status
 
 # Every own check runs, and the summary names each that failed.
 OWN_CHECKS := final-checks correlation-record layout-check-final scan-shift-final reset-x-rtl reset-x-final views-check
@@ -232,9 +235,10 @@ layout-check: $(LAYOUT_DIR)/place.odb
 
 # equivalence of the global placement netlist, or another layout netlist, with the RTL
 EQUIVALENCE_NETLIST ?= $(LAYOUT_DIR)/global_place.v
-equivalence: $(LAYOUT_DIR)/global_place.odb
+EQUIVALENCE_HINTS ?= $(SYNTH_DIR)/stages
+equivalence: $(EQUIVALENCE_NETLIST)
 	python3 tools/equivalence_job.py --rtl $(SYNTH_DIR)/files.f --netlist $(EQUIVALENCE_NETLIST) \
-	  --stages $(SYNTH_DIR)/stages --libs $(LIBS_SLOW) $(MACRO_LIBS) --threads $(THREADS) --out $(EQUIVALENCE_DIR)
+	  --stages $(EQUIVALENCE_HINTS) --libs $(LIBS_SLOW) $(MACRO_LIBS) --threads $(THREADS) --out $(EQUIVALENCE_DIR)
 	$(call reference_command,$(EQUIVALENCE_DIR)/inputs,$$(cat $(SYNTH_DIR)/files.f)) > $(EQUIVALENCE_DIR)/ref.log 2>&1 || (tail $(EQUIVALENCE_DIR)/ref.log; false)
 	$(call equivalence_command,$(EQUIVALENCE_DIR)) > $(CURDIR)/$(EQUIVALENCE_DIR)/equivalence.log 2>&1 || (tail -30 $(CURDIR)/$(EQUIVALENCE_DIR)/equivalence.log; false)
 	@tail -3 $(EQUIVALENCE_DIR)/equivalence.log

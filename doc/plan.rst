@@ -1275,3 +1275,82 @@ holds the retire for a pending write-back (R20, R21, found by the review of
 that change), and commit 3973dc8 takes the reset off 4,717 data flop bits
 (R13d). The synthesis of the result gives 50,108 cells with 6,809.2 um2 of
 cell area, in the same outline (run 016).
+
+Revision 2
+----------
+
+Revision 2 adds RESENDS_SENT and REWINDS, sets the ID to 0x5458_5302 and
+gives a line's resend room at least its count of packets still to resend
+(Interface specification, sections Registers and Window, allowance and issue).
+It is made as a functional ECO on release 1.0's routed block, so release 1.0
+rebuilds unchanged from the committed RTL and scripts, and its layout changes
+only where the change needs it. The RTL change is ``eco/rev2/rtl.patch``,
+which make applies to a copy under ``build/rev2``.
+
+The ECO stage (``flow/lib/functional_eco.tcl``, with the block's settings in
+``flow/txsched/eco_rev2.tcl``) starts from release 1.0's final database and
+its extracted parasitics:
+
+1. The patched RTL is synthesized with 500 ps of the core period held back
+   (``eco/rev2/synthesis_margin.sdc``). At the full period, synthesis mapped
+   the counters' increments and the room comparison as ripple logic, and
+   once these were placed into free sites they became the block's worst
+   paths (run 020).
+2. ``scripts/eco_patch.py`` takes the patch from the two synthesized
+   netlists. Its endpoints are the inputs of every new register and of the
+   registers that ``flow/txsched/eco_rev2.changed`` lists as changed by the
+   RTL patch: the read data of the register block, the side op's room and the
+   two re-arms that read it. The fan-in cone of each endpoint is copied from
+   the new netlist down to registers, ports and macros. A net of the cone
+   whose structure the old netlist already has is taken from the routed block
+   by its name, and the rest become new cells.
+3. New registers take the scan twin of their flop. Each joins the scan chain
+   of the nearest flop of its clock, right after it, and is clocked from the
+   nearest ungated clock leaf that has fewer than two new sinks, so that no
+   leaf's arrival moves by more than a picosecond or two.
+4. Each changed register's input is moved to its new cone. Gates that then
+   drive nothing are removed back through their cones.
+5. A net of the routed block that gets new loads keeps them behind a buffer
+   of its own when it would have more than eight loads, so that its driver
+   and repaired tree see one new input. Ports are read behind their own
+   buffers.
+6. New cells start at the mean place of the cells that they connect to and
+   are legalized into free sites with every other cell locked. Setup is
+   repaired with a 50 ps margin and hold where it misses, with every start
+   cell held by dont_touch, so that only new cells are sized and only new
+   buffers placed. The repair's cells are renamed with the patch's prefix.
+7. The nets whose pins changed lose their wires and are routed again
+   incrementally. Fill is placed, and the final stage, DEF, GDS and views
+   follow with the release flow's own rules in ``build/rev2``.
+
+The sign-off configuration of revision 2 includes the same limits and holds
+the layout to release 1.0's final DEF in its ``[frozen]`` table: ports, pins,
+pin order, outline, placement and clock tree. Its except list names the new
+registers, which are new clock sinks, and the removed cells. It is written by
+``make rev2-except`` from the patch and the ECO's report and committed. The
+ECO's own goals were set from the patch before its first recorded run. The
+patch holds 2,906 gates and 97 registers as synthesized (3,003 cells and as
+many new nets), and reads 1,870 nets of release 1.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - goal
+     - bound
+     - run 020
+   * - start cells moved
+     - 0
+     - 0
+   * - cells added
+     - at most 6,006 (twice the patch)
+     - 3,608 (364 of them by repair)
+   * - nets routed again
+     - at most 9,746 (twice the patch's nets and the nets it reads)
+     - 5,705
+
+The synthesized netlists differ by 2,183 cells, most of them outside the
+patch, since synthesis with the margin maps the whole block anew. The patch
+is larger than the RTL change suggests, because synthesis maps a changed
+cone anew rather than adding to the old one: the read mux of the register
+block is copied whole, and so is the room arithmetic of the bank pipe. 944
+cells of the old cones are removed.

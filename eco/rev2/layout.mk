@@ -12,9 +12,10 @@ REV2_PATCH := $(REV2_DIR)/patch
 REV2_SETTINGS := $(BLOCK_DIR)/eco_rev2.tcl $(BLOCK_DIR)/eco_rev2.changed
 REV2_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(REV2_FLOW) FLOW_FINAL_SOURCE=eco_rev2 RTL_LIST=$(REV2_DIR)/files.f \
   SIGNOFF_CONFIG=$(REV2_CONFIG) VIEW_DIR=$(REV2_DIR)/views CAPS_STAGE=eco_rev2 RECORD_STAGES=none \
-  CORRELATION_RECORD=runs/$(TOP)_rev2_correlation.rst SIGNOFF_TIMING=build/signoff/rev2/timing/func/SS/sta.tsv
+  CORRELATION_RECORD=runs/$(TOP)_rev2_correlation.rst SIGNOFF_TIMING=build/signoff/rev2/timing/func/SS/sta.tsv \
+  EQUIVALENCE_HINTS="$(RELEASE_FLOW)/synth/stages $(REV2_FLOW)/synth/stages"
 
-.PHONY: rev2-synth rev2-patch rev2-eco rev2-gds rev2-views rev2-own-checks rev2-image rev2-except
+.PHONY: rev2-synth rev2-patch rev2-eco rev2-gds rev2-views rev2-own-checks rev2-image rev2-except rev2-signoff
 
 $(REV2_DIR)/files.f: $(REV2_DESIGN)
 	python3 scripts/design_files.py $(REV2_DESIGN) > $@.new
@@ -73,6 +74,10 @@ rev2-views: rev2-gds
 
 rev2-own-checks: rev2-gds
 	$(REV2_MAKE) own-checks
+
+rev2-signoff: rev2-gds
+	signoff run $(REV2_CONFIG) --out build/signoff/rev2; status=$$?; $(MAKE) --no-print-directory rev2-own-checks || status=1; \
+	  exit $$status
 
 rev2-image: rev2-gds
 

@@ -8,6 +8,7 @@ set ::clock_tree_built 1
 read_libraries {slow fast}
 read_db $::env(ECO_START)
 read_constraints eco
+apply_fanout_limit
 set_propagated_clock [all_clocks]
 read_spef -corner slow $::env(ECO_START_SPEF)
 read_spef -corner fast $::env(ECO_START_SPEF)
