@@ -12,6 +12,8 @@ most of the block differently after any change, so few nets are reused, and the 
 import argparse
 import collections
 import fnmatch
+import gzip
+import random
 import json
 import pathlib
 import re
@@ -23,6 +25,7 @@ parser.add_argument("--new", required=True, type=pathlib.Path, help="synthesized
 parser.add_argument("--routed", required=True, type=pathlib.Path, help="netlist written from the routed database")
 parser.add_argument("--lef", nargs="+", required=True, type=pathlib.Path, help="cell and macro LEFs, for pin directions")
 parser.add_argument("--changed", required=True, type=pathlib.Path, help="patterns of the registers whose logic changed")
+parser.add_argument("--liberty", nargs="+", required=True, type=pathlib.Path, help="cell libraries, for the cells' functions")
 parser.add_argument("--prefix", required=True, help="name prefix of the new cells and nets")
 parser.add_argument("--out", required=True, type=pathlib.Path, help="patch in JSON")
 parser.add_argument("--tcl", required=True, type=pathlib.Path, help="the same patch as Tcl lists for the layout")
@@ -186,6 +189,94 @@ new = Netlist(arguments.new, directions)
 routed_nets = set(plain(net) for net in re.findall(r"\.\w+\(\s*(\\\S+|[^\s()]+)\s*\)", arguments.routed.read_text()))
 routed_cells = set(plain(name) for _, name, _ in INSTANCE.findall(arguments.routed.read_text()))
 
+# The routed block keeps the synthesized names, but its repairs may have moved a name along an inverter pair, so a
+# net is reused only when it carries in the routed block what it carried in synthesis. Both are simulated from the same
+# random values of the ports, registers and macro outputs.
+def read_functions(paths):
+    functions = {}
+    for path in paths:
+        opener = gzip.open if path.suffix == ".gz" else open
+        cell = pin = None
+        with opener(path, "rt") as handle:
+            for line in handle:
+                match = re.match(r"\s*cell\s*\(\s*\"?(\w+)\"?\s*\)", line)
+                if match:
+                    cell = match.group(1)
+                    continue
+                match = re.match(r"\s*pin\s*\(\s*\"?([\w\[\]]+)\"?\s*\)", line)
+                if match:
+                    pin = match.group(1)
+                    continue
+                match = re.match(r'\s*function\s*:\s*"([^"]*)"', line)
+                if match and cell and pin:
+                    expression = re.sub(r"[A-Za-z_]\w*", lambda name: f"value['{name.group(0)}']", match.group(1))
+                    functions.setdefault(cell, {})[pin] = expression.replace("!", "ALL ^ ").replace("*", "&").replace("+", "|")
+    return functions
+
+
+functions = read_functions(arguments.liberty)
+WIDTH = 2048
+ALL = (1 << WIDTH) - 1
+draw = random.Random(20261220)
+leaf_values = {}
+
+
+class Simulation:
+    def __init__(self, netlist):
+        self.netlist = netlist
+        self.values = {}
+
+    def __call__(self, net):
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in self.values:
+                stack.pop()
+                continue
+            driver = self.netlist.driver.get(current)
+            leaf = None
+            if driver is None:
+                leaf = ("port", current)
+            elif driver[0] == "<port>":
+                leaf = ("port", driver[1])
+            elif self.netlist.is_boundary(driver[0]):
+                leaf = ("register", driver[0].split("$", 1)[0], driver[1])
+            if leaf is not None:
+                if leaf not in leaf_values:
+                    leaf_values[leaf] = draw.getrandbits(WIDTH)
+                self.values[current] = leaf_values[leaf]
+                stack.pop()
+                continue
+            master, pins = self.netlist.cells[driver[0]]
+            inputs = {pin: pin_net for pin, pin_net in pins.items() if directions[master][pin] != "OUTPUT"}
+            pending = [pin_net for pin_net in inputs.values() if pin_net not in self.values]
+            if pending:
+                stack.extend(pending)
+                continue
+            function = functions.get(master, {}).get(driver[1])
+            if function is None:
+                sys.exit(f"eco_patch: no function for {master}/{driver[1]}")
+            value = {pin: self.values[pin_net] for pin, pin_net in inputs.items()}
+            self.values[current] = eval(function, {"ALL": ALL}, {"value": value}) & ALL
+            stack.pop()
+        return self.values[net]
+
+
+routed = Netlist(arguments.routed, directions)
+old_values = Simulation(old)
+routed_values = Simulation(routed)
+renamed = set()
+
+
+def reusable(net):
+    if net not in routed_nets or net not in routed.driver and net not in routed.loads:
+        return False
+    if old_values(net) != routed_values(net):
+        renamed.add(net)
+        return False
+    return True
+
+
 # old nets by key, the driver's own net first, so that buffers in the routed block stay behind their source
 old_by_key = {}
 for net in sorted(old.driver, key=lambda net: (TRANSPARENT.match(old.cells.get(old.driver[net][0], ("",))[0]) is not None, net)):
@@ -235,7 +326,7 @@ def reference(net, cells, made):
     if leaf[0] == "undriven":
         sys.exit(f"eco_patch: new net {net} is undriven")
     reused = old_by_key.get(key)
-    if reused is not None and reused in routed_nets:
+    if reused is not None and reusable(reused):
         return {"net": reused}
     if net not in made:
         made[net] = f"{arguments.prefix}net_{len(made)}"
@@ -246,7 +337,7 @@ def reference(net, cells, made):
             if cell in cells:
                 continue
             master, pins = new.cells[cell]
-            cells[cell] = {"name": f"{arguments.prefix}{len(cells)}", "master": master, "pins": {}}
+            cells[cell] = {"name": f"{arguments.prefix}{len(cells)}", "master": master, "synthesized": cell, "pins": {}}
             for pin, pin_net in sorted(pins.items()):
                 if directions[master][pin] == "OUTPUT":
                     if pin_net not in made:
@@ -260,7 +351,7 @@ def reference(net, cells, made):
                     cells[cell]["pins"][pin] = {"port": pin_leaf[1]}
                 elif pin_leaf[0] == "register":
                     cells[cell]["pins"][pin] = {"pin": [register_name(pin_leaf[1]), pin_leaf[2]]}
-                elif pin_reused is not None and pin_reused in routed_nets:
+                elif pin_reused is not None and reusable(pin_reused):
                     cells[cell]["pins"][pin] = {"net": pin_reused}
                 else:
                     if pin_net not in made:
@@ -323,6 +414,7 @@ with arguments.tcl.open("w") as handle:
     handle.write("set eco_rewires {\n" + "".join(
         "  {{%s} %s %s}\n" % (entry["cell"], entry["pin"], tcl_reference(entry["to"])) for entry in rewires) + "}\n")
     handle.write("set eco_removed_registers {%s}\n" % " ".join("{%s}" % name for name in removed))
+print(f"eco_patch: {len(renamed)} nets of synthesis carry another function in the routed block and are not reused")
 print(f"eco_patch: {len(endpoints)} endpoints ({len(registers)} new registers, {len(removed)} removed), "
       f"{len(cells)} new cells, {len(made)} new nets; synthesis {len(old.cells)} -> {len(new.cells)} cells")
 print("eco_patch: new cells by function: " + ", ".join(f"{name} {count}" for name, count in counts.most_common()))

@@ -13,7 +13,7 @@ REV2_SETTINGS := $(BLOCK_DIR)/eco_rev2.tcl $(BLOCK_DIR)/eco_rev2.changed
 REV2_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(REV2_FLOW) FLOW_FINAL_SOURCE=eco_rev2 RTL_LIST=$(REV2_DIR)/files.f \
   SIGNOFF_CONFIG=$(REV2_CONFIG) VIEW_DIR=$(REV2_DIR)/views CAPS_STAGE=eco_rev2 RECORD_STAGES=none \
   CORRELATION_RECORD=runs/$(TOP)_rev2_correlation.rst SIGNOFF_TIMING=build/signoff/rev2/timing/func/SS/sta.tsv \
-  EQUIVALENCE_HINTS="$(RELEASE_FLOW)/synth/stages $(REV2_FLOW)/synth/stages"
+  EQUIVALENCE_HINTS="$(RELEASE_FLOW)/synth/stages $(REV2_FLOW)/synth/stages" XCHECK_DIR=$(REV2_DIR)/xcheck SCAN_DIR=$(REV2_DIR)/scan
 
 .PHONY: rev2-synth rev2-patch rev2-eco rev2-gds rev2-views rev2-own-checks rev2-image rev2-except rev2-signoff
 
@@ -45,7 +45,8 @@ $(REV2_PATCH)/inputs.sha256: FORCE
 	  $(BLOCK_DIR)/eco_rev2.changed scripts/eco_patch.py
 $(REV2_PATCH)/patch.tcl: $(REV2_PATCH)/inputs.sha256
 	python3 scripts/eco_patch.py --old $(RELEASE_FLOW)/synth/$(TOP).v --new $(REV2_FLOW)/synth/$(TOP).v \
-	  --routed $(RELEASE_FLOW)/layout/final.v --lef $(CELL_LEFS) $(MACRO_LEFS) --changed $(BLOCK_DIR)/eco_rev2.changed \
+	  --routed $(RELEASE_FLOW)/layout/final.v --lef $(CELL_LEFS) $(MACRO_LEFS) --liberty $(LIBS_SLOW) \
+	  --changed $(BLOCK_DIR)/eco_rev2.changed \
 	  --prefix eco_rev2_ --out $(REV2_PATCH)/patch.json --tcl $@ | tee $(REV2_PATCH)/patch.log
 rev2-patch: rev2-synth
 	$(MAKE) --no-print-directory $(RELEASE_FLOW)/layout/final.odb $(REV2_PATCH)/patch.tcl
