@@ -506,9 +506,11 @@ writes have no effect. Software tells the two revisions apart by ID.
 RESENDS_SENT counts the descriptor beats that move with the retransmit flag
 set. REWINDS counts the NAKs and timeouts that rewind a QP (see Go-back-N).
 A dropped event is not counted, and neither is a retire. A rewind is counted
-when the block applies it. Its event may first wait in the event queue, so
-the count can follow the event beat by a long time, but it follows the first
-descriptor that sends a rewound packet again by a few cycles at most.
+when the block applies it, at the second clock edge after the bank pipe
+applies the rewind. Its event may first wait in the event queue, so the count
+can follow the event beat by a long time. The first descriptor that sends a
+rewound packet again moves at the earliest one edge before the count, when the
+rewind and an issue of the QP meet in one operation, and otherwise after it.
 
 
 Operation
@@ -550,8 +552,10 @@ lowered, a QP may exceed the new limit by that allowance until its entry
 leaves.
 
 In revision 2, packets that a rewind takes back are sent again whatever the
-limit. Until a QP has sent all of them again, L - in flight is replaced by
-the larger of that room and the number still to resend, so in flight stays at
+limit. Until a QP has picked all of them again, L - in flight is replaced by
+the larger of that room and the number still to resend, which counts the
+packets that rewinds took back and that have not been picked again, so in
+flight stays at
 most what it was before the rewind. An issue that ends an entry re-arms the
 QP while it has packets to resend. A lowered limit therefore never holds a
 resend count open, which the event queue needs for NAKs and timeouts (see
@@ -953,7 +957,8 @@ Doorbells of 8 packets or more with an ACK every 4 packets need at most 0.75
 lookups per cycle.
 
 The rate also needs ``descriptor_ready`` high, CONTROL[0] clear and enough
-QPs with allowance. Each QP can have at most L packets in flight, and the
+QPs with allowance. Each QP normally has at most L packets in flight (see
+Window, allowance and issue for the exceptions), and the
 QPs together must be able to keep a round trip's worth of packets in flight.
 
 
