@@ -10,6 +10,12 @@ const
   WINDOW_ENTRIES: 1;
   -- RETIRE writes and the core reset; run.sh also runs counts of 2 without them
   RETIRES: true;
+  -- event queue, resend table and INFLIGHT_LIMIT writes; run.sh runs them without RETIRE
+  RESENDS: false;
+  EVENT_SLOTS: 2;
+  RESEND_ENTRIES: 1;
+  -- room rule of revision 1 or 2
+  REVISION: 2;
 
 type
   qp_t: scalarset(2);
@@ -18,6 +24,14 @@ type
   count_t: 1..COUNT_MAX;
   seq_t: 0..INTAKE_SLOTS+PARKED_SLOTS-1;
   allowance_t: 0..LIMIT;
+  limit_t: 1..LIMIT;
+  event_kind_t: enum { ACK, NAK, TIMEOUT };
+
+  event_t: record
+    kind: event_kind_t;
+    qp: qp_t;
+    psn: psn_t;
+  end;
 
   hot_t: record
     next: psn_t;
@@ -87,6 +101,12 @@ var
   started: boolean;
   reset_left: boolean;
 
+  -- INFLIGHT_LIMIT, the event queue and the line's packets still to resend
+  limit: limit_t;
+  events: array [0..EVENT_SLOTS-1] of event_t;
+  event_count: 0..EVENT_SLOTS;
+  resend: allowance_t;
+
   host: array [qp_t] of hot_t;
   host_phase: array [qp_t] of host_phase_t;
   window: array [qp_t] of entry_t;
@@ -103,11 +123,30 @@ begin
 end;
 
 function room(h: hot_t): allowance_t;
+var free: allowance_t;
 begin
-  if inflight(h) >= LIMIT then
-    return 0;
+  free := 0;
+  if inflight(h) < limit then
+    free := limit - inflight(h);
   end;
-  return LIMIT - inflight(h);
+  if REVISION = 2 & resend > free then
+    return resend;
+  end;
+  return free;
+end;
+
+function outstanding(h: hot_t; p: psn_t): boolean;
+begin
+  return (p - h.oldest + PSN_MOD) % PSN_MOD < inflight(h);
+end;
+
+-- one entry per line with packets still to resend
+function resend_used(): 0..1;
+begin
+  if resend > 0 then
+    return 1;
+  end;
+  return 0;
 end;
 
 function smaller(a: 0..CREDIT_MAX; b: 0..CREDIT_MAX): 0..CREDIT_MAX;
@@ -323,6 +362,9 @@ begin
   hot.oldest := target;
   hot.credits := hot.credits + rewound;
   spec[q] := hot;
+  if RESENDS then
+    resend := resend + rewound;
+  end;
   if window[q].present then
     leave(q);
   end;
@@ -350,6 +392,10 @@ begin
   undefine retire_qp;
   started := true;
   reset_left := true;
+  limit := LIMIT;
+  undefine events;
+  event_count := 0;
+  resend := 0;
   for q: qp_t do
     host[q].next := 0;
     host[q].oldest := 0;
@@ -581,6 +627,9 @@ ruleset q: qp_t do
     hot.next := (hot.next + 1) % PSN_MOD;
     hot.credits := hot.credits - 1;
     spec[q] := hot;
+    if resend > 0 then
+      resend := resend - 1;
+    end;
     window[q].allowance := window[q].allowance - 1;
     if window[q].allowance = 0 then
       leave(q);
@@ -591,51 +640,130 @@ ruleset q: qp_t do
   end;
 end;
 
--- receive engine events, any psn
+procedure ack(q: qp_t; p: psn_t);
+begin
+  if line_holds(q) then
+    if outstanding(hot, p) then
+      hot.oldest := (p + 1) % PSN_MOD;
+      spec[q] := hot;
+      if !window[q].present & hot.credits > 0 & room(hot) > 0 then
+        bitmap[q] := true;
+      end;
+    end;
+  else
+    assert inflight(spec[q]) = 0 "event miss with packets in flight";
+  end;
+end;
+
+procedure nak(q: qp_t; p: psn_t);
+begin
+  if line_holds(q) then
+    if outstanding(hot, p) then
+      rewind(q, p);
+    end;
+  else
+    assert inflight(spec[q]) = 0 "event miss with packets in flight";
+  end;
+end;
+
+procedure timeout(q: qp_t);
+begin
+  if line_holds(q) then
+    if inflight(hot) > 0 then
+      rewind(q, hot.oldest);
+    end;
+  else
+    assert inflight(spec[q]) = 0 "event miss with packets in flight";
+  end;
+end;
+
+procedure send_event(kind: event_kind_t; q: qp_t; p: psn_t);
+begin
+  events[event_count].kind := kind;
+  events[event_count].qp := q;
+  if kind != TIMEOUT then
+    events[event_count].psn := p;
+  end;
+  event_count := event_count + 1;
+end;
+
+-- receive engine events, any psn, applied at once
 ruleset q: qp_t; p: psn_t do
   rule "ack"
-    started
+    started & !RESENDS
   ==>
-  begin
-    if line_holds(q) then
-      if (p - hot.oldest + PSN_MOD) % PSN_MOD < inflight(hot) then
-        hot.oldest := (p + 1) % PSN_MOD;
-        spec[q] := hot;
-        if !window[q].present & hot.credits > 0 & room(hot) > 0 then
-          bitmap[q] := true;
-        end;
-      end;
-    else
-      assert inflight(spec[q]) = 0 "event miss with packets in flight";
-    end;
+    ack(q, p);
   end;
 
   rule "nak"
-    started
+    started & !RESENDS
   ==>
-  begin
-    if line_holds(q) then
-      if (p - hot.oldest + PSN_MOD) % PSN_MOD < inflight(hot) then
-        rewind(q, p);
-      end;
-    else
-      assert inflight(spec[q]) = 0 "event miss with packets in flight";
-    end;
+    nak(q, p);
   end;
 end;
 
 ruleset q: qp_t do
   rule "timeout"
-    started
+    started & !RESENDS
   ==>
-  begin
-    if line_holds(q) then
-      if inflight(hot) > 0 then
-        rewind(q, hot.oldest);
-      end;
-    else
-      assert inflight(spec[q]) = 0 "event miss with packets in flight";
-    end;
+    timeout(q);
+  end;
+end;
+
+-- Through the event queue the receive engine sends events only for packets
+-- in flight at the time, which keeps the queue's states few. Events still go
+-- stale while they wait.
+ruleset q: qp_t; p: psn_t do
+  rule "receive engine sends ack"
+    RESENDS & started & event_count < EVENT_SLOTS & outstanding(spec[q], p)
+  ==>
+    send_event(ACK, q, p);
+  end;
+
+  rule "receive engine sends nak"
+    RESENDS & started & event_count < EVENT_SLOTS & outstanding(spec[q], p)
+  ==>
+    send_event(NAK, q, p);
+  end;
+end;
+
+ruleset q: qp_t do
+  rule "receive engine sends timeout"
+    RESENDS & started & event_count < EVENT_SLOTS & inflight(spec[q]) > 0
+  ==>
+    send_event(TIMEOUT, q, 0);
+  end;
+end;
+
+-- a NAK or timeout waits at the head while the resend table is full
+rule "event queue head"
+  event_count > 0 & (events[0].kind = ACK | resend_used() < RESEND_ENTRIES)
+==>
+var e: event_t;
+begin
+  e := events[0];
+  for i := 0 to EVENT_SLOTS-2 do
+    events[i] := events[i+1];
+  end;
+  undefine events[EVENT_SLOTS-1];
+  event_count := event_count - 1;
+
+  switch e.kind
+  case ACK:
+    ack(e.qp, e.psn);
+  case NAK:
+    nak(e.qp, e.psn);
+  case TIMEOUT:
+    timeout(e.qp);
+  end;
+end;
+
+-- entries keep their allowance
+ruleset l: limit_t do
+  rule "host writes INFLIGHT_LIMIT"
+    RESENDS & l != limit
+  ==>
+    limit := l;
   end;
 end;
 
@@ -675,6 +803,7 @@ begin
     hot.oldest := hot.next;
     spec[q] := hot;
     posted[q] := hot.next;
+    resend := 0;
     line_state := INVALID;
     undefine line_qp;
     undefine hot;
@@ -724,6 +853,10 @@ var n: 0..LINK_SLOTS;
 begin
   reset_left := false;
   started := false;
+  limit := LIMIT;
+  undefine events;
+  event_count := 0;
+  resend := 0;
   undefine intake;
   intake_count := 0;
   line_state := INVALID;
@@ -789,12 +922,21 @@ invariant "non-resident entry only while fetching"
 invariant "one fetch per line"
   fetch_valid -> line_qp = fetch_qp & (line_state = WAITING | line_state = REPLAYING);
 
--- window bounds
+-- window bounds, against the highest limit since entries keep their allowance
 invariant "allowance within credits and limit"
   forall q: qp_t do
     window[q].present & window[q].resident ->
       window[q].allowance <= hot.credits & window[q].allowance + inflight(hot) <= LIMIT
   end;
+
+invariant "packets to resend are credits of the line"
+  (line_state = RESIDENT | line_state = REPLAYING) -> resend <= hot.credits;
+
+invariant "no packets to resend without a line"
+  !(line_state = RESIDENT | line_state = REPLAYING) -> resend = 0;
+
+invariant "in flight and packets to resend within the highest limit"
+  (line_state = RESIDENT | line_state = REPLAYING) -> inflight(hot) + resend <= LIMIT;
 
 -- data
 invariant "resident line holds the qp state"
