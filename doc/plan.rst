@@ -367,10 +367,12 @@ Protocol models
 
 The context protocol and the bank pipe were model-checked in Murphi before
 their RTL was written. ``make model`` runs both models outside CI with rumur,
-and each must finish within five minutes. The retire and the start bit were
-added to the message model after the RTL (see the Verification plan, section
-Retire in the message model), and the last run found no error in either
-model.
+and the whole of it must finish within five minutes. The retire and the start
+bit were added to the message model after the RTL (see the Verification plan,
+section Retire in the message model), and so were the event queue, the
+resend table and limit writes of revision 2 (Verification plan, section
+Resend room in the message model). The last run found no error in either model, except in the
+run of release 1.0's room rule, which must fail.
 
 .. list-table::
    :header-rows: 1
@@ -388,11 +390,18 @@ model.
        with its late doorbells and pending write-back, one core reset and
        CONTROL[1]. PSN modulo 4, credits plus in flight at most 3, limit 2,
        count 1, two parked slots, one window entry. A second run keeps
-       counts 1 and 2 without RETIRE and the reset.
-     - 2,449,018, and 181,829 with counts 1 and 2, liveness proved
+       counts 1 and 2 without RETIRE and the reset. Two more runs add an
+       event queue of two with the rewind gate, a resend table of one entry,
+       INFLIGHT_LIMIT writes of 1 and 2 and the room rule of each revision,
+       without RETIRE and the reset and with credits plus in flight at
+       most 2.
+     - 2,449,018, and 181,829 with counts 1 and 2, liveness proved.
+       852,860 with revision 2's room rule in 25 s, liveness proved.
+       Revision 1's rule fails the drain at 981,884 in 31 s, as required
      - two ways and a larger window (so the full window, the bitmap and the
-       scanner), the resend table and retransmit flag, static words,
-       doorbells of count 0, bank pipe timing, more than one fetch entry
+       scanner), the retransmit flag, more than one resend entry, ACK
+       merging, static words, doorbells of count 0, bank pipe timing, more
+       than one fetch entry
    * - cycle
      - one set of two ways, three QPs, one bank, one rule firing per core
        cycle. Tag read and compare, replay, victim choice, line flags, one

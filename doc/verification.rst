@@ -424,7 +424,9 @@ the core reset.
      - the cycle model, unchanged
 
 The whole of ``make model`` took 2 min 48 s on four threads and found no
-error. Beside the checks of the Plan, the model stops on a doorbell that was
+error. With the two runs of section Resend room in the message model it took
+4 min 40 s on a shared machine with a load of about 19 on 15 cores, of which
+``messages`` took 163 s for the same states. Beside the checks of the Plan, the model stops on a doorbell that was
 in the intake when the retire passed the lookup and is looked up later, on a
 request of the QP that moves after STATUS[1] has fallen and before the host
 has set up the new image, and on a request of the retired context that the
@@ -499,6 +501,159 @@ QP are marked. It passes with the fault that marks no retried head, which
 only a head of the retired QP itself shows, as ``retire_late_doorbells``
 does.
 
+Resend room in the message model
+--------------------------------
+
+The hang of section Listed misses and the room rule of revision 2 that mends
+it are checked in the message model. The hang is an order of messages: a NAK
+or timeout at the head of the event queue waits for a resend count, the ACKs
+behind it wait, and the QPs that hold the counts wait for an ACK to be
+inserted again. Only the message model has the scanner, the re-arms and a
+check that all posted work drains. The cycle model has ACKs as its only
+events and runs without deadlock detection, so it cannot show a hang.
+
+The constant ``RESENDS`` adds the following, and is off in the runs of
+section Retire in the message model, whose states stay as they were.
+
+- An event queue of two events in arrival order. The receive engine's events
+  enter it and are applied from its head. A NAK or timeout waits at the head
+  while the resend table is full, and the events behind it wait.
+- A resend table of one entry, the line's count of packets still to resend.
+  A rewind adds its rewound packets and each issue of the line takes one off.
+- INFLIGHT_LIMIT writes of 1 or 2 at any time. Entries keep their allowance.
+- The room of every insert, merge and re-arm is L - in flight, taken as 0
+  when negative. With ``REVISION`` at 2 it is the larger of that and the count
+  still to resend, as in the Interface specification, section Window,
+  allowance and issue.
+
+``make model`` runs the model twice more with ``RESENDS`` on, once for each
+revision, without the retire and the core reset and with credits plus in
+flight at most 2. The run of revision 1's rule passes only when the checker
+reports the drain property as violated and no other error, and the script
+then prints the rules of the counterexample. Both runs were made on the
+shared machine of the figure above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 12 48
+
+   * - run of ``make model``
+     - states
+     - time
+     - result
+   * - ``resends``
+     - 852,860
+     - 25 s
+     - no error, every state can drain
+   * - ``resends_rev1``
+     - 981,884
+     - 31 s
+     - the drain is violated, as required
+
+The counterexample has 37 rules. Its first 30 fill and evict the line and
+send and acknowledge packets of both QPs. Its end is the hang.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - step
+     - state of QP A (``qp_t_0``) in the trace
+   * - 1
+     - A holds the line at limit 2 with PSNs 1 and 2 in flight and no credits.
+       A timeout of A, sent while PSN 0 was in flight, is at the head of the
+       event queue, and a NAK of PSN 1 is sent behind it.
+   * - 2
+     - The timeout rewinds both packets. A takes the one entry of the resend
+       table with 2 to resend, and its credits are 2. The NAK is now the head.
+   * - 3
+     - INFLIGHT_LIMIT is lowered to 1. The scanner inserts A with an
+       allowance of 1, A sends PSN 1 again, and the entry leaves with one
+       packet in flight, one still to resend and no room, so A is not
+       re-armed.
+   * - 4
+     - The NAK at the head waits for the resend table, and a second NAK fills
+       the queue behind it. No state reached from here drains. An ACK of A
+       cannot pass the NAK, a raise of the limit re-arms nothing, and a
+       doorbell of A is dropped, since its credits plus packets in flight are
+       at the model's bound.
+
+The counterexample is the case ``limit_lowered_resends`` of revision 2's
+bench at the model's size. The NAK that waits belongs to A itself, because
+the model's one line holds the only QP with packets in flight, and the
+block's gate does not look at the QP of the event it holds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - step of the hang
+     - model
+     - ``limit_lowered_resends``
+   * - resend counts
+     - one
+     - 16
+   * - packets in flight before the rewind
+     - 2 at limit 2
+     - 20 at limit 32 on each of 17 QPs
+   * - lowering
+     - to 1, after the rewind and before A's insert
+     - to 2, before the timeouts
+   * - rewinds that hold the counts
+     - the timeout of A
+     - the timeouts of the first 16 QPs to reach the pipe
+   * - packets sent again before an ACK is needed
+     - 1 of 2
+     - 2 of 20 on each of the 16
+   * - rewind at the head that waits
+     - a NAK of A
+     - the timeout of the 17th QP
+   * - events behind it
+     - a second NAK, or an ACK of A
+     - the ACKs sent 300 cycles later
+   * - end
+     - the drain is unreachable
+     - the drain ends with credits left (release 1.0's room logic,
+       ``make rev2-faults``)
+
+The writer of the model had to decide the following.
+
+- The table has one entry and the model one line, so the table is full
+  exactly while that line has packets to resend. This is the smallest size
+  that shows the hang, and a second entry could never fill.
+- Through the queue the receive engine sends an ACK or NAK only for a PSN in
+  flight at the time, and a timeout only with packets in flight. Events still
+  go stale while they wait. Events of any PSN would multiply the queue's
+  states, and the runs of section Retire in the message model still apply
+  them at once.
+- The head is applied in one step with its gate. The block counts the rewinds
+  between the queue and the pipe against the free entries, which the
+  atomic step makes unnecessary.
+- The drain property lets the host post more work. After a raise of the
+  limit, a doorbell for a stuck QP inserts it and frees its count (Interface
+  specification, section Window, allowance and issue). The hang therefore
+  shows in the model only for a QP whose credits plus packets in flight are at
+  the bound, where the doorbell is dropped. A host that posts nothing more for
+  the QP, as in the bench case, meets it at any credit level.
+- Credits plus packets in flight are at most 2, not 3 as in the other runs.
+  At 3 the run of revision 2 took 1,497,980 states and 55 s, and the two
+  runs together would have taken ``make model`` past five minutes.
+- The allowance invariant is bounded by the highest limit, 2, since an entry
+  keeps its allowance after a lowering. A further invariant bounds packets
+  in flight plus the count still to resend by the same limit, so in flight
+  never grows past what it was before the rewind.
+
+The runs leave out ACK merging in the queue, resend entries of other lines,
+the retire that forgets a count, the core reset, the retransmit flag and the
+two counters of revision 2, and the exact in-flight bound after a lowering,
+which the bench checks. The rule that the last issue of an entry re-arms a QP
+with packets still to resend is never the deciding one here. An insert
+grants at least the whole count, because the credits are at least the count,
+and a copy of the revision-2 run in which only the issue re-arm used revision
+1's room also passed, with the same 852,860 states. That re-arm matters
+where picks in flight make the room look smaller, and the cycle model, which
+has those picks, has no resend table.
+
 Revision 2
 ----------
 
@@ -514,7 +669,9 @@ file, ``build/rev2/design.json``, which the sign-off configuration
 The tests that pass only with the fix are in the revision-2 patches beside
 it: the limit writes in traffic of the ``random`` and ``backpressure`` runs,
 ``limit_lowered_resends`` in the ``limit`` run, and the model's exemption of
-resent packets from the in-flight bound. The committed bench of release 1.0
+resent packets from the in-flight bound. The message model's run of revision
+1's room rule fails the drain, and the run of revision 2's rule passes
+(section Resend room in the message model). The committed bench of release 1.0
 keeps every other case and passes on the released RTL.
 
 The model counts every descriptor beat with the retransmit flag and every NAK
@@ -638,7 +795,9 @@ if that copy ever passes the ``limit`` run. Every one of those runs passes on
 revision 2. The fix makes the room of a QP at least its count of packets
 still to resend, and the last issue of an entry re-arms a QP that still has
 packets to resend, so every count drains without an ACK and in flight stays
-at most what it was before the rewind.
+at most what it was before the rewind. The message model finds the hang with
+revision 1's room rule and drains with revision 2's (section Resend room in
+the message model).
 
 Mutants that survive
 --------------------
