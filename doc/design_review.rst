@@ -14,7 +14,9 @@ and the design was left alone. R16 to R18 were faults, fixed in the
 specification and the RTL. Rows R13a to R13f and the size row come from a
 reading of the plan as changed for R13, and R20 to R25 from a further review
 of the changed specification and plan by a reviewer who had only those and
-the requirements. The runs named in the last column are those of the
+the requirements. R26 to R33 come from a review of revision 2, its
+specification, the plan's section on the ECO and the RTL patch, by a reviewer
+who had only those and the requirements. The runs named in the last column are those of the
 top-level testbench (``+test=NAME``), and the message and cycle models are
 the two Murphi models described in the Plan, section Protocol models.
 
@@ -365,3 +367,66 @@ the two Murphi models described in the Plan, section Protocol models.
      - A directed test lands fills in one bank while the other issues
        every cycle.
      - run ``miss`` (``fill_beside_issues``)
+   * - R26
+     - The specification took a resend off the count at its issue but
+       counted it in flight from its pick. After a rewind of 4 with the
+       limit lowered to 1, a doorbell landing between the last resend's
+       pick and its issue would be granted one more packet, and in flight
+       would reach 5, above the 4 the rule promises.
+     - minor
+     - The count of packets still to resend is defined at the pick, as the
+       RTL computes it (the count less the picks in flight).
+     - run ``limit`` of revision 2 (``limit_lowered_resends``), message
+       model runs ``resends`` and ``resends_rev1``
+   * - R27
+     - REWINDS was said to follow the first resent descriptor by a few
+       cycles. For a timeout of a QP without a window entry the count comes
+       several cycles before that descriptor, and "a few" is no number.
+     - minor
+     - The specification gives the edge at which REWINDS counts and bounds
+       it against the first resend in both directions.
+     - run ``counters`` of revision 2
+   * - R28
+     - Throughput said that a QP has at most L packets in flight, which a
+       lowered limit and the resend rule both break.
+     - minor
+     - The sentence says "normally" and points to the exceptions.
+     -
+   * - R29
+     - The ECO plan did not say that a new register's clock leaf must be of
+       its own clock. The counters sit beside the bridge, which has
+       ``clk_fabric`` leaves.
+     - minor
+     - The stage takes only leaves that trace back to the register's own
+       clock port through buffers, and stops on any other clock. The plan
+       says so.
+     - sign-off clocks and crossings checks on revision 2, run 021
+   * - R30
+     - Inserting each new flop after its nearest flop could lengthen one
+       chain by a tenth, and the plan gave no chain lengths for revision 2.
+     - minor
+     - The 97 new flops spread over all fifteen ``clk_core`` chains (640 or
+       641 flops each), and the plan and integration notes give the
+       lengths.
+     - own scan shift check on revision 2, run 021
+   * - R31
+     - The plan cited run 020 both for the synthesis without the margin and
+       for the adopted result.
+     - minor
+     - The plan names the adopted stage within run 020 and splits the cells
+       added into patch, load buffers and repair.
+     -
+   * - R32
+     - Neither protocol model had the resend table, the event queue's gate
+       or a limit write, so the revision-2 rule rested on prose.
+     - minor
+     - The message model has them, with the room rule of either revision.
+       Revision 1 shows the hang and revision 2 drains.
+     - ``make model`` (``resends``, ``resends_rev1``)
+   * - R33
+     - The ECO plan placed new cells into free sites of a final database
+       that still held its filler.
+     - minor
+     - The plan says that filler and decap cells are removed first and are
+       not compared by the frozen check.
+     - sign-off frozen check on revision 2, run 021
