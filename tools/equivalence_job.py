@@ -13,19 +13,27 @@ parser.add_argument("--out", required=True)
 parser.add_argument("--top", default="txsched")
 parser.add_argument("--wall", type=int, default=900)
 parser.add_argument("--threads", type=int, default=4)
+parser.add_argument("--golden", help="a netlist to take the place of the reference that is written from the RTL")
 args = parser.parse_args()
 
 inputs = os.path.join(args.out, "inputs")
 shutil.rmtree(args.out, ignore_errors=True)
 os.makedirs(inputs)
 
-# the layout netlist without scan_out, which the reference leaves out too
-text = open(args.netlist).read()
-text = re.sub(r",\s*\n\s*scan_out\)", ")", text, count=1)
-text = re.sub(r"^\s*output \[15:0\] scan_out;\n", " wire [15:0] scan_out;\n", text, count=1, flags=re.M)
-text = re.sub(r"^\s*TAPCELL_\w+ \S+ \(\);\n", "", text, flags=re.M)
+# a layout netlist without scan_out, which the reference leaves out too
+def layout_netlist(path):
+    text = open(path).read()
+    text = re.sub(r",\s*\n\s*scan_out\)", ")", text, count=1)
+    text = re.sub(r"^\s*output \[15:0\] scan_out;\n", " wire [15:0] scan_out;\n", text, count=1, flags=re.M)
+    return re.sub(r"^\s*TAPCELL_\w+ \S+ \(\);\n", "", text, flags=re.M)
 
-open(os.path.join(inputs, "net.v"), "w").write(text)
+
+open(os.path.join(inputs, "net.v"), "w").write(layout_netlist(args.netlist))
+
+# The golden netlist is kept beside the inputs and put in place of the reference once that has been written, which
+# also writes the boxes of the macros.
+if args.golden:
+    open(os.path.join(args.out, "golden.v"), "w").write(layout_netlist(args.golden))
 
 # the hints are copied, since the checker refuses a path through a link; an ECO's netlist takes the hints of both
 # syntheses, the one that its unchanged logic came from and the one of its patch
