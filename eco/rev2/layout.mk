@@ -10,10 +10,14 @@ REV2_FLOW := $(REV2_DIR)/flow
 REV2_LAYOUT := $(REV2_FLOW)/layout
 REV2_PATCH := $(REV2_DIR)/patch
 REV2_SETTINGS := $(BLOCK_DIR)/eco_rev2.tcl $(BLOCK_DIR)/eco_rev2.changed
+# The equivalence checker did not decide revision 2's delivered netlist against the RTL: the hints of one synthesis
+# fit only part of a netlist built from two, and with both it found no relation between the registers in 900 s. The
+# delivered netlist is proved equal to the final netlist instead, which sign-off's equiv and rtl checks prove equal
+# to the resynthesized netlist and to the RTL.
 REV2_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(REV2_FLOW) FLOW_FINAL_SOURCE=eco_rev2 RTL_LIST=$(REV2_DIR)/files.f \
   SIGNOFF_CONFIG=$(REV2_CONFIG) VIEW_DIR=$(REV2_DIR)/views CAPS_STAGE=eco_rev2 RECORD_STAGES=none \
   CORRELATION_RECORD=runs/$(TOP)_rev2_correlation.rst SIGNOFF_TIMING=build/signoff/rev2/timing/func/SS/sta.tsv \
-  EQUIVALENCE_HINTS="$(RELEASE_FLOW)/synth/stages $(REV2_FLOW)/synth/stages" XCHECK_DIR=$(REV2_DIR)/xcheck SCAN_DIR=$(REV2_DIR)/scan
+  EQUIVALENCE_GOLDEN=$(REV2_LAYOUT)/final.v XCHECK_DIR=$(REV2_DIR)/xcheck SCAN_DIR=$(REV2_DIR)/scan
 
 .PHONY: rev2-synth rev2-patch rev2-eco rev2-gds rev2-views rev2-own-checks rev2-image rev2-except rev2-signoff
 
