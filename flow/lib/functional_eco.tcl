@@ -323,6 +323,8 @@ proc clock_leaf {port x y} {
   return $best
 }
 
+# a chain takes a few new flops at most, so that the shift stays as long as the chains are even
+set chain_added {}
 foreach entry $eco_registers {
   lassign $entry name master outputs clock
   set inst [find_inst $name]
@@ -338,7 +340,9 @@ foreach entry $eco_registers {
     if {$source ne $port} continue
     set other_name [plain_name $other]
     if {![dict exists $chain_of $other_name]} continue
-    set members [dict get $chains [dict get $chain_of $other_name]]
+    set chain [dict get $chain_of $other_name]
+    if {[dict exists $chain_added $chain] && [dict get $chain_added $chain] >= $design(eco_chain_flops)} continue
+    set members [dict get $chains $chain]
     if {[lindex $members end] eq $other_name} continue
     set distance [expr {abs($fx - $x) + abs($fy - $y)}]
     if {$distance < $best_distance} {
@@ -349,7 +353,15 @@ foreach entry $eco_registers {
   if {$best eq ""} {
     error "eco: no flop of $port for $name"
   }
-  [$inst findITerm CLK] connect [clock_leaf $port $x $y]
+  # The flop ahead of it in the chain lends its leaf where it has room, so the new scan path has no skew to hold.
+  set leaf [[$best findITerm CLK] getNet]
+  if {[ungated_clock_source [$best findITerm CLK]] eq $port && \
+      (![dict exists $leaf_sinks [$leaf getName]] || [dict get $leaf_sinks [$leaf getName]] < $design(eco_leaf_sinks))} {
+    dict incr leaf_sinks [$leaf getName]
+  } else {
+    set leaf [clock_leaf $port $x $y]
+  }
+  [$inst findITerm CLK] connect $leaf
   [$inst findITerm SE] connect [[$best findITerm SE] getNet]
   set previous [plain_name $best]
   set chain [dict get $chain_of $previous]
@@ -362,6 +374,7 @@ foreach entry $eco_registers {
   [$next findITerm SI] connect [output_net $inst QN]
   dict set chains $chain [linsert $members [expr {$position + 1}] $name]
   dict set chain_of $name $chain
+  dict incr chain_added $chain
 }
 set handle [open $flow(out)/reports/scan_chains.tsv w]
 puts $handle "chain\tposition\tinstance\tclock"

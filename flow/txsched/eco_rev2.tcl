@@ -32,3 +32,6 @@ set design(eco_setup_margin) 50
 
 # new flops on one clock leaf at most
 set design(eco_leaf_sinks) 2
+
+# new flops in one scan chain at most: the 97 new flops over the fifteen clk_core chains
+set design(eco_chain_flops) 7
