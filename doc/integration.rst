@@ -601,3 +601,88 @@ equal to the RTL. ``make views-check-cases`` shows that each of the first
 three comparisons fails on its bad input in ``tests/cases``. The shift
 models are built but not checked against a budget, since the plan gives
 none for shift beyond the sign-off timing.
+
+
+Revision 2
+----------
+
+Revision 2 is a functional ECO on release 1.0's routed block (Plan, section
+Revision 2). Its outline, pins, pin order, supply pins and clock tree are
+those of release 1.0, which the sign-off's frozen check holds, so the
+abstract and the floorplan of the top do not change. ``make rev2-views``
+builds its views into ``build/rev2/views`` and checks them as release 1.0's
+are checked (section Hand-off views), except that the delivered netlist is
+proved equal to revision 2's signed-off final netlist, which sign-off proves
+equal to the RTL.
+
+What integration must change for revision 2:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - item
+     - change
+   * - software
+     - ID reads 0x5458_5302. RESENDS_SENT (0x058) and REWINDS (0x05C) are
+       new read-only counters (Interface specification, section Registers).
+       A lowered INFLIGHT_LIMIT no longer holds back packets that a rewind
+       took back
+   * - netlist, SPEF, GDS
+     - new, from ``build/rev2/views``
+   * - timing models
+     - new. Port timing moved by at most 36.5 ps and stays within every
+       port figure at SS. The largest changes are the clock to output of
+       ``ack_ready``, from 417.8 ps to 454.3 ps of its 564 ps, and of
+       ``fill_ready``, from 362.6 ps to 399.0 ps of its 684 ps
+   * - scan chains
+     - new order file ``txsched_scan_chains.tsv``. The 97 new flops, seven
+       at most a chain, lengthen fourteen of the ``clk_core`` chains, as in
+       the table below
+   * - power
+     - 63.2 mW on the bench's workload at TT, against 62.7 mW (estimates)
+   * - LEF, pins, supply, keep-outs
+     - unchanged
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - chain
+     - clock
+     - flops
+     - inverts
+     - run
+   * - 0
+     - clk_fabric
+     - 74
+     - no
+     - 021
+   * - 1 to 3, 5 to 7, 9 to 11, 13
+     - clk_core
+     - 641 each
+     - yes
+     - 021
+   * - 4, 8, 12
+     - clk_core
+     - 642 each
+     - no
+     - 021
+   * - 14
+     - clk_core
+     - 640
+     - no
+     - 021
+   * - 15
+     - clk_core
+     - 635
+     - yes
+     - 021
+   * - total
+     -
+     - 9,685
+     -
+     - 021
+
+The figures come from run 021. Those that rest on the typical-only SRAM views
+are estimates.

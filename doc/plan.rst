@@ -1301,10 +1301,10 @@ The ECO stage (``flow/lib/functional_eco.tcl``, with the block's settings in
 its extracted parasitics:
 
 1. The patched RTL is synthesized with 500 ps of the core period held back
-   (``eco/rev2/synthesis_margin.sdc``). At the full period, synthesis mapped
-   the counters' increments and the room comparison as ripple logic, and
-   once these were placed into free sites they became the block's worst
-   paths (run 020).
+   (``eco/rev2/synthesis_margin.sdc``). In the first runs of the series
+   (run 020), synthesis at the full period mapped the counters' increments
+   and the room comparison as ripple logic, and once these were placed into
+   free sites they became the block's worst paths.
 2. ``scripts/eco_patch.py`` takes the patch from the two synthesized
    netlists. Its endpoints are the inputs of every new register and of the
    registers that ``flow/txsched/eco_rev2.changed`` lists as changed by the
@@ -1314,17 +1314,24 @@ its extracted parasitics:
    whose structure the old netlist already has is taken from the routed block
    by its name, and the rest become new cells.
 3. New registers take the scan twin of their flop. Each joins the scan chain
-   of the nearest flop of its clock, right after it, and is clocked from the
-   nearest ungated clock leaf that has fewer than two new sinks, so that no
-   leaf's arrival moves by more than a picosecond or two.
+   of the nearest flop of its own clock whose chain has taken fewer than
+   seven new flops, right after that flop, and takes that flop's clock leaf
+   if the leaf has fewer than two new sinks, so that the new scan path has
+   no skew to hold. Otherwise it takes the nearest such leaf of its own
+   clock. A leaf counts as one of the register's clock when it traces back
+   to the clock port through buffers alone, and the stage stops if a new
+   register is clocked from anything but a clock port. The 97 new registers
+   go into fourteen ``clk_core`` chains, which grow from 634 or 635 flops to
+   640 to 642.
 4. Each changed register's input is moved to its new cone. Gates that then
    drive nothing are removed back through their cones.
 5. A net of the routed block that gets new loads keeps them behind a buffer
    of its own when it would have more than eight loads, so that its driver
    and repaired tree see one new input. Ports are read behind their own
    buffers.
-6. New cells start at the mean place of the cells that they connect to and
-   are legalized into free sites with every other cell locked. Setup is
+6. Filler and decap cells are removed. New cells start at the mean place of
+   the cells that they connect to and are legalized into the free sites with
+   every other cell locked. Setup is
    repaired with a 50 ps margin and hold where it misses, with every start
    cell held by dont_touch, so that only new cells are sized and only new
    buffers placed. The repair's cells are renamed with the patch's prefix.
@@ -1335,7 +1342,8 @@ its extracted parasitics:
 The sign-off configuration of revision 2 includes the same limits and holds
 the layout to release 1.0's final DEF in its ``[frozen]`` table: ports, pins,
 pin order, outline, placement and clock tree. Its except list names the new
-registers, which are new clock sinks, and the removed cells. It is written by
+registers, which are new clock sinks, and the removed cells. Filler and
+decap cells are not compared. It is written by
 ``make rev2-except`` from the patch and the ECO's report and committed. The
 ECO's own goals were set from the patch before its first recorded run. The
 patch holds 2,906 gates and 97 registers as synthesized (3,003 cells and as
@@ -1346,16 +1354,29 @@ many new nets), and reads 1,870 nets of release 1.0.
 
    * - goal
      - bound
-     - run 020
+     - run 021
    * - start cells moved
      - 0
      - 0
    * - cells added
      - at most 6,006 (twice the patch)
-     - 3,608 (364 of them by repair)
+     - 3,395 by sign-off's count: 2,892 gates of the patch, 97 registers,
+       39 load buffers and 367 cells of repair. The repair took out 18 of
+       the patch's 2,910 gates and 199 of its 238 load buffers again
+   * - cells removed
+     - no goal
+     - 946
    * - nets routed again
      - at most 9,746 (twice the patch's nets and the nets it reads)
-     - 5,705
+     - 7,580 by sign-off's count, which includes nets that the router moved
+       around the new ones; the stage destroyed the wires of 5,713
+
+The goals were set from the patch as first taken, 2,906 gates. A check added
+afterwards reuses a net of release 1.0 only when its simulated value in the
+routed block equals its value in synthesis: three names had moved along
+inverter pairs during the repairs of release 1.0, and the cones that used
+them gave the wrong read data and resend counts (run 020). The patch then
+holds 2,910 gates, and the goals were left as they were.
 
 The synthesized netlists differ by 2,183 cells, most of them outside the
 patch, since synthesis with the margin maps the whole block anew. The patch

@@ -242,15 +242,37 @@ is that of the routed block without fill.
      -
      -
    * - 019
-     - fan-out limit derived (76) and tried; not set, since any limit in
-       force in synthesis or layout changes release 1.0
-     - analysis
+     - fan-out limit of 76 set in the constraints of both modes and judged
+       by sign-off; release 1.0 rebuilt byte for byte the same
+     - analysis, sign-off electrical
      -
      -
      -
      -
      -
      -
+
+   * - 020
+     - revision 2 as a functional ECO on release 1.0's final database: the
+       series of ECO stages that found the patch, the load buffers, the
+       clock leaves and the synthesis margin
+     - ECO, sign-off partial
+     - 28.2 (global route)
+     - 0
+     - 8.6 (global route)
+     - 220 edges (ECO)
+     - 0
+     -
+   * - 021
+     - whole sign-off of release 1.0 and of revision 2, each with its own
+       configuration, and every own check on both layouts
+     - sign-off
+     - 27.0 (release 1.0), 37.4 (revision 2)
+     - 0
+     - 8.5 (FF), 6.4 (FF)
+     - 7 (release 1.0), 240 edges (revision 2)
+     - 0, DRC passed
+     - 8,207.4, 8,488.8
 
 The sign-off rows give setup at SS and hold at FF over every mode and corner,
 and their DRC ran on 44 of the die's 216 windows. None of them signed the
@@ -301,6 +323,15 @@ Records
 * ``019_fanout_limit.rst``: sinks per net of release 1.0, the derived
   fan-out limit, why synthesis and layout hold it off, and release 1.0
   rebuilt unchanged with the limit in the constraints.
+* ``020_functional_eco.rst``: revision 2's ECO stage found step by step,
+  and the renamed nets that the sign-off's equivalence caught.
+* ``021_revision_2_signoff.rst``: the whole sign-off and own checks of both
+  revisions, with the frozen check's figures and a before-and-after table.
+* ``txsched_rev2_eco.png``: revision 2's layout with the added cells, the
+  places of the removed ones and the wiring of the added cells' nets
+  (``make rev2-image``).
+* ``txsched_rev2_correlation.rst``: the same tables for revision 2, from its
+  ECO stage's estimate, written by ``make rev2-own-checks``.
 * ``txsched_correlation.rst``: per-layer wire capacitance, endpoint slack and
   stage margins of run 017 (the layout of run 016), written by ``make
   correlation-record``.

@@ -12,7 +12,9 @@ XCHECK_NETLISTS ?= $(SYNTH_DIR)/$(TOP).v $(LAYOUT_DIR)/place.v
 
 # a layout netlist is written with its stage, and the chain report with global placement
 $(LAYOUT_DIR)/%.v: $(LAYOUT_DIR)/%.odb ;
-$(LAYOUT_DIR)/reports/scan_chains.tsv: $(LAYOUT_DIR)/global_place.odb ;
+# the stage that stitches the chains, which for an ECO build is the ECO stage
+SCAN_STITCH_STAGE ?= $(LAYOUT_DIR)/global_place.odb
+$(LAYOUT_DIR)/reports/scan_chains.tsv: $(SCAN_STITCH_STAGE) ;
 
 $(CELL_MODELS): scripts/cell_models.py
 	python3 scripts/cell_models.py --kit $(FLOW_HOME)/platforms/asap7/verilog/stdcell --out $(SCAN_DIR)/cells

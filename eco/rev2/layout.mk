@@ -17,7 +17,8 @@ REV2_SETTINGS := $(BLOCK_DIR)/eco_rev2.tcl $(BLOCK_DIR)/eco_rev2.changed
 REV2_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(REV2_FLOW) FLOW_FINAL_SOURCE=eco_rev2 RTL_LIST=$(REV2_DIR)/files.f \
   SIGNOFF_CONFIG=$(REV2_CONFIG) VIEW_DIR=$(REV2_DIR)/views CAPS_STAGE=eco_rev2 RECORD_STAGES=none \
   CORRELATION_RECORD=runs/$(TOP)_rev2_correlation.rst SIGNOFF_TIMING=build/signoff/rev2/timing/func/SS/sta.tsv \
-  EQUIVALENCE_GOLDEN=$(REV2_LAYOUT)/final.v XCHECK_DIR=$(REV2_DIR)/xcheck SCAN_DIR=$(REV2_DIR)/scan
+  EQUIVALENCE_GOLDEN=$(REV2_LAYOUT)/final.v XCHECK_DIR=$(REV2_DIR)/xcheck SCAN_DIR=$(REV2_DIR)/scan \
+  SCAN_STITCH_STAGE=$(REV2_LAYOUT)/eco_rev2.odb
 
 .PHONY: rev2-synth rev2-patch rev2-eco rev2-gds rev2-views rev2-own-checks rev2-image rev2-except rev2-signoff
 

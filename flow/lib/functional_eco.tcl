@@ -17,6 +17,9 @@ source $::env(ECO_PATCH)
 set block [ord::get_db_block]
 set eco_name $::env(ECO_NAME)
 
+# the outline is the start's, fixed at RTL freeze, so the layout check reads the start's floorplan record
+file copy -force [file join [file dirname $::env(ECO_START)] reports floorplan.tsv] $flow(out)/reports/floorplan.tsv
+
 proc db_name {name} {
   return [string map {/ \\/ [ \\[ ] \\]} $name]
 }
