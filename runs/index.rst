@@ -273,6 +273,16 @@ is that of the routed block without fill.
      - 7 (release 1.0), 240 edges (revision 2)
      - 0, DRC passed
      - 8,207.4, 8,488.8
+   * - 022
+     - release 1.1 (commit 71fe855) from a clean checkout: ``make
+       signoff`` and the release bars of both configurations
+     - sign-off
+     - 27.0, 37.4
+     - 0
+     - 8.5 (FF), 6.4 (FF)
+     - 7, 240 edges
+     - 0, DRC passed
+     - 8,207.4, 8,488.8
 
 The sign-off rows give setup at SS and hold at FF over every mode and corner,
 and their DRC ran on 44 of the die's 216 windows. None of them signed the
@@ -327,6 +337,9 @@ Records
   and the renamed nets that the sign-off's equivalence caught.
 * ``021_revision_2_signoff.rst``: the whole sign-off and own checks of both
   revisions, with the frozen check's figures and a before-and-after table.
+* ``022_release_1_1.rst``: release 1.1 from a clean checkout, both
+  configurations with ``make signoff`` and the release bars, and a new
+  user's build of revision 2's views.
 * ``txsched_rev2_eco.png``: revision 2's layout with the added cells, the
   places of the removed ones and the wiring of the added cells' nets
   (``make rev2-image``).
