@@ -152,6 +152,8 @@ CHECK_DIR := $(FLOW_DIR)/checks
 SIGNOFF_TIMING ?= $(if $(filter build/flow,$(FLOW_DIR)),build/signoff/full/timing/func/SS/sta.tsv)
 # the stage whose estimate of wire capacitance the RC correlation reads
 CAPS_STAGE ?= route
+# the parasitics of that stage's routed timing before extraction, read in turn, a later file's nets over an earlier's
+ESTIMATE_SPEFS ?= $(LAYOUT_DIR)/$(FLOW_FINAL_SOURCE).estimate_slow.spef
 final-checks: $(FINAL_DIR)/$(TOP).def
 	@mkdir -p $(CHECK_DIR)
 	CHECK_STAGE=final $(call layout_command,checks/clock_tree.tcl) > $(CHECK_DIR)/clock_tree.log 2>&1; status=$$?; \
@@ -162,7 +164,7 @@ final-checks: $(FINAL_DIR)/$(TOP).def
 	SLACK_DEF=$(FINAL_DIR)/$(TOP).def SLACK_SPEF=$(LAYOUT_DIR)/final.spef SLACK_SDC=$(SDC_FUNC) SLACK_OUT=$(CHECK_DIR)/extracted.endpoints.tsv \
 	  $(OPENROAD) -exit checks/endpoint_slacks.tcl > $(CHECK_DIR)/endpoint_slacks.log 2>&1 || (tail $(CHECK_DIR)/endpoint_slacks.log; false)
 	@grep '^endpoint_slacks' $(CHECK_DIR)/endpoint_slacks.log
-	SLACK_DEF=$(FINAL_DIR)/$(TOP).def SLACK_SPEF=$(LAYOUT_DIR)/$(FLOW_FINAL_SOURCE).estimate_slow.spef SLACK_SDC=$(SDC_FUNC) \
+	SLACK_DEF=$(FINAL_DIR)/$(TOP).def SLACK_SPEF='$(ESTIMATE_SPEFS)' SLACK_SDC=$(SDC_FUNC) \
 	  SLACK_OUT=$(CHECK_DIR)/estimate.endpoints.tsv $(OPENROAD) -exit checks/endpoint_slacks.tcl > $(CHECK_DIR)/estimate_slacks.log 2>&1 \
 	  || (tail $(CHECK_DIR)/estimate_slacks.log; false)
 	@grep '^endpoint_slacks' $(CHECK_DIR)/estimate_slacks.log

@@ -1,4 +1,4 @@
-# openroad -exit checks/endpoint_slacks.tcl, with TECH_TCL, SLACK_DEF, SLACK_SPEF, SLACK_SDC and SLACK_OUT set:
+# openroad -exit checks/endpoint_slacks.tcl, with TECH_TCL, SLACK_DEF, SLACK_SPEF (a list), SLACK_SDC and SLACK_OUT set:
 # setup slack of every endpoint at the slow corner on extracted parasitics, as sign-off times it
 source $::env(TECH_TCL)
 read_lef $tech(tech_lef)
@@ -10,7 +10,13 @@ foreach lib $tech(libs,slow) {
 }
 read_def $::env(SLACK_DEF)
 set ::clock_tree_built 1
-read_spef $::env(SLACK_SPEF)
+# one SPEF file, or several read in turn, whose later files' nets replace the earlier's
+if {![llength $::env(SLACK_SPEF)]} {
+  error "endpoint_slacks: no SPEF file given"
+}
+foreach spef $::env(SLACK_SPEF) {
+  read_spef $spef
+}
 read_sdc $::env(SLACK_SDC)
 set_propagated_clock [all_clocks]
 

@@ -18,7 +18,8 @@ REV2_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(REV2_FLOW) FLOW_FINAL_SOURCE
   SIGNOFF_CONFIG=$(REV2_CONFIG) VIEW_DIR=$(REV2_DIR)/views CAPS_STAGE=eco_rev2 RECORD_STAGES=none \
   CORRELATION_RECORD=runs/$(TOP)_rev2_correlation.rst SIGNOFF_TIMING=build/signoff/rev2/timing/func/SS/sta.tsv \
   EQUIVALENCE_GOLDEN=$(REV2_LAYOUT)/final.v XCHECK_DIR=$(REV2_DIR)/xcheck SCAN_DIR=$(REV2_DIR)/scan \
-  SCAN_STITCH_STAGE=$(REV2_LAYOUT)/eco_rev2.odb
+  SCAN_STITCH_STAGE=$(REV2_LAYOUT)/eco_rev2.odb \
+  ESTIMATE_SPEFS='$(REV2_LAYOUT)/eco_rev2.estimate_slow.spef $(REV2_LAYOUT)/eco_rev2.unchanged.spef'
 
 .PHONY: rev2-synth rev2-patch rev2-eco rev2-gds rev2-views rev2-own-checks rev2-image rev2-except rev2-signoff
 
@@ -60,7 +61,8 @@ rev2-patch: rev2-synth
 $(REV2_LAYOUT)/eco_rev2.sha256: FORCE
 	@mkdir -p $(REV2_LAYOUT)/reports
 	@$(STAMP) $@ $(RELEASE_FLOW)/layout/final.odb $(RELEASE_FLOW)/layout/final.spef $(RELEASE_FLOW)/layout/reports/scan_chains.tsv \
-	  $(REV2_PATCH)/patch.tcl $(LAYOUT_SETUP) flow/lib/functional_eco.tcl flow/lib/scan.tcl $(REV2_SETTINGS) \
+	  $(REV2_PATCH)/patch.tcl $(LAYOUT_SETUP) flow/lib/functional_eco.tcl flow/lib/scan.tcl scripts/spef_select.py $(REV2_SETTINGS) \
+	  $(wildcard $(FLOW_HOOKS)/eco*.tcl) \
 	  --text '$(call layout_command,flow/lib/functional_eco.tcl) $(ROUTE_THREADS)'
 $(REV2_LAYOUT)/eco_rev2.odb: $(REV2_LAYOUT)/eco_rev2.sha256
 	ECO_NAME=eco_rev2 ECO_START=$(RELEASE_FLOW)/layout/final.odb ECO_START_SPEF=$(RELEASE_FLOW)/layout/final.spef \

@@ -109,6 +109,30 @@ foreach inst [$block getInsts] {
   }
 }
 set nets_before [eco_net_pins]
+# every signal net's routed shapes, so that the nets that the ECO leaves as they were are found after routing
+proc wire_signature {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} { return "" }
+  set shapes {}
+  set itr [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  $itr begin $wire
+  while {[$itr next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      lappend shapes [list [expr {$via eq "NULL" ? [[$shape getVia] getName] : [$via getName]}] \
+        [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    } else {
+      lappend shapes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+  }
+  return [lsort $shapes]
+}
+set wires_before {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  dict set wires_before [$net getName] [wire_signature $net]
+}
 global_route -start_incremental
 
 # new registers take the scan twin of their synthesized flop
@@ -397,6 +421,7 @@ foreach inst [$block getInsts] {
   }
 }
 detailed_placement
+run_hook eco_placement
 estimate_parasitics -placement
 report_stage ${eco_name}_placed eco
 set handle [open $flow(out)/reports/${eco_name}_placed.watch.rpt w]
@@ -429,7 +454,7 @@ if {[sta::worst_slack_cmd max] < [sta::time_ui_sta $design(eco_setup_margin)]} {
 }
 if {[sta::worst_slack_cmd min] < 0} {
   unset_case_analysis [get_ports $design(scan_enable)]
-  repair_timing -hold -hold_margin 0
+  repair_timing -hold -hold_margin 0 -setup_margin $design(eco_setup_margin)
   set_case_analysis 0 [get_ports $design(scan_enable)]
 }
 foreach inst $start_insts {
@@ -504,8 +529,30 @@ puts $handle [join [lsort $removed] "\n"]
 close $handle
 puts "eco: [llength $added] cells added ($repairs by repair), [llength $removed] removed, $moved start cells moved, $resized resized, $touched nets routed again"
 
+# Routed timing before extraction, as an ECO times itself: a net that kept its pins and its wires keeps the start's
+# extracted parasitics, and every other net takes the global-route estimate. The estimate alone read the unchanged
+# nets of a few long paths 10 to 25% above their extraction, as on release 1.0's layout, where those paths were not
+# among the worst. New wires' coupling to unchanged nets is left out, as the start's extraction has none.
+set unchanged {}
+dict for {name pins} [eco_net_pins] {
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} continue
+  set signature [wire_signature [$block findNet $name]]
+  if {$signature ne "" && $signature eq [dict get $wires_before $name]} {
+    lappend unchanged $name
+  }
+}
+set handle [open $flow(out)/reports/$eco_name.unchanged_nets w]
+puts $handle [join $unchanged "\n"]
+close $handle
+puts [exec python3 [file join [file dirname [info script]] .. .. scripts spef_select.py] --spef $::env(ECO_START_SPEF) \
+  --nets $flow(out)/reports/$eco_name.unchanged_nets --out $flow(out)/$eco_name.unchanged.spef]
+puts "eco: [llength $unchanged] nets keep their pins and wires"
+
+# the estimate alone for the RC correlation, then the stage's timing with the unchanged nets' extraction
 estimate_parasitics -global_routing -spef_file $flow(out)/$eco_name.estimate.spef
+write_net_capacitance $flow(out)/reports/$eco_name.net_caps.tsv
+read_spef -corner slow $flow(out)/$eco_name.unchanged.spef
+read_spef -corner fast $flow(out)/$eco_name.unchanged.spef
 report_stage $eco_name
 write_endpoint_slacks $flow(out)/reports/$eco_name.endpoints.tsv 500 eco
-write_net_capacitance $flow(out)/reports/$eco_name.net_caps.tsv
 save_stage $eco_name
