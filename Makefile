@@ -154,6 +154,7 @@ SIGNOFF_TIMING ?= $(if $(filter build/flow,$(FLOW_DIR)),build/signoff/full/timin
 CAPS_STAGE ?= route
 # the parasitics of that stage's routed timing before extraction, read in turn, a later file's nets over an earlier's
 ESTIMATE_SPEFS ?= $(LAYOUT_DIR)/$(FLOW_FINAL_SOURCE).estimate_slow.spef
+ESTIMATE_DESCRIPTION ?= global-route parasitics
 final-checks: $(FINAL_DIR)/$(TOP).def
 	@mkdir -p $(CHECK_DIR)
 	CHECK_STAGE=final $(call layout_command,checks/clock_tree.tcl) > $(CHECK_DIR)/clock_tree.log 2>&1; status=$$?; \
@@ -183,7 +184,8 @@ correlation-record:
 	@reference=$(CHECK_DIR)/extracted.endpoints.tsv; \
 	  if [ -n "$(SIGNOFF_TIMING)" ] && [ "$(SIGNOFF_TIMING)" -nt $(FINAL_DIR)/$(TOP).def ]; then reference=$(SIGNOFF_TIMING); fi; \
 	  python3 scripts/correlation_record.py --flow $(FLOW_DIR) --block $(BLOCK_DIR) --library flow/lib \
-	    --estimate-stage $(FLOW_FINAL_SOURCE) --final-timing $$reference --out $(CORRELATION_RECORD) --stages $(RECORD_STAGES) \
+	    --estimate-stage $(FLOW_FINAL_SOURCE) --estimate-parasitics "$(ESTIMATE_DESCRIPTION)" --final-timing $$reference \
+	    --out $(CORRELATION_RECORD) --stages $(RECORD_STAGES) \
 	    --run "$(RECORD_RUN)" --commit $$(git rev-parse --short HEAD)
 
 # sign-off of the routed block: the whole run and every own check, or slack and electrical alone between layouts

@@ -400,7 +400,7 @@ the two Murphi models described in the Plan, section Protocol models.
      - The stage takes only leaves that trace back to the register's own
        clock port through buffers, and stops on any other clock. The plan
        says so.
-     - sign-off clocks and crossings checks on revision 2, run 021
+     - sign-off clocks and crossings checks on revision 2, runs 021 and 023
    * - R30
      - Inserting each new flop after its nearest flop could lengthen one
        chain by a tenth, and the plan gave no chain lengths for revision 2.
@@ -408,7 +408,7 @@ the two Murphi models described in the Plan, section Protocol models.
      - The 97 new flops spread over all fifteen ``clk_core`` chains (640 or
        641 flops each), and the plan and integration notes give the
        lengths.
-     - own scan shift check on revision 2, run 021
+     - own scan shift check on revision 2, runs 021 and 023
    * - R31
      - The plan cited run 020 both for the synthesis without the margin and
        for the adopted result.
@@ -429,4 +429,4 @@ the two Murphi models described in the Plan, section Protocol models.
      - minor
      - The plan says that filler and decap cells are removed first and are
        not compared by the frozen check.
-     - sign-off frozen check on revision 2, run 021
+     - sign-off frozen check on revision 2, runs 021 and 023

@@ -631,10 +631,11 @@ What integration must change for revision 2:
    * - netlist, SPEF, GDS
      - new, from ``build/rev2/views``
    * - timing models
-     - new. Port timing moved by at most 36.5 ps and stays within every
+     - new. Port timing moved by at most 41.2 ps and stays within every
        port figure at SS. The largest changes are the clock to output of
-       ``ack_ready``, from 417.8 ps to 454.3 ps of its 564 ps, and of
-       ``fill_ready``, from 362.6 ps to 399.0 ps of its 684 ps
+       ``fill_ready``, from 362.6 ps to 403.8 ps of its 684 ps, of
+       ``doorbell_ready``, from 462.0 ps to 490.6 ps of its 624 ps, and of
+       ``ack_ready``, from 417.8 ps to 442.1 ps of its 564 ps
    * - scan chains
      - new order file ``txsched_scan_chains.tsv``. The 97 new flops, seven
        at most a chain, lengthen fourteen of the ``clk_core`` chains, as in
@@ -657,32 +658,32 @@ What integration must change for revision 2:
      - clk_fabric
      - 74
      - no
-     - 021
+     - 023
    * - 1 to 3, 5 to 7, 9 to 11, 13
      - clk_core
      - 641 each
      - yes
-     - 021
+     - 023
    * - 4, 8, 12
      - clk_core
      - 642 each
      - no
-     - 021
+     - 023
    * - 14
      - clk_core
      - 640
      - no
-     - 021
+     - 023
    * - 15
      - clk_core
      - 635
      - yes
-     - 021
+     - 023
    * - total
      -
      - 9,685
      -
-     - 021
+     - 023
 
-The figures come from run 021. Those that rest on the typical-only SRAM views
+The figures come from run 023. Those that rest on the typical-only SRAM views
 are estimates.

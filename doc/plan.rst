@@ -1330,14 +1330,24 @@ its extracted parasitics:
    and repaired tree see one new input. Ports are read behind their own
    buffers.
 6. Filler and decap cells are removed. New cells start at the mean place of
-   the cells that they connect to and are legalized into the free sites with
-   every other cell locked. Setup is
-   repaired with a 50 ps margin and hold where it misses, with every start
-   cell held by dont_touch, so that only new cells are sized and only new
-   buffers placed. The repair's cells are renamed with the patch's prefix.
+   the cells that they connect to, are legalized into the free sites with
+   every other cell locked, and are then annealed for wire length and timing
+   among themselves, still with every start cell locked. Setup is repaired
+   with a 50 ps margin and hold where it misses, keeping that setup margin,
+   with every start cell held by dont_touch, so that only new cells are
+   sized and only new buffers placed. The repair's cells are renamed with
+   the patch's prefix.
 7. The nets whose pins changed lose their wires and are routed again
    incrementally. Fill is placed, and the final stage, DEF, GDS and views
    follow with the release flow's own rules in ``build/rev2``.
+8. The stage's routed timing before extraction, which the slack correlation
+   compares with sign-off, takes the start's extracted parasitics for every
+   net whose pins and routed shapes are as they were, and the global-route
+   estimate for every other net. The RC correlation reads the estimate of
+   every net. Run 023 gives the reasons: the estimate alone read a few long
+   nets of release 1.0 10 to 25% high on paths that the patch brought among
+   the worst, and without the annealing, the long nets of a 30-stage path of
+   the patch were read 10 to 20% above their extraction.
 
 The sign-off configuration of revision 2 includes the same limits and holds
 the layout to release 1.0's final DEF in its ``[frozen]`` table: ports, pins,
@@ -1354,22 +1364,22 @@ many new nets), and reads 1,870 nets of release 1.0.
 
    * - goal
      - bound
-     - run 021
+     - run 023
    * - start cells moved
      - 0
      - 0
    * - cells added
      - at most 6,006 (twice the patch)
-     - 3,395 by sign-off's count: 2,892 gates of the patch, 97 registers,
-       39 load buffers and 367 cells of repair. The repair took out 18 of
+     - 3,456 by sign-off's count: 2,893 gates of the patch, 97 registers,
+       39 load buffers and 427 cells of repair. The repair took out 17 of
        the patch's 2,910 gates and 199 of its 238 load buffers again
    * - cells removed
      - no goal
      - 946
    * - nets routed again
      - at most 9,746 (twice the patch's nets and the nets it reads)
-     - 7,580 by sign-off's count, which includes nets that the router moved
-       around the new ones; the stage destroyed the wires of 5,713
+     - 7,614 by sign-off's count, which includes nets that the router moved
+       around the new ones; the stage destroyed the wires of 5,823
 
 The goals were set from the patch as first taken, 2,906 gates. A check added
 afterwards reuses a net of release 1.0 only when its simulated value in the

@@ -70,3 +70,7 @@ patch and ECO stage, the final stage and every view, and its revision-2 DEF
 is byte for byte that of run 021. Continuous integration (``.ci/run``, which
 runs ``make test`` with the revision-2 bench) passed in 437 s at the release
 commit.
+
+This commit was the first candidate of release 1.1 (tag ``release-1.1-rc1``).
+Run 023 closed revision 2's slack correlation, and run 024 is the release
+run of the commit that holds it.

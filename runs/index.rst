@@ -274,8 +274,9 @@ is that of the routed block without fill.
      - 0, DRC passed
      - 8,207.4, 8,488.8
    * - 022
-     - release 1.1 (commit 71fe855) from a clean checkout: ``make
-       signoff`` and the release bars of both configurations
+     - first candidate of release 1.1 (commit 71fe855) from a clean
+       checkout: ``make signoff`` and the release bars of both
+       configurations
      - sign-off
      - 27.0, 37.4
      - 0
@@ -283,6 +284,17 @@ is that of the routed block without fill.
      - 7, 240 edges
      - 0, DRC passed
      - 8,207.4, 8,488.8
+   * - 023
+     - revision 2's slack correlation: the ECO times unchanged nets on the
+       start's extraction, anneals its new cells and keeps its setup margin
+       through hold repair; revision 2 signed off again
+     - sign-off (revision 2)
+     - 40.7
+     - 0
+     - 5.5 (FF)
+     - 145 edges (ECO)
+     - 0, DRC passed
+     - 8,498.4
 
 The sign-off rows give setup at SS and hold at FF over every mode and corner,
 and their DRC ran on 44 of the die's 216 windows. None of them signed the
@@ -337,14 +349,18 @@ Records
   and the renamed nets that the sign-off's equivalence caught.
 * ``021_revision_2_signoff.rst``: the whole sign-off and own checks of both
   revisions, with the frozen check's figures and a before-and-after table.
-* ``022_release_1_1.rst``: release 1.1 from a clean checkout, both
-  configurations with ``make signoff`` and the release bars, and a new
-  user's build of revision 2's views.
+* ``022_release_1_1.rst``: the first candidate of release 1.1 from a clean
+  checkout, both configurations with ``make signoff`` and the release bars,
+  and a new user's build of revision 2's views.
+* ``023_revision_2_correlation.rst``: the causes of revision 2's slack
+  correlation miss, three attempts, the adopted ECO and its sign-off, with
+  the frozen check's figures and a before-and-after table.
 * ``txsched_rev2_eco.png``: revision 2's layout with the added cells, the
   places of the removed ones and the wiring of the added cells' nets
   (``make rev2-image``).
 * ``txsched_rev2_correlation.rst``: the same tables for revision 2, from its
-  ECO stage's estimate, written by ``make rev2-own-checks``.
+  ECO stage's routed timing before extraction (run 023), written by ``make
+  rev2-own-checks``.
 * ``txsched_correlation.rst``: per-layer wire capacitance, endpoint slack and
   stage margins of run 017 (the layout of run 016), written by ``make
   correlation-record``.

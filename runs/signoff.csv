@@ -18,16 +18,16 @@ txsched,wire_length_um,412639
 txsched_rev2,bench_descriptors_per_cycle,1
 txsched_rev2,bench_hit_latency_cycles,10
 txsched_rev2,bench_single_qp_descriptors_per_cycle,0.861
-txsched_rev2,cell_area_um2,8488.75
+txsched_rev2,cell_area_um2,8498.39
 txsched_rev2,core_area_um2,20299.5
 txsched_rev2,die_area_um2,20299.5
 txsched_rev2,excepted_endpoints,296
 txsched_rev2,exceptions,17
-txsched_rev2,hold_slack_ns,0.006373
+txsched_rev2,hold_slack_ns,0.005541
 txsched_rev2,max_delays_ns,1.2
 txsched_rev2,period_ns,1.2
-txsched_rev2,power_mw,63.1798
-txsched_rev2,setup_slack_ns,0.037405
+txsched_rev2,power_mw,63.1605
+txsched_rev2,setup_slack_ns,0.040697
 txsched_rev2,synth_cells,52291
 txsched_rev2,timed_endpoints,40734
-txsched_rev2,wire_length_um,469589
+txsched_rev2,wire_length_um,463498

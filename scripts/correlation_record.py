@@ -156,6 +156,8 @@ parser.add_argument("--flow", default="build/flow", help="build folder of the fl
 parser.add_argument("--block", default="flow/txsched", help="the block's settings")
 parser.add_argument("--library", default="flow/lib", help="the flow's stage scripts")
 parser.add_argument("--estimate-stage", default="route", help="the stage whose estimate the slack correlation read")
+parser.add_argument("--estimate-parasitics", default="global-route parasitics",
+                    help="what the estimate stage's routed timing before extraction rests on")
 parser.add_argument("--final-timing", help="extracted slack of every endpoint; the own extraction unless given")
 parser.add_argument("--out", required=True, help="reStructuredText fragment")
 parser.add_argument("--run", default="", help="the run that the build belongs to")
@@ -206,7 +208,7 @@ differences = [row[3] for row in slack_rows]
 largest = max(slack_rows, key=lambda row: abs(row[3]))
 beyond = sum(1 for value in differences if abs(value) > SLACK_LIMIT_PS)
 out += heading("Endpoint slack")
-out += paragraph(f"The {args.estimate_stage} stage's global-route parasitics, timed at the slow corner without "
+out += paragraph(f"The {args.estimate_stage} stage's {args.estimate_parasitics}, timed at the slow corner without "
                  f"stage margin by the same timer as sign-off, are set against {source} for the "
                  f"{len(slack_rows)} endpoints that the estimate ranks worst. A negative difference means that the "
                  f"estimate was the more pessimistic.")

@@ -19,7 +19,8 @@ REV2_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(REV2_FLOW) FLOW_FINAL_SOURCE
   CORRELATION_RECORD=runs/$(TOP)_rev2_correlation.rst SIGNOFF_TIMING=build/signoff/rev2/timing/func/SS/sta.tsv \
   EQUIVALENCE_GOLDEN=$(REV2_LAYOUT)/final.v XCHECK_DIR=$(REV2_DIR)/xcheck SCAN_DIR=$(REV2_DIR)/scan \
   SCAN_STITCH_STAGE=$(REV2_LAYOUT)/eco_rev2.odb \
-  ESTIMATE_SPEFS='$(REV2_LAYOUT)/eco_rev2.estimate_slow.spef $(REV2_LAYOUT)/eco_rev2.unchanged.spef'
+  ESTIMATE_SPEFS='$(REV2_LAYOUT)/eco_rev2.estimate_slow.spef $(REV2_LAYOUT)/eco_rev2.unchanged.spef' \
+  ESTIMATE_DESCRIPTION='routed parasitics before extraction (the global-route estimate of the nets that the ECO changed and the start database extraction of the nets that kept their pins and wires)'
 
 .PHONY: rev2-synth rev2-patch rev2-eco rev2-gds rev2-views rev2-own-checks rev2-image rev2-except rev2-signoff
 
