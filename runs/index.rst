@@ -295,6 +295,16 @@ is that of the routed block without fill.
      - 145 edges (ECO)
      - 0, DRC passed
      - 8,498.4
+   * - 024
+     - release 1.1 (commit 599ed88) from a clean checkout: ``make
+       signoff`` and the release bars of both configurations
+     - sign-off
+     - 27.0, 40.7
+     - 0
+     - 8.5 (FF), 5.5 (FF)
+     - 7, 145 edges
+     - 0, DRC passed
+     - 8,207.4, 8,498.4
 
 The sign-off rows give setup at SS and hold at FF over every mode and corner,
 and their DRC ran on 44 of the die's 216 windows. None of them signed the
@@ -355,6 +365,10 @@ Records
 * ``023_revision_2_correlation.rst``: the causes of revision 2's slack
   correlation miss, three attempts, the adopted ECO and its sign-off, with
   the frozen check's figures and a before-and-after table.
+* ``024_release_1_1.rst``: release 1.1 from a clean checkout, both
+  configurations signed off with ``make signoff`` and the release bars, the
+  runs that the out-of-memory killer stopped, and a new user's build of
+  revision 2's views.
 * ``txsched_rev2_eco.png``: revision 2's layout with the added cells, the
   places of the removed ones and the wiring of the added cells' nets
   (``make rev2-image``).
