@@ -28,7 +28,9 @@ export FLOW_RC := flow/tech/asap7_rc.tcl
 
 STAMP := python3 scripts/stamp.py
 FLOW_LIBRARY := flow/lib/common.tcl flow/lib/scan.tcl
-BLOCK_SETUP := $(BLOCK_DIR)/setup.tcl $(SDC_FILES)
+# a derivative's block scripts may source the release's, which then count among its inputs
+BLOCK_BASE_FILES ?=
+BLOCK_SETUP := $(BLOCK_DIR)/setup.tcl $(SDC_FILES) $(BLOCK_BASE_FILES)
 LAYOUT_SETUP := $(FLOW_LIBRARY) $(BLOCK_SETUP) $(FLOW_RC)
 
 .PHONY: own-checks signoff-fanout-case layout-check-final scan-shift-final reset-x-final own-check-cases tech synth floorplan global_place place cts route eco final gds views image grid-image final-checks correlation-record signoff signoff-slack ci-flow flow-checks layout-check check-cases equivalence early clean-flow FORCE
@@ -72,7 +74,7 @@ $(LAYOUT_DIR)/floorplan.sha256: $(SYNTH_DIR)/$(TOP).v FORCE
 	@$(STAMP) $@ $(SYNTH_DIR)/$(TOP).v $(TECH_DIR)/tech.tcl $(LAYOUT_SETUP) flow/lib/floorplan.tcl flow/lib/power.tcl \
 	  $(BLOCK_DIR)/floorplan.tcl $(BLOCK_DIR)/pdn.tcl $(BLOCK_DIR)/pins.tcl $(BLOCK_DIR)/scan.tcl --text '$(call layout_command,flow/lib/floorplan.tcl)'
 $(LAYOUT_DIR)/global_place.sha256: $(LAYOUT_DIR)/floorplan.odb FORCE
-	@$(STAMP) $@ $(LAYOUT_DIR)/floorplan.odb $(LAYOUT_SETUP) flow/lib/global_place.tcl $(BLOCK_DIR)/route.tcl \
+	@$(STAMP) $@ $(LAYOUT_DIR)/floorplan.odb $(LAYOUT_SETUP) flow/lib/global_place.tcl flow/lib/spares.tcl $(BLOCK_DIR)/route.tcl \
 	  $(BLOCK_DIR)/place.tcl $(BLOCK_DIR)/scan.tcl --text '$(call layout_command,flow/lib/global_place.tcl)'
 $(LAYOUT_DIR)/place.sha256: $(LAYOUT_DIR)/global_place.odb FORCE
 	@$(STAMP) $@ $(LAYOUT_DIR)/global_place.odb $(LAYOUT_SETUP) flow/lib/place.tcl \
@@ -127,14 +129,16 @@ $(FINAL_DIR)/$(TOP).gds: $(FINAL_DIR)/$(TOP).def scripts/def_to_gds.py
 include flow/views.mk
 include eco/rev2/layout.mk
 include eco/rev2/image.mk
+include flow/compact.mk
 
 # pictures of the block: cells by unit with the macros and clock entry, and the signal routing
+IMAGE_NAME ?= $(TOP)
 image: $(FINAL_DIR)/$(TOP).def
 	@mkdir -p runs
 	klayout -zz -r scripts/layout_image.py -rd lefs="$(CELL_LEFS) $(MACRO_LEFS)" -rd layout_def=$< \
-	  -rd out=runs/$(TOP)_layout.png > $(FINAL_DIR)/image.log 2>&1 || (tail $(FINAL_DIR)/image.log; false)
+	  -rd out=runs/$(IMAGE_NAME)_layout.png > $(FINAL_DIR)/image.log 2>&1 || (tail $(FINAL_DIR)/image.log; false)
 	@tail -1 $(FINAL_DIR)/image.log
-	QT_QPA_PLATFORM=offscreen TECH_TCL=$(TECH_DIR)/tech.tcl LAYOUT_DEF=$< LAYOUT_PNG=runs/$(TOP)_routed.png \
+	QT_QPA_PLATFORM=offscreen TECH_TCL=$(TECH_DIR)/tech.tcl LAYOUT_DEF=$< LAYOUT_PNG=runs/$(IMAGE_NAME)_routed.png \
 	  $(OPENROAD) -exit scripts/routed_image.tcl > $(FINAL_DIR)/routed_image.log 2>&1 || (tail $(FINAL_DIR)/routed_image.log; false)
 
 # the grid's failed-via report over the static drop of the whole sign-off run

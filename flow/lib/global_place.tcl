@@ -7,6 +7,12 @@ source $flow(block)/place.tcl
 source $flow(block)/route.tcl
 global_placement -timing_driven -routability_driven -density $design(place_density)
 
+# spare cells of a derivative, placed in clusters before the chains take in their flops
+if {[info exists design(spare_pitch)]} {
+  source [file join [file dirname [info script]] spares.tcl]
+  insert_spares $flow(out)/reports/spares.tsv
+}
+
 # chains are stitched by location, so after the first placement
 source $flow(block)/scan.tcl
 scan_stitch_chains $flow(out)/reports/scan_chains.tsv

@@ -109,8 +109,8 @@ proc rail_stacks_under_straps {rail_layer strap_layer column_layer} {
           incr placed
         }
         if {!$placed} {
-          error [format "power: %s rail at y %.3f um under a %s strap meets no %s strap" [$net getName] \
-            [expr {double($y) / $dbu}] $strap_layer $column_layer]
+          error [format "power: %s rail at y %.3f um, x %.3f to %.3f um, under a %s strap meets no %s strap" [$net getName] \
+            [expr {double($y) / $dbu}] [expr {double($rail_x0) / $dbu}] [expr {double($rail_x1) / $dbu}] $strap_layer $column_layer]
         }
       }
     }

@@ -9,7 +9,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # it crosses. Each M6 strap is therefore centred on a rail of its own net (ground rails at even multiples of the
 # row height), and 0.288 um is the widest strap that keeps 0.072 um from the next rail's via stack.
 set rail_pitch $tech(row_height)
-set m6_offset [expr {24 * $rail_pitch}]
+set m6_offset [expr {$design(m6_offset_rows) * $rail_pitch}]
 set m6_spacing [expr {3 * $rail_pitch - 0.288}]
 define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9} -starts_with GROUND
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins

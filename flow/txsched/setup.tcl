@@ -17,6 +17,8 @@ set design(row_min_width) 14.0
 set design(max_utilization) 0.70
 
 # power grid: M7 straps in pairs, ground first
+# M6 straps start this many rows from the south edge, on a ground rail
+set design(m6_offset_rows) 24
 set design(strap_width) 0.544
 set design(strap_spacing) 0.128
 set design(strap_pitch) 10.8
