@@ -265,10 +265,13 @@ ci-flow: flow-checks equivalence early
 clean-flow:
 	rm -rf $(LAYOUT_DIR) $(SYNTH_DIR) $(EQUIVALENCE_DIR)
 
-# the layout check must fail on each case, with the miss that the case names
+# The layout check must fail on each case, with the miss that the case names. A case marked "# check: spares" runs
+# only for a block that places spares, which names the kind in CHECK_CASE_KINDS.
+CHECK_CASE_KINDS ?=
 check-cases: $(LAYOUT_DIR)/global_place.odb
 	@for case in tests/cases/*.tcl; do \
-	  grep -q '^# check: ' $$case && continue; \
+	  kind=$$(sed -n 's/^# check: //p' $$case); \
+	  if [ -n "$$kind" ] && ! echo " $(CHECK_CASE_KINDS) " | grep -qF " $$kind "; then continue; fi; \
 	  CHECK_EDIT=$$case $(call layout_command,checks/layout_check.tcl) > $(LAYOUT_DIR)/case.log 2>&1; status=$$?; \
 	  expected=$$(sed -n 's/^# expect: //p' $$case); \
 	  if [ $$status -eq 0 ] || ! grep -q "$$expected" $(LAYOUT_DIR)/case.log; then echo "check-cases: $$case was not caught"; exit 1; fi; \

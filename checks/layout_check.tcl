@@ -62,10 +62,21 @@ foreach line [split [string trim [read $handle]] "\n"] {
   dict set record {*}[split $line "\t"]
 }
 close $handle
-set expected [expr {([dict get $record cell_area] + [dict get $record macro_area]) / $design(utilization)}]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
-if {abs($core_area - $expected) > 0.02 * $expected} {
-  miss [format "core %.1f um2 against %.1f um2 for %.0f%% utilization" $core_area $expected [expr {100 * $design(utilization)}]]
+# a derivative keeps its own outline and die area goal instead of the starting utilization
+if {[info exists design(die_area_max)]} {
+  lassign $design(outline) outline_width outline_height
+  if {abs($die_width - $outline_width) > 0.001 || abs($die_height - $outline_height) > 0.001} {
+    miss [format "die %.3f x %.3f um is not the outline %.3f x %.3f um" $die_width $die_height $outline_width $outline_height]
+  }
+  if {$die_width * $die_height > $design(die_area_max)} {
+    miss [format "die area %.1f um2 over %.1f um2" [expr {$die_width * $die_height}] $design(die_area_max)]
+  }
+} else {
+  set expected [expr {([dict get $record cell_area] + [dict get $record macro_area]) / $design(utilization)}]
+  if {abs($core_area - $expected) > 0.02 * $expected} {
+    miss [format "core %.1f um2 against %.1f um2 for %.0f%% utilization" $core_area $expected [expr {100 * $design(utilization)}]]
+  }
 }
 if {abs($die_width / $die_height - $design(aspect)) > 0.02 * $design(aspect)} {
   miss [format "outline %.2f x %.2f um is not %.2f:1" $die_width $die_height $design(aspect)]
@@ -351,6 +362,7 @@ if {$plain_flops} {
   miss "$plain_flops flops have no scan twin"
 }
 set chained 0
+set chain_members {}
 for {set index 0} {$index < $design(scan_chains)} {incr index} {
   set net [[$block findBTerm "scan_in\[$index\]"] getNet]
   set clock [expr {[info exists design(scan_clock,$index)] ? $design(scan_clock,$index) : $design(scan_clock,default)}]
@@ -361,6 +373,7 @@ for {set index 0} {$index < $design(scan_chains)} {incr index} {
     if {$kind eq "flop"} {
       incr length
       set last $object
+      dict set chain_members $object $index
       if {[clock_source [$object findITerm CLK]] ne $clock} {
         miss "chain $index holds [plain_name $object], which is not on $clock"
       }
@@ -392,5 +405,154 @@ if {$stage ne "global_place"} {
   }
 }
 
-puts [format "layout_check: %s, %d misses, utilization %.1f%%, %d flops on %d chains" $stage $misses [expr {100 * $utilization}] $chained $design(scan_chains)]
+# spare cells: the plan's mix in each cluster, gates tied off, flops clocked and chained, every cell within reach
+set spare_summary ""
+if {[info exists design(spare_pitch)]} {
+  set planned {}
+  set clusters {}
+  set handle [open $flow(out)/reports/spares.tsv]
+  foreach line [lrange [split [string trim [read $handle]] "\n"] 1 end] {
+    lassign [split $line "\t"] cluster x y name master
+    dict set planned $name $master
+    dict set clusters $cluster 1
+  }
+  close $handle
+  set cluster_count [dict size $clusters]
+  set mix {}
+  foreach master $design(spare_cluster) {
+    dict incr mix $master $cluster_count
+  }
+
+  set spares {}
+  set counts {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^spare_\d+_\d+$} [$inst getName]]} {
+      lappend spares $inst
+      dict incr counts [[$inst getMaster] getName]
+    }
+  }
+  foreach master [lsort -unique [concat [dict keys $mix] [dict keys $counts]]] {
+    set found [expr {[dict exists $counts $master] ? [dict get $counts $master] : 0}]
+    set wanted [expr {[dict exists $mix $master] ? [dict get $mix $master] : 0}]
+    if {$found != $wanted} {
+      miss "$found spare $master cells, not $wanted for $cluster_count clusters"
+    }
+  }
+  dict for {name master} $planned {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      miss "spare $name of the report is missing"
+    } elseif {[[$inst getMaster] getName] ne $master} {
+      miss "spare $name is [[$inst getMaster] getName], not $master"
+    }
+  }
+
+  set centers {}
+  foreach inst $spares {
+    regexp {^spare_(\d+)_} [$inst getName] -> cluster
+    dict lappend centers $cluster [center $inst]
+    set master [$inst getMaster]
+    set flop [string match SDFH* [$master getName]]
+    if {!$flop && ![$inst isDoNotTouch]} {
+      miss "spare [$inst getName] is not dont_touch"
+    }
+    if {[$master getType] eq "CORE_TIELOW"} continue
+    if {$flop} {
+      set clock [clock_source [$inst findITerm CLK]]
+      if {$clock ne "clk_core"} {
+        miss "spare flop [$inst getName] is clocked from '$clock', not clk_core"
+      }
+      if {![dict exists $chain_members $inst]} {
+        miss "spare flop [$inst getName] is on no scan chain"
+      }
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+      if {[$iterm isInputSignal]} {
+        set tied 0
+        foreach other [expr {$net eq "NULL" ? {} : [$net getITerms]}] {
+          if {[$other isOutputSignal] && [[[$other getInst] getMaster] getType] eq "CORE_TIELOW" &&
+              [string match spare_${cluster}_* [[$other getInst] getName]]} {
+            set tied 1
+          }
+        }
+        if {!$tied} {
+          miss "spare input $pin is not tied low"
+        }
+      } elseif {[$iterm isOutputSignal] && $net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} {
+        miss "spare output $pin drives [$net getName]"
+      }
+    }
+  }
+
+  # the distance of every cell to the nearest cluster's centre
+  # Before legalization some cells stand over a macro, halo or cut channel, where no spare can go. They are left out
+  # until legalization has moved them onto a row.
+  set row_spans {}
+  foreach rowobject [$block getRows] {
+    set box [$rowobject getBBox]
+    dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set off_row 0
+  set points {}
+  dict for {cluster list} $centers {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach point $list {
+      set sum_x [expr {$sum_x + [lindex $point 0]}]
+      set sum_y [expr {$sum_y + [lindex $point 1]}]
+    }
+    lappend points [list [expr {$sum_x / [llength $list]}] [expr {$sum_y / [llength $list]}]]
+  }
+  set reach [expr {$design(spare_reach) * $dbu}]
+  set far 0
+  set farthest 0.0
+  set farthest_cell ""
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP} || [string match spare_* [$inst getName]]} continue
+    lassign [center $inst] x y
+    if {!$legalized} {
+      set on_row 0
+      set row_y [expr {$y / $row_height * $row_height}]
+      foreach span [expr {[dict exists $row_spans $row_y] ? [dict get $row_spans $row_y] : {}}] {
+        if {$x >= [lindex $span 0] && $x < [lindex $span 1]} {
+          set on_row 1
+        }
+      }
+      if {!$on_row} {
+        incr off_row
+        continue
+      }
+    }
+    set nearest inf
+    foreach point $points {
+      set distance [expr {hypot($x - [lindex $point 0], $y - [lindex $point 1])}]
+      if {$distance < $nearest} {
+        set nearest $distance
+      }
+    }
+    if {$nearest > $reach} {
+      incr far
+    }
+    if {$nearest > $farthest} {
+      set farthest $nearest
+      set farthest_cell [plain_name $inst]
+    }
+  }
+  if {$far} {
+    miss [format "%d cells are farther than %.0f um from a spare cluster, %s at %.1f um" $far $design(spare_reach) \
+      $farthest_cell [um $farthest]]
+  }
+  set spare_summary [format ", %d spares in %d clusters, every cell within %.1f um" [llength $spares] [llength $points] [um $farthest]]
+  if {!$legalized} {
+    append spare_summary " ($off_row off the rows)"
+  }
+}
+
+puts [format "layout_check: %s, %d misses, utilization %.1f%%, %d flops on %d chains%s" $stage $misses [expr {100 * $utilization}] \
+  $chained $design(scan_chains) $spare_summary]
 exit [expr {$misses ? 1 : 0}]

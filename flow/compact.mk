@@ -9,7 +9,7 @@ COMPACT_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(COMPACT_FLOW) BLOCK_DIR=f
   SIGNOFF_TIMING=build/signoff/compact/timing/func/SS/sta.tsv XCHECK_DIR=$(COMPACT_DIR)/xcheck SCAN_DIR=$(COMPACT_DIR)/scan
 
 .PHONY: compact-synth compact-global-place compact-flow-checks compact-gds compact-views compact-own-checks \
-  compact-signoff compact-early compact-image ci-compact
+  compact-signoff compact-early compact-image compact-check-cases ci-compact
 
 compact-synth: $(REV2_DIR)/files.f
 	$(COMPACT_MAKE) synth
@@ -19,6 +19,9 @@ compact-global-place: compact-synth
 
 compact-flow-checks: compact-synth
 	$(COMPACT_MAKE) flow-checks
+
+compact-check-cases: compact-synth
+	$(COMPACT_MAKE) check-cases CHECK_CASE_KINDS=spares
 
 compact-gds: compact-synth
 	$(COMPACT_MAKE) gds

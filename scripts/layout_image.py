@@ -28,6 +28,8 @@ UNITS = [
 ]
 OTHER_COLOR = 0xD9D9D9
 PHYSICAL = re.compile(r"^(FILLER|DECAP|TAPCELL)")
+SPARE = re.compile(r"^spare_\d+_\d+$")
+SPARE_COLOR = 0xE7298A
 
 width_px = int(globals().get("width", "960"))
 
@@ -110,6 +112,7 @@ unit_regions = {name: pya.Region() for name, _, _ in UNITS}
 unit_bins = {name: {} for name, _, _ in UNITS}
 bin_size = round(6.0 / layout.dbu)
 other_region = pya.Region()
+spare_region = pya.Region()
 macros = []
 for name, master, x, y, orient in components:
     if master not in sizes:
@@ -130,6 +133,9 @@ for name, master, x, y, orient in components:
         macros.append((label, box))
         continue
     if PHYSICAL.match(master):
+        continue
+    if SPARE.match(name):
+        spare_region.insert(box)
         continue
     for unit, prefixes, _ in UNITS:
         if name.startswith(prefixes):
@@ -176,6 +182,10 @@ add_layer(pya.Region(die_box), 0xFAFAFA, 0x404040, 2)
 add_layer(other_region, OTHER_COLOR)
 for unit, _, color in reversed(UNITS):
     add_layer(unit_regions[unit], color)
+# spare cells are one row high, so they are drawn 0.4 um larger all round to show at the image's scale
+spare_marks = spare_region.sized(round(0.4 / layout.dbu)).merged()
+if not spare_marks.is_empty():
+    add_layer(spare_marks, SPARE_COLOR, 0x000000, 1)
 
 macro_region = pya.Region()
 for _, box in macros:
@@ -200,7 +210,7 @@ clock_ground = pya.Region(clock_text.bbox().enlarged(round(0.8 / layout.dbu), ro
 labels = pya.Region()
 light_labels = pya.Region()
 unit_grounds = []
-taken = macro_region + clock_ground
+taken = macro_region + clock_ground + spare_marks
 for label, box in macros:
     text = text_region(label, text_height, rotate=True).moved(box.center().x, box.center().y)
     labels += text
@@ -255,4 +265,5 @@ margin = round(2.0 / layout.dbu)
 frame = die_box.enlarged(margin, margin)
 height_px = round(width_px * frame.height() / frame.width())
 view.save_image_with_options(out, width_px, height_px, 0, 2, 0, frame.to_dtype(layout.dbu), False)
-print(f"layout_image: {len(components)} components, {len(macros)} macros, wrote {out}")
+spares = f", {spare_region.count()} spares" if not spare_region.is_empty() else ""
+print(f"layout_image: {len(components)} components, {len(macros)} macros{spares}, wrote {out}")

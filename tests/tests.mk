@@ -73,16 +73,17 @@ reset-x-case: $(SYNTH_DIR)/files.f $(CELL_MODELS)
 	  if [ $$status -eq 0 ] || ! grep -q '^RESET X CHECK FAIL' $(XCHECK_DIR)/case/reset_x.log; then \
 	    echo "reset-x-case: the unreset ready was not caught"; exit 1; fi
 
-# continuous integration: the function checks of the sign-off command, the flow through global placement
-# with its own checks, the bench of revision 2 and the bad inputs of the project's own checks
+# continuous integration: the function checks of the sign-off command, the flow of release 1.0 and of the compact
+# derivative through global placement with their own checks, the bench of revision 2 and the bad inputs of the
+# project's own checks
 .PHONY: test ci-function ci-cases
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
-ci-cases: check-cases reset-x-rtl reset-x-case
+ci-cases: check-cases compact-check-cases reset-x-rtl reset-x-case
 
 test:
-	$(MAKE) -j2 ci-function ci-flow ci-rev2
+	$(MAKE) -j2 ci-function ci-flow ci-rev2 ci-compact
 	$(MAKE) ci-cases
 
 # bench runs on the RTL beyond the sign-off's twelve
