@@ -193,10 +193,11 @@ correlation-record:
 	    --run "$(RECORD_RUN)" --commit $$(git rev-parse --short HEAD)
 
 # sign-off of the routed block: the whole run and every own check, or slack and electrical alone between layouts
-# release 1.0 and then revision 2, each with its own configuration and own checks
+# release 1.0, revision 2 and the compact derivative, each with its own configuration and own checks, one sign-off
+# at a time
 signoff: $(FINAL_DIR)/$(TOP).gds
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full; status=$$?; $(MAKE) own-checks || status=1; \
-	  $(MAKE) rev2-signoff || status=1; exit $$status
+	  $(MAKE) rev2-signoff || status=1; $(MAKE) compact-signoff || status=1; exit $$status
 
 # Every own check runs, and the summary names each that failed.
 OWN_CHECKS := final-checks correlation-record layout-check-final scan-shift-final reset-x-rtl reset-x-final views-check

@@ -118,12 +118,21 @@ def read_slack_correlation(path):
 
 # stage margins: which stage's margin each summary carries, and the margin itself
 
-def read_margins(setup_path, library):
-    margins = {}
+def read_settings(setup_path, margins):
     for index, line in enumerate(read_lines(setup_path), start=1):
+        # a derivative's setup reads its base's first, and its own settings then override
+        source = re.match(r"\s*source\s+\[file join \[file dirname \[info script\]\]((?:\s+[\w.]+)+)\]\s*$", line)
+        if source:
+            read_settings(os.path.join(os.path.dirname(setup_path), *source.group(1).split()), margins)
+            continue
         match = re.match(r"\s*set\s+design\(setup_margin,(\w+)\)\s+(\S+)\s*$", line)
         if match:
             margins[match.group(1)] = number(match.group(2), setup_path, index)
+
+
+def read_margins(setup_path, library):
+    margins = {}
+    read_settings(setup_path, margins)
     if not margins:
         raise RecordError(f"{setup_path}: no setup_margin settings")
     names = [name for name in FLOW_ORDER if os.path.exists(os.path.join(library, name + ".tcl"))]

@@ -66,7 +66,8 @@ def trace(chain, loads, outputs, assigns):
             return flops, inversions, None
         frontier = [(net, 0)]
         found = None
-        for depth in range(6):
+        # hold buffers and repair inverters can stand seven deep between a chain's last flop and its port
+        for depth in range(12):
             step = []
             for current, inverted in frontier:
                 if current == target or assigns.get(target) == current:
