@@ -19,10 +19,10 @@ proc um {value} {
   return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }
 
-# the next SI pin or the port on a scan path, through buffers and inverters that repair may have added
+# the next SI pin or the port on a scan path, through up to twelve buffers and inverters that repair may have added
 proc scan_successor {net port} {
   set frontier [list $net]
-  for {set depth 0} {$depth < 8 && [llength $frontier]} {incr depth} {
+  for {set depth 0} {$depth < 12 && [llength $frontier]} {incr depth} {
     set next {}
     foreach net $frontier {
       foreach iterm [$net getITerms] {
@@ -448,9 +448,14 @@ if {[info exists design(spare_pitch)]} {
   }
 
   set centers {}
+  set members {}
   foreach inst $spares {
     regexp {^spare_(\d+)_} [$inst getName] -> cluster
     dict lappend centers $cluster [center $inst]
+    dict lappend members $cluster $inst
+    if {[$inst getPlacementStatus] ne "FIRM"} {
+      miss "spare [$inst getName] is [$inst getPlacementStatus], not fixed"
+    }
     set master [$inst getMaster]
     set flop [string match SDFH* [$master getName]]
     if {!$flop && ![$inst isDoNotTouch]} {
@@ -485,6 +490,36 @@ if {[info exists design(spare_pitch)]} {
         miss "spare output $pin drives [$net getName]"
       }
     }
+  }
+
+  # every cluster in one row and no wider than its cells and a few sites
+  # Four sites of slack let a legalizer close a gap without a miss, but the spares are fixed and should show none.
+  set cluster_width 0
+  foreach name $design(spare_cluster) {
+    incr cluster_width [[[ord::get_db] findMaster $name] getWidth]
+  }
+  set site [[[lindex [$block getRows] 0] getSite] getWidth]
+  set span_limit [expr {$cluster_width + 4 * $site}]
+  set worst_span 0
+  set worst_rows 0
+  dict for {cluster list} $members {
+    set bottoms {}
+    set x0 {}
+    set x1 {}
+    foreach inst $list {
+      set box [$inst getBBox]
+      lappend bottoms [$box yMin]
+      lappend x0 [$box xMin]
+      lappend x1 [$box xMax]
+    }
+    set row_count [llength [lsort -unique $bottoms]]
+    set span [expr {[tcl::mathfunc::max {*}$x1] - [tcl::mathfunc::min {*}$x0]}]
+    if {$row_count > 1 || $span > $span_limit} {
+      miss [format "spare cluster %s spans %d rows and %.3f um, not one row and %.3f um" $cluster $row_count [um $span] \
+        [um $span_limit]]
+    }
+    set worst_span [expr {max($worst_span, $span)}]
+    set worst_rows [expr {max($worst_rows, $row_count)}]
   }
 
   # the distance of every cell to the nearest cluster's centre
@@ -547,7 +582,8 @@ if {[info exists design(spare_pitch)]} {
     miss [format "%d cells are farther than %.0f um from a spare cluster, %s at %.1f um" $far $design(spare_reach) \
       $farthest_cell [um $farthest]]
   }
-  set spare_summary [format ", %d spares in %d clusters, every cell within %.1f um" [llength $spares] [llength $points] [um $farthest]]
+  set spare_summary [format ", %d spares in %d clusters, widest %.3f um in %d row%s, every cell within %.1f um" [llength $spares] \
+    [llength $points] [um $worst_span] $worst_rows [expr {$worst_rows == 1 ? "" : "s"}] [um $farthest]]
   if {!$legalized} {
     append spare_summary " ($off_row off the rows)"
   }

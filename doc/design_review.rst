@@ -16,7 +16,10 @@ reading of the plan as changed for R13, and R20 to R25 from a further review
 of the changed specification and plan by a reviewer who had only those and
 the requirements. R26 to R33 come from a review of revision 2, its
 specification, the plan's section on the ECO and the RTL patch, by a reviewer
-who had only those and the requirements. The runs named in the last column are those of the
+who had only those and the requirements. R34 to R38 come from a review of the
+plan's section on the compact derivative by a reviewer who had no part in it
+and worked from the requirements, that section, the flow scripts and the
+derivative's first layouts. The runs named in the last column are those of the
 top-level testbench (``+test=NAME``), and the message and cycle models are
 the two Murphi models described in the Plan, section Protocol models.
 
@@ -430,3 +433,52 @@ the two Murphi models described in the Plan, section Protocol models.
      - The plan says that filler and decap cells are removed first and are
        not compared by the frozen check.
      - sign-off frozen check on revision 2, runs 021 and 023
+   * - R34
+     - The plan claimed that the derivative's placement density of 0.72 left
+       the padded window cells the headroom that 0.62 gave release 1.0. With
+       the padding counted, release 1.0's global placement holds 55.6%
+       against 0.62 and the derivative's 71% against 0.72, and 35 of its 94
+       bins of 10.8 um run above the target (0.76 at most).
+     - major
+     - The plan states the padded figures and that the headroom is gone, and
+       treats the routing beside the window as the derivative's limit.
+     - global-route overflow of the derivative, run 025
+   * - R35
+     - The plan set no bound on the derivative's global-route overflow. Its
+       first layouts left 20 to 26 gcell edges over after the repair, all in
+       the M7 strap columns, three times release 1.0's seven.
+     - major
+     - The target is no overflow after the repair stage, as for release 1.0.
+       The grid lays M3 spines under the M7 straps, which halve the stack
+       pads in the strap columns, and three attempts are recorded.
+     - run 025: no overflow after the repair
+   * - R36
+     - The plan argued that the drop stays release 1.0's because the M7
+       straps are shorter. The M8 mesh crosses them every 10.8 um on both
+       outlines, and the same cells draw about 28% more current per length
+       of rail, which takes release 1.0's worst cell from 11.2 to about
+       14.3 mV.
+     - minor
+     - The plan argues from the current density, and the derivative's own
+       sign-off drop decides.
+     - sign-off ir check on the derivative, run 026
+   * - R37
+     - The plan said that a grid point over a macro, halo or cut channel gets
+       no spare cluster, but the script moves it to the nearest row within
+       half a pitch. Three clusters stand so, beside the hot RAM 1 halo, the
+       parked RAM and the tag RAM's halo.
+     - minor
+     - The plan describes the move and why it keeps the macros' edges
+       covered.
+     - layout check's reach rule, runs 025 and 026
+   * - R38
+     - 14 of 31 spare clusters were dropped onto tap and end-cap cells, and
+       legalization spread some clusters over up to five rows. The spares
+       stayed movable, and the layout check measured only each cluster's
+       centre.
+     - major
+     - Each cluster takes a spot in one row between the taps, the spares are
+       fixed once legalized, and the layout check bounds each cluster's
+       span.
+     - layout check and the case ``spare_cluster_scattered``, runs 025 and 026
+

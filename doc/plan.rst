@@ -1394,3 +1394,270 @@ is larger than the RTL change suggests, because synthesis maps a changed
 cone anew rather than adding to the old one: the read mux of the register
 block is copied whole, and so is the room arithmetic of the bank pipe. 944
 cells of the old cones are removed.
+
+
+Compact derivative
+------------------
+
+The compact derivative implements revision 2's function on a smaller outline,
+as a new layout on all layers, and carries spare cells for later metal-only
+changes. Its RTL is revision 2's, taken through the same patch, and its
+registers and port behaviour are those of revision 2. Release 1.0 keeps the
+50% starting utilization of the outline that this plan derived for it. The
+derivative leaves that rule on purpose, because its outline is sized from
+what the layout of the same netlist needs. The specification's other
+targets hold unchanged, from the 1.2 ns core clock to the descriptor
+throughput. The sign-off configuration ``signoff/txsched_compact.toml``
+includes the specification's limits with the die area at most 18,269 um2
+(90% of release 1.0's 20,299.5 um2) and adds the derivative's own goal of
+17,252 um2.
+
+The derivative's settings are in ``flow/txsched_compact``. Its setup file
+reads release 1.0's and changes the outline, the utilization bound of the
+layout check, the placement density, the M6 strap offset and the spare
+cells. Every other block script is release 1.0's, so the floorplan, pins,
+grid, tree and routing follow the same rules on the new outline. It is built
+by ``make compact-gds`` in ``build/compact``.
+
+Synthesis
+~~~~~~~~~
+
+The derivative's netlist is a synthesis of revision 2's RTL at the
+constraints' own period, with the settings of release 1.0. Revision 2's ECO
+netlist was mapped with 500 ps held back, because its patch went into the
+free sites of a finished layout away from its loads. The derivative places
+every cell afresh, so it does not need that margin, and the margin would
+cost area (7,034.7 against 6,896.5 um2 of cells).
+
+Size
+~~~~
+
+The die holds the macros, the rows, and an overhead of halos, the two
+10 um pin channels of the north row, whose rows are cut, and the slivers
+beside the macros that are too narrow for a tap. The overhead follows the
+macros, not the outline, and was 1,657 um2 in release 1.0. The rows must hold
+the placed cells at a density that placement and routing tolerate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - part
+     - release 1.0 (um2)
+     - derivative (um2)
+   * - cells as synthesized
+     - 6,809.2
+     - 6,896.5
+   * - placed cells at the final stage, growth 1.214 from scan swap,
+       buffers, tree and repair
+     - 8,265
+     - 8,372 (expected)
+   * - spare cells
+     - 0
+     - 68.1
+   * - taps and end caps
+     - 63.3
+     - about 55
+   * - macros
+     - 3,487.8
+     - 3,487.8
+   * - halos, channels and cut rows
+     - 1,656.9
+     - about 1,690
+
+Release 1.0's routed rows are 54.6% full (8,270.7 um2 of cells and taps in
+15,154.8 um2), and its global placement held 51.6% of the rows. The densest
+region is the window, whose cells and the line state's keep a site free on
+either side for the match buses. With that padding its global placement held
+55.6%, 6.4 points under the placer's target density of 0.62. The derivative
+takes the final row density to 70%. Its global placement then holds 66% of
+the rows, or 71% with the padding, and the target density is 0.72, so the
+placer keeps only one point of headroom and the densest bins over the
+window run above it (0.76 at most). The routing beside the window is
+therefore the derivative's limit, and the grid is changed for it (Power grid
+below).
+
+The rows then need (8,372 + 68.1 + 55) / 0.70 = 12,136 um2, and the die
+12,136 + 3,487.8 + 1,690 = 17,314 um2, 85.3% of release 1.0's outline. The
+outline keeps release 1.0's 3:2 aspect. The north row of macros with its
+two channels and the tag and parked group need 134 um of the north edge,
+and the logic below the north row needs the height that the macros leave. A
+squarer die would crowd the north edge, and a flatter one would shorten the
+logic below the 42 um macro row. The height is the odd number of 1.08 um row
+pairs nearest the 3:2 height, so that the north macros sit flush with the
+edge on the M4 track grid, and the width is a whole number of sites. The
+3:2 grid point at or just under the 85% aim is 99 pairs high,
+161.352 x 106.92 um (2,988 sites by 396 rows), 17,251.8 um2, which is 85.0%
+of release 1.0's outline and puts the final row density at 70.4%.
+
+The derivative's goal is that outline, written into its configuration as a
+die area of at most 17,252 um2 before its first routed layout. It leaves
+1,017 um2 under the locked ceiling. The layout check holds the die to the
+outline and the goal, and bounds the placed utilization of the die at 74%
+(expected 69%), where release 1.0 has 70% (placed 57.9%).
+
+Macros and pins
+~~~~~~~~~~~~~~~
+
+The macros stand in the data flow's order of release 1.0, each flipped as
+there, with 2 um halos and 10 um shared pin channels. The floorplan script
+recomputes every place from the outline. The north row runs west from the
+northeast corner over 86.9 um, to x 74.45 um. The parked and tag macros
+keep their 20 um offset from the northwest corner and end at 46.7 um, so
+27.7 um of the north edge stay free between the two groups, where release
+1.0 had 42 um. The bitmap keeps the middle of the west edge, at y 39.46 to
+67.46 um. The logic below the north row is 62.9 um high (release 1.0: 71.6).
+
+Pins stay on the same edges in the same order. The edges are 8% shorter,
+and every group still fits its region by a wide margin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 32 32
+
+   * - group
+     - pins
+     - region on the derivative (um)
+     - room per pin, release 1.0 and derivative (um)
+   * - ``fill_*``, north, east half
+     - 258
+     - 80.7 to 159.4
+     - 0.33, 0.31
+   * - ``fetch_*``, north, west half
+     - 66
+     - 2.0 to 80.7
+     - 1.30, 1.19
+   * - ``descriptor_*``, south, middle half
+     - 130
+     - 40.3 to 121.0
+     - 0.68, 0.62
+   * - ``ack_*``, east
+     - 50
+     - 21.4 to 62.9
+     - 0.97, 0.83
+   * - ``ahb_*``, west, above the bitmap
+     - 86
+     - 69.5 to 104.9
+     - 0.46, 0.41
+   * - doorbell, clock, reset and scan, west, below the bitmap
+     - 104
+     - 2.0 to 37.5
+     - 0.38, 0.34
+
+The densest group, ``fill_*``, needs one pin per 0.31 um on M5, whose tracks
+are 0.048 um apart, and the west edge one per 0.34 um on M4 (0.048 um).
+
+Clock
+~~~~~
+
+``clk_core`` enters at the southwest corner as in release 1.0, with the same
+trunk, tree settings and macro clock buffers. The farthest clock pins, of
+the northeast macros, lie about 145 um east and 66 um north of the corner,
+where release 1.0's lie 160 um and 75 um away. The level budget of release
+1.0 holds with a trunk 10% shorter. The insertion is expected a little below
+release 1.0's 226 to 237 ps, under the 350 ps cap, and the skew within the
+80 ps limit. The 58 spare flops are sinks of the register tree.
+
+Power grid
+~~~~~~~~~~
+
+The grid keeps release 1.0's structure and pitches: M1 and M2 rails, M6
+straps every 40 rows, M7 strap pairs at 10.8 um, the M8 and M9 mesh at
+10.8 um, and M5 and M6 straps over the macros. The M7 straps are crossed by
+M8 every 10.8 um on both outlines, so their length does not set the drop.
+What changes is the current density: the same cells draw their current from
+12,074 um2 of rows instead of 15,155, about 28% more per length of rail, and
+the drop of the rails and straps at the same pitches rises with it. Release
+1.0's worst standard cell, 11.2 mV, scales to about 14.3 mV, inside the
+21 mV of the 3% budget but over the 10.5 mV that the budget gives the part
+below M6 if all of it lay there. The budget stays 3%, split 10.5 mV below M6
+and 10.5 mV from M6 up, and the derivative's own sign-off drop decides it.
+
+The M6 straps start 20 rows from the south edge instead of 24. On the new
+outline a strap at 24 rows would cross the south edge of the hot RAMs' halo
+at y 71.32 um, and the halo cuts such a strap into pieces that no M7 strap
+reaches. At 20 rows each M6 strap clears every macro halo by 0.17 um or more.
+
+Release 1.0's global-route overflow comes from the rail stacks under the M7
+straps beside the window. Each rail reaches every M7 strap of its net
+through a stack, and even narrowed to single cuts the stack keeps an M4 and
+an M6 pad at the rail, which take horizontal tracks in every strap column.
+The derivative's target is no global-route overflow after the repair stage,
+with detailed routing clean, as for release 1.0. At 70% row density the
+window's demand for horizontal tracks rises, so the derivative treats the
+cause in the grid. An M3 spine 0.018 um wide under each M7 strap joins the
+rails of its net from the first to the last rail of each unbroken run, and
+every second rail keeps only its V2 onto the spine, which halves the pads in
+the strap columns. The ends of each run keep their stacks, and so does every
+rail under an M6 strap. This is the grid change of run 015, which release 1.0
+did not adopt because one endpoint of its slack correlation missed on that
+layout. A grid change is adopted for the derivative only where the
+overflow, the slack correlation and the drop pass on the same layout. The
+attempts and the outcome are in run 025.
+
+Spare cells
+~~~~~~~~~~~
+
+Spare cells are placed in clusters on a 22 um grid centred on the die, after
+global placement, so that every logic cell has a cluster within 20 um. A
+grid point over a macro, a halo or a cut channel takes the nearest row that
+has room for the whole cluster between the taps and the rail spines of the
+grid, within half a pitch, and gets no cluster if there is none. This keeps the cells along the macros'
+edges covered. Each cluster holds 19 cells in one row, the mix that a
+metal-only fix usually needs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - cell
+     - per cluster
+     - use
+   * - ``INVx1``, ``INVx4``
+     - 2, 1
+     - inversion, and with ``AO22x1`` a 2:1 multiplexer
+   * - ``BUFx2``, ``BUFx4``
+     - 1, 1
+     - buffering and delay
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2, 2
+     - logic
+   * - ``AOI21x1``, ``AOI22x1``, ``OAI21x1``, ``OAI22x1``
+     - 1 each
+     - logic
+   * - ``XOR2x1``
+     - 1
+     - parity and compare
+   * - ``AO22x1``
+     - 1
+     - multiplexer, since the kit has none
+   * - ``SDFHx1``
+     - 2
+     - register
+   * - ``TIELOx1``
+     - 2
+     - the inputs' tie
+
+All are LVT, and every spare is fixed where it is placed, so that legalization
+moves the other cells around a cluster and each cluster stays in one row.
+Gate inputs are tied low to the cluster's tie cells, two tie
+nets for the cluster's inputs, and outputs are left open. The gates and tie
+cells are held by dont_touch, so that no repair removes or sizes them. The
+flops are the scan flops of the block's registers. Each is clocked by
+``clk_core`` and becomes a sink of the tree, its functional input is tied
+low and its scan enable is ``scan_en``. They are placed before the chains
+are stitched by location, so they join the ``clk_core`` chains like any
+other flop, and the chains' shift test covers them. They are left free of
+dont_touch, because such a flop stops the tree builder.
+
+The 29 clusters hold 551 cells (58 flops), about 1% of the derivative's
+cells, and 68.1 um2. Placed cells, cell area and utilization count them,
+and the README also gives the placed cells without them. The SLVT share
+counts them as LVT cells. Power counts their leakage and the flops' clock
+pins, since the flops are clocked.
+
+The layout check holds the spares to this plan: the count and mix of every
+cluster, tied inputs and open outputs, every logic cell within 20 um of a
+cluster, each cluster fixed in one row and no wider than its cells and four
+sites, and every spare flop on a ``clk_core`` chain and clocked from
+``clk_core``.
