@@ -449,9 +449,10 @@ the two Murphi models described in the Plan, section Protocol models.
        the M7 strap columns, three times release 1.0's seven.
      - major
      - The target is no overflow after the repair stage, as for release 1.0.
-       The grid lays M3 spines under the M7 straps, which halve the stack
-       pads in the strap columns, and three attempts are recorded.
-     - run 025: no overflow after the repair
+       Three attempts are recorded. M3 spines under the M7 straps removed it
+       but broke the slack correlation, so the overflow is listed with its
+       attempts.
+     - run 025, and ``signoff/pending``
    * - R36
      - The plan argued that the drop stays release 1.0's because the M7
        straps are shorter. The M8 mesh crosses them every 10.8 um on both
@@ -477,8 +478,8 @@ the two Murphi models described in the Plan, section Protocol models.
        stayed movable, and the layout check measured only each cluster's
        centre.
      - major
-     - Each cluster takes a spot in one row between the taps, the spares are
-       fixed once legalized, and the layout check bounds each cluster's
-       span.
+     - Each cluster takes a span of one row clear of taps, end caps and
+       macro halos, its cells are fixed when they are placed, and the layout
+       check bounds each cluster's span.
      - layout check and the case ``spare_cluster_scattered``, runs 025 and 026
 

@@ -1427,7 +1427,8 @@ constraints' own period, with the settings of release 1.0. Revision 2's ECO
 netlist was mapped with 500 ps held back, because its patch went into the
 free sites of a finished layout away from its loads. The derivative places
 every cell afresh, so it does not need that margin, and the margin would
-cost area (7,034.7 against 6,896.5 um2 of cells).
+cost area (7,034.7 against 6,825.7 um2 of cells by the synthesis report,
+macros aside).
 
 Size
 ~~~~
@@ -1454,7 +1455,7 @@ the placed cells at a density that placement and routing tolerate.
      - 8,372 (expected)
    * - spare cells
      - 0
-     - 68.1
+     - 72.8
    * - taps and end caps
      - 63.3
      - about 55
@@ -1474,11 +1475,10 @@ takes the final row density to 70%. Its global placement then holds 66% of
 the rows, or 71% with the padding, and the target density is 0.72, so the
 placer keeps only one point of headroom and the densest bins over the
 window run above it (0.76 at most). The routing beside the window is
-therefore the derivative's limit, and the grid is changed for it (Power grid
-below).
+therefore the derivative's limit (Power grid below).
 
-The rows then need (8,372 + 68.1 + 55) / 0.70 = 12,136 um2, and the die
-12,136 + 3,487.8 + 1,690 = 17,314 um2, 85.3% of release 1.0's outline. The
+The rows then need (8,372 + 72.8 + 55) / 0.70 = 12,143 um2, and the die
+12,143 + 3,487.8 + 1,690 = 17,321 um2, 85.3% of release 1.0's outline. The
 outline keeps release 1.0's 3:2 aspect. The north row of macros with its
 two channels and the tag and parked group need 134 um of the north edge,
 and the logic below the north row needs the height that the macros leave. A
@@ -1556,7 +1556,7 @@ the northeast macros, lie about 145 um east and 66 um north of the corner,
 where release 1.0's lie 160 um and 75 um away. The level budget of release
 1.0 holds with a trunk 10% shorter. The insertion is expected a little below
 release 1.0's 226 to 237 ps, under the 350 ps cap, and the skew within the
-80 ps limit. The 58 spare flops are sinks of the register tree.
+80 ps limit. The 62 spare flops are sinks of the register tree.
 
 Power grid
 ~~~~~~~~~~
@@ -1584,16 +1584,15 @@ through a stack, and even narrowed to single cuts the stack keeps an M4 and
 an M6 pad at the rail, which take horizontal tracks in every strap column.
 The derivative's target is no global-route overflow after the repair stage,
 with detailed routing clean, as for release 1.0. At 70% row density the
-window's demand for horizontal tracks rises, so the derivative treats the
-cause in the grid. An M3 spine 0.018 um wide under each M7 strap joins the
-rails of its net from the first to the last rail of each unbroken run, and
-every second rail keeps only its V2 onto the spine, which halves the pads in
-the strap columns. The ends of each run keep their stacks, and so does every
-rail under an M6 strap. This is the grid change of run 015, which release 1.0
-did not adopt because one endpoint of its slack correlation missed on that
-layout. A grid change is adopted for the derivative only where the
-overflow, the slack correlation and the drop pass on the same layout. The
-attempts and the outcome are in run 025.
+window's demand for horizontal tracks rises. The grid change of run 015, an
+M3 spine under each M7 strap that joins the rails of its net so that every
+second rail keeps only its V2 onto the spine, halves the pads in the strap
+columns and removes the overflow on the derivative too. A grid change is
+adopted only where the overflow, the slack correlation and the drop pass on
+the same layout, and on the derivative's final placement the spines put 99
+of the 500 worst endpoints more than 20 ps off, against one without them.
+The grid is therefore release 1.0's, and the overflow is listed with its
+attempts (run 025).
 
 Spare cells
 ~~~~~~~~~~~
@@ -1601,8 +1600,8 @@ Spare cells
 Spare cells are placed in clusters on a 22 um grid centred on the die, after
 global placement, so that every logic cell has a cluster within 20 um. A
 grid point over a macro, a halo or a cut channel takes the nearest row that
-has room for the whole cluster between the taps and the rail spines of the
-grid, within half a pitch, and gets no cluster if there is none. This keeps the cells along the macros'
+has room for the whole cluster between the taps, within half a pitch, and
+gets no cluster if there is none. This keeps the cells along the macros'
 edges covered. Each cluster holds 19 cells in one row, the mix that a
 metal-only fix usually needs.
 
@@ -1650,8 +1649,8 @@ are stitched by location, so they join the ``clk_core`` chains like any
 other flop, and the chains' shift test covers them. They are left free of
 dont_touch, because such a flop stops the tree builder.
 
-The 29 clusters hold 551 cells (58 flops), about 1% of the derivative's
-cells, and 68.1 um2. Placed cells, cell area and utilization count them,
+The 31 clusters hold 589 cells (62 flops), about 1% of the derivative's
+cells, and 72.8 um2. Placed cells, cell area and utilization count them,
 and the README also gives the placed cells without them. The SLVT share
 counts them as LVT cells. Power counts their leakage and the flops' clock
 pins, since the flops are clocked.

@@ -173,8 +173,6 @@ proc narrow_rail_stacks {rail_layer strap_layer} {
         } elseif {$type eq "STRIPE" && $level == $strap_level && [$box getDY] > [$box getDX]} {
           lappend straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         } elseif {$type eq "STRIPE" && $level > $rail_level && $level < $strap_level} {
-          # a rail spine runs across the rails and blocks no stack
-          if {[info exists ::design(rail_spine_width)] && [$box getDY] > [$box getDX]} continue
           dict lappend stripes $level [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         }
       }
@@ -328,108 +326,4 @@ proc supply_edge_exclusions {layers margin {depth ""}} {
     lappend options -exclude $interval
   }
   return $options
-}
-
-# Under each strap, a spine on the spine layer joins the rails of its net from the first to the last rail of every
-# unbroken run, and every second rail keeps only its via onto the spine. This halves the stack pads that take
-# horizontal tracks in the strap columns. The ends of a run keep their stacks, and so does every rail under a strap
-# of a layer in between.
-proc rail_spines {rail_layer spine_layer strap_layer width} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set tech [ord::get_db_tech]
-  set rail_level [[$tech findLayer $rail_layer] getRoutingLevel]
-  set spine [$tech findLayer $spine_layer]
-  set spine_level [$spine getRoutingLevel]
-  set strap_level [[$tech findLayer $strap_layer] getRoutingLevel]
-  set half [expr {round($width * $dbu / 2)}]
-  set pitch [expr {2 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
-  set spines 0
-  set cut 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND}} continue
-    set swire [lindex [$net getSWires] 0]
-    if {$swire eq ""} continue
-    set straps {}
-    set covers {}
-    set vias {}
-    set fills {}
-    foreach wire [$net getSWires] {
-      foreach box [$wire getWires] {
-        set place "[expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]"
-        if {[$box isVia]} {
-          set via [$box getBlockVia]
-          if {$via eq "NULL"} {
-            set via [$box getTechVia]
-          }
-          set level [[$via getBottomLayer] getRoutingLevel]
-          if {$level >= $rail_level && $level < $strap_level} {
-            dict lappend vias $place [list $level $box]
-          }
-          continue
-        }
-        set level [[$box getTechLayer] getRoutingLevel]
-        set type [$box getWireShapeType]
-        if {$type eq "DRCFILL" && $level > $spine_level && $level < $strap_level} {
-          dict lappend fills $place $box
-        } elseif {$type eq "STRIPE" && $level == $strap_level && [$box getDY] > [$box getDX]} {
-          lappend straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        } elseif {$type eq "STRIPE" && $level > $rail_level && $level < $strap_level && [$box getDX] > [$box getDY]} {
-          lappend covers [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        }
-      }
-    }
-
-    # whole rail stacks, by strap
-    set columns {}
-    dict for {place entries} $vias {
-      lassign $place x y
-      set levels [lsort -integer -unique [lmap entry $entries {lindex $entry 0}]]
-      if {[llength $levels] != $strap_level - $rail_level || [lindex $levels 0] != $rail_level} continue
-      foreach strap $straps {
-        lassign $strap x0 y0 x1 y1
-        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
-          dict lappend columns $strap $place
-          break
-        }
-      }
-    }
-
-    dict for {strap places} $columns {
-      set runs {}
-      set last {}
-      foreach place [lsort -integer -index 1 $places] {
-        if {$last ne {} && [lindex $place 1] - [lindex $last 1] == $pitch && [lindex $place 0] == [lindex $last 0]} {
-          lset runs end [concat [lindex $runs end] [list $place]]
-        } else {
-          lappend runs [list $place]
-        }
-        set last $place
-      }
-      foreach run $runs {
-        if {[llength $run] < 3} continue
-        lassign [lindex $run 0] x y0
-        set y1 [lindex $run end 1]
-        odb::dbSBox_create $swire $spine [expr {$x - $half}] $y0 [expr {$x + $half}] $y1 STRIPE
-        incr spines
-        for {set index 1} {$index < [llength $run] - 1} {incr index 2} {
-          set place [lindex $run $index]
-          if {[point_in_boxes $covers {*}$place]} continue
-          foreach entry [dict get $vias $place] {
-            lassign $entry level box
-            if {$level > $rail_level} {
-              odb::dbSBox_destroy $box
-            }
-          }
-          if {[dict exists $fills $place]} {
-            foreach fill [dict get $fills $place] {
-              odb::dbSBox_destroy $fill
-            }
-          }
-          incr cut
-        }
-      }
-    }
-  }
-  puts "power: $spines $spine_layer spines under $strap_layer straps, $cut rail stacks cut to a single via onto them"
 }

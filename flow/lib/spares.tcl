@@ -19,18 +19,6 @@ proc spare_rows {} {
     }
     lappend boxes $edges
   }
-  # Supply shapes on M3, the rail spines under the straps, block the pins of any cell beneath them, and the detailed
-  # placer refuses a fixed cell there.
-  set site [[[lindex $rows 0] getSite] getWidth]
-  foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND}} continue
-    foreach wire [$net getSWires] {
-      foreach box [$wire getWires] {
-        if {[$box isVia] || [[$box getTechLayer] getName] ne "M3"} continue
-        lappend boxes [list [expr {[$box xMin] - $site}] [$box yMin] [expr {[$box xMax] + $site}] [$box yMax]]
-      }
-    }
-  }
   foreach blockage [$block getBlockages] {
     if {[$blockage isSoft] || [$blockage getMaxDensity] > 0} continue
     set box [$blockage getBBox]

@@ -55,9 +55,6 @@ add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch 0.078
 # the report lists the rail stacks under the M6 straps, which the next step lays
 pdngen -failed_via_report $flow(out)/reports/pdn_failed_vias.rpt
 rail_stacks_under_straps M2 M6 M7
-if {[info exists design(rail_spine_width)]} {
-  rail_spines M2 M3 M7 $design(rail_spine_width)
-}
 foreach net {VDD VSS} {
   check_power_grid -net $net
 }

@@ -15,11 +15,6 @@ set design(place_density) 0.72
 # strap reaches. At 20 rows every M6 strap clears each macro halo by 0.17 um or more.
 set design(m6_offset_rows) 20
 
-# Each rail stack under an M7 strap keeps an M4 and an M6 pad, which take horizontal tracks in every strap column, and
-# over the window the columns overflowed at global route. An M3 spine under each strap joins the rails of its net, so
-# that every second rail keeps only its via onto the spine.
-set design(rail_spine_width) 0.018
-
 # spare cells
 # Two tie cells share a cluster's 35 inputs, to keep each tie net under the fan-out limit. The scan flop is the one
 # that the scan swap uses, although the kit's list bars it from repairs.
