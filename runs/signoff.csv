@@ -15,6 +15,22 @@ txsched,setup_slack_ns,0.027004
 txsched,synth_cells,50108
 txsched,timed_endpoints,40345
 txsched,wire_length_um,412639
+txsched_compact,bench_descriptors_per_cycle,1
+txsched_compact,bench_hit_latency_cycles,10
+txsched_compact,bench_single_qp_descriptors_per_cycle,0.861
+txsched_compact,cell_area_um2,8338.51
+txsched_compact,core_area_um2,17251.8
+txsched_compact,die_area_um2,17251.8
+txsched_compact,excepted_endpoints,298
+txsched_compact,exceptions,17
+txsched_compact,hold_slack_ns,0.005024
+txsched_compact,max_delays_ns,1.2
+txsched_compact,period_ns,1.2
+txsched_compact,power_mw,62.6303
+txsched_compact,setup_slack_ns,0.046964
+txsched_compact,synth_cells,50771
+txsched_compact,timed_endpoints,40859
+txsched_compact,wire_length_um,386900
 txsched_rev2,bench_descriptors_per_cycle,1
 txsched_rev2,bench_hit_latency_cycles,10
 txsched_rev2,bench_single_qp_descriptors_per_cycle,0.861
