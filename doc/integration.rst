@@ -687,3 +687,110 @@ What integration must change for revision 2:
 
 The figures come from run 023. Those that rest on the typical-only SRAM views
 are estimates.
+
+
+Compact derivative
+------------------
+
+The compact derivative is revision 2's function on a smaller outline (Plan,
+section Compact derivative). Its ports, registers, formats, clocks, resets
+and scan ports are those of revision 2, so software and the chip's logic
+see no change. It is a new layout on all layers, so every view is new, and
+the top's floorplan must take its outline, pins and supply pins. ``make
+compact-views`` builds its views into ``build/compact/views`` and checks them
+as release 1.0's are checked (section Hand-off views), the delivered netlist
+proved equal to the RTL.
+
+What integration must change for the derivative:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - item
+     - change
+   * - outline
+     - 161.352 x 106.92 um (17,251.8 um2) in place of 175.662 x 115.56 um
+   * - pins
+     - the same edges, layers and order as release 1.0, at new positions
+       (table below). The LEF is the reference
+   * - supply pins
+     - the M8 and M9 mesh at the same 10.8 um pitch, 15 M9 straps and 30 M8
+       straps of each net over the smaller outline
+   * - abstract, netlist, SPEF, GDS, timing models
+     - new, from ``build/compact/views``. The models meet every port figure
+       at SS. The clock to output of ``fill_ready`` is 463.8 ps of its 684
+       ps (revision 2: 403.8), of ``ack_ready`` 429.5 of 564 ps (442.1) and
+       of ``doorbell_ready`` 350.8 of 624 ps (490.6). The setup of
+       ``doorbell_data`` is 497.7 of 624 ps and of ``fill_valid`` 456.9 of
+       684 ps
+   * - clock
+     - ``clk_core`` still enters at the southwest corner. Insertion 231.6 ps
+       and skew 20.5 ps at SS (release 1.0: 226.3 and 16.9 ps); the mean
+       arrival at the registers in the slow model is 204.7 ps
+   * - scan chains
+     - new order file ``txsched_scan_chains.tsv``. The 62 spare flops join
+       the ``clk_core`` chains: chain 0 holds the 74 ``clk_fabric`` flops,
+       chains 1 and 8 hold 644 flops, the other thirteen 645 (9,747 in all)
+   * - spare cells
+     - 589 cells in 31 clusters named ``spare_<cluster>_<index>``, inputs
+       tied low, outputs open, fixed in place. A later change after the
+       base layers are frozen can use them in metal only
+   * - power
+     - 62.6 mW on the bench's workload at TT, against revision 2's 63.2 mW
+       (estimates)
+   * - keep-outs
+     - as release 1.0: M1 to M9 over the whole outline, signals on M2 to M7
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 8 36 10 34
+
+   * - edge
+     - layer
+     - ports
+     - pins
+     - span along the edge (um)
+   * - west
+     - M4
+     - ``clk_core``
+     - 1
+     - 1.98
+   * - west
+     - M4
+     - scan, reset, ``clk_fabric`` and ``test_mode``
+     - 37
+     - 3.04 to 13.45
+   * - west
+     - M4
+     - ``doorbell_*``
+     - 66
+     - 13.50 to 37.45
+   * - west
+     - M4
+     - ``ahb_*``
+     - 86
+     - 69.47 to 104.89
+   * - north
+     - M5
+     - ``fetch_*``
+     - 66
+     - 17.00 to 59.20
+   * - north
+     - M5
+     - ``fill_*``
+     - 258
+     - 91.21 to 144.59
+   * - east
+     - M4
+     - ``ack_*``
+     - 50
+     - 21.42 to 62.89
+   * - south
+     - M5
+     - ``descriptor_*``
+     - 130
+     - 77.29 to 120.97
+
+The figures come from run 026 and its own checks. Those that rest on the
+typical-only SRAM views are estimates.

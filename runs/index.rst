@@ -305,6 +305,28 @@ is that of the routed block without fill.
      - 7, 145 edges
      - 0, DRC passed
      - 8,207.4, 8,498.4
+   * - 025
+     - compact derivative on 161.352 x 106.92 um with spare cells; three
+       attempts at its overflow, M3 spines not adopted for the slack
+       correlation
+     - final
+     - 42.1
+     - 0
+     - 27.3
+     - 46 / 23
+     - 0, not run
+     - 8,338.5
+   * - 026
+     - sign-off of run 025's layout with ``--record`` and every own check
+       (slack correlation misses by one endpoint); four more DRC draws on
+       release 1.0 and the derivative
+     - sign-off
+     - 47.0
+     - 0
+     - 5.0 (FF)
+     - 46 / 23
+     - 0, DRC passed
+     - 8,338.5
 
 The sign-off rows give setup at SS and hold at FF over every mode and corner,
 and their DRC ran on 44 of the die's 216 windows. None of them signed the
@@ -365,6 +387,19 @@ Records
 * ``023_revision_2_correlation.rst``: the causes of revision 2's slack
   correlation miss, three attempts, the adopted ECO and its sign-off, with
   the frozen check's figures and a before-and-after table.
+* ``025_compact_layout.rst``: the compact derivative's first layouts, the
+  attempts at its overflow and slack correlation, the spare-cell fix and the
+  adopted layout.
+* ``026_compact_signoff.rst``: the derivative's sign-off and own checks,
+  four further DRC draws on release 1.0 and on the derivative, release 1.0
+  and revision 2 rebuilt unchanged, and the unproved ``free_entries``
+  compare points.
+* ``txsched_compact_layout.png``, ``txsched_compact_routed.png``: the
+  derivative's placed cells by unit with its spare clusters, and its signal
+  routing (``make compact-image``).
+* ``txsched_compact_correlation.rst``: per-layer wire capacitance, endpoint
+  slack and stage margins of the derivative (run 026), written by ``make
+  compact-own-checks``.
 * ``024_release_1_1.rst``: release 1.1 from a clean checkout, both
   configurations signed off with ``make signoff`` and the release bars, the
   runs that the out-of-memory killer stopped, and a new user's build of
