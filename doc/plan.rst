@@ -1449,10 +1449,10 @@ the placed cells at a density that placement and routing tolerate.
    * - cells as synthesized
      - 6,809.2
      - 6,896.5
-   * - placed cells at the final stage, growth 1.214 from scan swap,
+   * - placed cells at the final stage, growth 1.205 from scan swap,
        buffers, tree and repair
-     - 8,265
-     - 8,372 (expected)
+     - 8,207.4
+     - 8,312 (expected)
    * - spare cells
      - 0
      - 72.8
@@ -1477,8 +1477,8 @@ placer keeps only one point of headroom and the densest bins over the
 window run above it (0.76 at most). The routing beside the window is
 therefore the derivative's limit (Power grid below).
 
-The rows then need (8,372 + 72.8 + 55) / 0.70 = 12,143 um2, and the die
-12,143 + 3,487.8 + 1,690 = 17,321 um2, 85.3% of release 1.0's outline. The
+The rows then need (8,312 + 72.8 + 55) / 0.70 = 12,057 um2, and the die
+12,057 + 3,487.8 + 1,690 = 17,235 um2, 84.9% of release 1.0's outline. The
 outline keeps release 1.0's 3:2 aspect. The north row of macros with its
 two channels and the tag and parked group need 134 um of the north edge,
 and the logic below the north row needs the height that the macros leave. A
@@ -1486,9 +1486,10 @@ squarer die would crowd the north edge, and a flatter one would shorten the
 logic below the 42 um macro row. The height is the odd number of 1.08 um row
 pairs nearest the 3:2 height, so that the north macros sit flush with the
 edge on the M4 track grid, and the width is a whole number of sites. The
-3:2 grid point at or just under the 85% aim is 99 pairs high,
-161.352 x 106.92 um (2,988 sites by 396 rows), 17,251.8 um2, which is 85.0%
-of release 1.0's outline and puts the final row density at 70.4%.
+3:2 grid point nearest the derived area, and at the 85% aim, is 99 steps of
+1.08 um high, 161.352 x 106.92 um (2,988 sites by 396 rows), 17,251.8 um2,
+85.0% of release 1.0's outline. It puts the expected final row density at
+69.9%.
 
 The derivative's goal is that outline, written into its configuration as a
 die area of at most 17,252 um2 before its first routed layout. It leaves
