@@ -5,9 +5,11 @@ source [file join [file dirname [info script]] .. txsched setup.tcl]
 # purpose. The layout check holds the outline to it and to the die area goal instead of to the utilization.
 set design(outline) {161.352 106.92}
 set design(die_area_max) 17252.0
+# The die's placed utilization is expected at 69%, against release 1.0's 58% under its bound of 70%.
 set design(max_utilization) 0.74
 
 # placement
+# Global placement fills 66% of the rows, 71% with the window's padding, so the target density sits just above it.
 set design(place_density) 0.72
 
 # power grid
