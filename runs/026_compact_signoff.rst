@@ -185,8 +185,10 @@ deck. The windows of each draw, from ``scripts/drc_windows.py``::
       0,2 0,8 0,9 0,10 1,4 1,5 1,9 1,10 3,3 3,5 3,6 5,0 5,3 5,4 5,5 6,3 6,4 7,0 7,8 7,9 8,1 8,3 8,4 8,5 8,6 9,0 10,1 10,3 10,5 12,0 12,3 12,4 13,1 13,3 13,6 14,2 14,5 16,4
     together: 106 of 187 windows (57%), columns and rows of 9.49 x 9.72 um from the southwest corner
 
-The release 1.0 default draw is the one of its last whole sign-off in this
-build folder (``build/signoff/full``), the derivative's that of this run.
+A run without ``--seed`` draws the same windows each time: release 1.0's
+default draw here is that of its last whole sign-off in this build folder,
+and run 027's sign-off from a clean checkout drew the same 44 windows. The
+derivative's default draw is that of this run.
 
 Release 1.0 and revision 2 unchanged
 ------------------------------------

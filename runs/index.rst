@@ -327,9 +327,21 @@ is that of the routed block without fill.
      - 46 / 23
      - 0, DRC passed
      - 8,338.5
+   * - 027
+     - release 1.2 (commit 6b95975) from a clean checkout: ``make
+       signoff`` of all three configurations and the derivative's release
+       bars
+     - sign-off
+     - 27.0, 40.7, 47.0
+     - 0
+     - 8.5, 5.5, 5.0 (FF)
+     - 7, 145 edges, 23
+     - 0, DRC passed
+     - 8,207.4, 8,498.4, 8,338.5
 
 The sign-off rows give setup at SS and hold at FF over every mode and corner,
-and their DRC ran on 44 of the die's 216 windows. None of them signed the
+and their DRC ran on 44 of the die's 216 windows (the derivative's, runs 026
+and 027, on 38 of 187). None of them signed the
 block off until run 016, which passes every check. Run 014 leaves only the
 rtl check open, on the third static-context RAM (review row R13). Run 008 failed on the static drop (4.97% on VDD), which run 011 passes at
 2.07%, and run 011 still fails on the rtl, crossings, constrained, mutants and
@@ -394,6 +406,9 @@ Records
   four further DRC draws on release 1.0 and on the derivative, release 1.0
   and revision 2 rebuilt unchanged, and the unproved ``free_entries``
   compare points.
+* ``027_release_1_2.rst``: release 1.2 from a clean checkout, the three
+  configurations with ``make signoff`` and the derivative's release bars, a
+  new user's build of the derivative's views, and continuous integration.
 * ``txsched_compact_layout.png``, ``txsched_compact_routed.png``: the
   derivative's placed cells by unit with its spare clusters, and its signal
   routing (``make compact-image``).
