@@ -235,6 +235,13 @@ uncertainty, and hold at SS, TT and FF with 8 ps.
      - 8.5 ps
      - 016, sign-off
 
+The hold slack inside the block is small (8.5 ps here, 5.5 ps on revision 2
+and 5.0 ps on the compact derivative, each from its sign-off). Timed flat at
+the top, with the block's netlist and SPEF, the block's inner paths see the
+top's clock slew and tree, and can read a few picoseconds worse than the
+block alone, so the top should time hold flat through the block and not only
+against the models.
+
 
 Power
 -----
@@ -595,12 +602,16 @@ must match the placed pins in name, direction, edge, layer and shape, with
 both supplies on M8 and M9. At SS, every port's setup and clock-to-output in
 the functional model, counted from the mean clock arrival, must be within its
 port figure, and at every corner the model must agree with the block's own
-port timing within 20 ps. Every scan chain must be traced in the delivered
+port timing within 20 ps. In each mode, every clock-to-output and clock
+tree arc must be faster in the fast model than in the typical one, and
+faster there than in the slow one, which catches a model written with
+another corner's delays. Every scan chain must be traced in the delivered
 netlist in the order of the stitching, and the delivered netlist is proved
 equal to the RTL. ``make views-check-cases`` shows that each of the first
-three comparisons fails on its bad input in ``tests/cases``. The shift
-models are built but not checked against a budget, since the plan gives
-none for shift beyond the sign-off timing.
+four comparisons fails on its bad input (the cases in ``tests/cases``, and
+the slow model given as the fast one). The shift models are built but not
+checked against a budget, since the plan gives none for shift beyond the
+sign-off timing.
 
 
 Revision 2

@@ -48,6 +48,8 @@ $(VIEW_DIR)/$(TOP)_%.lib: $(VIEW_INPUTS)
 # the netlist against the RTL
 view_liberty_run = python3 checks/view_liberty.py --lib $(1) --ports $(1:.lib=.ports.tsv) --plan doc/plan.rst \
   $(if $(findstring _slow,$(1)),--budget)
+view_corners_run = python3 checks/view_corners.py --slow $(VIEW_DIR)/$(TOP)_$(1)_slow.lib \
+  --typical $(VIEW_DIR)/$(TOP)_$(1)_typical.lib --fast $(VIEW_DIR)/$(TOP)_$(1)_$(2).lib
 view_chains_run = python3 scripts/scan_chains.py --report $(VIEW_DIR)/$(TOP)_scan_chains.tsv --netlist $(1) \
   --plusargs $(VIEW_CHECK_DIR)/lengths.f > $(2) && ! awk 'NR > 1 && NF > 5 { found = 1 } END { exit !found }' $(2)
 
@@ -56,6 +58,7 @@ views-check: $(VIEW_FILES)
 	python3 checks/view_lef.py --lef $(VIEW_DIR)/$(TOP).lef --def $(FINAL_DIR)/$(TOP).def
 	@status=0; $(foreach lib,$(filter %_func_slow.lib %_func_typical.lib %_func_fast.lib,$(VIEW_LIBS)),\
 	  $(call view_liberty_run,$(lib)) || status=1;) exit $$status
+	@status=0; $(foreach mode,$(VIEW_MODES),$(call view_corners_run,$(mode),fast) || status=1;) exit $$status
 	@$(call view_chains_run,$(VIEW_DIR)/$(TOP).v,$(VIEW_CHECK_DIR)/scan_chains.txt); status=$$?; \
 	  cat $(VIEW_CHECK_DIR)/scan_chains.txt; [ $$status -eq 0 ] || (echo "views-check: the netlist's scan chains differ from the stitching"; false)
 	$(MAKE) --no-print-directory equivalence EQUIVALENCE_NETLIST=$(VIEW_DIR)/$(TOP).v EQUIVALENCE_DIR=$(VIEW_DIR)/equivalence
@@ -81,6 +84,10 @@ views-check-cases: $(VIEW_FILES)
 	  grep -q "$$expected" $(VIEW_CHECK_DIR)/case.log || { echo "views-check-cases: $$case failed otherwise"; cat $(VIEW_CHECK_DIR)/case.log; exit 1; }; \
 	  echo "views-check-cases: $$case caught: $$(grep -m1 FAIL $(VIEW_CHECK_DIR)/case.log)"; \
 	done
+	@# the trap of several corners in one session: the fast model with the slow delays
+	@$(call view_corners_run,func,slow) > $(VIEW_CHECK_DIR)/case.log 2>&1 && { echo "views-check-cases: slow delays in the fast model were not caught"; exit 1; }; \
+	  grep -q "reads .* at fast, typical and slow" $(VIEW_CHECK_DIR)/case.log || { echo "views-check-cases: the corner case failed otherwise"; cat $(VIEW_CHECK_DIR)/case.log; exit 1; }; \
+	  echo "views-check-cases: slow delays in the fast model caught: $$(grep -m1 FAIL $(VIEW_CHECK_DIR)/case.log)"
 	@sh tests/cases/scan_chain_cut.sh $(VIEW_DIR)/$(TOP)_scan_chains.tsv $(VIEW_DIR)/$(TOP).v $(VIEW_CHECK_DIR)/case.v > /dev/null
 	@if $(call view_chains_run,$(VIEW_CHECK_DIR)/case.v,$(VIEW_CHECK_DIR)/case_chains.txt) || \
 	  ! awk '$$1 == 7 && NF > 5 { found = 1 } END { exit !found }' $(VIEW_CHECK_DIR)/case_chains.txt; then \
