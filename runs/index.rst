@@ -338,6 +338,17 @@ is that of the routed block without fill.
      - 7, 145 edges, 23
      - 0, DRC passed
      - 8,207.4, 8,498.4, 8,338.5
+   * - 028
+     - the derivative's adopted placement routed with three changes of the
+       global route's reserves (M4 0.40; M4 0.40 and M6 0.15; M6 0.15),
+       none adopted
+     - final
+     - 42.2, 33.3, 31.9
+     - 0
+     - 26.5, 26.7, 29.8
+     - 100 / 52, 39 / 16, 21 / 7
+     - 0, not run
+     - not measured
 
 The sign-off rows give setup at SS and hold at FF over every mode and corner,
 and their DRC ran on 44 of the die's 216 windows (the derivative's, runs 026
@@ -409,6 +420,10 @@ Records
 * ``027_release_1_2.rst``: release 1.2 from a clean checkout, the three
   configurations with ``make signoff`` and the derivative's release bars, a
   new user's build of the derivative's views, and continuous integration.
+* ``028_compact_route_reserves.rst``: three changes of the global route's
+  reserves on the derivative's adopted placement, against its overflow and
+  slack correlation, the cause of the one endpoint beyond 20 ps, and the
+  view check of the corners' models.
 * ``txsched_compact_layout.png``, ``txsched_compact_routed.png``: the
   derivative's placed cells by unit with its spare clusters, and its signal
   routing (``make compact-image``).
