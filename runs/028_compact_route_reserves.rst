@@ -20,10 +20,16 @@ The reserves are read by the global router alone. Global placement,
 placement and the clock tree came out byte for byte those of the adopted
 layout (``cts.def`` equal), so each attempt differs from it only from the
 route stage on. Each was laid out to the final stage with four threads and
-detailed routing with eight, and ``final-checks`` ran on it. The reference
-of the slack correlation is the own extraction, which equals sign-off's
-timing of the same layout to 0.01 ps (run 025). None of the attempts was
-signed off.
+detailed routing with eight, and ``final-checks`` ran on it. An attempt is
+rebuilt by adding its lines to ``flow/txsched_compact/route.tcl`` after the
+line that sources release 1.0's settings, for example attempt 2::
+
+    set_global_routing_layer_adjustment M4 0.40
+    set_global_routing_layer_adjustment M6 0.15
+
+The reference of the slack correlation is the own extraction, which equals
+sign-off's timing of the same layout to 0.01 ps (run 025). None of the
+attempts was signed off.
 
 .. list-table::
    :header-rows: 1
