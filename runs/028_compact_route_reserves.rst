@@ -8,7 +8,8 @@ worst endpoints of the slack correlation beyond 20 ps
 route's reserves only on the layout with M3 spines. This run tries three
 changes of the reserves on the adopted layout, each a line added to the
 derivative's route settings, with everything else as at commit 6b95975. It
-also records the view check added for the corners' timing models.
+also records eight more DRC draws on release 1.0 and on the derivative, and
+the view check added for the corners' timing models.
 
 Every timing figure here rests on the typical-only SRAM views and is an
 estimate.
@@ -108,6 +109,33 @@ and length. The adopted layout stays as released. Both misses stay in
 ``signoff/pending``. The overflow row gives attempt 3's 7 edges as the best
 figure, which was not adopted because it misses the target too and costs
 10 ps of final slack.
+
+Further DRC draws
+-----------------
+
+Run 026 drew the sign-off DRC windows of four further seeds on each final
+layout. Seeds 5 to 12 were drawn here in the same way (``signoff run CONFIG
+--only drc --seed N --out build/signoff/drc_NAME_seedN``), on release 1.0's
+final layout (its DEF byte for byte that of run 017) and on the derivative's
+of run 026. Each of the 16 runs gave ``PASS drc 3 of 3 items passed``, with
+no marker judged. Seeds 5 and 6 ran four at a time and took about 650 s
+each, the others one at a time and 190 to 240 s each.
+
+The draws seldom fall on windows that lie mostly under a macro. With
+``--def`` and the macros' LEF files, ``scripts/drc_windows.py`` now counts
+the windows away from the macros that the draws have checked::
+
+    release 1.0, sign-off draw and seeds 1 to 12
+    together: 164 of 216 windows (76%), columns and rows of 9.76 x 9.63 um from the southwest corner
+    away from the 8 macros: 160 of 181 windows (88%); 35 windows lie more than half under macros, 4 of them checked
+      unchecked: 0,11 1,0 1,11 2,0 3,2 3,9 3,10 3,11 5,11 10,4 11,10 11,11 12,5 12,7 15,8 15,9 15,11 16,7 17,0 17,3 17,4
+
+    derivative, sign-off draw and seeds 1 to 12
+    together: 145 of 187 windows (78%), columns and rows of 9.49 x 9.72 um from the southwest corner
+    away from the 8 macros: 137 of 151 windows (91%); 36 windows lie more than half under macros, 8 of them checked
+      unchecked: 2,0 3,8 3,9 3,10 4,4 10,8 10,9 10,10 12,5 14,7 14,8 14,9 14,10 15,2
+
+The windows left unchecked have not been checked by the deck.
 
 View check of the corners
 -------------------------

@@ -341,7 +341,8 @@ is that of the routed block without fill.
    * - 028
      - the derivative's adopted placement routed with three changes of the
        global route's reserves (M4 0.40; M4 0.40 and M6 0.15; M6 0.15),
-       none adopted
+       none adopted; eight more DRC draws on release 1.0 and the
+       derivative, each passing
      - final
      - 42.2, 33.3, 31.9
      - 0
@@ -422,8 +423,9 @@ Records
   new user's build of the derivative's views, and continuous integration.
 * ``028_compact_route_reserves.rst``: three changes of the global route's
   reserves on the derivative's adopted placement, against its overflow and
-  slack correlation, the cause of the one endpoint beyond 20 ps, and the
-  view check of the corners' models.
+  slack correlation, the cause of the one endpoint beyond 20 ps, eight more
+  DRC draws on release 1.0 and the derivative, and the view check of the
+  corners' models.
 * ``txsched_compact_layout.png``, ``txsched_compact_routed.png``: the
   derivative's placed cells by unit with its spare clusters, and its signal
   routing (``make compact-image``).

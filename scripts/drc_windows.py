@@ -37,10 +37,43 @@ def window_of(path, columns, rows, width, height):
     return column, row
 
 
+# windows of which macros cover more than half, from the macros' placements in the DEF and their LEF sizes
+def macro_windows(def_path, lef_paths, columns, rows, width, height):
+    sizes = {}
+    for path in lef_paths:
+        for match in re.finditer(r"^MACRO (\S+)\s*$.*?^\s*SIZE ([\d.]+) BY ([\d.]+)", open(path).read(), re.S | re.M):
+            sizes[match.group(1)] = (float(match.group(2)), float(match.group(3)))
+    text = open(def_path).read()
+    scale = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    boxes = []
+    for match in re.finditer(r"-\s+(\S+)\s+(\S+)\s+\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", text):
+        if match.group(2) not in sizes:
+            continue
+        x, y = int(match.group(3)) / scale, int(match.group(4)) / scale
+        size_x, size_y = sizes[match.group(2)]
+        if match.group(5) in ("E", "W", "FE", "FW"):
+            size_x, size_y = size_y, size_x
+        boxes.append((x, y, x + size_x, y + size_y))
+    if not boxes:
+        raise SystemExit(f"drc_windows: no macro of the LEF files is placed in {def_path}")
+    step_x, step_y = width / columns, height / rows
+    covered = set()
+    for column in range(columns):
+        for row in range(rows):
+            x0, y0, x1, y1 = column * step_x, row * step_y, (column + 1) * step_x, (row + 1) * step_y
+            area = sum(max(0.0, min(x1, box[2]) - max(x0, box[0])) * max(0.0, min(y1, box[3]) - max(y0, box[1]))
+                       for box in boxes)
+            if area > 0.5 * step_x * step_y:
+                covered.add((column, row))
+    return len(boxes), covered
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--die", nargs=2, type=float, required=True, metavar=("WIDTH", "HEIGHT"))
     parser.add_argument("--window", type=float, default=10.0)
+    parser.add_argument("--def", dest="def_path", help="final DEF, to count the windows away from the macros")
+    parser.add_argument("--macro-lef", action="append", default=[], help="LEF of a macro, once for each")
     parser.add_argument("runs", nargs="+", help="sign-off output folders, each with a drc folder")
     arguments = parser.parse_args()
     width, height = arguments.die
@@ -62,6 +95,14 @@ def main():
     total = columns * rows
     print(f"together: {len(union)} of {total} windows ({100.0 * len(union) / total:.0f}%), columns and rows of "
           f"{width / columns:.2f} x {height / rows:.2f} um from the southwest corner")
+    if arguments.def_path:
+        count, covered = macro_windows(arguments.def_path, arguments.macro_lef, columns, rows, width, height)
+        others = [(column, row) for column in range(columns) for row in range(rows) if (column, row) not in covered]
+        unchecked = [window for window in others if window not in union]
+        print(f"away from the {count} macros: {len(others) - len(unchecked)} of {len(others)} windows "
+              f"({100.0 * (len(others) - len(unchecked)) / len(others):.0f}%); {len(covered)} windows lie more than half "
+              f"under macros, {len(covered & union)} of them checked")
+        print("  unchecked: " + " ".join(f"{column},{row}" for column, row in unchecked))
 
 
 if __name__ == "__main__":
