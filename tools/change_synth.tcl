@@ -1,0 +1,29 @@
+# gatesyn tools/change_synth.tcl TECH_TCL BLOCK_DIR WRAPPER CHANGE TOP OUT_DIR
+lassign $argv tech_tcl block_dir wrapper change top out_dir
+source $tech_tcl
+source $block_dir/setup.tcl
+file mkdir $out_dir
+
+foreach lib $tech(libs,slow) {
+  read_liberty $lib
+}
+set masters [lsort -unique $design(spare_cluster)]
+set_dont_use [get_lib_cells *]
+unset_dont_use $masters
+set tie [lsearch -inline $masters TIELO*]
+if {$tie ne ""} {
+  set_tie_cells -low [list $tie L]
+}
+
+read_rtl -top $top $change $wrapper
+set_flatten_separator /
+synthesize -goal area
+
+# The netlist goes onto the block as it stands, so the proof of its own steps must close.
+set proof [report_self_check]
+report_self_check > $out_dir/self_check.txt
+if {$proof ne "proved"} {
+  error "change synthesis: self-check is $proof, not proved"
+}
+report_cell_usage -flat > $out_dir/cell_usage.txt
+write_netlist -flat $out_dir/$top.v
