@@ -404,8 +404,9 @@ after a core reset.
    * - 0x000
      - ID
      - RO
-     - 0x5458_5302
-     - block identifier, 0x5458_5301 in revision 1
+     - 0x5458_5303
+     - block identifier, 0x5458_5302 in revision 2 and 0x5458_5301 in
+       revision 1
    * - 0x004
      - CONTROL
      - RW
@@ -423,7 +424,8 @@ after a core reset.
      - RO
      - 0x0000_0000
      - [0] core ready: the core is out of reset and the sweep has ended.
-       [1] retire busy: a retire is in progress (see Retiring a QP)
+       [1] retire busy: a retire is in progress (see Retiring a QP).
+       [2] quiescent (revision 3): see Revision 3
    * - 0x010
      - ERROR_STATUS
      - W1C
@@ -511,6 +513,199 @@ applies the rewind. Its event may first wait in the event queue, so the count
 can follow the event beat by a long time. The first descriptor that sends a
 rewound packet again moves at the earliest one edge before the count, when the
 rewind and an issue of the QP meet in one operation, and otherwise after it.
+
+Revision 3
+~~~~~~~~~~
+
+Revision 3 adds STATUS[2] (quiescent) and reads 0x5458_5303 at ID. Nothing
+else differs. In revisions 1 and 2 STATUS[2] reads 0.
+
+STATUS[2] reads 1 exactly when none of the work in the table below is held,
+with the lag given further on. The host reads it before it retires a QP and
+before it takes the port down after the link has been lost, to learn that the
+block has finished with what it was given, where it could otherwise only infer
+the same from counters that follow their events. The bit covers the whole
+block and not one QP, so it reads 0 while any QP has work in the block, and
+under load it reads 0.
+
+Work is covered in every place inside the block where a doorbell, an event, a
+fill or a request can wait or move, in transit between units as well as at
+rest. This includes work that waits for an outside event, such as a fetch
+that waits for its fill, a doorbell that is retried while every line of its
+set is pinned, and a descriptor that ``descriptor_ready`` holds in the output
+stage. ``descriptor_ready`` must therefore keep accepting descriptors for the
+bit to rise. The table gives each kind of work with the points at which it
+enters and leaves. Work that enters as a beat moves at edge n is held from the
+cycle that ends at edge n + 1. Work that leaves as a beat moves at edge m is
+held up to the cycle that ends at edge m. Every operation that a piece of work
+causes inside the block is covered with it until the operation has finished,
+also where that is later than the point in the table. Such operations are its
+tag lookup, a side operation or issue anywhere in a bank pipe, a write-back
+and a re-arm on its way to the ready bitmap.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - work
+     - held from
+     - held until
+   * - doorbell with a count of at least 1
+     - its beat moves on the doorbell port
+     - it is dropped, or its credits have been added and its result has
+       reached the window, whether it inserts, merges or re-arms the QP or,
+       for lack of room under L, does nothing more. A doorbell that waits in
+       the intake, that is retried, or that is parked behind a fetch is held
+       throughout.
+   * - event
+     - its beat moves on the event port (``ack_valid``, ``ack_data``)
+     - it is dropped, it merges into an earlier ACK in the event queue, or
+       the bank pipe has applied it. An applied ACK is held until its re-arm,
+       if it makes one, has reached the ready bitmap, and a NAK or timeout
+       until its rewind has removed the QP's window entry, if it has one, and
+       its re-arm has reached the ready bitmap.
+   * - fill
+     - its beat moves on the fill port
+     - it is dropped as unmatched, or its context has been written and the
+       QP's window entry, if it has one, marked resident
+   * - fetch entry
+     - the lookup of the doorbell that misses
+     - its fill has been applied and the last doorbell parked behind it has
+       been replayed. The entry holds its write-back and fetch requests until
+       they move on the fetch port, and its fetch until the fill arrives.
+   * - re-armed QP
+     - the re-arm that sets its bit
+     - the scanner's lookup of the QP has skipped it, or the lookup's result
+       has reached the window, whether it inserts the QP or not. This covers
+       the set queue, the bitmap, the held row and the offer register.
+   * - window entry
+     - its insert
+     - it leaves the window
+   * - pick
+     - the pick
+     - its descriptor beat moves on the descriptor port and, when its issue
+       re-arms the QP, the re-arm has reached the ready bitmap
+   * - open resend count
+     - the rewind that opens it
+     - the last rewound packet has been picked again, or a retire of the QP
+       has been applied
+   * - retire
+     - the edge at which the write to RETIRE is performed
+     - STATUS[1] falls
+
+The bit does not cover the following:
+
+- packets in flight on the link, for which ACKs may still arrive after the
+  bit reads 1,
+- the credits that INFLIGHT_LIMIT holds back until an ACK makes room, which
+  are those of a QP that has no window entry and was not re-armed for lack of
+  room under L, also after L has been raised,
+- an input beat that has not moved,
+- a doorbell with a count of 0, which is dropped as its beat moves,
+- the counters and ERROR_STATUS, which may count a dropped doorbell or event
+  after the bit has risen (see below),
+- AHB accesses and the configuration registers.
+
+While CONTROL[0] is set no entry is picked, so an entry in the window keeps
+STATUS[2] at 0 until CONTROL[0] is cleared.
+
+STATUS[2] is registered in the core domain. A read's data are captured at
+the core clock edge at which the read is performed, which is the edge at
+which a write to the same register would take effect. A read captured at
+edge e returns STATUS[2] = 1 exactly when the block held no covered work in
+the cycle that ends at edge e - 1 and, in the cycle that ends at edge e - 2,
+held no entry in the window, no QP in the ready bitmap's summary, set queue,
+held row, row being loaded or offer register, and no open resend count or
+reservation in the resend table. The second condition comes from summaries
+of these three structures that are one cycle late. A QP leaves the offer
+register when the scanner's lookup is granted, and a NAK or timeout holds a
+reservation from the cycle in which its bank pipe takes it from the lookup
+until its cycle at P1.
+
+An input beat that moves at edge n therefore makes every read captured from
+edge n + 2 return STATUS[2] = 0 until its work has ended, a doorbell with a
+count of 0 excepted. No bound in edges holds for the rise of the bit after
+the last input beat, even when nothing waits for an outside event, because
+the block sends at most one descriptor per cycle and one doorbell can post
+65,535 packets.
+
+In the numbering of section Latency, take a doorbell of one packet for a
+resident QP that has no credits, no window entry and room under L, with
+``descriptor_ready`` high and nothing else in the block. The doorbell is held
+from cycle 1 and its pick until its descriptor beat moves at edge 10, so
+every read captured at edges 2 to 11 returns STATUS[2] = 0, and a read
+captured at edge 1 or at edge 12 or later returns 1. If the QP's packets in
+flight already equal L instead, the doorbell is held in cycles 1 to 6, up to
+the bank pipe's result at the window, so reads captured at edges 2 to 7
+return 0 and reads from edge 8 on return 1. The table below gives other
+cases in the same numbering, each with its beat or write at edge 0, nothing
+else in the block, and ``descriptor_ready`` and ``fetch_ready`` high. Every
+other read returns 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - case
+     - reads returning STATUS[2] = 0
+   * - fill that matches no fetch, or event of the reserved kind
+     - edge 2
+   * - event of a QP that is not resident
+     - edges 2 to 4
+   * - ACK of a resident QP without credits, ACK or NAK whose PSN is not
+       outstanding, or timeout of a QP with nothing in flight
+     - edges 2 to 8
+   * - ACK that makes room for a QP with one credit, no window entry and L
+       packets in flight. The QP is re-armed and inserted by the scanner, and
+       its descriptor moves at edge 21.
+     - edges 2 to 22
+   * - NAK or timeout that rewinds the one packet in flight of a QP without
+       credits or window entry. The descriptor that sends it again moves at
+       edge 21.
+     - edges 2 to 22
+   * - doorbell of one packet for a QP that is not resident, whose set has an
+       empty way. Its fetch moves at edge 4 and, for a fill that moves at
+       edge f, its descriptor at edge f + 14.
+     - edges 2 to f + 15
+   * - write to RETIRE, performed at edge 0, for a resident QP without
+       credits, packets in flight or window entry. STATUS[1] reads 1 at
+       edges 1 to 8.
+     - edges 2 to 9
+
+If a read captured at edge e returns STATUS[2] = 1, every read captured from
+edge e + 7 on shows in the counters and ERROR_STATUS each drop of the work
+that the block held up to edge e - 2, and each doorbell with a count of 0
+whose beat moved by that edge. The other counters are up to date at edge e
+itself.
+
+STATUS cannot be read before STATUS[0] is 1. STATUS[0] rises at the edge
+that ends the sweep, and the first read that can then complete with OKAY is
+captured at the second edge after it. That read returns STATUS[2] = 0 even
+in an idle block, which is the one exception to the rules above. An idle
+block therefore returns 0x0000_0001 at STATUS in that first read and
+0x0000_0005 from then on.
+
+Before it retires a QP, the host stops posting the QP's doorbells as section
+Retiring a QP requires and keeps CONTROL[0] clear so that the window drains.
+It waits, for a time that it sets, until every packet that it has posted to
+the QP has been acknowledged. The host keeps this count itself, because no
+register shows a QP's credits or packets in flight. It then reads STATUS up
+to a number of times that it sets, and writes RETIRE once STATUS[2] reads 1
+or the reads have run out. STATUS[2] = 1 does not mean that the QP's credits
+are 0, since the credits that INFLIGHT_LIMIT holds back are not covered.
+While other QPs keep the block busy the bit stays 0, and the retire then
+relies on section Retiring a QP alone.
+
+Before it takes the port down after the link has been lost, the host stops
+posting doorbells, keeps CONTROL[0] clear and reads STATUS up to a number of
+times that it sets, until STATUS[2] reads 1. Work that waits for an outside
+event can keep the bit at 0 for good. For example, QPs whose packets are
+never acknowledged keep their lines pinned, and a doorbell for another QP of
+such a set is retried at the head of the intake. When the reads run out, the
+host retires the QPs that still have packets in flight, which frees their
+lines, and then reads STATUS again in the same way. The packets that were in
+flight stay unacknowledged, and credits that INFLIGHT_LIMIT holds back stay
+with their QPs.
 
 
 Operation

@@ -1,0 +1,13 @@
+# STATUS[2] leaves out the event queue
+# test: TBD
+# expect: TBD
+--- a/rtl/go_back_n.sv
++++ b/rtl/go_back_n.sv
+@@ -220,6 +220,6 @@
+   end
+ 
+   // work held, the queue fills from entry 0
+-  assign holding = pin_valid || entry_valid[0];
++  assign holding = pin_valid;
+ 
+ endmodule

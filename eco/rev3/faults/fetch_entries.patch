@@ -1,0 +1,13 @@
+# STATUS[2] leaves out the fetch entries
+# test: TBD
+# expect: TBD
+--- a/rtl/miss_handler.sv
++++ b/rtl/miss_handler.sv
+@@ -457,6 +457,6 @@
+   // work held
+   // An entry lives from its allocation to its last replay, which covers its
+   // requests, the wait for its fill and its parked doorbells.
+-  assign holding = (entry_valid != '0) || fill_full;
++  assign holding = fill_full;
+ 
+ endmodule

@@ -1,0 +1,13 @@
+# STATUS[2] leaves out the doorbell intake
+# test: TBD
+# expect: TBD
+--- a/rtl/doorbell_intake.sv
++++ b/rtl/doorbell_intake.sv
+@@ -161,6 +161,6 @@
+   end
+ 
+   // work held, the queue fills from entry 0
+-  assign holding = entry_valid[0];
++  assign holding = 1'b0;
+ 
+ endmodule

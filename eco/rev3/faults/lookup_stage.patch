@@ -1,0 +1,13 @@
+# STATUS[2] leaves out the lookup in its decide stage
+# test: TBD
+# expect: TBD
+--- a/rtl/context_tags.sv
++++ b/rtl/context_tags.sv
+@@ -733,6 +733,6 @@
+   end
+ 
+   // work held, the side-op queue fills from slot 0
+-  assign holding = stage_valid || queue_valid[0];
++  assign holding = queue_valid[0];
+ 
+ endmodule
