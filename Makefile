@@ -16,6 +16,7 @@ include tools/tools.mk
 include tests/tests.mk
 include tests/wqe_faults.mk
 include eco/rev2/rev2.mk
+include eco/rev3/rev3.mk
 include model/murphi/model.mk
 
 export FLOW_BLOCK := $(BLOCK_DIR)
@@ -130,6 +131,8 @@ include flow/views.mk
 include eco/rev2/layout.mk
 include eco/rev2/image.mk
 include flow/compact.mk
+include eco/rev3/layout.mk
+include eco/rev3/image.mk
 
 # pictures of the block: cells by unit with the macros and clock entry, and the signal routing
 IMAGE_NAME ?= $(TOP)
@@ -193,11 +196,12 @@ correlation-record:
 	    --run "$(RECORD_RUN)" --commit $$(git rev-parse --short HEAD)
 
 # sign-off of the routed block: the whole run and every own check, or slack and electrical alone between layouts
-# release 1.0, revision 2 and the compact derivative, each with its own configuration and own checks, one sign-off
-# at a time
+# release 1.0, revision 2, the compact derivative and its revision 3, each with its own configuration and own checks,
+# one sign-off at a time
 signoff: $(FINAL_DIR)/$(TOP).gds
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full; status=$$?; $(MAKE) own-checks || status=1; \
-	  $(MAKE) rev2-signoff || status=1; $(MAKE) compact-signoff || status=1; exit $$status
+	  $(MAKE) rev2-signoff || status=1; $(MAKE) compact-signoff || status=1; $(MAKE) rev3-signoff || status=1; \
+	  exit $$status
 
 # Every own check runs, and the summary names each that failed.
 OWN_CHECKS := final-checks correlation-record layout-check-final scan-shift-final reset-x-rtl reset-x-final views-check

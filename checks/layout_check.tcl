@@ -423,6 +423,19 @@ if {[info exists design(spare_pitch)]} {
     dict incr mix $master $cluster_count
   }
 
+  # spares that a metal-only change has taken, from its stage's list
+  set used {}
+  if {[info exists ::env(CHECK_USED_SPARES)]} {
+    set handle [open $::env(CHECK_USED_SPARES)]
+    foreach line [lrange [split [string trim [read $handle]] "\n"] 1 end] {
+      dict set used [lindex [split $line "\t"] 0] 1
+    }
+    close $handle
+    if {![dict size $used]} {
+      miss "the used-spare list $::env(CHECK_USED_SPARES) names no spare"
+    }
+  }
+
   set spares {}
   set counts {}
   foreach inst [$block getInsts] {
@@ -462,6 +475,24 @@ if {[info exists design(spare_pitch)]} {
       miss "spare [$inst getName] is not dont_touch"
     }
     if {[$master getType] eq "CORE_TIELOW"} continue
+    if {[dict exists $used [$inst getName]]} {
+      dict set used [$inst getName] 2
+      set output [$inst findITerm [expr {$flop ? "QN" : "Y"}]]
+      set tied_inputs 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isInputSignal] && $net ne "NULL" && [string match spare_${cluster}_tie* [$net getName]]} {
+          incr tied_inputs
+        }
+      }
+      if {$flop && [string match spare_*_tie* [[[$inst findITerm D] getNet] getName]]} {
+        miss "used spare flop [$inst getName] still has its input tied"
+      } elseif {!$flop && ([$output getNet] eq "NULL" || [llength [[$output getNet] getITerms]] < 2)} {
+        miss "used spare [$inst getName] drives nothing"
+      } elseif {!$flop && $tied_inputs} {
+        miss "used spare [$inst getName] keeps $tied_inputs input(s) tied"
+      }
+    }
     if {$flop} {
       set clock [clock_source [$inst findITerm CLK]]
       if {$clock ne "clk_core"} {
@@ -470,8 +501,13 @@ if {[info exists design(spare_pitch)]} {
       if {![dict exists $chain_members $inst]} {
         miss "spare flop [$inst getName] is on no scan chain"
       }
+      set data [[$inst findITerm D] getNet]
+      if {![dict exists $used [$inst getName]] && ($data eq "NULL" || ![string match spare_${cluster}_tie* [$data getName]])} {
+        miss "unused spare flop [$inst getName] has its input on [expr {$data eq "NULL" ? "no net" : [$data getName]}], not its cluster's tie"
+      }
       continue
     }
+    if {[dict exists $used [$inst getName]]} continue
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       set pin "[$inst getName]/[[$iterm getMTerm] getName]"
@@ -489,6 +525,12 @@ if {[info exists design(spare_pitch)]} {
       } elseif {[$iterm isOutputSignal] && $net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} {
         miss "spare output $pin drives [$net getName]"
       }
+    }
+  }
+
+  dict for {name seen} $used {
+    if {$seen != 2} {
+      miss "used spare $name of the list is no spare logic cell or flop of the block"
     }
   }
 
@@ -586,6 +628,9 @@ if {[info exists design(spare_pitch)]} {
     [llength $points] [um $worst_span] $worst_rows [expr {$worst_rows == 1 ? "" : "s"}] [um $farthest]]
   if {!$legalized} {
     append spare_summary " ($off_row off the rows)"
+  }
+  if {[dict size $used]} {
+    append spare_summary ", [dict size $used] of them used"
   }
 }
 

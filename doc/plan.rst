@@ -1661,3 +1661,203 @@ cluster, tied inputs and open outputs, every logic cell within 20 um of a
 cluster, each cluster fixed in one row and no wider than its cells and four
 sites, and every spare flop on a ``clk_core`` chain and clocked from
 ``clk_core``.
+
+
+Revision 3
+----------
+
+Revision 3 adds STATUS[2] (quiescent) and reads 0x5458_5303 at ID
+(Interface specification, section Registers, Revision 3). It applies to the
+compact derivative alone, whose base layers are taken as made, and it is made
+on metal layers only from the derivative's spare cells. Release 1.0,
+revision 2 and the derivative keep their layouts byte for byte. The RTL
+change is ``eco/rev3/rtl.patch`` on top of revision 2's, with the model and
+bench patches beside it, applied by make to a copy under ``build/rev3``.
+
+Function
+~~~~~~~~
+
+Each unit gives one ``holding`` output, and the top level registers their OR
+with the bitmap's and the retire request in one flop without reset, whose
+complement is read as STATUS[2]. Every input of the OR is a flop that the
+derivative's netlist already has, because a metal-only change can tap only
+nets that exist, and a flop's output is the only net whose name and meaning
+survive synthesis. A unit's summary register is taken where it has one, and
+a queue that fills from its first entry is read at that entry.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 34 48
+
+   * - unit
+     - registers
+     - work that they hold
+   * - doorbell intake
+     - ``entry_valid[0]``
+     - doorbells waiting for or in their lookup, retried doorbells
+   * - context tags
+     - ``stage_valid``, ``queue_valid[0]``
+     - a lookup in its compare stage, the side-op queue
+   * - context pipe
+     - ``p1_valid[1:0]``, ``side_r1_valid``, ``r2_valid``,
+       ``side_set_valid``, ``issue_set_valid``, ``resend_free[4]`` low
+     - side operations and issues at P1, side operations at R1, every R2
+       output, re-arms on their way to the bitmap, open resend counts and
+       rewinds on their way to the resend table
+   * - window
+     - ``free_entries[5]`` low, ``reject_set_bitmap``
+     - window entries, the grant, a rejected operation's re-arm
+   * - ready bitmap
+     - ``bitmap_empty`` low
+     - the summary, the set queue, the held row, the row being loaded and
+       the offer register
+   * - descriptor out
+     - ``output_valid``
+     - the output register and the buffer behind it, and the issues that
+       have left P1
+   * - go-back-N
+     - ``pin_valid``, ``entry_valid[0]``
+     - the pin register and the event queue
+   * - miss handler
+     - ``entry_valid[15:0]``, ``fill_full``
+     - fetch entries from allocation to their last replay, with their
+       requests and parked doorbells, and the fill register
+   * - register block
+     - ``retire_request``
+     - a retire in progress
+
+That is 34 inputs. Work passes from one of these places to the next at a
+clock edge, so at every edge each piece of covered work is in at least one
+tapped register. The side operation held behind an issue in a bank pipe needs
+no input of its own, because it waits only behind an issue at P1 or behind a
+full resend table, both of which are tapped. An issue past P1 is already in
+``descriptor_out``. ``free_entries`` is loaded at the edge of an insert and
+``bitmap_empty`` from the bitmap's state and the sets that reach it in the
+same cycle, so both fall with the first work that arrives. They and
+``resend_free`` read full (32, the empty flag and 16) only in the cycle after
+the last entry, QP or count has gone, which is the one-cycle-late term of the
+specification's lag. The two taps
+rely on ``WINDOW_ENTRIES`` and the resend table's size being powers of two.
+
+The ID change sets bit 0 of the read data of offset 0x000, and STATUS[2] sets
+bit 2 of the read data of offset 0x00C. In the derivative's netlist the read
+data register ``reg_read_data`` loads through a multiplexer with feedback
+whose select is ``reg_request``, a one-cycle pulse that the core half of the
+register bridge raises only on the edge that starts an access. Each of the two
+bits therefore gets its old input OR a read of its offset in the cycle of
+that pulse, the STATUS term ANDed with the new flop's output, and the held
+value cannot change while the acknowledge crosses back.
+
+The change as a gate netlist is described by ``eco/rev3/change.v`` over the
+tapped registers, the two old inputs, ``reg_request``, ``reg_write`` and the
+12 address bits, and ``eco/rev3/change.map`` names the flop behind each of
+its ports. Sign-off's equivalence checks compare the final netlist with the
+synthesized revision-3 RTL and with the RTL itself.
+
+Metal-only change
+~~~~~~~~~~~~~~~~~
+
+The start is the derivative's final routed database, whose DEF is that of
+runs 026 and 027, and make refuses any other. No cell is added, removed,
+moved or resized, fill included. The ECO stage (``flow/lib/metal_eco.tcl``,
+with the block's settings in ``flow/txsched_compact/eco_rev3.tcl``) works as
+follows:
+
+1. ``change.v`` is synthesized for area onto the masters of the spare
+   cluster alone, every other cell barred, behind a wrapper that reads each
+   tapped register on its QN net, since every flop of the block has only
+   that output. The new flop is a spare ``SDFHx1``, which stores the busy
+   value, so that its QN is STATUS[2] itself.
+2. Each gate takes a free spare of its master within 40 um of the mean place
+   of its neighbours, by a least-cost matching per master that is repeated
+   with the chosen places until it settles. A net that would still carry a
+   load farther than 40 um from its driver gets spare buffers on the way.
+   The stage stops when no free spare of a master is within reach. The new
+   flop keeps its place on its scan chain and its clock leaf.
+3. The spares' inputs leave their tie nets for the new nets and taps, and the
+   two read data flops' inputs move to the new gates. A tapped net with less
+   than 30 ps of setup slack, at the start or on the change's global routes,
+   is read through a spare buffer.
+4. The new paths and the tapped nets are timed at SS for setup and at FF for
+   hold, with the global-route estimate of the changed nets and the start's
+   extraction of every other net. A new path under 5 ps of hold slack at FF
+   gets spare buffers in front of its flop.
+5. Only the changed nets are routed again. New wires keep to M2 to M5. A
+   tapped net keeps its start wire, and the router adds the branch to its new
+   pin on any layer that the net already uses. The router clears its own
+   violations by laying routed neighbours again, which is how revision 2's
+   ECO moved about 1,790 other nets, so every other net's wire is held as
+   FIXED for the detailed route and set back afterwards.
+6. The stage then compares every cell's master, place, orientation and
+   status, every other net's wires and vias and the supply nets' shapes with
+   the start, and stops on any difference. It simulates the applied change
+   against the synthesized one, and writes the list of used spares, which
+   the layout check reads.
+
+The change as synthesized is 57 gates (31 ``NAND2x1``, 17 ``NOR2x1``, 7
+``INVx1`` and 2 ``AOI21x1``) and the new flop. It reads 48 register nets,
+the two old read data inputs and the new flop's output. It takes 71 spares in
+18 of the 31 clusters: the 57 gates, the new flop (``spare_18_17``) and 13
+buffers of long nets (8 ``BUFx4`` and 5 ``BUFx2``). No tapped net came within
+30 ps of its setup limit and no new path under the hold margin, so no tap or
+hold buffer was taken. Each spare lies within 38.9 um of its farthest pin,
+25.1 um on average, and ``build/rev3/flow/layout/reports/eco_rev3.used_spares.tsv``
+lists them with their roles. At a reach of 35 um the assignment fails, because
+the wide ORs map to ``NAND2x1`` and ``NOR2x1``, of which each cluster holds two.
+
+The changed nets are 156, which is the plan's estimate of nets routed again:
+70 new nets, 35 tie nets whose spare inputs moved, the 48 tapped nets and the
+new flop's output, which gain pins, and the two old read data inputs. New
+wires take M2 to M5. Three tapped nets (the QN nets of the bank pipe's
+``p1_valid[1]`` and ``issue_set_valid`` and of the miss handler's
+``entry_valid[10]``) run on M6 and M7 at the start, and the router branches
+them there, with 13 shapes on M6, M7, V5 and V6. Holding such a net below its
+own layers has the router lay the whole net again, which takes its upper
+shapes off instead. Every spare pin that moves adds or takes off a V1 cut,
+whose enclosure lies on M1. The change therefore touches M1 to M7 and V1 to V6
+for its own nets alone, and M8, M9, V7 and V8 keep the derivative's shapes.
+The supply nets keep every shape on every layer, which the stage checks.
+
+Timing, in run 029, with setup at SS and hold at FF and the constraints' 36 ps
+setup uncertainty:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - new path to
+     - setup at global route (ps)
+     - setup extracted (ps)
+     - hold at global route (ps)
+     - hold extracted (ps)
+   * - ``reg_read_data[0]``
+     - 289.0
+     - 289.2
+     - 66.4
+     - 68.8
+   * - ``reg_read_data[2]``
+     - 363.6
+     - 355.0
+     - 84.7
+     - 92.7
+   * - new flop ``spare_18_17``
+     - 601.1
+     - 569.5
+     - 60.7
+     - 64.2
+
+The taps cost the existing paths up to 62.9 ps of setup (``reg_address[7]``,
+471.2 to 408.3 ps). The tapped net with the least setup slack is the miss
+handler's ``entry_valid[15]``, at 181.4 ps at the start and 131.5 ps
+extracted, and the hold of every tapped net grows. The block's worst hold at
+FF stays 7.1 ps by the flow's own timing at the start, at the global route and
+extracted, and its worst setup at SS 42.1 ps. Sign-off's figures for the
+derivative and for revision 3 are in the README.
+
+The sign-off configuration ``signoff/txsched_compact_rev3.toml`` includes the
+derivative's limits and holds the layout to the derivative's final DEF in its
+``[frozen]`` table: ports, pins, pin order, outline, placement, base layers
+and clock tree, and the layers M8, M9, V7 and V8. Its own goals were set from
+the 156 changed nets before the first recorded ECO run: cells moved, added,
+removed and resized each 0, nets routed again at most 312, and the die area
+at most 17,252 um2.

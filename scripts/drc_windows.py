@@ -68,12 +68,51 @@ def macro_windows(def_path, lef_paths, columns, rows, width, height):
     return len(boxes), covered
 
 
+# windows that the routed wires of the named nets cross, from the DEF's NETS section
+def net_windows(def_path, names, columns, rows, width, height):
+    text = open(def_path).read()
+    scale = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.S | re.M)
+    if not section:
+        raise SystemExit(f"drc_windows: {def_path} has no NETS section")
+    step_x, step_y = width / columns, height / rows
+    wanted = set(names)
+    found = set()
+    windows = set()
+    for entry in section.group(1).split(";"):
+        match = re.match(r"\s*-\s+(\S+)", entry)
+        if not match:
+            continue
+        name = match.group(1).replace("\\", "")
+        if name not in wanted and match.group(1) not in wanted:
+            continue
+        found.add(name if name in wanted else match.group(1))
+        for path in re.split(r"\b(?:ROUTED|NEW|FIXED|COVER)\b", entry)[1:]:
+            x = y = None
+            for point in re.finditer(r"\(\s*(\S+)\s+(\S+)[^)]*\)", path):
+                new_x = x if point.group(1) == "*" else int(point.group(1)) / scale
+                new_y = y if point.group(2) == "*" else int(point.group(2)) / scale
+                if new_x is None or new_y is None:
+                    raise SystemExit(f"drc_windows: unparsed route of {name} in {def_path}")
+                x0, x1 = sorted((new_x, x if x is not None else new_x))
+                y0, y1 = sorted((new_y, y if y is not None else new_y))
+                for column in range(max(0, int(x0 / step_x)), min(columns - 1, int(x1 / step_x)) + 1):
+                    for row in range(max(0, int(y0 / step_y)), min(rows - 1, int(y1 / step_y)) + 1):
+                        windows.add((column, row))
+                x, y = new_x, new_y
+    missing = wanted - found
+    if missing:
+        raise SystemExit(f"drc_windows: {len(missing)} named nets are not in {def_path}, {sorted(missing)[0]} first")
+    return windows
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--die", nargs=2, type=float, required=True, metavar=("WIDTH", "HEIGHT"))
     parser.add_argument("--window", type=float, default=10.0)
     parser.add_argument("--def", dest="def_path", help="final DEF, to count the windows away from the macros")
     parser.add_argument("--macro-lef", action="append", default=[], help="LEF of a macro, once for each")
+    parser.add_argument("--nets", help="file that names nets, one a line, whose windows are counted apart")
     parser.add_argument("runs", nargs="+", help="sign-off output folders, each with a drc folder")
     arguments = parser.parse_args()
     width, height = arguments.die
@@ -102,6 +141,17 @@ def main():
         print(f"away from the {count} macros: {len(others) - len(unchecked)} of {len(others)} windows "
               f"({100.0 * (len(others) - len(unchecked)) / len(others):.0f}%); {len(covered)} windows lie more than half "
               f"under macros, {len(covered & union)} of them checked")
+        print("  unchecked: " + " ".join(f"{column},{row}" for column, row in unchecked))
+    if arguments.nets:
+        if not arguments.def_path:
+            raise SystemExit("drc_windows: --nets needs --def")
+        names = [line.split()[0] for line in open(arguments.nets) if line.strip() and not line.startswith("#")]
+        if not names:
+            raise SystemExit(f"drc_windows: {arguments.nets} names no net")
+        crossed = net_windows(arguments.def_path, names, columns, rows, width, height)
+        unchecked = sorted(crossed - union)
+        print(f"crossed by the {len(names)} named nets: {len(crossed) - len(unchecked)} of {len(crossed)} windows "
+              f"checked")
         print("  unchecked: " + " ".join(f"{column},{row}" for column, row in unchecked))
 
 

@@ -1,5 +1,7 @@
 # klayout -zz -r scripts/eco_image.py -rd lefs="A.lef B.lef" -rd layout_def=ECO.def -rd start_def=START.def
 #   -rd patch=patch.json -rd removed=REMOVED.txt -rd prefix=eco_rev2_ -rd out=OUT.png [-rd width=PIXELS]
+# klayout -zz -r scripts/eco_image.py -rd lefs="A.lef B.lef" -rd layout_def=ECO.def -rd start_def=START.def
+#   -rd used=USED_SPARES.tsv -rd changed=CHANGED_NETS -rd out=OUT.png [-rd width=PIXELS]
 import json
 import os
 import re
@@ -15,11 +17,14 @@ MACROS = [
     (r"u_parked_ram", "parked"),
 ]
 PHYSICAL = re.compile(r"^(FILLER|DECAP|TAPCELL)")
+SPARE = re.compile(r"^spare_\d+_\d+$")
 
 CELL_COLOR = 0xD4D4D4
 ADDED_COLOR = 0xD7191C
 REMOVED_COLOR = 0x2C7BB6
 WIRE_COLOR = 0x74C476
+SPARE_COLOR = 0x9ECAE1
+CHANGED_COLOR = 0x238B45
 
 
 # klayout exits 0 on a SystemExit with a message, so the status is given as a number
@@ -38,16 +43,25 @@ def argument(name, default=None):
 lef_paths = argument("lefs").split()
 layout_def = argument("layout_def")
 start_def = argument("start_def")
-patch_path = argument("patch")
-removed_path = argument("removed")
-prefix = argument("prefix")
 out = argument("out")
 width_px = int(argument("width", "1000"))
 
-for path in lef_paths + [layout_def, start_def, patch_path, removed_path]:
+# a metal-only change gives its used spares and changed nets in place of a patch
+metal_only = "used" in globals()
+if metal_only:
+    used_path = argument("used")
+    changed_path = argument("changed")
+    change_inputs = [used_path, changed_path]
+else:
+    patch_path = argument("patch")
+    removed_path = argument("removed")
+    prefix = argument("prefix")
+    change_inputs = [patch_path, removed_path]
+
+for path in lef_paths + [layout_def, start_def] + change_inputs:
     if not os.path.isfile(path):
         fail(f"missing file {path}")
-if not prefix:
+if not metal_only and not prefix:
     fail("empty prefix")
 
 
@@ -72,8 +86,8 @@ def plain(name):
     return name.replace("\\", "")
 
 
-# nets are read only when cells are given, and only those that reach one of them
-def read_def(path, wanted_cells=None):
+# nets are read only when cells or net names are given, and only those that reach one of the cells or are named
+def read_def(path, wanted_cells=None, wanted_nets=None):
     units = 1000.0
     die = None
     components = []
@@ -89,7 +103,7 @@ def read_def(path, wanted_cells=None):
                 die = [value / units for value in numbers[:4]]
             elif line.startswith("COMPONENTS "):
                 section = "components"
-            elif line.startswith("NETS ") and wanted_cells is not None:
+            elif line.startswith("NETS ") and (wanted_cells is not None or wanted_nets is not None):
                 section = "nets"
             continue
         if line.startswith("END "):
@@ -107,7 +121,7 @@ def read_def(path, wanted_cells=None):
                 components.append((plain(head.group(1)), head.group(2), float(place.group(1)) / units,
                                    float(place.group(2)) / units, place.group(3)))
         else:
-            net = read_net(text, wanted_cells, units)
+            net = read_net(text, wanted_cells, wanted_nets, units)
             if net:
                 nets[net[0]] = net[1]
     if die is None:
@@ -115,14 +129,14 @@ def read_def(path, wanted_cells=None):
     return die, components, nets
 
 
-def read_net(text, wanted_cells, units):
+def read_net(text, wanted_cells, wanted_nets, units):
     words = text.split()
     name = plain(words[1])
     index = 2
-    touches = False
+    touches = wanted_nets is not None and name in wanted_nets
     while index < len(words) and words[index] == "(":
         close = words.index(")", index)
-        if words[index + 1] != "PIN" and plain(words[index + 1]) in wanted_cells:
+        if wanted_cells is not None and words[index + 1] != "PIN" and plain(words[index + 1]) in wanted_cells:
             touches = True
         index = close + 1
     if not touches:
@@ -162,26 +176,67 @@ def read_net(text, wanted_cells, units):
     return name, segments
 
 
+def read_used_spares(path):
+    lines = [line.rstrip("\n").split("\t") for line in open(path) if line.strip()]
+    if not lines or lines[0][:2] != ["instance", "master"]:
+        fail(f"{path} does not begin with the columns instance and master")
+    used = {}
+    for number, words in enumerate(lines[1:], 2):
+        if len(words) != len(lines[0]):
+            fail(f"{path} line {number}: {len(words)} columns, {len(lines[0])} expected")
+        used[plain(words[0])] = words[1]
+    if not used:
+        fail(f"no used spares in {path}")
+    return used
+
+
 sizes = read_lef_sizes(lef_paths)
-with open(patch_path) as stream:
-    patch = json.load(stream)
-new_registers = {register["name"] for register in patch.get("registers", [])}
-removed_names = [line.strip() for line in open(removed_path) if line.strip()]
-
 die, components, _ = read_def(layout_def)
-added_names = {name for name, _, _, _, _ in components if name.startswith(prefix) or name in new_registers}
-if not added_names:
-    fail(f"no added cells in {layout_def} (prefix {prefix}, {len(new_registers)} new registers)")
-missing_registers = new_registers - {name for name, _, _, _, _ in components}
-if missing_registers:
-    fail(f"new register {sorted(missing_registers)[0]} not in {layout_def} ({len(missing_registers)} missing)")
-_, _, nets = read_def(layout_def, added_names)
-
 _, start_components, _ = read_def(start_def)
 start_by_name = {component[0]: component for component in start_components}
-for name in removed_names:
-    if name not in start_by_name:
-        fail(f"removed cell {name} not in {start_def}")
+
+if metal_only:
+    used_spares = read_used_spares(used_path)
+    changed_names = {plain(line.strip()) for line in open(changed_path) if line.strip()}
+    if not changed_names:
+        fail(f"no nets in {changed_path}")
+
+    # every cell must stand where it stood at the start, so the picture shows a change in metal only
+    if len(components) != len(start_components):
+        fail(f"{len(components)} cells in {layout_def}, {len(start_components)} in {start_def}")
+    for component in components:
+        if start_by_name.get(component[0]) != component:
+            fail(f"cell {component[0]} differs between {start_def} and {layout_def}")
+
+    masters = {name: master for name, master, _, _, _ in components}
+    for name, master in used_spares.items():
+        if not SPARE.match(name) or masters.get(name) != master:
+            fail(f"used spare {name} ({master}) is not a spare of that master in {layout_def}")
+    spare_names = {name for name in masters if SPARE.match(name)}
+    added_names = set(used_spares)
+    removed_names = []
+
+    _, _, nets = read_def(layout_def, wanted_nets=changed_names)
+    missing_nets = changed_names - set(nets)
+    if missing_nets:
+        fail(f"changed net {sorted(missing_nets)[0]} not in {layout_def} ({len(missing_nets)} missing)")
+else:
+    with open(patch_path) as stream:
+        patch = json.load(stream)
+    new_registers = {register["name"] for register in patch.get("registers", [])}
+    removed_names = [line.strip() for line in open(removed_path) if line.strip()]
+
+    added_names = {name for name, _, _, _, _ in components if name.startswith(prefix) or name in new_registers}
+    if not added_names:
+        fail(f"no added cells in {layout_def} (prefix {prefix}, {len(new_registers)} new registers)")
+    missing_registers = new_registers - {name for name, _, _, _, _ in components}
+    if missing_registers:
+        fail(f"new register {sorted(missing_registers)[0]} not in {layout_def} ({len(missing_registers)} missing)")
+    _, _, nets = read_def(layout_def, added_names)
+
+    for name in removed_names:
+        if name not in start_by_name:
+            fail(f"removed cell {name} not in {start_def}")
 
 layout = pya.Layout()
 layout.dbu = 0.001
@@ -205,9 +260,10 @@ def placed_box(master, x, y, orient):
     return um_box(x, y, x + width, y + height), block
 
 
-# cells of revision 2, the added ones apart, and macros by function
+# cells, the added or used ones apart, unused spares and macros by function
 cell_region = pya.Region()
 added_region = pya.Region()
+spare_region = pya.Region()
 macros = []
 for name, master, x, y, orient in components:
     box, block = placed_box(master, x, y, orient)
@@ -223,6 +279,8 @@ for name, master, x, y, orient in components:
         macros.append((label, box))
     elif name in added_names:
         added_region.insert(box)
+    elif metal_only and name in spare_names:
+        spare_region.insert(box)
     elif not PHYSICAL.match(master):
         cell_region.insert(box)
 if len(macros) != 8:
@@ -240,7 +298,7 @@ new_nets = 0
 for name, segments in nets.items():
     if segments:
         routed_nets += 1
-        new_nets += name.startswith(prefix)
+        new_nets += not metal_only and name.startswith(prefix)
     for x0, y0, x1, y1 in segments:
         wires.insert(pya.Edge(um_point(x0, y0), um_point(x1, y1)))
         wire_length += abs(x1 - x0) + abs(y1 - y0)
@@ -284,10 +342,17 @@ for label, box in macros:
 
 add_layer(pya.Region(die_box), 0xFAFAFA, 0x404040, 2)
 add_layer(cell_region, CELL_COLOR)
+# spares are single small gates, so they are drawn larger than they are to be seen at this scale
+if metal_only:
+    add_layer(spare_region.sized(round(0.3 / layout.dbu)), SPARE_COLOR)
 add_layer(macro_region, 0xFFFFFF, 0x000000, 3)
-add_layer(wires, WIRE_COLOR, WIRE_COLOR, 1)
-add_layer(removed_region.sized(round(0.25 / layout.dbu)), REMOVED_COLOR, REMOVED_COLOR, 1)
-add_layer(added_region, ADDED_COLOR, ADDED_COLOR, 1)
+if metal_only:
+    add_layer(added_region.sized(round(0.8 / layout.dbu)), ADDED_COLOR, ADDED_COLOR, 1)
+    add_layer(wires, CHANGED_COLOR, CHANGED_COLOR, 1)
+else:
+    add_layer(wires, WIRE_COLOR, WIRE_COLOR, 1)
+    add_layer(removed_region.sized(round(0.25 / layout.dbu)), REMOVED_COLOR, REMOVED_COLOR, 1)
+    add_layer(added_region, ADDED_COLOR, ADDED_COLOR, 1)
 add_layer(labels, 0x000000)
 
 # legend rows below the die: swatches with counts, then the die size and a scale bar
@@ -295,12 +360,20 @@ legend_height = 3.6
 gap = round(2.0 / layout.dbu)
 swatch = round(legend_height / layout.dbu)
 legend_text = pya.Region()
-swatches = {ADDED_COLOR: pya.Region(), REMOVED_COLOR: pya.Region(), WIRE_COLOR: pya.Region(), 0x000000: pya.Region()}
-entries = [
-    (ADDED_COLOR, f"added cells {len(added_names)}"),
-    (REMOVED_COLOR, f"removed cells {len(removed_names)}"),
-    (WIRE_COLOR, f"nets of added cells {routed_nets} ({new_nets} new), {wire_length / 1000:.1f} mm"),
-]
+if metal_only:
+    entries = [
+        (ADDED_COLOR, f"used spares {len(added_names)}, no cell added or moved"),
+        (SPARE_COLOR, f"unused spares {len(spare_names) - len(added_names)}"),
+        (CHANGED_COLOR, f"changed nets {len(nets)} ({routed_nets} routed), {wire_length / 1000:.1f} mm"),
+    ]
+else:
+    entries = [
+        (ADDED_COLOR, f"added cells {len(added_names)}"),
+        (REMOVED_COLOR, f"removed cells {len(removed_names)}"),
+        (WIRE_COLOR, f"nets of added cells {routed_nets} ({new_nets} new), {wire_length / 1000:.1f} mm"),
+    ]
+swatches = {color: pya.Region() for color, _ in entries}
+swatches[0x000000] = pya.Region()
 row_height = swatch + gap
 x = die_box.left
 y = die_box.bottom - gap - swatch // 2
@@ -333,5 +406,9 @@ margin = round(2.0 / layout.dbu)
 frame = pya.Box(die_box.left - margin, legend_bottom, die_box.right + margin, die_box.top + margin)
 height_px = round(width_px * frame.height() / frame.width())
 view.save_image_with_options(out, width_px, height_px, 0, 2, 0, frame.to_dtype(layout.dbu), False)
-print(f"eco_image: {len(added_names)} added, {len(removed_names)} removed, {routed_nets} nets "
-      f"({wire_length / 1000:.1f} mm), wrote {out}")
+if metal_only:
+    print(f"eco_image: {len(added_names)} used spares of {len(spare_names)}, no cell added or moved, {len(nets)} nets "
+          f"({routed_nets} routed, {wire_length / 1000:.1f} mm), wrote {out}")
+else:
+    print(f"eco_image: {len(added_names)} added, {len(removed_names)} removed, {routed_nets} nets "
+          f"({wire_length / 1000:.1f} mm), wrote {out}")

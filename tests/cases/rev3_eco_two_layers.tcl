@@ -1,0 +1,2 @@
+set design(eco_route_layers) M2-M3
+set design(eco_layers) M2-M3

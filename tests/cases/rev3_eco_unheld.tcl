@@ -1,0 +1,1 @@
+set design(eco_hold_nets) 0
