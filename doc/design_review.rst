@@ -19,7 +19,9 @@ specification, the plan's section on the ECO and the RTL patch, by a reviewer
 who had only those and the requirements. R34 to R38 come from a review of the
 plan's section on the compact derivative by a reviewer who had no part in it
 and worked from the requirements, that section, the flow scripts and the
-derivative's first layouts. The runs named in the last column are those of the
+derivative's first layouts. R39 to R43 come from a first reading of the plan
+for revision 3, and R44 to R55 from a review of revision 3's specification and
+plan by a reviewer who had only those and the requirements. The runs named in the last column are those of the
 top-level testbench (``+test=NAME``), and the message and cycle models are
 the two Murphi models described in the Plan, section Protocol models.
 
@@ -483,3 +485,164 @@ the two Murphi models described in the Plan, section Protocol models.
        check bounds each cluster's span.
      - layout check and the case ``spare_cluster_scattered``, runs 025 and 026
 
+   * - R39
+     - A doorbell for a resident QP without an entry leaves the intake at its
+       lookup in cycle 3, and its credit add then runs through the bank pipe
+       as a side operation in cycles 4 to 6 before the insert. A bit built
+       from the intake, window and descriptor stage alone reads 1 there,
+       while the descriptor leaves in cycle 10. Events between lookup and
+       rewind and QPs in the bitmap's set queue, held row and offer register
+       are missed in the same way, and no lag mends a state that reads idle.
+     - serious
+     - The bit covers work in transit between units as well as at rest: the
+       lookups, the side operations and issues in the bank pipes, the
+       bitmap's set queue, held row and offer register, the event pin
+       register and events in flight. Every input of its OR is a flop at
+       which such work passes a clock edge.
+     - run ``latency`` (``quiescent_doorbell_path``, ``quiescent_ack_path``), ``make rev3-faults``
+   * - R40
+     - With L = 8, a resident QP gets a doorbell of 20. Eight picks leave in
+       flight equal to L, so the entry is not re-armed, and once the eight
+       descriptors have moved every source is empty while 12 packets are
+       posted. Covering them would take an OR of the 256 lines' credit
+       flags, far more gates than the spares hold.
+     - serious
+     - The bit covers the work that the block can move without an ACK. The
+       specification says that credits held back by INFLIGHT_LIMIT are not
+       covered, and the host waits for a QP's ACKs before it retires it.
+     - run ``latency`` (``quiescent_held_credits``)
+   * - R41
+     - Revision 2's incremental route destroyed the wires of 5,823 changed
+       nets and sign-off counted 7,614 nets routed again, so about 1,790
+       neighbours moved. On the denser derivative a moved neighbour on a
+       kept layer fails the frozen check.
+     - serious
+     - Only the changed nets are routed again, with every other net's wire
+       held as FIXED during the detailed route. The stage compares every
+       other net with the start and stops if one has moved. The estimate of
+       nets routed again is the count of changed nets.
+     - ECO stage and the case ``rev3_eco_unheld`` (``make rev3-eco-cases``),
+       sign-off frozen check, run 029
+   * - R42
+     - While CONTROL[0] is set the window keeps its entries, so a host that
+       pauses and then waits for the bit before lowering a limit waits for
+       ever.
+     - minor
+     - The specification gives the host's procedure: stop the QP's
+       doorbells with CONTROL[0] clear, then wait for 1.
+     - run ``latency`` (``quiescent_paused_entry``)
+   * - R43
+     - Every access is answered with ERROR until STATUS[0] is 1, so a value
+       of the bit during reset or the sweep cannot be seen, and gating it
+       would spend spares for nothing.
+     - minor
+     - The specification says that STATUS cannot be read before STATUS[0]
+       is 1. No gate is spent on it.
+     - specification, section Registers, Revision 3
+   * - R44
+     - If ``free_entries`` or ``bitmap_empty`` showed a new entry or re-arm
+       one cycle late, as they show a departure, no tapped flop would hold
+       the work in that cycle, and the specification's example would read 1
+       at edge 8.
+     - serious
+     - No fault: ``free_entries`` is loaded at the edge of the insert and
+       ``bitmap_empty`` counts the sets that reach the bitmap in its cycle,
+       so both are late only when work leaves. The plan says so.
+     - run ``latency`` (``quiescent_doorbell_path`` reads edges -1 to 14, ``quiescent_ack_path``)
+   * - R45
+     - After the link is lost, QPs whose packets are never acknowledged pin
+       every line of a set, and a doorbell for another QP of that set is
+       retried at the intake's head for good. A descriptor held by
+       ``descriptor_ready`` low does the same. The bit then stays 0, the
+       host's wait never ends, and the first sentence of the specification
+       contradicted its table.
+     - serious
+     - The bit is defined by the table alone. The specification says that
+       covered work may wait for an outside event, that
+       ``descriptor_ready`` must keep accepting, and gives the host bounded
+       waits and what to do when they run out.
+     - specification, section Registers, Revision 3
+   * - R46
+     - If the read data's new term were gated by a request that stays high
+       for several cycles, bit 2 could change after the read was captured.
+     - serious
+     - No fault: ``reg_request`` is a one-cycle pulse and the select of the
+       read data's feedback multiplexer, so the term is taken only in the
+       cycle of the access. The plan says so.
+     - sign-off equiv and rtl checks, run 029
+   * - R47
+     - The router clears its violations by moving routed neighbours, which
+       step 5 forbids, and on M2 to M4 alone a tapped net that runs on M5
+       or above cannot be reached without changing kept layers.
+     - serious
+     - Every other net's wire is held as FIXED during the detailed route,
+       and none moved. A tapped net keeps its wire and gains a branch. New
+       wires take M2 to M5, three branches join their nets on M6 and M7, and
+       the frozen table keeps M8, M9, V7 and V8.
+     - ECO stage, sign-off frozen check, run 029
+   * - R48
+     - The plan bounded neither the wire that an x1 spare drives nor the
+       setup of the new paths, and an x1 NOR2 breaks the slew limit with
+       about 80 um of wire.
+     - serious
+     - Each gate lies within 40 um of its neighbours, a net with a load
+       farther than that gets spare buffers (13 were taken), and the new
+       paths are timed at the global route before detailed routing.
+     - ECO stage, sign-off electrical and slack checks, run 029
+   * - R49
+     - A count-0 doorbell would set the intake's first entry for a cycle and
+       make the bit read 0, against the specification.
+     - minor
+     - No fault: a count-0 doorbell is dropped at the pin and never enters
+       the intake.
+     - run ``latency`` (``quiescent_doorbell_count_0``)
+   * - R50
+     - The specification applied the one-cycle-late term to kinds of work,
+       but the lag lies only in three structures, so a QP skipped by the
+       scanner's lookup read differently from the rule.
+     - minor
+     - The specification states the late term by structure (window, bitmap
+       with its queue, held row, loading row and offer register, resend
+       table) and when a QP leaves the offer register.
+     - run ``latency`` (``quiescent_ack_path``, ``quiescent_dropped_event``)
+   * - R51
+     - Some rows of the specification's table had end conditions that never
+       occur in some cases: a doorbell without room, a re-armed QP that is
+       not inserted, a NAK or fill for a QP without an entry.
+     - minor
+     - Each row ends on a condition that always occurs.
+     - specification, section Registers, Revision 3
+   * - R52
+     - The stage timed the new paths' hold at FF alone, with a 5 ps margin.
+     - minor
+     - The new paths hold 60.7 ps or more at FF at the global route, and
+       sign-off times hold at SS, TT and FF on the routed block.
+     - ECO stage and sign-off slack check, run 029
+   * - R53
+     - Every flop has only a QN output, so whether a tapped net carries a
+       register's value or its complement depends on synthesis.
+     - minor
+     - Synthesis keeps every register's polarity, the stage simulates the
+       applied change against the synthesized one, and sign-off's equiv and
+       rtl checks compare the final netlist with the RTL.
+     - ECO stage and the case ``rev3_eco_cone_tap_lost``, sign-off equiv and
+       rtl checks, run 029
+   * - R54
+     - The retire procedure could retire a QP whose held-back credits are
+       later re-armed by an ACK, so that its last packets are never
+       acknowledged or never sent.
+     - minor
+     - The host waits until every packet that it posted to the QP has been
+       acknowledged, by its own count, and the specification says that
+       STATUS[2] = 1 does not mean that a QP's credits are 0.
+     - specification, section Registers, Revision 3
+   * - R55
+     - The specification gave exact reads only for one doorbell, no bound for
+       general traffic, no bound for the counters' lag, and no first STATUS
+       value.
+     - minor
+     - It gives exact reads for an ACK that re-arms, a NAK, a miss and fill,
+       a retire and dropped events, the rule that every read from edge n + 2
+       after an input beat reads 0 until the work has ended, the counters'
+       lag of 7 edges, and the first read after the sweep.
+     - run ``latency`` (the cases of the Verification plan, section Revision 3)

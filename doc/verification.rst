@@ -746,6 +746,243 @@ the limit writes in traffic were added, the ``backpressure``, ``random``,
 ``gobackn``, ``counters``, ``miss`` and ``core_reset`` runs of revision 2
 also passed on seeds 3, 4 and 101.
 
+Revision 3
+----------
+
+Revision 3 adds STATUS[2], quiescent, and ID 0x5458_5303 (Interface
+specification, section Revision 3). Its model and bench changes are the
+patches ``eco/rev3/model.patch`` and ``eco/rev3/tb.patch``, which ``make
+rev3`` applies on top of revision 2's. The bench checks STATUS[2] at every
+STATUS read of every run against the model, and the ``random`` and
+``backpressure`` runs read STATUS throughout their traffic and the drain
+that follows it.
+
+The model sees only the ports, so it sorts each core cycle into one of three
+kinds. The block surely holds covered work when a descriptor or request is
+offered and has not moved, when an input beat moved at the edge before, when
+an accepted doorbell moved within the last six edges (its result at the
+window is in cycle 6 of section Latency), or when some QP has a fetch
+outstanding, a rewind not yet resent, packets still to resend, or credits with
+room under every limit that may be in force. The block surely holds nothing
+when none of that applies, no QP is in doubt, no retire is open and no input
+beat has moved or waited at its port for 21 cycles. That bound is the hit's
+12 cycles of section Latency, 7 cycles of waiting for a bank slot and two
+lookup turns of section Throughput. Every other cycle is left open.
+
+Credits that the limit holds back are not covered. A QP whose packets in flight
+reached the highest limit in force and any allowance kept from before a
+lowering has no entry and no room, so its credits are taken as held back
+until an ACK, a rewind or an accepted doorbell. A raise of the limit re-arms
+nothing, so after a raise a QP with credits stays in doubt until one of those
+events. A QP whose retire is open is also in doubt.
+
+A read captured at edge e must read 0 when the cycle that ends at edge e - 1
+surely holds covered work. It must read 1 when that cycle surely holds
+nothing, and the cycle before it can hold no window entry, re-armed QP or
+resend count. A read with STATUS[1] set after a RETIRE write must read 0.
+Other reads are not judged, and the bench prints how many reads it judged
+each way. The ``random`` and ``backpressure`` runs fail if they judged no read
+of either value.
+
+Capture edge
+~~~~~~~~~~~~
+
+The specification places the capture at the core edge at which a write to
+the register would take effect. A read whose address phase is taken while
+the bridge has been idle for four fabric cycles is performed a fixed number of
+core edges after that fabric edge, set by the phase of the two clocks. At
+the start of the directed cases the bench measures it at one phase. Eight QPs
+issue one descriptor per cycle, and writes of CONTROL[0] at that phase stop
+and restart them. A write that takes effect at edge w stops the picks from
+cycle w + 1, so the last descriptor before the gap moves at edge w + 3 and the
+first after the write that clears it at edge w + 4. Three pairs of writes
+must agree. Every directed read is placed at that phase, so that a trigger
+one core cycle later moves the capture by exactly one edge.
+
+The class of each pick is chosen one cycle ahead (section Window, allowance
+and issue), and the specification leaves open whether CONTROL[0] holds back
+the choice or the pick itself. The capture may therefore be the measured edge
+or the one before it. The directed cases accept either, but every read of a
+run must agree with the same one. On revision 3 every read agrees with the
+edge before the measured one, in Verilator and in the simulator. Reads that
+are not isolated, such as those in traffic, are judged over every edge from
+the fabric edge that takes the address phase to the one that completes them.
+
+Directed cases
+~~~~~~~~~~~~~~
+
+The directed cases run at the end of the ``latency`` run, which keeps its
+name, so the design file keeps its twelve runs. Each sweep moves a trigger
+beat by one core cycle per repetition against an isolated read, so that
+every edge in its range is read once. Edge n counts from the edge at which
+the trigger's beat moves.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 48 28
+
+   * - case
+     - stimulus
+     - STATUS[2] must read 0
+   * - ``quiescent_doorbell_path``
+     - a doorbell of one packet for an idle resident QP, edges -1 to 14, the
+       descriptor moving at edge 10
+     - at edges 2 to 11 (the example of section Revision 3), which covers the
+       credit add in cycles 4 to 6
+   * - ``quiescent_descriptor_held``
+     - a descriptor held by ``descriptor_ready`` low, then released
+     - until the edge after the descriptor moves
+   * - ``quiescent_paused_entry``
+     - one window entry while CONTROL[0] is set
+     - while paused, and 1 after the pause is cleared
+   * - ``quiescent_held_credits``
+     - limit 8 and a doorbell of 20, eight packets in flight and no ACK
+     - never, with 12 credits held back
+   * - ``quiescent_at_limit_doorbell``
+     - doorbells for that QP at its limit, edges -1 to 10
+     - at edges 2 to 7
+   * - ``quiescent_ack_path``
+     - an ACK of one packet, which re-arms the QP through the ready bitmap
+       for one pick, edges -1 to 24
+     - from edge 2 to the edge after the descriptor, 21 edges after the ACK
+   * - ``quiescent_timeout_path``
+     - a timeout that rewinds and resends all eight, edges -1 to 8
+     - from edge 2 on
+   * - ``quiescent_issue_rearm``
+     - the limit raised from 8 to 12 while the entry holds allowance behind
+       ``descriptor_ready``, so the issue that ends the entry re-arms the QP,
+       edges 6 to 13 after the first descriptor moves
+     - at every one of them, the last of 12 descriptors moving at edge 24
+   * - ``quiescent_intake_head``
+     - a doorbell at the head of the intake whose set has four ways with
+       packets in flight and no credits
+     - while it waits
+   * - ``quiescent_fill_wait``, ``quiescent_request_wait``
+     - a fetch held by ``fetch_ready`` low, then its fill held, then released
+     - while either waits, and until the edge after the descriptor
+   * - ``quiescent_fetch_alone``
+     - a miss while 32 paused entries fill the window, the entries then sent
+       while the fill is held
+     - while the fill is held, with only the fetch entry and its parked
+       doorbell in the block
+   * - ``quiescent_dropped_event``, ``quiescent_unmatched_fill``
+     - an event for a QP without a context and a fill that matches no fetch
+     - from edge 2 in one piece, ending within the bound of 21 cycles
+   * - ``quiescent_doorbell_count_0``
+     - a doorbell of count 0
+     - never
+   * - ``quiescent_retire``
+     - a retire that waits for its QP's fill, swept around the fill
+     - in every read with STATUS[1] set and in the first with it clear
+
+The rise after the last work is checked at its exact edge in the doorbell,
+descriptor, ACK and fill cases. The retire's own operation in the bank pipe
+may end after STATUS[1] falls, so the retire case requires the rise within six
+edges and no fall after it. On revision 3, STATUS[1] first reads 0 at edge 15
+after the fill and STATUS[2] rises at edge 17, and the dropped event and the
+unmatched fill read 0 at edges 3 to 5 and at edge 3, in the numbering of the
+measured capture edge. The rise after a write, such as the clear of
+CONTROL[0], cannot be checked at its edge, because no read is performed within
+about 15 core edges of a write.
+
+Runs and faults
+~~~~~~~~~~~~~~~
+
+The sign-off command's lock, design and bench checks passed on revision 3 with
+these patches. The twelve runs took 36.5 s of simulation together in
+Verilator, four at a time on a machine with a load of about 10. Revision 2's
+bench took between 31 and 38 s on revision 2 on the same machine, the spread
+coming from its load. The same bench fails every one of the twelve runs on
+revision 2's RTL in the simulator, first on STATUS[2] reading 0 at the first
+read after the sweep, and the ``latency`` run also on ID. The ``random`` run
+on seeds 1, 3, 4, 5 and 101, ``backpressure`` on seeds 2 to 5 and 9999, every
+other run on seed 3 and ``retire_heads`` passed in the simulator, and
+``random`` on seeds 1 and 3 to 5, ``backpressure`` on 2 to 5, ``latency``,
+``gobackn``, ``core_reset`` and ``fabric_reset`` on seed 3 passed in
+Verilator.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 8 8 8 8 8 8 8 8 8 8 8
+
+   * - run
+     - ``workload``
+     - ``latency``
+     - ``miss``
+     - ``gobackn``
+     - ``limit``
+     - ``counters``
+     - ``backpressure``
+     - ``random``
+     - ``core_reset``
+     - ``fabric_reset``
+     - ``race``
+     - ``classes``
+   * - seconds
+     - 2.6
+     - 2.3
+     - 6.1
+     - 3.7
+     - 4.6
+     - 1.0
+     - 4.6
+     - 2.3
+     - 2.4
+     - 0.8
+     - 2.8
+     - 3.4
+
+``make rev3-faults`` applies each patch ``eco/rev3/faults/*.patch`` to a copy
+of the revision-3 RTL and runs the bench run that the patch names in the
+simulator. It passes only when every such run fails with the message that the
+patch names. Sixteen of the 19 faults are caught, all by the ``latency`` run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - fault
+     - caught by
+   * - the descriptor output stage left out
+     - ``quiescent_descriptor_held``
+   * - the event pin register or the event queue left out
+     - ``quiescent_dropped_event``, and ``quiescent_ack_path``
+   * - the fetch entries left out
+     - ``quiescent_fetch_alone``
+   * - the fill register left out
+     - ``quiescent_unmatched_fill``
+   * - the doorbell intake left out
+     - ``quiescent_intake_head``, and the doorbell path at edge 2
+   * - the re-arm of an issue left out
+     - ``quiescent_issue_rearm``
+   * - the lag one cycle longer
+     - ``quiescent_doorbell_path``, which then needs the capture two edges
+       before the measured one
+   * - the lookup stage, the side-op queue, the ready bitmap or the re-arm of
+       a side operation left out
+     - ``quiescent_ack_path``
+   * - bank pipe stage P1, R1 or R2 left out
+     - ``quiescent_doorbell_path``
+   * - the window entries left out
+     - ``quiescent_paused_entry``
+   * - the resend counts left out
+     - not caught
+   * - the retire left out
+     - not caught
+   * - the window's rejected inserts left out
+     - not caught
+
+Under the rules of section Revision 3 an open resend count always has its QP's
+window entry, re-arm or pick beside it, and a retire always waits on a fetch
+entry, a write-back in one, or the lookup and the bank pipe, except in the
+first few edges after its write, which no read reaches. A copy of the bench
+that read STATUS back to back saw no read differ from revision 3 with any of
+the three faults, over 12,175 reads in eight of the twelve runs and 1,320 in
+``random`` and ``backpressure`` on two more seeds, nor in three cases written
+for them: a miss while the window is full, doorbells that meet the last pick
+of an entry, and QPs at their limit re-armed behind a full paused window. The
+three faults are listed as misses of the bench.
+
 Not covered by the bench
 ------------------------
 

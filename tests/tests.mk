@@ -83,7 +83,7 @@ ci-function:
 ci-cases: check-cases compact-check-cases reset-x-rtl reset-x-case
 
 test:
-	$(MAKE) -j2 ci-function ci-flow ci-rev2 ci-compact
+	$(MAKE) -j3 ci-function ci-rev3 ci-flow ci-rev2 ci-compact
 	$(MAKE) ci-cases
 
 # bench runs on the RTL beyond the sign-off's twelve

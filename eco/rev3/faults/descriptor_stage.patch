@@ -1,6 +1,6 @@
 # STATUS[2] leaves out the descriptor output stage
-# test: TBD
-# expect: TBD
+# test: latency
+# expect: case quiescent_descriptor_held
 --- a/rtl/descriptor_out.sv
 +++ b/rtl/descriptor_out.sv
 @@ -113,6 +113,6 @@

@@ -1,6 +1,6 @@
 # STATUS[2] leaves out the event pin register
-# test: TBD
-# expect: TBD
+# test: latency
+# expect: case quiescent_dropped_event
 --- a/rtl/go_back_n.sv
 +++ b/rtl/go_back_n.sv
 @@ -220,6 +220,6 @@

@@ -1,6 +1,6 @@
 # STATUS[2] leaves out the fill register
-# test: TBD
-# expect: TBD
+# test: latency
+# expect: case quiescent_unmatched_fill
 --- a/rtl/miss_handler.sv
 +++ b/rtl/miss_handler.sv
 @@ -457,6 +457,6 @@

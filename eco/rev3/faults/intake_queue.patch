@@ -1,6 +1,6 @@
 # STATUS[2] leaves out the doorbell intake
-# test: TBD
-# expect: TBD
+# test: latency
+# expect: case quiescent_intake_head
 --- a/rtl/doorbell_intake.sv
 +++ b/rtl/doorbell_intake.sv
 @@ -161,6 +161,6 @@

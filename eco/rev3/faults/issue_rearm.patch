@@ -1,6 +1,6 @@
 # STATUS[2] leaves out an issue's re-arm on its way to the bitmap
-# test: TBD
-# expect: TBD
+# test: latency
+# expect: case quiescent_issue_rearm
 --- a/rtl/context_pipe.sv
 +++ b/rtl/context_pipe.sv
 @@ -1058,6 +1058,6 @@

@@ -1,6 +1,6 @@
 # STATUS[2] follows the block one core cycle later than specified
-# test: TBD
-# expect: TBD
+# test: latency
+# expect: case quiescent_doorbell_path
 --- a/rtl/txsched.sv
 +++ b/rtl/txsched.sv
 @@ -107,6 +107,7 @@

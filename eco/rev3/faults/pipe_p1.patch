@@ -1,6 +1,6 @@
 # STATUS[2] leaves out side ops and issues at P1 of both bank pipes
-# test: TBD
-# expect: TBD
+# test: latency
+# expect: case quiescent_doorbell_path
 --- a/rtl/context_pipe.sv
 +++ b/rtl/context_pipe.sv
 @@ -1058,6 +1058,6 @@

@@ -1,6 +1,6 @@
 # STATUS[2] leaves out the ready bitmap, its set queue, held row and offer
-# test: TBD
-# expect: TBD
+# test: latency
+# expect: case quiescent_ack_path
 --- a/rtl/txsched.sv
 +++ b/rtl/txsched.sv
 @@ -661,7 +661,7 @@

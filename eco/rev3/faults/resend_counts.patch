@@ -1,6 +1,6 @@
 # STATUS[2] leaves out the open resend counts
-# test: TBD
-# expect: TBD
+# test: latency
+# expect: reads 1 while the block holds covered work
 --- a/rtl/context_pipe.sv
 +++ b/rtl/context_pipe.sv
 @@ -1058,6 +1058,6 @@

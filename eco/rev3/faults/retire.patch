@@ -1,6 +1,6 @@
 # STATUS[2] leaves out a retire in progress
-# test: TBD
-# expect: TBD
+# test: latency
+# expect: reads 1 while the block holds covered work
 --- a/rtl/txsched.sv
 +++ b/rtl/txsched.sv
 @@ -661,7 +661,7 @@

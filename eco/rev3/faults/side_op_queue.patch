@@ -1,6 +1,6 @@
 # STATUS[2] leaves out the side-op queue
-# test: TBD
-# expect: TBD
+# test: latency
+# expect: case quiescent_ack_path
 --- a/rtl/context_tags.sv
 +++ b/rtl/context_tags.sv
 @@ -733,6 +733,6 @@

@@ -1,6 +1,6 @@
 # STATUS[2] leaves out the window entries and the grant register
-# test: TBD
-# expect: TBD
+# test: latency
+# expect: case quiescent_paused_entry
 --- a/rtl/sched_window.sv
 +++ b/rtl/sched_window.sv
 @@ -436,6 +436,6 @@

@@ -1,6 +1,6 @@
 # STATUS[2] leaves out the window's reject on its way to the bitmap
-# test: TBD
-# expect: TBD
+# test: latency
+# expect: reads 1 while the block holds covered work
 --- a/rtl/sched_window.sv
 +++ b/rtl/sched_window.sv
 @@ -436,6 +436,6 @@
