@@ -10,11 +10,15 @@ REV3_START := $(COMPACT_FLOW)/layout
 # would be another layout.
 REV3_START_DEF := $(COMPACT_FLOW)/final/$(TOP).def
 REV3_START_MD5 := 499683bd0baee4a50abe70c1dc367907
+# The equivalence checker found no relation between the registers of the delivered netlist and the RTL in 849 s, as
+# on revision 2, whose ECO netlist also holds registers that synthesis did not name. The delivered netlist is proved
+# equal to the final netlist instead, which sign-off's equiv and rtl checks prove equal to the resynthesized netlist
+# and to the RTL.
 REV3_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(REV3_FLOW) BLOCK_DIR=flow/txsched_compact \
   BLOCK_BASE_FILES='$(sort $(wildcard flow/txsched/*.tcl))' FLOW_FINAL_SOURCE=eco_rev3 RTL_LIST=$(REV3_DIR)/files.f \
   SIGNOFF_CONFIG=$(REV3_CONFIG) VIEW_DIR=$(REV3_DIR)/views CAPS_STAGE=eco_rev3 RECORD_STAGES=none \
   CORRELATION_RECORD=runs/$(TOP)_rev3_correlation.rst SIGNOFF_TIMING=build/signoff/rev3/timing/func/SS/sta.tsv \
-  XCHECK_DIR=$(REV3_DIR)/xcheck SCAN_DIR=$(REV3_DIR)/scan SCAN_STITCH_STAGE=$(REV3_LAYOUT)/eco_rev3.odb \
+  EQUIVALENCE_GOLDEN=$(REV3_LAYOUT)/final.v XCHECK_DIR=$(REV3_DIR)/xcheck SCAN_DIR=$(REV3_DIR)/scan SCAN_STITCH_STAGE=$(REV3_LAYOUT)/eco_rev3.odb \
   CHECK_USED_SPARES=$(REV3_LAYOUT)/reports/eco_rev3.used_spares.tsv REV3_CHANGE=$(REV3_CHANGE) REV3_MAP=$(REV3_MAP) \
   ESTIMATE_SPEFS='$(REV3_LAYOUT)/eco_rev3.estimate_slow.spef $(REV3_LAYOUT)/eco_rev3.unchanged.spef' \
   ESTIMATE_DESCRIPTION='routed parasitics before extraction (the global-route estimate of the nets that the ECO changed and the start database extraction of the nets that kept their pins and wires)'
@@ -64,7 +68,9 @@ $(REV3_LAYOUT)/eco_rev3.odb: $(REV3_LAYOUT)/eco_rev3.sha256
 	@grep '^spare_assign' $(REV3_LAYOUT)/eco_rev3.log
 	@cat $(REV3_LAYOUT)/reports/eco_rev3.groute_paths.tsv $(REV3_LAYOUT)/reports/eco_rev3.changes
 
-rev3-eco:
+# The derivative is built first, from an empty build folder too, and the stage then checks that its DEF is the
+# signed-off one. Revision 3's own synthesis is sign-off's reference for the equivalence of the final netlist.
+rev3-eco: compact-gds rev3-synth
 	$(REV3_MAKE) $(REV3_LAYOUT)/eco_rev3.odb
 
 # the routed revision 3: extraction, final timing, DEF and GDS, by the release flow's own rules
@@ -147,3 +153,17 @@ rev3-layout-check-case-run: $(LAYOUT_DIR)/final.odb
 	  grep -q "MISS used spare spare_0_7 drives nothing" $(CHECK_DIR)/case_used_spare.log || \
 	  (echo "rev3-layout-check-case: used_spare_unwired not caught"; exit 1)
 	@echo "rev3-layout-check-case: used_spare_unwired caught: $$(grep -m1 MISS $(CHECK_DIR)/case_used_spare.log)"
+
+# Global-route overflow of revision 3's stored routes. The ECO's incremental route stores congestion markers only for
+# new overflow, so the stored routes are closed again with nothing changed, and their markers are set against the
+# derivative's final global route.
+.PHONY: rev3-groute-overflow rev3-groute-overflow-run
+rev3-groute-overflow: rev3-eco
+	$(REV3_MAKE) rev3-groute-overflow-run
+rev3-groute-overflow-run:
+	CHECK_STAGE=eco_rev3 $(call layout_command,checks/groute_overflow.tcl) > $(REV3_LAYOUT)/groute_overflow.log 2>&1 \
+	  || (tail -20 $(REV3_LAYOUT)/groute_overflow.log; false)
+	@report=$(REV3_LAYOUT)/reports/eco_rev3.congestion.rpt; start=$(REV3_START)/reports/groute.congestion_final.rpt; \
+	  [ -s $$report ] && [ -s $$start ] || (echo "rev3-groute-overflow: a congestion report is missing"; false); \
+	  echo "rev3-groute-overflow: $$(grep -c '^violation type' $$report) congestion markers, the derivative's final global route \
+	  $$(grep -c '^violation type' $$start); the reports are $$(cmp -s $$report $$start && echo identical || echo different)"
