@@ -805,3 +805,55 @@ What integration must change for the derivative:
 
 The figures come from run 026 and its own checks. Those that rest on the
 typical-only SRAM views are estimates.
+
+Revision 3
+----------
+
+Revision 3 is a metal-only change on the compact derivative's routed block
+(Plan, section Revision 3). No cell is added, removed, moved or resized, and
+its outline, pins, pin order, supply pins, base layers and clock tree are the
+derivative's, which the sign-off's frozen check holds. The LEF's size, pins
+and supply pins are byte for byte the derivative's. Its obstructions grow on
+M2 to M7, by 3 to 36 um2 a layer, where the change's wires run, inside the
+outline that the block reserves on every layer anyway. ``make rev3-views``
+builds its views into ``build/rev3/views`` and checks them as release 1.0's
+are checked (section Hand-off views), except that the delivered netlist is
+proved equal to revision 3's signed-off final netlist, which sign-off proves
+equal to the RTL.
+
+What integration must change for revision 3:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - item
+     - change
+   * - software
+     - ID reads 0x5458_5303 and STATUS[2] is the quiescent bit (Interface
+       specification, section Registers, Revision 3). The host's procedures
+       before a retire and before the port is taken down after a link loss
+       are given there
+   * - netlist, SPEF, GDS
+     - new, from ``build/rev3/views``
+   * - timing models
+     - new. Every port figure moved by at most 11.3 ps against the
+       derivative's (``fetch_data[8]`` at SS, 491.5 to 480.2 ps of slack) and
+       stays within its budget
+   * - LEF, pins, supply pins, keep-outs
+     - the derivative's
+   * - clock
+     - the derivative's tree, whose sinks already held the spare flop that
+       now stores the bit. Insertion 231.7 ps and skew 20.6 ps at SS by the
+       own check (derivative: 231.6 and 20.5 ps)
+   * - scan chains
+     - unchanged: the order file lists the same 9,747 flops in the same
+       chains, and the spare flop that now holds the bit keeps its place
+   * - spare cells
+     - 71 of the 589 are used (``build/rev3/flow/layout/reports/eco_rev3.used_spares.tsv``).
+       The other 518 stay tied off in place for a later change
+   * - power
+     - 62.6 mW on the bench's workload at TT, as the derivative's (estimates)
+
+The figures come from run 029 and its own checks. Those that rest on the
+typical-only SRAM views are estimates.

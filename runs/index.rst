@@ -426,6 +426,13 @@ Records
   slack correlation, the cause of the one endpoint beyond 20 ps, eight more
   DRC draws on release 1.0 and the derivative, and the view check of the
   corners' models.
+* ``029_revision_3.rst``: revision 3 as a metal-only change on the
+  derivative, its ECO stage, whole sign-off, own checks, fault runs and ten
+  DRC draws.
+* ``txsched_rev3_eco.png``: revision 3's used and unused spares and the
+  routing of its changed nets (``make rev3-image``).
+* ``txsched_rev3_correlation.rst``: per-layer wire capacitance and endpoint
+  slack of revision 3 (run 029), written by ``make rev3-own-checks``.
 * ``txsched_compact_layout.png``, ``txsched_compact_routed.png``: the
   derivative's placed cells by unit with its spare clusters, and its signal
   routing (``make compact-image``).

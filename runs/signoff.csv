@@ -31,6 +31,22 @@ txsched_compact,setup_slack_ns,0.046964
 txsched_compact,synth_cells,50771
 txsched_compact,timed_endpoints,40859
 txsched_compact,wire_length_um,386900
+txsched_compact_rev3,bench_descriptors_per_cycle,1
+txsched_compact_rev3,bench_hit_latency_cycles,10
+txsched_compact_rev3,bench_single_qp_descriptors_per_cycle,0.861
+txsched_compact_rev3,cell_area_um2,8338.51
+txsched_compact_rev3,core_area_um2,17251.8
+txsched_compact_rev3,die_area_um2,17251.8
+txsched_compact_rev3,excepted_endpoints,298
+txsched_compact_rev3,exceptions,17
+txsched_compact_rev3,hold_slack_ns,0.00501
+txsched_compact_rev3,max_delays_ns,1.2
+txsched_compact_rev3,period_ns,1.2
+txsched_compact_rev3,power_mw,62.6406
+txsched_compact_rev3,setup_slack_ns,0.046955
+txsched_compact_rev3,synth_cells,51118
+txsched_compact_rev3,timed_endpoints,40861
+txsched_compact_rev3,wire_length_um,389137
 txsched_rev2,bench_descriptors_per_cycle,1
 txsched_rev2,bench_hit_latency_cycles,10
 txsched_rev2,bench_single_qp_descriptors_per_cycle,0.861
