@@ -1854,6 +1854,656 @@ FF stays 7.1 ps by the flow's own timing at the start, at the global route and
 extracted, and its worst setup at SS 42.1 ps. Sign-off's figures for the
 derivative and for revision 3 are in the README.
 
+The spares taken, each with the distance from its centre to its farthest
+pin (run 029, from ``eco_rev3.used_spares.tsv``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 30 12 33
+
+   * - spare
+     - master
+     - cluster
+     - role, farthest pin (um)
+   * - ``spare_23_8``
+     - ``NAND2x1``
+     - 23
+     - gate _055_, 10.2
+   * - ``spare_23_7``
+     - ``NAND2x1``
+     - 23
+     - gate _056_, 30.1
+   * - ``spare_25_9``
+     - ``NOR2x1``
+     - 25
+     - gate _057_, 24.3
+   * - ``spare_17_7``
+     - ``NAND2x1``
+     - 17
+     - gate _058_, 22.8
+   * - ``spare_16_8``
+     - ``NAND2x1``
+     - 16
+     - gate _059_, 26.1
+   * - ``spare_17_9``
+     - ``NOR2x1``
+     - 17
+     - gate _060_, 22.3
+   * - ``spare_28_8``
+     - ``NAND2x1``
+     - 28
+     - gate _061_, 22.5
+   * - ``spare_23_10``
+     - ``NOR2x1``
+     - 23
+     - gate _062_, 28.8
+   * - ``spare_11_7``
+     - ``NAND2x1``
+     - 11
+     - gate _063_, 21.4
+   * - ``spare_9_7``
+     - ``NAND2x1``
+     - 9
+     - gate _064_, 22.9
+   * - ``spare_10_9``
+     - ``NOR2x1``
+     - 10
+     - gate _065_, 22.9
+   * - ``spare_9_8``
+     - ``NAND2x1``
+     - 9
+     - gate _066_, 23.1
+   * - ``spare_16_9``
+     - ``NOR2x1``
+     - 16
+     - gate _067_, 26.4
+   * - ``spare_16_3``
+     - ``INVx1``
+     - 16
+     - gate _068_, 24.5
+   * - ``spare_17_11``
+     - ``AOI21x1``
+     - 17
+     - gate _069_, 24.5
+   * - ``spare_17_3``
+     - ``INVx1``
+     - 17
+     - gate _070_, 3.4
+   * - ``spare_17_8``
+     - ``NAND2x1``
+     - 17
+     - gate _071_, 26.6
+   * - ``spare_16_10``
+     - ``NOR2x1``
+     - 16
+     - gate _072_, 21.3
+   * - ``spare_16_11``
+     - ``AOI21x1``
+     - 16
+     - gate _073_, 21.8
+   * - ``spare_17_2``
+     - ``INVx1``
+     - 17
+     - gate _074_, 19.3
+   * - ``spare_27_7``
+     - ``NAND2x1``
+     - 27
+     - gate _075_, 21.2
+   * - ``spare_20_7``
+     - ``NAND2x1``
+     - 20
+     - gate _076_, 38.9
+   * - ``spare_27_9``
+     - ``NOR2x1``
+     - 27
+     - gate _077_, 38.9
+   * - ``spare_12_7``
+     - ``NAND2x1``
+     - 12
+     - gate _078_, 23.2
+   * - ``spare_11_3``
+     - ``INVx1``
+     - 11
+     - gate _079_, 23.2
+   * - ``spare_11_8``
+     - ``NAND2x1``
+     - 11
+     - gate _080_, 22.7
+   * - ``spare_11_10``
+     - ``NOR2x1``
+     - 11
+     - gate _081_, 21.4
+   * - ``spare_18_7``
+     - ``NAND2x1``
+     - 18
+     - gate _082_, 22.4
+   * - ``spare_19_2``
+     - ``INVx1``
+     - 19
+     - gate _083_, 24.0
+   * - ``spare_20_8``
+     - ``NAND2x1``
+     - 20
+     - gate _084_, 24.0
+   * - ``spare_20_9``
+     - ``NOR2x1``
+     - 20
+     - gate _085_, 23.5
+   * - ``spare_12_8``
+     - ``NAND2x1``
+     - 12
+     - gate _086_, 22.5
+   * - ``spare_25_7``
+     - ``NAND2x1``
+     - 25
+     - gate _087_, 16.5
+   * - ``spare_25_8``
+     - ``NAND2x1``
+     - 25
+     - gate _088_, 19.1
+   * - ``spare_25_10``
+     - ``NOR2x1``
+     - 25
+     - gate _089_, 19.7
+   * - ``spare_16_7``
+     - ``NAND2x1``
+     - 16
+     - gate _090_, 32.0
+   * - ``spare_24_7``
+     - ``NAND2x1``
+     - 24
+     - gate _091_, 11.0
+   * - ``spare_24_9``
+     - ``NOR2x1``
+     - 24
+     - gate _092_, 32.8
+   * - ``spare_26_8``
+     - ``NAND2x1``
+     - 26
+     - gate _093_, 32.8
+   * - ``spare_18_2``
+     - ``INVx1``
+     - 18
+     - gate _094_, 7.9
+   * - ``spare_21_8``
+     - ``NAND2x1``
+     - 21
+     - gate _095_, 23.6
+   * - ``spare_14_2``
+     - ``INVx1``
+     - 14
+     - gate _096_, 23.6
+   * - ``spare_13_7``
+     - ``NAND2x1``
+     - 13
+     - gate _097_, 23.0
+   * - ``spare_24_8``
+     - ``NAND2x1``
+     - 24
+     - gate _098_, 33.5
+   * - ``spare_26_7``
+     - ``NAND2x1``
+     - 26
+     - gate _099_, 38.8
+   * - ``spare_26_9``
+     - ``NOR2x1``
+     - 26
+     - gate _100_, 33.5
+   * - ``spare_18_8``
+     - ``NAND2x1``
+     - 18
+     - gate _101_, 23.5
+   * - ``spare_18_9``
+     - ``NOR2x1``
+     - 18
+     - gate _102_, 21.7
+   * - ``spare_12_9``
+     - ``NOR2x1``
+     - 12
+     - gate _103_, 30.4
+   * - ``spare_10_7``
+     - ``NAND2x1``
+     - 10
+     - gate _104_, 35.3
+   * - ``spare_10_8``
+     - ``NAND2x1``
+     - 10
+     - gate _105_, 34.2
+   * - ``spare_17_10``
+     - ``NOR2x1``
+     - 17
+     - gate _106_, 22.8
+   * - ``spare_19_7``
+     - ``NAND2x1``
+     - 19
+     - gate _107_, 22.5
+   * - ``spare_19_9``
+     - ``NOR2x1``
+     - 19
+     - gate _108_, 18.8
+   * - ``spare_19_8``
+     - ``NAND2x1``
+     - 19
+     - gate _109_, 21.7
+   * - ``spare_19_10``
+     - ``NOR2x1``
+     - 19
+     - gate _110_, 22.5
+   * - ``spare_27_8``
+     - ``NAND2x1``
+     - 27
+     - gate _111_, 35.2
+   * - ``spare_18_17``
+     - ``SDFHx1``
+     - 18
+     - new flop new_flop, 35.2
+   * - ``spare_24_6``
+     - ``BUFx4``
+     - 24
+     - buffer of eco_rev3_002, 30.1
+   * - ``spare_24_5``
+     - ``BUFx2``
+     - 24
+     - buffer of eco_rev3_008, 31.0
+   * - ``spare_16_6``
+     - ``BUFx4``
+     - 16
+     - buffer of eco_rev3_008, 31.0
+   * - ``spare_18_6``
+     - ``BUFx4``
+     - 18
+     - buffer of eco_rev3_050, 22.3
+   * - ``spare_17_6``
+     - ``BUFx4``
+     - 17
+     - buffer of _03301_, 22.4
+   * - ``spare_27_6``
+     - ``BUFx4``
+     - 27
+     - buffer of eco_rev3_037, 27.3
+   * - ``spare_19_6``
+     - ``BUFx4``
+     - 19
+     - buffer of _04707_, 22.7
+   * - ``spare_16_5``
+     - ``BUFx2``
+     - 16
+     - buffer of _00200_, 37.6
+   * - ``spare_13_5``
+     - ``BUFx2``
+     - 13
+     - buffer of eco_rev3_029, 23.5
+   * - ``spare_17_5``
+     - ``BUFx2``
+     - 17
+     - buffer of _00195_, 23.1
+   * - ``spare_10_5``
+     - ``BUFx2``
+     - 10
+     - buffer of _00199_, 33.5
+   * - ``spare_10_6``
+     - ``BUFx4``
+     - 10
+     - buffer of _04709_, 22.9
+   * - ``spare_11_6``
+     - ``BUFx4``
+     - 11
+     - buffer of _04943_, 35.4
+
+Each tapped net, by the port of ``change.v`` that reads it, with the worst
+slack of the existing paths through it at the start, on the change's global
+routes and extracted, setup at SS and hold at FF (run 029, from
+``eco_rev3.final_taps.tsv``). The two old read data inputs are ends of new
+paths and are timed with them above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 11 11 11 11 11 11
+
+   * - tapped net
+     - setup start (ps)
+     - setup at global route (ps)
+     - setup extracted (ps)
+     - hold start (ps)
+     - hold at global route (ps)
+     - hold extracted (ps)
+   * - ``intake_entry_valid_0``
+     - 360.0
+     - 333.5
+     - 331.8
+     - 17.3
+     - 27.9
+     - 29.2
+   * - ``lookup_stage_valid``
+     - 257.7
+     - 229.3
+     - 230.4
+     - 20.1
+     - 30.6
+     - 29.4
+   * - ``lookup_queue_valid_0``
+     - 220.2
+     - 201.9
+     - 199.5
+     - 12.0
+     - 17.7
+     - 17.1
+   * - ``pipe_p1_valid_0``
+     - 306.7
+     - 295.3
+     - 291.9
+     - 24.5
+     - 27.3
+     - 27.8
+   * - ``pipe_p1_valid_1``
+     - 247.5
+     - 250.1
+     - 239.4
+     - 37.1
+     - 37.6
+     - 39.0
+   * - ``pipe_side_r1_valid``
+     - 642.7
+     - 617.6
+     - 615.9
+     - 16.1
+     - 23.2
+     - 23.6
+   * - ``pipe_r2_valid``
+     - 379.9
+     - 341.5
+     - 338.4
+     - 15.4
+     - 27.4
+     - 28.1
+   * - ``pipe_side_set_valid``
+     - 417.0
+     - 398.0
+     - 400.6
+     - 23.6
+     - 28.9
+     - 28.1
+   * - ``pipe_issue_set_valid``
+     - 569.2
+     - 540.7
+     - 544.2
+     - 32.6
+     - 44.6
+     - 41.4
+   * - ``pipe_resend_free_4``
+     - 250.6
+     - 217.3
+     - 209.7
+     - 19.6
+     - 29.5
+     - 32.4
+   * - ``window_free_entries_5``
+     - 926.6
+     - 908.0
+     - 909.9
+     - 15.9
+     - 21.3
+     - 20.7
+   * - ``window_reject_set_bitmap``
+     - 444.5
+     - 426.5
+     - 424.8
+     - 21.7
+     - 27.1
+     - 27.7
+   * - ``bitmap_empty``
+     - 943.0
+     - 909.7
+     - 903.3
+     - 24.4
+     - 36.3
+     - 38.1
+   * - ``descriptor_output_valid``
+     - 300.5
+     - 259.8
+     - 256.8
+     - 16.1
+     - 28.8
+     - 29.9
+   * - ``event_pin_valid``
+     - 535.4
+     - 505.5
+     - 506.5
+     - 10.9
+     - 22.3
+     - 22.1
+   * - ``event_entry_valid_0``
+     - 207.0
+     - 166.6
+     - 167.6
+     - 17.0
+     - 28.9
+     - 28.3
+   * - ``handler_entry_valid_0``
+     - 277.2
+     - 239.2
+     - 239.5
+     - 18.0
+     - 31.0
+     - 30.0
+   * - ``handler_entry_valid_1``
+     - 256.4
+     - 215.2
+     - 216.8
+     - 26.4
+     - 41.9
+     - 41.0
+   * - ``handler_entry_valid_2``
+     - 272.2
+     - 233.8
+     - 235.4
+     - 24.4
+     - 38.9
+     - 38.6
+   * - ``handler_entry_valid_3``
+     - 279.7
+     - 237.3
+     - 235.9
+     - 24.5
+     - 39.8
+     - 40.0
+   * - ``handler_entry_valid_4``
+     - 242.2
+     - 232.3
+     - 232.5
+     - 28.8
+     - 32.5
+     - 32.2
+   * - ``handler_entry_valid_5``
+     - 259.3
+     - 245.9
+     - 244.8
+     - 25.7
+     - 32.4
+     - 33.1
+   * - ``handler_entry_valid_6``
+     - 258.4
+     - 246.5
+     - 244.5
+     - 33.8
+     - 39.4
+     - 39.9
+   * - ``handler_entry_valid_7``
+     - 255.1
+     - 236.5
+     - 233.0
+     - 25.1
+     - 33.0
+     - 34.2
+   * - ``handler_entry_valid_8``
+     - 268.0
+     - 243.2
+     - 243.3
+     - 21.3
+     - 30.4
+     - 30.3
+   * - ``handler_entry_valid_9``
+     - 261.8
+     - 243.0
+     - 242.1
+     - 29.4
+     - 36.5
+     - 37.2
+   * - ``handler_entry_valid_10``
+     - 271.0
+     - 250.4
+     - 245.7
+     - 25.5
+     - 33.7
+     - 35.6
+   * - ``handler_entry_valid_11``
+     - 279.9
+     - 254.3
+     - 249.2
+     - 22.2
+     - 31.7
+     - 33.5
+   * - ``handler_entry_valid_12``
+     - 264.7
+     - 247.2
+     - 247.6
+     - 27.2
+     - 33.5
+     - 33.2
+   * - ``handler_entry_valid_13``
+     - 226.7
+     - 188.7
+     - 183.8
+     - 15.4
+     - 25.7
+     - 27.2
+   * - ``handler_entry_valid_14``
+     - 296.9
+     - 248.3
+     - 246.6
+     - 31.3
+     - 49.2
+     - 49.4
+   * - ``handler_entry_valid_15``
+     - 181.4
+     - 130.1
+     - 131.5
+     - 31.3
+     - 47.7
+     - 46.6
+   * - ``handler_fill_full``
+     - 187.5
+     - 172.0
+     - 170.8
+     - 14.9
+     - 19.3
+     - 19.5
+   * - ``retire_request``
+     - 250.2
+     - 231.1
+     - 236.2
+     - 16.1
+     - 22.3
+     - 20.3
+   * - ``reg_request``
+     - 503.4
+     - 474.7
+     - 466.7
+     - 29.9
+     - 40.6
+     - 43.5
+   * - ``reg_write``
+     - 475.5
+     - 459.4
+     - 459.3
+     - 39.3
+     - 44.3
+     - 44.1
+   * - ``reg_address_0``
+     - 429.1
+     - 407.9
+     - 409.9
+     - 19.6
+     - 26.5
+     - 25.6
+   * - ``reg_address_1``
+     - 431.6
+     - 408.8
+     - 412.4
+     - 17.6
+     - 24.5
+     - 22.9
+   * - ``reg_address_2``
+     - 450.9
+     - 416.1
+     - 414.1
+     - 21.9
+     - 33.9
+     - 34.6
+   * - ``reg_address_3``
+     - 376.7
+     - 319.0
+     - 317.7
+     - 17.2
+     - 31.1
+     - 31.3
+   * - ``reg_address_4``
+     - 465.0
+     - 457.4
+     - 459.2
+     - 62.4
+     - 65.8
+     - 64.4
+   * - ``reg_address_5``
+     - 554.9
+     - 532.7
+     - 532.0
+     - 24.1
+     - 32.0
+     - 31.6
+   * - ``reg_address_6``
+     - 537.2
+     - 495.1
+     - 494.1
+     - 18.5
+     - 32.0
+     - 32.2
+   * - ``reg_address_7``
+     - 471.2
+     - 416.3
+     - 408.3
+     - 14.8
+     - 30.6
+     - 33.3
+   * - ``reg_address_8``
+     - 402.0
+     - 380.1
+     - 379.5
+     - 18.2
+     - 25.0
+     - 25.0
+   * - ``reg_address_9``
+     - 401.1
+     - 377.4
+     - 380.1
+     - 16.3
+     - 23.2
+     - 22.2
+   * - ``reg_address_10``
+     - 405.5
+     - 385.4
+     - 386.1
+     - 17.7
+     - 24.0
+     - 23.6
+   * - ``reg_address_11``
+     - 402.9
+     - 384.4
+     - 384.9
+     - 16.2
+     - 22.9
+     - 22.6
+
 The sign-off configuration ``signoff/txsched_compact_rev3.toml`` includes the
 derivative's limits and holds the layout to the derivative's final DEF in its
 ``[frozen]`` table: ports, pins, pin order, outline, placement, base layers
