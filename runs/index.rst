@@ -426,6 +426,9 @@ Records
   slack correlation, the cause of the one endpoint beyond 20 ps, eight more
   DRC draws on release 1.0 and the derivative, and the view check of the
   corners' models.
+* ``030_release_1_3.rst``: release 1.3 from a clean checkout, the four
+  configurations with ``make signoff`` and revision 3's release bars, a new
+  user's build of revision 3's views, and continuous integration.
 * ``029_revision_3.rst``: revision 3 as a metal-only change on the
   derivative, its ECO stage, whole sign-off, own checks, fault runs and ten
   DRC draws.
