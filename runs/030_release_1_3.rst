@@ -25,7 +25,8 @@ byte those of runs 017, 023 and 026.
     own checks: PASS (7 checks)
 
     signoff run signoff/txsched_compact_rev3.toml --release
-    (running on the same build when this was written; its verdict line is added when it ends)
+    SIGNOFF PASS txsched_compact_rev3: 30 passed; not applicable: antenna, rebuilt, levels, faults
+                                                           (1,642 s, exit 0)
 
 The derivative's own checks fail on its slack correlation as in run 027
 (1 of 500 endpoints, 23.3 ps), which stays in ``signoff/pending``. Revision
