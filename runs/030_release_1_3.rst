@@ -86,8 +86,9 @@ f76601d: the layout check's ``check-cases`` loop took the ECO stage's two
 setting files in ``tests/cases`` for cases of its own and found them not
 caught. Every sign-off function check, the flows through global placement and
 the early runs had passed. Commit c88e047 marks the two files with their own
-kind, and ``.ci/run`` passed there in 26 minutes 31 seconds, beside this
-run's sign-off of revision 3, against a budget of 20 minutes. Revision 3's
-function checks took 1,557 s of that beside the release run, against 101 s
-for its bench alone on an idle machine (run 029). A measurement on an idle
-machine was not made in this run.
+kind. On that commit ``.ci/run`` passed in 26 minutes 31 seconds beside this
+run's sign-off of revision 3, and on commit 16c41e2, on an idle machine, in
+20 minutes 50 seconds, of which revision 3's function checks took 1,222 s.
+Over the budget of 20 minutes, they take six threads from commit 0789042,
+where ``.ci/run`` passed in 16 minutes 10 seconds on an idle machine
+(revision 3's function checks 943 s).
