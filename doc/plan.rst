@@ -1652,9 +1652,9 @@ dont_touch, because such a flop stops the tree builder.
 
 The 31 clusters hold 589 cells (62 flops), about 1% of the derivative's
 cells, and 72.8 um2. Placed cells, cell area and utilization count them,
-and the README also gives the placed cells without them. The SLVT share
-counts them as LVT cells. Power counts their leakage and the flops' clock
-pins, since the flops are clocked.
+and Results, section Compact derivative, also gives the placed cells
+without them. The SLVT share counts them as LVT cells. Power counts their
+leakage and the flops' clock pins, since the flops are clocked.
 
 The layout check holds the spares to this plan: the count and mix of every
 cluster, tied inputs and open outputs, every logic cell within 20 um of a
@@ -1852,7 +1852,8 @@ handler's ``entry_valid[15]``, at 181.4 ps at the start and 131.5 ps
 extracted, and the hold of every tapped net grows. The block's worst hold at
 FF stays 7.1 ps by the flow's own timing at the start, at the global route and
 extracted, and its worst setup at SS 42.1 ps. Sign-off's figures for the
-derivative and for revision 3 are in the README.
+derivative and for revision 3 are in Results, sections Compact derivative
+and Revision 3.
 
 The spares taken, each with the distance from its centre to its farthest
 pin (run 029, from ``eco_rev3.used_spares.tsv``):

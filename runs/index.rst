@@ -365,6 +365,9 @@ synthesis has less cell area.
 Records
 -------
 
+The full table of figures of each configuration is in the `Results
+<../doc/results.rst>`__ document.
+
 * ``001_first_synthesis.rst``: the window size from four syntheses.
 * ``002_power_grid_m6_straps.rst``: M6 straps centred on rails of their own
   net and the rail stacks under them.
@@ -429,6 +432,8 @@ Records
 * ``030_release_1_3.rst``: release 1.3 from a clean checkout, the four
   configurations with ``make signoff`` and revision 3's release bars, a new
   user's build of revision 3's views, and continuous integration.
+* ``releases.rst``: the RTL freeze and the notes of releases 1.0 to 1.3,
+  each with its commit and the verdicts of its run from a clean checkout.
 * ``029_revision_3.rst``: revision 3 as a metal-only change on the
   derivative, its ECO stage, whole sign-off, own checks, fault runs and ten
   DRC draws.
