@@ -1,5 +1,5 @@
-# gatesyn tools/change_synth.tcl TECH_TCL BLOCK_DIR WRAPPER CHANGE TOP OUT_DIR
-lassign $argv tech_tcl block_dir wrapper change top out_dir
+# gatesyn tools/change_synth.tcl TECH_TCL BLOCK_DIR WRAPPER CHANGE TOP OUT_DIR [PORT_BUFFERS]
+lassign $argv tech_tcl block_dir wrapper change top out_dir port_buffers
 source $tech_tcl
 source $block_dir/setup.tcl
 file mkdir $out_dir
@@ -13,6 +13,12 @@ unset_dont_use $masters
 set tie [lsearch -inline $masters TIELO*]
 if {$tie ne ""} {
   set_tie_cells -low [list $tie L]
+}
+
+# Outputs of a change that carry one value, and an output that is an input, share a net, since each buffer would take
+# a spare.
+if {$port_buffers eq "none"} {
+  set_port_buffer -none
 }
 
 read_rtl -top $top $change $wrapper

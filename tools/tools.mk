@@ -9,8 +9,9 @@ ROUTE_THREADS := 8
 synthesis_command = $(GATESYN) tools/synth.tcl $(TECH_DIR)/tech.tcl $(1) $(TOP) $(SDC_FUNC) $(SYNTH_DIR) $(THREADS)
 synthesis_scripts := tools/synth.tcl
 
-# a metal-only change onto the spare cells' masters alone: wrapper, change, top module, output folder
-change_synthesis_command = $(GATESYN) tools/change_synth.tcl $(TECH_DIR)/tech.tcl $(BLOCK_DIR) $(1) $(2) $(3) $(4)
+# a metal-only change onto the spare cells' masters alone: wrapper, change, top module, output folder, and 'none' to
+# join outputs that carry one value by assigns in place of buffers
+change_synthesis_command = $(GATESYN) tools/change_synth.tcl $(TECH_DIR)/tech.tcl $(BLOCK_DIR) $(1) $(2) $(3) $(4)$(if $(5), $(5))
 change_synthesis_scripts := tools/change_synth.tcl
 
 # layout stages, each a script of the flow library
