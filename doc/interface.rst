@@ -404,9 +404,9 @@ after a core reset.
    * - 0x000
      - ID
      - RO
-     - 0x5458_5303
-     - block identifier, 0x5458_5302 in revision 2 and 0x5458_5301 in
-       revision 1
+     - 0x5458_5304
+     - block identifier, 0x5458_5303 in revision 3, 0x5458_5302 in
+       revision 2 and 0x5458_5301 in revision 1
    * - 0x004
      - CONTROL
      - RW
@@ -483,9 +483,9 @@ after a core reset.
      - 0
      - NAKs and timeouts that rewound a QP (revision 2)
 
-Unused bits read 0. Counters are 32 bits and wrap. A counter or error bit
-may be updated a few cycles after its event, when several drops of one kind
-fall in one cycle, but each event is counted once. An ERROR_STATUS
+Unused bits read 0. Counters are 32 bits and wrap. Each event is counted
+once, and section Revision 4 gives the exact lag of the drop counters and of
+ERROR_STATUS. An ERROR_STATUS
 bit that is set by a new event in the cycle of a write of 1 to it stays set.
 Writes to read-only registers and all accesses to unused offsets complete
 with OKAY, reads returning 0 and writes having no effect.
@@ -707,6 +707,65 @@ lines, and then reads STATUS again in the same way. The packets that were in
 flight stay unacknowledged, and credits that INFLIGHT_LIMIT holds back stay
 with their QPs.
 
+
+Revision 4
+~~~~~~~~~~
+
+Revision 4 counts every dropped doorbell and event exactly once, at a fixed
+lag, and reads 0x5458_5304 at ID. Nothing else differs. STATUS[2] is that of
+revision 3.
+
+A doorbell can be dropped at three places in one core cycle, and an event at
+three. Each place drops at most one in a cycle, so at most three drops of
+one kind fall in a cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - kind
+     - drop
+     - its edge d
+   * - doorbell
+     - count of 0 at the intake
+     - the edge at which its beat moves
+   * - doorbell
+     - head of the intake dropped by a retire (section Retiring a QP)
+     - the edge at which it leaves the intake
+   * - doorbell
+     - credit sum above 65,535 in a bank pipe's side stage. Side operations
+       leave the side stage one a cycle.
+     - the edge that ends its cycle in the side stage
+   * - event
+     - reserved kind
+     - the edge at which its beat moves
+   * - event
+     - QP not resident at the event's lookup
+     - the edge that ends the lookup
+   * - event
+     - dropped by a bank pipe's side stage (section Go-back-N)
+     - the edge that ends its cycle in the side stage
+
+The drops of one kind at edge d are added together to DOORBELLS_DROPPED or
+EVENTS_DROPPED at edge d + 2, and ERROR_STATUS[0] or [2] is set at the same
+edge when their number is not 0. A read captured at edge d + 3 or later
+therefore includes them, and a read captured at edge d + 2 or earlier does
+not. For example, two doorbells of count 0 whose beats move at edges 10 and
+11, beside a credit overflow that leaves the side stage at edge 11, are read
+as 1 more from edge 13 and 3 more from edge 14. A core reset clears the
+counters and ERROR_STATUS together with the drops that they have not yet
+added, and no doorbell or event is taken or dropped until the sweep after the
+reset has ended. The counters wrap from 2^32 - 1 to 0, carrying the drops of the
+cycle across the wrap, so that a counter at 0xFFFF_FFFE that adds 3 reads 1.
+
+Release 1.0, revision 2, the compact derivative and revision 3 have an
+erratum here. Each unit sums the drops of a cycle into a 3-bit backlog and
+passes one a cycle to its counter and error bit, so a drop is counted one or
+more cycles late when others of its kind wait, and drops go uncounted when
+more than seven wait. For example, 15 parked doorbells replayed after a fill,
+each overflowing its QP's credits, beside a stream of 200 doorbells of count
+0, are 215 drops, of which DOORBELLS_DROPPED counts 199. Drops at no more
+than one a cycle are counted as in revision 4.
 
 Operation
 ---------
