@@ -791,21 +791,31 @@ The specification places the capture at the core edge at which a write to
 the register would take effect. A read whose address phase is taken while
 the bridge has been idle for four fabric cycles is performed a fixed number of
 core edges after that fabric edge, set by the phase of the two clocks. At
-the start of the directed cases the bench measures it at one phase. Eight QPs
-issue one descriptor per cycle, and writes of CONTROL[0] at that phase stop
-and restart them. A write that takes effect at edge w stops the picks from
-cycle w + 1, so the last descriptor before the gap moves at edge w + 3 and the
-first after the write that clears it at edge w + 4. Three pairs of writes
-must agree. Every directed read is placed at that phase, so that a trigger
-one core cycle later moves the capture by exactly one edge.
+the start of the directed cases the bench places it at one phase in two
+steps. Every directed read is placed at that phase, so that a trigger one
+core cycle later moves the capture by exactly one edge.
 
-The class of each pick is chosen one cycle ahead (section Window, allowance
-and issue), and the specification leaves open whether CONTROL[0] holds back
-the choice or the pick itself. The capture may therefore be the measured edge
-or the one before it. The directed cases accept either, but every read of a
-run must agree with the same one. On revision 3 every read agrees with the
-edge before the measured one, in Verilator and in the simulator. Reads that
-are not isolated, such as those in traffic, are judged over every edge from
+First, eight QPs issue one descriptor per cycle, and writes of CONTROL[0] at
+that phase stop and restart them. A write that takes effect at edge w stops
+the picks from cycle w + 1, so the last descriptor before the gap moves at
+edge w + 3 and the first after the write that clears it at edge w + 4. Three
+pairs of writes must agree. The class of each pick is chosen one cycle ahead
+(section Window, allowance and issue), and the specification leaves open
+whether CONTROL[0] holds back the choice or the pick itself, so this places
+the capture at the measured edge or the one before it.
+
+Second, ``capture_from_counter`` decides between the two with
+DESCRIPTORS_SENT. One descriptor held by ``descriptor_ready`` is the only
+work, and its beat moves one, two or three edges before the measured capture
+edge of a DESCRIPTORS_SENT read. The block holds nothing from the cycle after
+the beat, so a read captured two edges after it must count it (section
+Revision 3, the other counters are up to date at edge e). On revision 3 the
+read measured two edges after the beat does not count it and the one three
+edges after does, so the capture is the edge before the measured one. The
+case fails if the read two edges after the beat counts it, since the edge
+would then stay open. Every placed read is judged at that edge alone, and
+each read of a sweep that is wrong there fails on its own. Reads that are
+not placed, such as most of those in traffic, are judged over every edge from
 the fabric edge that takes the address phase to the one that completes them.
 
 Directed cases
@@ -856,7 +866,8 @@ the trigger's beat moves.
    * - ``quiescent_intake_head``
      - a doorbell at the head of the intake whose set has four ways with
        packets in flight and no credits
-     - while it waits
+     - while it waits, read at an even and an odd edge, because the head is
+       looked up again every second cycle
    * - ``quiescent_fill_wait``, ``quiescent_request_wait``
      - a fetch held by ``fetch_ready`` low, then its fill held, then released
      - while either waits, and until the edge after the descriptor
@@ -874,16 +885,39 @@ the trigger's beat moves.
    * - ``quiescent_retire``
      - a retire that waits for its QP's fill, swept around the fill
      - in every read with STATUS[1] set and in the first with it clear
+   * - ``quiescent_window_reject``
+     - a doorbell for an idle resident QP that the window rejects while the
+       scanner skips retired QPs, described below
+     - at edge 8, when the reject on its way to the bitmap is the only work
 
 The rise after the last work is checked at its exact edge in the doorbell,
 descriptor, ACK and fill cases. The retire's own operation in the bank pipe
 may end after STATUS[1] falls, so the retire case requires the rise within six
-edges and no fall after it. On revision 3, STATUS[1] first reads 0 at edge 15
-after the fill and STATUS[2] rises at edge 17, and the dropped event and the
-unmatched fill read 0 at edges 3 to 5 and at edge 3, in the numbering of the
-measured capture edge. The rise after a write, such as the clear of
-CONTROL[0], cannot be checked at its edge, because no read is performed within
-about 15 core edges of a write.
+edges and no fall after it. On revision 3, STATUS[1] first reads 0 at edge 14
+after the fill and STATUS[2] rises at edge 16, and the dropped event and the
+unmatched fill read 0 at edges 2 to 4 and at edge 2. The rise after a write,
+such as the clear of CONTROL[0], cannot be checked at its edge, because no
+read is performed within about 15 core edges of a write.
+
+``quiescent_window_reject`` makes the window's reject of a doorbell the only
+work for one cycle. The scanner skips a QP whose retire has been applied since
+its re-arm. The window is filled with 32 paused entries, 42 QPs of one bitmap
+row are re-armed behind it by doorbells of one packet and retired, and
+CONTROL[0] is cleared. The window then drains while the scanner skips the row
+one QP per cycle. A doorbell for an idle resident QP whose credit add reaches
+the window while the last skips are under way is re-armed, and in the cycle
+of its re-arm nothing else holds work. In a first round a marker QP follows
+the row through the scanner. On revision 3 the last edge at which a doorbell
+is still re-armed lies 13 edges before the marker's descriptor, and each QP
+more in the row moves it one edge later. The second round sets the length of
+the row so that this edge is 42 edges after the clear, and the doorbell moves
+there. In the runs below the first round put it 43 edges after the clear, so
+the second round retired 41 QPs. A STATUS read whose address phase comes 24
+fabric cycles after that of the write that clears the pause is captured at
+edge 8 after the doorbell and must read 0. The round fails if the doorbell
+was not re-armed, that is if its descriptor moves within 10 edges. If the last such edge moved two edges later on another RTL,
+the doorbell would still be re-armed but no longer alone, and the case would
+pass without showing the fault.
 
 Runs and faults
 ~~~~~~~~~~~~~~~
@@ -932,10 +966,28 @@ Verilator.
      - 2.8
      - 3.4
 
+``capture_from_counter``, the judgement at the exact edge, the second read of
+``quiescent_intake_head`` and ``quiescent_window_reject`` change only the
+``latency`` run, which grew from 21,407 to 25,131 core cycles. With them, one
+run of the sign-off command's lock, design and bench checks passed in
+2 min 32 s on four threads, the twelve runs taking 42 s of simulation
+together on a machine that other jobs kept at a load of about 11. One run of
+the lock, design, bench, coverage and mutant checks then passed in 19 min 2 s
+on four threads at a load of 11 to 15. It covered 99.5% of lines (1,491 of
+1,499) and 98.7% of branches (618 of 626), one branch more than before, and
+caught 29 of 30 mutants and 18 of 20 in control logic, with 3 proved
+equivalent and 2 set aside by the command's rule for RAM pins. The survivors
+are mutant 8, the retire (below), and mutants 98 and 107 as on revision 2.
+Run one at a time on the same machine, the ``latency`` run took 2.2 to 3.3 s
+before the change and 2.3 to 3.9 s after it over four runs each, and the
+other runs are unchanged, so the change to the function checks is within the
+spread that the load gives.
+
 ``make rev3-faults`` applies each patch ``eco/rev3/faults/*.patch`` to a copy
 of the revision-3 RTL and runs the bench run that the patch names in the
 simulator. It passes only when every such run fails with the message that the
-patch names. Sixteen of the 19 faults are caught, all by the ``latency`` run.
+patch names. Eighteen of the 20 faults are caught, all by the ``latency``
+run.
 
 .. list-table::
    :header-rows: 1
@@ -946,18 +998,20 @@ patch names. Sixteen of the 19 faults are caught, all by the ``latency`` run.
    * - the descriptor output stage left out
      - ``quiescent_descriptor_held``
    * - the event pin register or the event queue left out
-     - ``quiescent_dropped_event``, and ``quiescent_ack_path``
+     - ``quiescent_dropped_event``, and ``quiescent_ack_path`` at edge 2
    * - the fetch entries left out
      - ``quiescent_fetch_alone``
    * - the fill register left out
      - ``quiescent_unmatched_fill``
    * - the doorbell intake left out
-     - ``quiescent_intake_head``, and the doorbell path at edge 2
+     - ``quiescent_intake_head`` at an odd edge, and the doorbell path at
+       edge 2
    * - the re-arm of an issue left out
      - ``quiescent_issue_rearm``
    * - the lag one cycle longer
-     - ``quiescent_doorbell_path``, which then needs the capture two edges
-       before the measured one
+     - ``quiescent_doorbell_path``, 1 at edge 2
+   * - the lag one cycle shorter (``lag_one_less``)
+     - ``quiescent_doorbell_path``, 0 at edge 1
    * - the lookup stage, the side-op queue, the ready bitmap or the re-arm of
        a side operation left out
      - ``quiescent_ack_path``
@@ -970,24 +1024,73 @@ patch names. Sixteen of the 19 faults are caught, all by the ``latency`` run.
    * - the retire left out
      - not caught
    * - the window's rejected inserts left out
-     - not caught
+     - ``quiescent_window_reject``, and the model's judgement of the same read
+
+Before the exact capture edge, ``quiescent_dropped_event`` and
+``quiescent_intake_head`` caught the event pin and the intake by a read that
+the two capture edges happened to allow. With the exact edge the doorbell and
+ACK paths fail first at edge 2, and every later read that is wrong now fails
+too, so the named cases still report.
 
 Under the rules of section Revision 3 an open resend count always has its QP's
 window entry, re-arm or pick beside it, and a retire always waits on a fetch
 entry, a write-back in one, or the lookup and the bank pipe, except in the
-first few edges after its write, which no read reaches. A copy of the bench
-that read STATUS back to back saw no read differ from revision 3 with any of
-the three faults, over 12,175 reads in eight of the twelve runs and 1,320 in
-``random`` and ``backpressure`` on two more seeds, nor in three cases written
-for them: a miss while the window is full, doorbells that meet the last pick
-of an entry, and QPs at their limit re-armed behind a full paused window. The
-three faults are listed as misses of the bench.
+first few edges after its write. A copy of the bench that read STATUS back to
+back saw no read differ from revision 3 with either fault, over 12,175 reads
+in eight of the twelve runs and 1,320 in ``random`` and ``backpressure`` on
+two more seeds. A copy of the bench that watched the sources inside the
+block, not kept, ran the twelve runs and ten more in the simulator
+(``random`` on seeds 1, 3 and 4, ``backpressure`` on 2 and 3, and
+``gobackn``, ``miss``, ``limit``, ``latency`` and ``core_reset`` on seed 3),
+and all passed. In none of them was an open resend count or a reservation
+the only source. The retire was the only source in five cycles, in
+``counters`` and ``gobackn``: the cycle after the write to RETIRE and, for a
+QP that was not cached, the third cycle after it, when the lookup has
+missed. A read that could see either cycle would be captured two
+or four edges after the write, which the bridge rules out (section Proof of
+the bridge's spacing). The resend counts and the retire therefore stay misses
+of the bench. The retire is also mutant 8 of the sign-off command's draw,
+which survives.
+
+Proof of the bridge's spacing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A read shows a source of STATUS[2] alone only when it is captured at the edge
+after a cycle in which that source is the only one. ``make rev3-formal``
+proves on the patched RTL that the core performs two register accesses at
+least five core edges apart. The checker ``formal/rev3/bridge_spacing.sv``
+holds the register bridge and the register block with both clocks, both
+resets and every input free, and asserts the spacing at every access once
+both halves have been in reset. Its one assumption is that at least two core
+edges fall between two fabric edges, which the periods of 1.2 and 2.5 ns
+give. The proof uses sby with multiclock on and abc pdr, so it holds at every
+depth, and it closed in under a second. The target fails unless the engine
+reports a pass, so a counterexample, an unknown result, an error or the time
+limit (``REV3_PROOF_SECONDS``, 1,800 s) fails it.
+
+Five edges is the most that holds. After a fabric reset during an access
+the next access can be performed five edges later, so a claim of six is
+false, while with core resets alone six still holds. ``make
+rev3-formal-case`` applies ``tests/cases/rev3_formal_gap6.patch``, which makes
+that claim, and passes only when the engine refutes it. It did in both runs
+of the target, with counterexamples of 72 and 76 steps.
+Without resets after start-up, eight edges were proved and nine refuted in
+the same way. In the twelve runs the copy of the bench that watched the
+sources saw no two accesses closer than 12 edges, and those only in
+``fabric_reset``.
+
+The proof covers the bridge only. That the retire is alone only in the first
+and third cycle after its write rests on the simulation above, and the rule
+that an open resend count is never alone is not proved. Both were tried on
+the whole core with abc pdr, the register bridge, the RAMs and the clock-gated
+data registers cut free, and neither closed within 45 minutes, so neither is
+kept as a proof.
 
 Not covered by the bench
 ------------------------
 
 Scan shift and the four-state reset check are own checks with benches of
-their own (the README, section Own checks). Timing, crossings and layout are
+their own (Results, section Own checks). Timing, crossings and layout are
 left to the sign-off command. The bench must not reach inside the design, so
 the rule that no issue reads the static RAMs in a fill's write cycle is
 checked at the ports alone, by the static fields of every descriptor and the

@@ -59,3 +59,4 @@ rev3-faults: rev3 $(CELL_MODELS)
 	    echo "$$name: caught by the $$test run: $$(grep -m1 "^ERROR.*$$expected" $$log)"; \
 	  fi; \
 	done; [ -n "$(REV3_FAULTS)" ] && [ $$failed -eq 0 ]
+include eco/rev3/formal.mk
