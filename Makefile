@@ -17,6 +17,7 @@ include tests/tests.mk
 include tests/wqe_faults.mk
 include eco/rev2/rev2.mk
 include eco/rev3/rev3.mk
+include eco/rev4/rev4.mk
 include model/murphi/model.mk
 
 export FLOW_BLOCK := $(BLOCK_DIR)

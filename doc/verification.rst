@@ -1086,6 +1086,288 @@ the whole core with abc pdr, the register bridge, the RAMs and the clock-gated
 data registers cut free, and neither closed within 45 minutes, so neither is
 kept as a proof.
 
+Revision 4
+----------
+
+Revision 4 counts every dropped doorbell and event once, at a fixed lag, and
+reads ID 0x5458_5304 (Interface specification, section Revision 4). Its model
+and bench changes are the patches ``eco/rev4/model.patch`` and
+``eco/rev4/tb.patch``, which ``make rev4`` applies on top of revision 3's.
+``make rev4-patches`` writes them again from a mended copy.
+
+The drops of a cycle reach DOORBELLS_DROPPED or EVENTS_DROPPED and
+ERROR_STATUS[0] or [2] two edges later, so a read captured at edge d + 3 is
+the first to show a drop at edge d. The model keeps every drop that no read
+has yet shown with the edges between which it can fall. A doorbell of count
+0 and an event of the reserved kind fall at the edge of their beat. The
+other four sources fall after their beat, at an edge that the ports do not
+bound. Every read of the two counters and of ERROR_STATUS, in every run, is
+judged over the edges at which it can have been captured:
+
+- a counter reads at least the drops that have surely fallen three edges
+  before the earliest capture, and never less than the read before it,
+- it reads at most the drops that can have fallen three edges before the
+  latest capture, together with the late doorbells of a retired QP,
+- it has grown by no more than three for each edge since the read before
+  it, which is the rule that a cycle has at most three drops of a kind,
+- ERROR_STATUS[0] or [2] reads 1 once a drop since the last write of 1 to it
+  has surely been counted or a read has shown one, and 0 while none can have
+  been counted,
+- at a quiet point both counters and both bits equal the model's totals.
+
+The ``random`` and ``backpressure`` runs read both counters and ERROR_STATUS
+back to back every 20 to 200 cycles throughout their traffic. Drops whose
+edge the ports do not bound are checked exactly only at quiet points, and in
+``drop_retire`` and ``drop_link_loss`` after STATUS[2] has read 1.
+
+Placed drops
+~~~~~~~~~~~~
+
+The directed cases run in the ``counters`` run, after its overflow part and
+``gobackn_counts``, so the design file keeps its twelve runs. Placed reads use
+the capture edge of section Capture edge. ``capture_calibration`` measures it
+to within one edge, and ``drop_capture`` settles it with three reads beside an
+event of the reserved kind, which holds STATUS[2] at 0 at edge 2 alone
+(section Revision 3). On revision 4 the capture is the edge before the
+measured one, and every placed read of the run must agree with that edge.
+
+A source whose drop falls after its beat is placed by the offset from its
+beat to its drop, which ``drop_offset`` measures in an idle block by reads on
+either side of the drop. They are 5 edges for a doorbell that overflows
+a resident QP's credits, 3 for an event whose QP is not resident and 6 for an
+ACK whose PSN is not outstanding. The specification names the end of the
+lookup and the side stage as the edges of these drops but places neither of
+them in section Latency, so it gives no offset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - case
+     - stimulus and check
+   * - ``drop_lag``
+     - a doorbell of count 0, and then an event of the reserved kind, each
+       beside one isolated read of its counter at every edge from d - 1 to
+       d + 5 and of ERROR_STATUS at edges d + 2 to d + 4. The read at d + 2
+       must not show the drop and the read at d + 3 must.
+   * - ``drop_combinations``
+     - every combination of reserved kind, lookup miss and pipe drop in one
+       cycle, and of count 0 and credit overflow. Reads at d + 2 and d + 3
+       must differ by exactly the number placed, and ERROR_STATUS must be set
+       after each, after clearing it, also for exactly two drops in one cycle.
+   * - ``drop_retire``
+     - a QP with doorbells of count 0, a NAK that is not outstanding and a
+       retire by the host procedure of section Revision 3, then an ACK and a
+       timeout for the retired QP. Both counters and ERROR_STATUS must equal
+       the model in the first read after STATUS[2] reads 1, before and after
+       the retire.
+   * - ``drop_link_loss``
+     - four QPs of one set with packets in flight that are never
+       acknowledged, a doorbell of another QP of the set waiting at the head
+       of the intake, and two doorbells of the first of the four behind it.
+       The host reads STATUS six times, which must all read STATUS[2] = 0,
+       retires the four, and reads STATUS until STATUS[2] reads 1. The two
+       doorbells are then dropped at the head, and the counts must be exact
+       in the next read.
+   * - ``drop_stream``
+     - the long stream described below, then a 5 ns core reset alone while
+       drops are on their way. Reads posted back to back from the reset on
+       must read 0 in the first read allowed after the sweep, and a doorbell
+       of count 0 and an event of the reserved kind waiting at the ports must
+       move at the first edge after the start bit and be counted as 1 each.
+   * - ``drop_carries``
+     - from 1 after that reset, single drops to 15, then two in one cycle of
+       each kind (0x11), single drops to 30, then two doorbells (0x20) and
+       three events (0x21) in one cycle
+   * - ``drop_reset``
+     - two drops of each kind at the edge at which the readies fall, placed
+       from the reset of ``drop_stream``, followed by a pulse on
+       ``rst_core_n`` seen at one edge only, which resets the core for one
+       cycle. The first reads allowed afterwards must read 0, and the first
+       drops after the start bit 1.
+
+The long stream keeps each port busy for 3,200 cycles with beats that are
+all dropped. Doorbells of count 0 fill every cycle that carries no other
+doorbell. Each round parks 16 doorbells behind the fetch of a new QP,
+the first of 65,535 credits, so that the other 15 overflow as the fill
+replays them one a cycle beside the doorbells of count 0. Two more doorbells
+of the QP wait in the intake and are dropped either by the QP's retire or as
+overflows, the retire being written at a time that moves from round to
+round. The first round is the example of section Revision 4: 15 overflows
+beside 200 doorbells of count 0 must read as 215 drops. Events are chosen
+each cycle so that their drops meet in threes, and events of the reserved
+kind follow each stall of the event port while the held-up events drain. A
+copy of the RTL that printed the number of drops of each cycle, not kept,
+gave these figures for the stream of the ``counters`` run in the simulator,
+which had 14 rounds (13 in Verilator):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - kind
+     - drops in 3,193 cycles
+     - cycles with 1
+     - cycles with 2
+     - cycles with 3
+   * - doorbell
+     - 3,136
+     - 2,678
+     - 208
+     - 14
+   * - event
+     - 2,641
+     - 952
+     - 336
+     - 339
+
+Three drops of a kind in every cycle for thousands of cycles cannot be
+driven. Every beat is dropped once and one beat moves per cycle on each port,
+so drops of a kind average at most one a cycle. Higher rates come only in
+bursts, where a fill replays parked doorbells, a retire drops the intake or
+the event queue drains after a stall, and each burst lasts up to 16 cycles.
+Doorbells meet in threes only where a retire drops the head of the intake
+beside the last overflows.
+
+Revision 3 on revision 4's bench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make rev4-case-on-rev3`` runs the bench's ``drop_stream`` (not one of the
+twelve runs) on revision 3's RTL and on revision 4's. It passes only when
+revision 3 ends with BENCH FAIL and an error that names the drops lost, and
+revision 4 with BENCH PASS. On revision 3 it printed::
+
+  ERROR core cycle 939 (1127000): case drop_stream, the example of Revision 4: 15 parked doorbells that overflow as a fill replays them, beside 200 doorbells of count 0, read as 199 of 215 drops, 16 lost
+  ERROR core cycle 3952 (4742000): case drop_stream, after 3124 doorbells and 2576 events dropped in 3304 cycles: DOORBELLS_DROPPED reads 2900, expected 3124, 224 lost
+  ERROR core cycle 3971 (4764000): case drop_stream, after 3124 doorbells and 2576 events dropped in 3304 cycles: EVENTS_DROPPED reads 2456, expected 2576, 120 lost
+
+Revision 3 reproduces the count of 199 of the specification's example. In
+the ``counters`` run revision 3 fails first in ``drop_combinations``, where
+two events in one cycle read as 1 at edge d + 3, and its single drops pass
+``drop_lag``.
+
+Faults
+~~~~~~
+
+``make rev4-faults`` applies each patch ``eco/rev4/faults/*.patch`` to a copy
+of the revision-4 RTL and runs the bench run that the patch names in the
+simulator. It passes only when every such run fails with the message that the
+patch names. All twelve are caught.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 56
+
+   * - fault
+     - caught by
+   * - doorbells of count 0 left out of the count
+     - the overflow part of ``counters``, 4 of 7
+   * - retired heads of the intake left out
+     - ``drop_link_loss``, 2 lost
+   * - credit overflows left out
+     - the overflow part of ``counters``, 3 of 7
+   * - events of the reserved kind left out
+     - ``drop_lag``, 3 lost by its first read
+   * - lookup misses or pipe drops left out
+     - ``gobackn_counts``, 4 and 2 of 6
+   * - the lag one cycle longer
+     - ``drop_lag``, no drop at edge d + 3
+   * - ERROR_STATUS set from bit 0 of the number alone
+     - ``drop_combinations``, two events in one cycle leave ERROR_STATUS[2]
+       clear
+   * - bit 1 of the number of doorbells, or of events, without its
+       synchronous reset
+     - ``drop_reset``, the first read after the reset reads 2
+   * - the carry into bit 2 of DOORBELLS_DROPPED only that of a single drop
+     - ``drop_combinations``, the count short after two doorbells in one
+       cycle
+   * - ID left at 0x5458_5303
+     - ``register_checks`` in ``latency``
+
+Runs
+~~~~
+
+The sign-off command's lock, design, bench, coverage and mutant checks passed
+on revision 4 with these patches, in one run of ``signoff run`` with
+``--only lock,design,bench,coverage,mutants`` on a copy of
+``signoff/txsched_compact_rev4.toml`` whose design file is the one that
+``make rev4`` writes. Every run of the bench passed, coverage reached 99.5%
+of lines (1,487 of 1,495) and 98.7% of branches (618 of 626), and 29 of 30
+mutants and 18 of 20 in control logic were caught, with 3 proved equivalent
+and 2 set aside by the command's rule for RAM pins. The survivors are
+mutants 8, 98 and 107, whose reasons are given in section Revision 3,
+section Mutants that survive and section Revision 2. None of them is in the
+drop counts. The draw's one mutant in the registers of revision 4 inverts
+the read select of DOORBELLS_DROPPED and is caught by the ``fabric_reset``
+run.
+
+In that run the twelve runs took 43.9 s of simulation together, four at a
+time beside the build for coverage and other jobs of the machine, and the
+table gives each run's processor seconds. An earlier run of the same checks
+on the same patches, apart from the wording of messages, took 32.6 s, so the
+figure follows the machine's load. The ``counters`` run grew from 8,281 to
+20,073 core cycles and executes 2.4 times the instructions of revision 3's,
+and the ``fabric_reset`` run, which has no new case, 1.6% more, as counted by
+an instruction counter outside the command. Run one after the other with a
+load of about 12, revision 3's bench on revision 3 took 37.2 s and this bench
+on revision 4 39.4 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 8 8 8 8 8 8 8 8 8 8 8
+
+   * - run
+     - ``workload``
+     - ``latency``
+     - ``miss``
+     - ``gobackn``
+     - ``limit``
+     - ``counters``
+     - ``backpressure``
+     - ``random``
+     - ``core_reset``
+     - ``fabric_reset``
+     - ``race``
+     - ``classes``
+   * - seconds
+     - 3.5
+     - 2.9
+     - 8.4
+     - 3.4
+     - 4.1
+     - 3.0
+     - 5.6
+     - 2.0
+     - 2.3
+     - 1.4
+     - 3.1
+     - 4.3
+
+Register accesses of the new cases wait on the fabric clock rather than on
+the count of completed accesses. Each wait on that count becomes an event
+of its own in Verilator's build, which is evaluated in every cycle of every
+run, and with such waits the new cases made every run about 13% slower.
+
+The ``random`` run on seeds 1, 3 and 4, ``backpressure`` on seeds 2 and 3 and
+``counters`` on seeds 2 and 3 also passed in the simulator. ``make
+rev4-faults`` took 19 s and ``make rev4-case-on-rev3`` 3 s there.
+
+Not checked
+~~~~~~~~~~~
+
+The wrap from 2^32 - 1 to 0 is not reached, since no run drops more than a
+few thousand of each kind, and no case forces it. A drop at the head of the
+intake falls when its doorbell leaves the intake, which the ports do not
+show, so combinations with it are driven in the stream but not placed, and
+the edge of the three doorbells in one cycle there is known only from the
+copy that printed them. The offsets of the other sources are measured in an
+idle block and used there alone. The case for bit 1 of the number relies on
+a reset pulse seen at one edge, which the specification allows but a host
+must not give, since a pulse must last at least 5 ns. A write of 1 to
+ERROR_STATUS in the cycle in which a drop sets the bit is not placed. Drops are checked exactly at
+quiet points and after STATUS[2] reads 1, and in traffic only within the
+bounds above.
+
 Not covered by the bench
 ------------------------
 
