@@ -483,9 +483,10 @@ after a core reset.
      - 0
      - NAKs and timeouts that rewound a QP (revision 2)
 
-Unused bits read 0. Counters are 32 bits and wrap. Each event is counted
-once, and section Revision 4 gives the exact lag of the drop counters and of
-ERROR_STATUS. An ERROR_STATUS
+Unused bits read 0. Counters are 32 bits and wrap, and each counts every one
+of its events once. Section Revision 4 gives the exact lag of
+DOORBELLS_DROPPED, EVENTS_DROPPED and ERROR_STATUS[0] and [2], and the
+erratum of the earlier revisions, which can lose drops. An ERROR_STATUS
 bit that is set by a new event in the cycle of a write of 1 to it stays set.
 Writes to read-only registers and all accesses to unused offsets complete
 with OKAY, reads returning 0 and writes having no effect.
@@ -731,26 +732,35 @@ one kind fall in a cycle.
      - the edge at which its beat moves
    * - doorbell
      - head of the intake dropped by a retire (section Retiring a QP)
-     - the edge at which it leaves the intake
+     - the edge at which it leaves the head of the intake
    * - doorbell
-     - credit sum above 65,535 in a bank pipe's side stage. Side operations
-       leave the side stage one a cycle.
+     - a doorbell that would carry its QP's credits plus packets in flight
+       above 65,535 (section Credits and doorbells), found in a bank pipe's
+       side stage. Side operations leave the side stage one a cycle.
      - the edge that ends its cycle in the side stage
    * - event
      - reserved kind
      - the edge at which its beat moves
    * - event
      - QP not resident at the event's lookup
-     - the edge that ends the lookup
+     - the edge that ends the lookup's compare, which finds the QP missing
    * - event
      - dropped by a bank pipe's side stage (section Go-back-N)
      - the edge that ends its cycle in the side stage
 
+In the numbering of section Latency, with nothing else in the block, a
+doorbell that overflows its QP's credits and whose beat moves at edge n is
+dropped at d = n + 5, an event of a QP that is not resident at d = n + 3, and
+an event that a bank pipe drops at d = n + 6. Work ahead of them in the block
+can delay these three drops, and the two at the pins are never delayed.
+
 The drops of one kind at edge d are added together to DOORBELLS_DROPPED or
 EVENTS_DROPPED at edge d + 2, and ERROR_STATUS[0] or [2] is set at the same
-edge when their number is not 0. A read captured at edge d + 3 or later
-therefore includes them, and a read captured at edge d + 2 or earlier does
-not. For example, two doorbells of count 0 whose beats move at edges 10 and
+edge when their number is not 0. A read's data are captured at the core edge
+at which the read is performed (section Revision 3), so a read captured at
+edge d + 3 or later includes them, and a read captured at edge d + 2 or
+earlier does not. A write of 1 to ERROR_STATUS[0] or [2] that takes effect at
+edge d + 2 leaves the bit set. For example, two doorbells of count 0 whose beats move at edges 10 and
 11, beside a credit overflow that leaves the side stage at edge 11, are read
 as 1 more from edge 13 and 3 more from edge 14. A core reset clears the
 counters and ERROR_STATUS together with the drops that they have not yet
@@ -764,8 +774,8 @@ passes one a cycle to its counter and error bit, so a drop is counted one or
 more cycles late when others of its kind wait, and drops go uncounted when
 more than seven wait. For example, 15 parked doorbells replayed after a fill,
 each overflowing its QP's credits, beside a stream of 200 doorbells of count
-0, are 215 drops, of which DOORBELLS_DROPPED counts 199. Drops at no more
-than one a cycle are counted as in revision 4.
+0, are 215 drops, of which DOORBELLS_DROPPED counts 199. A drop that finds
+the backlog empty is counted at the same edge as in revision 4.
 
 Operation
 ---------
