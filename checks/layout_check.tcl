@@ -426,13 +426,28 @@ if {[info exists design(spare_pitch)]} {
   # spares that a metal-only change has taken, from its stage's list
   set used {}
   if {[info exists ::env(CHECK_USED_SPARES)]} {
-    set handle [open $::env(CHECK_USED_SPARES)]
-    foreach line [lrange [split [string trim [read $handle]] "\n"] 1 end] {
-      dict set used [lindex [split $line "\t"] 0] 1
+    foreach path $::env(CHECK_USED_SPARES) {
+      set handle [open $path]
+      set names [lmap line [lrange [split [string trim [read $handle]] "\n"] 1 end] {lindex [split $line "\t"] 0}]
+      close $handle
+      if {![llength $names]} {
+        miss "the used-spare list $path names no spare"
+      }
+      foreach name $names {
+        dict set used $name 1
+      }
     }
-    close $handle
-    if {![dict size $used]} {
-      miss "the used-spare list $::env(CHECK_USED_SPARES) names no spare"
+  }
+  # pins that a change holds at a constant on purpose, from its stage's list
+  set ties {}
+  if {[info exists ::env(CHECK_TIES)]} {
+    foreach path $::env(CHECK_TIES) {
+      set handle [open $path]
+      foreach line [lrange [split [string trim [read $handle]] "\n"] 1 end] {
+        lassign [split $line "\t"] name pin
+        dict set ties $name/$pin 1
+      }
+      close $handle
     }
   }
 
@@ -481,7 +496,8 @@ if {[info exists design(spare_pitch)]} {
       set tied_inputs 0
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {[$iterm isInputSignal] && $net ne "NULL" && [string match spare_${cluster}_tie* [$net getName]]} {
+        if {[$iterm isInputSignal] && $net ne "NULL" && [string match spare_*_tie* [$net getName]] &&
+            ![dict exists $ties [$inst getName]/[[$iterm getMTerm] getName]]} {
           incr tied_inputs
         }
       }

@@ -1,7 +1,7 @@
 # klayout -zz -r scripts/eco_image.py -rd lefs="A.lef B.lef" -rd layout_def=ECO.def -rd start_def=START.def
 #   -rd patch=patch.json -rd removed=REMOVED.txt -rd prefix=eco_rev2_ -rd out=OUT.png [-rd width=PIXELS]
 # klayout -zz -r scripts/eco_image.py -rd lefs="A.lef B.lef" -rd layout_def=ECO.def -rd start_def=START.def
-#   -rd used=USED_SPARES.tsv -rd changed=CHANGED_NETS -rd out=OUT.png [-rd width=PIXELS]
+#   -rd used=USED_SPARES.tsv -rd changed=CHANGED_NETS -rd out=OUT.png [-rd width=PIXELS] [-rd earlier=USED_SPARES.tsv]
 import json
 import os
 import re
@@ -52,6 +52,10 @@ if metal_only:
     used_path = argument("used")
     changed_path = argument("changed")
     change_inputs = [used_path, changed_path]
+    # spares that an earlier metal-only change took, drawn as the block's cells
+    earlier_path = argument("earlier", "")
+    if earlier_path:
+        change_inputs.append(earlier_path)
 else:
     patch_path = argument("patch")
     removed_path = argument("removed")
@@ -214,6 +218,9 @@ if metal_only:
             fail(f"used spare {name} ({master}) is not a spare of that master in {layout_def}")
     spare_names = {name for name in masters if SPARE.match(name)}
     added_names = set(used_spares)
+    earlier_names = set(read_used_spares(earlier_path)) if earlier_path else set()
+    if earlier_names & added_names:
+        fail(f"spare {sorted(earlier_names & added_names)[0]} is used twice")
     removed_names = []
 
     _, _, nets = read_def(layout_def, wanted_nets=changed_names)
@@ -279,7 +286,7 @@ for name, master, x, y, orient in components:
         macros.append((label, box))
     elif name in added_names:
         added_region.insert(box)
-    elif metal_only and name in spare_names:
+    elif metal_only and name in spare_names and name not in earlier_names:
         spare_region.insert(box)
     elif not PHYSICAL.match(master):
         cell_region.insert(box)
@@ -363,7 +370,8 @@ legend_text = pya.Region()
 if metal_only:
     entries = [
         (ADDED_COLOR, f"used spares {len(added_names)}, no cell added or moved"),
-        (SPARE_COLOR, f"unused spares {len(spare_names) - len(added_names)}"),
+        (SPARE_COLOR, f"unused spares {len(spare_names) - len(added_names) - len(earlier_names)}"
+                      + (f" ({len(earlier_names)} taken earlier)" if earlier_names else "")),
         (CHANGED_COLOR, f"changed nets {len(nets)} ({routed_nets} routed), {wire_length / 1000:.1f} mm"),
     ]
 else:

@@ -198,6 +198,10 @@ def main():
         each.add_argument("--used", required=True)
     assign.add_argument("--flop-master", required=True)
     assign.add_argument("--tap-slack", type=float, required=True)
+    assign.add_argument("--critical-slack", type=float)
+    assign.add_argument("--critical-weight", type=float, default=1.0)
+    assign.add_argument("--direct-taps", nargs="*", default=[])
+    assign.add_argument("--buffered-taps", nargs="*", default=[])
     args = parser.parse_args()
 
     inventory = Inventory(args.inventory)
@@ -257,12 +261,14 @@ def assign_change(args, inventory, used):
         drivers[port] = ("port", port)
     for port in outputs:
         target = ports[port]["target"]
-        flop = target[:-len("/D")]
         if port not in inventory.loads:
+            if not target.endswith("/D"):
+                fail(f"{port} drives {target}, which is neither in the block nor a new flop's D")
+            flop = target[:-len("/D")]
             new_flops.setdefault(flop, {"reads": None, "data": None})["data"] = port
             loads[root(port)].append(("flop", flop, "D"))
         else:
-            loads[root(port)].append(("load", port, "D"))
+            loads[root(port)].append(("load", port, inventory.loads[port][0].rsplit("/", 1)[1]))
     for flop, use in new_flops.items():
         if use["data"] is None:
             fail(f"the new flop {flop} is read, but no port drives its D")
@@ -283,21 +289,36 @@ def assign_change(args, inventory, used):
 
     positions = {}
 
-    def end_points(end, near):
+    def end_points(end, near, settled=None):
         kind = end[0]
         if kind in ("gate", "flop"):
-            return [positions[end[1]]]
+            return [(settled or positions)[end[1]]]
         if kind == "load":
             return [inventory.loads[end[1]][1]]
         port = end[1]
         if ports[port]["kind"] == "new":
-            return [positions[ports[port]["target"]]]
+            return [(settled or positions)[ports[port]["target"]]]
         points = inventory.points.get(port)
         if not points:
             fail(f"the ECO stage gave no place for the net of port {port}")
         return [min(points, key=lambda point: distance(point, near))]
 
-    def others(movable, near):
+    # With a critical slack given, the ends on a tapped net with less setup slack than that at the start, and the
+    # rewired pins of existing logic, pull their gates harder, so that the paths through them stay short.
+    def weight(end):
+        if args.critical_slack is None:
+            return 1.0
+        if end[0] == "port" and ports[end[1]]["kind"] != "new":
+            slack = inventory.slacks.get(end[1])
+            if slack is not None and slack < args.critical_slack:
+                return args.critical_weight
+        if end[0] == "load" and not inventory.loads[end[1]][0].endswith("/D"):
+            slack = inventory.slacks.get(end[1])
+            if slack is not None and slack < args.critical_slack:
+                return args.critical_weight
+        return 1.0
+
+    def others(movable, near, weighted=None):
         found = []
         for net in nets_of[movable]:
             ends = [drivers[net]] + loads.get(net, [])
@@ -306,7 +327,10 @@ def assign_change(args, inventory, used):
                     continue
                 if end[0] == "port" and ports[end[1]]["kind"] == "new" and ports[end[1]]["target"] == movable:
                     continue
-                found.extend(end_points(end, near))
+                if weighted:
+                    found.extend((point, weight(end)) for point in end_points(end, near, weighted))
+                else:
+                    found.extend(end_points(end, near))
         return found
 
     # Cone gates start at the centre of the change's fixed pins and move to the mean place of their neighbours, so
@@ -320,13 +344,25 @@ def assign_change(args, inventory, used):
         positions[movable] = centre
     for _ in range(200):
         for movable in movables:
-            points = others(movable, positions[movable])
-            if points:
-                positions[movable] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+            if args.critical_slack is None:
+                points = others(movable, positions[movable])
+                if points:
+                    positions[movable] = (sum(p[0] for p in points) / len(points),
+                                          sum(p[1] for p in points) / len(points))
+            else:
+                points = others(movable, positions[movable], weighted=positions)
+                if points:
+                    total = sum(w for _, w in points)
+                    positions[movable] = (sum(p[0] * w for p, w in points) / total,
+                                          sum(p[1] * w for p, w in points) / total)
     ideal = dict(positions)
 
-    # wire length, with each length over the reach weighed again, since it takes a buffer
+    # wire length, with each length over the reach weighed again, since it takes a buffer. With a critical slack the
+    # other gates stand at their settled places, so that a group of gates cannot drift off together to free spares.
     def cost(movable, point):
+        if args.critical_slack is not None:
+            ends = [(distance(point, other), w) for other, w in others(movable, point, weighted=ideal)]
+            return sum(length * w for length, w in ends) + 2 * sum(max(0.0, length - args.reach) for length, _ in ends)
         lengths = [distance(point, other) for other in others(movable, point)]
         return sum(lengths) + 2 * sum(max(0.0, length - args.reach) for length in lengths)
 
@@ -390,7 +426,9 @@ def assign_change(args, inventory, used):
     buffered_taps = 0
     for port in inputs:
         slack = inventory.slacks.get(port)
-        if ports[port]["kind"] == "new" or slack is None or slack >= args.tap_slack:
+        if port in args.buffered_taps and ports[port]["kind"] != "new":
+            pass
+        elif ports[port]["kind"] == "new" or slack is None or slack >= args.tap_slack or port in args.direct_taps:
             continue
         ends = [segment for segment in segments if segment[0] == port]
         if not ends:
@@ -398,9 +436,10 @@ def assign_change(args, inventory, used):
         targets = [end_points(segment[2], centre)[0] for segment in ends]
         middle = (sum(p[0] for p in targets) / len(targets), sum(p[1] for p in targets) / len(targets))
         stub = end_points(drivers[port], middle)[0]
+        reason = f"{slack:.1f} ps" if slack is not None else "no timed path"
         buffer = used.nearest_buffer(args.buffers, [stub] + targets, [4.0] + [1.0] * len(targets),
-                                     f"the tap of {inventory.tap_nets[port]} ({slack:.1f} ps of setup slack)")
-        used.take(buffer, f"tap buffer of {inventory.tap_nets[port]} ({slack:.1f} ps)")
+                                     f"the tap of {inventory.tap_nets[port]} ({reason} of setup slack)")
+        used.take(buffer, f"tap buffer of {inventory.tap_nets[port]} ({reason})")
         output = f"{prefix}tap_{re.sub(r'[^A-Za-z0-9]', '_', port)}"
         net_names[output] = ("new", output)
         spare_of[buffer] = buffer
@@ -494,7 +533,8 @@ def assign_change(args, inventory, used):
             farthest[spare_name(end)] = max(farthest[spare_name(end)], length)
             connections.append((spare_name(end), end[2], action, name))
         else:
-            connections.append((inventory.loads[end[1]][0].rsplit("/", 1)[0], "D", action, name))
+            instance, pin = inventory.loads[end[1]][0].rsplit("/", 1)
+            connections.append((instance, pin, action, name))
     outputs_done = set()
     for net, driver, end in segments:
         if driver[0] in ("gate", "buffer") and (driver, net) not in outputs_done:

@@ -102,10 +102,11 @@ def main():
     targets = {}
     for port, row in ports.items():
         if row[2] == "drives":
-            flop = row[3][:-len("/D")]
-            targets[port] = plain(new_flops.get(flop, flop))
-    cells, _ = read_netlist(args.netlist, set(used) | set(targets.values()))
-    for name in set(used) | set(targets.values()):
+            cell, pin = row[3].rsplit("/", 1)
+            targets[port] = (plain(new_flops.get(cell, cell)), pin)
+    target_cells = {cell for cell, _ in targets.values()}
+    cells, _ = read_netlist(args.netlist, set(used) | target_cells)
+    for name in set(used) | target_cells:
         if name not in cells:
             fail(f"{name} is not in {args.netlist}")
     drivers = {}
@@ -150,16 +151,18 @@ def main():
         count += 1
         block_values = {inputs[name]: value for name, value in zip(names, vector)}
         gate_values = {name: value for name, value in zip(names, vector)}
-        for port, target in targets.items():
-            net = cells[target][1].get("D")
+        for port, (target, pin) in targets.items():
+            net = cells[target][1].get(pin)
             if net is None:
-                fail(f"{target} has no D connection")
+                fail(f"{target} has no {pin} connection")
             got = evaluate(cells, drivers, net, dict(block_values), stop)
             want = evaluate(gates, gate_drivers, root(port), dict(gate_values), set(names))
             if got != want:
                 setting = ", ".join(f"{name}={value}" for name, value in zip(names, vector))
-                fail(f"{target}/D is {got} where the change gives {want}, for {setting}")
-    print(f"spare_eco_check: {len(targets)} flop input(s) equal the change over {count} input vectors, "
+                fail(f"{target}/{pin} is {got} where the change gives {want}, for {setting}")
+    flop_inputs = sum(1 for _, pin in targets.values() if pin == "D")
+    moved = f" and {len(targets) - flop_inputs} moved pin(s)" if len(targets) > flop_inputs else ""
+    print(f"spare_eco_check: {flop_inputs} flop input(s){moved} equal the change over {count} input vectors, "
           f"{len(used)} spares in their cones")
 
 

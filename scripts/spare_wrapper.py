@@ -87,8 +87,8 @@ for number, line in enumerate(open(args.map), 1):
         if pin not in ("", "Q", "QN"):
             fail(f"{args.map}:{number}: the new flop is read on Q or QN, not {pin}")
         target, inverted = flop, pin != "QN"
-    if kind == "drives" and not target.endswith("/D"):
-        fail(f"{args.map}:{number}: a port drives the D pin of a flop, not {target}")
+    if kind == "drives" and not re.fullmatch(r"[^/\s]+(/[^/\s]+)*/\w+", target):
+        fail(f"{args.map}:{number}: a port drives an input pin, CELL/PIN, not {target}")
     if bit not in bits:
         fail(f"{args.map}:{number}: {args.module} has no port bit {bit}")
     if bit in bound:

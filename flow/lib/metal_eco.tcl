@@ -133,6 +133,8 @@ while {[gets $handle line] >= 0} {
 close $handle
 set new_ends {}
 set changed_flops {}
+# pins of existing cells other than a flop's D that move to the change's outputs
+set rewired_pins {}
 dict for {port entry} $ports {
   lassign $entry direction kind target
   if {$kind eq "drives" && [regexp {^(.*)/D$} $target -> flop] && [lookup_inst $flop] ne "NULL"} {
@@ -142,13 +144,35 @@ dict for {port entry} $ports {
     }
     dict set changed_flops [$inst getName] $port
     lappend new_ends "[$inst getName]/D"
+  } elseif {$kind eq "drives" && [regexp {^(.*)/([^/]+)$} $target -> cell pin] && [lookup_inst $cell] ne "NULL"} {
+    set inst [find_inst $cell]
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || ![$iterm isInputSignal]} {
+      eco_fail "$port drives $target, and [$inst getName] has no input pin $pin"
+    }
+    dict set rewired_pins "[$inst getName]/$pin" $port
   }
 }
 
-# slack of existing paths through a net
+# worst path through a pin
+proc through_slack {pin kind} {
+  set paths [sta::find_timing_paths -through [get_pins $pin] -path_delay $kind -corner [expr {$kind eq "max" ? "slow" : "fast"}] \
+    -group_path_count 1 -endpoint_path_count 1]
+  if {![llength $paths]} { return "" }
+  return [format %.1f [sta::time_sta_ui [[lindex $paths 0] slack]]]
+}
+set rewired_start {}
+dict for {pin port} $rewired_pins {
+  dict set rewired_start $pin [list [through_slack $pin max] [through_slack $pin min]]
+}
+
+# slack of existing paths through a net, which do not end at a changed flop and, once the change is made, do not pass
+# a rewired pin
+set rewired_made 0
 proc existing_slack {net {kind max}} {
-  global new_ends
+  global new_ends rewired_pins rewired_made
   set slack ""
+  set rewired [expr {$rewired_made ? [lmap pin [dict keys $rewired_pins] {string map {\\ {}} $pin}] : {}}]
   foreach path [sta::find_timing_paths -through [get_nets [$net getName]] -path_delay $kind \
       -corner [expr {$kind eq "max" ? "slow" : "fast"}] -group_path_count 40 \
       -endpoint_path_count 1 -sort_by_slack] {
@@ -156,6 +180,11 @@ proc existing_slack {net {kind max}} {
     set skip 0
     foreach pin $new_ends {
       if {[string map {\\ {}} $pin] eq $end} { set skip 1 }
+    }
+    if {[llength $rewired] && !$skip} {
+      foreach pin [[$path path] pins] {
+        if {[get_full_name $pin] in $rewired} { set skip 1 }
+      }
     }
     if {$skip} continue
     set slack [format %.1f [sta::time_sta_ui [$path slack]]]
@@ -181,7 +210,7 @@ proc spare_free {inst} {
 }
 
 proc write_inventory {path {with_ports 1}} {
-  global ports changed_flops tap_slack
+  global ports changed_flops rewired_pins rewired_start tap_slack
   set block [ord::get_db_block]
   set handle [open $path w]
   foreach inst [$block getInsts] {
@@ -205,10 +234,14 @@ proc write_inventory {path {with_ports 1}} {
         if {$net eq "NULL"} { eco_fail "no net $target in the start database" }
       }
       drives {
-        regexp {^(.*)/D$} $target -> flop
-        set inst [lookup_inst $flop]
+        regexp {^(.*)/([^/]+)$} $target -> cell pin
+        set inst [lookup_inst $cell]
         if {$inst eq "NULL"} continue
-        puts $handle [join [list load $port "[$inst getName]/D" {*}[center_um $inst]] "\t"]
+        puts $handle [join [list load $port "[$inst getName]/$pin" {*}[center_um $inst]] "\t"]
+        if {[dict exists $rewired_start "[$inst getName]/$pin"]} {
+          set slack [lindex [dict get $rewired_start "[$inst getName]/$pin"] 0]
+          puts $handle [join [list slack $port [expr {$slack eq "" ? "none" : $slack}]] "\t"]
+        }
         continue
       }
       default continue
@@ -216,6 +249,7 @@ proc write_inventory {path {with_ports 1}} {
     if {$net eq "NULL"} { eco_fail "the net of $port ($kind $target) is missing" }
     foreach iterm [$net getITerms] {
       if {[[$iterm getMTerm] getName] eq "D" && [dict exists $changed_flops [[$iterm getInst] getName]]} continue
+      if {[dict exists $rewired_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]} continue
       puts $handle [join [list point $port [$net getName] {*}[center_um [$iterm getInst]]] "\t"]
     }
     foreach bterm [$net getBTerms] {
@@ -234,8 +268,9 @@ proc write_inventory {path {with_ports 1}} {
 set changed {}
 set lost {}
 set lifted {}
+set tied_pins {}
 proc apply_connections {path} {
-  global changed lost lifted
+  global changed lost lifted tied_pins
   set block [ord::get_db_block]
   set handle [open $path]
   gets $handle
@@ -262,6 +297,9 @@ proc apply_connections {path} {
     }
     $iterm connect $net
     dict set changed [$net getName] 1
+    if {[string match spare_*_tie* [$net getName]]} {
+      lappend tied_pins [list [$inst getName] $pin [$net getName]]
+    }
   }
   close $handle
 }
@@ -334,13 +372,24 @@ proc end_slack {pin kind} {
 
 set assignment_args [list --inventory $work/inventory.tsv --reach $design(eco_spare_reach) --buffers {*}$design(eco_buffers) \
   --prefix $design(eco_prefix) --used $reports/$eco_name.used_spares.tsv]
+set critical_args {}
+if {[info exists design(eco_critical_slack)]} {
+  set critical_args [list --critical-slack $design(eco_critical_slack) --critical-weight $design(eco_critical_weight)]
+}
+set direct_taps [expr {[info exists design(eco_direct_taps)] ? $design(eco_direct_taps) : {}}]
+if {[llength $direct_taps]} {
+  lappend critical_args --direct-taps {*}$direct_taps
+}
+if {[info exists design(eco_buffered_taps)]} {
+  lappend critical_args --buffered-taps {*}$design(eco_buffered_taps)
+}
 
 # spare assignment
 set tap_slack {}
 write_inventory $work/inventory.tsv
 if {[catch {exec python3 $scripts/spare_assign.py assign --netlist $::env(ECO_GATES) --ports $::env(ECO_PORTS) \
     --flop-master $design(eco_new_flop) --tap-slack $design(eco_tap_slack) --connections $work/connections.tsv \
-    {*}$assignment_args} output]} {
+    {*}$critical_args {*}$assignment_args} output]} {
   puts $output
   eco_fail [lindex [split [string trim $output] "\n"] end]
 }
@@ -357,6 +406,7 @@ close $handle
 
 global_route -start_incremental
 apply_connections $work/connections.tsv
+set rewired_made 1
 route_changed_globally
 time_change
 
@@ -380,7 +430,7 @@ for {set round 1} {$round <= $design(eco_repair_rounds)} {incr round} {
   dict for {port entry} $tap_slack {
     set name [lindex $entry 0]
     set net [$block findNet $name]
-    if {[dict exists $buffered_taps $name] || [dict exists $lost $name]} continue
+    if {[dict exists $buffered_taps $name] || [dict exists $lost $name] || $port in $direct_taps} continue
     set slack [existing_slack $net]
     if {$slack eq "" || $slack >= $design(eco_tap_slack)} continue
     set pins {}
@@ -479,6 +529,24 @@ report_checks -path_delay max -corner slow -to $pins -group_path_count [llength 
   -format full_clock_expanded > $reports/$eco_name.groute_paths.rpt
 report_checks -path_delay min -corner fast -to $pins -group_path_count [llength $pins] -endpoint_path_count 1 \
   -format full_clock_expanded >> $reports/$eco_name.groute_paths.rpt
+dict for {pin port} $rewired_pins {
+  if {[dict get $rewired_start $pin] eq {{} {}}} continue
+  report_checks -path_delay max -corner slow -through [get_pins $pin] -format full_clock_expanded \
+    >> $reports/$eco_name.groute_paths.rpt
+}
+# rewired paths, through each moved pin, at the start and at global route
+set handle [open $reports/$eco_name.rewired_paths.tsv w]
+puts $handle "pin\tport\tstart_setup_ss_ps\tgroute_setup_ss_ps\tstart_hold_ff_ps\tgroute_hold_ff_ps"
+dict for {pin port} $rewired_pins {
+  lassign [dict get $rewired_start $pin] pin_setup pin_hold
+  set setup [through_slack $pin max]
+  set hold [through_slack $pin min]
+  puts $handle [join [lmap value [list [string map {\\ {}} $pin] $port $pin_setup $setup $pin_hold $hold] \
+    {expr {$value eq "" ? "-" : $value}}] "\t"]
+  if {$setup ne "" && ($worst_setup eq "" || $setup < $worst_setup)} { set worst_setup $setup }
+  if {$hold ne "" && ($worst_hold eq "" || $hold < $worst_hold)} { set worst_hold $hold }
+}
+close $handle
 set groute_wns [sta::worst_slack_cmd max]
 set groute_hold [sta::worst_slack_cmd min]
 puts [format "%s: global route, new paths worst setup %s ps (SS), worst hold %s ps (FF); block wns %.1f ps, hold %.1f ps" \
@@ -612,6 +680,13 @@ if {$violations} {
 # report
 set handle [open $reports/$eco_name.changed_nets w]
 puts $handle [join [lsort [dict keys $changed]] "\n"]
+close $handle
+# pins that the change holds at a constant from a spare cluster's tie cell
+set handle [open $reports/$eco_name.ties.tsv w]
+puts $handle "instance\tpin\tnet"
+foreach tie $tied_pins {
+  puts $handle [join $tie "\t"]
+}
 close $handle
 set handle [open $reports/$eco_name.new_endpoints w]
 puts $handle [join [lmap pin $new_ends {string map {\\ {}} $pin}] "\n"]

@@ -26,12 +26,15 @@ proc end_slack {pin kind} {
 }
 
 set new_ends [lmap row [read_table $reports/$eco_name.groute_paths.tsv] {lindex $row 0}]
+set rewired [lmap row [read_table $reports/$eco_name.rewired_paths.tsv] {lindex $row 0}]
 proc existing_slack {net kind} {
-  global new_ends
+  global new_ends rewired
   foreach path [sta::find_timing_paths -through [get_nets [$net getName]] -path_delay $kind \
       -corner [expr {$kind eq "max" ? "slow" : "fast"}] -group_path_count 40 \
       -endpoint_path_count 1 -sort_by_slack] {
     if {[get_full_name [$path pin]] in $new_ends} continue
+    if {[llength $rewired] && [llength [lmap pin [[$path path] pins] {
+        expr {[get_full_name $pin] in $rewired ? 1 : [continue]}}]]} continue
     return [format %.1f [sta::time_sta_ui [$path slack]]]
   }
   return "-"
@@ -56,6 +59,25 @@ foreach row [read_table $reports/$eco_name.groute_taps.tsv] {
   set net [$block findNet $name]
   puts $handle [join [list $port $name $start $groute [existing_slack $net max] $start_hold $groute_hold \
     [existing_slack $net min]] "\t"]
+}
+close $handle
+
+proc through_slack {pin kind} {
+  set paths [sta::find_timing_paths -through $pin -path_delay $kind -corner [expr {$kind eq "max" ? "slow" : "fast"}] \
+    -group_path_count 1 -endpoint_path_count 1]
+  if {![llength $paths]} { return "-" }
+  return [format %.1f [sta::time_sta_ui [[lindex $paths 0] slack]]]
+}
+
+set handle [open $reports/$eco_name.final_rewired.tsv w]
+puts $handle "pin\tport\tstart_setup_ss_ps\tgroute_setup_ss_ps\tfinal_setup_ss_ps\tstart_hold_ff_ps\tgroute_hold_ff_ps\tfinal_hold_ff_ps"
+foreach row [read_table $reports/$eco_name.rewired_paths.tsv] {
+  lassign $row pin port start_setup setup start_hold hold
+  set db_pin [string map {/ \\/ [ \\[ ] \\]} [file dirname $pin]]/[file tail $pin]
+  set pins [get_pins -quiet $pin]
+  if {![llength $pins]} { set pins [get_pins $db_pin] }
+  puts $handle [join [list $pin $port $start_setup $setup [through_slack $pins max] $start_hold $hold \
+    [through_slack $pins min]] "\t"]
 }
 close $handle
 
