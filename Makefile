@@ -134,6 +134,8 @@ include eco/rev2/image.mk
 include flow/compact.mk
 include eco/rev3/layout.mk
 include eco/rev3/image.mk
+include eco/rev4/layout.mk
+include eco/rev4/image.mk
 
 # pictures of the block: cells by unit with the macros and clock entry, and the signal routing
 IMAGE_NAME ?= $(TOP)
@@ -197,12 +199,12 @@ correlation-record:
 	    --run "$(RECORD_RUN)" --commit $$(git rev-parse --short HEAD)
 
 # sign-off of the routed block: the whole run and every own check, or slack and electrical alone between layouts
-# release 1.0, revision 2, the compact derivative and its revision 3, each with its own configuration and own checks,
-# one sign-off at a time
+# release 1.0, revision 2, the compact derivative and its revisions 3 and 4, each with its own configuration and own
+# checks, one sign-off at a time
 signoff: $(FINAL_DIR)/$(TOP).gds
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full; status=$$?; $(MAKE) own-checks || status=1; \
 	  $(MAKE) rev2-signoff || status=1; $(MAKE) compact-signoff || status=1; $(MAKE) rev3-signoff || status=1; \
-	  exit $$status
+	  $(MAKE) rev4-signoff || status=1; exit $$status
 
 # Every own check runs, and the summary names each that failed.
 OWN_CHECKS := final-checks correlation-record layout-check-final scan-shift-final reset-x-rtl reset-x-final views-check
@@ -253,10 +255,12 @@ EQUIVALENCE_HINTS ?= $(SYNTH_DIR)/stages
 EQUIVALENCE_WALL ?= 900
 # a layout netlist that the sign-off has proved equal to the RTL may stand in for the reference written from the RTL
 EQUIVALENCE_GOLDEN ?=
+# spare: registers of the netlist that reach no output are named by the proof rather than refused
+EQUIVALENCE_UNREAD ?= refuse
 equivalence: $(EQUIVALENCE_NETLIST)
 	python3 tools/equivalence_job.py --rtl $(SYNTH_DIR)/files.f --netlist $(EQUIVALENCE_NETLIST) \
 	  --stages $(EQUIVALENCE_HINTS) --libs $(LIBS_SLOW) $(MACRO_LIBS) --threads $(THREADS) --wall $(EQUIVALENCE_WALL) \
-	  $(if $(EQUIVALENCE_GOLDEN),--golden $(EQUIVALENCE_GOLDEN)) --out $(EQUIVALENCE_DIR)
+	  $(if $(EQUIVALENCE_GOLDEN),--golden $(EQUIVALENCE_GOLDEN)) --unread $(EQUIVALENCE_UNREAD) --out $(EQUIVALENCE_DIR)
 	$(call reference_command,$(EQUIVALENCE_DIR)/inputs,$$(cat $(SYNTH_DIR)/files.f)) > $(EQUIVALENCE_DIR)/ref.log 2>&1 || (tail $(EQUIVALENCE_DIR)/ref.log; false)
 	$(if $(EQUIVALENCE_GOLDEN),mv $(EQUIVALENCE_DIR)/golden.v $(EQUIVALENCE_DIR)/inputs/ref.v)
 	$(call equivalence_command,$(EQUIVALENCE_DIR)) > $(CURDIR)/$(EQUIVALENCE_DIR)/equivalence.log 2>&1 || (tail -30 $(CURDIR)/$(EQUIVALENCE_DIR)/equivalence.log; false)
