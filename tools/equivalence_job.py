@@ -14,8 +14,6 @@ parser.add_argument("--top", default="txsched")
 parser.add_argument("--wall", type=int, default=900)
 parser.add_argument("--threads", type=int, default=4)
 parser.add_argument("--golden", help="a netlist to take the place of the reference that is written from the RTL")
-parser.add_argument("--unread", choices=["refuse", "spare"], default="refuse",
-                    help="spare: registers of the netlist that reach no output are found and named, not refused")
 args = parser.parse_args()
 
 inputs = os.path.join(args.out, "inputs")
@@ -61,7 +59,7 @@ constants: {{scan_en: 0, test_mode: 0}}
 reset: {{rst_core_n: 0, rst_fabric_n: 0}}
 reset_cycles: 4
 unset_registers: chosen_after_reset
-{'unread: spare' + chr(10) if args.unread == 'spare' else ''}hints: [{', '.join(hints)}]
+hints: [{', '.join(hints)}]
 budget_wall_s: {args.wall}
 threads: {args.threads}
 report_json: report.json
