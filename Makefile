@@ -255,12 +255,10 @@ EQUIVALENCE_HINTS ?= $(SYNTH_DIR)/stages
 EQUIVALENCE_WALL ?= 900
 # a layout netlist that the sign-off has proved equal to the RTL may stand in for the reference written from the RTL
 EQUIVALENCE_GOLDEN ?=
-# spare: registers of the netlist that reach no output are named by the proof rather than refused
-EQUIVALENCE_UNREAD ?= refuse
 equivalence: $(EQUIVALENCE_NETLIST)
 	python3 tools/equivalence_job.py --rtl $(SYNTH_DIR)/files.f --netlist $(EQUIVALENCE_NETLIST) \
 	  --stages $(EQUIVALENCE_HINTS) --libs $(LIBS_SLOW) $(MACRO_LIBS) --threads $(THREADS) --wall $(EQUIVALENCE_WALL) \
-	  $(if $(EQUIVALENCE_GOLDEN),--golden $(EQUIVALENCE_GOLDEN)) --unread $(EQUIVALENCE_UNREAD) --out $(EQUIVALENCE_DIR)
+	  $(if $(EQUIVALENCE_GOLDEN),--golden $(EQUIVALENCE_GOLDEN)) --out $(EQUIVALENCE_DIR)
 	$(call reference_command,$(EQUIVALENCE_DIR)/inputs,$$(cat $(SYNTH_DIR)/files.f)) > $(EQUIVALENCE_DIR)/ref.log 2>&1 || (tail $(EQUIVALENCE_DIR)/ref.log; false)
 	$(if $(EQUIVALENCE_GOLDEN),mv $(EQUIVALENCE_DIR)/golden.v $(EQUIVALENCE_DIR)/inputs/ref.v)
 	$(call equivalence_command,$(EQUIVALENCE_DIR)) > $(CURDIR)/$(EQUIVALENCE_DIR)/equivalence.log 2>&1 || (tail -30 $(CURDIR)/$(EQUIVALENCE_DIR)/equivalence.log; false)
