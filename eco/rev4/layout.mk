@@ -122,16 +122,17 @@ rev4-eco-cases-run: $(TECH_DIR)/tech.tcl
 	done; [ $$failed -eq 0 ]
 
 # the cells whose function the change takes away, and the plan's tables of revision 4, written from the stage's reports
-REV4_RUN ?= run 031
+REV4_RUN ?= 031
 $(REV4_LAYOUT)/reports/eco_rev4.dead_cells.tsv: $(REV4_LAYOUT)/final.v $(REV4_START)/final.v scripts/dead_cells.py
 	python3 scripts/dead_cells.py --netlist $(REV4_LAYOUT)/final.v --start $(REV4_START)/final.v --out $@
 rev4-plan-tables: rev4-eco-paths
 	$(REV4_MAKE) $(REV4_LAYOUT)/reports/eco_rev4.dead_cells.tsv
 	python3 scripts/eco_plan_tables.py --reports $(REV4_LAYOUT)/reports --dead $(REV4_LAYOUT)/reports/eco_rev4.dead_cells.tsv \
-	  --run '$(REV4_RUN)' > doc/rev4_tables.rst
+	  --run 'run $(REV4_RUN)' > doc/rev4_tables.rst
 
 # The dead-cell list must fail on a dead cell with an input left undriven.
 rev4-dead-cells-case:
+	@mkdir -p build/cases
 	@python3 scripts/dead_cells.py --netlist tests/cases/dead_cells_undriven.v --start tests/cases/dead_cells_start.v \
 	  --out build/cases/dead_cells.tsv > build/cases/dead_cells.log 2>&1 && \
 	  (echo "rev4-dead-cells-case: dead_cells_undriven not caught"; false) || \
@@ -176,3 +177,8 @@ rev4-groute-overflow-run:
 	  [ -s $$report ] && [ -s $$start ] || (echo "rev4-groute-overflow: a congestion report is missing"; false); \
 	  echo "rev4-groute-overflow: $$(grep -c '^violation type' $$report) congestion markers, revision 3's stored routes \
 	  $$(grep -c '^violation type' $$start); the reports are $$(cmp -s $$report $$start && echo identical || echo different)"
+
+# the correlation record, against sign-off's timing once a whole sign-off of revision 4 has run
+.PHONY: rev4-correlation-record
+rev4-correlation-record:
+	$(REV4_MAKE) correlation-record RECORD_RUN='$(REV4_RUN)'
