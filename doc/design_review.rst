@@ -21,7 +21,12 @@ plan's section on the compact derivative by a reviewer who had no part in it
 and worked from the requirements, that section, the flow scripts and the
 derivative's first layouts. R39 to R43 come from a first reading of the plan
 for revision 3, and R44 to R55 from a review of revision 3's specification and
-plan by a reviewer who had only those and the requirements. The runs named in the last column are those of the
+plan by a reviewer who had only those and the requirements. R56 to R61 come
+from a first reading of the plan for revision 4, R62 was found while writing
+revision 4's plan, R63 to R74 come from a review of revision 4's
+specification and plan by a reviewer who had only those and the
+requirements, and R75 to R78 were found while revision 4's bench was
+written from the specification. The runs named in the last column are those of the
 top-level testbench (``+test=NAME``), and the message and cycle models are
 the two Murphi models described in the Plan, section Protocol models.
 
@@ -646,3 +651,201 @@ the two Murphi models described in the Plan, section Protocol models.
        after an input beat reads 0 until the work has ended, the counters'
        lag of 7 edges, and the first read after the sweep.
      - run ``latency`` (the cases of the Verification plan, section Revision 3)
+   * - R56
+     - Once the drop register holds bit 0 of the number, a cycle with exactly
+       two doorbell drops (a count of 0 at the intake and a credit overflow)
+       adds 2 to DOORBELLS_DROPPED and leaves ERROR_STATUS[0] clear, because
+       the error bit is set from the drop register. Setting it from the
+       backlog instead would keep the dead backlog driving an output.
+     - serious
+     - The error bits are set from bit 0 OR bit 1 of the number. The plan
+       lists every load of each drop register, backlog and low counter bit
+       with what it becomes.
+     - directed drop cases of two in one cycle with ERROR_STATUS read after
+       them; fault ``error_bit_zero_only``
+   * - R57
+     - Two bank pipes could each overflow a QP's credits in one cycle beside
+       a count of 0 and a retired head, four drops, which a 2-bit field
+       wraps to 0.
+     - serious as read
+     - Side operations leave the bank pipes' one side stage one a cycle, so
+       a cycle holds at most one credit overflow and one pipe drop of an
+       event, and three is the most. The specification states it, and a
+       bench check in every run holds every counter step to three a cycle.
+     - every run (the drop check of the Verification plan, section
+       Revision 4)
+   * - R58
+     - The drop strobes are taps on the bank pipe's paths, whose worst setup
+       slack at SS is 47 ps, and revision 3's taps cost existing paths up to
+       62.9 ps. The plan timed only new and rewired paths.
+     - serious
+     - Every existing path through a tapped net is timed at SS and FF at the
+       start, at global route and extracted. A tap on a net with less than
+       65 ps goes through a spare buffer beside its driver; revision 4 sets
+       the bar at 110 ps for the reason of R70.
+     - Plan, section Revision 4, tables of tapped nets; sign-off slack
+   * - R59
+     - The counters' bits 0 and 1 take their next state from an adder alone.
+       A core reset alone with the counter at 6 clears bits 2 and up and
+       leaves bits 1 and 0 at 10, so the first read after STATUS[0] returns
+       2.
+     - minor
+     - The new next state includes the synchronous core reset.
+     - directed reads in the first cycle allowed after a core reset in
+       traffic; reset X check of the netlist
+   * - R60
+     - A prefix incrementer need not have a carry net into bit 2. Driving
+       only bit 2's input from the new carry, with the counter at 0x0F and a
+       number of 2, reads 0x09 instead of 0x11.
+     - minor
+     - The netlist analysis found that each counter reads bits 0 and 1 and
+       the increment only through one net, the carry into bit 2 of a
+       30-stage ripple. The new carry out of bit 1 takes that net's live
+       pins. The plan's own method, which moves the increment net's pins and
+       ties the upper bits' reads of bits 0 and 1 high, missed setup by
+       48.2 ps at global route (Plan, section Revision 4).
+     - directed case that carries through bit 4; fault
+       ``carry_bit2_lost``; equivalence of the final netlist with the RTL
+   * - R61
+     - ID 0x..03 to 0x..04 clears bits 1 and 0 and sets bit 2. Revision 3's
+       way, an OR into a read data input, reads 0x..07, and the plan counted
+       no gates for it.
+     - minor
+     - Bit 2 gains a term, bit 1's is gated off and revision 3's bit 0 term
+       is tied off, two gates and one tie.
+     - bench ID reads; fault ``id_revision_3``
+   * - R62
+     - The plan took bit 1 of the number into a spare flop without reset,
+       because the drop strobes are 0 while a unit is held in reset. A seen
+       reset pulse may last one core cycle, and at its edge bit 1 keeps the
+       number of the cycle before, which the counter then adds after the
+       reset: a counter that reads 2 after a reset.
+     - serious
+     - Both bits of each number take the synchronous reset, bit 1 through its
+       AOI22 with the unit's reset.
+     - faults ``doorbell_count_bit1_unreset`` and
+       ``event_count_bit1_unreset``; directed reset cases
+   * - R63
+     - The erratum's example and the claim that a lone drop is counted as in
+       revision 4 cannot both hold: a drop that finds a drop waiting in the
+       backlog is counted one or more cycles late.
+     - serious
+     - The specification says that a drop that finds the backlog empty is
+       counted at the same edge as in revision 4. The example is revision
+       3's simulated count.
+     - directed case run on revision 3 (``make rev4-case-on-rev3``)
+   * - R64
+     - The plan did not say what the bench, the model and the proofs must
+       show, so mutants that turn the majority or the parity into an OR
+       could survive.
+     - serious
+     - The Verification plan, section Revision 4, gives the directed cases:
+       three drops of a kind in one cycle, every combination of the
+       sources, exact lags, carries, resets in traffic, retire and link
+       loss.
+     - Verification plan, section Revision 4; mutants of revision 4's
+       design
+   * - R65
+     - The equivalence proof of the change was not defined, and the tapped
+       nets have no stated meaning, so an unqualified strobe could count a
+       held doorbell every cycle.
+     - serious
+     - The plan's map names each tapped net. Every drop input is the QN net
+       of a registered strobe, except the reserved kind, which is the
+       buffered OR of the pin register's QN nets. Sign-off's equiv check
+       proves the final netlist equal to revision 4's synthesized RTL with
+       the backlog flops unmatched, and ``make rev4-equivalence`` runs the
+       equivalence checker on the final netlist against the RTL.
+     - sign-off equiv, rtl; ``make rev4-equivalence``
+   * - R66
+     - The table of loads leaves out nets whose meaning changes: the
+       increment net now carries bit 0 of the number, and the AND nets of
+       bit 0 and the increment are read by the new carry.
+     - minor
+     - The plan lists them with every load.
+     - Plan, section Revision 4
+   * - R67
+     - The timing tables show "-" for nets that lay on timed paths at the
+       start, and their count differs from the text.
+     - minor
+     - The plan's text explains each "-" (no existing path left once the
+       change's own paths are set aside) and counts 21 tapped nets beside the
+       tie net.
+     - Plan, section Revision 4
+   * - R68
+     - The tap rule used the start's slack only, and global route read some
+       new paths up to 55 ps better than extraction.
+     - minor
+     - The stage applies the tap rule at the start and again at global
+       route. The extracted figures and the own slack correlation of the 500
+       worst endpoints are recorded for revision 4's final layout.
+     - own check final-checks (slack correlation), run 031
+   * - R69
+     - Hold was timed only at FF and only in functional mode.
+     - minor
+     - Sign-off times hold at SS, TT and FF in every mode; the figures are in
+       Results, section Revision 4.
+     - sign-off slack, run 031
+   * - R70
+     - The spare flops' clock, scan chain and test patterns were not stated.
+     - minor
+     - Both spare flops hang on leaves of the core clock tree, which the
+       layout check traces to ``clk_core``, and keep their places on scan
+       chain 8 (positions 252 and 446). Capture values change, so test
+       patterns must be generated again (Integration notes).
+     - layout check, scan shift check
+   * - R71
+     - "Credit sum above 65,535" could be read as credits plus count alone.
+     - minor
+     - The specification uses the words of section Credits and doorbells.
+     - specification
+   * - R72
+     - The drop edges were loosely defined, the retire text and the drop
+       table differed, and the Registers text promised the lag of every
+       ERROR_STATUS bit.
+     - minor
+     - The specification defines the lookup's edge by its compare, aligns
+       the two retire texts, and scopes the lag to ERROR_STATUS[0] and [2].
+     - specification
+   * - R73
+     - "Each event is counted once" was false for the earlier revisions.
+     - minor
+     - The Registers text points to the erratum.
+     - specification
+   * - R74
+     - The reach's metric, the long-net buffer rule and antenna repair were
+       not stated.
+     - minor
+     - The plan gives the reach as a Manhattan distance and the buffer rule.
+       Sign-off has no antenna check on this kit (not applicable, as for
+       every configuration), and a metal-only change could mend an antenna
+       only by a layer jump; the kit's DRC deck passes on the layout.
+     - Plan, section Revision 4; sign-off DRC
+   * - R75
+     - The drop table placed four of the six drops at edges that section
+       Latency does not number, so a bench could place only the two at the
+       pins.
+     - minor
+     - The specification gives each delayed drop's edge in an idle block
+       (overflow at the beat + 5, miss + 3, pipe drop + 6), which the bench
+       measured from the ports.
+     - ``counters`` run, drop offsets
+   * - R76
+     - Revision 4 relies on the capture edge of a read, which only the
+       Revision 3 part defined, and only for STATUS.
+     - minor
+     - The Revision 4 part refers to it for every register read.
+     - ``counters`` run, capture placed by three STATUS reads
+   * - R77
+     - A write of 1 to ERROR_STATUS[0] or [2] at the edge at which a drop
+       sets it was unclear with the lag.
+     - minor
+     - The specification says that the bit stays set. The bench does not
+       place this case (listed in the Verification plan, section Revision 4).
+     - not covered
+   * - R78
+     - Whether an ACK that merges into a waiting ACK of the same QP counts as
+       a dropped event is not stated.
+     - minor
+     - Open: revision 4 does not change it, and the bench avoids the case.
+     - not covered

@@ -857,3 +857,54 @@ What integration must change for revision 3:
 
 The figures come from run 029 and its own checks. Those that rest on the
 typical-only SRAM views are estimates.
+
+Revision 4
+----------
+
+Revision 4 is a second metal-only change, on revision 3's routed block (Plan,
+section Revision 4). No cell is added, removed, moved or resized, and its
+outline, pins, pin order, supply pins, base layers and clock tree are
+revision 3's, which the sign-off's frozen check holds. The LEF's size, pins
+and supply pins are byte for byte revision 3's; only its obstructions on the
+signal layers change, where the change's wires run. ``make rev4-views``
+builds its views into ``build/rev4/views`` and checks them as revision 3's
+are, the delivered netlist proved equal to revision 4's final netlist.
+
+What integration must change for revision 4:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - item
+     - change
+   * - software
+     - ID reads 0x5458_5304. DOORBELLS_DROPPED and EVENTS_DROPPED count every
+       drop once, two edges after it (Interface specification, section
+       Registers, Revision 4). Software that allowed for lost drops on the
+       earlier revisions can read the counters as exact
+   * - netlist, SPEF, GDS
+     - new, from ``build/rev4/views``
+   * - timing models
+     - new. Every port figure moved by at most 14.0 ps against revision 3's
+       (``fetch_data[7]`` at TT, 536.6 to 550.6 ps of slack) and stays within
+       its budget
+   * - LEF, pins, supply pins, keep-outs
+     - revision 3's
+   * - clock
+     - revision 3's tree, whose sinks already held the two spare flops that
+       now store bit 1 of the drop numbers. Insertion 231.7 ps and skew
+       20.6 ps at SS by the own check, as revision 3
+   * - scan chains
+     - unchanged: the same 9,747 flops in the same chains. The dead backlog
+       flops keep their places, and the two spare flops keep theirs on chain
+       8. Capture values change, so test patterns must be generated again
+   * - spare cells
+     - 35 more of the 589 are used, 106 in all
+       (``eco_rev3.used_spares.tsv`` and ``eco_rev4.used_spares.tsv`` in the
+       two layouts' report folders). The other 483 stay tied off in place
+   * - power
+     - 62.6 mW on the bench's workload at TT, as revision 3 (estimates)
+
+The figures come from run 031 and its own checks. Those that rest on the
+typical-only SRAM views are estimates.

@@ -2512,3 +2512,230 @@ and clock tree, and the layers M8, M9, V7 and V8. Its own goals were set from
 the 156 changed nets before the first recorded ECO run: cells moved, added,
 removed and resized each 0, nets routed again at most 312, and the die area
 at most 17,252 um2.
+
+Revision 4
+----------
+
+Revision 4 counts every dropped doorbell and event once, at a fixed lag, and
+reads 0x5458_5304 at ID (Interface specification, section Registers,
+Revision 4). It is made on revision 3's routed block, on metal layers only,
+from the spares that revision 3 left free. Release 1.0, revision 2, the
+derivative and revision 3 keep their layouts byte for byte and the erratum of
+the drop counters. The RTL change is ``eco/rev4/rtl.patch`` on top of
+revision 3's, with the model and bench patches beside it, applied by make to
+a copy under ``build/rev4``.
+
+Function
+~~~~~~~~
+
+The context pipe registers the number of doorbells dropped in a cycle (credit
+overflow in the side stage, count of 0 and retired head at the intake) in a
+2-bit field, and go-back-N registers the number of events dropped (reserved
+kind, lookup miss, pipe drop) in another. Each place drops at most one in a
+cycle, because the bank pipes share one side stage, so three is the most and
+the field cannot wrap. The register block adds each field to its counter one
+cycle later and sets ERROR_STATUS[0] or [2] when the field is not 0. There is
+no backlog, so the lag from a drop to its counter is two edges, the same as
+in the earlier revisions when no drop waits.
+
+Both bits of each field have the synchronous core reset. The specification
+lets a seen reset pulse last one core cycle, and at such a reset a field bit
+without reset would keep the number of the cycle before it, which the counter
+would add at the first edge after the reset.
+
+In the layout, bit 0 of each field is the old drop register
+(``u_context_pipe/doorbell_dropped``, ``u_go_back_n/event_dropped``), whose D
+takes the parity of the three drops, and bit 1 is a spare ``SDFHx1`` beside
+the counters, whose D takes their majority. A spare flop has only QN, and the
+change reads it there. Each counter's bits 0 and 1 take their next state from
+spares, with the reset. The synthesized incrementer of each counter is a
+ripple of 30 AND and OR stages, and it reads bit 0, bit 1 and the old one-bit
+increment through one net alone, the AND of the three that carries into
+bit 2 (``u_ahb_regs/_0756_`` and ``_0477_``). The change builds the carry out
+of bit 1 from the number and the AND of bit 0 and the increment net, which
+now carries bit 0 of the number, and moves the live pins of the old carry net
+to it. The architecture plan moved the pins of the increment net to the carry
+and tied the pins of bits 2 and up that read bits 0 and 1 high. On this
+netlist that puts the new gates and two 20 um wires ahead of the AND gates
+that the ties hold open, and the carry missed setup by 48.2 ps at global
+route in the first assignment, so the change takes the carry net's own place
+instead. The netlist analysis that found the carry net is repeated by the
+equivalence proof of the final netlist against the RTL.
+
+ID goes from 0x5458_5303 to 0x5458_5304. The ID read term of revision 3's
+bit 0 (``spare_17_11``, A2) is tied low, bit 1's D takes its old input
+gated off by the ID read, and bit 2's D takes revision 3's input ORed with
+the ID read. Both terms use revision 3's decode of the read of offset 0x000.
+
+Metal-only change
+~~~~~~~~~~~~~~~~~
+
+The start is revision 3's final routed database, whose DEF is that of runs
+029 and 030 (md5 ``c51b256d``), and make refuses any other. No cell is
+added, removed, moved or resized, fill included. The stage is revision 3's
+(``flow/lib/metal_eco.tcl``) with revision 4's settings
+(``flow/txsched_compact/eco_rev4.tcl``, which reads revision 3's and changes
+what follows). The change (``eco/rev4/change.v``) is written gate by gate on
+the spare masters, because the clusters around the counters hold one
+``NOR2x1``, ``XOR2x1``, ``AOI21x1`` and ``AO22x1`` each after revision 3,
+and synthesis for area asked for ten ``AOI21x1`` and thirteen ``INVx1``,
+most of them there. ``eco/rev4/change.map`` names the net behind each input and the pin
+that each output takes over. Synthesis keeps the gates as written, and joins
+outputs of one value by assigns. What differs from revision 3's stage:
+
+1. An output may take over any input pin of an existing cell, not only a
+   flop's D. Its old net loses the pin, and the stage times the worst path
+   through each such pin at the start, at global route and extracted.
+2. Gates reach spares within 48 um, measured in x plus y as every distance
+   of the stage, and a load farther than that from its driver gets spare
+   buffers on the way. After revision 3 the clusters beside the register
+   block have no ``NAND2x1`` left and one ``NOR2x1``, so a gate there must
+   reach a diagonal neighbour cluster 22 um away in x and in y. The
+   assignment failed at 40 um.
+3. A tap on a net with less than 110 ps of setup slack at the start is read
+   through a spare buffer. E3 of the design review asks for 65 ps. The
+   doorbell drop register's QN net also leads the carry into
+   DOORBELLS_DROPPED's ripple, with 101.5 ps at the start, and with its new
+   loads hung on it directly that carry kept 12.0 ps at global route. The two
+   AND nets that the carries read are taken directly, since a buffer there
+   would stand in the carry path. The register block's reset, an
+   ``INVx1`` with 17 loads, is read through a buffer whatever its slack,
+   because the change's paired inputs on it took its slew to 0.37 ns at SS,
+   over the 0.32 ns limit. The rule is applied at the start and again on the
+   change's global routes.
+4. The ends on tapped nets with less than 200 ps of setup slack, and the
+   rewired pins with less, weigh ten times as much in the assignment, and the
+   other gates stand at their settled places while a gate is matched. In the
+   first assignment a group of gates drifted together to free spares 30 um
+   from the counters, and the carries missed by 40 to 70 ps.
+5. The layout check learns revision 3's and revision 4's used spares, and the
+   pins that the change ties on purpose (``eco_rev4.ties.tsv``), and holds
+   every other spare to the spare plan.
+
+The change as written is 30 gates (8 ``AOI22x1``, 6 ``XOR2x1``, 5
+``AO22x1``, 4 ``OAI22x1``, 3 ``AOI21x1``, 2 ``NOR2x1`` and 2 ``INVx4``) and
+the two new flops. It takes 35 spares in 8 of the 31 clusters: the 32 above,
+``BUFx2`` buffers for the taps of the doorbell drop register and of the
+register block's reset, and a ``BUFx2`` for one long net. Each spare lies
+within 47.8 um of its farthest pin, 27.1 um on average. The new flops are
+``spare_11_17`` (bit 1 of the doorbell number) and ``spare_18_18`` (events),
+on leaves of the core clock tree and at positions 446 and 252 of scan chain
+8. After revisions 3 and 4, 483 of the 589 spares are free.
+
+The changed nets are 81, which is the plan's estimate of nets routed again:
+33 new nets, 16 tie nets whose spare inputs move (one of them gains the tied
+pin of ID bit 0), 21 tapped nets, the two new flops' outputs, and 9 nets
+whose pins move to the change (the old D nets of the two drop registers and
+the four counter bits, the two carry nets and bit 1's old read data input).
+The sign-off goal was set at 160, twice the 80 of the change before the
+reset's tap buffer was added.
+New wires take M2 to M5. Tapped nets that run on M6 and M7 at the start are
+branched there (19 shapes on M6 and M7). Every spare pin and existing pin that
+moves changes a V1 cut, whose enclosure lies on M1. M8, M9, V7 and V8 keep
+revision 3's shapes, and the supply nets keep every shape.
+
+Loads that change
+~~~~~~~~~~~~~~~~~
+
+Every load of the drop registers, the backlogs and the counters' bits 0 and 1,
+with what it becomes. A register's QN net holds its complement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 34 36
+
+   * - net
+     - load
+     - after the change
+   * - ``_03395_``, doorbell drop register QN
+     - ``u_ahb_regs/_1943_`` A, the inverter that makes the increment net
+     - kept: the increment net now carries bit 0 of the number into
+       ``_2227_``, the AND with counter bit 0
+   * -
+     - ``u_ahb_regs/_2642_`` A1 and B1, ERROR_STATUS[0]
+     - moved to the AND of both field bits' QN, so that a cycle with exactly
+       two drops sets the bit (E1)
+   * -
+     - ``u_ready_bitmap/queue_qp[5][9]`` SI
+     - kept, scan
+   * -
+     - new
+     - tap buffer ``spare_18_5``, which feeds the counter's bit 0 gates and
+       the error gate
+   * - ``_03397_``, event drop register QN
+     - ``u_ahb_regs/_1945_`` A; ``_2646_`` A1 and B1; ``u_go_back_n/events_in_flight[3]`` SI
+     - as for the doorbell register, ERROR_STATUS[2] in place of [0]; the
+       new gates hang on the net directly
+   * - ``drop_backlog[2:0]`` QN, both units
+     - the old sum logic, and the next flop's SI
+     - kept; the sum logic reaches nothing but the backlogs, which are dead
+   * - ``u_ahb_regs/_0470_`` and ``_0472_``, the old increment nets
+     - ``_2227_`` B (``_1948_`` B), the AND with counter bit 0
+     - kept: the AND now gives the carry out of bit 0, which the new carry
+       and bit 1 gates read
+   * -
+     - ``_2676_`` A2 (``_2648_`` A2), bit 0's old logic
+     - kept, dead
+   * - ``u_ahb_regs/_0754_`` and ``_0475_``, the AND of counter bit 0 and the
+       increment
+     - the old carry AND into bit 2 and bit 1's old logic
+     - kept, dead; new taps of the carry and bit 1 gates, direct
+   * - ``u_ahb_regs/_0100_`` and ``_0004_``, counter bit 0 QN
+     - the inverter to the AND with the increment; the read multiplexer;
+       SI
+     - kept; new taps of the bit 0 gates
+   * - ``u_ahb_regs/_0101_`` and ``_0005_``, counter bit 1 QN
+     - the inverter to the old carry AND and bit 1 logic, which are dead;
+       the read multiplexer; SI
+     - kept; new taps of the bit 1 and carry gates
+   * - ``u_ahb_regs/_0756_`` and ``_0477_``, carry into bit 2
+     - ``_2231_`` B and ``_2678_`` A1 (``_1952_`` B and ``_2650_`` A1)
+     - moved to the new carry
+   * -
+     - ``_2230_`` A (``_1951_`` A), bit 1's old logic
+     - kept, dead
+   * - D nets of the drop registers, counter bits 0 and 1 and read data
+       bits 1 and 2
+     - those D pins
+     - moved to the new gates; the old logic is dead, except revision 3's
+       bit 2 gate, which the new one reads
+
+Cells whose function goes stay in place with every input driven. They are
+55 (``scripts/dead_cells.py``, against revision 3's netlist): the six
+backlog flops, the sum and backlog logic of both units, the old next-state
+logic of the four counter bits with its inverters, the two old carry ANDs and
+the inverter of read data bit 1's old input. The backlog flops stay on their
+scan chains, so the chains keep their lengths. Their outputs load only other
+dead cells and the next flop's scan input.
+
+Timing
+~~~~~~
+
+The new and rewired paths and every tapped net's existing paths are timed at
+SS for setup and at FF for hold, at the start, on the change's global routes
+with the start's extraction of every other net, and on the final extraction.
+The carries into bit 2 are the tightest, at +50.2 ps (doorbells) and
++50.1 ps (events) extracted against 101.5 and 126.8 ps at the start, above
+the block's worst setup slack. Every new path has 266 ps of setup slack or
+more, and every existing path through a tapped net 454 ps or more. The hold
+of every new and rewired path is 39 ps or more at FF, far above the block's
+worst hold, so no hold buffer was taken, and the block's worst hold at FF
+stays 7.1 ps by the flow's own timing at the start, at global route and
+extracted. Sign-off's worst hold, +4.9 ps at FF, is revision 3's path from
+``fill_data[133]`` to ``fill_word[133]``, which the change does not touch; it
+moved from +5.0 ps by 0.1 ps in the clock arrivals of its two ends, and the
+hold margin of every path that the change touches stays above 24 ps. The tables below give each path and net. A tapped net shows "-" where no
+existing path through it is left once the new and rewired paths are set
+aside (the AND nets lead only into the carries, and revision 3's read data
+nets only into the new gates), or where it is a tie. Of the 22 inputs, 21
+are tapped nets and one is the tie net of cluster 18.
+
+.. include:: rev4_tables.rst
+
+The sign-off configuration ``signoff/txsched_compact_rev4.toml`` includes the
+derivative's limits and holds the layout to revision 3's final DEF in its
+``[frozen]`` table: ports, pins, pin order, outline, placement, base layers
+and clock tree, and the layers M8, M9, V7 and V8. Its own goals were set from
+the 80 changed nets of the change before the first recorded ECO run: cells moved, added,
+removed and resized each 0, nets routed again at most 160, and the die area
+at most 17,252 um2.

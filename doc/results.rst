@@ -451,13 +451,144 @@ took and the nets that it routed, and ``runs/029_revision_3.rst`` the run.
      - 29 of 30, 18 of 20; 99.5%, 98.6%
      - 029, sign-off
    * - faults of STATUS[2] caught by the bench
-     - every source and a longer lag
-     - 16 of 19 (miss: resend counts, retire, window's rejected inserts)
-     - 029, ``make rev3-faults``
+     - every source and a longer or shorter lag
+     - 16 of 19 in run 029; 18 of 20 with the bench mended in run 031 (miss: resend counts, retire)
+     - 029 and 031, ``make rev3-faults``
    * - power on the bench's workload, TT (estimate)
      -
      - 62.6 mW
      - 029, sign-off
+
+Revision 4
+----------
+
+Revision 4 counts every dropped doorbell and event exactly once, two edges
+after it, and reads ID 0x5458_5304 (Interface specification, section
+Registers, Revision 4). It is a second metal-only change, on revision 3's
+routed block, from the spares that revision 3 left free (Plan, section
+Revision 4): the change is written gate by gate on the spare masters, each
+gate takes a free spare near its pins, existing pins move to its outputs,
+and only the changed nets are routed again, with every other net's wires
+held. Its RTL, model and bench changes are patches in ``eco/rev4`` that make
+applies to a copy under ``build/rev4``, on top of revision 3's, so the four
+released configurations still build from the committed files unchanged.
+``make rev4-views`` builds it from an empty build folder, revision 3 first,
+and writes and checks its views in ``build/rev4/views``.
+``runs/txsched_rev4_eco.png`` shows the spares that it took and the nets that
+it routed, and ``runs/031_revision_4.rst`` the run.
+
+.. image:: ../runs/txsched_rev4_eco.png
+   :width: 480
+   :alt: revision 4's used spare cells in red, the spares still free in pale blue and the routed changed nets in green over revision 3's cells
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 20 26 20
+
+   * - target
+     - limit
+     - measured
+     - run
+   * - cells moved, added, removed, resized (frozen placement, base layers)
+     - 0 each
+     - 0, 0, 0, 0
+     - 031, sign-off
+   * - spares used, of 589
+     -
+     - revision 4: 35, of the 518 that revision 3 left: 8 ``AOI22x1``, 6 ``XOR2x1``, 5 ``AO22x1``, 4 ``OAI22x1``, 3 ``AOI21x1``, 2 ``NOR2x1``, 2 ``INVx4``, 3 ``BUFx2`` and 2 ``SDFHx1``, in 8 of 31 clusters, each within 47.8 um of its pins; revision 3: 71; 483 stay free
+     - 031, ECO stage
+   * - existing pins moved
+     -
+     - the D pins of the two drop registers, the counters' bits 0 and 1 and read data bits 1 and 2; the four live pins of the counters' carries into bit 2; the four pins of ERROR_STATUS[0] and [2] that read the drop registers; revision 3's ID term of bit 0 tied low
+     - 031, ECO stage
+   * - cells whose function goes
+     -
+     - 55, the six backlog flops among them, in place with every input driven (Plan, section Revision 4)
+     - 031, ``scripts/dead_cells.py``
+   * - nets routed again
+     - <= 160 (twice the 80 changed nets when the goal was set)
+     - 81, no other net moved
+     - 031, sign-off and ECO stage
+   * - layers changed
+     - M8, M9, V7, V8 and the supply grid unchanged
+     - new wires on M2 to M5, branches of tapped nets on M6 and M7, V1 cuts at the moved pins; M8, M9, V7, V8 unchanged (frozen), supply nets unchanged (ECO stage)
+     - 031, sign-off and ECO stage
+   * - ports, pins, pin order, outline, clock tree (frozen)
+     - unchanged
+     - unchanged
+     - 031, sign-off
+   * - setup at SS, functional
+     - slack >= 0
+     - +46.2 ps (revision 3: +47.0 ps)
+     - 031, sign-off
+   * - setup in scan shift
+     - slack >= 0
+     - +894.3 ps
+     - 031, sign-off
+   * - hold at SS, TT and FF, every mode
+     - slack >= 0
+     - +27.6, +12.6, +4.9 ps (``fill_data[133]``, revision 3's path; +5.0 ps there)
+     - 031, sign-off
+   * - new and rewired paths, extracted
+     - slack >= 0
+     - setup +50.1 ps (the events counter's carry into bit 2; +50.2 ps for doorbells), new paths +266.1 ps or more; hold +39.7 ps or more at FF
+     - 031, ECO stage
+   * - existing paths through tapped nets, extracted
+     - >= 65 ps, or a tap buffer
+     - 454.9 ps or more; hold 24.1 ps or more at FF
+     - 031, ECO stage
+   * - clock insertion and skew, SS
+     - <= 350 ps, <= 80 ps
+     - 231.7 ps, skew 20.6 ps (own check)
+     - 031, own check
+   * - SLVT share of cells
+     - <= 25%
+     - 2.5%
+     - 031, own check
+   * - static IR drop per rail
+     - <= 3%
+     - 1.69% VDD, 1.46% VSS
+     - 031, sign-off
+   * - DRC, LVS
+     - none
+     - PASS in the sign-off draw and in ten further draws (seeds 1 to 10), which checked 91 of the 97 windows that the changed nets cross; clean
+     - 031, sign-off
+   * - wire capacitance, ECO estimate against OpenRCX
+     - within 5% per layer
+     - within 5% on every layer (block +0.1%)
+     - 031, own check
+   * - slack of the 500 worst endpoints, ECO's routed timing before extraction against the own extraction
+     - within 20 ps
+     - 0 beyond, largest 4.0 ps, mean +0.1 ps
+     - 031, own check
+   * - global-route overflow
+     - none
+     - revision 3's 18 markers in its stored routes, none added (miss)
+     - 031, own measurement
+   * - scan chains, shift through every chain
+     - every chain shifts
+     - 16 chains, 1,346 cycles, the two spare flops and the dead backlog flops in their places
+     - 031, own check
+   * - mutants caught, coverage
+     - 26 of 30, 14 of 20; >= 90%
+     - 29 of 30, 18 of 20 (survivors 8, 98, 107, none in the drop logic); 99.5% of lines, 98.7% of branches
+     - 031, sign-off
+   * - faults of the drop counts caught by the bench
+     - every source, a longer lag
+     - 12 of 12
+     - 031, ``make rev4-faults``
+   * - drops counted in the directed stream
+     - every drop once
+     - 215 of 215 and the whole stream (revision 3: 199 of 215, 224 of 3,124 doorbells and 120 of 2,576 events lost)
+     - 031, ``make rev4-case-on-rev3``
+   * - equivalence of the final netlist with the RTL
+     - proved
+     - sign-off equiv (with revision 4's synthesized RTL) and rtl pass; the equivalence checker's own proof against the RTL undecided after 3,714 s (miss)
+     - 031, sign-off, ``make rev4-equivalence``
+   * - power on the bench's workload, TT (estimate)
+     -
+     - 62.6 mW
+     - 031, sign-off
 
 Own checks
 ----------

@@ -434,6 +434,14 @@ The full table of figures of each configuration is in the `Results
   user's build of revision 3's views, and continuous integration.
 * ``releases.rst``: the RTL freeze and the notes of releases 1.0 to 1.3,
   each with its commit and the verdicts of its run from a clean checkout.
+* ``031_revision_4.rst``: revision 4 as a second metal-only change, on
+  revision 3, the steps of its ECO stage, its whole sign-off, own checks,
+  fault runs, equivalence attempt and ten DRC draws, and revision 3's mended
+  bench.
+* ``txsched_rev4_eco.png``: revision 4's used spares, the spares still free
+  and the routing of its changed nets (``make rev4-image``).
+* ``txsched_rev4_correlation.rst``: per-layer wire capacitance and endpoint
+  slack of revision 4 (run 031), written by ``make rev4-own-checks``.
 * ``029_revision_3.rst``: revision 3 as a metal-only change on the
   derivative, its ECO stage, whole sign-off, own checks, fault runs and ten
   DRC draws.

@@ -47,6 +47,22 @@ txsched_compact_rev3,setup_slack_ns,0.046955
 txsched_compact_rev3,synth_cells,51118
 txsched_compact_rev3,timed_endpoints,40861
 txsched_compact_rev3,wire_length_um,389137
+txsched_compact_rev4,bench_descriptors_per_cycle,1
+txsched_compact_rev4,bench_hit_latency_cycles,10
+txsched_compact_rev4,bench_single_qp_descriptors_per_cycle,0.861
+txsched_compact_rev4,cell_area_um2,8338.51
+txsched_compact_rev4,core_area_um2,17251.8
+txsched_compact_rev4,die_area_um2,17251.8
+txsched_compact_rev4,excepted_endpoints,298
+txsched_compact_rev4,exceptions,17
+txsched_compact_rev4,hold_slack_ns,0.004871
+txsched_compact_rev4,max_delays_ns,1.2
+txsched_compact_rev4,period_ns,1.2
+txsched_compact_rev4,power_mw,62.6435
+txsched_compact_rev4,setup_slack_ns,0.046214
+txsched_compact_rev4,synth_cells,50581
+txsched_compact_rev4,timed_endpoints,40865
+txsched_compact_rev4,wire_length_um,390408
 txsched_rev2,bench_descriptors_per_cycle,1
 txsched_rev2,bench_hit_latency_cycles,10
 txsched_rev2,bench_single_qp_descriptors_per_cycle,0.861
