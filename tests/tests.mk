@@ -73,17 +73,17 @@ reset-x-case: $(SYNTH_DIR)/files.f $(CELL_MODELS)
 	  if [ $$status -eq 0 ] || ! grep -q '^RESET X CHECK FAIL' $(XCHECK_DIR)/case/reset_x.log; then \
 	    echo "reset-x-case: the unreset ready was not caught"; exit 1; fi
 
-# continuous integration: the function checks of the sign-off command, the flow of release 1.0 and of the compact
-# derivative through global placement with their own checks, the bench of revision 2 and the bad inputs of the
-# project's own checks
+# continuous integration: the function checks of the sign-off command on release 1.0 and revision 4, the flow of
+# release 1.0 and of the compact derivative through global placement with their own checks, the benches of revisions
+# 2 and 3 and the bad inputs of the project's own checks
 .PHONY: test ci-function ci-cases
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
-ci-cases: check-cases compact-check-cases reset-x-rtl reset-x-case
+ci-cases: check-cases compact-check-cases reset-x-rtl reset-x-case rev4-dead-cells-case rev3-formal rev3-formal-case
 
 test:
-	$(MAKE) -j3 ci-function ci-rev3 ci-flow ci-rev2 ci-compact
+	$(MAKE) -j3 ci-rev4 ci-function ci-flow ci-rev3 ci-rev2 ci-compact
 	$(MAKE) ci-cases
 
 # bench runs on the RTL beyond the sign-off's twelve

@@ -28,11 +28,10 @@ rev3-bench: rev3
 rev3-function: rev3
 	signoff run $(REV3_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/rev3_function
 
-# Continuous integration runs this beside release 1.0's function checks and flow, and it is the longest of them, so
-# it takes two more threads than they do.
-CI_REV3_THREADS ?= 6
+# Continuous integration runs revision 3's bench; its coverage and mutants run in its sign-off, and revision 4's
+# function checks, which take revision 3's bench with them, run in full.
 ci-rev3: rev3
-	signoff run $(REV3_CONFIG) -j $(CI_REV3_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci_rev3
+	signoff run $(REV3_CONFIG) -j $(THREADS) --only lock,design,bench --out build/signoff/ci_rev3
 
 # a patch written again from the copy, once the copy has been mended
 rev3_diff = printf 'diff --git a/%s b/%s\n' $(1) $(1); diff -u --label a/$(1) --label b/$(1) $(REV3_DIR)/base/$(1) $(REV3_SOURCES)/$(1); [ $$? -eq 1 ]

@@ -28,6 +28,8 @@ rev4-bench: rev4
 rev4-function: rev4
 	signoff run $(REV4_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/rev4_function
 
+# Continuous integration runs this beside release 1.0's function checks and flow, and it is the longest of them, so
+# it takes two more threads than they do.
 CI_REV4_THREADS ?= 6
 ci-rev4: rev4
 	signoff run $(REV4_CONFIG) -j $(CI_REV4_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci_rev4
