@@ -247,7 +247,7 @@
 
 .. list-table:: Rewired pins, worst path through each in ps (run 031)
    :header-rows: 1
-   :widths: 28 12 10 10 10 10 10 10
+   :widths: 28 12 12 12 12 12 12
 
    * - pin
      - start setup
@@ -322,7 +322,7 @@
 
 .. list-table:: Tapped nets, worst existing path through each in ps (run 031)
    :header-rows: 1
-   :widths: 24 12 11 11 11 11 11 11
+   :widths: 28 12 12 12 12 12 12
 
    * - net
      - start setup

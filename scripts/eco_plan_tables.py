@@ -54,19 +54,14 @@ parts.append(table(f"New paths, setup at SS and hold at FF in ps ({args.run})", 
                    [[code(r[0]), r[1], r[2], r[3], r[4]] for r in paths]))
 
 rewired = rows(f"{base}.final_rewired.tsv")
-parts.append(table(f"Rewired pins, worst path through each in ps ({args.run})", [28, 12, 10, 10, 10, 10, 10, 10],
-                   ["pin", "start setup", "global route setup", "extracted setup", "start hold", "global route hold",
-                    "extracted hold"][:1] + ["start setup", "global route setup", "extracted setup", "start hold",
-                                             "global route hold", "extracted hold"],
-                   [[code(r[0])] + r[2:8] for r in rewired]))
+timing_header = ["start setup", "global route setup", "extracted setup", "start hold", "global route hold",
+                 "extracted hold"]
+parts.append(table(f"Rewired pins, worst path through each in ps ({args.run})", [28, 12, 12, 12, 12, 12, 12],
+                   ["pin"] + timing_header, [[code(r[0])] + r[2:8] for r in rewired]))
 
 taps = rows(f"{base}.final_taps.tsv")
-parts.append(table(f"Tapped nets, worst existing path through each in ps ({args.run})",
-                   [24, 12, 11, 11, 11, 11, 11, 11],
-                   ["net", "start setup", "global route setup", "extracted setup", "start hold", "global route hold",
-                    "extracted hold"][:1] + ["start setup", "global route setup", "extracted setup", "start hold",
-                                             "global route hold", "extracted hold"],
-                   [[code(r[1])] + r[2:8] for r in taps]))
+parts.append(table(f"Tapped nets, worst existing path through each in ps ({args.run})", [28, 12, 12, 12, 12, 12, 12],
+                   ["net"] + timing_header, [[code(r[1])] + r[2:8] for r in taps]))
 
 dead = rows(args.dead)
 parts.append(table(f"Cells whose function goes ({args.run})", [40, 30, 30], ["cell", "master", "loads on its output"],
