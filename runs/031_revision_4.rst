@@ -233,6 +233,16 @@ its own folder, one at a time, and every draw gave PASS.
     crossed by the 81 named nets: 91 of 97 windows checked
       unchecked: 0,5 0,6 2,0 2,6 4,4 11,3
 
+Continuous integration
+----------------------
+
+``.ci/run`` from a clone of commit 6d39cbf, with an empty HOME, on an idle
+machine: exit 0 in 15 min 53 s. Revision 4's function checks (lock, design,
+bench, coverage, mutants) ran on six threads beside release 1.0's function
+checks and flow, then revision 3's and revision 2's benches, the derivative's
+early flow and every own check's bad input, the dead-cell case and revision
+3's bridge proof with its refuted case among them.
+
 Unchecked
 ---------
 
