@@ -233,6 +233,17 @@ its own folder, one at a time, and every draw gave PASS.
     crossed by the 81 named nets: 91 of 97 windows checked
       unchecked: 0,5 0,6 2,0 2,6 4,4 11,3
 
+A new user's build
+------------------
+
+In a new clone of commit d25478b, ``make rev4-views`` from an empty build
+folder built the derivative, revision 3 and revision 4 and wrote and checked
+revision 4's views in 10 min 44 s on the idle machine (``views-check:
+PASS``). The derivative's DEF came out byte for byte that of its release
+(md5 499683bd), revision 3's that of runs 029 and 030 (c51b256d), as the two
+ECO stages require of their starts, and revision 4's that of the working
+build (7665fe28).
+
 Continuous integration
 ----------------------
 
@@ -251,8 +262,6 @@ Unchecked
 - The DRC deck samples windows. After ten draws, 6 of the 97 windows that the
   changed nets cross stay unchecked: two lie mostly under the bitmap RAM
   (0,5 and 0,6) and four away from the macros.
-- ``make rev4-views`` was not yet run from an empty build folder; the views
-  were built on revision 4's layout in the working build.
 - The release run of release 1.4, from a clean checkout, is still to be
   made. Release 1.0, revision 2, the derivative and revision 3 were not
   signed off again in this run; revision 3 was rebuilt byte for byte.
