@@ -475,7 +475,8 @@ released configurations still build from the committed files unchanged.
 ``make rev4-views`` builds it from an empty build folder, revision 3 first,
 and writes and checks its views in ``build/rev4/views``.
 ``runs/txsched_rev4_eco.png`` shows the spares that it took and the nets that
-it routed, and ``runs/031_revision_4.rst`` the run.
+it routed, and ``runs/031_revision_4.rst`` the run. Its final DEF has md5
+7665fe28, which a new user's build reproduced.
 
 .. image:: ../runs/txsched_rev4_eco.png
    :width: 480

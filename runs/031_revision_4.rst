@@ -212,6 +212,12 @@ search for a relation between the registers used up its share::
     diagnosis: registers without partner (none found): golden _43865_[0], golden _44133_[1], golden _44282_[1],
       candidate spare_0_17 and 67 more
 
+A second run with the derivative's hints first and the search held to
+registers that moved, with a budget of 3,600 s, ended undecided at once::
+
+    Verdict: INCONCLUSIVE (exit 2): no-proof the registers are not those of the golden moved over like gates
+      (search: moved)
+
 This is a miss of the own proof, as for revisions 2 and 3. The checker's
 setting that takes registers with no path to an output as spares was tried
 first and refused, because it asks that every register have an asynchronous
