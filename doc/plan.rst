@@ -2559,8 +2559,10 @@ and tied the pins of bits 2 and up that read bits 0 and 1 high. On this
 netlist that puts the new gates and two 20 um wires ahead of the AND gates
 that the ties hold open, and the carry missed setup by 48.2 ps at global
 route in the first assignment, so the change takes the carry net's own place
-instead. The netlist analysis that found the carry net is repeated by the
-equivalence proof of the final netlist against the RTL.
+instead. Sign-off's equiv and rtl checks, which compare the final netlist
+with revision 4's synthesized RTL and with the RTL itself, confirm the
+analysis that found the carry net; the equivalence checker's own proof
+against the RTL was undecided (run 031).
 
 ID goes from 0x5458_5303 to 0x5458_5304. The ID read term of revision 3's
 bit 0 (``spare_17_11``, A2) is tied low, bit 1's D takes its old input
@@ -2579,8 +2581,12 @@ what follows). The change (``eco/rev4/change.v``) is written gate by gate on
 the spare masters, because the clusters around the counters hold one
 ``NOR2x1``, ``XOR2x1``, ``AOI21x1`` and ``AO22x1`` each after revision 3,
 and synthesis for area asked for ten ``AOI21x1`` and thirteen ``INVx1``,
-most of them there. ``eco/rev4/change.map`` names the net behind each input and the pin
-that each output takes over. Synthesis keeps the gates as written, and joins
+most of them there. ``eco/rev4/change.map`` names the net behind each input
+and the pin that each output takes over. Every drop input is the QN net of a
+registered strobe (``doorbell_overflow``, ``doorbell_bad``,
+``doorbell_retired``, ``event_dropped_miss`` and the pipe's
+``event_dropped``), except the reserved kind, which is a buffered copy of the
+OR of the QN nets of ``pin_valid`` and ``pin_kind``. Synthesis keeps the gates as written, and joins
 outputs of one value by assigns. What differs from revision 3's stage:
 
 1. An output may take over any input pin of an existing cell, not only a
@@ -2629,8 +2635,9 @@ whose pins move to the change (the old D nets of the two drop registers and
 the four counter bits, the two carry nets and bit 1's old read data input).
 The sign-off goal was set at 160, twice the 80 of the change before the
 reset's tap buffer was added.
+
 New wires take M2 to M5. Tapped nets that run on M6 and M7 at the start are
-branched there (19 shapes on M6 and M7). Every spare pin and existing pin that
+branched there (18 shapes added on M6 and M7 and 4 taken off). Every spare pin and existing pin that
 moves changes a V1 cut, whose enclosure lies on M1. M8, M9, V7 and V8 keep
 revision 3's shapes, and the supply nets keep every shape.
 
