@@ -1288,10 +1288,11 @@ Runs
 ~~~~
 
 The sign-off command's lock, design, bench, coverage and mutant checks passed
-on revision 4 with these patches, in one run of ``signoff run`` with
-``--only lock,design,bench,coverage,mutants`` on a copy of
+on revision 4 with these patches in run 031, first in one run of ``signoff
+run`` with ``--only lock,design,bench,coverage,mutants`` on a copy of
 ``signoff/txsched_compact_rev4.toml`` whose design file is the one that
-``make rev4`` writes. Every run of the bench passed, coverage reached 99.5%
+``make rev4`` writes, and then in revision 4's whole sign-off, with the same
+figures. Every run of the bench passed, coverage reached 99.5%
 of lines (1,487 of 1,495) and 98.7% of branches (618 of 626), and 29 of 30
 mutants and 18 of 20 in control logic were caught, with 3 proved equivalent
 and 2 set aside by the command's rule for RAM pins. The survivors are
