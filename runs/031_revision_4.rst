@@ -104,9 +104,9 @@ The stage came there in these steps, each judged at its global route:
 
 ``make rev4-eco-cases`` shows the stage failing on its three bad inputs::
 
-    rev4-eco-cases: rev4_eco_two_layers caught: 465 shapes of changed nets changed outside M2-M3: {_03395_ +M4} ...
-    rev4-eco-cases: rev4_eco_unheld caught: 3 nets outside the change moved (the change cannot be routed without
-      moving another), first {u_context_pipe\/_04662_} net1099 eco_rev3_018
+    rev4-eco-cases: rev4_eco_two_layers caught: 420 shapes of changed nets changed outside M2-M3: {_03395_ +M4} ...
+    rev4-eco-cases: rev4_eco_unheld caught: 6 nets outside the change moved (the change cannot be routed without
+      moving another), first _04703_ _05857_ _06103_ ...
     rev4-eco-cases: rev4_eco_xor_chain caught: spare_assign: FAIL gate \change/xor_0 (XOR2x1_ASAP7_75t_L) at
       (69.6, 45.0) finds no free spare within 48 um; the 8 free ones within reach go to other gates of the change
 
