@@ -43,9 +43,12 @@ which the retire's case rests, and refutes the false six-edge spacing of
 cycles that this spacing hides rests on simulation: a proof over the whole
 core, and one that the resend counts are always accompanied, were stopped
 undecided after 45 minutes each and are not kept. Revision 3's function
-checks with the mended bench passed (lock, design, bench, coverage 99.47% of
-lines and 98.72% of branches, mutants 29 of 30 and 18 of 20), in 19 minutes
-on 4 threads beside other jobs.
+checks with the mended bench passed on its own configuration
+(``signoff run signoff/txsched_compact_rev3.toml -j 6 --record --only
+lock,design,bench,coverage,mutants``, 18 minutes beside an equivalence run):
+bench 16 of 16 (the runs took 42 s together), coverage 99.47% of lines and
+98.72% of branches, mutants 29 of 30 and 18 of 20, survivors 8, 98 and 107.
+The recorded figures of ``runs/signoff.csv`` did not change.
 
 ECO stage
 ---------
