@@ -756,7 +756,8 @@ the two Murphi models described in the Plan, section Protocol models.
        proves the final netlist equal to revision 4's synthesized RTL with
        the backlog flops unmatched, and ``make rev4-equivalence`` runs the
        equivalence checker on the final netlist against the RTL.
-     - sign-off equiv, rtl; ``make rev4-equivalence``
+     - sign-off equiv, rtl (run 031); ``make rev4-equivalence``, undecided
+       (run 031, listed)
    * - R66
      - The table of loads leaves out nets whose meaning changes: the
        increment net now carries bit 0 of the number, and the AND nets of
