@@ -1,9 +1,10 @@
 Results
 =======
 
-txsched has four configurations: release 1.0, revision 2, the compact
-derivative and revision 3 on the derivative, which is the production
-configuration. Each configuration is signed off on its own:
+txsched has five configurations: release 1.0, revision 2, the compact
+derivative, revision 3 on the derivative, which is the production
+configuration, and revision 4 on revision 3, which release 1.4 brings. Each
+configuration is signed off on its own:
 ``signoff/txsched.toml`` for release 1.0, ``signoff/txsched_rev2.toml``
 for revision 2, which includes the same limits and holds the layout to
 release 1.0's final DEF in its ``[frozen]`` table, and
@@ -11,7 +12,9 @@ release 1.0's final DEF in its ``[frozen]`` table, and
 specification's limits with the die area at most 18,269 um2 and adds its own
 goal of 17,252 um2, and ``signoff/txsched_compact_rev3.toml`` for revision 3,
 which includes the derivative's limits and holds the layout to the
-derivative's final DEF in its ``[frozen]`` table.
+derivative's final DEF in its ``[frozen]`` table, and
+``signoff/txsched_compact_rev4.toml`` for revision 4, which holds the layout
+to revision 3's final DEF.
 
 Each figure names the run that made it; the runs are in ``runs/``. Every
 timing, power and drop figure rests on the typical-only SRAM views and is an
