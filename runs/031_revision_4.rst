@@ -221,6 +221,10 @@ registers that moved, with a budget of 3,600 s, ended undecided at once::
     Verdict: INCONCLUSIVE (exit 2): no-proof the registers are not those of the golden moved over like gates
       (search: moved)
 
+A third run with the derivative's hints alone, eight threads and 4,800 s
+ended undecided after 3,069 s in the same way (5,727 registers of the
+reference stayed unknown).
+
 This is a miss of the own proof, as for revisions 2 and 3. The checker's
 setting that takes registers with no path to an output as spares was tried
 first and refused, because it asks that every register have an asynchronous
