@@ -444,11 +444,16 @@ seen resets the whole domain.
      - low through the sweep, then high. Each fill is taken and dropped as
        unmatched (FILLS_UNMATCHED, ERROR_STATUS[1]) until CONTROL[1] is
        written 1
-   * - ``fetch_valid``, ``descriptor_valid``
-     - fall one edge after the synchronized core reset asserts. A beat that
-       was offered and not taken is withdrawn and must be dropped by the
+   * - ``descriptor_valid``
+     - low from the edge at which the synchronized core reset asserts, with
+       the ready outputs. A beat that was offered and not taken is withdrawn
+       and must be dropped by the receiver
+     - no descriptor is offered before the sweep ends
+   * - ``fetch_valid``
+     - falls one edge after the synchronized core reset asserts. A request
+       that was offered and not taken is withdrawn and must be dropped by the
        receiver
-     - no request or descriptor is offered before the sweep ends
+     - no request is offered before the sweep ends
    * - AHB response during a core reset
      - every access ends with the two-cycle ERROR response and is not
        performed

@@ -19,15 +19,15 @@ Ports
 -----
 
 The core clock ``clk_core`` runs at 833 MHz (1.2 ns) and the fabric clock
-``clk_fabric`` at 400 MHz (2.5 ns). The two are asynchronous. Both resets
-are active low and may change at any time. Each is sampled by a two-flop
+``clk_fabric`` at 400 MHz (2.5 ns). The two are asynchronous. Both resets are
+active low and may change at any time. Each is sampled by a two-flop
 synchronizer on its own clock, so its assertion and its release both take
-effect on clock edges. While ``test_mode`` is high the reset ports bypass
-the synchronizers and reach their domain's resets and ready outputs
-directly. The budget is the part of the period that the outside of the block
-takes, given as the input or output delay on the port's clock in functional
-mode. In scan shift mode both clocks run at 10 ns and each port has a budget
-of 40% of the period.
+effect on clock edges. While ``test_mode`` is high the reset ports bypass the
+synchronizers and reach their domain's resets, ready outputs and
+``descriptor_valid`` directly. The budget is the part of the period that the
+outside of the block takes, given as the input or output delay on the port's
+clock in functional mode. In scan shift mode both clocks run at 10 ns and each
+port has a budget of 40% of the period.
 
 .. list-table::
    :header-rows: 1
@@ -157,26 +157,28 @@ of 40% of the period.
      - 1.0
 
 All outputs are driven from flops, and no combinational path runs from an
-input port to an output port. Valid and data inputs are registered at the
-pin. Three kinds of input reach logic before the first flop, because a
-handshake needs them in the same cycle: ``descriptor_ready`` and
-``fetch_ready`` drive the load enable of their output stage, and the AHB
-address-phase controls drive the decode of the bridge. Each ready output
-(``doorbell_ready``, ``fill_ready``, ``ack_ready`` and ``ahb_hreadyout``) is
-the AND of its flop and the synchronized reset of its domain. It falls at the
-edge at which the synchronized reset asserts, two or three edges after the
+input port to an output port. Valid and data inputs are registered at the pin.
+Three kinds of input reach logic before the first flop, because a handshake
+needs them in the same cycle: ``descriptor_ready`` and ``fetch_ready`` drive
+the load enable of their output stage, and the AHB address-phase controls
+drive the decode of the bridge. Each ready output (``doorbell_ready``,
+``fill_ready``, ``ack_ready`` and ``ahb_hreadyout``) and ``descriptor_valid``
+is the AND of its flop and the synchronized reset of its domain. Each falls at
+the edge at which the synchronized reset asserts, two or three edges after the
 port falls, and every output changes only on an edge of its clock.
-``ahb_hreadyout`` is therefore low during a fabric reset, unlike the usual AHB-Lite convention, so that no address phase is
-taken by a bridge that is still in reset.
+``ahb_hreadyout`` is therefore low during a fabric reset, unlike the usual
+AHB-Lite convention, so that no address phase is taken by a bridge that is
+still in reset.
 
 The five streaming links follow one valid/ready rule. A beat moves at a
 rising edge of ``clk_core`` where valid and ready are both high. Once valid is
 high it stays high, with the data unchanged, until the beat moves. Ready may
 rise and fall freely, and the sender must not wait for ready before raising
-valid. The block keeps this rule as a sender, except that ``fetch_valid`` and
-``descriptor_valid`` fall one edge after the core's synchronized reset
-asserts, and a beat that was offered then and not taken is withdrawn. The
-receiver must drop it. A beat that moves at that edge is complete and valid.
+valid. The block keeps this rule as a sender, except that ``descriptor_valid``
+falls at the edge at which the core's synchronized reset asserts and
+``fetch_valid`` one edge later, and a beat that was offered then and not taken
+is withdrawn. The receiver must drop it. A beat that moves at that edge is
+complete and valid.
 
 
 Data formats
@@ -466,7 +468,7 @@ after a core reset.
      - FETCHES_SENT
      - RO
      - 0
-     - fetch requests moved
+     - fetch requests (opcode 1) moved
    * - 0x054
      - WRITEBACKS_SENT
      - RO
@@ -484,7 +486,9 @@ after a core reset.
      - NAKs and timeouts that rewound a QP (revision 2)
 
 Unused bits read 0. Counters are 32 bits and wrap, and each counts every one
-of its events once. Section Revision 4 gives the exact lag of
+of its events once. A read captured at edge m + 2 or later counts a
+descriptor, fetch, write-back or resend beat that moves at edge m, and an
+earlier read does not. Section Revision 4 gives the exact lag of
 DOORBELLS_DROPPED, EVENTS_DROPPED and ERROR_STATUS[0] and [2], and the
 erratum of the earlier revisions, which can lose drops. An ERROR_STATUS
 bit that is set by a new event in the cycle of a write of 1 to it stays set.
@@ -900,11 +904,14 @@ picked until the fill marks it resident. A doorbell that cannot be handled
 parked slots full) waits in the intake and holds back the doorbells behind
 it.
 
-The first miss of a QP chooses a victim line in the set. A line is not
-chosen while it is filling, holds a window entry, has credits or packets in
-flight, or is the line of an operation that is still in the block's
-pipelines. Among the others an empty way is taken first, the lowest first,
-and otherwise a tree pseudo-LRU of the set chooses. If the victim held a
+The first miss of a QP chooses a victim line in the set. A line is not chosen
+while it is filling, holds a window entry, has credits or packets in flight,
+or is the line of an operation that is still in the block's pipelines. Among
+the others an empty way is taken first, the lowest first, and otherwise a tree
+pseudo-LRU of the set chooses. Each lookup of a doorbell, scanner insert or
+event of a defined kind that hits a line, and each choice of a line as a
+victim, marks that line most recently used. A doorbell that waits in the
+intake marks nothing until its lookup is handled. If the victim held a
 context, a write-back is sent for it ahead of the fetch.
 
 A fill carries the QP number of its context, so fills may return in any
@@ -1085,8 +1092,8 @@ shown.
    * - Two events of one QP
      - Applied in arrival order. An ACK that arrives while an earlier ACK of
        the same QP waits in the event queue behind other events merges with
-       it, keeping the later PSN. An ACK does not merge across a NAK or timeout
-       of the same QP.
+       it, keeping whichever PSN is later in sequence. An ACK does not merge
+       across a NAK or timeout of the same QP.
    * - An AHB access during a core reset
      - ERROR response, no effect then or later.
    * - An AHB access during a fabric reset
@@ -1145,7 +1152,9 @@ without a write-back, outstanding fetches and parked doorbells are forgotten,
 the window and event queue are emptied and the configuration registers return
 to their reset values. After the reset is released the core sweeps the 64
 rows of the ready bitmap. ``doorbell_ready``, ``ack_ready`` and
-``fill_ready`` stay low until the sweep has ended, and STATUS[0] then reads 1.
+``fill_ready`` stay low until the sweep has ended. ``fill_ready`` rises and
+STATUS[0] reads 1 at the edge that ends the sweep, the 64th core edge after
+the edge at which the synchronized core reset releases.
 No fetch request or descriptor is offered before then either. An AHB access
 that was open when the core reset asserted, or that starts during it or
 during the sweep, ends with ERROR and is not performed.
@@ -1229,8 +1238,10 @@ QPs together must be able to keep a round trip's worth of packets in flight.
 Latency
 -------
 
-A doorbell for a resident QP without contention produces its first
-descriptor within 12 core cycles. The latency is counted from the edge at
+A doorbell for a resident QP without contention, that is with no other
+request at the lookup, in the QP's bank pipe or at the pick, and
+``descriptor_ready`` high, produces its first descriptor within 12 core
+cycles. The latency is counted from the edge at
 which the doorbell beat moves to the first edge at which the descriptor beat
 can move. Cycle n below ends at the n-th edge after the doorbell's.
 
