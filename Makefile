@@ -18,6 +18,7 @@ include tests/wqe_faults.mk
 include eco/rev2/rev2.mk
 include eco/rev3/rev3.mk
 include eco/rev4/rev4.mk
+include eco/rev5/rev5.mk
 include model/murphi/model.mk
 
 export FLOW_BLOCK := $(BLOCK_DIR)

@@ -388,7 +388,7 @@ The registers are reached over AHB-Lite with 12-bit byte addresses. Each
 register is 32 bits wide and is accessed as a word. The configuration and
 status registers have one copy, in the core domain, and every access crosses
 into that domain through a request and acknowledge handshake. An access
-therefore takes wait states, about seven fabric cycles for back-to-back OKAY
+therefore takes wait states, about ten fabric cycles for back-to-back OKAY
 accesses, with the exact number depending on the phase of the two clocks.
 ``ahb_hrdata`` carries the read data in the last cycle of an OKAY read. It is
 0 after a write and unchanged after an ERROR response. Reset values are those
@@ -406,9 +406,9 @@ after a core reset.
    * - 0x000
      - ID
      - RO
-     - 0x5458_5304
-     - block identifier, 0x5458_5303 in revision 3, 0x5458_5302 in
-       revision 2 and 0x5458_5301 in revision 1
+     - 0x5458_5305
+     - block identifier, 0x5458_5304 in revision 4, 0x5458_5303 in revision
+       3, 0x5458_5302 in revision 2 and 0x5458_5301 in revision 1
    * - 0x004
      - CONTROL
      - RW
@@ -781,6 +781,42 @@ each overflowing its QP's credits, beside a stream of 200 doorbells of count
 0, are 215 drops, of which DOORBELLS_DROPPED counts 199. A drop that finds
 the backlog empty is counted at the same edge as in revision 4.
 
+Revision 5
+~~~~~~~~~~
+
+Revision 5 reads 0x5458_5305 at ID and otherwise has the registers of
+revision 4, including its exact drop counts and revision 2's rewinds. Its
+register accesses take about three fabric cycles more than revision 4's
+(section Reset and initialization). The earlier revisions break the rules of
+this specification in the cases below, and revision 5 keeps them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - rule (section)
+     - earlier revisions
+   * - turns of the class choice (Window, allowance and issue)
+     - A cycle whose pick is held took a packet from the chosen class's
+       quantum. After CONTROL[0] and under back-pressure on
+       ``descriptor_ready`` a turn could be one packet short and the next
+       one long, and a class could lose its turn. With QUANTUM2 = 1 and
+       QUANTUM4 = 7 and ``descriptor_ready`` high in half the cycles, class
+       4 took runs of 13 to 15 packets.
+   * - a waiting operation (Throughput)
+     - An operation that waited for the only busy bank cost two picks.
+   * - fills (Misses, fills and parked doorbells)
+     - A fill that moved while the fetch request of its QP was offered and
+       not yet taken matched that fetch. An old image could be installed,
+       and the fill was not counted in FILLS_UNMATCHED.
+   * - a write cut by a fabric reset (Reset and initialization)
+     - A write whose data phase the bridge sampled after ``rst_fabric_n``
+       fell could be performed with the data that the master drove in its
+       reset.
+   * - an access taken during a fabric reset (Meeting requests)
+     - The bridge did not hold the address phase, and the data phase ended
+       with OKAY after the reset without the access being performed.
+
 Operation
 ---------
 
@@ -838,21 +874,26 @@ event queue, that event waits for a count and the ACKs wait behind it.
 Raising the limit does not help, because only an ACK re-arms a QP that left
 the window for lack of room.
 
-An entry is ready when its context is resident and its allowance is nonzero.
-A deficit weighted round robin over the eight classes chooses a class one
-cycle ahead of each pick. The chosen class receives its quantum (QUANTUMn) in
+An entry is ready when its context is resident and its allowance is nonzero. A
+deficit weighted round robin over the eight classes chooses a class one cycle
+ahead of each pick. The chosen class receives its quantum (QUANTUMn) in
 packets and keeps the choice while it has ready entries and quantum left. The
-choice then passes to the next class in ascending order, wrapping from 7 to
-0, that has ready entries. A class that has no ready entries loses what is
-left of its quantum. The pick takes the oldest ready entry of the chosen
-class, or the oldest ready entry of any class when the chosen class has none.
-Such a pick from another class is not charged to any quantum. After a core
-reset the choice starts at class 0 with no quantum held. The choice is made
-from ready flags two cycles old, so a class can be chosen for a cycle in which
-it has nothing ready, and the pick of that cycle falls back to the oldest ready
-entry. The picked
-entry becomes the youngest, and a new entry enters as the youngest. Nothing is
-picked while CONTROL[0] is set.
+choice then passes to the next class in ascending order, wrapping from 7 to 0,
+that has ready entries. A class that has no ready entries loses what is left
+of its quantum. The pick takes the oldest ready entry of the chosen class, or
+the oldest ready entry of any class when the chosen class has none. Such a
+pick from another class is not charged to any quantum. A cycle in which the
+chosen class cannot be picked, because CONTROL[0] is set, no descriptor slot
+is free or the banks of its ready entries are held, takes nothing from its
+quantum, so while CONTROL[0] is set the choice stays with the chosen class as
+long as it has ready entries. After a core reset the choice starts at class 0
+with no quantum held. The choice is made from ready flags two cycles old, so a
+class can be chosen for a cycle in which it has nothing ready, and the pick of
+that cycle falls back to the oldest ready entry. For the same reason a turn
+can take one packet more or fewer than QUANTUMn when a bank is held for
+another operation and the ready entries of the chosen class change within
+those two cycles. The picked entry becomes the youngest, and a new entry
+enters as the youngest. Nothing is picked while CONTROL[0] is set.
 
 Each pick issues one packet. The descriptor carries next psn, after which the
 block increments next psn and decrements credits and allowance. An entry
@@ -916,11 +957,12 @@ context, a write-back is sent for it ahead of the fetch.
 
 A fill carries the QP number of its context, so fills may return in any
 order. A fill matches a fetch whose request has moved on the link and that has
-not yet been filled. A fill that matches writes the context, marks the
-QP's window entry resident and replays the parked doorbells in their arrival
-order through the same path as a resident doorbell. A fill that matches no
-outstanding fetch is taken from the link and dropped. It increments
-FILLS_UNMATCHED and sets ERROR_STATUS[1].
+not yet been filled. A fill that moves at the same edge as the fetch request
+matches it. A fill that matches writes the context, marks the QP's window
+entry resident and replays the parked doorbells in their arrival order through
+the same path as a resident doorbell. A fill that matches no outstanding fetch
+is taken from the link and dropped. It increments FILLS_UNMATCHED and sets
+ERROR_STATUS[1].
 
 Both bank pipes share the three static RAMs, which have one port each. A fill
 writes all three words of its line in one cycle, at the first pipe stage, and
@@ -1099,10 +1141,16 @@ shown.
    * - An AHB access during a fabric reset
      - ``ahb_hreadyout`` is low while the fabric domain is in reset, until its
        synchronizer releases it two fabric edges after ``rst_fabric_n``
-       rises. The address phase waits and is then taken normally.
+       rises. An address phase that waits on it is then taken normally. One
+       that the bus takes during the reset, with ``ahb_hready`` from another
+       slave, is performed as issued after the reset, or ends with ERROR if
+       it is not a word access, is not aligned or the core domain was in
+       reset too.
    * - An AHB access open when a fabric reset asserts
      - The order is free. The access is either not performed or performed
-       once, as issued (see Reset and initialization).
+       once, as issued (see Reset and initialization). Its data phase ends
+       with ERROR after the reset, unless its OKAY response was given at the
+       edge at which the reset asserted.
    * - A write to INFLIGHT_LIMIT while entries hold allowance
      - See Window, allowance and issue. Allowance already granted is kept.
    * - A fill and issues of either bank in one cycle
@@ -1168,14 +1216,26 @@ usual rate and each is dropped and counted as unmatched, and
 once the context DMA has returned every fill that it owed at the reset. At
 power-up it may write it as soon as STATUS[0] reads 1.
 
-A fabric reset alone returns the AHB side of the bridge to idle and ends any
-open access. The core keeps its configuration and its traffic, and the core
-side of the bridge ignores requests until the fabric reset has been seen to
-end. An access that was open when the fabric reset asserted may or may not be
-performed in the core. If it is, it is performed once, as issued, and before
-any later access. An access in the first fabric cycle after a fabric reset
-completes normally, after the wait states that hold it until the bridge
-leaves reset.
+A fabric reset alone returns the AHB side of the bridge to idle. The core
+keeps its configuration and its traffic, and the core side of the bridge
+ignores requests until the fabric reset has been seen to end. The bridge
+passes an access to the core three fabric edges after it samples the access's
+data phase, and a fabric reset that fell before that sample has then reached
+the synchronized reset and drops the access. Write data that a master drives
+in its own reset are therefore never written. An access that was open when the
+fabric reset asserted may or may not be performed in the core. If it is, it is
+performed once, as issued, and before any later access. Its data phase ends
+with ERROR after the reset, unless its OKAY response was given at the edge at
+which the reset asserted. ``ahb_hreadyout`` is low during the reset. An
+address phase that waits on it is taken normally after the reset. An address
+phase that the bus takes during the reset, with ``ahb_hready`` from another
+slave, is held and performed as issued after the reset, or ends with ERROR if
+it is not a word access, is not aligned or the core domain was in reset too.
+Where ``ahb_hready`` is low at the last fabric edge of a reset that both
+domains were in, nothing on the bus tells an owed data phase from none, and
+the port gives one two-cycle ERROR response after the reset. A multiplexor
+that drives ``ahb_hready`` from a default slave after its own reset does not
+pass it to the master.
 
 Both clocks must run during a reset. A low pulse on either reset port must
 last at least 5 ns (two fabric periods). The domain's own synchronizer is
@@ -1219,7 +1279,9 @@ The rate of one descriptor per cycle holds while
   from the other bank while an operation of another line waits for its bank.
 
 A waiting operation turns the pick to the other bank. If no ready entry is
-there, the operation takes the slot after 7 cycles, which costs one pick.
+there, the operation takes the slot after 7 cycles, which costs one pick. A
+NAK or timeout that also waits for room in the resend table costs one pick in
+every 7 cycles of its wait.
 Each fill also costs one pick, and misses lower the rate by the fill rate.
 
 An insert always follows a doorbell or a re-arm. S is therefore at most D + E,
