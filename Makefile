@@ -130,13 +130,7 @@ $(FINAL_DIR)/$(TOP).gds: $(FINAL_DIR)/$(TOP).def scripts/def_to_gds.py
 	@tail -1 $(FINAL_DIR)/gds.log
 
 include flow/views.mk
-include eco/rev2/layout.mk
-include eco/rev2/image.mk
-include flow/compact.mk
-include eco/rev3/layout.mk
-include eco/rev3/image.mk
-include eco/rev4/layout.mk
-include eco/rev4/image.mk
+include flow/rev5.mk
 
 # pictures of the block: cells by unit with the macros and clock entry, and the signal routing
 IMAGE_NAME ?= $(TOP)
@@ -199,13 +193,8 @@ correlation-record:
 	    --out $(CORRELATION_RECORD) --stages $(RECORD_STAGES) \
 	    --run "$(RECORD_RUN)" --commit $$(git rev-parse --short HEAD)
 
-# sign-off of the routed block: the whole run and every own check, or slack and electrical alone between layouts
-# release 1.0, revision 2, the compact derivative and its revisions 3 and 4, each with its own configuration and own
-# checks, one sign-off at a time
-signoff: $(FINAL_DIR)/$(TOP).gds
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full; status=$$?; $(MAKE) own-checks || status=1; \
-	  $(MAKE) rev2-signoff || status=1; $(MAKE) compact-signoff || status=1; $(MAKE) rev3-signoff || status=1; \
-	  $(MAKE) rev4-signoff || status=1; exit $$status
+# sign-off of the delivered configuration, revision 5, with every own check
+signoff: rev5-signoff
 
 # Every own check runs, and the summary names each that failed.
 OWN_CHECKS := final-checks correlation-record layout-check-final scan-shift-final reset-x-rtl reset-x-final views-check

@@ -67,23 +67,22 @@ reset-x-netlist: $(XCHECK_NETLISTS) $(CELL_MODELS)
 # the reset X check must fail on a top whose doorbell_ready comes from a flop without reset
 reset-x-case: $(SYNTH_DIR)/files.f $(CELL_MODELS)
 	@mkdir -p $(XCHECK_DIR)/case
-	@$(absolute_list) $(SYNTH_DIR)/files.f | sed 's#/rtl/$(TOP)\.sv$$#/tests/cases/reset_x_unreset_ready.sv#' > $(XCHECK_DIR)/case/files.f
+	@$(absolute_list) $(SYNTH_DIR)/files.f | sed 's#^.*/rtl/$(TOP)\.sv$$#$(CURDIR)/tests/cases/reset_x_unreset_ready.sv#' > $(XCHECK_DIR)/case/files.f
 	@grep -q reset_x_unreset_ready $(XCHECK_DIR)/case/files.f
 	@$(call reset_x_run,-f $(abspath $(XCHECK_DIR)/case/files.f),$(XCHECK_DIR)/case/reset_x.log); \
 	  if [ $$status -eq 0 ] || ! grep -q '^RESET X CHECK FAIL' $(XCHECK_DIR)/case/reset_x.log; then \
 	    echo "reset-x-case: the unreset ready was not caught"; exit 1; fi
 
-# continuous integration: the function checks of the sign-off command on release 1.0 and revision 4, the flow of
-# release 1.0 and of the compact derivative through global placement with their own checks, the benches of revisions
-# 2 and 3 and the bad inputs of the project's own checks
+# continuous integration: the function checks of the sign-off command on revision 5, its flow through global
+# placement with the layout check, equivalence and the early sign-off run, and the bad inputs of the own checks
 .PHONY: test ci-function ci-cases
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
-ci-cases: check-cases compact-check-cases reset-x-rtl reset-x-case rev4-dead-cells-case rev3-formal rev3-formal-case
+ci-cases: rev5-check-cases rev5-reset-x rev5-formal rev5-formal-case
 
 test:
-	$(MAKE) -j3 ci-rev4 ci-function ci-flow ci-rev3 ci-rev2 ci-compact
+	$(MAKE) -j2 ci-rev5 ci-rev5-flow
 	$(MAKE) ci-cases
 
 # bench runs on the RTL beyond the sign-off's twelve

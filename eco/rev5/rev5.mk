@@ -84,3 +84,30 @@ rev5-faults: rev5 $(CELL_MODELS)
 	    done < $$copy/$$test.expected; \
 	  done; \
 	done; [ -n "$(REV5_FAULTS)" ] && [ $$failed -eq 0 ]
+
+# The register bridge's spacing of core accesses, proved on revision 5's RTL with revision 3's checker. A proof
+# counts only when the engine closes it. On revision 5 the checker also holds with GAP = 10, since each access now
+# waits three fabric edges more, so the case sets GAP = 11 and must end in a counterexample.
+REV5_FORMAL_DIR := $(REV5_DIR)/formal
+REV5_FORMAL_CASE ?= tests/cases/rev5_formal_gap11.patch
+rev5_proof = mkdir -p $(3) && \
+  sed -e 's|@RTL@|$(abspath $(REV5_SOURCES)/rtl)|' -e "s|@CHECK@|$$(realpath $(2))|" formal/rev3/$(1).sby > $(3)/$(1).sby && \
+  { timeout $(REV3_PROOF_SECONDS) sby -f -d $(3)/work $(3)/$(1).sby > $(3)/$(1).log 2>&1; \
+    grep -m1 'DONE (' $(3)/$(1).log || echo 'no verdict'; }
+
+.PHONY: rev5-formal rev5-formal-case
+rev5-formal: rev5
+	@verdict=$$($(call rev5_proof,bridge_spacing,formal/rev3/bridge_spacing.sv,$(REV5_FORMAL_DIR)/bridge_spacing)); \
+	case "$$verdict" in \
+	  *"DONE (PASS"*) echo "bridge_spacing: proved on revision 5 ($$(grep -m1 'Elapsed clock' $(REV5_FORMAL_DIR)/bridge_spacing/bridge_spacing.log | sed 's/.*: //'))";; \
+	  *) echo "bridge_spacing: not proved on revision 5 ($$verdict)"; exit 1;; \
+	esac
+
+rev5-formal-case: rev5
+	@copy=$(REV5_FORMAL_DIR)/case; rm -rf $$copy; mkdir -p $$copy; cp formal/rev3/bridge_spacing.sv $$copy/; \
+	if ! patch -s -d $$copy -p3 < $(REV5_FORMAL_CASE); then echo "rev5-formal-case: the patch does not apply"; exit 1; fi; \
+	verdict=$$($(call rev5_proof,bridge_spacing,$$copy/bridge_spacing.sv,$$copy)); \
+	case "$$verdict" in \
+	  *"DONE (FAIL"*) echo "rev5-formal-case: $(notdir $(REV5_FORMAL_CASE)) refuted: $$(grep -m1 'failed assertion' $$copy/bridge_spacing.log | sed 's/.*summary: *//')";; \
+	  *) echo "rev5-formal-case: $(notdir $(REV5_FORMAL_CASE)) not refuted ($$verdict)"; exit 1;; \
+	esac

@@ -338,6 +338,33 @@ diff --git a/rtl/register_bridge.sv b/rtl/register_bridge.sv
          default: begin
            fabric_state <= FABRIC_IDLE;
            ahb_hreadyout <= 1'b1;
+diff --git a/rtl/reset_sync.sv b/rtl/reset_sync.sv
+--- a/rtl/reset_sync.sv
++++ b/rtl/reset_sync.sv
+@@ -16,6 +16,22 @@
+   end
+ 
+   // scan bypass
+-  assign reset_out_n = test_mode ? reset_in_n : stages[STAGES-1];
++  // The bypass is built from kit cells, so that synthesis cannot merge it
++  // into its loads. A merged form kept an arc from the reset port that the
++  // functional mode's case analysis of test_mode does not cut.
++  logic test_mode_n;
++
++  INVx1_ASAP7_75t_L u_test_mode_inverter (
++    .A(test_mode),
++    .Y(test_mode_n)
++  );
++
++  AO22x1_ASAP7_75t_L u_bypass (
++    .A1(test_mode),
++    .A2(reset_in_n),
++    .B1(test_mode_n),
++    .B2(stages[STAGES-1]),
++    .Y(reset_out_n)
++  );
+ 
+ endmodule
 diff --git a/rtl/sched_window.sv b/rtl/sched_window.sv
 --- a/rtl/sched_window.sv
 +++ b/rtl/sched_window.sv

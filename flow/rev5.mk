@@ -1,0 +1,60 @@
+# Revision 5 laid out afresh by the release flow with the compact derivative's settings (flow/txsched_compact), in a
+# make of its own on revision 5's build folder.
+REV5_FLOW := $(REV5_DIR)/flow
+REV5_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(REV5_FLOW) BLOCK_DIR=flow/txsched_compact \
+  BLOCK_BASE_FILES='$(sort $(wildcard flow/txsched/*.tcl))' RTL_LIST=$(REV5_DIR)/files.f SIGNOFF_CONFIG=$(REV5_CONFIG) \
+  VIEW_DIR=$(REV5_DIR)/views CORRELATION_RECORD=runs/$(TOP)_rev5_correlation.rst \
+  SIGNOFF_TIMING=build/signoff/rev5/timing/func/SS/sta.tsv XCHECK_DIR=$(REV5_DIR)/xcheck SCAN_DIR=$(REV5_DIR)/scan
+
+.PHONY: rev5-synth rev5-global-place rev5-flow-checks rev5-gds rev5-views rev5-own-checks rev5-signoff rev5-early \
+  rev5-image rev5-check-cases rev5-reset-x rev5-own-check-cases ci-rev5-flow
+
+$(REV5_DIR)/files.f: $(REV5_DESIGN)
+	python3 scripts/design_files.py $(REV5_DESIGN) > $@.new
+	@cmp -s $@.new $@ || mv $@.new $@; rm -f $@.new
+
+rev5-synth: $(REV5_DIR)/files.f
+	$(REV5_MAKE) synth
+
+rev5-global-place: rev5-synth
+	$(REV5_MAKE) global_place
+
+rev5-flow-checks: rev5-synth
+	$(REV5_MAKE) flow-checks
+
+rev5-check-cases: rev5-synth
+	$(REV5_MAKE) check-cases CHECK_CASE_KINDS=spares
+
+# reset of every register in the RTL, and its case
+rev5-reset-x: rev5-synth
+	$(REV5_MAKE) reset-x-rtl reset-x-case
+
+rev5-gds: rev5-synth
+	$(REV5_MAKE) gds
+
+rev5-views: rev5-gds
+	$(REV5_MAKE) views views-check
+
+rev5-own-checks: rev5-gds
+	$(REV5_MAKE) own-checks
+
+rev5-own-check-cases: rev5-gds
+	$(REV5_MAKE) own-check-cases
+
+rev5-signoff: rev5-gds
+	signoff run $(REV5_CONFIG) --out build/signoff/rev5; status=$$?; \
+	  $(MAKE) --no-print-directory rev5-own-checks || status=1; exit $$status
+
+# sign-off's early checks of the constraints and taps on the global placement
+rev5-early: rev5-synth
+	$(REV5_MAKE) $(REV5_FLOW)/layout/global_place.odb
+	signoff run $(REV5_CONFIG) --early $(REV5_FLOW)/layout/global_place.def --out build/signoff/rev5_early
+
+rev5-image: rev5-gds
+	$(REV5_MAKE) image IMAGE_NAME=$(TOP)_rev5
+
+# the flow through global placement with the layout check, the equivalence of that netlist with the RTL and the
+# early sign-off run
+ci-rev5-flow: rev5-synth
+	$(REV5_MAKE) flow-checks equivalence
+	$(MAKE) --no-print-directory rev5-early
