@@ -75,7 +75,8 @@ eco: $(LAYOUT_DIR)/eco.odb
 
 $(LAYOUT_DIR)/floorplan.sha256: $(SYNTH_DIR)/$(TOP).v FORCE
 	@$(STAMP) $@ $(SYNTH_DIR)/$(TOP).v $(TECH_DIR)/tech.tcl $(LAYOUT_SETUP) flow/lib/floorplan.tcl flow/lib/power.tcl \
-	  $(BLOCK_DIR)/floorplan.tcl $(BLOCK_DIR)/pdn.tcl $(BLOCK_DIR)/pins.tcl $(BLOCK_DIR)/scan.tcl --text '$(call layout_command,flow/lib/floorplan.tcl)'
+	  $(BLOCK_DIR)/floorplan.tcl $(BLOCK_DIR)/pdn.tcl $(BLOCK_DIR)/pins.tcl $(wildcard $(BLOCK_DIR)/pin_positions.tcl) \
+	  $(BLOCK_DIR)/scan.tcl --text '$(call layout_command,flow/lib/floorplan.tcl)'
 $(LAYOUT_DIR)/global_place.sha256: $(LAYOUT_DIR)/floorplan.odb FORCE
 	@$(STAMP) $@ $(LAYOUT_DIR)/floorplan.odb $(LAYOUT_SETUP) flow/lib/global_place.tcl flow/lib/spares.tcl $(BLOCK_DIR)/route.tcl \
 	  $(BLOCK_DIR)/place.tcl $(BLOCK_DIR)/scan.tcl --text '$(call layout_command,flow/lib/global_place.tcl)'

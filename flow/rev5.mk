@@ -58,3 +58,12 @@ rev5-image: rev5-gds
 ci-rev5-flow: rev5-synth
 	$(REV5_MAKE) flow-checks equivalence
 	$(MAKE) --no-print-directory rev5-early
+
+# The derivative's signal pins as place_pin commands, from its final DEF as signed off in releases 1.2 and 1.3. That
+# DEF is built by make compact-gds in a checkout of commit 8a13518, whose build folder DERIVATIVE_DEF names.
+DERIVATIVE_DEF ?= build/compact/flow/final/txsched.def
+DERIVATIVE_DEF_MD5 := 499683bd0baee4a50abe70c1dc367907
+.PHONY: rev5-pin-positions
+rev5-pin-positions:
+	python3 scripts/pin_positions.py $(DERIVATIVE_DEF) --md5 $(DERIVATIVE_DEF_MD5) \
+	  --source "the compact derivative's final DEF, built at commit 8a13518" --out flow/txsched_compact/pin_positions.tcl
