@@ -67,3 +67,13 @@ DERIVATIVE_DEF_MD5 := 499683bd0baee4a50abe70c1dc367907
 rev5-pin-positions:
 	python3 scripts/pin_positions.py $(DERIVATIVE_DEF) --md5 $(DERIVATIVE_DEF_MD5) \
 	  --source "the compact derivative's final DEF, built at commit 8a13518" --out flow/txsched_compact/pin_positions.tcl
+
+# the overflow of the stored global routes after repair, as the router reports it when they are closed again
+.PHONY: rev5-groute-overflow rev5-groute-overflow-run
+rev5-groute-overflow: rev5-gds
+	$(REV5_MAKE) rev5-groute-overflow-run
+rev5-groute-overflow-run:
+	CHECK_STAGE=groute $(call layout_command,checks/groute_overflow.tcl) > $(LAYOUT_DIR)/groute_overflow.log 2>&1 \
+	  || (tail -20 $(LAYOUT_DIR)/groute_overflow.log; false)
+	@report=$(LAYOUT_DIR)/reports/groute.congestion.rpt; [ -s $$report ] || (echo "rev5-groute-overflow: no congestion report"; false); \
+	  echo "rev5-groute-overflow: $$(grep -c '^violation type' $$report) congestion markers; $$(grep 'GRT-.*verflow' $(LAYOUT_DIR)/groute_overflow.log | tail -1)"
