@@ -26,7 +26,8 @@ from a first reading of the plan for revision 4, R62 was found while writing
 revision 4's plan, R63 to R74 come from a review of revision 4's
 specification and plan by a reviewer who had only those and the
 requirements, and R75 to R78 were found while revision 4's bench was
-written from the specification. The runs named in the last column are those of the
+written from the specification. R79 to R85 were found while revision 5 was
+built and laid out. The runs named in the last column are those of the
 top-level testbench (``+test=NAME``), and the message and cycle models are
 the two Murphi models described in the Plan, section Protocol models.
 
@@ -850,3 +851,59 @@ the two Murphi models described in the Plan, section Protocol models.
      - minor
      - Open: revision 4 does not change it, and the bench avoids the case.
      - not covered
+   * - R79
+     - With the wait blocking its bank once, an operation still held after
+       the limit for room in the resend table would never block again, and
+       a busy bank could hold it for good.
+     - major
+     - The wait count restarts after the block, so such an operation costs
+       one pick in every seven cycles (Interface specification, section
+       Throughput).
+     - ``ack_beside_busy_bank`` for the single block; the resend-room wait is
+       not placed (Verification plan, section Revision 5)
+   * - R80
+     - The class choice reads ready flags two cycles old, so with a bank held
+       for another operation it can misjudge whether the chosen class can be
+       picked, and a turn can be one packet off.
+     - minor
+     - The specification states it. An exact signal would put an OR over the
+       32 entries ahead of the choice register, on one of the block's
+       tightest paths.
+     - not placed; ``turns_under_backpressure`` with every ACK held
+   * - R81
+     - Synthesis merged the reset synchronizers' scan bypass into an OA222
+       with a redundant consensus term, whose arc from ``rst_core_n`` the
+       functional mode's case analysis does not cut: sign-off found 3,578
+       unlisted crossings.
+     - major
+     - The bypass is an ``INVx1`` and an ``AO22x1`` of the kit in the RTL.
+     - sign-off crossings check, run 032
+   * - R82
+     - Where ``ahb_hready`` is wired straight from ``ahb_hreadyout`` and
+       stays low through a reset of both domains, nothing tells an owed data
+       phase from none, and the port answers one ERROR after the reset.
+     - minor
+     - The specification and the integration notes state it and ask for a
+       multiplexor with a default slave.
+     - not covered; the bench models the multiplexor
+   * - R83
+     - An access open when a fabric reset asserts may have crossed to the
+       core before the reset, so an ERROR response can follow a performed
+       access.
+     - minor
+     - The specification allows it: never OKAY for an access not performed.
+     - not placed with the master running (Verification plan, section
+       Revision 5)
+   * - R84
+     - Whether a fill that moves at the same edge as the fetch request
+       matches it was not stated.
+     - minor
+     - It matches, which the specification states. A real fill cannot
+       answer at that edge, so only a stale one could, at that one edge.
+     - not placed
+   * - R85
+     - A new layout places the signal pins afresh, and the first one moved
+       576 of 693 pins by up to 48 um against revisions 3 and 4.
+     - major
+     - The pin script places every signal pin at the derivative's position.
+     - LEF and DEF pins against the derivative's, run 032

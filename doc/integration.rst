@@ -1,8 +1,13 @@
 Integration
 ===========
 
-txsched is delivered as one hard macro for each 400GbE port of the NIC,
-175.662 x 115.56 um (fixed at RTL freeze), with its signal pins on the die
+txsched is delivered as one hard macro for each 400GbE port of the NIC. The
+delivered configuration is revision 5 on the compact derivative's outline of
+161.352 x 106.92 um, whose section at the end of this page gives what differs
+from revision 4. The sections before it describe release 1.0 on its own
+outline of 175.662 x 115.56 um (fixed at RTL freeze) and the changes of each
+later configuration, which are no longer delivered. The block has its signal
+pins on the die
 edge and its supply pins on the M8 and M9 mesh. It has two clocks, two resets, five streaming links on
 ``clk_core``, an AHB-Lite slave on ``clk_fabric`` and 16 scan chains. The
 ports, formats, registers and rules of operation are in the Interface
@@ -912,4 +917,58 @@ What integration must change for revision 4:
      - 62.6 mW on the bench's workload at TT, as revision 3 (estimates)
 
 The figures come from run 031 and its own checks. Those that rest on the
+typical-only SRAM views are estimates.
+
+Revision 5
+----------
+
+Revision 5 is laid out afresh on the compact derivative's outline, with the
+derivative's settings (Plan, section Revision 5). Its signal pins are placed
+at the derivative's positions, which revisions 3 and 4 kept, and its supply
+pins come from the same grid script, so the LEF's size, pins and supply pins
+are revision 4's. ``make rev5-views`` builds its views into
+``build/rev5/views`` and checks them, the delivered netlist proved equal to
+the final netlist.
+
+What integration must change for revision 5:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - item
+     - change
+   * - software
+     - ID reads 0x5458_5305. A register access takes about three fabric
+       cycles more (about ten for back-to-back OKAY accesses). Turns of the
+       class choice take exactly QUANTUMn packets under back-pressure and
+       after a pause, and a stale fill that meets a waiting fetch is counted
+       in FILLS_UNMATCHED (Interface specification, section Registers,
+       Revision 5)
+   * - AHB fabric
+     - ``ahb_hready`` must come from the fabric's multiplexor, which selects
+       the slave that owns the data phase and a default slave after its own
+       reset. Any reset of the AHB master or the interconnect must also
+       assert ``rst_fabric_n``. An address phase that the fabric takes while
+       the block alone is in its fabric reset is performed after the reset or
+       answered with ERROR. Where ``ahb_hready`` is wired straight from
+       ``ahb_hreadyout``, with no multiplexor, the port gives one two-cycle
+       ERROR response after a reset in which both domains were held, which a
+       master with no transfer open ignores but a protocol checker reports
+   * - netlist, SPEF, GDS
+     - new, from ``build/rev5/views``
+   * - timing models
+     - new. Every port figure stays within its budget (``make views-check``). Against the derivative's models, rebuilt in run 032, port slacks at SS moved by -115.9 to +72.5 ps; the tightest at SS is ``descriptor_valid``'s, 106.0 ps
+   * - LEF, pins, supply pins, keep-outs
+     - revision 4's: the size and all 696 pins, supplies included, equal the derivative's LEF, which revisions 3 and 4 kept. Only the obstructions on the signal layers differ
+   * - clock
+     - a new tree. Insertion 222.7 ps and skew 20.2 ps at SS by the own check (sign-off: 205.6 ps mean arrival, 20.7 ps skew)
+   * - scan chains
+     - new chains: 16 chains of 9,767 flops, one of 77 on ``clk_fabric`` and 15 of 646 on ``clk_core`` (``txsched_scan_chains.tsv``). Test patterns must be generated again
+   * - spare cells
+     - 589 in 31 clusters, none used, as the derivative's
+   * - power
+     - 62.3 mW on the bench's workload at TT (estimate)
+
+The figures come from run 032 and its own checks. Those that rest on the
 typical-only SRAM views are estimates.

@@ -2746,3 +2746,127 @@ and clock tree, and the layers M8, M9, V7 and V8. Its own goals were set from
 the 80 changed nets of the change before the first recorded ECO run: cells moved, added,
 removed and resized each 0, nets routed again at most 160, and the die area
 at most 17,252 um2.
+
+Revision 5
+----------
+
+Revision 5 keeps the rules of the Interface specification in six cases that
+every earlier configuration breaks, and reads 0x5458_5305 at ID (Interface
+specification, section Registers, Revision 5). Its RTL is revision 4's with
+``eco/rev5/rtl.patch`` on top, with the model and bench patches beside it,
+applied by make to a copy under ``build/rev5``. The change adds registers, so
+it is laid out afresh, on the compact derivative's outline and with the
+derivative's settings (``flow/txsched_compact``), by ``make rev5-gds``. Its
+signal pins are the derivative's, which revisions 3 and 4 kept: the pin script
+places each at the position that ``flow/txsched_compact/pin_positions.tcl``
+gives, which ``scripts/pin_positions.py`` writes from the derivative's final
+DEF (md5 499683bd0baee4a50abe70c1dc367907, rebuilt at commit 8a13518) by
+``make rev5-pin-positions``. The spare cells are placed afresh by the
+derivative's rules. The sign-off configuration
+``signoff/txsched_compact_rev5.toml`` includes the derivative's limits and
+keeps its outline goal of 17,252 um2.
+
+Revision 5 is the delivered configuration. The functional ECO of revision 2,
+the metal-only changes of revisions 3 and 4 and the layouts of release 1.0,
+revision 2 and the derivative are not used by it. Their scripts stay in the
+tree outside the build, and the sections above describe them as built and
+signed off at commit 8a13518.
+
+Function
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - unit
+     - change
+   * - class arbiter
+     - The arbiter chooses the class of the next cycle one cycle ahead, and
+       assumed that the pick of the current cycle took a packet of the
+       chosen class. It now keeps the choice on the last packet in a cycle in
+       which the chosen class cannot be picked. That is the OR over the two
+       banks of the class's ready flag in the bank (a new register of 16
+       bits beside the class flags, ``class_bank_ready_q``) and the bank's
+       pick permission, which is built from the registered pick enable and
+       the bank's block and avoid flags. Every class without ready entries
+       loses its remainder.
+   * - context pipe
+     - The wait count of a held side operation restarts after it reaches 7,
+       and the bank's block is registered only in the cycle in which it
+       does. The blocked pick frees the slot that the operation takes one
+       cycle later, so a wait costs one pick, and an operation that also
+       waits for resend room costs one pick in every seven.
+   * - miss handler
+     - A fetch becomes matchable by a fill at the edge at which its request
+       moves on the link. The entry of the request is kept beside the fetch
+       output register (``request_entry``, 4 bits).
+   * - register bridge
+     - The fabric half passes an access to the core three fabric edges after
+       it samples the data phase (``data_age``, 2 bits). During the fabric
+       reset it follows the bus: an address phase taken with ``ahb_hready``
+       high is held, and the state and the ready flop are set from the bus
+       qualifiers, or from the synchronized core reset where ``ahb_hready``
+       is low, so neither needs a reset of its own. The synchronizer of the
+       core reset into the fabric domain has no reset. The state takes three
+       bits for the states WAIT, TAKEN and REFUSE.
+   * - reset synchronizers
+     - The scan bypass is an ``INVx1`` and an ``AO22x1`` of the kit. A
+       synthesized bypass had been merged into its loads as an ``OA222``
+       with a redundant consensus term, whose arc from the reset port the
+       functional mode's case analysis of ``test_mode`` does not cut.
+
+Layout
+~~~~~~
+
+Synthesis gives 52,992 cells and 9,705 registers (the derivative: 50,771
+cells), and the routed block holds 60,712 placed cells with taps, spares and
+buffers, at 69.5% utilization of the die. The stages of run 032, by the
+router's timer at SS on each stage's parasitics:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20
+
+   * - stage
+     - WNS (ps)
+     - TNS (ps)
+     - worst hold (ps)
+   * - floorplan
+     - -602.1
+     - -37,104
+     - +6.9
+   * - global placement
+     - -89.6
+     - -6,049
+     - -8.4
+   * - placement
+     - -33.5
+     - -474
+     - +9.1
+   * - clock tree
+     - +20.0
+     - 0
+     - +10.0
+   * - route
+     - +20.5
+     - 0
+     - +10.0
+   * - ECO
+     - +40.5
+     - 0
+     - +9.9
+   * - final, extracted
+     - +48.9
+     - 0
+     - +28.1
+
+Sign-off gives +49.4 ps of setup slack at SS and +8.5 ps of hold slack at
+FF, against +47.0 and +5.0 ps on the derivative. By the final stage's
+timing, holding the derivative's pins costs 3.1 ps of setup slack (+48.9
+against +52.0 ps with the pins placed afresh). Two of the block's own targets are missed, as
+on the derivative (Results, section Revision 5): the global route leaves 41
+tracks of overflow after repair, with clean detailed routing, and 11 of the
+500 worst endpoints are 20.3 to 28.5 ps more pessimistic by the estimate
+than by sign-off.
+

@@ -1,20 +1,20 @@
 Results
 =======
 
-txsched has five configurations: release 1.0, revision 2, the compact
-derivative, revision 3 on the derivative, which is the production
-configuration, and revision 4 on revision 3, which release 1.4 brings. Each
-configuration is signed off on its own:
-``signoff/txsched.toml`` for release 1.0, ``signoff/txsched_rev2.toml``
-for revision 2, which includes the same limits and holds the layout to
-release 1.0's final DEF in its ``[frozen]`` table, and
-``signoff/txsched_compact.toml`` for the derivative, which includes the
-specification's limits with the die area at most 18,269 um2 and adds its own
-goal of 17,252 um2, and ``signoff/txsched_compact_rev3.toml`` for revision 3,
-which includes the derivative's limits and holds the layout to the
-derivative's final DEF in its ``[frozen]`` table, and
-``signoff/txsched_compact_rev4.toml`` for revision 4, which holds the layout
-to revision 3's final DEF.
+txsched is delivered as revision 5, laid out afresh on the compact
+derivative's outline and pins and signed off with
+``signoff/txsched_compact_rev5.toml``, which includes the derivative's
+limits. Its figures are in section Revision 5. The earlier configurations
+are no longer offered, because each keeps faults that revision 5 mends, and
+their sections give the figures of their last runs, made at the commits
+that they name: release 1.0 (``signoff/txsched.toml``), revision 2
+(``signoff/txsched_rev2.toml``, a functional ECO held to release 1.0's final
+DEF), the compact derivative (``signoff/txsched_compact.toml``, with the
+specification's limits at a die area of at most 18,269 um2 and its own goal
+of 17,252 um2), and revisions 3 and 4 (``signoff/txsched_compact_rev3.toml``
+and ``signoff/txsched_compact_rev4.toml``, metal-only changes held to the
+derivative's and to revision 3's final DEF). They build and sign off at
+commit 8a13518.
 
 Each figure names the run that made it; the runs are in ``runs/``. Every
 timing, power and drop figure rests on the typical-only SRAM views and is an
@@ -202,9 +202,12 @@ slack correlation was closed.
      - within 5% per layer
      - within 2.4% on every layer
      - 023, own check
-   * - slack of the 500 worst endpoints, ECO's routed timing before extraction against sign-off
+   * - slack of the 500 worst endpoints, routed estimate against sign-off
      - within 20 ps
-     - 0 beyond, largest 14.5 ps, mean +3.7 ps
+     - not measured: the figure of run 023 (0 beyond, largest 14.5 ps) took
+       release 1.0's signed-off extraction for every net that the ECO left
+       unchanged, so it is not the estimate of every net that the target
+       asks for
      - 023, own check
    * - scan chains, shift through every chain
      - every chain shifts
@@ -437,9 +440,13 @@ took and the nets that it routed, and ``runs/029_revision_3.rst`` the run.
      - within 5% per layer
      - within 3.0% on every layer
      - 029, own check
-   * - slack of the 500 worst endpoints, ECO's routed timing before extraction against the own extraction
+   * - slack of the 500 worst endpoints, routed estimate against sign-off
      - within 20 ps
-     - 0 beyond, largest 1.2 ps, mean +0.1 ps
+     - not measured: the figure of run 029 (0 beyond, largest 1.2 ps) took
+       the derivative's signed-off extraction for the 99.7% of nets that the
+       change left unchanged. On the same placement and routing the
+       derivative's estimate of every net puts one endpoint 23.3 ps off
+       (miss)
      - 029, own check
    * - global-route overflow
      - none
@@ -561,9 +568,13 @@ it routed, and ``runs/031_revision_4.rst`` the run. Its final DEF has md5
      - within 5% per layer
      - within 5% on every layer (block +0.1%)
      - 031, own check
-   * - slack of the 500 worst endpoints, ECO's routed timing before extraction against the own extraction
+   * - slack of the 500 worst endpoints, routed estimate against sign-off
      - within 20 ps
-     - 0 beyond, largest 4.0 ps, mean +0.1 ps
+     - not measured: the figure of run 031 (0 beyond, largest 4.0 ps) took
+       revision 3's signed-off extraction for the 99.9% of nets that the
+       change left unchanged. On the same placement and routing the
+       derivative's estimate of every net puts one endpoint 23.3 ps off
+       (miss)
      - 031, own check
    * - global-route overflow
      - none
@@ -593,6 +604,119 @@ it routed, and ``runs/031_revision_4.rst`` the run. Its final DEF has md5
      -
      - 62.6 mW
      - 031, sign-off
+
+Revision 5
+----------
+
+Revision 5 mends six faults of the earlier configurations and reads ID
+0x5458_5305 (Interface specification, section Registers, Revision 5). It is
+laid out afresh on the derivative's outline, with the derivative's settings
+and signal pins (Plan, section Revision 5), by ``make rev5-gds`` in
+``build/rev5``, and ``make rev5-views`` writes and checks its views in
+``build/rev5/views``. Its final DEF of run 032 has md5 a6a7534c. Figures
+marked sign-off come from ``signoff run signoff/txsched_compact_rev5.toml
+--record``, which gave SIGNOFF PASS with 28 checks passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 20 26 20
+
+   * - target
+     - limit
+     - measured
+     - run
+   * - die area and outline
+     - <= 18,269 um2, own goal <= 17,252 um2
+     - 17,251.8 um2, 161.352 x 106.92 um
+     - 032, sign-off
+   * - signal and supply pins
+     - the derivative's
+     - all 696 at the derivative's positions, in the DEF and the LEF
+     - 032, own comparison
+   * - placed utilization of the die, final
+     - <= 74%
+     - 69.5%
+     - 032, own check
+   * - cells: synthesized, placed
+     - about 50,000 planned
+     - 52,992 and 9,705 registers; 60,712 placed with taps, spares and
+       buffers
+     - 032, sign-off
+   * - setup at SS, functional and shift
+     - slack >= 0
+     - +49.4 ps (``u_context_pipe/u_hot_ram_1`` write data), +869.6 ps
+     - 032, sign-off
+   * - hold at SS, TT and FF, every mode
+     - slack >= 0
+     - +28.1, +16.6, +8.5 ps (FF)
+     - 032, sign-off
+   * - clock insertion and skew, SS
+     - <= 350 ps, <= 80 ps
+     - 222.7 ps, 20.2 ps
+     - 032, own check
+   * - SLVT share of cells
+     - <= 25%
+     - 2.9%
+     - 032, own check
+   * - static IR drop per rail
+     - <= 3%
+     - 1.69% VDD, 1.46% VSS
+     - 032, sign-off
+   * - DRC, LVS
+     - none
+     - PASS, clean; router markers 0
+     - 032, sign-off
+   * - wire capacitance, route-stage estimate against OpenRCX
+     - within 5% per layer
+     - within 4.0% on every layer (block +0.8%)
+     - 032, own check
+   * - slack of the 500 worst endpoints, the ECO stage's global-route
+       estimate of every net against sign-off
+     - within 20 ps
+     - 11 beyond, largest 28.5 ps (``u_sched_window/class_match[2]``), mean
+       -7.3 ps, the estimate the more pessimistic (miss)
+     - 032, own check
+   * - no stage predicts a better WNS than the final one
+     - every stage
+     - holds
+     - 032, own check
+   * - global-route overflow
+     - none
+     - 41 tracks over after repair (37 markers), 61 tracks on 60 edges at
+       the route stage, all with free tracks (miss)
+     - 032, ``make rev5-groute-overflow``
+   * - scan chains, shift through every chain
+     - every chain shifts
+     - 16 chains of 9,767 flops, 1,348 cycles
+     - 032, own check
+   * - no control output unknown after reset
+     - none
+     - none, on the RTL, the synthesized and the final netlist
+     - 032, own check
+   * - mutants caught, coverage
+     - 26 of 30, 14 of 20; >= 90%
+     - 29 of 30, 19 of 20 (survivors 8 and 106); 99.1% of lines, 98.4% of
+       branches
+     - 032, sign-off
+   * - faults of the six mends caught by the bench
+     - every mend
+     - 6 of 6
+     - 032, ``make rev5-faults``
+   * - descriptors per cycle, hit latency
+     - >= 0.99, <= 12 cycles
+     - 1.000, 10 cycles
+     - 032, sign-off
+   * - equivalence
+     - proved
+     - the final netlist against the synthesized RTL and the RTL (sign-off
+       equiv and rtl, five compare points of ``free_entries`` on 20,000
+       random cycles), the placed netlist against the RTL, the delivered
+       netlist against the final one
+     - 032, sign-off and own runs
+   * - power on the bench's workload, TT (estimate)
+     -
+     - 62.3 mW
+     - 032, sign-off
 
 Own checks
 ----------

@@ -350,6 +350,17 @@ is that of the routed block without fill.
      - 100 / 52, 39 / 16, 21 / 7
      - 0, not run
      - not measured
+   * - 032
+     - revision 5: six faults mended, laid out afresh on the derivative's
+       floorplan with its pins; sign-off with ``--record`` and every own
+       check (slack correlation misses, 11 endpoints)
+     - sign-off
+     - 49.4
+     - 0
+     - 8.5 (FF)
+     - 61 / 41
+     - 0, DRC passed
+     - 8,442.0
 
 The sign-off rows give setup at SS and hold at FF over every mode and corner,
 and their DRC ran on 44 of the die's 216 windows (the derivative's, runs 026
@@ -434,6 +445,16 @@ The full table of figures of each configuration is in the `Results
   user's build of revision 3's views, and continuous integration.
 * ``releases.rst``: the RTL freeze and the notes of releases 1.0 to 1.3,
   each with its commit and the verdicts of its run from a clean checkout.
+* ``032_revision_5.rst``: revision 5, its six faults, causes, mends and
+  fault runs, its layouts on the derivative's floorplan with the pins held,
+  its whole sign-off and own checks, and the slack correlation and overflow
+  that it misses.
+* ``txsched_rev5_layout.png``, ``txsched_rev5_routed.png``: revision 5's
+  placed cells by unit with its spare clusters, and its signal routing
+  (``make rev5-image``).
+* ``txsched_rev5_correlation.rst``: per-layer wire capacitance, endpoint
+  slack and stage margins of revision 5 (run 032), written by ``make
+  rev5-own-checks``.
 * ``031_revision_4.rst``: revision 4 as a second metal-only change, on
   revision 3, the steps of its ECO stage, its whole sign-off, own checks,
   fault runs, equivalence attempt and ten DRC draws, and revision 3's mended

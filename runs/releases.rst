@@ -153,3 +153,12 @@ rev3-views`` from an empty build folder passed, and continuous integration
 passed at commit 0789042 in 16 minutes on an idle machine, after commit
 c88e047 mended a case that the release commit's continuous integration
 failed on; both are recorded in ``runs/030_release_1_3.rst``.
+
+After release 1.3
+-----------------
+
+Revision 4 was signed off in run 031, and its release run from a clean
+checkout was not made. Revision 5 (run 032) then mended six faults that
+every configuration up to revision 4 keeps, and it is the only configuration
+offered; the earlier ones build and sign off at commit 8a13518. No release
+has been cut from revision 5 yet.
