@@ -1478,7 +1478,11 @@ STATUS[2] (section Revision 3). Mutant 106 holds bit 29 of REWINDS at 0,
 which no run reaches, since a run rewinds a few thousand times at most. The
 twelve runs took 72 s together on a loaded machine, over the 40 s that the
 sign-off command suggests. ``make rev5-faults`` catches all six fault
-patches.
+patches. ``make rev5-earlier-faults`` runs revision 3's and revision 4's fault
+patches on revision 5's RTL with its bench: 18 of revision 3's 20 are caught
+and 11 of revision 4's 12, as on those revisions. The resend counts and the
+retire left out of STATUS[2] are not caught (section Revision 3), and the
+patch that leaves ID at revision 3's value does not apply to revision 5's ID.
 
 Not checked
 ~~~~~~~~~~~

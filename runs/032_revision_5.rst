@@ -70,6 +70,12 @@ RTL again and runs the bench::
     wait_blocks_two_picks: caught by the workload run: ERROR ... case ack_beside_busy_bank: 6 descriptor slots lost
       for 3 ACKs that wait for the busy bank 0, expected one after each ACK ...
 
+``make rev5-earlier-faults`` runs revision 3's and 4's fault patches on
+revision 5's RTL: 18 of 20 and 11 of 12 caught. The resend counts and the
+retire left out of STATUS[2] stay uncaught, as on revisions 3 and 4, and the
+patch that leaves ID at 0x5458_5303 does not apply, since revision 5 changed
+that line.
+
 With the mends, the pause case alternates 1 5 1 5 from the first pick, the
 back-pressure case judges 198 turns, all exact, and the ACKs cost one
 descriptor slot each, 14 edges after their beats. The first version of the

@@ -111,3 +111,22 @@ rev5-formal-case: rev5
 	  *"DONE (FAIL"*) echo "rev5-formal-case: $(notdir $(REV5_FORMAL_CASE)) refuted: $$(grep -m1 'failed assertion' $$copy/bridge_spacing.log | sed 's/.*summary: *//')";; \
 	  *) echo "rev5-formal-case: $(notdir $(REV5_FORMAL_CASE)) not refuted ($$verdict)"; exit 1;; \
 	esac
+
+# Revision 3's and 4's fault patches on revision 5's RTL, each in the run that it names, with revision 5's bench.
+# It fails while any patch is not caught or does not apply, as the listed misses of revision 3 are not.
+.PHONY: rev5-earlier-faults
+rev5-earlier-faults: rev5 $(CELL_MODELS)
+	@failed=0; for patch in $(REV3_FAULTS) $(REV4_FAULTS); do \
+	  name=$$(basename $$(dirname $$(dirname $$patch)))/$$(basename $$patch .patch); copy=$(REV5_FAULT_DIR)/earlier/$$name; \
+	  log=$$copy/bench.log; rm -rf $$copy; mkdir -p $$copy; cp -r $(REV5_SOURCES)/rtl $$copy/rtl; \
+	  if ! patch -s -d $$copy -p1 < $$patch > $$copy/patch.log 2>&1; then echo "$$name: the patch does not apply"; failed=1; continue; fi; \
+	  test=$$(sed -n 's/^# test: //p' $$patch); expected=$$(sed -n 's/^# expect: //p' $$patch); \
+	  files=$$(python3 scripts/design_files.py $(REV5_DESIGN) | sed "s#^$(REV5_SOURCES)/rtl/#$(CURDIR)/$$copy/rtl/#"); \
+	  $(call simulation_command,-f $(abspath $(CELL_MODELS)) $(REV5_FAULT_BENCH) $$files +test=$$test +period_ns=1.2,txsched_tb) \
+	    > $$log 2>&1; \
+	  if grep -q '^BENCH PASS' $$log || ! grep -q '^BENCH FAIL' $$log || ! grep -q "^ERROR.*$$expected" $$log; then \
+	    echo "$$name: not caught by the $$test run ($$(grep -m1 '^BENCH' $$log || echo 'no verdict'))"; failed=1; \
+	  else \
+	    echo "$$name: caught by the $$test run"; \
+	  fi; \
+	done; [ $$failed -eq 0 ]
