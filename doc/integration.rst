@@ -958,13 +958,22 @@ What integration must change for revision 5:
    * - netlist, SPEF, GDS
      - new, from ``build/rev5/views``
    * - timing models
-     - new. Every port figure stays within its budget (``make views-check``). Against the derivative's models, rebuilt in run 032, port slacks at SS moved by -115.9 to +72.5 ps; the tightest at SS is ``descriptor_valid``'s, 106.0 ps
-   * - LEF, pins, supply pins, keep-outs
-     - revision 4's: the size and all 696 pins, supplies included, equal the derivative's LEF, which revisions 3 and 4 kept. Only the obstructions on the signal layers differ
+     - new. Every port figure stays within its budget (``make views-check``).
+       Against the derivative's models, rebuilt in run 032, port slacks at SS
+       moved by -115.9 to +72.5 ps; the tightest at SS is
+       ``descriptor_valid``'s, 106.0 ps
+   * - LEF size, pins and supply pins
+     - revision 4's: the size and all 696 pins, supplies included, equal the
+       derivative's LEF, which revisions 3 and 4 kept
+   * - LEF obstructions
+     - new, from the new routing on the signal layers
    * - clock
-     - a new tree. Insertion 222.7 ps and skew 20.2 ps at SS by the own check (sign-off: 205.6 ps mean arrival, 20.7 ps skew)
+     - a new tree. Insertion 222.7 ps and skew 20.2 ps at SS by the own check
+       (sign-off: 205.6 ps mean arrival, 20.7 ps skew)
    * - scan chains
-     - new chains: 16 chains of 9,767 flops, one of 77 on ``clk_fabric`` and 15 of 646 on ``clk_core`` (``txsched_scan_chains.tsv``). Test patterns must be generated again
+     - new chains: 16 chains of 9,767 flops, one of 77 on ``clk_fabric`` and
+       15 of 646 on ``clk_core`` (``txsched_scan_chains.tsv``). Test patterns
+       must be generated again
    * - spare cells
      - 589 in 31 clusters, none used, as the derivative's
    * - power
