@@ -204,7 +204,8 @@ folder, passed in 954 s on a machine with nothing else running: revision 5's
 lock, design, bench, coverage and mutant checks, its flow through global
 placement with the layout check, the equivalence of the placed netlist and
 the early sign-off run, then the layout check's five cases, the reset X check
-and its case, and the bridge's spacing proof and its case.
+and its case, and the bridge's spacing proof and its case. The bench's twelve
+runs took 56 s together there.
 
 Unchecked
 ---------
