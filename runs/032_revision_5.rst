@@ -163,6 +163,10 @@ Own checks
     views-check: PASS
     own checks: FAIL final-checks
 
+``make rev5-own-check-cases`` then saw each own check fail on its bad input
+on revision 5's layout (clock register on a port, SLVT over the limit, M4
+capacitance high, an optimistic sign-off, an optimistic stage margin).
+
 The estimate is that of the ECO stage's global routes for every net, as the
 requirement asks, and is the more pessimistic at all 11 endpoints beyond 20
 ps. On the worst path, the class choice into ``class_match[2]``, the
