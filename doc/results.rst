@@ -664,8 +664,10 @@ marked sign-off come from ``signoff run signoff/txsched_compact_rev5.toml
      - 032, sign-off
    * - DRC, LVS
      - none
-     - PASS, clean; router markers 0
-     - 032, sign-off
+     - PASS, clean; router markers 0. The sign-off draw and ten more
+       (seeds 1 to 10) checked 138 of 187 windows, 134 of the 151 away from
+       the macros
+     - 032, sign-off and ``make rev5-drc``
    * - wire capacitance, route-stage estimate against OpenRCX
      - within 5% per layer
      - within 4.0% on every layer (block +0.8%)

@@ -77,3 +77,15 @@ rev5-groute-overflow-run:
 	  || (tail -20 $(LAYOUT_DIR)/groute_overflow.log; false)
 	@report=$(LAYOUT_DIR)/reports/groute.congestion.rpt; [ -s $$report ] || (echo "rev5-groute-overflow: no congestion report"; false); \
 	  echo "rev5-groute-overflow: $$(grep -c '^violation type' $$report) congestion markers; $$(grep 'GRT-.*verflow' $(LAYOUT_DIR)/groute_overflow.log | tail -1)"
+
+# DRC draws on the final layout, each with its own seed and folder, one at a time, and the windows that they checked
+REV5_DRC_SEEDS ?= 1 2 3 4 5 6 7 8 9 10
+REV5_DRC_RUNS := $(foreach seed,$(REV5_DRC_SEEDS),build/signoff/rev5_drc_seed$(seed))
+.PHONY: rev5-drc rev5-drc-windows
+rev5-drc: rev5-gds
+	@for seed in $(REV5_DRC_SEEDS); do \
+	  signoff run $(REV5_CONFIG) --only drc --seed $$seed --out build/signoff/rev5_drc_seed$$seed | tail -1 || exit 1; \
+	done
+rev5-drc-windows:
+	python3 scripts/drc_windows.py --die 161.352 106.92 --def $(REV5_FLOW)/final/$(TOP).def \
+	  $(foreach lef,$(MACRO_LEFS),--macro-lef $(lef)) $(wildcard $(REV5_DRC_RUNS)) $(wildcard build/signoff/rev5)

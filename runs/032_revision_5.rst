@@ -211,10 +211,21 @@ the early sign-off run, then the layout check's five cases, the reset X check
 and its case, and the bridge's spacing proof and its case. The bench's twelve
 runs took 56 s together there.
 
+DRC draws
+---------
+
+``make rev5-drc`` ran the sign-off's DRC with seeds 1 to 10, each in its own
+folder, one at a time (55 minutes), and each passed with no marker judged.
+``make rev5-drc-windows`` counts the windows that they and the sign-off draw
+checked: 138 of the 187 windows of 9.49 x 9.72 um (74%), and 134 of the 151
+that lie mostly away from the macros (89%). Unchecked away from the macros:
+2,0 2,6 3,7 3,8 3,9 3,10 10,4 10,8 10,9 10,10 11,3 12,5 14,7 14,8 14,9 14,10
+and 15,2; of the 36 windows mostly under macros, 4 were checked.
+
 Unchecked
 ---------
 
-No DRC draws beyond the sign-off's own were run on revision 5. The first
+The first
 layout's checks were made on revision 4's RTL and the second's sign-off on a
 layout that was then replaced; neither figure stands for the delivered block.
 No release run from a clean checkout was made.
