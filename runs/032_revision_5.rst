@@ -209,7 +209,8 @@ lock, design, bench, coverage and mutant checks, its flow through global
 placement with the layout check, the equivalence of the placed netlist and
 the early sign-off run, then the layout check's five cases, the reset X check
 and its case, and the bridge's spacing proof and its case. The bench's twelve
-runs took 56 s together there.
+runs took 56 s together there. At commit 9d5f7d3, after the documents and
+the DRC draws, it passed again in 952 s.
 
 DRC draws
 ---------
