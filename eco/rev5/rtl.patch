@@ -114,7 +114,30 @@ diff --git a/rtl/miss_handler.sv b/rtl/miss_handler.sv
    logic                  retire_write_back_now;
  
    // parked macro
-@@ -263,12 +265,15 @@
+@@ -116,6 +118,7 @@
+   logic                  fill_ready_q;
+   logic                  fill_take;
+   logic                  fill_full_next;
++  logic [FETCH_ENTRIES-1:0] fill_fetched;
+   logic [FETCH_ENTRIES-1:0] fill_match;
+   logic                  fill_match_any;
+   logic [ENTRY_BITS-1:0] fill_match_index;
+@@ -159,10 +162,13 @@
+   assign entry_free = !(&entry_valid);
+ 
+   // fill match
++  // A fill matches an entry whose request had moved before the fill moved:
++  // fill_fetched holds the fetched flags as they were at the fill's edge,
++  // since a request that moves at that same edge cannot be answered by it.
+   always_comb begin
+     fill_match_index = '0;
+     for (int entry = 0; entry < FETCH_ENTRIES; entry++) begin
+-      fill_match[entry] = entry_valid[entry] && entry_fetched[entry] && !entry_filled[entry] && (entry_qp[entry] == fill_word[QP_BITS-1:0]);
++      fill_match[entry] = entry_valid[entry] && entry_fetched[entry] && fill_fetched[entry] && !entry_filled[entry] && (entry_qp[entry] == fill_word[QP_BITS-1:0]);
+     end
+     for (int entry = FETCH_ENTRIES - 1; entry >= 0; entry--) begin
+       if (fill_match[entry]) begin
+@@ -263,12 +269,16 @@
              entry_write_back_ready[entry] <= 1'b1;
            end
  
@@ -128,15 +151,16 @@ diff --git a/rtl/miss_handler.sv b/rtl/miss_handler.sv
 +            entry_write_back_sent[entry] <= 1'b1;
 +          end
 +
-+          // A fetch becomes matchable only when its request moves, because a
-+          // stale fill taken while the request waits for fetch_ready must be
-+          // dropped as unmatched.
++          // A fetch becomes matchable to fills that move after its request
++          // moves, because a stale fill taken while the request waits for
++          // fetch_ready, or at the edge at which it moves, must be dropped as
++          // unmatched (fill_fetched).
 +          if (fetch_move && (request_entry == ENTRY_BITS'(entry))) begin
 +            entry_fetched[entry] <= 1'b1;
            end
          end
        end
-@@ -366,6 +371,8 @@
+@@ -366,6 +376,8 @@
    end
  
    // fetch link
@@ -145,7 +169,7 @@ diff --git a/rtl/miss_handler.sv b/rtl/miss_handler.sv
    always_ff @(posedge clk) begin
      if (rst) begin
        request_valid <= 1'b0;
-@@ -379,13 +386,20 @@
+@@ -379,13 +391,20 @@
        end else if (fetch_ready) begin
          request_valid <= 1'b0;
        end
@@ -167,6 +191,19 @@ diff --git a/rtl/miss_handler.sv b/rtl/miss_handler.sv
    // write-back of the retired QP still to move
    // A retire of a QP whose line was just evicted finds nothing to change,
    // but it must not end before that write-back has moved, or the write-back
+@@ -447,10 +466,11 @@
+     end
+   end
+ 
+-  // fill word, read only while fill_full is set
++  // fill word and the fetched flags at its edge, read only while fill_full is set
+   always_ff @(posedge clk) begin
+     if (fill_take) begin
+       fill_word <= fill_data;
++      fill_fetched <= entry_fetched;
+     end
+   end
+ 
 diff --git a/rtl/register_bridge.sv b/rtl/register_bridge.sv
 --- a/rtl/register_bridge.sv
 +++ b/rtl/register_bridge.sv

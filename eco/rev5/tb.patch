@@ -19,7 +19,15 @@ diff --git a/tb/txsched_tb.sv b/tb/txsched_tb.sv
  
    txsched dut (
      .clk_core(clk_core),
-@@ -1111,6 +1120,10 @@
+@@ -748,6 +757,7 @@
+         model.refresh(qp);
+       end else if (s_fetch_data[13:12] == 2'd1) begin
+         fill_item_t item;
++        last_fetch_edge = cycle;
+         total_fetches++;
+         qp_fetches[qp]++;
+         item.due = cycle + random_range(fill_delay_min, fill_delay_max);
+@@ -1111,6 +1121,10 @@
        fail("AHB HREADYOUT high after the fabric domain had been in reset for two edges");
      if (fabric_reset_history[1] && !s_hreadyout)
        fabric_reset_seen = 1;
@@ -30,7 +38,7 @@ diff --git a/tb/txsched_tb.sv b/tb/txsched_tb.sv
      if (was_reset || fabric_reset_history[0]) begin
        // a data phase that ended at this edge, before the reset
        if (!was_reset && s_hreadyout && ahb_data_active)
-@@ -4396,6 +4409,359 @@
+@@ -4396,6 +4410,503 @@
      check_counters("fabric reset");
    endtask
  
@@ -162,6 +170,150 @@ diff --git a/tb/txsched_tb.sv b/tb/txsched_tb.sv
 +    clear_error_status();
 +    $display("%s: qp %0d evicted after %0d misses of set %0d, qp %0d retired, old fill dropped, %0d core cycles",
 +             where, qp, others.size(), REFETCH_SET, retired, cycle - start);
++  endtask
++
++  // The same refetch with the old fill moving at the edge at which the
++  // request moves (the Misses, fills and parked doorbells rule: a context
++  // DMA cannot answer a request at the edge at which it takes it, so that
++  // fill matches nothing). The fill of the refetch is held back 200 cycles so
++  // that the drop is seen before it comes.
++  localparam int EDGE_FILL_SET = 20;
++  localparam int EDGE_FILL_FIRST_PSN = 24'h52_f079;
++  localparam int EDGE_FILL_PACKETS = 21;
++  int last_fetch_edge;
++
++  task automatic fill_at_fetch_edge();
++    int qp;
++    int others[$];
++    int retired;
++    int written_back;
++    int requests;
++    int sent;
++    int waited;
++    int start;
++    logic [255:0] old_fill;
++    logic [31:0] unmatched;
++    logic [31:0] value;
++    string where;
++    where = "case fill_at_fetch_edge";
++    start = cycle;
++    max_cycles = cycle + 12000;
++    reset_core_only(8);
++    core_start(1000);
++    foreach (qp_list[i])
++      queued_count[qp_list[i]] = 0;
++    descriptor_ready_rate = 100;
++    fetch_ready_rate = 100;
++    fill_delay_min = 8;
++    fill_delay_max = 20;
++
++    // first image, every packet acknowledged
++    qp = qp_touched[12'h7d4] ? free_qp(EDGE_FILL_SET) : 12'h7d4;
++    new_qp(qp);
++    directed[qp] = 1;
++    model.set_host_psn(qp, EDGE_FILL_FIRST_PSN);
++    old_fill = model.fill_image(qp);
++    post(qp, EDGE_FILL_PACKETS);
++    drain(3000, {where, ", first image"});
++    written_back = (EDGE_FILL_FIRST_PSN + EDGE_FILL_PACKETS) & PSN_MASK;
++
++    // other queue pairs of the set until its write-back has moved
++    while (model.resident[qp] && others.size() < 8) begin
++      others.push_back(free_qp(EDGE_FILL_SET));
++      new_qp(others[$]);
++      directed[others[$]] = 1;
++      post(others[$], 1);
++      drain(3000, {where, ", eviction"});
++    end
++    if (model.resident[qp] || qp_descriptors[qp] != EDGE_FILL_PACKETS || model.host_next[qp] != written_back) begin
++      fail($sformatf("%s: bench: qp %0d sent %0d of %0d packets and was %s after %0d misses of set %0d (host image psn %06h)",
++                     where, qp, qp_descriptors[qp], EDGE_FILL_PACKETS, model.resident[qp] ? "not evicted" : "evicted",
++                     others.size(), EDGE_FILL_SET, model.host_next[qp]));
++      return;
++    end
++
++    // a retire frees a way of the set
++    retired = -1;
++    foreach (others[i])
++      if (retired < 0 && model.resident[others[i]])
++        retired = others[i];
++    retire_start(retired);
++    retire_wait(retired, 2000, where);
++    clear_error_status();
++
++    // the refetch is offered and held
++    fetch_ready_rate = 0;
++    cycles(2);
++    requests = qp_requests[qp];
++    sent = qp_descriptors[qp];
++    post(qp, 3);
++    waited = 0;
++    while (!(s_fetch_valid && s_fetch_data[13:12] == 2'd1 && int'(s_fetch_data[11:0]) == qp) && waited < 200) begin
++      cycles(1);
++      waited++;
++    end
++    if (waited == 200) begin
++      fail($sformatf("%s: bench: the refetch of qp %0d was not offered on the fetch link", where, qp));
++      fetch_ready_rate = 100;
++      return;
++    end
++    reg_read(REG_FILLS_UNMATCHED, unmatched);
++    if (qp_requests[qp] != requests || !s_fetch_valid) begin
++      fail($sformatf("%s: bench: the refetch of qp %0d moved or was withdrawn while fetch_ready was low", where, qp));
++      fetch_ready_rate = 100;
++      return;
++    end
++
++    // the old fill and the request are driven for the same edge
++    first_descriptor_cycle[qp] = -1;
++    fill_delay_min = 200;
++    fill_delay_max = 200;
++    begin
++      fill_item_t item;
++      item.due = cycle;
++      item.image = old_fill;
++      fill_queue.push_back(item);
++    end
++    fetch_ready_rate = 100;
++    waited = 0;
++    do begin
++      cycles(1);
++      waited++;
++    end while ((fill_queue.size() != 0 || fill_valid || qp_requests[qp] == requests) && waited < 100);
++    cycles(1);
++    if (qp_requests[qp] != requests + 1 || last_fill_edge != last_fetch_edge) begin
++      fail($sformatf("%s: bench: the old fill of qp %0d moved at edge %0d and its refetch at edge %0d (%0d requests), not at one edge",
++                     where, qp, last_fill_edge, last_fetch_edge, qp_requests[qp] - requests));
++      fill_delay_min = 8;
++      fill_delay_max = 20;
++      return;
++    end
++    cycles(40);
++    if (qp_descriptors[qp] != sent)
++      fail($sformatf("%s: qp %0d sent %0d descriptors from psn %06h before the fill of its refetch, so the fill of psn %06h that moved at the edge of the request (%0d) was matched to it",
++                     where, qp, qp_descriptors[qp] - sent, first_descriptor_data[qp][39:16], EDGE_FILL_FIRST_PSN, last_fetch_edge));
++    reg_read(REG_FILLS_UNMATCHED, value);
++    if (value != unmatched + 1)
++      fail($sformatf("%s: FILLS_UNMATCHED reads %0d after a fill of qp %0d that moved at the edge of its refetch, expected %0d",
++                     where, value, qp, unmatched + 1));
++    reg_read(REG_ERROR_STATUS, value);
++    if (!value[1])
++      fail($sformatf("%s: ERROR_STATUS reads %h after a fill of qp %0d that moved at the edge of its refetch, bit 1 clear", where, value, qp));
++
++    // the fill of the refetch carries the written-back state
++    wait_descriptors(qp, sent + 3, 1000);
++    fill_delay_min = 8;
++    fill_delay_max = 20;
++    if (first_descriptor_cycle[qp] < 0)
++      fail($sformatf("%s: qp %0d sent nothing after the fill of its refetch", where, qp));
++    else if (int'(first_descriptor_data[qp][39:16]) != written_back)
++      fail($sformatf("%s: qp %0d went on from psn %06h, expected the written-back psn %06h",
++                     where, qp, first_descriptor_data[qp][39:16], written_back));
++    drain(3000, where);
++    check_counters(where);
++    clear_error_status();
++    $display("%s: qp %0d evicted after %0d misses of set %0d, qp %0d retired, old fill moved with the refetch at edge %0d and dropped, %0d core cycles",
++             where, qp, others.size(), EDGE_FILL_SET, retired, last_fetch_edge, cycle - start);
 +  endtask
 +
 +  // Directed AHB cases drive the pins at falling edges of clk_fabric, from
@@ -390,7 +542,7 @@ diff --git a/tb/txsched_tb.sv b/tb/txsched_tb.sv
    // The second doorbell of a queue pair at allowance 1 and credits 1 lands
    // around the pick. By the stage list the pick comes 7 cycles after the first
    // doorbell and the credit add 4 cycles after the second, so they meet when
-@@ -4962,6 +5328,244 @@
+@@ -4962,6 +5473,244 @@
      check_counters("classes");
    endtask
  
@@ -635,7 +787,7 @@ diff --git a/tb/txsched_tb.sv b/tb/txsched_tb.sv
    // register bridge idle for long enough that the next access is isolated
    task automatic ahb_quiet();
      while (ahb_queue.size() != 0 || ahb_address_active || ahb_data_active || fabric_cycle - ahb_last_complete < AHB_ISOLATION)
-@@ -6959,6 +7563,7 @@
+@@ -6959,6 +7708,7 @@
      @(bench_up);
      if (test_name == "workload") begin
        test_workload();
@@ -643,15 +795,16 @@ diff --git a/tb/txsched_tb.sv b/tb/txsched_tb.sv
        finish_run();
      end
    end
-@@ -6985,6 +7590,7 @@
+@@ -6985,6 +7735,8 @@
    initial begin
      @(miss_done);
      fill_beside_issues();
 +    fill_before_fetch_moved();
++    fill_at_fetch_edge();
      finish_run();
    end
  
-@@ -7086,6 +7692,7 @@
+@@ -7086,6 +7838,7 @@
      @(bench_up);
      if (test_name == "fabric_reset") begin
        test_fabric_reset();
@@ -659,7 +812,7 @@ diff --git a/tb/txsched_tb.sv b/tb/txsched_tb.sv
        finish_run();
      end
    end
-@@ -7102,6 +7709,7 @@
+@@ -7102,6 +7855,7 @@
      @(bench_up);
      if (test_name == "classes") begin
        test_classes();

@@ -12,7 +12,7 @@
    logic                  retire_write_back_now;
  
    // parked macro
-@@ -265,15 +263,12 @@
+@@ -269,16 +267,12 @@
              entry_write_back_ready[entry] <= 1'b1;
            end
  
@@ -20,9 +20,10 @@
 -            entry_write_back_sent[entry] <= 1'b1;
 -          end
 -
--          // A fetch becomes matchable only when its request moves, because a
--          // stale fill taken while the request waits for fetch_ready must be
--          // dropped as unmatched.
+-          // A fetch becomes matchable to fills that move after its request
+-          // moves, because a stale fill taken while the request waits for
+-          // fetch_ready, or at the edge at which it moves, must be dropped as
+-          // unmatched (fill_fetched).
 -          if (fetch_move && (request_entry == ENTRY_BITS'(entry))) begin
 -            entry_fetched[entry] <= 1'b1;
 +          if (request_load && (order_head == ENTRY_BITS'(entry))) begin
@@ -34,7 +35,7 @@
            end
          end
        end
-@@ -371,8 +366,6 @@
+@@ -376,8 +370,6 @@
    end
  
    // fetch link
@@ -43,7 +44,7 @@
    always_ff @(posedge clk) begin
      if (rst) begin
        request_valid <= 1'b0;
-@@ -386,20 +379,13 @@
+@@ -391,20 +383,13 @@
        end else if (fetch_ready) begin
          request_valid <= 1'b0;
        end
