@@ -295,6 +295,12 @@ own-check-cases: $(LAYOUT_DIR)/final.odb
 	@! python3 checks/slack_correlation.py --estimate tests/cases/slack_estimate.tsv --signoff tests/cases/slack_signoff_optimistic.tsv \
 	  --count 3 > $(CHECK_DIR)/case_slack.log 2>&1 || (echo "own-check-cases: slack case not caught"; exit 1)
 	@echo "own-check-cases: slack_signoff_optimistic caught: $$(grep -m1 FAIL $(CHECK_DIR)/case_slack.log)"
+	@! python3 checks/slack_correlation.py --estimate tests/cases/slack_estimate_output.tsv \
+	  --signoff tests/cases/slack_signoff_output_optimistic.tsv --count 3 > $(CHECK_DIR)/case_slack_output.log 2>&1 || \
+	  (echo "own-check-cases: output port slack case not caught"; exit 1)
+	@grep -q "largest -32.5 ps at descriptor_valid" $(CHECK_DIR)/case_slack_output.log || \
+	  (echo "own-check-cases: output port slack case not judged on the port's sign-off row"; cat $(CHECK_DIR)/case_slack_output.log; exit 1)
+	@echo "own-check-cases: slack_signoff_output_optimistic caught: $$(grep -m1 FAIL $(CHECK_DIR)/case_slack_output.log)"
 	@! python3 scripts/correlation_record.py --flow tests/cases/stage_margin_optimistic --out $(CHECK_DIR)/case_record.rst \
 	  > $(CHECK_DIR)/case_record.log 2>&1 || (echo "own-check-cases: stage margin case not caught"; exit 1)
 	@grep -q "predicts a better WNS" $(CHECK_DIR)/case_record.log || (echo "own-check-cases: stage margin case not caught"; exit 1)

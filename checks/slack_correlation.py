@@ -5,21 +5,23 @@ import sys
 LIMIT_PS = 20.0
 
 
-# endpoint and slack in ps, or sign-off's own record of the timer's facts, whose setup rows hold slack in ns
+# endpoint and slack in ps, or sign-off's own record of the timer's facts, whose setup rows, of registers and of
+# output ports alike, hold slack in ns
 def read_slacks(path):
     slacks = {}
     with open(path) as handle:
-        plain = handle.readline().startswith("endpoint\tslack_ps")
-        for line in handle:
-            fields = line.rstrip("\n").split("\t")
-            if plain:
-                name, slack = fields[0], float(fields[1])
-            elif fields[0] == "slack" and fields[1:3] == ["max", "setup"]:
-                name, slack = fields[5], 1000.0 * float(fields[4])
-            else:
-                continue
-            name = name.replace("\\", "")
-            slacks[name] = min(slack, slacks.get(name, float("inf")))
+        lines = handle.readlines()
+    plain = bool(lines) and lines[0].startswith("endpoint\tslack_ps")
+    for line in lines[1:] if plain else lines:
+        fields = line.rstrip("\n").split("\t")
+        if plain:
+            name, slack = fields[0], float(fields[1])
+        elif fields[0] == "slack" and fields[1] == "max" and fields[2] in ("setup", "output setup"):
+            name, slack = fields[5], 1000.0 * float(fields[4])
+        else:
+            continue
+        name = name.replace("\\", "")
+        slacks[name] = min(slack, slacks.get(name, float("inf")))
     if not slacks:
         raise ValueError(f"no slack in {path}")
     return slacks

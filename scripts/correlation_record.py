@@ -88,7 +88,7 @@ def read_timing(path):
             if len(fields) != 2:
                 raise RecordError(f"{path}:{index}: unparsed line")
             name, slack = fields[0], number(fields[1], path, index)
-        elif fields[0] == "slack" and fields[1:3] == ["max", "setup"]:
+        elif fields[0] == "slack" and fields[1] == "max" and fields[2] in ("setup", "output setup"):
             if len(fields) < 6:
                 raise RecordError(f"{path}:{index}: unparsed line")
             name, slack = fields[5], 1000.0 * number(fields[4], path, index)
