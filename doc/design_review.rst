@@ -877,7 +877,7 @@ the two Murphi models described in the Plan, section Protocol models.
        unlisted crossings.
      - major
      - The bypass is an ``INVx1`` and an ``AO22x1`` of the kit in the RTL.
-     - sign-off crossings check, run 032
+     - sign-off crossings check, run 033
    * - R82
      - Where ``ahb_hready`` is wired straight from ``ahb_hreadyout`` and
        stays low through a reset of both domains, nothing tells an owed data
@@ -896,14 +896,17 @@ the two Murphi models described in the Plan, section Protocol models.
        Revision 5)
    * - R84
      - Whether a fill that moves at the same edge as the fetch request
-       matches it was not stated.
-     - minor
-     - It matches, which the specification states. A real fill cannot
-       answer at that edge, so only a stale one could, at that one edge.
-     - not placed
+       matches it was not stated. A context DMA cannot answer a request at
+       that edge, so such a fill is a duplicate or an old image, and
+       matching it installs a stale context.
+     - major
+     - It matches nothing, which the specification states. The miss handler
+       compares each fill with the fetched flags as they were at the fill's
+       edge.
+     - case ``fill_at_fetch_edge`` (miss run) and its fault patch, run 033
    * - R85
      - A new layout places the signal pins afresh, and the first one moved
        576 of 693 pins by up to 48 um against revisions 3 and 4.
      - major
      - The pin script places every signal pin at the derivative's position.
-     - LEF and DEF pins against the derivative's, run 032
+     - LEF and DEF pins against the derivative's, run 033

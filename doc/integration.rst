@@ -942,8 +942,9 @@ What integration must change for revision 5:
      - ID reads 0x5458_5305. A register access takes about three fabric
        cycles more (about ten for back-to-back OKAY accesses). Turns of the
        class choice take exactly QUANTUMn packets under back-pressure and
-       after a pause, and a stale fill that meets a waiting fetch is counted
-       in FILLS_UNMATCHED (Interface specification, section Registers,
+       after a pause, and a stale fill that meets a waiting fetch, or that
+       moves at the edge at which the fetch moves, is counted in
+       FILLS_UNMATCHED (Interface specification, section Registers,
        Revision 5)
    * - AHB fabric
      - ``ahb_hready`` must come from the fabric's multiplexor, which selects
@@ -956,28 +957,32 @@ What integration must change for revision 5:
        ERROR response after a reset in which both domains were held, which a
        master with no transfer open ignores but a protocol checker reports
    * - netlist, SPEF, GDS
-     - new, from ``build/rev5/views``
+     - new, from ``build/rev5/views``. Views of revision 5 from run 032 are
+       withdrawn: that layout matches a fill that moves at the edge at which
+       its fetch request moves, and it reads the same ID
    * - timing models
      - new. Every port figure stays within its budget (``make views-check``).
-       Against the derivative's models, rebuilt in run 032, port slacks at SS
-       moved by -115.9 to +72.5 ps; the tightest at SS is
-       ``descriptor_valid``'s, 106.0 ps
+       The tightest port slack at SS is ``descriptor_valid``'s, 52.7 ps,
+       from the core reset's synchronizer, then ``fill_ready``'s, 79.3 ps.
+       They were not compared port by port with the derivative's models in
+       run 033
    * - LEF size, pins and supply pins
      - revision 4's: the size and all 696 pins, supplies included, equal the
        derivative's LEF, which revisions 3 and 4 kept
    * - LEF obstructions
      - new, from the new routing on the signal layers
    * - clock
-     - a new tree. Insertion 222.7 ps and skew 20.2 ps at SS by the own check
-       (sign-off: 205.6 ps mean arrival, 20.7 ps skew)
+     - a new tree. Insertion 227.0 ps and skew 16.0 ps at SS by the own check
+       (sign-off: the port registers' mean arrival 212.2 ps, their skew 8.1
+       ps)
    * - scan chains
-     - new chains: 16 chains of 9,767 flops, one of 77 on ``clk_fabric`` and
-       15 of 646 on ``clk_core`` (``txsched_scan_chains.tsv``). Test patterns
-       must be generated again
+     - new chains: 16 chains of 9,783 flops, one of 77 on ``clk_fabric`` and
+       15 of 647 or 648 on ``clk_core`` (``txsched_scan_chains.tsv``). Test
+       patterns must be generated again
    * - spare cells
      - 589 in 31 clusters, none used, as the derivative's
    * - power
-     - 62.3 mW on the bench's workload at TT (estimate)
+     - 62.5 mW on the bench's workload at TT (estimate)
 
-The figures come from run 032 and its own checks. Those that rest on the
+The figures come from run 033 and its own checks. Those that rest on the
 typical-only SRAM views are estimates.

@@ -807,8 +807,9 @@ this specification in the cases below, and revision 5 keeps them.
      - An operation that waited for the only busy bank cost two picks.
    * - fills (Misses, fills and parked doorbells)
      - A fill that moved while the fetch request of its QP was offered and
-       not yet taken matched that fetch. An old image could be installed,
-       and the fill was not counted in FILLS_UNMATCHED.
+       not yet taken, or at the edge at which that request moved, matched
+       that fetch. An old image could be installed, and the fill was not
+       counted in FILLS_UNMATCHED.
    * - a write cut by a fabric reset (Reset and initialization)
      - A write whose data phase the bridge sampled after ``rst_fabric_n``
        fell could be performed with the data that the master drove in its
@@ -958,9 +959,11 @@ context, a write-back is sent for it ahead of the fetch.
 A fill carries the QP number of its context, so fills may return in any
 order. A fill matches a fetch whose request has moved on the link and that has
 not yet been filled. A fill that moves at the same edge as the fetch request
-matches it. A fill that matches writes the context, marks the QP's window
-entry resident and replays the parked doorbells in their arrival order through
-the same path as a resident doorbell. A fill that matches no outstanding fetch
+matches nothing: a context DMA cannot answer a request at the edge at which it
+takes it, so that fill is a duplicate or an old image. A fill that matches
+writes the context, marks the QP's window entry resident and replays the
+parked doorbells in their arrival order through the same path as a resident
+doorbell. A fill that matches no outstanding fetch
 is taken from the link and dropped. It increments FILLS_UNMATCHED and sets
 ERROR_STATUS[1].
 

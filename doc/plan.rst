@@ -2750,8 +2750,8 @@ at most 17,252 um2.
 Revision 5
 ----------
 
-Revision 5 keeps the rules of the Interface specification in six cases that
-every earlier configuration breaks, and reads 0x5458_5305 at ID (Interface
+Revision 5 keeps the rules of the Interface specification in seven cases
+that every earlier configuration breaks, and reads 0x5458_5305 at ID (Interface
 specification, section Registers, Revision 5). Its RTL is revision 4's with
 ``eco/rev5/rtl.patch`` on top, with the model and bench patches beside it,
 applied by make to a copy under ``build/rev5``. The change adds registers, so
@@ -2800,7 +2800,10 @@ Function
    * - miss handler
      - A fetch becomes matchable by a fill at the edge at which its request
        moves on the link. The entry of the request is kept beside the fetch
-       output register (``request_entry``, 4 bits).
+       output register (``request_entry``, 4 bits). A fill is compared with
+       the fetched flags as they were at its own edge, which are loaded with
+       the fill word (``fill_fetched``, 16 bits), so a fill that moves at the
+       edge at which the request moves matches nothing.
    * - register bridge
      - The fabric half passes an access to the core three fabric edges after
        it samples the data phase (``data_age``, 2 bits). During the fabric
@@ -2819,9 +2822,9 @@ Function
 Layout
 ~~~~~~
 
-Synthesis gives 52,992 cells and 9,705 registers (the derivative: 50,771
-cells), and the routed block holds 60,712 placed cells with taps, spares and
-buffers, at 69.5% utilization of the die. The stages of run 032, by the
+Synthesis gives 53,196 cells and 9,721 registers (the derivative: 50,771
+cells), and the routed block holds 60,684 placed cells with taps, spares and
+buffers, at 69.4% utilization of the die. The stages of run 033, by the
 router's timer at SS on each stage's parasitics:
 
 .. list-table::
@@ -2833,40 +2836,39 @@ router's timer at SS on each stage's parasitics:
      - TNS (ps)
      - worst hold (ps)
    * - floorplan
-     - -602.1
-     - -37,104
+     - -1,356.7
+     - -79,804
      - +6.9
    * - global placement
-     - -89.6
-     - -6,049
-     - -8.4
+     - -103.2
+     - -10,982
+     - -10.0
    * - placement
-     - -33.5
-     - -474
-     - +9.1
+     - -42.2
+     - -1,653
+     - +7.8
    * - clock tree
-     - +20.0
+     - +3.2
      - 0
      - +10.0
    * - route
-     - +20.5
+     - +4.9
      - 0
      - +10.0
    * - ECO
-     - +40.5
+     - +24.9
      - 0
-     - +9.9
+     - +10.0
    * - final, extracted
-     - +48.9
+     - +32.5
      - 0
-     - +28.1
+     - +28.6
 
-Sign-off gives +49.4 ps of setup slack at SS and +8.5 ps of hold slack at
-FF, against +47.0 and +5.0 ps on the derivative. By the final stage's
-timing, holding the derivative's pins costs 3.1 ps of setup slack (+48.9
-against +52.0 ps with the pins placed afresh). Two of the block's own targets are missed, as
-on the derivative (Results, section Revision 5): the global route leaves 41
-tracks of overflow after repair, with clean detailed routing, and 11 of the
-500 worst endpoints are 20.3 to 28.5 ps more pessimistic by the estimate
-than by sign-off.
+Sign-off gives +33.1 ps of setup slack at SS, on the class arbiter's
+choice into its deficit registers, and +8.6 ps of hold slack at FF, against
++47.0 and +5.0 ps on the derivative. Two of the block's own targets are
+missed, as on the derivative (Results, section Revision 5): the global route
+leaves 25 tracks of overflow after repair, with clean detailed routing, and
+19 of the 500 worst endpoints are 20.2 to 38.2 ps more pessimistic by the
+estimate than by sign-off.
 

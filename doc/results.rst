@@ -613,7 +613,7 @@ Revision 5 mends six faults of the earlier configurations and reads ID
 laid out afresh on the derivative's outline, with the derivative's settings
 and signal pins (Plan, section Revision 5), by ``make rev5-gds`` in
 ``build/rev5``, and ``make rev5-views`` writes and checks its views in
-``build/rev5/views``. Its final DEF of run 032 has md5 a6a7534c. Figures
+``build/rev5/views``. Its final DEF of run 033 has md5 6cd4add0. Figures
 marked sign-off come from ``signoff run signoff/txsched_compact_rev5.toml
 --record``, which gave SIGNOFF PASS with 28 checks passed.
 
@@ -628,97 +628,101 @@ marked sign-off come from ``signoff run signoff/txsched_compact_rev5.toml
    * - die area and outline
      - <= 18,269 um2, own goal <= 17,252 um2
      - 17,251.8 um2, 161.352 x 106.92 um
-     - 032, sign-off
+     - 033, sign-off
    * - signal and supply pins
      - the derivative's
-     - all 696 at the derivative's positions, in the DEF and the LEF
-     - 032, own comparison
+     - all 694 signal pins at the derivative's positions in the DEF, and
+       the LEF's pins equal the DEF's
+     - 033, own comparison and views check
    * - placed utilization of the die, final
      - <= 74%
-     - 69.5%
-     - 032, own check
+     - 69.4%
+     - 033, own check
    * - cells: synthesized, placed
      - about 50,000 planned
-     - 52,992 and 9,705 registers; 60,712 placed with taps, spares and
+     - 53,196 and 9,721 registers; 60,684 placed with taps, spares and
        buffers
-     - 032, sign-off
+     - 033, sign-off
    * - setup at SS, functional and shift
      - slack >= 0
-     - +49.4 ps (``u_context_pipe/u_hot_ram_1`` write data), +869.6 ps
-     - 032, sign-off
+     - +33.1 ps (``u_sched_window/u_class_arbiter``, choice into the
+       deficit registers), +833.6 ps
+     - 033, sign-off
    * - hold at SS, TT and FF, every mode
      - slack >= 0
-     - +28.1, +16.6, +8.5 ps (FF)
-     - 032, sign-off
+     - +28.6, +15.9, +8.6 ps (FF)
+     - 033, sign-off
    * - clock insertion and skew, SS
      - <= 350 ps, <= 80 ps
-     - 222.7 ps, 20.2 ps
-     - 032, own check
+     - 227.0 ps, 16.0 ps
+     - 033, own check
    * - SLVT share of cells
      - <= 25%
-     - 2.9%
-     - 032, own check
+     - 2.5%
+     - 033, own check
    * - static IR drop per rail
      - <= 3%
-     - 1.69% VDD, 1.46% VSS
-     - 032, sign-off
+     - 1.69% VDD, 1.54% VSS
+     - 033, sign-off
    * - DRC, LVS
      - none
      - PASS, clean; router markers 0. The sign-off draw and ten more
-       (seeds 1 to 10) checked 138 of 187 windows, 134 of the 151 away from
+       (seeds 1 to 10) checked 136 of 187 windows, 132 of the 151 away from
        the macros
-     - 032, sign-off and ``make rev5-drc``
+     - 033, sign-off and ``make rev5-drc``
    * - wire capacitance, route-stage estimate against OpenRCX
      - within 5% per layer
-     - within 4.0% on every layer (block +0.8%)
-     - 032, own check
+     - within 4.2% on every layer (block +0.7%)
+     - 033, own check
    * - slack of the 500 worst endpoints, the ECO stage's global-route
        estimate of every net against sign-off
      - within 20 ps
-     - 11 beyond, largest 28.5 ps (``u_sched_window/class_match[2]``), mean
-       -7.3 ps, the estimate the more pessimistic (miss)
-     - 032, own check
+     - 19 beyond, largest 38.2 ps (output ``fill_ready``; among registers
+       25.9 ps at ``u_sched_window/class_match[10]``), mean -9.9 ps, the
+       estimate the more pessimistic (miss)
+     - 033, own check
    * - no stage predicts a better WNS than the final one
      - every stage
      - holds
-     - 032, own check
+     - 033, own check
    * - global-route overflow
      - none
-     - 41 tracks over after repair (37 markers), 61 tracks on 60 edges at
+     - 25 tracks over after repair (21 markers), 46 tracks on 44 edges at
        the route stage, all with free tracks (miss)
-     - 032, ``make rev5-groute-overflow``
+     - 033, ``make rev5-groute-overflow``
    * - scan chains, shift through every chain
      - every chain shifts
-     - 16 chains of 9,767 flops, 1,348 cycles
-     - 032, own check
+     - 16 chains of 9,783 flops, 1,352 cycles
+     - 033, own check
    * - no control output unknown after reset
      - none
      - none, on the RTL, the synthesized and the final netlist
-     - 032, own check
+     - 033, own check
    * - mutants caught, coverage
      - 26 of 30, 14 of 20; >= 90%
      - 29 of 30, 19 of 20 (survivors 8 and 106); 99.1% of lines, 98.4% of
        branches
-     - 032, sign-off
-   * - faults of the six mends caught by the bench
+     - 033, sign-off
+   * - faults of the mends caught by the bench
      - every mend
-     - 6 of 6
-     - 032, ``make rev5-faults``
+     - 6 of 6 fault patches, each with every message it names
+     - 033, ``make rev5-faults``
    * - descriptors per cycle, hit latency
      - >= 0.99, <= 12 cycles
      - 1.000, 10 cycles
-     - 032, sign-off
+     - 033, sign-off
    * - equivalence
      - proved
      - the final netlist against the synthesized RTL and the RTL (sign-off
-       equiv and rtl, five compare points of ``free_entries`` on 20,000
-       random cycles), the placed netlist against the RTL, the delivered
-       netlist against the final one
-     - 032, sign-off and own runs
+       equiv and rtl; six compare points, of ``free_entries`` and
+       ``resend_free[1]``, rest on 64 random runs of 20,000 cycles), the
+       placed netlist against the RTL, the delivered netlist against the
+       final one
+     - 033, sign-off and own runs
    * - power on the bench's workload, TT (estimate)
      -
-     - 62.3 mW
-     - 032, sign-off
+     - 62.5 mW
+     - 033, sign-off
 
 Own checks
 ----------

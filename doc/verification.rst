@@ -1372,11 +1372,12 @@ bounds above.
 Revision 5
 ----------
 
-Revision 5 keeps the rules of the specification in six cases that the earlier
-revisions break, and reads ID 0x5458_5305 (Interface specification, section
+Revision 5 keeps the rules of the specification in seven cases that the
+earlier revisions break, and reads ID 0x5458_5305 (Interface specification, section
 Revision 5). Its model and bench changes are the patches
 ``eco/rev5/model.patch`` and ``eco/rev5/tb.patch``, which ``make rev5``
-applies on top of revision 4's. The model patch changes only the ID. The
+applies on top of revision 4's. The model patch changes the ID and matches a
+fill only to a fetch whose request moved at an earlier edge. The
 bench already has twelve runs, so each directed case is a task called at the
 end of an existing run, and the bench's AHB fabric drives ``ahb_hready`` as
 an AHB-Lite multiplexor does, from the slave that owns the data phase, with a
@@ -1419,6 +1420,17 @@ Directed cases
        moves. The fill must count in FILLS_UNMATCHED and set
        ERROR_STATUS[1], the QP must send nothing, and after the refetch moves
        its first descriptor must carry PSN 0x720E23.
+   * - ``fill_at_fetch_edge``
+     - ``miss``
+     - QP 0x7D4 of set 20 is filled from PSN 0x52F079, sends 21 packets, is
+       evicted with a write-back of PSN 0x52F08E, and a retire frees a way
+       of the set. Its refetch is held by ``fetch_ready`` low, then
+       ``fetch_ready`` and a copy of the first fill are driven for the same
+       edge, and the bench fails the case unless both moved at one edge.
+       The fill of the refetch comes 200 cycles later. The copy must count
+       in FILLS_UNMATCHED and set ERROR_STATUS[1], the QP must send nothing
+       before its own fill, and its first descriptor must carry PSN
+       0x52F08E.
    * - ``master_reset_write``
      - ``fabric_reset``
      - a write to INFLIGHT_LIMIT (three times) or CONTROL (twice) whose
@@ -1439,7 +1451,8 @@ Faults
 ``make rev5-faults`` applies each patch ``eco/rev5/faults/*.patch`` to a
 copy of the revision-5 RTL, which takes one mend out again, and runs the
 bench runs that the patch names in the simulator. It passes only when every
-such run fails with each message that the patch names. All six are caught.
+such run fails with each message that the patch names. All six patches are
+caught, with each of their eight messages.
 
 .. list-table::
    :header-rows: 1
@@ -1454,13 +1467,19 @@ such run fails with each message that the patch names. All six are caught.
      - ``ack_beside_busy_bank``, 6 slots lost for 3 ACKs
    * - a fetch matchable from the load of its request
      - ``fill_before_fetch_moved``, 3 descriptors from PSN 0x720E0E
+   * - a fill compared with the fetched flags of the cycle after its edge
+     - ``fill_at_fetch_edge``, 3 descriptors from PSN 0x52F079 before the
+       fill of the refetch, FILLS_UNMATCHED unchanged
    * - a write requested at the edge that samples its data
      - ``master_reset_write``, INFLIGHT_LIMIT reads 0x0000_1EFF
    * - an address phase taken during the reset not held
      - ``reset_alone_access``, OKAY with the write not performed
 
-The cases were written against revision 4's RTL, on which each fails with
-the same message. The register bridge's spacing of core accesses, on
+The first six cases were written against revision 4's RTL, on which each
+fails with the same message. On revision 4's RTL the miss run fails in
+``fill_before_fetch_moved`` and does not reach ``fill_at_fetch_edge``, which
+fails on revision 5's RTL without the copy of the fetched flags (its fault
+patch). The register bridge's spacing of core accesses, on
 which the capture-edge rules of section Revision 3 rest, is proved on
 revision 5's RTL by ``make rev5-formal``. Each access now waits three fabric
 edges more, so the proof also closes with a gap of 10 core edges, and its
@@ -1469,16 +1488,17 @@ case asks for 11 and is refuted.
 Runs
 ~~~~
 
-Revision 5's whole sign-off in run 032 passed the bench, coverage and
+Revision 5's whole sign-off in run 033 passed the bench, coverage and
 mutant checks. Every run of the bench passed, coverage reached 99.1% of
 lines and 98.4% of branches, and 29 of 30 mutants and 19 of 20 in control
 logic were caught, with mutants 14 and 15 set aside by the command's rule for
 RAM pins and redrawn. Mutant 8 is the retire stuck at 0 in the busy OR of
 STATUS[2] (section Revision 3). Mutant 106 holds bit 29 of REWINDS at 0,
 which no run reaches, since a run rewinds a few thousand times at most. The
-twelve runs took 72 s together on a loaded machine, over the 40 s that the
-sign-off command suggests. ``make rev5-faults`` catches all six fault
-patches. ``make rev5-earlier-faults`` runs revision 3's and revision 4's fault
+twelve runs took 32.5 s together in that sign-off, under the 40 s that the
+sign-off command suggests; in run 032, on a loaded machine, they had taken
+72 s. ``make rev5-faults`` catches all six fault patches. ``make
+rev5-earlier-faults`` runs revision 3's and revision 4's fault
 patches on revision 5's RTL with its bench: 18 of revision 3's 20 are caught
 and 11 of revision 4's 12, as on those revisions. The resend counts and the
 retire left out of STATUS[2] are not caught (section Revision 3), and the
@@ -1501,7 +1521,10 @@ picks are judged only as the random runs reach them, and the turn that is one
 packet off when a held bank meets a change of the chosen class's ready
 entries within the flags' two cycles (Interface specification, section
 Window, allowance and issue) is not placed. The waiting-operation case uses
-an ACK in bank 0 alone.
+an ACK in bank 0 alone. The fill at the edge of its fetch request is placed
+once, for a QP whose refetch is the only request on the link; a stale fill
+at that edge while another entry is allocated or freed, or with two
+entries of one QP, is not placed.
 
 Not covered by the bench
 ------------------------

@@ -361,6 +361,18 @@ is that of the routed block without fill.
      - 61 / 41
      - 0, DRC passed
      - 8,442.0
+   * - 033
+     - revision 5 with a fill at the edge of its fetch request matching
+       nothing, laid out afresh on the same floorplan and pins; sign-off
+       with ``--record`` and every own check (slack correlation misses, 19
+       endpoints)
+     - sign-off
+     - 33.1
+     - 0
+     - 8.6 (FF)
+     - 46 / 25
+     - 0, DRC passed
+     - 8,437.5
 
 The sign-off rows give setup at SS and hold at FF over every mode and corner,
 and their DRC ran on 44 of the die's 216 windows (the derivative's, runs 026
@@ -445,6 +457,10 @@ The full table of figures of each configuration is in the `Results
   user's build of revision 3's views, and continuous integration.
 * ``releases.rst``: the RTL freeze and the notes of releases 1.0 to 1.3,
   each with its commit and the verdicts of its run from a clean checkout.
+* ``033_revision_5_fill_edge.rst``: revision 5's fill at the edge of its
+  fetch request, its mend and test, the new layout, its whole sign-off, own
+  checks and DRC draws, and the output ports that the slack correlation now
+  reads.
 * ``032_revision_5.rst``: revision 5, its six faults, causes, mends and
   fault runs, its layouts on the derivative's floorplan with the pins held,
   its whole sign-off and own checks, and the slack correlation and overflow
@@ -453,7 +469,7 @@ The full table of figures of each configuration is in the `Results
   placed cells by unit with its spare clusters, and its signal routing
   (``make rev5-image``).
 * ``txsched_rev5_correlation.rst``: per-layer wire capacitance, endpoint
-  slack and stage margins of revision 5 (run 032), written by ``make
+  slack and stage margins of revision 5 (run 033), written by ``make
   rev5-own-checks``.
 * ``031_revision_4.rst``: revision 4 as a second metal-only change, on
   revision 3, the steps of its ECO stage, its whole sign-off, own checks,

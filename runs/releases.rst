@@ -160,5 +160,7 @@ After release 1.3
 Revision 4 was signed off in run 031, and its release run from a clean
 checkout was not made. Revision 5 (run 032) then mended six faults that
 every configuration up to revision 4 keeps, and it is the only configuration
-offered; the earlier ones build and sign off at commit 8a13518. No release
-has been cut from revision 5 yet.
+offered; the earlier ones build and sign off at commit 8a13518. Run 033
+mended revision 5's fill match at the edge of the fetch request and laid it
+out again, which replaces the layout of run 032. No release has been cut
+from revision 5 yet.

@@ -66,19 +66,19 @@ txsched_compact_rev4,wire_length_um,390408
 txsched_compact_rev5,bench_descriptors_per_cycle,1
 txsched_compact_rev5,bench_hit_latency_cycles,10
 txsched_compact_rev5,bench_single_qp_descriptors_per_cycle,0.852
-txsched_compact_rev5,cell_area_um2,8441.95
+txsched_compact_rev5,cell_area_um2,8437.48
 txsched_compact_rev5,core_area_um2,17251.8
 txsched_compact_rev5,die_area_um2,17251.8
 txsched_compact_rev5,excepted_endpoints,292
 txsched_compact_rev5,exceptions,17
-txsched_compact_rev5,hold_slack_ns,0.008517
+txsched_compact_rev5,hold_slack_ns,0.008612
 txsched_compact_rev5,max_delays_ns,1.2
 txsched_compact_rev5,period_ns,1.2
-txsched_compact_rev5,power_mw,62.3058
-txsched_compact_rev5,setup_slack_ns,0.049435
-txsched_compact_rev5,synth_cells,52992
-txsched_compact_rev5,timed_endpoints,40936
-txsched_compact_rev5,wire_length_um,388742
+txsched_compact_rev5,power_mw,62.5192
+txsched_compact_rev5,setup_slack_ns,0.033112
+txsched_compact_rev5,synth_cells,53196
+txsched_compact_rev5,timed_endpoints,41000
+txsched_compact_rev5,wire_length_um,386780
 txsched_rev2,bench_descriptors_per_cycle,1
 txsched_rev2,bench_hit_latency_cycles,10
 txsched_rev2,bench_single_qp_descriptors_per_cycle,0.861
