@@ -156,6 +156,18 @@ away from the macros (87%). Unchecked away from the macros: 2,0 2,6 3,7 3,8
 3,9 3,10 10,4 10,8 10,9 10,10 11,3 12,5 13,1 14,7 14,8 14,9 14,10 15,2 and
 16,2; of the 36 windows mostly under macros, 4 were checked.
 
+Continuous integration
+----------------------
+
+``.ci/run`` in a clone of commit 77aafd9, with an empty HOME and build
+folder, passed in 10 minutes 7 seconds: revision 5's design, bench,
+coverage and mutant checks (the lock check reported itself not applicable
+in the clone), its flow through global placement with the layout check, the
+equivalence of the placed netlist with the RTL (EQUIVALENT) and the early
+sign-off run, then the layout check's five cases, the reset X check and its
+case, and the bridge's spacing proof and its refuted case. The bench's
+twelve runs took 32.1 s together there.
+
 Unchecked
 ---------
 
