@@ -168,10 +168,17 @@ sign-off run, then the layout check's five cases, the reset X check and its
 case, and the bridge's spacing proof and its refuted case. The bench's
 twelve runs took 32.1 s together there.
 
+A new user's build
+------------------
+
+In a new clone of commit 8fe83a6 with an empty build folder, ``make
+rev5-views`` built revision 5 and wrote and checked its views in 3 minutes
+41 seconds on an idle machine (views-check PASS). Its final DEF has the md5
+of this run's, 6cd4add006c23baf446243fab07edfab.
+
 Unchecked
 ---------
 
 The stale fill at the edge of a request is placed once, with one request on
 the link; the same fill while another entry is allocated or freed is not
-placed. A new user's build from a clean clone and a release run were not
-made in this run.
+placed. No release run from a clean checkout was made.
