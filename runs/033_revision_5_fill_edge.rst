@@ -166,7 +166,9 @@ in the clone), its flow through global placement with the layout check, the
 equivalence of the placed netlist with the RTL (EQUIVALENT) and the early
 sign-off run, then the layout check's five cases, the reset X check and its
 case, and the bridge's spacing proof and its refuted case. The bench's
-twelve runs took 32.1 s together there.
+twelve runs took 32.1 s together there. At commit 80dcebc, after the
+documents and the new user's build, it passed again in 9 minutes 21
+seconds.
 
 A new user's build
 ------------------
